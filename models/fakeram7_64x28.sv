@@ -1,0 +1,29 @@
+module fakeram7_64x28 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [5:0]  addr_in,
+  input  logic [27:0] wd_in,
+  output logic [27:0] rd_out
+);
+
+  logic [27:0] memory [64];
+
+  // start from zeros so that simulation stays free of X
+  initial begin
+    for (int i = 0; i < 64; i++) begin
+      memory[i] = '0;
+    end
+    rd_out = '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
