@@ -231,15 +231,15 @@ Address Name               Access Fields
 ======= ================== ====== =========================================================================
 
 Writes to CTRL, INV_COMMAND and SNAPSHOT cross to ``core_clk`` by one request and acknowledge handshake with the
-data held stable, and ``reg_ack`` for such a write rises only after the core has taken it. The core takes CTRL
-and SNAPSHOT at once. It takes an invalidation at once, or after the one in progress has completed. Writes to the
-other registers and every read are answered without the core.
+data held stable, and ``reg_ack`` for such a write rises only after the core has taken it. Reads of the registers
+from 0x20 to 0x40 cross by the same handshake and return the snapshot as it stands when the core acknowledges. The
+core takes CTRL and SNAPSHOT at once. It takes an invalidation at once, or after the one in progress has
+completed. Every other access is answered without the core.
 
 STATUS bits cross from ``core_clk`` through two-flop synchronizers and are up to three ``cfg_clk`` cycles late.
-The registers from 0x20 to 0x40 read the snapshot copied by the last SNAPSHOT write. Counters are 32 bits, wrap,
-and reset to 0 on core reset. OUTSTANDING_READS is a count of reads, not of events. A counter register's value
-is defined once a SNAPSHOT write has been acknowledged after the last core reset, and until the next core reset
-begins.
+The registers from 0x20 to 0x40 read the snapshot copied by the last SNAPSHOT write, which copies every counter
+at one core edge. Counters are 32 bits and wrap. Counters and snapshots reset to 0 on core reset.
+OUTSTANDING_READS is a count of reads, not of events.
 
 Enables
 -------
@@ -247,9 +247,9 @@ Enables
 Both enables are 0 after cfg reset. Each change takes effect at the ``core_clk`` edge at which the core takes the
 CTRL write, before ``reg_ack`` rises.
 
-When ENABLE falls, ``tlb_req_credit`` loads 0 at the latest at the next edge. The flits already launched on earlier credit (up to
-three) are accepted, and every miss inside the block is answered. Walks, fills and invalidations go on. When
-ENABLE rises, ``tlb_req_credit`` follows the credit rule again, provided INIT_DONE is set.
+When ENABLE falls, ``tlb_req_credit`` loads 0 at the latest at the next edge. The flits already launched on earlier
+credit (up to three) are accepted, and every miss inside the block is answered. Walks, fills and invalidations go
+on. When ENABLE rises, ``tlb_req_credit`` follows the credit rule again, provided INIT_DONE is set.
 
 When CACHE_ENABLE is 0, every lookup misses the walk caches, so walks start at level 0, and nothing is written
 into the caches. Entries are kept. A key already between SEL and MRG when the enable changes may use either
@@ -293,16 +293,17 @@ A core reset alone drops every walk, waiter and queued response without an answe
 the core's copies of ENABLE and CACHE_ENABLE to 0. CTRL still reads the value last written. After the release the
 block writes every walk-cache tag word invalid in 256 core cycles, then sets INIT_DONE. ``tlb_req_credit`` stays 0
 until INIT_DONE is set and ENABLE has been written to 1 again. An invalidation in progress ends with the reset,
-since the reset empties the caches, and INV_BUSY falls. Reads and writes of cfg-only registers are answered during
-a core reset. A write to CTRL, INV_COMMAND or SNAPSHOT waits without ``reg_ack`` until the core is out of reset,
-and takes effect after the reset ends. If the core took it just before the reset, it takes effect a second time.
-Software disables the block and waits for it to be idle before it asserts a core reset alone (see the integration
-notes), so that no R beat of a read issued before the reset reaches the block after it.
+since the reset empties the caches, and INV_BUSY falls. Accesses that stay on the register side are answered during
+a core reset. An access that crosses to the core (a write to CTRL, INV_COMMAND or SNAPSHOT, or a counter read)
+waits without ``reg_ack`` until the core is out of reset and is then performed. If the core took it just before
+the reset, it takes effect a second time. Software disables the block and waits for it to be idle before it
+asserts a core reset alone, as the integration notes describe, so that no R beat of a read issued before the
+reset reaches the block after it.
 
 A cfg reset alone resets the register port's registers and leaves walks running. After the release, and before it
 answers any access, the register block sends CTRL = 0 to the core, so intake stops (CORE_ENABLED falls) and the
 walk caches are no longer used. If the core is in reset at that time, the transfer and every access wait until it
-is out. A CTRL, INV_COMMAND or SNAPSHOT write cut by a cfg reset takes effect in full or not at all. An
+is out. A crossing access cut by a cfg reset takes effect in full or not at all, and is not acknowledged. An
 invalidation that the core has taken runs to completion and shows in INV_BUSY. Counters and snapshots are kept.
 
 An access that starts in the first ``cfg_clk`` cycle after cfg reset ends is answered after the CTRL transfer. A
@@ -319,13 +320,13 @@ every order.
 Case                                            Outcome
 =============================================== ================================================================
 two misses to one page of one context           The second joins the first's walk at depth 3 if that walk is
-                                                still in flight at its MRG edge, else it starts a walk of its
-                                                own. Both are answered with the same page. The order of the two
-                                                answers and their channels are free.
+                                                in flight and unmarked at its MRG edge, else it starts a walk
+                                                of its own. Both are answered with the same page. The order of
+                                                the two answers and their channels are free.
 misses sharing a prefix                         A miss joins a walk that shares its VA through the walk's
                                                 current level, or starts its own walk, by the rules in the
-                                                specification's section Walk table and merge. Both give the same
-                                                translation.
+                                                specification's section Walk table and merge. The translation
+                                                is the same either way.
 misses of two contexts with one VA              They never join, and each is walked from its own table base.
 a miss and a fill to one set                    If the fill lands while the miss is between RD and MRG, the miss
                                                 can start a walk that repeats reads. It is counted in
@@ -337,7 +338,6 @@ a join and a release of one walk                A join committed at the edge tha
                                                 against the walk's new level. Each waiter is answered once.
 a miss and the end of the walk it would join    At the edge where the walk ends, the miss joins and gets the
                                                 final answer, or starts a walk of its own. Both are correct.
-a continuation, a fill and a new miss at SEL    A fill goes first, then a continuation, then the new miss.
 a miss and an invalidation                      The miss is answered once. The answer is of the old mapping only
                                                 if it leaves before INV_BUSY falls.
 a fill and a scrub or address clear             A fill of the command's context that is queued at the command

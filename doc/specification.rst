@@ -72,8 +72,6 @@ corrected at MRG for the entry written at the previous edge and for the level ch
 that edge. A fill that lands while a key is between RD and MRG can make that key allocate a walk that repeats
 reads already made. This costs reads, not correctness, and is counted in REPEATED_WALKS.
 
-SEL takes a fill first, then a continuation, then the intake head. Lookups stall while a scrub runs.
-
 Walk caches
 -----------
 
@@ -122,7 +120,8 @@ context and VA[47:39] come from its entry.
 
 When a walk's level-k descriptor is taken, one edge changes the walk's level, or ends it, and detaches both live
 lists. Joins committed at that edge belong to the detached lists, and joins after it are decided against the new
-level. The detached heads go into the walk's table word with the new table address, and the walk joins the drain
+level. After a table descriptor the detached heads go into the walk's table word with the new table address, and
+after a final descriptor they go into the drain queue with the descriptor. Either way the walk joins the drain
 queue. The drain reads each record once. Waiters with s = k are released and waiters with s > k are pushed back
 onto the live list.
 
@@ -152,9 +151,8 @@ never refused, so a final beat that found the drain queue full would lose its wa
 At MRG the held entry is allocated, or becomes the reservation of a join at s < 3, because such a waiter will later
 need an entry of its own, or is returned after a join at s = 3. A released waiter keeps its bank slot and its
 reservation for its continuation, so a continuation always completes at MRG. Continuations take priority over new
-misses at SEL and fills over both, and a fill is dropped when the fill queue is full. R beats are always accepted.
-A drain waits only for the continuation queue and the response channels, which always empty while the TLB
-receivers return credit.
+misses at SEL and fills over both, and a fill is dropped when the fill queue is full. A drain waits only for the
+continuation queue and the response channels, which always empty while the TLB receivers return credit.
 
 Invalidation
 ------------
@@ -168,8 +166,9 @@ that cover the VA.
 At the command edge every walk, key between SEL and MRG, continuation and queued drain of the command's context is
 marked, for both kinds of command. Whatever marked work starts is marked too, marked work fills nothing, and fills
 of that context in the fill queue are dropped. Every flit already in a response queue or output register is
-marked as well, whatever its context, because a flit carries no context. INV_BUSY falls when the caches hold no
-matching entry, no marked work remains in the core and every marked flit has left its port. A translation held in
+marked as well, whatever its context, because a flit carries no context. A marked walk takes no new joins.
+INV_BUSY falls when the caches hold no matching entry, no marked work remains in the core and every marked flit
+has left its port. A translation held in
 a response queue by a withheld credit therefore keeps the command busy until it has left.
 
 Reset
@@ -211,9 +210,6 @@ Figure                       Definition                                         
                              split over several walks
 ============================ ====================================================================== ============
 
-Two translations per cycle need TLB receivers that can take a flit every cycle, which by the credit rule means
-room for three flits after every edge at full rate. A receiver of exactly three places is safe but slower.
-
 Clocks and resets
 -----------------
 
@@ -224,7 +220,8 @@ the same way from a snapshot. STATUS bits cross through ``sync_2ff``. No other s
 
 ``core_rst_n`` and ``cfg_rst_n`` are active low, one for each domain. Each is asserted asynchronously and released
 through ``reset_sync`` in its own domain. Every other register uses the synchronized reset synchronously, so it
-maps to a scan flop, since ASAP7 scan flops have no asynchronous reset. Datapath registers that need no reset have none.
+maps to a scan flop, since ASAP7 scan flops have no asynchronous reset. Datapath registers that need no reset
+have none.
 
 The modes are ``func`` and ``scan``. In scan mode both clocks run at 10 ns and ``scan_en`` is 1.
 
@@ -376,9 +373,10 @@ modelled, since the proof in the interface document covers it. Each counterexamp
 A Python reference model computes translations and faults from the page tables in the testbench's memory image.
 The self-checking SystemVerilog testbench is written from this specification and the interface document, not from
 the RTL. It has at most twelve runs, one of them the sustained workload at 850 MHz, which measures throughput and
-gives the activity for power. Its TLB receivers raise credit by the rule, stall at random and fail on overflow, and
-hold exactly three places except in the run that measures translations per cycle. Its memory answers out of order, injects errors and has the fixed latency of the throughput run. Each finding
-of the design review has a covering run, listed in the design review document.
+gives the activity for power. Its TLB receivers raise credit by the rule, stall at random and fail on overflow. They
+hold exactly three places, except in the run that measures translations per cycle, where they need room to take
+a flit every cycle. Its memory answers out of order, injects errors and has the fixed latency of the throughput
+run. Each finding of the design review has a covering run, listed in the design review document.
 
 A four-state simulation checks that no control output is unknown after reset, and a scan shift simulation runs
 through every chain. The sign-off command checks the testbench on RTL and netlists with coverage and mutants,

@@ -1,0 +1,177 @@
+Hoopoe-PTW design review
+========================
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. They worked
+concrete cases through it for ordinary operation, for limits, errors and mode changes, and for the budgets, and
+reported only faults that they could show with a failing case. The plan was fixed as stated below, and the
+specification contains the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 12 30 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The live list heads sat in the 1R1W table word, which is read one edge after a join is decided. A join
+       committed around a walk's descriptor return missed the detached list and was lost or given another page's
+       frame. Two joins to one walk on consecutive edges both read the old head, and a join to the walk's own page
+       after its last descriptor was left behind. The read port also needed one read per join and one per return.
+     - high, lost or wrong translations
+     - Live heads in flops beside each entry, updated at MRG. One edge changes the walk's level, or ends it, and
+       detaches both lists, and joins at that edge belong to the detached lists. The table word keeps the table
+       address and the released heads. Survivors (s > k) go back onto the live list.
+     - pipeline model, run merge (joins to one walk in every cycle around each of its descriptor returns)
+   * - R2
+     - With the credit high while the receiver had room for one more flit, a TLB receiver that filled at edge u
+       showed its low credit to the block only at u+1, and the flits launched at u and u+1 arrived into a full
+       buffer. Two or three translations were lost each time a receiver filled.
+     - high, lost translations and hung requesters
+     - A skid of K = 3 for the intake and the TLB receivers alike, stated with its cycle diagrams in the interface
+       document. S3 settles how the room is counted.
+     - TLB receivers of exactly three places that stall at random and fail on overflow, in every run,
+       run back-pressure
+   * - R3
+     - With cold caches miss A allocated W0 at level 0, misses B1 to B63 joined W0 at s = 0 and reserved the other
+       63 entries, and miss C could neither allocate nor reserve. C waited at MRG and stopped SEL, so W0's
+       continuations and fills never passed and no entry was freed. The same loop closed through a full fill
+       queue, which stopped R beats, or through full waiter banks.
+     - high, deadlock
+     - Nothing waits at MRG. A new miss leaves the intake only with an entry and a waiter slot held for it.
+       Continuations keep their slot and reservation and always complete, fills are dropped when their queue is
+       full, and R beats are always accepted.
+     - message model, run review (a full table of s = 0 and s = 2 joins, then one more miss)
+   * - R4
+     - The bank was chosen by the global free count. With misses alternating between pages P and Q, every waiter
+       of P landed in bank 0 and every waiter of Q in bank 1, so each release drained at one translation per
+       cycle.
+     - medium, two translations per cycle missed
+     - Each walk's joins alternate between the banks by a toggle flop in its entry, using the other bank only
+       when one is full.
+     - run throughput (``translations_per_cycle`` on a release of 256 waiters over several interleaved walks)
+   * - R5
+     - An entry held no read for about six cycles between its final R beat and the next AR on it (heads read,
+       drain, free, MRG, ISS), giving 64 x 128 / 134 = 61 reads per round trip, and the figure counted reads as
+       walks.
+     - medium, throughput target
+     - The entry and its AXI ID are freed at the final R beat. The figure counts one-read walks per 128-cycle
+       round trip, expected as ``WALK_DEPTH`` x R / (R + g), with a limit of 0.95 of the depth. S5 settles g.
+     - run throughput (R = 128, ``walks_per_round_trip`` and ``walk_table_depth``)
+   * - R6
+     - An invalidation by address was acknowledged while a key that had read the old level-2 pointer at RD was
+       still between RD and MRG. The key then started an unmarked walk and returned a translation from the old
+       table after the acknowledgement. A waiter released from a marked walk and held in the continuation queue
+       through a scrub did the same.
+     - high, stale translation after an invalidation
+     - The command takes effect at one edge. Every matching walk, pipeline key, continuation and queued drain is
+       marked there, whatever marked work starts is marked, marked work fills nothing, matching queued fills are
+       dropped, and completion waits for all marked work.
+     - run invalidate (matching keys in each stage and queue), message model
+   * - R7
+     - The walk-cache valid bits sit in the SRAM tag words, so they read X after power-up and old entries stayed
+       valid after a core reset alone. With reads outstanding at a core reset, old R beats for reused IDs were
+       taken as new walks' descriptors.
+     - high, X on outputs and wrong PA
+     - After ``core_rst_n`` is released every tag word is written invalid (256 cycles) before
+       ``tlb_req_credit`` rises. ``core_rst_n`` also resets the interconnect's side of the AXI port, and software
+       disables the block and waits for it to be idle before a core reset alone.
+     - four-state simulation (no control output unknown after reset), run resets (each reset alone in
+       mid-traffic, an access in the first cycle after each reset)
+   * - R8
+     - A command was acknowledged only at completion, about 80 ``cfg_clk`` cycles later. A cfg reset in between,
+       then a new command, and the old completion was taken as the new command's acknowledgement, so the new
+       invalidation never ran.
+     - high, stale translations
+     - The core latches the command's fields and acknowledges the crossing at once. Completion is a status bit.
+     - run resets (a cfg reset during an invalidation, then a second command)
+   * - R9
+     - The outline was sized as (cells + macros) / 0.52 on the whole rectangle, so the L-shaped core started at
+       56% utilization.
+     - medium, starting utilization missed and arms shrunk
+     - W x H = (cells + macros) / 0.52 x 12/11, about 203 x 127 um with a 51 x 42 um notch, set again at the
+       first synthesis.
+     - CI floorplan check of the utilization of the L-shaped core
+   * - R10
+     - A response flit of tag (24), status (2), level (2) and PA (28) left 8 bits for 9 bits of attributes and
+       permissions.
+     - medium, wrong memory type or permission
+     - One fault bit, with the fault kind and level carried in the PA field of a fault response. Nine bits carry
+       AttrIndx, SH, AP[2:1], UXN and PXN. nG and NS are not returned, for the reason given in the interface
+       document.
+     - the scoreboard of every run, which checks every response field against the reference model, run faults
+   * - R11
+     - The ECO may change 5% of instances. Leaving up to 3% of them in the banned classes left 2% for repairs,
+       and the swaps fall on the same critical paths as the 12% capacitance rise.
+     - medium, ECO budget
+     - The frozen block holds under 2% of its instances in the three banned classes, counted at every layout.
+       Each routed layout is also timed with 12% more capacitance on M1 to M7 to count the repairs it needs.
+     - CI floorplan check of the class shares, timing at +12% capacitance from the first full pass
+
+The review left the IR drop open, because the plan gives no strap widths or pitches. The grid is sized at the
+floorplan and checked by the sign-off drop analysis from the first full pass.
+
+Second review
+-------------
+
+The fixed plan was reviewed a second time, and five more faults were shown, S1 to S5. Each is fixed by a change
+that the specification contains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 12 30 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Walk W at level 1 has waiters A (s = 1) and B (s = 2). Its level-1 table descriptor detaches both lists,
+       and the drain waits because a scrub holds the continuation queue. W issues its level-2 read straight from
+       the R register, and the level-2 descriptor, a block, ends W. The drain then pushes B back onto the list of
+       a walk that has ended. B is never answered, or is answered with another walk's translation once the entry
+       is reused.
+     - high, lost or wrong translations
+     - A walk's next AR, and so its next detach, waits until the drain of its previous detached lists has
+       finished and the survivors are back on its live list. One-read walks are not affected.
+     - message model, pipeline model, run review (a level-k beat that returns while the previous detached lists
+       wait to drain)
+   * - S2
+     - Both response credits are withheld, so drains stop. Each final R beat frees its entry, waiting misses
+       allocate the freed entries, and their one-read walks end too. Ended walks pile up beyond the drain queue's
+       depth, and the next final beat, which cannot be refused, has no place for its descriptor and heads. Its
+       waiters are lost.
+     - high, lost translations
+     - A new miss also needs (entries in use + reserved + held + ended walks whose drain is still queued) below
+       the drain queue's depth, ``WALK_DEPTH`` + 8. The drain queue holds each drain's final descriptor and heads.
+     - message model, run review (many ended walks queued while both response credits are withheld)
+   * - S3
+     - The plan's count of K = 3 (one flit launched at the edge at which the credit falls, one already decided,
+       one for the receiver's register) counts room before the edge and leaves out the input register. Counted
+       that way, a receiver of an input register and three queue places that stops taking flits receives five
+       flits into four places, and a receiver of an input register and two places never raises its credit.
+     - high, lost flits
+     - The credit loads 1 only while the room after the edge, the input register included, is at least 3. The
+       specification's rule then holds with exactly K = 3, and the interface document gives its proof and the
+       cycle diagrams for the intake and the TLB receivers.
+     - the testbench's TLB receivers with exactly three places, which stall at random and fail on overflow,
+       run back-pressure
+   * - S4
+     - A translation of the old mapping sits in a response queue at the command edge, held there by a withheld
+       credit. The core's marked work ends, INV_BUSY falls and software changes the tables. The queued
+       translation then leaves after completion.
+     - high, stale translation after an invalidation
+     - At the command edge every flit already in a response queue is marked, and INV_BUSY stays set until the
+       marked flits have left the port.
+     - run invalidate (response queues holding translations with credit withheld across an invalidation)
+   * - S5
+     - The g = 4 of R5's fix cannot be reached through the stage table. SEL to the AR handshake takes five edges,
+       and with the entry counted free only after the edge that frees it, the waiting miss reaches SEL two edges
+       after the final beat. Then g = 7 and 64 x 128 / 135 = 60.7, below the limit of 60.8.
+     - medium, throughput limit missed
+     - A level-3 beat in the R register counts at SEL as a free entry at the edge that frees it, so g = 6 and the
+       expected figure is ``WALK_DEPTH`` x 128 / 134 = 61.1 at a depth of 64.
+     - run throughput (``walks_per_round_trip`` of at least 60.8)
