@@ -101,7 +101,7 @@ specification contains the fixes.
      - One fault bit, with the fault kind and level carried in the PA field of a fault response. Nine bits carry
        AttrIndx, SH, AP[2:1], UXN and PXN. nG and NS are not returned, for the reason given in the interface
        document.
-     - the scoreboard of every run, which checks every response field against the reference model, run faults
+     - the scoreboard of each run, which checks all response fields against the reference model, run faults
    * - R11
      - The ECO may change 5% of instances. Leaving up to 3% of them in the banned classes left 2% for repairs,
        and the swaps fall on the same critical paths as the 12% capacitance rise.

@@ -19,14 +19,14 @@ VDD, VSS                                       M9 straps across the L-shape
 ============================================== ========================================== ====
 
 The block routes its signals on M1 to M7. M8 and M9 carry only its power. The port registers sit beside their
-pins, and every port is budgeted from the mean clock arrival at them, so the chip's wires between the block and
-the TLB units, and between the block and the mesh station, must fit the remaining part of the cycle.
+pins. The chip's side of each port, its wires across the die to the TLB units included, must fit within the port
+delays of the specification, which for the TLB channels are 590 ps in and 530 ps out of the 1,176 ps cycle.
 
 Clocks and resets
 -----------------
 
 ``core_clk`` runs at 850 MHz and ``cfg_clk`` at 100 MHz, from sources that may be asynchronous. ``core_rst_n`` and
-``cfg_rst_n`` are active low and may be asserted at any time. Each is synchronized inside the block, so its clock
+``cfg_rst_n`` are active low and asserted asynchronously. Each is synchronized inside the block, so its clock
 must run while it is released. ``core_rst_n`` must also reset the interconnect's side of the AXI port. In scan
 mode both clock pins take the 100 MHz shift clock and ``scan_en`` is 1. In functional mode ``scan_en`` is 0.
 

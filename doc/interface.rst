@@ -9,7 +9,7 @@ sets the enables, starts invalidations and reads the counters. Everything here i
 Ports
 -----
 
-Directions are seen from the block. ``core_clk`` times every port but the register port, which ``cfg_clk`` times.
+Directions are seen from the block. ``core_clk`` times all ports but the register port, which ``cfg_clk`` times.
 The scan ports are used only in scan mode (``scan_en`` = 1) and are ignored in functional mode.
 
 ================== ===== ===== ========= ================================================================
@@ -33,7 +33,7 @@ axi_rready         out   1     core_clk  1 whenever the core is out of reset
 axi_rid            in    6     core_clk  AXI4 R channel, width as ``axi_arid``
 axi_rdata          in    64    core_clk  descriptor
 axi_rresp          in    2     core_clk  response, bit 1 set is an external abort
-axi_rlast          in    1     core_clk  expected 1 on every beat, not used
+axi_rlast          in    1     core_clk  expected 1 on each beat, not used
 reg_req            in    1     cfg_clk   access request
 reg_write          in    1     cfg_clk   1 for a write
 reg_addr           in    8     cfg_clk   byte address of a 32-bit register
@@ -52,7 +52,7 @@ scan_out           out   8     scan      scan chain outputs
 Request flit
 ------------
 
-A flit is captured at every ``core_clk`` edge at which ``tlb_req_valid`` is 1 and the core is out of reset.
+A flit is captured at each ``core_clk`` edge at which ``tlb_req_valid`` is 1 and the core is out of reset.
 
 ======= ==============================
 Bits    Field
@@ -63,7 +63,7 @@ Bits    Field
 23:0    requester tag
 ======= ==============================
 
-Every request of one context carries the same table base. Software invalidates a context before it changes the
+All requests of one context carry the same table base. Software invalidates a context before it changes the
 context's table base, because walk-cache entries and merges are tagged by context only. The requester tag is
 returned unchanged and need not be unique.
 
@@ -91,8 +91,8 @@ PA[39:21] comes from the descriptor and PA[20:12] from the request's VA.
 
 A fault response has bit 39 set, the level of the faulting descriptor (0 to 3) in bits 38:37, the fault kind in
 bits 10:9 with bits 36:11 zero, and bits 8:0 zero. The kind is 0 for a translation fault, 1 for an access-flag
-fault and 2 for an external abort. nG and NS are not returned, because contexts are tagged by slot and every walk
-is a non-secure stage-1 walk.
+fault and 2 for an external abort. nG and NS are not returned, because contexts are tagged by slot and all walks
+are non-secure stage-1 walks.
 
 Descriptors
 -----------
@@ -100,7 +100,7 @@ Descriptors
 Walks use the AArch64 stage-1 format with a 4 KB granule, a 48-bit VA and a 40-bit PA. The read at level k has
 the address {table PA[39:12], index, 3'b000}, where the index is VA[47:39], VA[38:30], VA[29:21] or VA[20:12] for
 k = 0 to 3. Level 0 reads from the request's table base. A walk can start below level 0 when the walk caches hold
-the pointer, so which levels are read depends on the caches and on merges, but every read of a walk is one of
+the pointer, so which levels are read depends on the caches and on merges, but each read of a walk is one of
 these four addresses.
 
 The R beat of a read is decoded as follows, in this order.
@@ -121,7 +121,7 @@ desc[1:0] = 2'b11, k = 3                     page, PA[39:12] = desc[39:12]
 
 The attributes returned are those of the final descriptor: AttrIndx = desc[4:2], AP[2:1] = desc[7:6],
 SH = desc[9:8], PXN = desc[53] and UXN = desc[54]. Table descriptors' attribute bits are not accumulated. Bits
-63:55, 52:40, 11 and 5 are ignored in every descriptor.
+63:55, 52:40, 11 and 5 are ignored in all descriptors.
 
 Credit flow control
 -------------------
@@ -133,8 +133,8 @@ response receivers.
 
 The receiver's credit output is a register. It may load 1 at an edge only when the receiver, counting its state
 after that edge, has room for at least 3 more flits. The state after the edge includes the flit captured at that
-edge, and room counts every place that can hold a flit, the input register included. A receiver may hold its
-credit at 0 for other reasons. The sender registers the credit at every edge and launches a flit at edge m only
+edge, and room counts all places that can hold a flit, the input register included. A receiver may hold its
+credit at 0 for other reasons. The sender registers the credit at each edge and launches a flit at edge m only
 if its register held 1 after edge m-1. The flit is captured by the receiver at edge m+1.
 
 This holds with exactly K = 3. Let e be the last edge at which the credit loads 1. The flits that can still
@@ -145,7 +145,7 @@ a cycle only if its room stays at 3 or more while it passes flits on at full rat
 
 The intake has 9 places, the IN register and the 8-entry FIFO. ``tlb_req_credit`` is 0 in core reset, until
 INIT_DONE is set after a core reset, and while the core's copy of ENABLE is 0. In the diagram below the sender
-launches at every chance, the core takes the FIFO head at edge 0, stops, and takes it again from edge 10.
+launches whenever it may, the core takes the FIFO head at edge 0, stops, and takes it again from edge 10.
 
 .. code-block:: text
 
@@ -183,12 +183,12 @@ sender launches against the rule has no defined outcome.
 AXI read port
 -------------
 
-Every read is a single beat of 8 bytes (ARLEN 0, ARSIZE 8 bytes, ARBURST INCR), and these fields are not ports.
+Each read is a single beat of 8 bytes (ARLEN 0, ARSIZE 8 bytes, ARBURST INCR), and these fields are not ports.
 ``axi_arid`` is the index of the walk that issues the read. A walk has at most one read outstanding, so at most
 ``WALK_DEPTH`` reads are outstanding and no two carry the same ID. R beats may return in any order.
 ``axi_rready`` is 1 whenever the core is out of reset and is never withdrawn, so the interconnect must never wait
 on the block to return a beat. An R beat whose ID has no read outstanding is a protocol error with no defined
-outcome. ``axi_rlast`` is expected to be 1 on every beat and is not checked.
+outcome. ``axi_rlast`` is expected to be 1 on each beat and is not checked.
 
 ``core_rst_n`` is also the reset of the interconnect's side of this port. ``axi_arvalid`` and ``axi_rready`` are 0
 in core reset.
@@ -203,8 +203,8 @@ valid for a read, and holds it while ``reg_req`` stays 1. The host then drops ``
 seen then. The latency of an access is not fixed.
 
 ``reg_addr`` is the byte address of a 32-bit register, with bits 1:0 zero. A read of an unknown address returns
-0, a write to one is ignored, and both are acknowledged. Unlisted bits read 0 and ignore writes. Every register
-resets to 0 on cfg reset, except STATUS and the counters, which follow the core.
+0, a write to one is ignored, and both are acknowledged. Unlisted bits read 0 and ignore writes. All registers
+reset to 0 on cfg reset, except STATUS and the counters, which follow the core.
 
 ======= ================== ====== =========================================================================
 Address Name               Access Fields
@@ -217,7 +217,7 @@ Address Name               Access Fields
 0x0C    INV_VA_LOW         RW     [31:0] VA[43:12] of an invalidation by address
 0x10    INV_VA_HIGH        RW     [3:0] VA[47:44] of an invalidation by address
 0x14    INV_COMMAND        WO     [1:0] 1 invalidates by context, 2 by context and address, 0 and 3 do nothing
-0x18    SNAPSHOT           WO     a write of any value copies every counter into its snapshot
+0x18    SNAPSHOT           WO     a write of any value copies all counters into their snapshots
 0x20    OUTSTANDING_READS  RO     AXI reads outstanding
 0x24    MISSES             RO     requests accepted
 0x28    WALKS              RO     walk-table entries allocated
@@ -237,7 +237,7 @@ core takes CTRL and SNAPSHOT at once. It takes an invalidation at once, or after
 completed. Every other access is answered without the core.
 
 STATUS bits cross from ``core_clk`` through two-flop synchronizers and are up to three ``cfg_clk`` cycles late.
-The registers from 0x20 to 0x40 read the snapshot copied by the last SNAPSHOT write, which copies every counter
+The registers from 0x20 to 0x40 read the snapshot copied by the last SNAPSHOT write, which copies all counters
 at one core edge. Counters are 32 bits and wrap. Counters and snapshots reset to 0 on core reset.
 OUTSTANDING_READS is a count of reads, not of events.
 
@@ -248,10 +248,10 @@ Both enables are 0 after cfg reset. Each change takes effect at the ``core_clk``
 CTRL write, before ``reg_ack`` rises.
 
 When ENABLE falls, ``tlb_req_credit`` loads 0 at the latest at the next edge. The flits already launched on earlier
-credit (up to three) are accepted, and every miss inside the block is answered. Walks, fills and invalidations go
+credit (up to three) are accepted, and the misses inside the block are answered. Walks, fills and invalidations go
 on. When ENABLE rises, ``tlb_req_credit`` follows the credit rule again, provided INIT_DONE is set.
 
-When CACHE_ENABLE is 0, every lookup misses the walk caches, so walks start at level 0, and nothing is written
+When CACHE_ENABLE is 0, lookups miss the walk caches, so walks start at level 0, and nothing is written
 into the caches. Entries are kept. A key already between SEL and MRG when the enable changes may use either
 setting, and fills queued at the change may be written or dropped. Both outcomes are correct, because software
 invalidates before it sets CACHE_ENABLE again if the tables have changed. Merges and invalidations are not
@@ -261,8 +261,8 @@ Invalidation
 ------------
 
 Software writes INV_CONTEXT (and INV_VA_LOW and INV_VA_HIGH for an invalidation by address), then INV_COMMAND.
-The core takes the command at one ``core_clk`` edge, the command edge. An invalidation by context removes every
-walk-cache entry of the context. An invalidation by address removes the entries of the context on the walk path
+The core takes the command at one ``core_clk`` edge, the command edge. An invalidation by context removes all
+walk-cache entries of the context. An invalidation by address removes the entries of the context on the walk path
 of the VA, which are the level-0 entry for VA[47:39], the level-1 entry for VA[47:30] and the level-2 entry for
 VA[47:21].
 
@@ -273,11 +273,11 @@ register included, is marked whatever its context. Marked walks still answer the
 
 INV_BUSY is 1 from the INV_COMMAND write until the command is complete. A STATUS read that starts after the
 write's ``reg_ack`` shows INV_BUSY = 1 until the caches hold no entry that the command removes, no marked work
-remains in the core and every marked flit has left its port. Once INV_BUSY has fallen, no translation leaves the
+remains in the core and all marked flits have left their ports. Once INV_BUSY has fallen, no translation leaves the
 block whose descriptors or cached pointers for the invalidated context (or VA) were read before the command edge.
 Translations that leave before it falls may be of the old mapping.
 
-An invalidation by context scrubs every set of both pointer caches and takes about 700 core cycles, during which
+An invalidation by context scrubs all sets of both pointer caches and takes about 700 core cycles, during which
 lookups stall. An invalidation by address takes a few cycles. Completion also waits for marked flits, so it
 waits as long as a TLB receiver withholds its credit.
 
@@ -289,9 +289,9 @@ run while it is released. No port accepts a transfer while the logic behind it i
 ``tlb_req_credit``, ``tlb_rsp0_valid``, ``tlb_rsp1_valid``, ``axi_arvalid`` and ``axi_rready`` are 0, and a flit
 on ``tlb_req_valid`` is ignored. In cfg reset ``reg_ack`` is 0.
 
-A core reset alone drops every walk, waiter and queued response without an answer and resets the counters and
+A core reset alone drops all walks, waiters and queued responses without an answer and resets the counters and
 the core's copies of ENABLE and CACHE_ENABLE to 0. CTRL still reads the value last written. After the release the
-block writes every walk-cache tag word invalid in 256 core cycles, then sets INIT_DONE. ``tlb_req_credit`` stays 0
+block writes all walk-cache tag words invalid in 256 core cycles, then sets INIT_DONE. ``tlb_req_credit`` stays 0
 until INIT_DONE is set and ENABLE has been written to 1 again. An invalidation in progress ends with the reset,
 since the reset empties the caches, and INV_BUSY falls. Accesses that stay on the register side are answered during
 a core reset. An access that crosses to the core (a write to CTRL, INV_COMMAND or SNAPSHOT, or a counter read)
@@ -302,7 +302,7 @@ reset reaches the block after it.
 
 A cfg reset alone resets the register port's registers and leaves walks running. After the release, and before it
 answers any access, the register block sends CTRL = 0 to the core, so intake stops (CORE_ENABLED falls) and the
-walk caches are no longer used. If the core is in reset at that time, the transfer and every access wait until it
+walk caches are no longer used. If the core is in reset at that time, the transfer and all accesses wait until it
 is out. A crossing access cut by a cfg reset takes effect in full or not at all, and is not acknowledged. An
 invalidation that the core has taken runs to completion and shows in INV_BUSY. Counters and snapshots are kept.
 
@@ -314,7 +314,7 @@ Requests that meet
 ------------------
 
 The block never drops or duplicates an answer. Where the table says that an order is free, the testbench accepts
-every order.
+any order.
 
 =============================================== ================================================================
 Case                                            Outcome
@@ -350,7 +350,7 @@ CTRL written while an invalidation runs         Taken at once, and the invalidat
 two translations for one channel                The order within a channel and the choice of channel are free.
 a new miss and a full walk table or waiter bank The miss waits at the intake FIFO head. The credit falls when
                                                 the FIFO fills, and nothing is lost.
-R beats while the block is stalled              Every beat is accepted on arrival, whatever the state of the
+R beats while the block is stalled              Each beat is accepted on arrival, whatever the state of the
                                                 response channels.
 register access and a reset                     As stated under Resets.
 =============================================== ================================================================

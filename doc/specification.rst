@@ -60,7 +60,7 @@ Edge  Stage Work
 1     SEL   intake head, continuation, fill or scrub step selected
 2     RD    index sampled by the 16 walk-cache macros, level-0 compare
 3     CMP   tags compared beside each macro group, hit, way and pointer registered per level, key
-            pre-compared with every walk-table entry
+            pre-compared with all walk-table entries
 4     MRG   deepest-prefix select, join or allocate, entry flops written
 5     ISS   AR register loaded, with a new walk's first address bypassing the table word
 6           AR handshake at the port
@@ -88,18 +88,18 @@ when the queue is full. Table descriptors' attribute bits are not accumulated, a
 cached.
 
 The valid bits are in the macros' tag words, so they are undefined at power-up and survive a core reset alone.
-After ``core_rst_n`` is released the block writes every tag word invalid, which takes 256 cycles with the
+After ``core_rst_n`` is released the block writes all tag words invalid, which takes 256 cycles with the
 level-1 sets cleared in parallel, and only then raises INIT_DONE and allows ``tlb_req_credit``.
 
 Walk table and merge
 --------------------
 
 Each entry holds its walk's context, VA[47:12] and the level whose descriptor the walk is fetching. A new key is
-compared with every entry at four depths: context with VA[47:39], then VA[38:30], VA[29:21] and VA[20:12]. The
+compared with all entries at four depths: context with VA[47:39], then VA[38:30], VA[29:21] and VA[20:12]. The
 shared depth s with an entry is usable when s is at least the entry's level. If the deepest usable s exceeds c,
 the miss joins that walk as a waiter at depth s. Otherwise it allocates a free entry that starts at level c+1, or
 at level 0 from the table base when nothing is cached. Every miss is a waiter of some walk, the walk's own first
-miss included, so every translation leaves through the waiter banks.
+miss included, so all translations leave through the waiter banks.
 
 The table word of an entry, in the fakeregfile_64x64, holds the table address of the walk's current level and
 the two released-list heads. R-beat updates take its write port first, and allocation writes wait in a short
@@ -112,7 +112,7 @@ Lists and release
 Each walk has one waiter list in each bank. The live heads are flops beside the entry, so a join is one write of
 the new waiter record (its next pointer is the old head) and a head update at the MRG edge, and back-to-back joins
 to one walk need no bypass. A walk's joins alternate between the banks by a toggle flop in its entry and fall
-back to the other bank only when one is full, so every list drains at two translations per cycle. Bank b's
+back to the other bank only when one is full, so each release drains at two translations per cycle. Bank b's
 translations leave on response channel b.
 
 A waiter record has 64 bits: requester tag, VA[38:12], s, and the next pointer with its valid bit. The walk's
@@ -144,7 +144,7 @@ Nothing waits at MRG. A new miss leaves the intake FIFO for SEL only when both o
 - The entries in use, reserved and held, together with the ended walks whose drain is still queued, number fewer
   than the drain queue's depth, ``WALK_DEPTH`` + 8 (72 at a depth of 64).
 
-Otherwise it waits at the FIFO head while continuations and fills go ahead. The second condition gives every walk
+Otherwise it waits at the FIFO head while continuations and fills go ahead. The second condition gives each walk
 that can end a place in the drain queue, which holds each queued drain's final descriptor and heads. R beats are
 never refused, so a final beat that found the drain queue full would lose its waiters.
 
@@ -159,7 +159,7 @@ Invalidation
 
 The register side writes a command, and the core latches its fields and acknowledges the crossing at once.
 Completion shows in the INV_BUSY status bit, so a cfg reset cannot pair an old acknowledgement with a new command.
-A command takes effect at one core edge, the command edge. By context it scrubs every set of both pointer caches
+A command takes effect at one core edge, the command edge. By context it scrubs all sets of both pointer caches
 and the level-0 entries, which takes about 700 cycles while lookups stall. By address it clears the three entries
 that cover the VA.
 
@@ -167,8 +167,8 @@ At the command edge every walk, key between SEL and MRG, continuation and queued
 marked, for both kinds of command. Whatever marked work starts is marked too, marked work fills nothing, and fills
 of that context in the fill queue are dropped. Every flit already in a response queue or output register is
 marked as well, whatever its context, because a flit carries no context. A marked walk takes no new joins.
-INV_BUSY falls when the caches hold no matching entry, no marked work remains in the core and every marked flit
-has left its port. A translation held in
+INV_BUSY falls when the caches hold no matching entry, no marked work remains in the core and all marked flits
+have left their ports. A translation held in
 a response queue by a withheld credit therefore keeps the command busy until it has left.
 
 Reset
@@ -219,8 +219,8 @@ a request and acknowledge handshake through ``sync_2ff`` with the data held stab
 the same way from a snapshot. STATUS bits cross through ``sync_2ff``. No other signal crosses.
 
 ``core_rst_n`` and ``cfg_rst_n`` are active low, one for each domain. Each is asserted asynchronously and released
-through ``reset_sync`` in its own domain. Every other register uses the synchronized reset synchronously, so it
-maps to a scan flop, since ASAP7 scan flops have no asynchronous reset. Datapath registers that need no reset
+through ``reset_sync`` in its own domain. All other registers use the synchronized reset synchronously, so they
+map to scan flops, since ASAP7 scan flops have no asynchronous reset. Datapath registers that need no reset
 have none.
 
 The modes are ``func`` and ``scan``. In scan mode both clocks run at 10 ns and ``scan_en`` is 1.
@@ -234,8 +234,8 @@ after a first global placement. Chains 0 to 6 hold ``core_clk`` flops and chain 
 ``scan_in`` and ``scan_out`` on the south edge. Scan shift runs at 100 MHz.
 
 Clock gates are instantiated through ``clock_gate`` for each walk entry, each level-0 entry, each group of FIFO
-slots and the counters, with the group's write enable as the gate enable. ``scan_en`` drives every gate's test
-enable, so the gated flops shift in scan mode.
+slots and the counters, with the group's write enable as the gate enable. ``scan_en`` drives the test enable
+of all gates, so the gated flops shift in scan mode.
 
 Floorplan
 ---------
@@ -279,7 +279,7 @@ each pair's channel and halos. The level-1 stack is 68.8 um tall in the 84.7 um 
 Each arm registers its own compare results, so only hit, way and a 28-bit pointer per level cross the inside
 corner.
 
-The fakeram7 and fakeregfile macros have every signal pin on one side, on M4 (the west side in orientation R0).
+The fakeram7 and fakeregfile macros have all signal pins on one side, on M4 (the west side in orientation R0).
 Each macro is oriented so that this side faces the logic that uses it, with a halo around it and a pin channel in
 front of its pin side. The level-2 tag macro of each pair is mirrored to face its data macro.
 
@@ -331,11 +331,11 @@ every port, scan mode only   4.5 ns       4.5 ns        5.2 ns each way
 ============================ ============ ============= ==================================================
 
 The last column is the period less the port delay and the setup uncertainty. Port delays are taken from the mean
-clock arrival at the port registers, which sit beside their pins. Every port is driven by a BUFx2_ASAP7_75t_R and
+clock arrival at the port registers, which sit beside their pins. Each port is driven by a BUFx2_ASAP7_75t_R and
 loaded with 4 fF in every mode. The scan ports are budgeted only in scan mode.
 
 Cells and nets have 5% OCV, early and late. The macros have only a typical view, so they are derated by 10%
-early and late at every corner, and every figure that rests on them is an estimate. Their read data then arrives
+early and late at every corner, and figures that rest on them are estimates. Their read data then arrives
 218 ps x 1.1 = 240 ps after the clock, and their inputs need 50 ps x 1.1 = 55 ps of setup. That leaves about
 900 ps at CMP for the wire from the macros, the tag compare and the register, and is why the compare sits beside
 each macro group. The paths between the two clocks are bounded by a maximum delay of one ``core_clk`` period,
