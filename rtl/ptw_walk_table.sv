@@ -1,0 +1,350 @@
+module ptw_walk_table
+  import ptw_pkg::*;
+#(
+  parameter int WALK_DEPTH = 64,
+  localparam int IndexWidth = $clog2(WALK_DEPTH)
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
+
+  input  logic [CONTEXT_WIDTH-1:0] rd_context,
+  input  logic [VA_WIDTH-1:0]      rd_va,
+
+  input  logic                     cmp_key,
+  input  logic                     cmp_continuation,
+  input  logic [CONTEXT_WIDTH-1:0] cmp_context,
+  input  logic [VA_WIDTH-1:0]      cmp_va,
+  input  logic [TAG_WIDTH-1:0]     cmp_tag,
+  input  logic [1:0]               cmp_start_level,
+  input  logic                     cmp_marked,
+  input  logic                     cmp_bank,
+  input  logic [SLOT_WIDTH-1:0]    cmp_slot,
+
+  input  logic [1:0]               slot_candidate_valid,
+  input  logic [SLOT_WIDTH-1:0]    slot_candidate [2],
+
+  output logic                     mrg_join,
+  output logic                     mrg_allocate,
+  output logic [IndexWidth-1:0]    mrg_entry,
+  output logic [1:0]               mrg_depth,
+  output logic                     mrg_bank,
+  output logic [SLOT_WIDTH-1:0]    mrg_slot,
+  output waiter_t                  mrg_record,
+
+  input  logic                     beat_update,
+  input  logic [IndexWidth-1:0]    beat_walk,
+  input  logic                     beat_final,
+  input  logic [1:0]               beat_next_level,
+  output logic [1:0]               beat_head_valid,
+  output logic [SLOT_WIDTH-1:0]    beat_head [2],
+
+  input  logic [IndexWidth-1:0]    beat_read_walk,
+  output logic [1:0]               beat_read_level,
+  output logic                     beat_read_marked,
+  output logic [CONTEXT_WIDTH-1:0] beat_read_context,
+  output logic [VA_WIDTH-1:0]      beat_read_va,
+
+  input  logic [IndexWidth-1:0]    drain_read_walk,
+  output logic [VA_WIDTH-1:0]      drain_read_va,
+
+  input  logic [1:0]               pushback_write,
+  input  logic [IndexWidth-1:0]    pushback_walk [2],
+  input  logic [SLOT_WIDTH-1:0]    pushback_slot [2],
+  output logic [1:0]               pushback_head_valid,
+  output logic [SLOT_WIDTH-1:0]    pushback_head [2],
+
+  input  logic                     mark_valid,
+  input  logic [CONTEXT_WIDTH-1:0] mark_context,
+  output logic                     marked_any
+);
+
+  // entries
+  logic [WALK_DEPTH-1:0]    active;
+  logic [WALK_DEPTH-1:0]    marked;
+  logic [WALK_DEPTH-1:0]    toggle;
+  logic [1:0]               level [WALK_DEPTH];
+  logic [CONTEXT_WIDTH-1:0] entry_context [WALK_DEPTH];
+  logic [VA_WIDTH-1:0]      entry_va [WALK_DEPTH];
+  logic [1:0]               head_valid [WALK_DEPTH];
+  logic [SLOT_WIDTH-1:0]    head [WALK_DEPTH][2];
+
+  // pre-compare of the key at CMP
+  logic [WALK_DEPTH-1:0] cmp_match [4];
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < WALK_DEPTH; e++) begin
+      logic shared0;
+      logic shared1;
+      logic shared2;
+      logic shared3;
+      shared0 = (entry_context[e] == rd_context) && (entry_va[e][35:27] == rd_va[35:27]);
+      shared1 = entry_va[e][26:18] == rd_va[26:18];
+      shared2 = entry_va[e][17:9] == rd_va[17:9];
+      shared3 = entry_va[e][8:0] == rd_va[8:0];
+      cmp_match[0][e] <= shared0;
+      cmp_match[1][e] <= shared0 && shared1;
+      cmp_match[2][e] <= shared0 && shared1 && shared2;
+      cmp_match[3][e] <= shared0 && shared1 && shared2 && shared3;
+    end
+  end
+
+  // entry written at the previous edge, which the pre-compare did not see
+  logic                     last_valid;
+  logic [WALK_DEPTH-1:0]    last_entry;
+  logic [CONTEXT_WIDTH-1:0] last_context;
+  logic [VA_WIDTH-1:0]      last_va;
+  logic [3:0]               last_shared;
+
+  assign last_shared[0] = last_valid && (last_context == cmp_context) && (last_va[35:27] == cmp_va[35:27]);
+  assign last_shared[1] = last_shared[0] && (last_va[26:18] == cmp_va[26:18]);
+  assign last_shared[2] = last_shared[1] && (last_va[17:9] == cmp_va[17:9]);
+  assign last_shared[3] = last_shared[2] && (last_va[8:0] == cmp_va[8:0]);
+
+  // deepest usable shared depth
+  logic [WALK_DEPTH-1:0] usable [4];
+  logic [3:0]            found;
+  logic [1:0]            deepest;
+  logic [WALK_DEPTH-1:0] chosen;
+  logic [WALK_DEPTH-1:0] pick;
+
+  always_comb begin
+    for (int d = 0; d < 4; d++) begin
+      for (int e = 0; e < WALK_DEPTH; e++) begin
+        logic shared;
+        shared = last_entry[e] ? last_shared[d] : cmp_match[d][e];
+        usable[d][e] = shared && active[e] && !marked[e] && (level[e] <= 2'(d));
+      end
+      found[d] = |usable[d];
+    end
+  end
+
+  always_comb begin
+    if (found[3]) begin
+      deepest = 2'd3;
+      chosen = usable[3];
+    end else if (found[2]) begin
+      deepest = 2'd2;
+      chosen = usable[2];
+    end else if (found[1]) begin
+      deepest = 2'd1;
+      chosen = usable[1];
+    end else begin
+      deepest = 2'd0;
+      chosen = usable[0];
+    end
+  end
+
+  // lowest index among the chosen
+  assign pick = chosen & (~chosen + 1'b1);
+
+  // free entry, computed one edge ahead
+  logic [WALK_DEPTH-1:0] free_entry;
+  logic [WALK_DEPTH-1:0] free_next;
+  logic [WALK_DEPTH-1:0] free_pool;
+
+  assign free_pool = mrg_allocate ? (~active & ~free_entry) : ~active;
+  assign free_next = free_pool & (~free_pool + 1'b1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_entry <= '0;
+    end else begin
+      free_entry <= free_next;
+    end
+  end
+
+  // join or allocate
+  logic                  any_usable;
+  logic [IndexWidth-1:0] pick_index;
+  logic [IndexWidth-1:0] free_index;
+  logic                  pick_toggle;
+  logic [1:0]            pick_head_valid;
+  logic [SLOT_WIDTH-1:0] pick_head [2];
+  logic                  preferred_bank;
+  logic                  allocate_toggle;
+
+  always_comb begin
+    pick_index = '0;
+    free_index = '0;
+    pick_toggle = 1'b0;
+    pick_head_valid = '0;
+    pick_head[0] = '0;
+    pick_head[1] = '0;
+    for (int e = 0; e < WALK_DEPTH; e++) begin
+      if (pick[e]) begin
+        pick_index = pick_index | IndexWidth'(e);
+      end
+      if (free_entry[e]) begin
+        free_index = free_index | IndexWidth'(e);
+      end
+      pick_toggle = pick_toggle | (toggle[e] & pick[e]);
+      pick_head_valid = pick_head_valid | (head_valid[e] & {2{pick[e]}});
+      pick_head[0] = pick_head[0] | (head[e][0] & {SLOT_WIDTH{pick[e]}});
+      pick_head[1] = pick_head[1] | (head[e][1] & {SLOT_WIDTH{pick[e]}});
+    end
+  end
+
+  assign any_usable = |found;
+  assign mrg_join = cmp_key && any_usable && (deepest >= cmp_start_level);
+  assign mrg_allocate = cmp_key && !mrg_join;
+  assign mrg_entry = mrg_join ? pick_index : free_index;
+  assign mrg_depth = mrg_join ? deepest : 2'd3;
+
+  // joins alternate between the banks, falling back when one is full
+  assign preferred_bank = mrg_join ? pick_toggle : allocate_toggle;
+
+  always_comb begin
+    if (cmp_continuation) begin
+      mrg_bank = cmp_bank;
+      mrg_slot = cmp_slot;
+    end else if (slot_candidate_valid[preferred_bank]) begin
+      mrg_bank = preferred_bank;
+      mrg_slot = slot_candidate[preferred_bank];
+    end else begin
+      mrg_bank = !preferred_bank;
+      mrg_slot = slot_candidate[!preferred_bank];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      allocate_toggle <= 1'b0;
+    end else if (mrg_allocate && !cmp_continuation) begin
+      allocate_toggle <= !allocate_toggle;
+    end
+  end
+
+  assign mrg_record.tag = cmp_tag;
+  assign mrg_record.va = cmp_va[26:0];
+  assign mrg_record.depth = mrg_depth;
+  assign mrg_record.next_valid = mrg_join && pick_head_valid[mrg_bank];
+  assign mrg_record.next = pick_head[mrg_bank];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_valid <= 1'b0;
+      last_entry <= '0;
+    end else begin
+      last_valid <= mrg_allocate;
+      last_entry <= mrg_allocate ? free_entry : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    last_context <= cmp_context;
+    last_va <= cmp_va;
+  end
+
+  // detach at a descriptor edge; a join at that same edge belongs to the detached list
+  logic [1:0]            beat_join;
+  logic [1:0]            beat_live_valid;
+  logic [SLOT_WIDTH-1:0] beat_live [2];
+
+  always_comb begin
+    beat_live_valid = head_valid[beat_walk];
+    beat_live[0] = head[beat_walk][0];
+    beat_live[1] = head[beat_walk][1];
+    for (int b = 0; b < 2; b++) begin
+      beat_join[b] = mrg_join && pick[beat_walk] && (mrg_bank == 1'(b));
+      beat_head_valid[b] = beat_join[b] || beat_live_valid[b];
+      beat_head[b] = beat_join[b] ? mrg_slot : beat_live[b];
+    end
+  end
+
+  // entry reads
+  assign beat_read_level = level[beat_read_walk];
+  assign beat_read_marked = marked[beat_read_walk];
+  assign beat_read_context = entry_context[beat_read_walk];
+  assign beat_read_va = entry_va[beat_read_walk];
+  assign drain_read_va = entry_va[drain_read_walk];
+
+  for (genvar b = 0; b < 2; b++) begin : g_pushback_read
+    assign pushback_head_valid[b] = head_valid[pushback_walk[b]][b];
+    assign pushback_head[b] = head[pushback_walk[b]][b];
+  end
+
+  // entry updates
+  for (genvar e = 0; e < WALK_DEPTH; e++) begin : g_entry
+    logic allocated;
+    logic joined;
+    logic beat;
+    logic marking;
+    logic key_clk;
+
+    assign allocated = mrg_allocate && free_entry[e];
+    assign joined = mrg_join && pick[e];
+    assign beat = beat_update && (beat_walk == IndexWidth'(e));
+    assign marking = mark_valid && active[e] && (entry_context[e] == mark_context);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        active[e] <= 1'b0;
+        marked[e] <= 1'b0;
+      end else if (allocated) begin
+        active[e] <= 1'b1;
+        marked[e] <= cmp_marked;
+      end else if (beat && beat_final) begin
+        active[e] <= 1'b0;
+        marked[e] <= 1'b0;
+      end else if (marking) begin
+        marked[e] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head_valid[e] <= '0;
+        toggle[e] <= 1'b0;
+        level[e] <= '0;
+      end else if (allocated) begin
+        head_valid[e] <= mrg_bank ? 2'b10 : 2'b01;
+        toggle[e] <= !mrg_bank;
+        level[e] <= cmp_start_level;
+      end else if (beat) begin
+        head_valid[e] <= '0;
+        level[e] <= beat_next_level;
+      end else begin
+        if (joined) begin
+          toggle[e] <= !mrg_bank;
+        end
+        for (int b = 0; b < 2; b++) begin
+          if ((joined && (mrg_bank == 1'(b))) || (pushback_write[b] && (pushback_walk[b] == IndexWidth'(e)))) begin
+            head_valid[e][b] <= 1'b1;
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int b = 0; b < 2; b++) begin
+        if ((allocated || joined) && (mrg_bank == 1'(b))) begin
+          head[e][b] <= mrg_slot;
+        end else if (pushback_write[b] && (pushback_walk[b] == IndexWidth'(e))) begin
+          head[e][b] <= pushback_slot[b];
+        end
+      end
+    end
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (allocated),
+      .test_enable (scan_en),
+      .gated_clk   (key_clk)
+    );
+
+    logic [CONTEXT_WIDTH-1:0] key_context;
+    logic [VA_WIDTH-1:0]      key_va;
+
+    always_ff @(posedge key_clk) begin
+      key_context <= cmp_context;
+      key_va      <= cmp_va;
+    end
+
+    assign entry_context[e] = key_context;
+    assign entry_va[e] = key_va;
+  end
+
+  assign marked_any = |(active & marked);
+
+endmodule
