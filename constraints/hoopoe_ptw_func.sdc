@@ -1,0 +1,77 @@
+source /opt/signoff/sdc.tcl
+
+# clocks
+create_clock -name core_clk -period 1176.47 [get_ports core_clk]
+create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
+set_clock_uncertainty -setup 35 [get_clocks core_clk]
+set_clock_uncertainty -setup 300 [get_clocks cfg_clk]
+set_clock_uncertainty -hold 8 [get_clocks {core_clk cfg_clk}]
+
+# functional mode holds scan shift off
+set_case_analysis 0 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the macros have a typical view only, so they take twice the derate of the cells
+set macro_cells [get_lib_cells {*/fakeram7_* */fakeregfile_*}]
+set_timing_derate -early 0.90 -cell_delay $macro_cells
+set_timing_derate -late 1.10 -cell_delay $macro_cells
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# core_clk: TLB request and response channels
+set tlb_inputs [get_ports {tlb_req_valid tlb_req_flit[*] tlb_rsp0_credit tlb_rsp1_credit}]
+set tlb_outputs [get_ports {tlb_req_credit tlb_rsp0_valid tlb_rsp0_flit[*] tlb_rsp1_valid tlb_rsp1_flit[*]}]
+set_input_delay {*}[at_mean_arrival core_clk] -max 590 $tlb_inputs
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 $tlb_inputs
+set_output_delay {*}[at_mean_arrival core_clk] -max 530 $tlb_outputs
+set_output_delay {*}[at_mean_arrival core_clk] -min 0 $tlb_outputs
+
+# core_clk: AXI read port
+set axi_inputs [get_ports {axi_arready axi_rvalid axi_rid[*] axi_rdata[*] axi_rresp[*] axi_rlast}]
+set axi_outputs [get_ports {axi_arvalid axi_arid[*] axi_araddr[*] axi_rready}]
+set_input_delay {*}[at_mean_arrival core_clk] -max 470 $axi_inputs
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 $axi_inputs
+set_output_delay {*}[at_mean_arrival core_clk] -max 470 $axi_outputs
+set_output_delay {*}[at_mean_arrival core_clk] -min 0 $axi_outputs
+
+# cfg_clk: register port
+set reg_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay {*}[at_mean_arrival cfg_clk] -max 4500 $reg_inputs
+set_input_delay {*}[at_mean_arrival cfg_clk] -min 0 $reg_inputs
+set_output_delay {*}[at_mean_arrival cfg_clk] -max 4500 $reg_outputs
+set_output_delay {*}[at_mean_arrival cfg_clk] -min 0 $reg_outputs
+
+# resets
+# Both resets are asserted asynchronously and released through a two-flop synchronizer, so only their spread
+# over the synchronizer's clear pins is bounded, to one period of the domain's clock.
+set_max_delay 1176.47 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports cfg_rst_n]
+set_false_path -hold -from [get_ports cfg_rst_n]
+
+# scan ports
+# The chains carry data only in shift mode, whose constraints give them their budget. Here each port is timed
+# against its chain's clock with no outside delay, so that every chain end stays a checked endpoint.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}[at_mean_arrival core_clk] 0 $core_scan_inputs
+set_output_delay {*}[at_mean_arrival core_clk] 0 $core_scan_outputs
+set_input_delay {*}[at_mean_arrival cfg_clk] 0 [get_ports {scan_in[7]}]
+set_output_delay {*}[at_mean_arrival cfg_clk] 0 [get_ports {scan_out[7]}]
+
+# crossings between core_clk and cfg_clk
+# Commands, enables and counter snapshots cross with their data held stable behind a synchronized handshake, and
+# status bits cross through two-flop synchronizers. Each crossing is bounded to one core_clk period, which keeps
+# the bits of a word within the synchronizer's one-cycle window, and has no hold check between the two clocks.
+set_max_delay 1176.47 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_max_delay 1176.47 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]

@@ -1,0 +1,62 @@
+source /opt/signoff/sdc.tcl
+
+# clocks
+# Shift runs both clocks at 10 ns. The domains stay asynchronous, since each chain keeps to one clock.
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
+set_clock_uncertainty -setup 300 [get_clocks {core_clk cfg_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {core_clk cfg_clk}]
+
+# shift mode holds scan_en high for the whole test
+set_case_analysis 1 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the macros have a typical view only, so they take twice the derate of the cells
+set macro_cells [get_lib_cells {*/fakeram7_* */fakeregfile_*}]
+set_timing_derate -early 0.90 -cell_delay $macro_cells
+set_timing_derate -late 1.10 -cell_delay $macro_cells
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# core_clk: chains 0 to 6, TLB channels and AXI read port
+set core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+  tlb_req_valid tlb_req_flit[*] tlb_rsp0_credit tlb_rsp1_credit
+  axi_arready axi_rvalid axi_rid[*] axi_rdata[*] axi_rresp[*] axi_rlast}]
+set core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+  tlb_req_credit tlb_rsp0_valid tlb_rsp0_flit[*] tlb_rsp1_valid tlb_rsp1_flit[*]
+  axi_arvalid axi_arid[*] axi_araddr[*] axi_rready}]
+set_input_delay {*}[at_mean_arrival core_clk] -max 4500 $core_inputs
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 $core_inputs
+set_output_delay {*}[at_mean_arrival core_clk] -max 4500 $core_outputs
+set_output_delay {*}[at_mean_arrival core_clk] -min 0 $core_outputs
+
+# cfg_clk: chain 7 and register port
+set cfg_inputs [get_ports {scan_in[7] reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set cfg_outputs [get_ports {scan_out[7] reg_ack reg_rdata[*]}]
+set_input_delay {*}[at_mean_arrival cfg_clk] -max 4500 $cfg_inputs
+set_input_delay {*}[at_mean_arrival cfg_clk] -min 0 $cfg_inputs
+set_output_delay {*}[at_mean_arrival cfg_clk] -max 4500 $cfg_outputs
+set_output_delay {*}[at_mean_arrival cfg_clk] -min 0 $cfg_outputs
+
+# resets
+# Both resets are asserted asynchronously and released through a two-flop synchronizer, so only their spread
+# over the synchronizer's clear pins is bounded, to one shift period.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports cfg_rst_n]
+set_false_path -hold -from [get_ports cfg_rst_n]
+
+# crossings between core_clk and cfg_clk
+# No chain crosses between the clocks, and the functional crossings carry no shift data. They keep a bound of
+# one shift period and have no hold check between the two clocks.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]

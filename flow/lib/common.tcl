@@ -1,0 +1,128 @@
+set block_name $::env(BLOCK)
+set build $::env(BUILD)
+source $::env(KIT_TCL)
+source flow/$block_name/setup.tcl
+file mkdir $build/reports
+
+proc read_views {} {
+  global kit block
+  read_lef $kit(tech_lef)
+  foreach lef [concat $kit(cell_lef) $kit(macro_lef)] {
+    read_lef $lef
+  }
+  foreach flavour $block(flavours) {
+    read_liberty $kit(lib,$block(corner),$flavour)
+  }
+  foreach lib $kit(macro_lib) {
+    read_liberty $lib
+  }
+}
+
+proc read_constraints {} {
+  global kit block
+  read_sdc $block(sdc)
+  source $kit(set_rc)
+
+  # the kit gives M8 and M9 no resistance, which stops the drop analysis
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+proc load_stage {stage} {
+  global build block
+  read_views
+  read_db $build/$stage.odb
+  read_constraints
+  set_routing_layers -signal $block(signal_layers) -clock $block(clock_layers)
+}
+
+proc save_stage {stage} {
+  global build
+  write_db $build/$stage.odb
+  write_def $build/$stage.def
+  write_verilog $build/$stage.v
+}
+
+proc report_stage {stage} {
+  global build
+  estimate_parasitics -placement
+  report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $build/reports/$stage.setup.rpt
+  report_checks -path_delay min -group_path_count 5 -digits 1 > $build/reports/$stage.hold.rpt
+  report_tns -digits 1 > $build/reports/$stage.summary.rpt
+  report_wns -digits 1 >> $build/reports/$stage.summary.rpt
+  report_worst_slack -min -digits 1 >> $build/reports/$stage.summary.rpt
+  report_design_area >> $build/reports/$stage.summary.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/$stage.limits.rpt
+  puts "[string totitle $stage]: wns [format %.1f [sta::worst_slack -max]] tns [format %.1f [sta::total_negative_slack -max]]\
+    hold [format %.1f [sta::worst_slack -min]]"
+}
+
+# Fails the stage on any gap in the constraints: unclocked registers, unconstrained endpoints, loops and
+# clocks without a master.
+proc check_constraints {stage} {
+  global build
+  set report $build/reports/$stage.check_setup.rpt
+  check_setup -verbose -no_clock -unconstrained_endpoints -loops -generated_clocks > $report
+  set stream [open $report]
+  set text [string trim [read $stream]]
+  close $stream
+  if {$text ne ""} {
+    puts $text
+    error "$stage: the constraints leave gaps, see $report"
+  }
+}
+
+# floorplan queries
+
+proc microns {value} {
+  expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}
+}
+
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
+}
+
+proc macro_width {inst} {
+  microns [[$inst getMaster] getWidth]
+}
+
+proc macro_height {inst} {
+  microns [[$inst getMaster] getHeight]
+}
+
+# Puts a macro's lower-left corner on the row and site grid at or below the given point.
+proc place_on_grid {inst x y orientation} {
+  set core [[ord::get_db_block] getCoreArea]
+  set x0 [microns [$core xMin]]
+  set y0 [microns [$core yMin]]
+  set x [expr {$x0 + floor(($x - $x0) / 0.054 + 1e-6) * 0.054}]
+  set y [expr {$y0 + floor(($y - $y0) / 0.27 + 1e-6) * 0.27}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+# Standard-cell area with every flop that will be swapped counted as its scan twin, and macro area.
+proc design_areas {} {
+  set cells 0.0
+  set macros 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set twin [scan_twin $master]
+    if {$twin ne "NULL"} {
+      set master $twin
+    }
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } else {
+      set cells [expr {$cells + $area}]
+    }
+  }
+  list $cells $macros
+}

@@ -1,0 +1,17 @@
+source flow/lib/common.tcl
+source flow/lib/scan.tcl
+
+read_views
+read_verilog $::env(NETLIST)
+link_design $block(top)
+read_constraints
+check_constraints synthesis
+
+source flow/$block_name/floorplan.tcl
+
+swap_scan_flops
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage floorplan

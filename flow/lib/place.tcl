@@ -1,0 +1,31 @@
+source flow/lib/common.tcl
+source flow/lib/scan.tcl
+
+load_stage floorplan
+
+# first placement, then the chains by location
+global_placement -density $block(density) -skip_io
+stitch_scan_chains $block(chains)
+global_connect
+
+global_placement -timing_driven -density $block(density)
+save_stage global_place
+report_stage global_place
+
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_R/L
+repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_R/H
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
+save_stage repaired
+report_stage repaired
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_constraints placed
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+save_stage placed
+report_stage placed
