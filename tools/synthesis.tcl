@@ -1,0 +1,26 @@
+set out $::env(SYNTH_OUT)
+source $::env(KIT_TCL)
+set_thread_count $::env(THREADS)
+
+# slow corner, LVT and RVT
+read_liberty $kit(lib,SS,LVT) $kit(lib,SS,RVT) {*}$kit(macro_lib)
+read_lef -tech $kit(tech_lef)
+read_lef -library {*}$kit(cell_lef) {*}$kit(macro_lef)
+
+# Only the DFFHQN flops have a scan twin (SDFH), which the layout swaps in. Negative-edge flops, DFFHQx4 and
+# the scan cells themselves stay out of the netlist.
+set_dont_use {DFFHQx4_* DFFLQ* SDF* ICGx*DC_*}
+
+# registers stay as written, so the netlist pairs with the RTL register by register
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_rtl -top hoopoe_ptw -parameter WALK_DEPTH=$::env(WALK_DEPTH) {*}$::env(RTL_FILES)
+read_sdc -read_dir /opt/signoff $::env(SDC)
+
+synthesize -stages $out/stages
+report_results
+report_cell_usage > $out/cells.rpt
+report_checks -path_count 20 > $out/paths.rpt
+write_netlist $out/hoopoe_ptw.v
