@@ -24,52 +24,60 @@ module ptw_intake (
   localparam int Places = Depth + 1;
   localparam int Room = 3;
 
-  // input register beside the pins
-  logic        in_valid;
-  logic [95:0] in_flit;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      in_valid <= 1'b0;
-    end else begin
-      in_valid <= tlb_req_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    in_flit <= tlb_req_flit;
-  end
-
-  assign event_miss = in_valid;
-
-  // fifo behind the input register
+  // input register beside the pins, then the fifo
   logic [Depth-1:0][95:0] slot;
   logic [2:0]             read_pointer;
   logic [2:0]             write_pointer;
   logic [3:0]             count;
   logic                   fifo_empty;
+  logic                   fifo_full;
+  logic                   in_valid;
+  logic [95:0]            in_flit;
   logic                   take;
   logic                   push;
   logic                   pop;
+  logic                   in_hold;
   logic [3:0]             count_next;
 
   assign fifo_empty = (count == 4'd0);
+  assign fifo_full = (count == 4'(Depth));
   assign take = miss_valid && miss_ready;
   assign pop = take && !fifo_empty;
-  assign push = in_valid && !(take && fifo_empty);
+  assign push = in_valid && !(take && fifo_empty) && (!fifo_full || pop);
   assign count_next = count + {3'd0, push} - {3'd0, pop};
+
+  // the input register keeps its flit only while the fifo is full, and the credit
+  // rule then guarantees that no flit arrives
+  assign in_hold = in_valid && fifo_full && !pop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      in_valid      <= 1'b0;
       read_pointer  <= 3'd0;
       write_pointer <= 3'd0;
       count         <= 4'd0;
     end else begin
+      in_valid      <= in_hold || tlb_req_valid;
       read_pointer  <= read_pointer + {2'd0, pop};
       write_pointer <= write_pointer + {2'd0, push};
       count         <= count_next;
     end
   end
+
+  logic in_clk;
+
+  clock_gate u_in_gate (
+    .clk         (clk),
+    .enable      (tlb_req_valid && !in_hold),
+    .test_enable (scan_en),
+    .gated_clk   (in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
+    in_flit <= tlb_req_flit;
+  end
+
+  assign event_miss = in_valid && !in_hold;
 
   // slots gated one by one, written only on a push
   for (genvar i = 0; i < Depth; i++) begin : g_slot
@@ -103,7 +111,7 @@ module ptw_intake (
   // credit while at least three places are free after this edge
   logic [3:0] held_next;
 
-  assign held_next = count_next + {3'd0, tlb_req_valid};
+  assign held_next = count_next + {3'd0, in_hold || tlb_req_valid};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
