@@ -1,4 +1,6 @@
-module ptw_intake (
+module ptw_intake
+  import ptw_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -103,10 +105,10 @@ module ptw_intake (
 
   assign miss_valid = in_valid || !fifo_empty;
   assign head = fifo_empty ? in_flit : slot[read_pointer];
-  assign miss_context = head[95:88];
-  assign miss_va = head[87:52];
-  assign miss_base = head[51:24];
-  assign miss_tag = head[23:0];
+  assign miss_context = head[REQUEST_CONTEXT_LSB +: CONTEXT_WIDTH];
+  assign miss_va = head[REQUEST_VA_LSB +: VA_WIDTH];
+  assign miss_base = head[REQUEST_BASE_LSB +: PA_WIDTH];
+  assign miss_tag = head[REQUEST_TAG_LSB +: TAG_WIDTH];
 
   // credit while at least three places are free after this edge
   logic [3:0] held_next;

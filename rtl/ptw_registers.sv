@@ -1,4 +1,6 @@
-module ptw_registers (
+module ptw_registers
+  import ptw_pkg::*;
+(
   input  logic             clk,
   input  logic             rst_n,
 
@@ -69,7 +71,7 @@ module ptw_registers (
 
   assign access = (state == Idle) && reg_req;
   assign counter_address = (reg_addr[1:0] == 2'd0) && (reg_addr >= AddressCounters) && (reg_addr[7:2] < 6'(8 + Snapshots));
-  assign command_kind = (reg_wdata[1:0] == 2'd1) || (reg_wdata[1:0] == 2'd2);
+  assign command_kind = (reg_wdata[1:0] == COMMAND_CONTEXT) || (reg_wdata[1:0] == COMMAND_ADDRESS);
   assign snapshot_index = 4'(reg_addr[7:2] - 6'd8);
 
   logic write_control;

@@ -1,4 +1,6 @@
-module ptw_response (
+module ptw_response
+  import ptw_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
 
@@ -19,7 +21,6 @@ module ptw_response (
 );
 
   localparam int Depth = 4;
-  localparam int FaultBit = 39;
 
   // credit registered beside the pin
   logic credit;
@@ -108,6 +109,6 @@ module ptw_response (
 
   // events
   assign event_translation = tlb_rsp_valid;
-  assign event_fault = tlb_rsp_valid && tlb_rsp_flit[FaultBit];
+  assign event_fault = tlb_rsp_valid && tlb_rsp_flit[RESPONSE_FAULT_BIT];
 
 endmodule
