@@ -116,15 +116,15 @@ module ptw_command_sync (
   // withdrawn by a register-side reset is never answered
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= Idle;
-      owed  <= 1'b0;
+      state             <= Idle;
+      owed              <= 1'b0;
+      cross_acknowledge <= 1'b0;
     end else begin
-      state <= state_next;
-      owed  <= capture || (owed && request_synced);
+      state             <= state_next;
+      owed              <= capture || (owed && request_synced);
+      cross_acknowledge <= (state_next == Acknowledged);
     end
   end
-
-  assign cross_acknowledge = (state == Acknowledged);
 
   // enables
   always_ff @(posedge clk) begin
