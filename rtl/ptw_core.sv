@@ -59,10 +59,6 @@ module ptw_core
   assign command_take = command_valid && command_ready;
   assign mark_valid = command_take && ((command_op == COMMAND_CONTEXT) || (command_op == COMMAND_ADDRESS));
 
-  function automatic logic marking(input logic [CONTEXT_WIDTH-1:0] work_context);
-    marking = mark_valid && (work_context == command_context);
-  endfunction
-
   // pipeline registers
   op_t                      sel_op;
   logic [CONTEXT_WIDTH-1:0] sel_context;
@@ -127,12 +123,9 @@ module ptw_core
     .count        (),
     .any_marked   (fill_marked_any),
     .mark_valid   (mark_valid),
-    .mark_context (mark_context_value)
+    .mark_context (command_context)
   );
 
-  logic [CONTEXT_WIDTH-1:0] mark_context_value;
-
-  assign mark_context_value = command_context;
   assign event_fill_dropped = fill_push && fill_full;
 
   // scrub of both pointer caches
@@ -244,9 +237,9 @@ module ptw_core
     if (!rst_n) begin
       sel_marked <= 1'b0;
     end else if (continuation_select) begin
-      sel_marked <= continuation_marked[continuation_bank] || marking(continuation[continuation_bank].context_slot);
+      sel_marked <= continuation_marked[continuation_bank] || (mark_valid && (continuation[continuation_bank].context_slot == command_context));
     end else begin
-      sel_marked <= miss_take && marking(miss_context);
+      sel_marked <= miss_take && (mark_valid && (miss_context == command_context));
     end
   end
 
@@ -281,19 +274,29 @@ module ptw_core
   logic                     fill_write;
   logic [1:0]               fill_write_level;
   logic [CONTEXT_WIDTH-1:0] fill_write_context;
-  logic [VA_WIDTH-1:0]      fill_write_va;
+  logic [26:0]              fill_write_prefix;
 
-  function automatic logic fill_overtakes(input logic [CONTEXT_WIDTH-1:0] key_context, input logic [VA_WIDTH-1:0] key_va);
+  function automatic logic fill_overtakes(input logic write, input logic [1:0] level,
+                                          input logic [CONTEXT_WIDTH-1:0] write_context, input logic [26:0] write_prefix,
+                                          input logic [CONTEXT_WIDTH-1:0] key_context, input logic [26:0] key_prefix);
     logic same;
-    same = fill_write && (fill_write_context == key_context) && (fill_write_va[35:27] == key_va[35:27]);
-    if (fill_write_level >= 2'd1) begin
-      same = same && (fill_write_va[26:18] == key_va[26:18]);
+    same = write && (write_context == key_context) && (write_prefix[26:18] == key_prefix[26:18]);
+    if (level >= 2'd1) begin
+      same = same && (write_prefix[17:9] == key_prefix[17:9]);
     end
-    if (fill_write_level >= 2'd2) begin
-      same = same && (fill_write_va[17:9] == key_va[17:9]);
+    if (level >= 2'd2) begin
+      same = same && (write_prefix[8:0] == key_prefix[8:0]);
     end
     fill_overtakes = same;
   endfunction
+
+  logic rd_overtaken;
+  logic cmp_overtaken;
+
+  assign rd_overtaken = fill_overtakes(fill_write, fill_write_level, fill_write_context, fill_write_prefix,
+                                       rd_context, rd_va[35:9]);
+  assign cmp_overtaken = fill_overtakes(fill_write, fill_write_level, fill_write_context, fill_write_prefix,
+                                        cmp_context, cmp_va[35:9]);
 
   // RD and CMP registers
   always_ff @(posedge clk) begin
@@ -307,10 +310,10 @@ module ptw_core
     end else begin
       rd_op <= sel_op;
       cmp_op <= rd_op;
-      rd_marked <= sel_marked || marking(sel_context);
-      cmp_marked <= rd_marked || marking(rd_context);
+      rd_marked <= sel_marked || (mark_valid && (sel_context == command_context));
+      cmp_marked <= rd_marked || (mark_valid && (rd_context == command_context));
       rd_stale <= 1'b0;
-      cmp_stale <= rd_stale || fill_overtakes(rd_context, rd_va);
+      cmp_stale <= rd_stale || rd_overtaken;
     end
   end
 
@@ -354,7 +357,7 @@ module ptw_core
     .command_take       (command_take),
     .command_op         (command_op),
     .command_context    (command_context),
-    .command_va         (command_va),
+    .command_va_top     (command_va[35:27]),
     .cmp_level0_hit     (cmp_level0_hit),
     .cmp_level0_pointer (cmp_level0_pointer),
     .cmp_level1_hit     (cmp_level1_hit),
@@ -364,7 +367,7 @@ module ptw_core
     .fill_write         (fill_write),
     .fill_write_level   (fill_write_level),
     .fill_write_context (fill_write_context),
-    .fill_write_va      (fill_write_va)
+    .fill_write_prefix  (fill_write_prefix)
   );
 
   // MRG: start level and pointer, the deepest of the key's own and the caches'
@@ -375,7 +378,7 @@ module ptw_core
   logic [PA_WIDTH-1:0]   start_pointer;
   logic                  mrg_join;
   logic                  mrg_allocate;
-  logic [IndexWidth-1:0] mrg_entry;
+  logic [IndexWidth-1:0] allocate_index;
   logic [1:0]            mrg_depth;
   logic                  mrg_bank;
   logic [SLOT_WIDTH-1:0] mrg_slot;
@@ -383,7 +386,7 @@ module ptw_core
 
   assign cmp_key = (cmp_op == OP_MISS) || (cmp_op == OP_CONTINUATION);
   assign cmp_continuation = (cmp_op == OP_CONTINUATION);
-  assign mrg_marked = cmp_marked || marking(cmp_context);
+  assign mrg_marked = cmp_marked || (mark_valid && (cmp_context == command_context));
 
   always_comb begin
     if (cmp_level2_hit) begin
@@ -442,7 +445,7 @@ module ptw_core
     .slot_candidate       (slot_candidate),
     .mrg_join             (mrg_join),
     .mrg_allocate         (mrg_allocate),
-    .mrg_entry            (mrg_entry),
+    .allocate_index       (allocate_index),
     .mrg_depth            (mrg_depth),
     .mrg_bank             (mrg_bank),
     .mrg_slot             (mrg_slot),
@@ -485,7 +488,7 @@ module ptw_core
     .scan_en           (scan_en),
     .cache_enable      (cache_enable),
     .allocate_valid    (mrg_allocate),
-    .allocate_walk     (mrg_entry),
+    .allocate_walk     (allocate_index),
     .allocate_address  ({start_pointer, table_index(cmp_va, start_level)}),
     .finish_request    (finish_request),
     .finish_walk       (finish_walk),
@@ -594,7 +597,7 @@ module ptw_core
   // events and busy
   assign event_walk = mrg_allocate;
   assign event_join = mrg_join;
-  assign event_repeated_walk = mrg_allocate && (cmp_stale || fill_overtakes(cmp_context, cmp_va));
+  assign event_repeated_walk = mrg_allocate && (cmp_stale || cmp_overtaken);
 
   assign core_busy = scrub_active || table_marked || fan_out_marked || fill_marked_any
                      || ((sel_op != OP_NONE) && sel_marked) || ((rd_op != OP_NONE) && rd_marked)

@@ -123,7 +123,7 @@ module ptw_fan_out
   logic [SLOT_WIDTH-1:0] free_release_slot [2];
   logic [63:0]           bank_read [2];
   logic [63:0]           flit [2];
-  logic [7:0]            free_count [2];
+  logic [8:0]            free_count;
   logic [1:0]            continuation_any_marked;
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
@@ -132,13 +132,6 @@ module ptw_fan_out
     logic [63:0]           write_data;
     logic                  mrg_here;
     logic                  pushback_here;
-    logic                  slot_taken;
-    logic [BANK_DEPTH-1:0] free;
-    logic [BANK_DEPTH-1:0] pool;
-    logic [BANK_DEPTH-1:0] pool_first;
-    logic [SLOT_WIDTH-1:0] pool_index;
-    logic [BANK_DEPTH-1:0] candidate_mask;
-    logic [BANK_DEPTH-1:0] release_mask;
     logic [PushbackWidth-1:0] pushback_data;
     logic [PushbackWidth-1:0] pushback_head_data;
     logic                  pushback_empty_n;
@@ -315,19 +308,33 @@ module ptw_fan_out
       .wmask_in  ({64{1'b1}})
     );
 
-    // free slots, with the next candidate found one edge ahead
+    // free slots, with the next candidate found one edge ahead for both outcomes of this edge
+    logic [BANK_DEPTH-1:0] free;
+    logic [BANK_DEPTH-1:0] candidate_mask;
+    logic [BANK_DEPTH-1:0] release_mask;
+    logic [BANK_DEPTH-1:0] after_take;
+    logic [BANK_DEPTH-1:0] first_kept;
+    logic [BANK_DEPTH-1:0] first_taken;
+    logic [SLOT_WIDTH-1:0] index_kept;
+    logic [SLOT_WIDTH-1:0] index_taken;
+    logic                  slot_taken;
+
     assign slot_taken = mrg_take && (mrg_bank == 1'(b));
     assign candidate_mask = slot_candidate_valid[b] ? (BANK_DEPTH'(1) << slot_candidate[b]) : '0;
     assign release_mask = free_release[b] ? (BANK_DEPTH'(1) << free_release_slot[b]) : '0;
-    assign pool = slot_taken ? (free & ~candidate_mask) : free;
-
-    assign pool_first = pool & (~pool + 1'b1);
+    assign after_take = free & ~candidate_mask;
+    assign first_kept = free & (~free + 1'b1);
+    assign first_taken = after_take & (~after_take + 1'b1);
 
     always_comb begin
-      pool_index = '0;
+      index_kept = '0;
+      index_taken = '0;
       for (int i = 0; i < BANK_DEPTH; i++) begin
-        if (pool_first[i]) begin
-          pool_index = pool_index | SLOT_WIDTH'(i);
+        if (first_kept[i]) begin
+          index_kept = index_kept | SLOT_WIDTH'(i);
+        end
+        if (first_taken[i]) begin
+          index_taken = index_taken | SLOT_WIDTH'(i);
         end
       end
     end
@@ -335,21 +342,28 @@ module ptw_fan_out
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         free <= '1;
-        free_count[b] <= 8'(BANK_DEPTH);
         slot_candidate_valid[b] <= 1'b0;
       end else begin
-        free <= (slot_taken ? (free & ~candidate_mask) : free) | release_mask;
-        free_count[b] <= free_count[b] - 8'(slot_taken) + 8'(free_release[b]);
-        slot_candidate_valid[b] <= |pool;
+        free <= (slot_taken ? after_take : free) | release_mask;
+        slot_candidate_valid[b] <= slot_taken ? (|after_take) : (|free);
       end
     end
 
     always_ff @(posedge clk) begin
-      slot_candidate[b] <= pool_index;
+      slot_candidate[b] <= slot_taken ? index_taken : index_kept;
     end
   end
 
-  assign free_slots = {1'b0, free_count[0]} + {1'b0, free_count[1]};
+  // free slots of both banks for admission; a miss at MRG takes one whichever bank it picks
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_count <= 9'(2 * BANK_DEPTH);
+    end else begin
+      free_count <= free_count - 9'(mrg_take) + 9'(free_release[0]) + 9'(free_release[1]);
+    end
+  end
+
+  assign free_slots = free_count;
   assign rsp_flit0 = flit[0];
   assign rsp_flit1 = flit[1];
   assign pushback_full = !pushback_room[0] || !pushback_room[1];

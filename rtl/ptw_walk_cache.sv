@@ -17,7 +17,7 @@ module ptw_walk_cache
   input  logic                     command_take,
   input  logic [1:0]               command_op,
   input  logic [CONTEXT_WIDTH-1:0] command_context,
-  input  logic [VA_WIDTH-1:0]      command_va,
+  input  logic [8:0]               command_va_top,
 
   output logic                     cmp_level0_hit,
   output logic [PA_WIDTH-1:0]      cmp_level0_pointer,
@@ -29,7 +29,7 @@ module ptw_walk_cache
   output logic                     fill_write,
   output logic [1:0]               fill_write_level,
   output logic [CONTEXT_WIDTH-1:0] fill_write_context,
-  output logic [VA_WIDTH-1:0]      fill_write_va
+  output logic [26:0]              fill_write_prefix
 );
 
   localparam int Ways = 4;
@@ -57,17 +57,23 @@ module ptw_walk_cache
   assign command_context_op = command_take && (command_op == COMMAND_CONTEXT);
   assign command_address_op = command_take && (command_op == COMMAND_ADDRESS);
 
-  function automatic logic fill_cancelled(input op_t op, input logic [CONTEXT_WIDTH-1:0] fill_context);
-    fill_cancelled = (op == OP_FILL) && (command_context_op || command_address_op) && (fill_context == command_context);
-  endfunction
+  logic sel_cancelled;
+  logic rd_cancelled;
+  logic cmp_cancelled;
+  op_t  rd_op;
+  op_t  cmp_op;
+  logic [CONTEXT_WIDTH-1:0] rd_context;
+  logic [CONTEXT_WIDTH-1:0] cmp_context;
+
+  assign sel_cancelled = (sel_op == OP_FILL) && (command_context_op || command_address_op) && (sel_context == command_context);
+  assign rd_cancelled = (rd_op == OP_FILL) && (command_context_op || command_address_op) && (rd_context == command_context);
+  assign cmp_cancelled = (cmp_op == OP_FILL) && (command_context_op || command_address_op) && (cmp_context == command_context);
 
   // RD stage
   logic key_read;
 
   assign key_read = ((sel_op == OP_MISS) || (sel_op == OP_CONTINUATION)) && cache_enable;
 
-  op_t                      rd_op;
-  logic [CONTEXT_WIDTH-1:0] rd_context;
   logic [VA_WIDTH-1:0]      rd_va;
   logic [1:0]               rd_fill_level;
   logic [PA_WIDTH-1:0]      rd_fill_pointer;
@@ -96,7 +102,7 @@ module ptw_walk_cache
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rd_op <= OP_NONE;
-    end else if (fill_cancelled(sel_op, sel_context)) begin
+    end else if (sel_cancelled) begin
       rd_op <= OP_NONE;
     end else begin
       rd_op <= sel_op;
@@ -122,8 +128,6 @@ module ptw_walk_cache
   logic [Ways-1:0][31:0] level2_data_read;
 
   // CMP stage
-  op_t                      cmp_op;
-  logic [CONTEXT_WIDTH-1:0] cmp_context;
   logic [VA_WIDTH-1:0]      cmp_va;
   logic [1:0]               cmp_fill_level;
   logic [PA_WIDTH-1:0]      cmp_fill_pointer;
@@ -165,7 +169,7 @@ module ptw_walk_cache
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cmp_op <= OP_NONE;
-    end else if (fill_cancelled(rd_op, rd_context)) begin
+    end else if (rd_cancelled) begin
       cmp_op <= OP_NONE;
     end else begin
       cmp_op <= rd_op;
@@ -245,7 +249,9 @@ module ptw_walk_cache
     end
   end
 
-  assign fill_live = (cmp_op == OP_FILL) && cache_enable && !fill_cancelled(cmp_op, cmp_context);
+  // a fill landing at the command edge itself is left to the scrub that follows,
+  // except in the level-0 flops, which the command clears at that edge
+  assign fill_live = (cmp_op == OP_FILL) && cache_enable;
   assign level1_fill_way = choose_way(cmp_level1_match, cmp_level1_valid, level1_victim);
   assign level2_fill_way = choose_way(cmp_level2_match, cmp_level2_valid, level2_victim);
   assign level0_uses_victim = fill_live && (cmp_fill_level == 2'd0) && !(|cmp_level0_match) && (&level0_valid);
@@ -267,7 +273,7 @@ module ptw_walk_cache
   assign fill_write = fill_live;
   assign fill_write_level = cmp_fill_level;
   assign fill_write_context = cmp_context;
-  assign fill_write_va = cmp_va;
+  assign fill_write_prefix = cmp_va[35:9];
 
   // level-0 entry update, cleared by an invalidation at the command edge
   for (genvar i = 0; i < Level0Entries; i++) begin : g_level0
@@ -278,14 +284,14 @@ module ptw_walk_cache
     assign written = fill_live && (cmp_fill_level == 2'd0) && level0_fill_entry[i];
     assign cleared = (command_context_op && (level0_context[i] == command_context))
                      || (command_address_op && (level0_context[i] == command_context)
-                         && (level0_va[i] == command_va[35:27]));
+                         && (level0_va[i] == command_va_top));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         level0_valid[i] <= 1'b0;
       end else if (cleared) begin
         level0_valid[i] <= 1'b0;
-      end else if (written) begin
+      end else if (written && !cmp_cancelled) begin
         level0_valid[i] <= 1'b1;
       end
     end

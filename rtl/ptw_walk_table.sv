@@ -26,7 +26,7 @@ module ptw_walk_table
 
   output logic                     mrg_join,
   output logic                     mrg_allocate,
-  output logic [IndexWidth-1:0]    mrg_entry,
+  output logic [IndexWidth-1:0]    allocate_index,
   output logic [1:0]               mrg_depth,
   output logic                     mrg_bank,
   output logic [SLOT_WIDTH-1:0]    mrg_slot,
@@ -89,24 +89,30 @@ module ptw_walk_table
     end
   end
 
-  // entry written at the previous edge, which the pre-compare did not see
-  logic                     last_valid;
-  logic [WALK_DEPTH-1:0]    last_entry;
-  logic [CONTEXT_WIDTH-1:0] last_context;
-  logic [VA_WIDTH-1:0]      last_va;
-  logic [3:0]               last_shared;
+  // the entry written at the previous edge is missed by the pre-compare; the key
+  // before this one wrote it, so the two keys were compared while this one was at RD
+  logic       last_valid;
+  logic [WALK_DEPTH-1:0] last_entry;
+  logic [3:0] follow_shared;
+  logic [3:0] last_shared;
 
-  assign last_shared[0] = last_valid && (last_context == cmp_context) && (last_va[35:27] == cmp_va[35:27]);
-  assign last_shared[1] = last_shared[0] && (last_va[26:18] == cmp_va[26:18]);
-  assign last_shared[2] = last_shared[1] && (last_va[17:9] == cmp_va[17:9]);
-  assign last_shared[3] = last_shared[2] && (last_va[8:0] == cmp_va[8:0]);
+  always_ff @(posedge clk) begin
+    logic shared0;
+    shared0 = (cmp_context == rd_context) && (cmp_va[35:27] == rd_va[35:27]);
+    follow_shared[0] <= shared0;
+    follow_shared[1] <= shared0 && (cmp_va[26:18] == rd_va[26:18]);
+    follow_shared[2] <= shared0 && (cmp_va[26:9] == rd_va[26:9]);
+    follow_shared[3] <= shared0 && (cmp_va[26:0] == rd_va[26:0]);
+  end
 
-  // deepest usable shared depth
+  assign last_shared = follow_shared & {4{last_valid}};
+
+  // deepest usable shared depth; at most one entry is usable there, since a walk
+  // is allocated only when no usable walk reaches its start level
   logic [WALK_DEPTH-1:0] usable [4];
   logic [3:0]            found;
   logic [1:0]            deepest;
   logic [WALK_DEPTH-1:0] chosen;
-  logic [WALK_DEPTH-1:0] pick;
 
   always_comb begin
     for (int d = 0; d < 4; d++) begin
@@ -135,77 +141,68 @@ module ptw_walk_table
     end
   end
 
-  // lowest index among the chosen
-  assign pick = chosen & (~chosen + 1'b1);
+  chosen_single : assert property (@(posedge clk) disable iff (!rst_n) cmp_key |-> $onehot0(chosen));
 
-  // free entry, computed one edge ahead
+  // free entry, found one edge ahead for both outcomes of this edge
   logic [WALK_DEPTH-1:0] free_entry;
-  logic [WALK_DEPTH-1:0] free_next;
-  logic [WALK_DEPTH-1:0] free_pool;
+  logic [WALK_DEPTH-1:0] free_kept;
+  logic [WALK_DEPTH-1:0] free_taken;
+  logic [WALK_DEPTH-1:0] free_after_take;
 
-  assign free_pool = mrg_allocate ? (~active & ~free_entry) : ~active;
-  assign free_next = free_pool & (~free_pool + 1'b1);
+  assign free_after_take = ~active & ~free_entry;
+  assign free_kept = ~active & (active + 1'b1);
+  assign free_taken = free_after_take & (~free_after_take + 1'b1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_entry <= '0;
     end else begin
-      free_entry <= free_next;
+      free_entry <= mrg_allocate ? free_taken : free_kept;
+    end
+  end
+
+  // bank of a waiter: each walk alternates, falling back when a bank is full;
+  // a continuation keeps its own slot
+  logic                  allocate_toggle;
+  logic                  allocate_bank;
+  logic [WALK_DEPTH-1:0] join_bank;
+  logic [SLOT_WIDTH-1:0] bank_slot [2];
+  logic                  chosen_bank;
+  logic [1:0]            chosen_head_valid;
+  logic [SLOT_WIDTH-1:0] chosen_head [2];
+
+  function automatic logic bank_with_room(input logic preferred, input logic [1:0] room);
+    bank_with_room = room[preferred] ? preferred : !preferred;
+  endfunction
+
+  assign allocate_bank = cmp_continuation ? cmp_bank : bank_with_room(allocate_toggle, slot_candidate_valid);
+  assign bank_slot[0] = cmp_continuation ? cmp_slot : slot_candidate[0];
+  assign bank_slot[1] = cmp_continuation ? cmp_slot : slot_candidate[1];
+
+  always_comb begin
+    allocate_index = '0;
+    chosen_bank = 1'b0;
+    chosen_head_valid = '0;
+    chosen_head[0] = '0;
+    chosen_head[1] = '0;
+    for (int e = 0; e < WALK_DEPTH; e++) begin
+      join_bank[e] = cmp_continuation ? cmp_bank : bank_with_room(toggle[e], slot_candidate_valid);
+      if (free_entry[e]) begin
+        allocate_index = allocate_index | IndexWidth'(e);
+      end
+      chosen_bank = chosen_bank | (join_bank[e] & chosen[e]);
+      chosen_head_valid = chosen_head_valid | (head_valid[e] & {2{chosen[e]}});
+      chosen_head[0] = chosen_head[0] | (head[e][0] & {SLOT_WIDTH{chosen[e]}});
+      chosen_head[1] = chosen_head[1] | (head[e][1] & {SLOT_WIDTH{chosen[e]}});
     end
   end
 
   // join or allocate
-  logic                  any_usable;
-  logic [IndexWidth-1:0] pick_index;
-  logic [IndexWidth-1:0] free_index;
-  logic                  pick_toggle;
-  logic [1:0]            pick_head_valid;
-  logic [SLOT_WIDTH-1:0] pick_head [2];
-  logic                  preferred_bank;
-  logic                  allocate_toggle;
-
-  always_comb begin
-    pick_index = '0;
-    free_index = '0;
-    pick_toggle = 1'b0;
-    pick_head_valid = '0;
-    pick_head[0] = '0;
-    pick_head[1] = '0;
-    for (int e = 0; e < WALK_DEPTH; e++) begin
-      if (pick[e]) begin
-        pick_index = pick_index | IndexWidth'(e);
-      end
-      if (free_entry[e]) begin
-        free_index = free_index | IndexWidth'(e);
-      end
-      pick_toggle = pick_toggle | (toggle[e] & pick[e]);
-      pick_head_valid = pick_head_valid | (head_valid[e] & {2{pick[e]}});
-      pick_head[0] = pick_head[0] | (head[e][0] & {SLOT_WIDTH{pick[e]}});
-      pick_head[1] = pick_head[1] | (head[e][1] & {SLOT_WIDTH{pick[e]}});
-    end
-  end
-
-  assign any_usable = |found;
-  assign mrg_join = cmp_key && any_usable && (deepest >= cmp_start_level);
+  assign mrg_join = cmp_key && (|found) && (deepest >= cmp_start_level);
   assign mrg_allocate = cmp_key && !mrg_join;
-  assign mrg_entry = mrg_join ? pick_index : free_index;
   assign mrg_depth = mrg_join ? deepest : 2'd3;
-
-  // joins alternate between the banks, falling back when one is full
-  assign preferred_bank = mrg_join ? pick_toggle : allocate_toggle;
-
-  always_comb begin
-    if (cmp_continuation) begin
-      mrg_bank = cmp_bank;
-      mrg_slot = cmp_slot;
-    end else if (slot_candidate_valid[preferred_bank]) begin
-      mrg_bank = preferred_bank;
-      mrg_slot = slot_candidate[preferred_bank];
-    end else begin
-      mrg_bank = !preferred_bank;
-      mrg_slot = slot_candidate[!preferred_bank];
-    end
-  end
+  assign mrg_bank = mrg_join ? chosen_bank : allocate_bank;
+  assign mrg_slot = bank_slot[mrg_bank];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -218,8 +215,8 @@ module ptw_walk_table
   assign mrg_record.tag = cmp_tag;
   assign mrg_record.va = cmp_va[26:0];
   assign mrg_record.depth = mrg_depth;
-  assign mrg_record.next_valid = mrg_join && pick_head_valid[mrg_bank];
-  assign mrg_record.next = pick_head[mrg_bank];
+  assign mrg_record.next_valid = mrg_join && chosen_head_valid[mrg_bank];
+  assign mrg_record.next = chosen_head[mrg_bank];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -229,11 +226,6 @@ module ptw_walk_table
       last_valid <= mrg_allocate;
       last_entry <= mrg_allocate ? free_entry : '0;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    last_context <= cmp_context;
-    last_va <= cmp_va;
   end
 
   // detach at a descriptor edge; a join at that same edge belongs to the detached list
@@ -246,9 +238,9 @@ module ptw_walk_table
     beat_live[0] = head[beat_walk][0];
     beat_live[1] = head[beat_walk][1];
     for (int b = 0; b < 2; b++) begin
-      beat_join[b] = mrg_join && pick[beat_walk] && (mrg_bank == 1'(b));
+      beat_join[b] = mrg_join && chosen[beat_walk] && (join_bank[beat_walk] == 1'(b));
       beat_head_valid[b] = beat_join[b] || beat_live_valid[b];
-      beat_head[b] = beat_join[b] ? mrg_slot : beat_live[b];
+      beat_head[b] = beat_join[b] ? bank_slot[b] : beat_live[b];
     end
   end
 
@@ -273,7 +265,7 @@ module ptw_walk_table
     logic key_clk;
 
     assign allocated = mrg_allocate && free_entry[e];
-    assign joined = mrg_join && pick[e];
+    assign joined = mrg_join && chosen[e];
     assign beat = beat_update && (beat_walk == IndexWidth'(e));
     assign marking = mark_valid && active[e] && (entry_context[e] == mark_context);
 
@@ -298,18 +290,18 @@ module ptw_walk_table
         toggle[e] <= 1'b0;
         level[e] <= '0;
       end else if (allocated) begin
-        head_valid[e] <= mrg_bank ? 2'b10 : 2'b01;
-        toggle[e] <= !mrg_bank;
+        head_valid[e] <= allocate_bank ? 2'b10 : 2'b01;
+        toggle[e] <= !allocate_bank;
         level[e] <= cmp_start_level;
       end else if (beat) begin
         head_valid[e] <= '0;
         level[e] <= beat_next_level;
       end else begin
         if (joined) begin
-          toggle[e] <= !mrg_bank;
+          toggle[e] <= !join_bank[e];
         end
         for (int b = 0; b < 2; b++) begin
-          if ((joined && (mrg_bank == 1'(b))) || (pushback_write[b] && (pushback_walk[b] == IndexWidth'(e)))) begin
+          if ((joined && (join_bank[e] == 1'(b))) || (pushback_write[b] && (pushback_walk[b] == IndexWidth'(e)))) begin
             head_valid[e][b] <= 1'b1;
           end
         end
@@ -318,8 +310,8 @@ module ptw_walk_table
 
     always_ff @(posedge clk) begin
       for (int b = 0; b < 2; b++) begin
-        if ((allocated || joined) && (mrg_bank == 1'(b))) begin
-          head[e][b] <= mrg_slot;
+        if ((allocated && (allocate_bank == 1'(b))) || (joined && (join_bank[e] == 1'(b)))) begin
+          head[e][b] <= bank_slot[b];
         end else if (pushback_write[b] && (pushback_walk[b] == IndexWidth'(e))) begin
           head[e][b] <= pushback_slot[b];
         end
