@@ -12,7 +12,7 @@ SDC := constraints/$(BLOCK)_func.sdc
 export BLOCK BUILD THREADS WALK_DEPTH
 export KIT_TCL := $(KIT)/kit.tcl
 
-.PHONY: all kit synth floorplan place image model clean
+.PHONY: all kit synth floorplan place image check-floorplan model clean
 all: place image
 
 kit: $(KIT)/kit.tcl
@@ -42,6 +42,10 @@ image: $(BUILD)/placed.png
 $(BUILD)/placed.png: $(BUILD)/placed.odb flow/lib/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/placed.def IMAGE=$@ openroad -no_splash -exit flow/lib/image.tcl \
 	  > $(BUILD)/image.log 2>&1
+
+check-floorplan: $(BUILD)/placed.odb
+	python3 scripts/check_floorplan.py --def $(BUILD)/placed.def --floorplan $(BUILD)/floorplan.def \
+	  --settings flow/$(BLOCK)/setup.tcl --kit $(KIT_TCL)
 
 model:
 	$(MAKE) -C model

@@ -126,3 +126,21 @@ proc design_areas {} {
   }
   list $cells $macros
 }
+
+# Worst setup paths as one line each: slack, levels of logic, start and end.
+proc report_worst_paths {file {count 40}} {
+  set stream [open $file w]
+  puts $stream [format "%9s %6s  %s" slack levels "start -> end"]
+  foreach path [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+    set levels 0
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output" && ![get_property [get_property $pin instance] is_buffer]} {
+        incr levels
+      }
+    }
+    puts $stream [format "%9.1f %6d  %s -> %s" [get_property $path slack] $levels \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  close $stream
+}

@@ -1,0 +1,335 @@
+#!/usr/bin/env python3
+"""Holds a placed layout and the flow's settings to the floorplan and scan targets."""
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+UTILIZATION_TOLERANCE = 0.005
+SLVT_SHARE = 0.35
+BANNED_SHARE = 0.02
+TOP_SIGNAL_LAYER = 7
+BANNED = [r"^INVxp(33|67)_ASAP7_75t_", r"^(DFF|SDF|DHL|DLL)\w*_SL$", r"^ICG\w*_SL$"]
+OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
+CLOCK_PASS = {"ICG": "CLK", "BUF": "A", "INV": "A", "CKINV": "A", "HB": "A"}
+
+
+def read_settings(path):
+    settings = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"set block\((\w+)\)\s+(.+)$", line.strip())
+        if match:
+            value = match.group(2).strip()
+            expression = re.match(r"\[expr \{(.+)\}\]$", value)
+            if expression:
+                value = str(eval(expression.group(1), {"__builtins__": {}}))
+            settings[match.group(1)] = value.strip("{}")
+    return settings
+
+
+def read_kit(path):
+    kit = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"set kit\(([\w,]+)\)\s+(.+)$", line)
+        if match:
+            kit[match.group(1)] = re.findall(r"\{([^}]*)\}", match.group(2)) or [match.group(2)]
+    return kit
+
+
+def read_lef(paths):
+    """Size of each master, and for blocks the side that their signal pins face."""
+    sizes, sides = {}, {}
+    for path in paths:
+        macro, pin, use, xs, block = None, None, None, [], False
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro, xs, block = words[1], [], False
+            elif words[0] == "CLASS" and macro and pin is None:
+                block = words[1] == "BLOCK"
+            elif words[0] == "SIZE" and macro:
+                sizes[macro] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin, use = words[1], "SIGNAL"
+            elif words[0] == "USE" and pin:
+                use = words[1]
+            elif words[0] == "RECT" and pin and use == "SIGNAL" and macro:
+                xs.append((float(words[1]) + float(words[3])) / 2)
+            elif words[0] == "END" and len(words) > 1:
+                if words[1] == pin:
+                    pin = None
+                elif words[1] == macro:
+                    if block and xs and macro in sizes:
+                        mean = sum(xs) / len(xs)
+                        sides[macro] = "west" if mean < sizes[macro][0] / 2 else "east"
+                    macro = None
+    return sizes, sides
+
+
+def statements(text, section):
+    body = re.search(rf"^{section} \d+ ;(.*?)^END {section}", text, re.S | re.M)
+    if not body:
+        return []
+    return [part.strip() for part in body.group(1).split(";") if part.strip().startswith("-")]
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [(int(x) / scale, int(y) / scale) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", re.search(r"DIEAREA(.*?);", text).group(1))]
+    components = {}
+    for item in statements(text, "COMPONENTS"):
+        words = item.split()
+        place = re.search(r"\+ (PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\w+)", item)
+        location = (int(place.group(2)) / scale, int(place.group(3)) / scale, place.group(4)) if place else None
+        components[words[1]] = (words[2], location)
+    pins = {}
+    for item in statements(text, "PINS"):
+        name = item.split()[1]
+        layers = re.findall(r"\+ LAYER (\w+)", item)
+        place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", item)
+        location = (int(place.group(2)) / scale, int(place.group(3)) / scale) if place else None
+        pins[name] = (layers, location, "+ SPECIAL" in item)
+    nets = {}
+    wires = defaultdict(int)
+    for item in statements(text, "NETS"):
+        name = item.split()[1]
+        nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", item.split("+")[0])
+        for layer in re.findall(r"(?:ROUTED|NEW)\s+(\w+)", item):
+            wires[layer] += 1
+    return die, components, pins, nets, wires
+
+
+def polygon_area(points):
+    total = 0.0
+    for (x0, y0), (x1, y1) in zip(points, points[1:] + points[:1]):
+        total += x0 * y1 - x1 * y0
+    return abs(total) / 2
+
+
+class Report:
+    def __init__(self):
+        self.misses = 0
+
+    def figure(self, name, value, limit, passed):
+        print(f"{name:34s} {value:>14s}   {limit:<24s} {'ok' if passed else 'MISS'}")
+        if not passed:
+            self.misses += 1
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="placed", required=True, help="placed layout")
+    parser.add_argument("--floorplan", required=True, help="floorplan before placement")
+    parser.add_argument("--settings", required=True, help="the block's setup.tcl")
+    parser.add_argument("--kit", default="build/kit/kit.tcl")
+    arguments = parser.parse_args()
+
+    settings = read_settings(arguments.settings)
+    kit = read_kit(arguments.kit)
+    sizes, sides = read_lef(kit["cell_lef"] + kit["macro_lef"])
+    report = Report()
+
+    die, components, pins, nets, wires = read_def(arguments.placed)
+    xs = sorted({x for x, _ in die})
+    ys = sorted({y for _, y in die})
+    width, height = xs[-1], ys[-1]
+    notch_x, notch_y = xs[1], ys[1]
+    margin = float(settings["core_margin"])
+    core = (width - 2 * margin) * (height - 2 * margin) - (width - notch_x) * (height - notch_y)
+    aspect = width / height
+    report.figure("outline aspect (W/H)", f"{aspect:.3f}", f"{float(settings['aspect']):.2f} +- 1%",
+                  abs(aspect / float(settings["aspect"]) - 1) < 0.01)
+    notch_share = (width - notch_x) / width, (height - notch_y) / height
+    report.figure("notch (share of W, H)", f"{notch_share[0]:.3f} {notch_share[1]:.3f}",
+                  f"{float(settings['notch_width']):.3f} {float(settings['notch_height']):.3f} +- 1%",
+                  abs(notch_share[0] - float(settings["notch_width"])) < 0.01
+                  and abs(notch_share[1] - float(settings["notch_height"])) < 0.01)
+
+    def used_area(parts):
+        cells = macros = 0.0
+        for master, _ in parts.values():
+            w, h = sizes[master]
+            if master.startswith("TAPCELL"):
+                continue
+            if master in sides:
+                macros += w * h
+            else:
+                cells += w * h
+        return cells, macros
+
+    start = read_def(arguments.floorplan)[1]
+    cells, macros = used_area(start)
+    target = float(settings["utilization"])
+    report.figure("utilization at floorplan", f"{(cells + macros) / core:.1%}", f"{target:.0%} +- {UTILIZATION_TOLERANCE:.1%}",
+                  abs((cells + macros) / core - target) <= UTILIZATION_TOLERANCE)
+    cells, macros = used_area(components)
+    report.figure("utilization placed", f"{(cells + macros) / core:.1%}", "(figure)", True)
+
+    # macros: halos and the side their pins face
+    halo = float(settings["macro_halo"])
+    boxes = []
+    for name, (master, location) in components.items():
+        if master in sides:
+            w, h = sizes[master]
+            orientation = location[2]
+            if orientation in ("E", "W", "FE", "FW"):
+                report.figure(f"macro {name} turned", orientation, "N, S, FN or FS", False)
+                continue
+            boxes.append((name, master, location[0], location[1], w, h, orientation))
+    intruders = 0
+    for name, master, x0, y0, w, h, _ in boxes:
+        for other, (cell, location) in components.items():
+            if cell in sides or cell.startswith("TAPCELL") or location is None:
+                continue
+            cw, ch = sizes[cell]
+            cx, cy = location[0], location[1]
+            if cx < x0 + w + halo and cx + cw > x0 - halo and cy < y0 + h + halo and cy + ch > y0 - halo:
+                intruders += 1
+    report.figure("cells inside macro halos", str(intruders), f"0 within {halo} um", intruders == 0)
+
+    facing = 0
+    for name, master, x0, y0, w, h, orientation in boxes:
+        side = sides[master]
+        if orientation in ("FN", "S"):
+            side = "east" if side == "west" else "west"
+        probe_x = x0 - halo - 1.0 if side == "west" else x0 + w + halo + 1.0
+        probe = (probe_x, y0 + h / 2)
+        inside = margin <= probe[0] <= width - margin and margin <= probe[1] <= height - margin
+        inside = inside and not (probe[0] > notch_x - margin and probe[1] > notch_y - margin)
+        blocked = any(bx <= probe[0] <= bx + bw and by <= probe[1] <= by + bh for _, _, bx, by, bw, bh, _ in boxes)
+        if inside and not blocked:
+            facing += 1
+        else:
+            print(f"  pins of {name} face {side} into the edge or another macro")
+    report.figure("macros with pins facing logic", f"{facing}/{len(boxes)}", "all", facing == len(boxes) and len(boxes) == 19)
+
+    # pins by edge
+    def edge(location):
+        x, y = location
+        if x <= 0.5:
+            return "west"
+        if y <= 0.5:
+            return "south"
+        if abs(x - notch_x) <= 0.5 and y >= notch_y - 0.5 or abs(y - notch_y) <= 0.5 and x >= notch_x - 0.5:
+            return "notch"
+        if x >= width - 0.5:
+            return "east"
+        return "north"
+
+    wanted = {"tlb_": "west", "axi_": "notch", "reg_": "south", "scan_": "south"}
+    wrong = []
+    for name, (layers, location, special) in pins.items():
+        if special:
+            continue
+        side = next((side for prefix, side in wanted.items() if name.startswith(prefix)), "south")
+        if location is None or edge(location) != side:
+            wrong.append(name)
+    report.figure("pins on their edge", f"{len(pins) - len(wrong) - 2}/{len(pins) - 2}", "tlb west, axi notch, rest south",
+                  not wrong)
+    for name in wrong[:10]:
+        print(f"  {name} is off its edge")
+
+    # routing layers
+    top = int(settings["signal_layers"].split("-")[1].lstrip("M"))
+    high_pins = [name for name, (layers, _, special) in pins.items() if not special and any(int(layer[1:]) > TOP_SIGNAL_LAYER for layer in layers)]
+    high_wires = sum(count for layer, count in wires.items() if layer.startswith("M") and int(layer[1:]) > TOP_SIGNAL_LAYER)
+    report.figure("top signal layer in the flow", f"M{top}", f"M{TOP_SIGNAL_LAYER} or lower", top <= TOP_SIGNAL_LAYER)
+    report.figure("signal pins and wires above M7", str(len(high_pins) + high_wires), "0", not high_pins and high_wires == 0)
+
+    # threshold flavours and the kit revision's banned cells
+    standard = [master for master, _ in components.values() if master not in sides and not master.startswith("TAPCELL")]
+    slvt = sum(1 for master in standard if master.endswith("_SL"))
+    banned = sum(1 for master in standard if any(re.match(pattern, master) for pattern in BANNED))
+    report.figure("SLVT share of instances", f"{slvt / len(standard):.2%}", f"<= {SLVT_SHARE:.0%}", slvt / len(standard) <= SLVT_SHARE)
+    report.figure("banned-class share of instances", f"{banned / len(standard):.2%}", f"< {BANNED_SHARE:.0%}", banned / len(standard) < BANNED_SHARE)
+    report.figure("standard-cell instances", str(len(standard)), "(figure)", True)
+
+    # scan chains
+    pin_net = {}
+    net_of = {}
+    for net, connections in nets.items():
+        for instance, pin in connections:
+            if instance == "PIN":
+                pin_net[pin] = net
+            else:
+                net_of[(instance, pin)] = net
+
+    def driver(net):
+        for instance, pin in nets.get(net, []):
+            if instance == "PIN":
+                if pins.get(pin) and pin.startswith(("core_clk", "cfg_clk")):
+                    return ("PIN", pin)
+            elif pin in OUTPUTS:
+                return (instance, pin)
+        return None
+
+    def clock_of(instance):
+        net = net_of.get((instance, "CLK"))
+        for _ in range(64):
+            source = driver(net) if net else None
+            if source is None:
+                return None
+            if source[0] == "PIN":
+                return source[1]
+            master = components[source[0]][0]
+            passing = next((pin for prefix, pin in CLOCK_PASS.items() if master.startswith(prefix)), None)
+            if passing is None:
+                return None
+            net = net_of.get((source[0], passing))
+        return None
+
+    chains = []
+    planned = []
+    for clock, count in zip(settings["chains"].split()[0::2], settings["chains"].split()[1::2]):
+        planned += [clock] * int(count)
+    in_chain = set()
+    for index, clock in enumerate(planned):
+        net = pin_net.get(f"scan_in[{index}]")
+        members, ok = [], False
+        while net is not None and len(members) <= len(components):
+            if any(instance == "PIN" and pin == f"scan_out[{index}]" for instance, pin in nets.get(net, [])):
+                ok = True
+                break
+            reached, frontier = [], [net]
+            for _ in range(16):
+                further = []
+                for hop in frontier:
+                    for instance, pin in nets.get(hop, []):
+                        if pin == "SI":
+                            reached.append(instance)
+                        elif pin == "A" and instance != "PIN" and re.match(r"(BUF|INV|HB)", components[instance][0]):
+                            further.append(net_of.get((instance, "Y")))
+                        elif instance == "PIN" and pin == f"scan_out[{index}]":
+                            ok = True
+                frontier = [hop for hop in further if hop]
+                if not frontier:
+                    break
+            if ok or len(reached) != 1:
+                break
+            members.append(reached[0])
+            net = net_of.get((reached[0], "QN"))
+        clocks = {clock_of(member) for member in members}
+        plain = [member for member in members if not components[member][0].startswith("SDFH")]
+        good = ok and members and clocks == {clock} and not plain
+        chains.append(good)
+        in_chain.update(members)
+        report.figure(f"scan chain {index}", f"{len(members)} flops", f"stitched, {clock} alone", good)
+    scan_flops = [name for name, (master, _) in components.items() if master.startswith("SDFH")]
+    loose = [name for name in scan_flops if name not in in_chain]
+    report.figure("scan flops on no chain", str(len(loose)), "0", not loose)
+    plain_flops = [name for name, (master, _) in components.items() if master.startswith("DFFHQN")]
+    report.figure("flops left without scan", str(len(plain_flops)), "(synchronizer stages)", True)
+
+    if report.misses:
+        print(f"FLOORPLAN CHECK FAILED: {report.misses} target(s) missed")
+        sys.exit(1)
+    print("FLOORPLAN CHECK PASSED")
+
+
+if __name__ == "__main__":
+    main()
