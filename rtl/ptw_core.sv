@@ -196,12 +196,11 @@ module ptw_core
     end
   end
 
-  // admission: an entry and a waiter slot are held for each new miss until MRG
-  logic [7:0] walks_in_use;
-  logic [7:0] reserved;
-  logic [7:0] ended_queued;
+  // admission: an entry and a waiter slot are held for each new miss until MRG;
+  // the bounds are compared against constants for each count held in the pipeline
+  logic [7:0] committed_entries;
+  logic [7:0] committed_drains;
   logic [1:0] held;
-  logic [7:0] committed;
   logic [8:0] free_slots;
   logic       beat_level3;
   logic       entry_room;
@@ -209,10 +208,18 @@ module ptw_core
   logic       slot_room;
 
   assign held = 2'(sel_op == OP_MISS) + 2'(rd_op == OP_MISS) + 2'(cmp_op == OP_MISS);
-  assign committed = walks_in_use + reserved + 8'(held);
-  assign entry_room = committed < (8'(WALK_DEPTH) + 8'(beat_level3));
-  assign drain_room = (committed + ended_queued) < 8'(WALK_DEPTH + 8);
-  assign slot_room = free_slots > 9'(held);
+  always_comb begin
+    entry_room = 1'b0;
+    drain_room = 1'b0;
+    slot_room = 1'b0;
+    for (int h = 0; h < 4; h++) begin
+      if (held == 2'(h)) begin
+        entry_room = beat_level3 ? (committed_entries < 8'(WALK_DEPTH + 1 - h)) : (committed_entries < 8'(WALK_DEPTH - h));
+        drain_room = committed_drains < 8'(WALK_DEPTH + 8 - h);
+        slot_room = free_slots > 9'(h);
+      end
+    end
+  end
   assign miss_ready = init_done && !write_ahead && !scrub_active && !fill_select && !continuation_select
                       && !pushback_full && entry_room && drain_room && slot_room;
   assign miss_take = miss_valid && miss_ready;
@@ -377,9 +384,9 @@ module ptw_core
   logic [1:0]            start_level;
   logic [PA_WIDTH-1:0]   start_pointer;
   logic                  mrg_join;
+  logic                  mrg_join_page;
   logic                  mrg_allocate;
   logic [IndexWidth-1:0] allocate_index;
-  logic [1:0]            mrg_depth;
   logic                  mrg_bank;
   logic [SLOT_WIDTH-1:0] mrg_slot;
   waiter_t               mrg_record;
@@ -444,9 +451,9 @@ module ptw_core
     .slot_candidate_valid (slot_candidate_valid),
     .slot_candidate       (slot_candidate),
     .mrg_join             (mrg_join),
+    .mrg_join_page        (mrg_join_page),
     .mrg_allocate         (mrg_allocate),
     .allocate_index       (allocate_index),
-    .mrg_depth            (mrg_depth),
     .mrg_bank             (mrg_bank),
     .mrg_slot             (mrg_slot),
     .mrg_record           (mrg_record),
@@ -574,23 +581,28 @@ module ptw_core
     .marked_any           (fan_out_marked)
   );
 
-  // entry and reservation counts
-  logic miss_joined_shallow;
-  logic continuation_settled;
+  // entries in use or reserved, and those plus ended walks still queued for drain;
+  // a miss at MRG keeps its entry unless it joins at the page depth, a continuation
+  // hands its reservation back only then
+  logic [1:0] entry_delta;
 
-  assign miss_joined_shallow = mrg_join && !cmp_continuation && (mrg_depth != 2'd3);
-  assign continuation_settled = cmp_continuation && (mrg_allocate || (mrg_depth == 2'd3));
+  always_comb begin
+    if (cmp_op == OP_MISS) begin
+      entry_delta = mrg_join_page ? 2'd0 : 2'd1;
+    end else begin
+      entry_delta = mrg_join_page ? 2'b11 : 2'd0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      walks_in_use <= '0;
-      reserved <= '0;
-      ended_queued <= '0;
+      committed_entries <= '0;
+      committed_drains <= '0;
     end else begin
-      walks_in_use <= walks_in_use + 8'(mrg_allocate) - 8'(beat_update && beat_final);
-      reserved <= reserved + 8'(miss_joined_shallow) - 8'(continuation_settled)
-                  - 8'(reservation_return[0]) - 8'(reservation_return[1]);
-      ended_queued <= ended_queued + 8'(beat_update && beat_final) - 8'(ended_drain_pop);
+      committed_entries <= committed_entries + {{6{entry_delta[1]}}, entry_delta} - 8'(beat_update && beat_final)
+                           - 8'(reservation_return[0]) - 8'(reservation_return[1]);
+      committed_drains <= committed_drains + {{6{entry_delta[1]}}, entry_delta} - 8'(ended_drain_pop)
+                          - 8'(reservation_return[0]) - 8'(reservation_return[1]);
     end
   end
 

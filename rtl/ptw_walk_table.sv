@@ -25,9 +25,9 @@ module ptw_walk_table
   input  logic [SLOT_WIDTH-1:0]    slot_candidate [2],
 
   output logic                     mrg_join,
+  output logic                     mrg_join_page,
   output logic                     mrg_allocate,
   output logic [IndexWidth-1:0]    allocate_index,
-  output logic [1:0]               mrg_depth,
   output logic                     mrg_bank,
   output logic [SLOT_WIDTH-1:0]    mrg_slot,
   output waiter_t                  mrg_record,
@@ -198,8 +198,11 @@ module ptw_walk_table
   end
 
   // join or allocate
+  logic [1:0] mrg_depth;
+
   assign mrg_join = cmp_key && (|found) && (deepest >= cmp_start_level);
   assign mrg_allocate = cmp_key && !mrg_join;
+  assign mrg_join_page = cmp_key && found[3];
   assign mrg_depth = mrg_join ? deepest : 2'd3;
   assign mrg_bank = mrg_join ? chosen_bank : allocate_bank;
   assign mrg_slot = bank_slot[mrg_bank];
