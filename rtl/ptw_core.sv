@@ -164,7 +164,7 @@ module ptw_core
     end
   end
 
-  // SEL: fills, then continuations, then the intake head
+  // SEL takes fills, then continuations, then the intake head
   logic                     write_ahead;
   logic                     fill_select;
   logic [1:0]               continuation_valid;
@@ -196,8 +196,8 @@ module ptw_core
     end
   end
 
-  // admission: an entry and a waiter slot are held for each new miss until MRG;
-  // the bounds are compared against constants for each count held in the pipeline
+  // admission holds an entry and a waiter slot for each new miss until MRG, and
+  // compares each bound with one constant for every count held in the pipeline
   logic [7:0] committed_entries;
   logic [7:0] committed_drains;
   logic [1:0] held;
@@ -377,7 +377,7 @@ module ptw_core
     .fill_write_prefix  (fill_write_prefix)
   );
 
-  // MRG: start level and pointer, the deepest of the key's own and the caches'
+  // start level and pointer, the deeper of the key's own and the caches'
   logic                  cmp_key;
   logic                  cmp_continuation;
   logic                  mrg_marked;
@@ -581,9 +581,8 @@ module ptw_core
     .marked_any           (fan_out_marked)
   );
 
-  // entries in use or reserved, and those plus ended walks still queued for drain;
-  // a miss at MRG keeps its entry unless it joins at the page depth, a continuation
-  // hands its reservation back only then
+  // a miss at MRG keeps its entry unless it joins at the page depth, and a
+  // continuation hands its reservation back only then
   logic [1:0] entry_delta;
 
   always_comb begin

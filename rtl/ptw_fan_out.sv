@@ -190,7 +190,7 @@ module ptw_fan_out
       slot[b] <= read_address[b];
     end
 
-    // translation; a block takes its low PA bits from the waiter's own VA
+    // a block takes its low PA bits from the waiter's own VA
     always_comb begin
       if (drain.outcome.fault || (drain.outcome.level == 2'd3)) begin
         translated = drain.outcome.pa;
@@ -354,7 +354,7 @@ module ptw_fan_out
     end
   end
 
-  // free slots of both banks for admission; a miss at MRG takes one whichever bank it picks
+  // free slots of both banks, of which a miss at MRG takes one whichever bank it picks
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_count <= 9'(2 * BANK_DEPTH);
@@ -368,8 +368,8 @@ module ptw_fan_out
   assign rsp_flit1 = flit[1];
   assign pushback_full = !pushback_room[0] || !pushback_room[1];
 
-  // a drain ends when both lists are read; a table descriptor's drain also waits
-  // for its survivors to be back on the live list before the walk's next read
+  // a drain ends when both lists are read, and a table descriptor's drain also
+  // waits for its survivors to be back on the live list before the walk reads on
   assign traversed = drain_valid && !finishing && idle[0] && idle[1];
   assign finish_request = finishing && !pushback_valid[0] && !pushback_valid[1];
   assign complete = (traversed && final_drain) || (finish_request && finish_grant);

@@ -60,7 +60,7 @@ package ptw_pkg;
     logic [ATTR_WIDTH-1:0] attributes;
   } outcome_t;
 
-  // one queued drain: the detached heads and the descriptor that released them
+  // queued drain with its detached heads and the descriptor that released them
   typedef struct packed {
     logic [5:0]               walk;
     outcome_t                 outcome;

@@ -130,10 +130,23 @@ module ptw_queue #(
     end
   end
 
-  assign head_valid = occupied[read_pointer];
-  assign head_data = slot[read_pointer];
-  assign head_marked = marked[read_pointer];
-  assign full = occupied[write_pointer];
+  // head and tail by decoded pointers, since DEPTH need not be a power of two
+  always_comb begin
+    head_valid = 1'b0;
+    head_data = '0;
+    head_marked = 1'b0;
+    full = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (read_pointer == PointerWidth'(i)) begin
+        head_valid = occupied[i];
+        head_data = slot[i];
+        head_marked = marked[i];
+      end
+      if (write_pointer == PointerWidth'(i)) begin
+        full = occupied[i];
+      end
+    end
+  end
   assign any_marked = |(occupied & marked);
 
 endmodule

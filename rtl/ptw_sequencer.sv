@@ -111,7 +111,7 @@ module ptw_sequencer
     .mark_context ('0)
   );
 
-  // table word: the next read address of a walk that could not issue at once
+  // next read address of a walk that could not issue at once
   logic [63:0] word_read;
 
   sram_1r1w #(.WIDTH(64), .DEPTH(WORD_DEPTH)) u_table_word (
@@ -161,7 +161,7 @@ module ptw_sequencer
   assign event_read = axi_arvalid && axi_arready;
   assign axi_rready = rst_n;
 
-  // R register; every beat is a single last beat
+  // R register
   logic                  beat_valid;
   logic [IndexWidth-1:0] beat_id;
   logic [63:0]           beat_data;

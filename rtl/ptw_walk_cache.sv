@@ -196,7 +196,7 @@ module ptw_walk_cache
     cmp_level2_pointer <= level2_found;
   end
 
-  // write stage: fill the hit way, else an invalid way, else the victim
+  // a fill writes the hit way, else an invalid way, else the victim
   logic                     fill_live;
   logic [1:0]               level1_victim;
   logic [1:0]               level2_victim;
@@ -318,7 +318,7 @@ module ptw_walk_cache
     assign level0_pointer[i] = stored_pointer;
   end
 
-  // macro ports: clear after reset, else the CMP-stage write, else the SEL-stage read
+  // the clear after reset comes first, then the CMP-stage write, then the SEL-stage read
   logic level1_read;
   logic level2_read;
   logic scrub_write;

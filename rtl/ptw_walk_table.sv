@@ -89,8 +89,8 @@ module ptw_walk_table
     end
   end
 
-  // the entry written at the previous edge is missed by the pre-compare; the key
-  // before this one wrote it, so the two keys were compared while this one was at RD
+  // the pre-compare misses the entry written at the previous edge, which the key
+  // ahead of this one wrote, so the two keys are compared while this one is at RD
   logic       last_valid;
   logic [WALK_DEPTH-1:0] last_entry;
   logic [3:0] follow_shared;
@@ -107,7 +107,7 @@ module ptw_walk_table
 
   assign last_shared = follow_shared & {4{last_valid}};
 
-  // deepest usable shared depth; at most one entry is usable there, since a walk
+  // deepest usable shared depth, where at most one entry is usable because a walk
   // is allocated only when no usable walk reaches its start level
   logic [WALK_DEPTH-1:0] usable [4];
   logic [3:0]            found;
@@ -161,8 +161,8 @@ module ptw_walk_table
     end
   end
 
-  // bank of a waiter: each walk alternates, falling back when a bank is full;
-  // a continuation keeps its own slot
+  // each walk alternates its joins between the banks and falls back when one is
+  // full, and a continuation keeps its own slot
   logic                  allocate_toggle;
   logic                  allocate_bank;
   logic [WALK_DEPTH-1:0] join_bank;
@@ -231,7 +231,7 @@ module ptw_walk_table
     end
   end
 
-  // detach at a descriptor edge; a join at that same edge belongs to the detached list
+  // a descriptor edge detaches both lists, including a join made at that same edge
   logic [1:0]            beat_join;
   logic [1:0]            beat_live_valid;
   logic [SLOT_WIDTH-1:0] beat_live [2];
