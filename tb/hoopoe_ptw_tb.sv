@@ -1,0 +1,1584 @@
+module hoopoe_ptw_tb;
+  import ptw_tb_pkg::*;
+
+  localparam int WALK_DEPTH = 64;
+  localparam int K = 3;
+  localparam int WATCHDOG_CYCLES = 400000;
+  localparam int STALL_CYCLES = 20000;
+
+  localparam bit [7:0] CTRL = 8'h00;
+  localparam bit [7:0] STATUS = 8'h04;
+  localparam bit [7:0] INV_CONTEXT = 8'h08;
+  localparam bit [7:0] INV_VA_LOW = 8'h0C;
+  localparam bit [7:0] INV_VA_HIGH = 8'h10;
+  localparam bit [7:0] INV_COMMAND = 8'h14;
+  localparam bit [7:0] SNAPSHOT = 8'h18;
+  localparam bit [7:0] OUTSTANDING_READS = 8'h20;
+  localparam bit [7:0] MISSES = 8'h24;
+  localparam bit [7:0] WALKS = 8'h28;
+  localparam bit [7:0] JOINS = 8'h2C;
+  localparam bit [7:0] READS = 8'h30;
+  localparam bit [7:0] TRANSLATIONS = 8'h34;
+  localparam bit [7:0] FAULTS = 8'h38;
+  localparam bit [7:0] FILLS_DROPPED = 8'h3C;
+  localparam bit [7:0] REPEATED_WALKS = 8'h40;
+
+  localparam int INIT_DONE = 0;
+  localparam int INV_BUSY = 1;
+  localparam int READS_IDLE = 2;
+  localparam int CORE_ENABLED = 3;
+
+  // clocks and resets
+  real period_ns;
+  logic core_clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic cfg_rst_n = 1'b1;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.17647;
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  always #5 cfg_clk = ~cfg_clk;
+
+  // ports
+  logic tlb_req_valid = 1'b0;
+  logic [95:0] tlb_req_flit = '0;
+  wire tlb_req_credit;
+  wire tlb_rsp0_valid;
+  wire [63:0] tlb_rsp0_flit;
+  logic tlb_rsp0_credit = 1'b1;
+  wire tlb_rsp1_valid;
+  wire [63:0] tlb_rsp1_flit;
+  logic tlb_rsp1_credit = 1'b1;
+  wire axi_arvalid;
+  wire [5:0] axi_arid;
+  wire [39:0] axi_araddr;
+  wire axi_rready;
+  logic axi_arready = 1'b0;
+  logic axi_rvalid = 1'b0;
+  logic [5:0] axi_rid = '0;
+  logic [63:0] axi_rdata = '0;
+  logic [1:0] axi_rresp = '0;
+  logic axi_rlast = 1'b0;
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [7:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  wire [7:0] scan_out;
+
+  hoopoe_ptw dut (
+    .core_clk(core_clk),
+    .cfg_clk(cfg_clk),
+    .core_rst_n(core_rst_n),
+    .cfg_rst_n(cfg_rst_n),
+    .tlb_req_valid(tlb_req_valid),
+    .tlb_req_flit(tlb_req_flit),
+    .tlb_req_credit(tlb_req_credit),
+    .tlb_rsp0_valid(tlb_rsp0_valid),
+    .tlb_rsp0_flit(tlb_rsp0_flit),
+    .tlb_rsp0_credit(tlb_rsp0_credit),
+    .tlb_rsp1_valid(tlb_rsp1_valid),
+    .tlb_rsp1_flit(tlb_rsp1_flit),
+    .tlb_rsp1_credit(tlb_rsp1_credit),
+    .axi_arvalid(axi_arvalid),
+    .axi_arid(axi_arid),
+    .axi_araddr(axi_araddr),
+    .axi_rready(axi_rready),
+    .axi_arready(axi_arready),
+    .axi_rvalid(axi_rvalid),
+    .axi_rid(axi_rid),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .axi_rlast(axi_rlast),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run state
+  string test_name;
+  int seed;
+  longint cycle = 0;
+  int errors = 0;
+  bit finished = 1'b0;
+
+  always @(posedge core_clk)
+    cycle <= cycle + 1;
+
+  function automatic void fail(string reason);
+    errors++;
+    $display("BENCH FAIL: cycle %0d: %s", cycle, reason);
+    if (errors >= 8) begin
+      $display("BENCH FAIL: stopped after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  // core reset edges seen, for the checks around resets
+  int core_reset_edges = 0;
+  int core_run_edges = 0;
+  int cfg_reset_edges = 0;
+  bit core_reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_reset_edges <= core_reset_edges + 1;
+      core_run_edges <= 0;
+      core_reset_seen <= 1'b1;
+    end else begin
+      core_reset_edges <= 0;
+      core_run_edges <= core_run_edges + 1;
+    end
+  end
+
+  always @(posedge cfg_clk)
+    cfg_reset_edges <= cfg_rst_n ? 0 : cfg_reset_edges + 1;
+
+  // scoreboard
+  typedef struct {
+    request_t request;
+    longint sample_cycle;
+  } pending_t;
+
+  pending_t pending[bit [23:0]];
+  longint dropped_until[bit [23:0]];
+  bit [23:0] next_tag = 24'h000001;
+  bit old_mapping_allowed = 1'b0;
+
+  // counts since the last core reset, for the counter registers
+  longint accepted_count = 0;
+  longint response_count = 0;
+  longint fault_count = 0;
+  longint read_count = 0;
+
+  // counts for the whole run
+  longint total_responses = 0;
+  longint stale_in_window = 0;
+  longint last_response_cycle = 0;
+  longint first_window_response = -1;
+  longint last_window_response = -1;
+  longint window_responses = 0;
+  bit response_window = 1'b0;
+
+  function automatic void check_response(int channel, logic [63:0] flit);
+    response_t got;
+    response_t expected;
+    response_t old_expected;
+    request_t request;
+    got = flit;
+    if ($isunknown(flit)) begin
+      fail($sformatf("response %0d flit has unknown bits: %h", channel, flit));
+      return;
+    end
+    if (!pending.exists(got.tag)) begin
+      if (dropped_until.exists(got.tag) && cycle <= dropped_until[got.tag]) begin
+        dropped_until.delete(got.tag);
+        return;
+      end
+      fail($sformatf("response %0d with tag %h that is not outstanding (flit %h)", channel, got.tag, flit));
+      return;
+    end
+    request = pending[got.tag].request;
+    expected = reference(request, 1'b0);
+    if (got != expected) begin
+      old_expected = reference(request, 1'b1);
+      if (old_mapping_allowed && got == old_expected)
+        stale_in_window++;
+      else
+        fail($sformatf("tag %h slot %0d va %h base %h: got %h expected %h (fault %0d level %0d pa %h)",
+                       got.tag, request.slot, {request.va_page, 12'h000}, request.base, flit, expected,
+                       expected.fault, expected.level, {expected.pa_page, 12'h000}));
+    end
+    pending.delete(got.tag);
+    response_count++;
+    total_responses++;
+    if (got.fault)
+      fault_count++;
+    last_response_cycle = cycle;
+    if (response_window) begin
+      if (first_window_response < 0)
+        first_window_response = cycle;
+      last_window_response = cycle;
+      window_responses++;
+    end
+  endfunction
+
+  // TLB request sender: launches at an edge only on the credit registered at the edge before
+  request_t send_queue[$];
+  int send_idle_percent = 0;
+  logic sender_credit = 1'b0;
+  bit inject_flit = 1'b0;
+  request_t injected;
+  longint sent_count = 0;
+  longint first_sample_cycle = -1;
+  longint last_sample_cycle = -1;
+  bit sample_window = 1'b0;
+  longint window_samples = 0;
+  longint last_sample = 0;
+
+  always @(posedge core_clk) begin
+    request_t request;
+    sender_credit <= tlb_req_credit;
+    if (inject_flit) begin
+      inject_flit = 1'b0;
+      tlb_req_valid <= 1'b1;
+      tlb_req_flit <= injected;
+    end else if (core_rst_n && sender_credit === 1'b1 && send_queue.size() != 0 && $urandom_range(99) >= send_idle_percent) begin
+      request = send_queue.pop_front();
+      tlb_req_valid <= 1'b1;
+      tlb_req_flit <= request;
+      pending[request.tag] = '{request: request, sample_cycle: cycle + 1};
+      accepted_count++;
+      sent_count++;
+      last_sample = cycle + 1;
+      if (sample_window) begin
+        if (first_sample_cycle < 0)
+          first_sample_cycle = cycle + 1;
+        last_sample_cycle = cycle + 1;
+        window_samples++;
+      end
+    end else begin
+      tlb_req_valid <= 1'b0;
+      tlb_req_flit <= {$urandom, $urandom, $urandom};
+    end
+  end
+
+  function automatic bit [23:0] send(bit [7:0] slot, bit [35:0] va_page, bit [27:0] base);
+    request_t request;
+    request.slot = slot;
+    request.va_page = va_page;
+    request.base = base;
+    request.tag = next_tag;
+    next_tag = next_tag + 1;
+    send_queue.push_back(request);
+    return request.tag;
+  endfunction
+
+  // TLB response receivers, each with a fixed number of places
+  int places[2] = '{K, K};
+  int stall_percent[2] = '{0, 0};
+  bit withhold[2] = '{1'b0, 1'b0};
+  int held[2] = '{0, 0};
+  logic credit_history1[2] = '{1'b1, 1'b1};
+  logic credit_history2[2] = '{1'b1, 1'b1};
+  longint channel_responses[2] = '{0, 0};
+
+  always @(posedge core_clk) begin
+    logic valid[2];
+    logic [63:0] flit[2];
+    logic credit[2];
+    int room;
+    valid[0] = tlb_rsp0_valid;
+    valid[1] = tlb_rsp1_valid;
+    flit[0] = tlb_rsp0_flit;
+    flit[1] = tlb_rsp1_flit;
+    credit[0] = tlb_rsp0_credit;
+    credit[1] = tlb_rsp1_credit;
+    for (int channel = 0; channel < 2; channel++) begin
+      if (held[channel] > 0 && !withhold[channel] && $urandom_range(99) >= stall_percent[channel])
+        held[channel]--;
+      if (core_reset_seen && $isunknown(valid[channel]))
+        fail($sformatf("tlb_rsp%0d_valid is unknown", channel));
+      if (valid[channel] === 1'b1) begin
+        if (credit_history2[channel] !== 1'b1)
+          fail($sformatf("response %0d launched without credit", channel));
+        if (held[channel] >= places[channel])
+          fail($sformatf("response %0d receiver overflow: %0d places already held", channel, places[channel]));
+        else
+          held[channel]++;
+        channel_responses[channel]++;
+        check_response(channel, flit[channel]);
+      end
+      room = places[channel] - held[channel];
+      credit_history2[channel] = credit_history1[channel];
+      credit_history1[channel] = credit[channel];
+      credit[channel] = !withhold[channel] && room >= K;
+    end
+    tlb_rsp0_credit <= credit[0];
+    tlb_rsp1_credit <= credit[1];
+  end
+
+  // memory on the AXI read port
+  typedef struct {
+    bit [5:0] id;
+    bit [39:0] address;
+    longint due;
+  } read_t;
+
+  read_t reads[$];
+  read_t beat;
+  bit beat_valid = 1'b0;
+  bit [63:0] id_busy = '0;
+  int latency_min = 30;
+  int latency_max = 30;
+  bit out_of_order = 1'b0;
+  bit exact_latency = 1'b0;
+  int arready_percent = 100;
+  int outstanding = 0;
+  int peak_outstanding = 0;
+  longint ar_count = 0;
+  longint beat_count = 0;
+  longint last_ar_cycle = -1;
+  bit ar_waiting = 1'b0;
+  bit [5:0] ar_waiting_id;
+  bit [39:0] ar_waiting_address;
+  bit [39:0] ar_log[$];
+  longint ar_cycle_log[$];
+  bit log_reads = 1'b0;
+
+  always @(posedge core_clk) begin
+    read_t read;
+    int pick;
+    int eligible[$];
+    if (!core_rst_n) begin
+      reads.delete();
+      beat_valid = 1'b0;
+      id_busy = '0;
+      outstanding = 0;
+      ar_waiting = 1'b0;
+      axi_rvalid <= 1'b0;
+      axi_arready <= 1'b0;
+      if (core_reset_edges >= 1 && (axi_arvalid !== 1'b0 || axi_rready !== 1'b0))
+        fail("axi_arvalid or axi_rready is not low in core reset");
+    end else begin
+      if (core_reset_seen && $isunknown(axi_arvalid))
+        fail("axi_arvalid is unknown");
+      if (core_run_edges >= 4 && axi_rready !== 1'b1)
+        fail("axi_rready is not high out of core reset");
+
+      // address channel
+      if (ar_waiting && (axi_arvalid !== 1'b1 || axi_arid !== ar_waiting_id || axi_araddr !== ar_waiting_address))
+        fail("AR request changed or withdrawn before arready");
+      if (axi_arvalid === 1'b1 && axi_arready) begin
+        if ($isunknown({axi_arid, axi_araddr}))
+          fail($sformatf("AR with unknown fields: id %h address %h", axi_arid, axi_araddr));
+        if (axi_araddr[2:0] != 3'b000)
+          fail($sformatf("AR address %h is not 8-byte aligned", axi_araddr));
+        if (id_busy[axi_arid])
+          fail($sformatf("AR id %0d reused while its read is outstanding", axi_arid));
+        read.id = axi_arid;
+        read.address = axi_araddr;
+        read.due = cycle + ((latency_min == latency_max) ? latency_min : $urandom_range(latency_max, latency_min));
+        reads.push_back(read);
+        id_busy[axi_arid] = 1'b1;
+        outstanding++;
+        if (outstanding > peak_outstanding)
+          peak_outstanding = outstanding;
+        ar_count++;
+        read_count++;
+        last_ar_cycle = cycle;
+        if (log_reads) begin
+          ar_log.push_back(axi_araddr);
+          ar_cycle_log.push_back(cycle);
+        end
+      end
+      ar_waiting = axi_arvalid === 1'b1 && !axi_arready;
+      ar_waiting_id = axi_arid;
+      ar_waiting_address = axi_araddr;
+      axi_arready <= $urandom_range(99) < arready_percent;
+
+      // read data channel, one beat a read
+      if (beat_valid && axi_rready === 1'b1) begin
+        if (exact_latency && cycle != beat.due)
+          fail($sformatf("read id %0d answered at %0d, not at %0d", beat.id, cycle, beat.due));
+        beat_valid = 1'b0;
+        id_busy[beat.id] = 1'b0;
+        outstanding--;
+        beat_count++;
+      end
+      if (!beat_valid) begin
+        eligible.delete();
+        for (int index = 0; index < reads.size(); index++)
+          if (reads[index].due <= cycle + 1)
+            eligible.push_back(index);
+        if (eligible.size() != 0) begin
+          pick = eligible[0];
+          if (out_of_order)
+            pick = eligible[$urandom_range(eligible.size() - 1)];
+          else
+            foreach (eligible[index])
+              if (reads[eligible[index]].due < reads[pick].due)
+                pick = eligible[index];
+          beat = reads[pick];
+          reads.delete(pick);
+          beat_valid = 1'b1;
+        end
+      end
+      axi_rvalid <= beat_valid;
+      axi_rlast <= beat_valid;
+      if (beat_valid) begin
+        axi_rid <= beat.id;
+        if (aborted.exists(beat.address[39:3])) begin
+          axi_rresp <= $urandom_range(1) ? 2'b10 : 2'b11;
+          axi_rdata <= {$urandom, $urandom};
+        end else begin
+          axi_rresp <= 2'b00;
+          axi_rdata <= read_descriptor(beat.address, 1'b0);
+        end
+      end else begin
+        axi_rid <= 6'($urandom);
+        axi_rresp <= 2'($urandom);
+        axi_rdata <= {$urandom, $urandom};
+      end
+    end
+  end
+
+  // block outputs around core reset
+  longint core_release_cycle = 0;
+
+  always @(posedge core_clk) begin
+    if (core_reset_seen && $isunknown(tlb_req_credit))
+      fail("tlb_req_credit is unknown");
+    if (!core_rst_n && core_reset_edges >= 1) begin
+      if (tlb_req_credit !== 1'b0)
+        fail("tlb_req_credit is not low in core reset");
+      if (tlb_rsp0_valid !== 1'b0 || tlb_rsp1_valid !== 1'b0)
+        fail("a response is valid in core reset");
+    end
+    if (core_rst_n && core_run_edges < 256 && tlb_req_credit === 1'b1)
+      fail($sformatf("tlb_req_credit rose %0d edges after core reset, before the walk caches can be cleared",
+                     core_run_edges));
+    if (core_reset_seen && $isunknown(scan_out))
+      fail("scan_out is unknown");
+  end
+
+  // register port host
+  bit reg_lock = 1'b0;
+  logic previous_request = 1'b0;
+  logic previous_ack = 1'b0;
+
+  always @(posedge cfg_clk) begin
+    if (!cfg_rst_n) begin
+      if (cfg_reset_edges >= 1 && reg_ack !== 1'b0)
+        fail("reg_ack is not low in cfg reset");
+    end else if (cfg_reset_edges == 0 && core_reset_seen) begin
+      if ($isunknown(reg_ack))
+        fail("reg_ack is unknown");
+      if (reg_ack === 1'b1 && previous_ack === 1'b0 && previous_request !== 1'b1)
+        fail("reg_ack rose without a request");
+      if (reg_ack === 1'b0 && previous_ack === 1'b1 && previous_request !== 1'b0)
+        fail("reg_ack fell while the request was still high");
+      if (reg_ack === 1'b1 && $isunknown(reg_rdata))
+        fail("reg_rdata is unknown during reg_ack");
+    end
+    previous_request <= reg_req;
+    previous_ack <= reg_ack;
+  end
+
+  task automatic reg_access(input bit write, input bit [7:0] address, input bit [31:0] data,
+                            output bit [31:0] value);
+    while (reg_lock)
+      @(posedge cfg_clk);
+    reg_lock = 1'b1;
+    @(posedge cfg_clk);
+    reg_req <= 1'b1;
+    reg_write <= write;
+    reg_addr <= address;
+    reg_wdata <= data;
+    do
+      @(posedge cfg_clk);
+    while (reg_ack !== 1'b1);
+    value = reg_rdata;
+    reg_req <= 1'b0;
+    reg_write <= $urandom_range(1);
+    reg_addr <= 8'($urandom);
+    reg_wdata <= $urandom;
+    do
+      @(posedge cfg_clk);
+    while (reg_ack !== 1'b0);
+    reg_lock = 1'b0;
+  endtask
+
+  task automatic reg_write_word(bit [7:0] address, bit [31:0] data);
+    bit [31:0] ignored;
+    reg_access(1'b1, address, data, ignored);
+  endtask
+
+  task automatic reg_read_word(bit [7:0] address, output bit [31:0] value);
+    reg_access(1'b0, address, 32'h0, value);
+  endtask
+
+  task automatic expect_register(bit [7:0] address, bit [31:0] mask, bit [31:0] expected, string what);
+    bit [31:0] value;
+    reg_read_word(address, value);
+    if ((value & mask) != (expected & mask))
+      fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, value, expected, mask));
+  endtask
+
+  task automatic wait_status(int bit_index, bit level, int limit_cycles, string what);
+    bit [31:0] value;
+    longint start;
+    start = cycle;
+    forever begin
+      reg_read_word(STATUS, value);
+      if (value[bit_index] == level)
+        return;
+      if (cycle - start > limit_cycles) begin
+        fail($sformatf("%s: STATUS bit %0d did not reach %0d in %0d cycles", what, bit_index, level, limit_cycles));
+        return;
+      end
+    end
+  endtask
+
+  // waits
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_idle(int limit_cycles, string what);
+    longint start;
+    start = cycle;
+    while (send_queue.size() != 0 || pending.size() != 0) begin
+      @(posedge core_clk);
+      if (cycle - start > limit_cycles) begin
+        fail($sformatf("%s: %0d requests unanswered and %0d unsent after %0d cycles", what, pending.size(),
+                       send_queue.size(), limit_cycles));
+        pending.delete();
+        send_queue.delete();
+        return;
+      end
+    end
+    while (outstanding != 0 || beat_valid) begin
+      @(posedge core_clk);
+      if (cycle - start > limit_cycles) begin
+        fail($sformatf("%s: %0d reads still outstanding after every response", what, outstanding));
+        return;
+      end
+    end
+    core_cycles(8);
+  endtask
+
+  task automatic wait_sent();
+    while (send_queue.size() != 0)
+      @(posedge core_clk);
+  endtask
+
+  // watchdog and progress
+  initial begin
+    longint last_progress;
+    longint last_total;
+    last_progress = 0;
+    last_total = 0;
+    forever begin
+      core_cycles(1000);
+      if (total_responses != last_total || pending.size() == 0) begin
+        last_total = total_responses;
+        last_progress = cycle;
+      end else if (cycle - last_progress > STALL_CYCLES) begin
+        fail($sformatf("no response for %0d cycles with %0d requests outstanding", STALL_CYCLES, pending.size()));
+        $finish;
+      end
+      if (cycle > WATCHDOG_CYCLES) begin
+        fail("watchdog: the run did not end");
+        $finish;
+      end
+    end
+  end
+
+  // resets
+  task automatic assert_core_reset();
+    @(posedge core_clk);
+    #(period_ns * 0.3);
+    core_rst_n = 1'b0;
+    foreach (pending[tag])
+      dropped_until[tag] = cycle + 2;
+    pending.delete();
+    accepted_count = 0;
+    response_count = 0;
+    fault_count = 0;
+    read_count = 0;
+  endtask
+
+  task automatic release_core_reset();
+    @(posedge core_clk);
+    #(period_ns * 0.4);
+    core_rst_n = 1'b1;
+    core_release_cycle = cycle;
+  endtask
+
+  task automatic assert_cfg_reset();
+    @(posedge cfg_clk);
+    #3;
+    cfg_rst_n = 1'b0;
+  endtask
+
+  task automatic release_cfg_reset();
+    @(posedge cfg_clk);
+    #4;
+    cfg_rst_n = 1'b1;
+  endtask
+
+  task automatic enable(bit cache_enable);
+    reg_write_word(CTRL, {30'd0, cache_enable, 1'b1});
+  endtask
+
+  // both resets fall after time 0, so that their synchronizers see the asynchronous assertion
+  task automatic start_up();
+    #1;
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    repeat (4) @(posedge cfg_clk);
+    release_cfg_reset();
+    core_cycles(12);
+    release_core_reset();
+    expect_register(CTRL, 32'h3, 32'h0, "CTRL after reset");
+    wait_status(INIT_DONE, 1'b1, 3000, "walk-cache clear after core reset");
+    enable(1'b1);
+    wait_status(CORE_ENABLED, 1'b1, 1000, "enable");
+  endtask
+
+  // counters against the bench's own counts, at a quiet moment
+  task automatic check_counters(string what);
+    bit [31:0] value;
+    bit [31:0] walks;
+    bit [31:0] joins;
+    reg_write_word(SNAPSHOT, 32'h1);
+    reg_read_word(OUTSTANDING_READS, value);
+    if (value != 0)
+      fail($sformatf("%s: OUTSTANDING_READS %0d when idle", what, value));
+    reg_read_word(MISSES, value);
+    if (value != 32'(accepted_count))
+      fail($sformatf("%s: MISSES %0d, %0d sent", what, value, accepted_count));
+    reg_read_word(READS, value);
+    if (value != 32'(read_count))
+      fail($sformatf("%s: READS %0d, %0d AR handshakes", what, value, read_count));
+    reg_read_word(TRANSLATIONS, value);
+    if (value != 32'(response_count))
+      fail($sformatf("%s: TRANSLATIONS %0d, %0d received", what, value, response_count));
+    reg_read_word(FAULTS, value);
+    if (value != 32'(fault_count))
+      fail($sformatf("%s: FAULTS %0d, %0d received", what, value, fault_count));
+    reg_read_word(WALKS, walks);
+    reg_read_word(JOINS, joins);
+    if (accepted_count != 0 && (walks == 0 || longint'(walks) + longint'(joins) < accepted_count))
+      fail($sformatf("%s: WALKS %0d and JOINS %0d cover fewer than the %0d misses", what, walks, joins,
+                     accepted_count));
+    if (longint'(walks) > read_count)
+      fail($sformatf("%s: WALKS %0d exceeds the %0d reads", what, walks, read_count));
+    expect_register(STATUS, 32'h6, 32'h4, {what, ": STATUS when idle"});
+  endtask
+
+  task automatic read_counter(bit [7:0] address, output bit [31:0] value);
+    reg_write_word(SNAPSHOT, 32'h1);
+    reg_read_word(address, value);
+  endtask
+
+  // contexts and their tables
+  bit [27:0] base_of[int];
+
+  function automatic bit [27:0] base_for(int slot);
+    if (!base_of.exists(slot))
+      base_of[slot] = new_table();
+    return base_of[slot];
+  endfunction
+
+  function automatic bit [23:0] send_to(int slot, bit [35:0] va_page);
+    return send(8'(slot), va_page, base_for(slot));
+  endfunction
+
+  function automatic bit [27:0] page_frame(int slot, bit [35:0] va_page);
+    return 28'({slot[3:0], va_page[23:0]}) ^ 28'h5A00000;
+  endfunction
+
+  function automatic void map(int slot, bit [35:0] va_page);
+    map_page(base_for(slot), va_page, page_frame(slot, va_page));
+  endfunction
+
+  // reads made while a directed step runs
+  task automatic count_reads_start();
+    ar_log.delete();
+    ar_cycle_log.delete();
+    log_reads = 1'b1;
+  endtask
+
+  task automatic expect_reads(int expected, string what);
+    log_reads = 1'b0;
+    if (ar_log.size() != expected)
+      fail($sformatf("%s: %0d descriptor reads, expected %0d", what, ar_log.size(), expected));
+  endtask
+
+  task automatic expect_read_at(int position, bit [39:0] address, string what);
+    if (position >= ar_log.size() || ar_log[position] != address)
+      fail($sformatf("%s: read %0d is %h, expected %h", what, position,
+                     position < ar_log.size() ? ar_log[position] : 40'h0, address));
+  endtask
+
+  // traffic over a world of mapped, blocked, faulting and aborted addresses
+  typedef struct {
+    int slot;
+    bit [35:0] va_page;
+  } key_t;
+
+  key_t recent[$];
+
+  function automatic void build_world(int slot);
+    bit [27:0] base;
+    bit [35:0] va_page;
+    base = base_for(slot);
+    for (int index0 = 1; index0 <= 2; index0++)
+      for (int index1 = 0; index1 < 3; index1++) begin
+        if (index0 == 2 && index1 == 2) begin
+          map_block(base, va_of(index0, index1, 0, 0), 1, 28'({slot[3:0], 6'(index1), 18'h0}) | 28'h8000000);
+          continue;
+        end
+        for (int index2 = 0; index2 < 4; index2++) begin
+          va_page = va_of(index0, index1, index2, 0);
+          if (index2 == 3 && index1 == 1) begin
+            map_block(base, va_page, 2, 28'({slot[3:0], 6'(index0), 9'(index1), 9'h0}));
+            continue;
+          end
+          if (index2 == 2 && index1 == 2 && index0 == 1) begin
+            abort_at(base, va_page, 2);
+            continue;
+          end
+          for (int index3 = 0; index3 < 64; index3++) begin
+            va_page = va_of(index0, index1, index2, index3 * 7);
+            case ($urandom_range(99)) inside
+              [0 : 3]: ;
+              [4 : 6]: set_descriptor(base, va_page, 3, leaf_descriptor(3, page_frame(slot, va_page), 1'b0));
+              [7 : 8]: abort_at(base, va_page, 3);
+              default: map(slot, va_page);
+            endcase
+          end
+        end
+      end
+    abort_at(base, va_of(4, 0, 0, 0), 0);
+  endfunction
+
+  function automatic key_t random_key(int slots);
+    key_t key;
+    int choice;
+    if (recent.size() != 0 && $urandom_range(99) < 25)
+      key = recent[$urandom_range(recent.size() - 1)];
+    else begin
+      key.slot = 1 + $urandom_range(slots - 1);
+      choice = $urandom_range(99);
+      key.va_page = va_of(choice < 3 ? 3 + $urandom_range(1) : 1 + $urandom_range(1), $urandom_range(2),
+                          $urandom_range(3), 7 * $urandom_range(63));
+      if (choice >= 97)
+        key.va_page[8:0] = 9'($urandom);
+      if (recent.size() != 0 && $urandom_range(99) < 30) begin
+        key = recent[$urandom_range(recent.size() - 1)];
+        key.va_page[8:0] = 9'(7 * $urandom_range(63));
+        if ($urandom_range(1))
+          key.va_page[17:9] = 9'($urandom_range(3));
+      end
+    end
+    recent.push_back(key);
+    if (recent.size() > 16)
+      void'(recent.pop_front());
+    return key;
+  endfunction
+
+  task automatic random_traffic(int count, int slots, int max_queue);
+    key_t key;
+    for (int index = 0; index < count; index++) begin
+      while (send_queue.size() >= max_queue)
+        @(posedge core_clk);
+      key = random_key(slots);
+      void'(send_to(key.slot, key.va_page));
+      if ($urandom_range(99) < 3)
+        core_cycles($urandom_range(40));
+    end
+  endtask
+
+  // invalidation commands
+  task automatic invalidate(int command, int slot, bit [35:0] va_page);
+    reg_write_word(INV_CONTEXT, 32'(slot));
+    if (command == 2) begin
+      reg_write_word(INV_VA_LOW, va_page[31:0]);
+      reg_write_word(INV_VA_HIGH, {28'd0, va_page[35:32]});
+    end
+    reg_write_word(INV_COMMAND, 32'(command));
+  endtask
+
+  task automatic wait_invalidation_done(int limit_cycles, string what);
+    wait_status(INV_BUSY, 1'b0, limit_cycles, what);
+    old_mapping_allowed = 1'b0;
+    old_image.delete();
+  endtask
+
+  task automatic open_remap(int slot, bit [35:0] va_page, int level);
+    old_mapping_allowed = 1'b1;
+    remap(base_for(slot), va_page, level, 28'h0400000);
+  endtask
+
+  // workload: throughput figures, then mixed traffic for activity
+  task automatic figure_miss_to_read();
+    bit [27:0] base;
+    bit [35:0] va_page;
+    int start_level[5] = '{0, 3, 2, 1, 0};
+    bit [35:0] cases[5];
+    longint largest;
+    longint delay;
+    base = base_for(7);
+    cases[0] = va_of(1, 1, 1, 1);
+    cases[1] = va_of(1, 1, 1, 2);
+    cases[2] = va_of(1, 1, 2, 1);
+    cases[3] = va_of(1, 2, 1, 1);
+    cases[4] = va_of(2, 1, 1, 1);
+    foreach (cases[index])
+      map(7, cases[index]);
+    latency_min = 40;
+    latency_max = 40;
+    largest = 0;
+    foreach (cases[index]) begin
+      count_reads_start();
+      void'(send_to(7, cases[index]));
+      wait_idle(2000, "uncontended miss");
+      expect_reads(4 - start_level[index], $sformatf("uncontended miss %0d", index));
+      expect_read_at(0, address_for(base, cases[index], start_level[index]), "first read of an uncontended miss");
+      if (ar_cycle_log.size() != 0) begin
+        delay = ar_cycle_log[0] - last_sample;
+        if (delay > largest)
+          largest = delay;
+      end
+      core_cycles(20);
+    end
+    $display("FIGURE miss_to_read_cycles %0d", largest);
+  endtask
+
+  task automatic figure_misses_per_cycle();
+    longint start;
+    for (int page = 16; page < 32; page++)
+      map(7, va_of(1, 1, 1, page));
+    latency_min = 128;
+    latency_max = 128;
+    count_reads_start();
+    start = sent_count;
+    for (int index = 0; index < 1200; index++)
+      void'(send_to(7, va_of(1, 1, 1, 16 + index % 16)));
+    while (sent_count < start + 100)
+      @(posedge core_clk);
+    sample_window = 1'b1;
+    while (sent_count < start + 1100)
+      @(posedge core_clk);
+    sample_window = 1'b0;
+    wait_idle(5000, "sustained joins");
+    foreach (ar_log[index])
+      if (ar_log[index][39:12] != table_for(base_for(7), va_of(1, 1, 1, 0), 3))
+        fail($sformatf("sustained joins: read %h is not a level-3 descriptor", ar_log[index]));
+    log_reads = 1'b0;
+    $display("FIGURE misses_per_cycle %0.3f", real'(window_samples) / real'(last_sample_cycle - first_sample_cycle + 1));
+  endtask
+
+  // walks per round trip from the AR handshakes of a full table, over a whole number of table turns
+  task automatic figure_walks_per_round_trip();
+    localparam int FIRST = 128;
+    localparam int SPAN = 12 * WALK_DEPTH;
+    int count;
+    for (int page = 0; page < 512; page++) begin
+      map(7, va_of(1, 1, 2, page));
+      map(7, va_of(1, 2, 1, page));
+    end
+    latency_min = 128;
+    latency_max = 128;
+    exact_latency = 1'b1;
+    peak_outstanding = 0;
+    count_reads_start();
+    count = 0;
+    for (int page = 2; page < 512; page++) begin
+      void'(send_to(7, va_of(1, 1, 2, page)));
+      void'(send_to(7, va_of(1, 2, 1, page)));
+      count += 2;
+    end
+    while (ar_log.size() <= FIRST + SPAN)
+      @(posedge core_clk);
+    if (send_queue.size() <= WALK_DEPTH)
+      fail("walks per round trip: the intake ran dry inside the window");
+    wait_idle(8000, "one-read walks");
+    expect_reads(count, "one-read walks under cached level-2 pointers");
+    exact_latency = 1'b0;
+    if (peak_outstanding != WALK_DEPTH)
+      fail($sformatf("walks per round trip: %0d reads at most outstanding, not %0d", peak_outstanding, WALK_DEPTH));
+    $display("FIGURE walk_table_depth %0d", peak_outstanding);
+    $display("FIGURE walks_per_round_trip %0.2f",
+             real'(SPAN) * 128.0 / real'(ar_cycle_log[FIRST + SPAN] - ar_cycle_log[FIRST]));
+  endtask
+
+  task automatic figure_translations_per_cycle();
+    latency_min = 400;
+    latency_max = 400;
+    for (int page = 40; page < 44; page++)
+      map(7, va_of(1, 1, 1, page));
+    count_reads_start();
+    window_responses = 0;
+    first_window_response = -1;
+    response_window = 1'b1;
+    for (int index = 0; index < 256; index++)
+      void'(send_to(7, va_of(1, 1, 1, 40 + index % 4)));
+    wait_idle(3000, "release of 256 waiters");
+    response_window = 1'b0;
+    expect_reads(4, "release of 256 waiters over four walks");
+    if (window_responses != 256)
+      fail($sformatf("release of 256 waiters: %0d translations", window_responses));
+    $display("FIGURE translations_per_cycle %0.3f",
+             real'(window_responses) / real'(last_window_response - first_window_response + 1));
+  endtask
+
+  task automatic test_workload();
+    places = '{K + 1, K + 1};
+    figure_miss_to_read();
+    figure_misses_per_cycle();
+    figure_walks_per_round_trip();
+    figure_translations_per_cycle();
+    for (int slot = 1; slot <= 4; slot++)
+      build_world(slot);
+    latency_min = 20;
+    latency_max = 200;
+    out_of_order = 1'b1;
+    random_traffic(3000, 4, 48);
+  endtask
+
+  // merges at every depth, joins around descriptor returns, full tables and banks, cache enable
+  task automatic merge_pair(int depth, bit late, int expected_reads, int expected_walks, int expected_joins);
+    bit [35:0] first;
+    bit [35:0] second;
+    bit [31:0] walks_before;
+    bit [31:0] joins_before;
+    bit [31:0] walks_after;
+    bit [31:0] joins_after;
+    int index0;
+    string what;
+    index0 = 10 + depth + (late ? 4 : 0);
+    first = va_of(index0, 1, 1, 1);
+    second = first;
+    case (depth)
+      0: second = va_of(index0, 2, 1, 1);
+      1: second = va_of(index0, 1, 2, 1);
+      2: second = va_of(index0, 1, 1, 2);
+      default: ;
+    endcase
+    map(2, first);
+    map(2, second);
+    what = $sformatf("merge at depth %0d%s", depth, late ? " at level 2" : "");
+    read_counter(WALKS, walks_before);
+    read_counter(JOINS, joins_before);
+    count_reads_start();
+    void'(send_to(2, first));
+    if (late) begin
+      while (ar_log.size() < 3)
+        @(posedge core_clk);
+      core_cycles(20);
+    end else
+      core_cycles(3);
+    void'(send_to(2, second));
+    wait_idle(3000, what);
+    expect_reads(expected_reads, what);
+    read_counter(WALKS, walks_after);
+    read_counter(JOINS, joins_after);
+    if (walks_after - walks_before != expected_walks || joins_after - joins_before != expected_joins)
+      fail($sformatf("%s: %0d walks and %0d joins, expected %0d and %0d", what, walks_after - walks_before,
+                     joins_after - joins_before, expected_walks, expected_joins));
+  endtask
+
+  task automatic joins_around_returns(int slot, int index0, int count);
+    bit [35:0] va_page;
+    bit [35:0] first;
+    first = va_of(index0, 1, 1, 0);
+    for (int page = 0; page < 64; page++) begin
+      map(slot, va_of(index0, 1, 1, page));
+      map(slot, va_of(index0, 1, 2, page));
+      map(slot, va_of(index0, 2, 1, page));
+    end
+    void'(send_to(slot, first));
+    for (int index = 0; index < count; index++) begin
+      case ($urandom_range(99)) inside
+        [0 : 39]: va_page = first;
+        [40 : 69]: va_page = va_of(index0, 1, 1, $urandom_range(63));
+        [70 : 84]: va_page = va_of(index0, 1, 2, $urandom_range(63));
+        default: va_page = va_of(index0, 2, 1, $urandom_range(63));
+      endcase
+      void'(send_to(slot, va_page));
+    end
+  endtask
+
+  task automatic full_table_then_one_more();
+    int slot;
+    slot = 4;
+    latency_min = 300;
+    latency_max = 300;
+    map(slot, va_of(30, 0, 0, 0));
+    for (int index = 1; index <= 40; index++)
+      map(slot, va_of(30, index, 0, 0));
+    for (int index = 1; index <= 23; index++)
+      map(slot, va_of(30, 0, 0, index));
+    map(slot, va_of(31, 0, 0, 0));
+    count_reads_start();
+    void'(send_to(slot, va_of(30, 0, 0, 0)));
+    for (int index = 1; index <= 40; index++) begin
+      void'(send_to(slot, va_of(30, index, 0, 0)));
+      if (index <= 23)
+        void'(send_to(slot, va_of(30, 0, 0, index)));
+    end
+    void'(send_to(slot, va_of(31, 0, 0, 0)));
+    for (int index = 0; index < 20; index++)
+      void'(send_to(slot, va_of(30, 1 + $urandom_range(39), 0, 0)));
+    core_cycles(250);
+    if (ar_log.size() != 1)
+      fail($sformatf("full table of joins: %0d reads before the first descriptor returned, expected 1",
+                     ar_log.size()));
+    log_reads = 1'b0;
+    wait_idle(10000, "full table of joins, then one more miss");
+  endtask
+
+  task automatic cache_enable_case(bit [35:0] va_page, int expected_reads, string what);
+    map(5, va_page);
+    count_reads_start();
+    void'(send_to(5, va_page));
+    wait_idle(2000, what);
+    expect_reads(expected_reads, what);
+    core_cycles(20);
+  endtask
+
+  task automatic test_merge();
+    latency_min = 60;
+    latency_max = 60;
+    for (int depth = 0; depth < 4; depth++)
+      merge_pair(depth, 1'b0, 4 + 3 - depth, depth == 3 ? 1 : 2, 1);
+    merge_pair(3, 1'b1, 4, 1, 1);
+    merge_pair(2, 1'b1, 5, 2, 1);
+    merge_pair(1, 1'b1, 6, 2, 0);
+    merge_pair(0, 1'b1, 7, 2, 0);
+
+    // joins to one walk in every cycle around each of its descriptor returns
+    latency_min = 40;
+    latency_max = 40;
+    joins_around_returns(3, 20, 230);
+    wait_idle(10000, "joins around descriptor returns");
+    latency_min = 30;
+    latency_max = 50;
+    out_of_order = 1'b1;
+    joins_around_returns(3, 21, 120);
+    joins_around_returns(3, 22, 120);
+    wait_idle(10000, "joins around descriptor returns of two walks");
+    out_of_order = 1'b0;
+
+    // a full table of level-0 and level-2 joins, then one more miss
+    full_table_then_one_more();
+
+    // more waiters than the banks hold, all on one page
+    latency_min = 300;
+    latency_max = 300;
+    map(4, va_of(33, 0, 0, 0));
+    for (int index = 0; index < 300; index++)
+      void'(send_to(4, va_of(33, 0, 0, 0)));
+    wait_idle(10000, "more waiters than bank places");
+
+    // cache enable: lookups miss and nothing is filled while it is 0, entries are kept
+    latency_min = 30;
+    latency_max = 30;
+    cache_enable_case(va_of(1, 1, 1, 1), 4, "cold walk");
+    cache_enable_case(va_of(1, 1, 1, 2), 1, "walk under a cached level-2 pointer");
+    enable(1'b0);
+    expect_register(CTRL, 32'h3, 32'h1, "CTRL with the caches disabled");
+    cache_enable_case(va_of(1, 1, 1, 3), 4, "walk with the caches disabled");
+    cache_enable_case(va_of(2, 1, 1, 1), 4, "walk with the caches disabled, new region");
+    cache_enable_case(va_of(2, 1, 1, 2), 4, "walk with the caches disabled, region walked before");
+    enable(1'b1);
+    cache_enable_case(va_of(1, 1, 1, 4), 1, "cached entry kept while disabled");
+    cache_enable_case(va_of(2, 1, 1, 3), 4, "no fill while disabled");
+
+    // level-0 waiters released while a scrub holds every lookup; the walk's next read waits for the drain
+    latency_min = 250;
+    latency_max = 250;
+    map(6, va_of(40, 0, 0, 0));
+    for (int index = 1; index <= 30; index++)
+      map(6, va_of(40, index, 0, 0));
+    void'(send_to(6, va_of(40, 0, 0, 0)));
+    for (int index = 1; index <= 30; index++) begin
+      void'(send_to(6, va_of(40, index, 0, 0)));
+      void'(send_to(6, va_of(40, 0, 0, 0)));
+    end
+    core_cycles(60);
+    invalidate(1, 99, '0);
+    wait_idle(10000, "level-0 release during a scrub");
+    wait_invalidation_done(5000, "scrub of an unused context");
+  endtask
+
+  // faults, blocks and external aborts
+  task automatic fault_case(bit [35:0] va_page, string what);
+    void'(send_to(8, va_page));
+    wait_idle(2000, what);
+  endtask
+
+  task automatic test_faults();
+    bit [27:0] base;
+    base = base_for(8);
+    latency_min = 30;
+    latency_max = 30;
+    map(8, va_of(1, 1, 1, 1));
+    fault_case(va_of(1, 1, 1, 1), "page");
+    fault_case(va_of(5, 0, 0, 0), "translation fault at level 0");
+    set_descriptor(base, va_of(6, 0, 0, 0), 0, leaf_descriptor(1, 28'h0100000, 1'b1));
+    fault_case(va_of(6, 0, 0, 0), "block type at level 0");
+    fault_case(va_of(1, 7, 0, 0), "translation fault at level 1");
+    set_descriptor(base, va_of(1, 8, 0, 0), 1, 64'h0000_0000_0050_0002);
+    fault_case(va_of(1, 8, 0, 0), "invalid type at level 1");
+    fault_case(va_of(1, 1, 5, 0), "translation fault at level 2");
+    fault_case(va_of(1, 1, 1, 9), "translation fault at level 3");
+    set_descriptor(base, va_of(1, 1, 1, 10), 3, leaf_descriptor(2, 28'h0200000, 1'b1));
+    fault_case(va_of(1, 1, 1, 10), "block type at level 3");
+    set_descriptor(base, va_of(1, 9, 0, 0), 1, leaf_descriptor(1, 28'h0300000, 1'b0));
+    fault_case(va_of(1, 9, 0, 0), "access flag at level 1");
+    set_descriptor(base, va_of(1, 1, 6, 0), 2, leaf_descriptor(2, 28'h0400000, 1'b0));
+    fault_case(va_of(1, 1, 6, 0), "access flag at level 2");
+    set_descriptor(base, va_of(1, 1, 1, 11), 3, leaf_descriptor(3, 28'h0500000, 1'b0));
+    fault_case(va_of(1, 1, 1, 11), "access flag at level 3");
+    abort_at(base, va_of(7, 0, 0, 0), 0);
+    fault_case(va_of(7, 0, 0, 0), "external abort at level 0");
+    abort_at(base, va_of(1, 10, 0, 0), 1);
+    fault_case(va_of(1, 10, 0, 0), "external abort at level 1");
+    abort_at(base, va_of(1, 1, 7, 0), 2);
+    fault_case(va_of(1, 1, 7, 0), "external abort at level 2");
+    abort_at(base, va_of(1, 1, 1, 12), 3);
+    fault_case(va_of(1, 1, 1, 12), "external abort at level 3");
+
+    // blocks, with their offsets, and not cached
+    map_block(base, va_of(2, 0, 0, 0), 1, 28'h0AC0000);
+    fault_case(va_of(2, 0, 0, 0), "1 GB block, first page");
+    fault_case(va_of(2, 0, 511, 511), "1 GB block, last page");
+    count_reads_start();
+    fault_case(va_of(2, 0, 100, 37), "1 GB block, again");
+    expect_reads(1, "1 GB block under a cached level-0 entry");
+    map_block(base, va_of(1, 1, 8, 0), 2, 28'h0ABCE00);
+    fault_case(va_of(1, 1, 8, 0), "2 MB block, first page");
+    fault_case(va_of(1, 1, 8, 511), "2 MB block, last page");
+    count_reads_start();
+    fault_case(va_of(1, 1, 8, 123), "2 MB block, again");
+    expect_reads(1, "2 MB block under a cached level-1 entry");
+
+    // faults and blocks ending walks that hold waiters at every depth
+    latency_min = 80;
+    latency_max = 80;
+    set_descriptor(base, va_of(3, 1, 0, 0), 1, 64'h0);
+    map_block(base, va_of(3, 2, 0, 0), 1, 28'h0F40000);
+    map(8, va_of(3, 3, 0, 0));
+    map_block(base, va_of(3, 4, 2, 0), 2, 28'h0123400);
+    map(8, va_of(3, 4, 3, 0));
+    abort_at(base, va_of(3, 5, 0, 7), 3);
+    set_descriptor(base, va_of(3, 6, 0, 1), 3, leaf_descriptor(3, 28'h0600000, 1'b0));
+    abort_at(base, va_of(4, 0, 0, 0), 0);
+    void'(send_to(8, va_of(3, 2, 1, 1)));
+    void'(send_to(8, va_of(3, 2, 1, 2)));
+    void'(send_to(8, va_of(3, 2, 5, 5)));
+    void'(send_to(8, va_of(3, 2, 1, 1)));
+    void'(send_to(8, va_of(3, 3, 0, 0)));
+    void'(send_to(8, va_of(3, 1, 0, 0)));
+    void'(send_to(8, va_of(3, 1, 4, 4)));
+    void'(send_to(8, va_of(3, 4, 2, 1)));
+    void'(send_to(8, va_of(3, 4, 2, 9)));
+    void'(send_to(8, va_of(3, 4, 3, 0)));
+    void'(send_to(8, va_of(3, 4, 2, 1)));
+    for (int index = 0; index < 3; index++) begin
+      void'(send_to(8, va_of(3, 5, 0, 7)));
+      void'(send_to(8, va_of(3, 6, 0, 1)));
+    end
+    void'(send_to(8, va_of(4, 0, 0, 0)));
+    void'(send_to(8, va_of(4, 1, 1, 1)));
+    void'(send_to(8, va_of(4, 2, 2, 2)));
+    void'(send_to(8, va_of(4, 0, 0, 0)));
+    wait_idle(3000, "faults and blocks with waiters");
+
+    // mixed traffic with faults, out of order
+    for (int slot = 1; slot <= 3; slot++)
+      build_world(slot);
+    latency_min = 5;
+    latency_max = 120;
+    out_of_order = 1'b1;
+    random_traffic(1500, 3, 32);
+  endtask
+
+  // invalidation in mid-traffic
+  task automatic stream(int slot, bit [35:0] region, int count, int depth_range);
+    bit [35:0] va_page;
+    for (int index = 0; index < count; index++) begin
+      va_page = region;
+      va_page[8:0] = 9'($urandom_range(63));
+      if (depth_range > 0 && $urandom_range(3) == 0)
+        va_page[17:9] = 9'($urandom_range(depth_range));
+      void'(send_to(slot, va_page));
+    end
+  endtask
+
+  task automatic expect_busy_while_withheld(string what);
+    bit [31:0] value;
+    for (int index = 0; index < 4; index++) begin
+      reg_read_word(STATUS, value);
+      if (!value[INV_BUSY])
+        fail($sformatf("%s: INV_BUSY is 0 while marked translations are held by withheld credit", what));
+    end
+  endtask
+
+  task automatic test_invalidate();
+    latency_min = 20;
+    latency_max = 60;
+    out_of_order = 1'b1;
+    for (int page = 0; page < 64; page++)
+      for (int index2 = 0; index2 < 4; index2++) begin
+        map(1, va_of(1, 1, index2, page));
+        map(2, va_of(1, 1, index2, page));
+        map(2, va_of(2, 1, index2, page));
+      end
+    void'(send_to(1, va_of(1, 1, 0, 0)));
+    void'(send_to(2, va_of(1, 1, 0, 0)));
+    void'(send_to(2, va_of(2, 1, 0, 0)));
+    wait_idle(2000, "warm-up");
+
+    // by address, translations of the old table held in the response queues
+    withhold = '{1'b1, 1'b1};
+    stream(1, va_of(1, 1, 0, 0), 40, 0);
+    core_cycles(300);
+    open_remap(1, va_of(1, 1, 0, 0), 2);
+    stream(1, va_of(1, 1, 0, 0), 120, 3);
+    core_cycles(20);
+    invalidate(2, 1, va_of(1, 1, 0, 0));
+    stream(1, va_of(1, 1, 0, 0), 60, 0);
+    expect_busy_while_withheld("invalidation by address");
+    withhold = '{1'b0, 1'b0};
+    wait_invalidation_done(10000, "invalidation by address");
+    stream(1, va_of(1, 1, 0, 0), 200, 3);
+    wait_idle(10000, "after invalidation by address");
+
+    // by context, with walks, continuations and keys of the context in flight
+    latency_min = 60;
+    latency_max = 160;
+    stall_percent = '{50, 50};
+    stream(2, va_of(2, 1, 0, 0), 60, 3);
+    core_cycles(30);
+    open_remap(2, va_of(1, 0, 0, 0), 0);
+    open_remap(2, va_of(2, 0, 0, 0), 0);
+    stream(2, va_of(2, 1, 1, 0), 60, 3);
+    stream(2, va_of(1, 1, 2, 0), 60, 3);
+    withhold = '{1'b1, 1'b0};
+    invalidate(1, 2, '0);
+    fork
+      begin
+        stream(2, va_of(1, 1, 0, 0), 100, 3);
+        stream(2, va_of(2, 1, 3, 0), 100, 3);
+      end
+      expect_busy_while_withheld("invalidation by context");
+    join
+    withhold = '{1'b0, 1'b0};
+    wait_invalidation_done(10000, "invalidation by context");
+    stall_percent = '{0, 0};
+    stream(2, va_of(1, 1, 0, 0), 100, 3);
+    stream(2, va_of(2, 1, 0, 0), 100, 3);
+    wait_idle(10000, "after invalidation by context");
+
+    // a command written while another is in progress
+    open_remap(1, va_of(1, 1, 1, 0), 2);
+    stream(1, va_of(1, 1, 1, 0), 50, 0);
+    invalidate(1, 77, '0);
+    invalidate(2, 1, va_of(1, 1, 1, 0));
+    wait_invalidation_done(10000, "second command behind a scrub");
+    stream(1, va_of(1, 1, 1, 0), 100, 0);
+    wait_idle(10000, "after two commands");
+  endtask
+
+  // back-pressure on every port
+  task automatic test_backpressure();
+    longint accepted_before;
+    longint start;
+    for (int slot = 1; slot <= 3; slot++)
+      build_world(slot);
+    latency_min = 10;
+    latency_max = 150;
+    out_of_order = 1'b1;
+    arready_percent = 40;
+    stall_percent = '{50, 50};
+    send_idle_percent = 20;
+    random_traffic(1200, 3, 24);
+    wait_idle(20000, "random stalls");
+
+    // many ended walks queued while both response credits are withheld
+    arready_percent = 100;
+    send_idle_percent = 0;
+    stall_percent = '{0, 0};
+    withhold = '{1'b1, 1'b1};
+    random_traffic(300, 3, 400);
+    core_cycles(2000);
+    withhold = '{1'b0, 1'b0};
+    wait_idle(10000, "ended walks behind withheld credit");
+
+    // one channel withheld for a long time
+    withhold = '{1'b0, 1'b1};
+    random_traffic(300, 3, 400);
+    core_cycles(1500);
+    withhold = '{1'b0, 1'b0};
+    wait_idle(10000, "one channel withheld");
+
+    // AR not accepted for a long time
+    arready_percent = 0;
+    random_traffic(200, 3, 400);
+    core_cycles(800);
+    arready_percent = 100;
+    wait_idle(10000, "arready held low");
+
+    // intake disabled in mid-traffic: credit falls, misses inside are served
+    accepted_before = sent_count;
+    random_traffic(300, 3, 400);
+    while (sent_count < accepted_before + 50)
+      @(posedge core_clk);
+    reg_write_word(CTRL, 32'h2);
+    core_cycles(4);
+    accepted_before = sent_count;
+    start = cycle;
+    while (pending.size() != 0 || cycle - start < 600) begin
+      @(posedge core_clk);
+      if (tlb_req_credit !== 1'b0) begin
+        fail("tlb_req_credit is high with ENABLE at 0");
+        break;
+      end
+      if (cycle - start > 10000) begin
+        fail($sformatf("%0d misses taken before ENABLE fell are still unanswered", pending.size()));
+        break;
+      end
+    end
+    if (sent_count != accepted_before)
+      fail("misses were sent after ENABLE fell");
+    if (send_queue.size() == 0)
+      fail("intake disable: the traffic ended before ENABLE fell");
+    expect_register(STATUS, 32'h8, 32'h0, "CORE_ENABLED with ENABLE at 0");
+    enable(1'b1);
+    wait_idle(10000, "intake enabled again");
+  endtask
+
+  // each reset alone, in mid-traffic
+  task automatic test_resets();
+    bit [31:0] value;
+    bit write_done;
+    bit [7:0] unknown_addresses[4] = '{8'h1C, 8'h44, 8'h80, 8'hFC};
+
+    // register port
+    reg_write_word(INV_CONTEXT, 32'hFFFFFFA5);
+    reg_write_word(INV_VA_LOW, 32'hDEADBEEF);
+    reg_write_word(INV_VA_HIGH, 32'hFFFFFFFC);
+    expect_register(INV_CONTEXT, 32'hFFFFFFFF, 32'hA5, "INV_CONTEXT");
+    expect_register(INV_VA_LOW, 32'hFFFFFFFF, 32'hDEADBEEF, "INV_VA_LOW");
+    expect_register(INV_VA_HIGH, 32'hFFFFFFFF, 32'hC, "INV_VA_HIGH");
+    reg_write_word(CTRL, 32'hFFFFFFFF);
+    expect_register(CTRL, 32'hFFFFFFFF, 32'h3, "CTRL");
+    expect_register(STATUS, 32'hFFFFFFF0, 32'h0, "STATUS unlisted bits");
+    foreach (unknown_addresses[index]) begin
+      reg_write_word(unknown_addresses[index], 32'hFFFFFFFF);
+      expect_register(unknown_addresses[index], 32'hFFFFFFFF, 32'h0, "unknown address");
+    end
+
+    for (int slot = 1; slot <= 4; slot++)
+      build_world(slot);
+    latency_min = 20;
+    latency_max = 100;
+    out_of_order = 1'b1;
+
+    // core reset alone
+    fork
+      random_traffic(500, 2, 64);
+      begin
+        core_cycles(700);
+        assert_core_reset();
+        injected.slot = 8'd1;
+        injected.va_page = va_of(1, 1, 1, 7);
+        injected.base = base_for(1);
+        injected.tag = next_tag;
+        next_tag = next_tag + 1;
+        dropped_until[injected.tag] = 0;
+        inject_flit = 1'b1;
+        repeat (5) @(posedge cfg_clk);
+        expect_register(STATUS, 32'h1, 32'h0, "INIT_DONE in core reset");
+        write_done = 1'b0;
+        fork
+          begin
+            enable(1'b1);
+            write_done = 1'b1;
+          end
+        join_none
+        core_cycles(400);
+        if (write_done)
+          fail("a CTRL write was acknowledged while the core was in reset");
+        release_core_reset();
+        while (!write_done)
+          @(posedge core_clk);
+      end
+    join
+    wait_status(INIT_DONE, 1'b1, 3000, "walk-cache clear after a core reset alone");
+    expect_register(CTRL, 32'h3, 32'h3, "CTRL kept over a core reset");
+    wait_idle(20000, "after a core reset alone");
+    check_counters("after a core reset alone");
+
+    // cfg reset alone: walks keep running, intake is disabled
+    fork
+      random_traffic(900, 4, 400);
+      begin
+        core_cycles(400);
+        while (reg_lock)
+          @(posedge cfg_clk);
+        reg_lock = 1'b1;
+        assert_cfg_reset();
+        @(posedge cfg_clk);
+        reg_req <= 1'b1;
+        reg_write <= 1'b0;
+        reg_addr <= CTRL;
+        repeat (8) @(posedge cfg_clk);
+        release_cfg_reset();
+        do
+          @(posedge cfg_clk);
+        while (reg_ack !== 1'b1);
+        if (reg_rdata[1:0] != 2'b00)
+          fail($sformatf("CTRL reads %h in the first access after a cfg reset", reg_rdata));
+        reg_req <= 1'b0;
+        do
+          @(posedge cfg_clk);
+        while (reg_ack !== 1'b0);
+        reg_lock = 1'b0;
+        wait_status(CORE_ENABLED, 1'b0, 1000, "intake disabled by a cfg reset");
+        core_cycles(4);
+        while (pending.size() != 0) begin
+          @(posedge core_clk);
+          if (tlb_req_credit !== 1'b0)
+            fail("tlb_req_credit is high after a cfg reset");
+        end
+        if (send_queue.size() == 0)
+          fail("cfg reset: the traffic ended before the reset");
+        expect_register(INV_CONTEXT, 32'hFF, 32'h0, "INV_CONTEXT after a cfg reset");
+        expect_register(INV_VA_LOW, 32'hFFFFFFFF, 32'h0, "INV_VA_LOW after a cfg reset");
+        expect_register(INV_VA_HIGH, 32'hF, 32'h0, "INV_VA_HIGH after a cfg reset");
+        enable(1'b1);
+      end
+    join
+    wait_idle(20000, "after a cfg reset alone");
+    check_counters("after a cfg reset alone");
+
+    // cfg reset during an invalidation, then a second command
+    for (int page = 0; page < 64; page++) begin
+      map(3, va_of(1, 1, 1, page));
+      map(4, va_of(1, 1, 1, page));
+    end
+    void'(send_to(3, va_of(1, 1, 1, 0)));
+    void'(send_to(4, va_of(1, 1, 1, 0)));
+    wait_idle(2000, "warm-up");
+    open_remap(3, va_of(1, 0, 0, 0), 0);
+    stream(3, va_of(1, 1, 1, 0), 100, 0);
+    invalidate(1, 3, '0);
+    assert_cfg_reset();
+    repeat (5) @(posedge cfg_clk);
+    release_cfg_reset();
+    expect_register(INV_CONTEXT, 32'hFF, 32'h0, "INV_CONTEXT after a cfg reset");
+    enable(1'b1);
+    open_remap(4, va_of(1, 1, 1, 0), 2);
+    stream(4, va_of(1, 1, 1, 0), 100, 0);
+    invalidate(2, 4, va_of(1, 1, 1, 0));
+    wait_invalidation_done(10000, "second command after a cfg reset");
+    stream(3, va_of(1, 1, 1, 0), 100, 0);
+    stream(4, va_of(1, 1, 1, 0), 100, 0);
+    wait_idle(10000, "after the second command");
+
+    // core reset by the software sequence: disable, wait for reads to end
+    random_traffic(200, 4, 400);
+    wait_sent();
+    reg_write_word(CTRL, 32'h2);
+    wait_idle(10000, "disable before a core reset");
+    wait_status(READS_IDLE, 1'b1, 2000, "reads idle before a core reset");
+    assert_core_reset();
+    core_cycles(20);
+    release_core_reset();
+    wait_status(INIT_DONE, 1'b1, 3000, "walk-cache clear after a core reset");
+    enable(1'b1);
+    random_traffic(300, 4, 400);
+  endtask
+
+  // random mix of everything
+  task automatic test_random();
+    int slots;
+    slots = 4;
+    for (int slot = 1; slot <= slots; slot++)
+      build_world(slot);
+    fork
+      begin
+        for (int round = 0; round < 6; round++) begin
+          latency_min = $urandom_range(40, 1);
+          latency_max = latency_min + $urandom_range(200);
+          out_of_order = $urandom_range(1);
+          arready_percent = 100 - $urandom_range(60);
+          stall_percent[0] = $urandom_range(60);
+          stall_percent[1] = $urandom_range(60);
+          send_idle_percent = $urandom_range(30);
+          random_traffic(500, slots, 48);
+        end
+      end
+      begin
+        for (int round = 0; round < 6; round++) begin
+          int slot;
+          core_cycles(300 + $urandom_range(600));
+          slot = 1 + $urandom_range(slots - 1);
+          case ($urandom_range(3))
+            0: begin
+              open_remap(slot, va_of(1 + $urandom_range(1), 0, 0, 0), 0);
+              invalidate(1, slot, '0);
+            end
+            1: begin
+              bit [35:0] va_page;
+              va_page = va_of(1 + $urandom_range(1), $urandom_range(1), $urandom_range(1), 0);
+              open_remap(slot, va_page, 2);
+              invalidate(2, slot, va_page);
+            end
+            2: begin
+              withhold = '{1'b1, 1'b1};
+              core_cycles($urandom_range(400));
+              withhold = '{1'b0, 1'b0};
+            end
+            default: begin
+              enable(1'b0);
+              core_cycles($urandom_range(300));
+              enable(1'b1);
+            end
+          endcase
+          wait_invalidation_done(20000, "random invalidation");
+        end
+      end
+    join
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    $display("run %s, seed %0d, core clock %0.5f ns", test_name, seed, period_ns);
+    start_up();
+    case (test_name)
+      "workload": test_workload();
+      "merge": test_merge();
+      "faults": test_faults();
+      "invalidate": test_invalidate();
+      "backpressure": test_backpressure();
+      "resets": test_resets();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_idle(STALL_CYCLES, "end of run");
+    check_counters("end of run");
+    $display("responses %0d, reads %0d, peak outstanding reads %0d, old mappings inside invalidation windows %0d",
+             total_responses, ar_count, peak_outstanding, stale_in_window);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d checks failed", errors);
+    $finish;
+  end
+
+endmodule
