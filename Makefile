@@ -4,7 +4,9 @@ KIT := build/kit
 WALK_DEPTH ?= 64
 
 include tools/tools.mk
+-include $(KIT)/kit.mk
 
+comma := ,
 RTL_FILES := rtl/ptw_pkg.sv $(filter-out rtl/ptw_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_FILES := $(wildcard flow/lib/*.tcl flow/$(BLOCK)/*.tcl)
 SDC := constraints/$(BLOCK)_func.sdc
@@ -12,7 +14,7 @@ SDC := constraints/$(BLOCK)_func.sdc
 export BLOCK BUILD THREADS WALK_DEPTH
 export KIT_TCL := $(KIT)/kit.tcl
 
-.PHONY: all kit synth floorplan place image check-floorplan model clean
+.PHONY: all kit synth floorplan place image check-floorplan equiv model clean
 all: place image
 
 kit: $(KIT)/kit.tcl
@@ -42,6 +44,20 @@ image: $(BUILD)/placed.png
 $(BUILD)/placed.png: $(BUILD)/placed.odb flow/lib/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/placed.def IMAGE=$@ openroad -no_splash -exit flow/lib/image.tcl \
 	  > $(BUILD)/image.log 2>&1
+
+# The checker refuses inputs behind a symbolic link or in its working folder, so it runs in the build folder's
+# real path with its inputs one folder below. The placed netlist loses its scan outputs, as the reference does.
+EQUIV := $(BUILD)/equiv
+equiv: $(EQUIV)/report.json
+$(EQUIV)/report.json: $(BUILD)/placed.odb $(EQUIVALENCE_JOB)
+	rm -rf $(EQUIV)
+	mkdir -p $(EQUIV)/in
+	$(REFERENCE) $(addprefix --lib ,$(KIT_SLOW_LIBS)) -o $(EQUIV)/in/ref.v $(RTL_FILES) > $(EQUIV)/reference.log 2>&1
+	sed -e '/^    scan_out,$$/d' -e 's/^ output \[7:0\] scan_out;/ wire [7:0] scan_out;/' $(BUILD)/placed.v > $(EQUIV)/in/net.v
+	cp -r $(BUILD)/synth/stages $(EQUIV)/in/stages
+	sed 's|@LIBS@|$(subst $(eval) ,$(comma) ,$(KIT_SLOW_LIBS))|' $(EQUIVALENCE_JOB) > $(EQUIV)/job.yaml
+	cd $$(realpath $(EQUIV)) && $(CHECK_EQUIVALENCE) job.yaml > run.log 2>&1 || (tail -20 run.log; exit 1)
+	tail -3 $(EQUIV)/run.log
 
 check-floorplan: $(BUILD)/placed.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/placed.def --floorplan $(BUILD)/floorplan.def \

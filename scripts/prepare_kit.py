@@ -165,6 +165,9 @@ def main():
     (out / "kit.tcl").write_text("\n".join(lines) + "\n")
     print(f"{out / 'kit.tcl'} written")
 
+    libraries = " ".join(str(merged[("SS", flavour)]) for flavour in ("LVT", "RVT")) + " " + " ".join(map(str, macro_libs))
+    (out / "kit.mk").write_text(f"KIT_SLOW_LIBS := {libraries}\n")
+
 
 if __name__ == "__main__":
     main()

@@ -18,9 +18,33 @@ proc read_views {} {
   }
 }
 
+# Reads an SDC with every object query made strict: a pattern that matches nothing stops the flow, where
+# the timer would only warn and drop the constraint.
+proc read_sdc_strict {file} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach command $queries {
+    rename ::$command ::loose_$command
+    proc ::$command {args} [string map [list @ $command] {
+      set found [::loose_@ {*}$args]
+      if {![llength $found] && "-quiet" ni $args} {
+        error "@ $args matches nothing"
+      }
+      return $found
+    }]
+  }
+  set failed [catch {read_sdc $file} message]
+  foreach command $queries {
+    rename ::$command {}
+    rename ::loose_$command ::$command
+  }
+  if {$failed} {
+    error "$file: $message"
+  }
+}
+
 proc read_constraints {} {
   global kit block
-  read_sdc $block(sdc)
+  read_sdc_strict $block(sdc)
   source $kit(set_rc)
 
   # the kit gives M8 and M9 no resistance, which stops the drop analysis
@@ -143,4 +167,71 @@ proc report_worst_paths {file {count 40}} {
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
   close $stream
+}
+
+# Every supply pin on its net, every shape of both nets joined to the block's pins.
+proc check_supplies {stage} {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [$iterm getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      set wanted [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+      if {$net eq "NULL" || [$net getName] ne $wanted} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open]} {
+    error "$stage: [llength $open] supply pins off their net, such as [lrange $open 0 4]"
+  }
+  check_power_grid -net VDD
+  check_power_grid -net VSS
+}
+
+# Every macro placed and fixed inside the core, unturned, on the site grid and clear of the others.
+proc check_macros {stage} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set rows [$block getRows]
+  set site_x [[[lindex $rows 0] getSite] getWidth]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  set faults {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend faults "$name is not fixed"
+    }
+    if {[$inst getOrient] ni {R0 MX MY R180}} {
+      lappend faults "$name is turned [$inst getOrient]"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name leaves the core"
+    }
+    if {([$box xMin] - [$core xMin]) % $site_x} {
+      lappend faults "$name is off the site grid"
+    }
+    foreach other $macros {
+      set near [$other getBBox]
+      if {[string compare $name [$other getName]] < 0 && [$box xMin] < [$near xMax] && [$near xMin] < [$box xMax]
+          && [$box yMin] < [$near yMax] && [$near yMin] < [$box yMax]} {
+        lappend faults "$name overlaps [$other getName]"
+      }
+    }
+  }
+  if {[llength $macros] == 0} {
+    lappend faults "no macro found"
+  }
+  if {[llength $faults]} {
+    error "$stage: [join $faults {; }]"
+  }
 }

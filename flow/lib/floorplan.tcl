@@ -11,7 +11,7 @@ source flow/$block_name/floorplan.tcl
 
 swap_scan_flops
 global_connect
-check_power_grid -net VDD
-check_power_grid -net VSS
+check_macros floorplan
+check_supplies floorplan
 
 save_stage floorplan

@@ -25,7 +25,12 @@ optimize_mirroring
 check_placement -verbose
 check_constraints placed
 global_connect
-check_power_grid -net VDD
-check_power_grid -net VSS
+check_macros placed
+check_supplies placed
 save_stage placed
 report_stage placed
+report_worst_paths $build/reports/placed.paths.rpt
+
+# congestion
+global_route -allow_congestion -congestion_report_file $build/reports/placed.congestion.rpt
+
