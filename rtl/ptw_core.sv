@@ -81,6 +81,7 @@ module ptw_core
   logic [SLOT_WIDTH-1:0]    rd_slot;
   logic                     rd_marked;
   logic                     rd_stale;
+  logic                     rd_scrub_address;
 
   op_t                      cmp_op;
   logic [CONTEXT_WIDTH-1:0] cmp_context;
@@ -305,7 +306,13 @@ module ptw_core
   assign cmp_overtaken = fill_overtakes(fill_write, fill_write_level, fill_write_context, fill_write_prefix,
                                         cmp_context, cmp_va[35:9]);
 
-  // RD and CMP registers
+  // RD and CMP registers; a fill of the command's context is dropped at the command edge
+  logic sel_fill_dropped;
+  logic rd_fill_dropped;
+
+  assign sel_fill_dropped = (sel_op == OP_FILL) && mark_valid && (sel_context == command_context);
+  assign rd_fill_dropped = (rd_op == OP_FILL) && mark_valid && (rd_context == command_context);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rd_op <= OP_NONE;
@@ -315,8 +322,8 @@ module ptw_core
       rd_stale <= 1'b0;
       cmp_stale <= 1'b0;
     end else begin
-      rd_op <= sel_op;
-      cmp_op <= rd_op;
+      rd_op <= sel_fill_dropped ? OP_NONE : sel_op;
+      cmp_op <= rd_fill_dropped ? OP_NONE : rd_op;
       rd_marked <= sel_marked || (mark_valid && (sel_context == command_context));
       cmp_marked <= rd_marked || (mark_valid && (rd_context == command_context));
       rd_stale <= 1'b0;
@@ -332,6 +339,7 @@ module ptw_core
     rd_pointer <= sel_pointer;
     rd_bank <= sel_bank;
     rd_slot <= sel_slot;
+    rd_scrub_address <= sel_scrub_address;
     cmp_context <= rd_context;
     cmp_va <= rd_va;
     cmp_tag <= rd_tag;
@@ -359,8 +367,14 @@ module ptw_core
     .sel_context        (sel_context),
     .sel_va             (sel_va),
     .sel_fill_level     (sel_level),
-    .sel_fill_pointer   (sel_pointer),
-    .sel_scrub_address  (sel_scrub_address),
+    .rd_context         (rd_context),
+    .rd_va              (rd_va),
+    .rd_scrub_address   (rd_scrub_address),
+    .cmp_op             (cmp_op),
+    .cmp_context        (cmp_context),
+    .cmp_va             (cmp_va),
+    .cmp_fill_level     (cmp_level),
+    .cmp_fill_pointer   (cmp_pointer),
     .command_take       (command_take),
     .command_op         (command_op),
     .command_context    (command_context),

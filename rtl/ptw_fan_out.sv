@@ -93,16 +93,18 @@ module ptw_fan_out
   assign ended_drain_pop = start && queue_head.outcome.final_level;
 
   // current drain
-  logic   drain_valid;
-  drain_t drain;
-  logic   drain_marked;
+  logic                     drain_valid;
+  logic [5:0]               drain_walk;
+  outcome_t                 drain_outcome;
+  logic [CONTEXT_WIDTH-1:0] drain_context;
+  logic                     drain_marked;
   logic   finishing;
   logic   final_drain;
   logic   traversed;
   logic   complete;
 
-  assign final_drain = drain.outcome.final_level;
-  assign drain_read_walk = IndexWidth'(drain.walk);
+  assign final_drain = drain_outcome.final_level;
+  assign drain_read_walk = IndexWidth'(drain_walk);
 
   // per-bank traversal
   logic [1:0]            reading;
@@ -142,7 +144,7 @@ module ptw_fan_out
     continuation_t         continuation_data;
 
     assign record[b] = waiter_t'(bank_read[b][WAITER_WIDTH-1:0]);
-    assign depth_of_walk = drain.outcome.level;
+    assign depth_of_walk = drain_outcome.level;
 
     // what the record needs
     assign released[b] = reading[b] && (final_drain || (record[b].depth == depth_of_walk));
@@ -192,22 +194,22 @@ module ptw_fan_out
 
     // a block takes its low PA bits from the waiter's own VA
     always_comb begin
-      if (drain.outcome.fault || (drain.outcome.level == 2'd3)) begin
-        translated = drain.outcome.pa;
-      end else if (drain.outcome.level == 2'd2) begin
-        translated = {drain.outcome.pa[27:9], record[b].va[8:0]};
+      if (drain_outcome.fault || (drain_outcome.level == 2'd3)) begin
+        translated = drain_outcome.pa;
+      end else if (drain_outcome.level == 2'd2) begin
+        translated = {drain_outcome.pa[27:9], record[b].va[8:0]};
       end else begin
-        translated = {drain.outcome.pa[27:18], record[b].va[17:0]};
+        translated = {drain_outcome.pa[27:18], record[b].va[17:0]};
       end
     end
 
     always_comb begin
       flit[b] = '0;
       flit[b][RESPONSE_TAG_LSB +: TAG_WIDTH] = record[b].tag;
-      flit[b][RESPONSE_FAULT_BIT] = drain.outcome.fault;
-      flit[b][RESPONSE_LEVEL_LSB +: 2] = drain.outcome.level;
+      flit[b][RESPONSE_FAULT_BIT] = drain_outcome.fault;
+      flit[b][RESPONSE_LEVEL_LSB +: 2] = drain_outcome.level;
       flit[b][RESPONSE_PA_LSB +: PA_WIDTH] = translated;
-      flit[b][ATTR_WIDTH-1:0] = drain.outcome.attributes;
+      flit[b][ATTR_WIDTH-1:0] = drain_outcome.attributes;
     end
     assign rsp_valid[b] = reading[b] && final_drain;
     assign rsp_marked[b] = drain_marked;
@@ -231,9 +233,9 @@ module ptw_fan_out
     assign continuation_data.tag = record[b].tag;
     assign continuation_data.slot = slot[b];
     assign continuation_data.start_level = depth_of_walk + 2'd1;
-    assign continuation_data.pointer = drain.outcome.pa;
+    assign continuation_data.pointer = drain_outcome.pa;
     assign continuation_data.va = {drain_read_va[35:27], record[b].va};
-    assign continuation_data.context_slot = drain.context_slot;
+    assign continuation_data.context_slot = drain_context;
 
     ptw_queue #(
       .WIDTH       (CONTINUATION_WIDTH),
@@ -259,7 +261,7 @@ module ptw_fan_out
     );
 
     // survivors wait here for a write cycle that MRG leaves free
-    assign pushback_data = {IndexWidth'(drain.walk), slot[b], record[b].tag, record[b].va, record[b].depth};
+    assign pushback_data = {IndexWidth'(drain_walk), slot[b], record[b].tag, record[b].va, record[b].depth};
 
     ptw_queue #(.WIDTH(PushbackWidth), .DEPTH(2)) u_pushback (
       .clk          (clk),
@@ -374,8 +376,8 @@ module ptw_fan_out
   assign finish_request = finishing && !pushback_valid[0] && !pushback_valid[1];
   assign complete = (traversed && final_drain) || (finish_request && finish_grant);
   assign start = queue_valid && (!drain_valid || complete);
-  assign finish_walk = IndexWidth'(drain.walk);
-  assign finish_address = {drain.outcome.pa, table_index(drain_read_va, drain.outcome.level + 2'd1)};
+  assign finish_walk = IndexWidth'(drain_walk);
+  assign finish_address = {drain_outcome.pa, table_index(drain_read_va, drain_outcome.level + 2'd1)};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -393,7 +395,7 @@ module ptw_fan_out
       end else if (traversed) begin
         finishing <= 1'b1;
       end
-      if (mark_valid && (drain.context_slot == mark_context)) begin
+      if (mark_valid && (drain_context == mark_context)) begin
         drain_marked <= drain_valid;
       end
     end
@@ -401,7 +403,9 @@ module ptw_fan_out
 
   always_ff @(posedge clk) begin
     if (start) begin
-      drain <= queue_head;
+      drain_walk    <= queue_head.walk;
+      drain_outcome <= queue_head.outcome;
+      drain_context <= queue_head.context_slot;
     end
   end
 

@@ -79,15 +79,7 @@ module ptw_queue #(
         end
       end
     end else begin : g_plain
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          marked[i] <= 1'b0;
-        end else if (written) begin
-          marked[i] <= push_marked;
-        end else if (read) begin
-          marked[i] <= 1'b0;
-        end
-      end
+      assign marked[i] = 1'b0;
     end
 
     always_ff @(posedge clk) begin

@@ -164,8 +164,14 @@ module ptw_sequencer
   // R register
   logic                  beat_valid;
   logic [IndexWidth-1:0] beat_id;
-  logic [63:0]           beat_data;
-  logic [1:0]            beat_response;
+  logic                  beat_abort;
+  logic [1:0]            beat_type;
+  logic [2:0]            beat_attribute_index;
+  logic [1:0]            beat_permission;
+  logic [1:0]            beat_shareability;
+  logic                  beat_access_flag;
+  logic [PA_WIDTH-1:0]   beat_pa;
+  logic [1:0]            beat_never_execute;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -178,8 +184,14 @@ module ptw_sequencer
   always_ff @(posedge clk) begin
     if (axi_rvalid) begin
       beat_id       <= axi_rid;
-      beat_data     <= axi_rdata;
-      beat_response <= axi_rresp;
+      beat_abort           <= axi_rresp[1];
+      beat_type            <= axi_rdata[1:0];
+      beat_attribute_index <= axi_rdata[4:2];
+      beat_permission      <= axi_rdata[7:6];
+      beat_shareability    <= axi_rdata[9:8];
+      beat_access_flag     <= axi_rdata[10];
+      beat_pa              <= axi_rdata[39:12];
+      beat_never_execute   <= axi_rdata[54:53];
     end
   end
 
@@ -195,17 +207,15 @@ module ptw_sequencer
   logic     abort;
   logic     table_descriptor;
   logic     leaf;
-  logic     access_flag;
   logic     fault;
   logic [1:0] fault_kind;
   outcome_t outcome;
 
-  assign abort = beat_response[1];
-  assign table_descriptor = !abort && (beat_level != 2'd3) && (beat_data[1:0] == 2'b11);
-  assign leaf = !abort && (((beat_level == 2'd1 || beat_level == 2'd2) && (beat_data[1:0] == 2'b01))
-                           || ((beat_level == 2'd3) && (beat_data[1:0] == 2'b11)));
-  assign access_flag = beat_data[10];
-  assign fault = !table_descriptor && !(leaf && access_flag);
+  assign abort = beat_abort;
+  assign table_descriptor = !abort && (beat_level != 2'd3) && (beat_type == 2'b11);
+  assign leaf = !abort && (((beat_level == 2'd1 || beat_level == 2'd2) && (beat_type == 2'b01))
+                           || ((beat_level == 2'd3) && (beat_type == 2'b11)));
+  assign fault = !table_descriptor && !(leaf && beat_access_flag);
 
   always_comb begin
     if (abort) begin
@@ -220,8 +230,8 @@ module ptw_sequencer
   assign outcome.final_level = !table_descriptor;
   assign outcome.fault = fault;
   assign outcome.level = beat_level;
-  assign outcome.pa = fault ? {26'b0, fault_kind} : beat_data[39:12];
-  assign outcome.attributes = fault ? '0 : {beat_data[4:2], beat_data[9:8], beat_data[7:6], beat_data[54], beat_data[53]};
+  assign outcome.pa = fault ? {26'b0, fault_kind} : beat_pa;
+  assign outcome.attributes = fault ? '0 : {beat_attribute_index, beat_shareability, beat_permission, beat_never_execute};
 
   assign beat_update = beat_valid;
   assign beat_walk = beat_id;
@@ -258,7 +268,7 @@ module ptw_sequencer
   // fill of the level-k cache by a table descriptor at k
   assign fill_push = beat_valid && table_descriptor && cache_enable && !beat_marked && !beat_marking;
   assign fill_data.level = beat_level;
-  assign fill_data.pointer = beat_data[39:12];
+  assign fill_data.pointer = beat_pa;
   assign fill_data.va = beat_va;
   assign fill_data.context_slot = beat_context;
 

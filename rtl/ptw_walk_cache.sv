@@ -11,8 +11,14 @@ module ptw_walk_cache
   input  logic [CONTEXT_WIDTH-1:0] sel_context,
   input  logic [VA_WIDTH-1:0]      sel_va,
   input  logic [1:0]               sel_fill_level,
-  input  logic [PA_WIDTH-1:0]      sel_fill_pointer,
-  input  logic                     sel_scrub_address,
+  input  logic [CONTEXT_WIDTH-1:0] rd_context,
+  input  logic [VA_WIDTH-1:0]      rd_va,
+  input  logic                     rd_scrub_address,
+  input  op_t                      cmp_op,
+  input  logic [CONTEXT_WIDTH-1:0] cmp_context,
+  input  logic [VA_WIDTH-1:0]      cmp_va,
+  input  logic [1:0]               cmp_fill_level,
+  input  logic [PA_WIDTH-1:0]      cmp_fill_pointer,
 
   input  logic                     command_take,
   input  logic [1:0]               command_op,
@@ -57,16 +63,8 @@ module ptw_walk_cache
   assign command_context_op = command_take && (command_op == COMMAND_CONTEXT);
   assign command_address_op = command_take && (command_op == COMMAND_ADDRESS);
 
-  logic sel_cancelled;
-  logic rd_cancelled;
   logic cmp_cancelled;
-  op_t  rd_op;
-  op_t  cmp_op;
-  logic [CONTEXT_WIDTH-1:0] rd_context;
-  logic [CONTEXT_WIDTH-1:0] cmp_context;
 
-  assign sel_cancelled = (sel_op == OP_FILL) && (command_context_op || command_address_op) && (sel_context == command_context);
-  assign rd_cancelled = (rd_op == OP_FILL) && (command_context_op || command_address_op) && (rd_context == command_context);
   assign cmp_cancelled = (cmp_op == OP_FILL) && (command_context_op || command_address_op) && (cmp_context == command_context);
 
   // RD stage
@@ -74,10 +72,6 @@ module ptw_walk_cache
 
   assign key_read = ((sel_op == OP_MISS) || (sel_op == OP_CONTINUATION)) && cache_enable;
 
-  logic [VA_WIDTH-1:0]      rd_va;
-  logic [1:0]               rd_fill_level;
-  logic [PA_WIDTH-1:0]      rd_fill_pointer;
-  logic                     rd_scrub_address;
   logic                     rd_level0_hit;
   logic [Level0Entries-1:0] rd_level0_match;
   logic [PA_WIDTH-1:0]      rd_level0_pointer;
@@ -100,21 +94,6 @@ module ptw_walk_cache
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rd_op <= OP_NONE;
-    end else if (sel_cancelled) begin
-      rd_op <= OP_NONE;
-    end else begin
-      rd_op <= sel_op;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    rd_context        <= sel_context;
-    rd_va             <= sel_va;
-    rd_fill_level     <= sel_fill_level;
-    rd_fill_pointer   <= sel_fill_pointer;
-    rd_scrub_address  <= sel_scrub_address;
     rd_level0_match   <= level0_match;
     rd_level0_hit     <= (|level0_match) && cache_enable;
     rd_level0_pointer <= level0_found;
@@ -128,9 +107,6 @@ module ptw_walk_cache
   logic [Ways-1:0][31:0] level2_data_read;
 
   // CMP stage
-  logic [VA_WIDTH-1:0]      cmp_va;
-  logic [1:0]               cmp_fill_level;
-  logic [PA_WIDTH-1:0]      cmp_fill_pointer;
   logic [Level0Entries-1:0] cmp_level0_match;
   logic [Ways-1:0]          cmp_level1_match;
   logic [Ways-1:0]          cmp_level1_valid;
@@ -167,20 +143,6 @@ module ptw_walk_cache
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cmp_op <= OP_NONE;
-    end else if (rd_cancelled) begin
-      cmp_op <= OP_NONE;
-    end else begin
-      cmp_op <= rd_op;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    cmp_context        <= rd_context;
-    cmp_va             <= rd_va;
-    cmp_fill_level     <= rd_fill_level;
-    cmp_fill_pointer   <= rd_fill_pointer;
     cmp_level0_match   <= rd_level0_match;
     cmp_level0_hit     <= rd_level0_hit;
     cmp_level0_pointer <= rd_level0_pointer;
