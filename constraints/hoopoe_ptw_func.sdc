@@ -58,14 +58,11 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports cfg_rst_n]
 
 # scan ports
-# The chains carry data only in shift mode, whose constraints give them their budget. Here each port is timed
-# against its chain's clock with no outside delay, so that every chain end stays a checked endpoint.
-set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}[at_mean_arrival core_clk] 0 $core_scan_inputs
-set_output_delay {*}[at_mean_arrival core_clk] 0 $core_scan_outputs
-set_input_delay {*}[at_mean_arrival cfg_clk] 0 [get_ports {scan_in[7]}]
-set_output_delay {*}[at_mean_arrival cfg_clk] 0 [get_ports {scan_out[7]}]
+# Functional mode holds the chain inputs low, so no shift data enters the flops, and bounds the chain
+# outputs like any asynchronous port. The scan mode's constraints give them their budget.
+set_case_analysis 0 [get_ports {scan_in[*]}]
+set_max_delay 10000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # crossings between core_clk and cfg_clk
 # Commands, enables and counter snapshots cross with their data held stable behind a synchronized handshake, and
