@@ -1,6 +1,9 @@
 module hoopoe_ptw_tb;
   import ptw_tb_pkg::*;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   localparam int WALK_DEPTH = 64;
   localparam int K = 3;
   localparam int WATCHDOG_CYCLES = 400000;
@@ -997,9 +1000,9 @@ module hoopoe_ptw_tb;
     void'(send_to(slot, first));
     for (int index = 0; index < count; index++) begin
       case ($urandom_range(99)) inside
-        [0 : 39]: va_page = first;
-        [40 : 69]: va_page = va_of(index0, 1, 1, $urandom_range(63));
-        [70 : 84]: va_page = va_of(index0, 1, 2, $urandom_range(63));
+        [0 : 69]: va_page = first;
+        [70 : 84]: va_page = va_of(index0, 1, 1, $urandom_range(63));
+        [85 : 94]: va_page = va_of(index0, 1, 2, $urandom_range(63));
         default: va_page = va_of(index0, 2, 1, $urandom_range(63));
       endcase
       void'(send_to(slot, va_page));
@@ -1008,6 +1011,8 @@ module hoopoe_ptw_tb;
 
   task automatic full_table_then_one_more();
     int slot;
+    bit [31:0] value;
+    longint start;
     slot = 4;
     latency_min = 300;
     latency_max = 300;
@@ -1018,6 +1023,7 @@ module hoopoe_ptw_tb;
       map(slot, va_of(30, 0, 0, index));
     map(slot, va_of(31, 0, 0, 0));
     count_reads_start();
+    start = cycle;
     void'(send_to(slot, va_of(30, 0, 0, 0)));
     for (int index = 1; index <= 40; index++) begin
       void'(send_to(slot, va_of(30, index, 0, 0)));
@@ -1027,7 +1033,12 @@ module hoopoe_ptw_tb;
     void'(send_to(slot, va_of(31, 0, 0, 0)));
     for (int index = 0; index < 20; index++)
       void'(send_to(slot, va_of(30, 1 + $urandom_range(39), 0, 0)));
-    core_cycles(250);
+    core_cycles(60);
+    read_counter(OUTSTANDING_READS, value);
+    if (value != 1)
+      fail($sformatf("full table of joins: OUTSTANDING_READS %0d, expected 1", value));
+    while (cycle - start < 250)
+      @(posedge core_clk);
     if (ar_log.size() != 1)
       fail($sformatf("full table of joins: %0d reads before the first descriptor returned, expected 1",
                      ar_log.size()));
@@ -1055,8 +1066,8 @@ module hoopoe_ptw_tb;
     merge_pair(0, 1'b1, 7, 2, 0);
 
     // joins to one walk in every cycle around each of its descriptor returns
-    latency_min = 40;
-    latency_max = 40;
+    latency_min = 30;
+    latency_max = 30;
     joins_around_returns(3, 20, 230);
     wait_idle(10000, "joins around descriptor returns");
     latency_min = 30;
@@ -1224,6 +1235,7 @@ module hoopoe_ptw_tb;
   endtask
 
   task automatic test_invalidate();
+    longint start;
     latency_min = 20;
     latency_max = 60;
     out_of_order = 1'b1;
@@ -1283,7 +1295,10 @@ module hoopoe_ptw_tb;
     open_remap(1, va_of(1, 1, 1, 0), 2);
     stream(1, va_of(1, 1, 1, 0), 50, 0);
     invalidate(1, 77, '0);
+    start = cycle;
     invalidate(2, 1, va_of(1, 1, 1, 0));
+    if (cycle - start < 256)
+      fail($sformatf("a command written during a scrub was acknowledged after %0d cycles", cycle - start));
     wait_invalidation_done(10000, "second command behind a scrub");
     stream(1, va_of(1, 1, 1, 0), 100, 0);
     wait_idle(10000, "after two commands");
@@ -1361,6 +1376,7 @@ module hoopoe_ptw_tb;
   task automatic test_resets();
     bit [31:0] value;
     bit write_done;
+    bit [31:0] snapshot;
     bit [7:0] unknown_addresses[4] = '{8'h1C, 8'h44, 8'h80, 8'hFC};
 
     // register port
@@ -1418,6 +1434,15 @@ module hoopoe_ptw_tb;
     expect_register(CTRL, 32'h3, 32'h3, "CTRL kept over a core reset");
     wait_idle(20000, "after a core reset alone");
     check_counters("after a core reset alone");
+
+    // snapshots hold between SNAPSHOT writes
+    read_counter(MISSES, snapshot);
+    random_traffic(100, 2, 400);
+    wait_idle(10000, "traffic between snapshots");
+    expect_register(MISSES, 32'hFFFFFFFF, snapshot, "MISSES without a new snapshot");
+    read_counter(MISSES, value);
+    if (value != snapshot + 100)
+      fail($sformatf("MISSES %0d after 100 more misses, %0d before", value, snapshot));
 
     // cfg reset alone: walks keep running, intake is disabled
     fork
@@ -1496,6 +1521,32 @@ module hoopoe_ptw_tb;
     core_cycles(20);
     release_core_reset();
     wait_status(INIT_DONE, 1'b1, 3000, "walk-cache clear after a core reset");
+
+    // a CTRL write waiting for the core in reset, cut by a cfg reset
+    assert_core_reset();
+    while (reg_lock)
+      @(posedge cfg_clk);
+    reg_lock = 1'b1;
+    @(posedge cfg_clk);
+    reg_req <= 1'b1;
+    reg_write <= 1'b1;
+    reg_addr <= CTRL;
+    reg_wdata <= 32'h3;
+    repeat (10) @(posedge cfg_clk);
+    if (reg_ack !== 1'b0)
+      fail("a CTRL write was acknowledged while the core was in reset");
+    assert_cfg_reset();
+    reg_req <= 1'b0;
+    repeat (4) @(posedge cfg_clk);
+    release_cfg_reset();
+    reg_lock = 1'b0;
+    core_cycles(50);
+    release_core_reset();
+    wait_status(INIT_DONE, 1'b1, 3000, "walk-cache clear after both resets");
+    expect_register(CTRL, 32'h3, 32'h0, "CTRL after a cfg reset cut its write");
+    expect_register(STATUS, 32'h8, 32'h0, "CORE_ENABLED after a cfg reset cut a CTRL write");
+    if (tlb_req_credit !== 1'b0)
+      fail("tlb_req_credit is high after a cfg reset cut a CTRL write");
     enable(1'b1);
     random_traffic(300, 4, 400);
   endtask
