@@ -8,6 +8,8 @@ include tools/tools.mk
 
 comma := ,
 RTL_FILES := rtl/ptw_pkg.sv $(filter-out rtl/ptw_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# synthesis and the equivalence reference read one copy of the RTL, taken when synthesis starts
+SYNTH_RTL = $(addprefix $(BUILD)/synth/,$(RTL_FILES))
 FLOW_FILES := $(wildcard flow/lib/*.tcl flow/$(BLOCK)/*.tcl)
 SDC := constraints/$(BLOCK)_func.sdc
 
@@ -24,8 +26,9 @@ $(KIT)/kit.tcl: scripts/prepare_kit.py
 synth: $(BUILD)/synth/$(BLOCK).v
 $(BUILD)/synth/$(BLOCK).v: $(RTL_FILES) $(SDC) tools/synthesis.tcl $(KIT)/kit.tcl
 	rm -rf $(BUILD)/synth
-	mkdir -p $(BUILD)/synth
-	SYNTH_OUT=$(BUILD)/synth RTL_FILES="$(RTL_FILES)" SDC=$(SDC) $(SYNTHESIZE) > $(BUILD)/synth/synth.log 2>&1 \
+	mkdir -p $(BUILD)/synth/rtl
+	cp $(RTL_FILES) $(BUILD)/synth/rtl/
+	SYNTH_OUT=$(BUILD)/synth RTL_FILES="$(SYNTH_RTL)" SDC=$(SDC) $(SYNTHESIZE) > $(BUILD)/synth/synth.log 2>&1 \
 	  || (tail -20 $(BUILD)/synth/synth.log; exit 1)
 	grep -h "FLOW-040" $(BUILD)/synth/synth.log
 
@@ -52,7 +55,7 @@ equiv: $(EQUIV)/report.json
 $(EQUIV)/report.json: $(BUILD)/placed.odb $(EQUIVALENCE_JOB)
 	rm -rf $(EQUIV)
 	mkdir -p $(EQUIV)/in
-	$(REFERENCE) $(addprefix --lib ,$(KIT_SLOW_LIBS)) -o $(EQUIV)/in/ref.v $(RTL_FILES) > $(EQUIV)/reference.log 2>&1
+	$(REFERENCE) $(addprefix --lib ,$(KIT_SLOW_LIBS)) -o $(EQUIV)/in/ref.v $(SYNTH_RTL) > $(EQUIV)/reference.log 2>&1
 	sed -e '/^    scan_out,$$/d' -e 's/^ output \[7:0\] scan_out;/ wire [7:0] scan_out;/' $(BUILD)/placed.v > $(EQUIV)/in/net.v
 	cp -r $(BUILD)/synth/stages $(EQUIV)/in/stages
 	sed 's|@LIBS@|$(subst $(eval) ,$(comma) ,$(KIT_SLOW_LIBS))|' $(EQUIVALENCE_JOB) > $(EQUIV)/job.yaml

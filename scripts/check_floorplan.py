@@ -295,24 +295,28 @@ def main():
             if any(instance == "PIN" and pin == f"scan_out[{index}]" for instance, pin in nets.get(net, [])):
                 ok = True
                 break
-            reached, frontier = [], [net]
+            reached, frontier, seen = set(), [net], {net}
             for _ in range(16):
                 further = []
                 for hop in frontier:
                     for instance, pin in nets.get(hop, []):
                         if pin == "SI":
-                            reached.append(instance)
-                        elif pin == "A" and instance != "PIN" and re.match(r"(BUF|INV|HB)", components[instance][0]):
+                            reached.add(instance)
+                        elif pin == "A" and instance != "PIN" and re.match(r"(BUF|INV|HB|CKINV)", components[instance][0]):
                             further.append(net_of.get((instance, "Y")))
                         elif instance == "PIN" and pin == f"scan_out[{index}]":
                             ok = True
-                frontier = [hop for hop in further if hop]
+                frontier = [hop for hop in further if hop and hop not in seen]
+                seen.update(frontier)
                 if not frontier:
                     break
             if ok or len(reached) != 1:
+                if not ok:
+                    print(f"  chain {index} breaks after {len(members)} flops at net {net}")
                 break
-            members.append(reached[0])
-            net = net_of.get((reached[0], "QN"))
+            member = reached.pop()
+            members.append(member)
+            net = net_of.get((member, "QN"))
         clocks = {clock_of(member) for member in members}
         plain = [member for member in members if not components[member][0].startswith("SDFH")]
         good = ok and members and clocks == {clock} and not plain
