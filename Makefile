@@ -16,11 +16,11 @@ SDC := constraints/$(BLOCK)_func.sdc
 export BLOCK BUILD THREADS WALK_DEPTH
 export KIT_TCL := $(KIT)/kit.tcl
 
-.PHONY: all kit synth floorplan place image check-floorplan equiv model clean
+.PHONY: all kit synth floorplan place image check-floorplan equiv early model clean
 all: place image
 
 kit: $(KIT)/kit.tcl
-$(KIT)/kit.tcl: scripts/prepare_kit.py
+$(KIT)/kit.tcl $(KIT)/kit.mk &: scripts/prepare_kit.py
 	python3 scripts/prepare_kit.py --out $(KIT)
 
 synth: $(BUILD)/synth/$(BLOCK).v
@@ -38,14 +38,16 @@ $(BUILD)/floorplan.odb: $(BUILD)/synth/$(BLOCK).v $(SDC) $(FLOW_FILES)
 	  || (tail -20 $(BUILD)/floorplan.log; exit 1)
 
 place: $(BUILD)/placed.odb
-$(BUILD)/placed.odb: $(BUILD)/floorplan.odb
+$(BUILD)/placed.odb: $(BUILD)/floorplan.odb $(FLOW_FILES)
 	$(PLACE_AND_ROUTE) flow/lib/place.tcl > $(BUILD)/place.log 2>&1 \
 	  || (tail -20 $(BUILD)/place.log; exit 1)
 	grep -h "^Placed:" $(BUILD)/place.log
 
 image: $(BUILD)/placed.png
+# the picture leaves out the supply wires, which would hide the cells
 $(BUILD)/placed.png: $(BUILD)/placed.odb flow/lib/image.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/placed.def IMAGE=$@ openroad -no_splash -exit flow/lib/image.tcl \
+	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(BUILD)/placed.def > $(BUILD)/picture.def
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/picture.def IMAGE=$@ openroad -no_splash -exit flow/lib/image.tcl \
 	  > $(BUILD)/image.log 2>&1
 
 # The checker refuses inputs behind a symbolic link or in its working folder, so it runs in the build folder's
@@ -65,6 +67,9 @@ $(EQUIV)/report.json: $(BUILD)/placed.odb $(EQUIVALENCE_JOB)
 check-floorplan: $(BUILD)/placed.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/placed.def --floorplan $(BUILD)/floorplan.def \
 	  --settings flow/$(BLOCK)/setup.tcl --kit $(KIT_TCL)
+
+early: $(BUILD)/placed.odb
+	signoff run signoff/$(BLOCK).toml --early $(BUILD)/placed.def
 
 model:
 	$(MAKE) -C model
