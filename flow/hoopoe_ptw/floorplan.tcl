@@ -3,25 +3,29 @@ set site_width 0.054
 set row_height 0.27
 
 # outline
-# The die is a 1.6:1 rectangle less its north-east corner, which holds the I/O mesh station. It starts as the
-# rectangle whose L-shaped remainder holds cells and macros at the target utilization, and grows by rows and
-# sites until the core, inset by the margin, does too.
+# The die is a 1.6:1 rectangle less its north-east corner, which holds the I/O mesh station. Its height is
+# found for an L-shaped core, inset by the margin, that holds cells and macros at the target utilization,
+# and set in steps of three rows so that the notch ends on a row. The width then grows in steps of four
+# sites until the core holds them.
+proc core_area {width height margin notch_width notch_height} {
+  expr {($width - 2 * $margin) * ($height - 2 * $margin) - $width * $notch_width * $height * $notch_height}
+}
 lassign [design_areas] cell_area macro_area
 set needed [expr {($cell_area + $macro_area) / $block(utilization)}]
-set rectangle [expr {$needed / (1.0 - $block(notch_width) * $block(notch_height))}]
-set die_height [expr {sqrt($rectangle / $block(aspect))}]
 set margin $block(core_margin)
-while 1 {
-  set die_height [expr {ceil($die_height / (3 * $row_height)) * 3 * $row_height}]
-  set die_width [expr {ceil($die_height * $block(aspect) / (4 * $site_width)) * 4 * $site_width}]
-  set notch_x [expr {$die_width * (1.0 - $block(notch_width))}]
-  set notch_y [expr {$die_height * (1.0 - $block(notch_height))}]
-  set core_width [expr {$die_width - 2 * $margin}]
-  set core_height [expr {$die_height - 2 * $margin}]
-  set core_area [expr {$core_width * $core_height - ($die_width - $notch_x) * ($die_height - $notch_y)}]
-  if {$core_area >= $needed} break
-  set die_height [expr {$die_height + 3 * $row_height}]
+set die_height [expr {sqrt($needed / (1.0 - $block(notch_width) * $block(notch_height)) / $block(aspect))}]
+for {set step 0} {$step < 20} {incr step} {
+  set area [core_area [expr {$die_height * $block(aspect)}] $die_height $margin $block(notch_width) $block(notch_height)]
+  set die_height [expr {$die_height * sqrt($needed / $area)}]
 }
+set die_height [expr {round($die_height / (3 * $row_height)) * 3 * $row_height}]
+set die_width [expr {floor($die_height * $block(aspect) * 0.99 / (4 * $site_width)) * 4 * $site_width}]
+while {[core_area $die_width $die_height $margin $block(notch_width) $block(notch_height)] < $needed} {
+  set die_width [expr {$die_width + 4 * $site_width}]
+}
+set core_area [core_area $die_width $die_height $margin $block(notch_width) $block(notch_height)]
+set notch_x [expr {$die_width * (1.0 - $block(notch_width))}]
+set notch_y [expr {$die_height * (1.0 - $block(notch_height))}]
 set die_polygon [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
 set core_polygon [list $margin $margin [expr {$die_width - $margin}] $margin [expr {$die_width - $margin}] \
   [expr {$notch_y - $margin}] [expr {$notch_x - $margin}] [expr {$notch_y - $margin}] \
@@ -57,9 +61,9 @@ set x $span_start
 foreach tag $tags data $datas {
   set y [expr {$north - [macro_height $tag]}]
   place_on_grid $tag $x $y MY
-  set x [expr {$x + [macro_width $tag] + $channel}]
+  set x [expr {[microns [[$tag getBBox] xMax]] + $channel}]
   place_on_grid $data $x $y R0
-  set x [expr {$x + [macro_width $data]}]
+  set x [expr {[microns [[$data getBBox] xMax]] + 0.054}]
 }
 set cache_south [expr {$north - [macro_height [lindex $tags 0]] - $halo}]
 puts [format "Level-2 channels: %.2f um" $channel]
