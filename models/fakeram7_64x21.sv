@@ -17,7 +17,7 @@ module fakeram7_64x21 (
     rd_out = '0;
   end
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
         memory[addr_in] <= wd_in;
