@@ -127,7 +127,6 @@ module ptw_core
     .mark_context (command_context)
   );
 
-  assign event_fill_dropped = fill_push && fill_full;
 
   // scrub of both pointer caches
   logic       scrub_pending;
@@ -446,6 +445,7 @@ module ptw_core
   logic [1:0]               pushback_head_valid;
   logic [SLOT_WIDTH-1:0]    pushback_head [2];
   logic                     table_marked;
+  logic [WALK_DEPTH-1:0]    walk_level3;
 
   ptw_walk_table #(.WALK_DEPTH(WALK_DEPTH)) u_walk_table (
     .clk                  (clk),
@@ -491,7 +491,8 @@ module ptw_core
     .pushback_head        (pushback_head),
     .mark_valid           (mark_valid),
     .mark_context         (command_context),
-    .marked_any           (table_marked)
+    .marked_any           (table_marked),
+    .level3               (walk_level3)
   );
 
   // sequencer
@@ -502,6 +503,7 @@ module ptw_core
   logic          release_valid;
   drain_t        release_drain;
   logic          release_marked;
+  logic          read_issued;
 
   ptw_sequencer #(.WALK_DEPTH(WALK_DEPTH)) u_sequencer (
     .clk               (clk),
@@ -530,6 +532,7 @@ module ptw_core
     .beat_final        (beat_final),
     .beat_next_level   (beat_next_level),
     .beat_level3       (beat_level3),
+    .walk_level3       (walk_level3),
     .beat_level        (beat_level),
     .beat_marked       (beat_marked),
     .beat_context      (beat_context),
@@ -544,7 +547,7 @@ module ptw_core
     .mark_valid        (mark_valid),
     .mark_context      (command_context),
     .reads_outstanding (reads_outstanding),
-    .event_read        (event_read)
+    .event_read        (read_issued)
   );
 
   // fan-out
@@ -620,9 +623,22 @@ module ptw_core
   end
 
   // events and busy
-  assign event_walk = mrg_allocate;
-  assign event_join = mrg_join;
-  assign event_repeated_walk = mrg_allocate && (cmp_stale || cmp_overtaken);
+  // event pulses leave from flops, one edge late, ahead of the counters
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_walk <= 1'b0;
+      event_join <= 1'b0;
+      event_read <= 1'b0;
+      event_fill_dropped <= 1'b0;
+      event_repeated_walk <= 1'b0;
+    end else begin
+      event_walk <= mrg_allocate;
+      event_join <= mrg_join;
+      event_read <= read_issued;
+      event_fill_dropped <= fill_push && fill_full;
+      event_repeated_walk <= mrg_allocate && (cmp_stale || cmp_overtaken);
+    end
+  end
 
   assign core_busy = scrub_active || table_marked || fan_out_marked || fill_marked_any
                      || ((sel_op != OP_NONE) && sel_marked) || ((rd_op != OP_NONE) && rd_marked)

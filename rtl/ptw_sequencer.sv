@@ -34,6 +34,7 @@ module ptw_sequencer
   output logic                     beat_final,
   output logic [1:0]               beat_next_level,
   output logic                     beat_level3,
+  input  logic [WALK_DEPTH-1:0]    walk_level3,
   input  logic [1:0]               beat_level,
   input  logic                     beat_marked,
   input  logic [CONTEXT_WIDTH-1:0] beat_context,
@@ -173,11 +174,14 @@ module ptw_sequencer
   logic [PA_WIDTH-1:0]   beat_pa;
   logic [1:0]            beat_never_execute;
 
+  // a beat for a walk at level 3 always ends it, so its level is looked up at the pin
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
+      beat_level3 <= 1'b0;
     end else begin
       beat_valid <= axi_rvalid;
+      beat_level3 <= axi_rvalid && walk_level3[axi_rid];
     end
   end
 
@@ -199,7 +203,7 @@ module ptw_sequencer
     if (!rst_n) begin
       reads_outstanding <= '0;
     end else begin
-      reads_outstanding <= reads_outstanding + 7'(event_read) - 7'(axi_rvalid);
+      reads_outstanding <= reads_outstanding + 7'(event_read) - 7'(beat_valid);
     end
   end
 
@@ -237,7 +241,6 @@ module ptw_sequencer
   assign beat_walk = beat_id;
   assign beat_final = !table_descriptor;
   assign beat_next_level = beat_level + 2'd1;
-  assign beat_level3 = beat_valid && (beat_level == 2'd3);
 
   // release register, pushed onto the drain queue at the next edge
   logic beat_marking;
@@ -265,8 +268,9 @@ module ptw_sequencer
     end
   end
 
-  // fill of the level-k cache by a table descriptor at k
-  assign fill_push = beat_valid && table_descriptor && cache_enable && !beat_marked && !beat_marking;
+  // fill of the level-k cache by a table descriptor at k; one of the command's
+  // context at this edge is marked by the fill queue and dropped there
+  assign fill_push = beat_valid && table_descriptor && cache_enable && !beat_marked;
   assign fill_data.level = beat_level;
   assign fill_data.pointer = beat_pa;
   assign fill_data.va = beat_va;

@@ -56,7 +56,8 @@ module ptw_walk_table
 
   input  logic                     mark_valid,
   input  logic [CONTEXT_WIDTH-1:0] mark_context,
-  output logic                     marked_any
+  output logic                     marked_any,
+  output logic [WALK_DEPTH-1:0]    level3
 );
 
   // entries
@@ -341,5 +342,9 @@ module ptw_walk_table
   end
 
   assign marked_any = |(active & marked);
+
+  for (genvar e = 0; e < WALK_DEPTH; e++) begin : g_level3
+    assign level3[e] = (level[e] == 2'd3);
+  end
 
 endmodule
