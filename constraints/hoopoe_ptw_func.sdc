@@ -25,29 +25,45 @@ set_timing_derate -late 1.10 -cell_delay $macro_cells
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# port budgets
+# Budgets count from the mean clock arrival at the registers. An input that no cell reads (descriptor bits
+# that the walk ignores) has no register behind it, and a reference pin would make it an endpoint of its
+# own, so it keeps the plain clock.
+proc set_port_budget {clock max ports} {
+  set timed {}
+  set unread {}
+  foreach port $ports {
+    if {[get_property $port direction] eq "input" && ![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]]} {
+      lappend unread $port
+    } else {
+      lappend timed $port
+    }
+  }
+  foreach {group outside} [list $timed [at_mean_arrival $clock] $unread [list -clock $clock]] {
+    if {![llength $group]} {
+      continue
+    }
+    if {[get_property [lindex $group 0] direction] eq "input"} {
+      set_input_delay {*}$outside -max $max $group
+      set_input_delay {*}$outside -min 0 $group
+    } else {
+      set_output_delay {*}$outside -max $max $group
+      set_output_delay {*}$outside -min 0 $group
+    }
+  }
+}
+
 # core_clk: TLB request and response channels
-set tlb_inputs [get_ports {tlb_req_valid tlb_req_flit[*] tlb_rsp0_credit tlb_rsp1_credit}]
-set tlb_outputs [get_ports {tlb_req_credit tlb_rsp0_valid tlb_rsp0_flit[*] tlb_rsp1_valid tlb_rsp1_flit[*]}]
-set_input_delay {*}[at_mean_arrival core_clk] -max 590 $tlb_inputs
-set_input_delay {*}[at_mean_arrival core_clk] -min 0 $tlb_inputs
-set_output_delay {*}[at_mean_arrival core_clk] -max 530 $tlb_outputs
-set_output_delay {*}[at_mean_arrival core_clk] -min 0 $tlb_outputs
+set_port_budget core_clk 590 [get_ports {tlb_req_valid tlb_req_flit[*] tlb_rsp0_credit tlb_rsp1_credit}]
+set_port_budget core_clk 530 [get_ports {tlb_req_credit tlb_rsp0_valid tlb_rsp0_flit[*] tlb_rsp1_valid tlb_rsp1_flit[*]}]
 
 # core_clk: AXI read port
-set axi_inputs [get_ports {axi_arready axi_rvalid axi_rid[*] axi_rdata[*] axi_rresp[*] axi_rlast}]
-set axi_outputs [get_ports {axi_arvalid axi_arid[*] axi_araddr[*] axi_rready}]
-set_input_delay {*}[at_mean_arrival core_clk] -max 470 $axi_inputs
-set_input_delay {*}[at_mean_arrival core_clk] -min 0 $axi_inputs
-set_output_delay {*}[at_mean_arrival core_clk] -max 470 $axi_outputs
-set_output_delay {*}[at_mean_arrival core_clk] -min 0 $axi_outputs
+set_port_budget core_clk 470 [get_ports {axi_arready axi_rvalid axi_rid[*] axi_rdata[*] axi_rresp[*] axi_rlast}]
+set_port_budget core_clk 470 [get_ports {axi_arvalid axi_arid[*] axi_araddr[*] axi_rready}]
 
 # cfg_clk: register port
-set reg_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
-set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
-set_input_delay {*}[at_mean_arrival cfg_clk] -max 4500 $reg_inputs
-set_input_delay {*}[at_mean_arrival cfg_clk] -min 0 $reg_inputs
-set_output_delay {*}[at_mean_arrival cfg_clk] -max 4500 $reg_outputs
-set_output_delay {*}[at_mean_arrival cfg_clk] -min 0 $reg_outputs
+set_port_budget cfg_clk 4500 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_port_budget cfg_clk 4500 [get_ports {reg_ack reg_rdata[*]}]
 
 # resets
 # Both resets are asserted asynchronously and released through a two-flop synchronizer, so only their spread

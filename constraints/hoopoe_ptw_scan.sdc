@@ -25,25 +25,45 @@ set_timing_derate -late 1.10 -cell_delay $macro_cells
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# port budgets
+# Budgets count from the mean clock arrival at the registers. An input that no cell reads (descriptor bits
+# that the walk ignores) has no register behind it, and a reference pin would make it an endpoint of its
+# own, so it keeps the plain clock.
+proc set_port_budget {clock max ports} {
+  set timed {}
+  set unread {}
+  foreach port $ports {
+    if {[get_property $port direction] eq "input" && ![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]]} {
+      lappend unread $port
+    } else {
+      lappend timed $port
+    }
+  }
+  foreach {group outside} [list $timed [at_mean_arrival $clock] $unread [list -clock $clock]] {
+    if {![llength $group]} {
+      continue
+    }
+    if {[get_property [lindex $group 0] direction] eq "input"} {
+      set_input_delay {*}$outside -max $max $group
+      set_input_delay {*}$outside -min 0 $group
+    } else {
+      set_output_delay {*}$outside -max $max $group
+      set_output_delay {*}$outside -min 0 $group
+    }
+  }
+}
+
 # core_clk: chains 0 to 6, TLB channels and AXI read port
-set core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+set_port_budget core_clk 4500 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
   tlb_req_valid tlb_req_flit[*] tlb_rsp0_credit tlb_rsp1_credit
   axi_arready axi_rvalid axi_rid[*] axi_rdata[*] axi_rresp[*] axi_rlast}]
-set core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+set_port_budget core_clk 4500 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
   tlb_req_credit tlb_rsp0_valid tlb_rsp0_flit[*] tlb_rsp1_valid tlb_rsp1_flit[*]
   axi_arvalid axi_arid[*] axi_araddr[*] axi_rready}]
-set_input_delay {*}[at_mean_arrival core_clk] -max 4500 $core_inputs
-set_input_delay {*}[at_mean_arrival core_clk] -min 0 $core_inputs
-set_output_delay {*}[at_mean_arrival core_clk] -max 4500 $core_outputs
-set_output_delay {*}[at_mean_arrival core_clk] -min 0 $core_outputs
 
 # cfg_clk: chain 7 and register port
-set cfg_inputs [get_ports {scan_in[7] reg_req reg_write reg_addr[*] reg_wdata[*]}]
-set cfg_outputs [get_ports {scan_out[7] reg_ack reg_rdata[*]}]
-set_input_delay {*}[at_mean_arrival cfg_clk] -max 4500 $cfg_inputs
-set_input_delay {*}[at_mean_arrival cfg_clk] -min 0 $cfg_inputs
-set_output_delay {*}[at_mean_arrival cfg_clk] -max 4500 $cfg_outputs
-set_output_delay {*}[at_mean_arrival cfg_clk] -min 0 $cfg_outputs
+set_port_budget cfg_clk 4500 [get_ports {scan_in[7] reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_port_budget cfg_clk 4500 [get_ports {scan_out[7] reg_ack reg_rdata[*]}]
 
 # resets
 # Both resets are asserted asynchronously and released through a two-flop synchronizer, so only their spread
