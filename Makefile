@@ -16,8 +16,8 @@ SDC := constraints/$(BLOCK)_func.sdc
 export BLOCK BUILD THREADS WALK_DEPTH
 export KIT_TCL := $(KIT)/kit.tcl
 
-.PHONY: all kit synth floorplan place image check-floorplan equiv early model clean
-all: place image
+.PHONY: all kit synth floorplan place cts image check-floorplan equiv early model clean
+all: cts image
 
 kit: $(KIT)/kit.tcl
 $(KIT)/kit.tcl $(KIT)/kit.mk &: scripts/prepare_kit.py
@@ -42,6 +42,12 @@ $(BUILD)/placed.odb: $(BUILD)/floorplan.odb $(FLOW_FILES)
 	$(PLACE_AND_ROUTE) flow/lib/place.tcl > $(BUILD)/place.log 2>&1 \
 	  || (tail -20 $(BUILD)/place.log; exit 1)
 	grep -h "^Placed:" $(BUILD)/place.log
+
+cts: $(BUILD)/cts.odb
+$(BUILD)/cts.odb: $(BUILD)/placed.odb $(FLOW_FILES)
+	$(PLACE_AND_ROUTE) flow/lib/cts.tcl > $(BUILD)/cts.log 2>&1 \
+	  || (tail -20 $(BUILD)/cts.log; exit 1)
+	grep -h "^Cts:" $(BUILD)/cts.log
 
 image: $(BUILD)/placed.png
 # the picture leaves out the supply wires, which would hide the cells

@@ -94,10 +94,11 @@ foreach macro [macros_of fakeregfile_64x64] {
 
 # waiter banks
 # On the south edge toward the west pins, mirrored about one channel that holds the drain.
+set bank_channel 10.8
 lassign [macros_of fakeregfile_128x64] bank0 bank1
 set x [expr {$west + ($inner_x - $west) / 6.0}]
 place_on_grid $bank0 $x $south MY
-place_on_grid $bank1 [expr {$x + [macro_width $bank0] + 10.8}] $south R0
+place_on_grid $bank1 [expr {[microns [[$bank0 getBBox] xMax]] + $bank_channel}] $south R0
 
 # rows, taps and halos
 cut_rows -halo_width_x $halo -halo_width_y $halo

@@ -2,6 +2,7 @@ set block_name $::env(BLOCK)
 set build $::env(BUILD)
 source $::env(KIT_TCL)
 source flow/$block_name/setup.tcl
+source flow/$block_name/eco.tcl
 file mkdir $build/reports
 
 proc read_views {} {
@@ -79,6 +80,34 @@ proc report_stage {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/$stage.limits.rpt
   puts "[string totitle $stage]: wns [format %.1f [sta::worst_slack -max]] tns [format %.1f [sta::total_negative_slack -max]]\
     hold [format %.1f [sta::worst_slack -min]]"
+  report_cell_shares $stage
+}
+
+# Shares of the standard cells that are SLVT and that the kit revision bans.
+proc report_cell_shares {stage} {
+  global eco
+  set cells 0
+  set slvt 0
+  set banned 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+      continue
+    }
+    incr cells
+    set name [$master getName]
+    if {[string match *_SL $name]} {
+      incr slvt
+    }
+    foreach pattern $eco(banned) {
+      if {[string match $pattern $name]} {
+        incr banned
+        break
+      }
+    }
+  }
+  puts [format "%s: %d standard cells, SLVT %.2f%%, banned by the kit revision %.2f%%" [string totitle $stage] $cells \
+    [expr {100.0 * $slvt / $cells}] [expr {100.0 * $banned / $cells}]]
 }
 
 # Fails the stage on any gap in the constraints: unclocked registers, unconstrained endpoints, loops and

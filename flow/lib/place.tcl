@@ -32,5 +32,5 @@ report_stage placed
 report_worst_paths $build/reports/placed.paths.rpt
 
 # congestion
-global_route -allow_congestion -congestion_report_file $build/reports/placed.congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $build/reports/placed.congestion.rpt
 

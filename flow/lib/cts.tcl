@@ -1,0 +1,23 @@
+source flow/lib/common.tcl
+
+load_stage placed
+source flow/$block_name/clock.tcl
+report_clock_skew -digits 1 > $build/reports/cts.skew.rpt
+
+# Port budgets count from the tree's mean arrival, so the constraints are read again once it stands.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+check_constraints cts
+global_connect
+check_macros cts
+check_supplies cts
+save_stage cts
+report_stage cts
+report_worst_paths $build/reports/cts.paths.rpt
