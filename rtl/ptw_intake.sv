@@ -54,11 +54,13 @@ module ptw_intake
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      event_miss    <= 1'b0;
       in_valid      <= 1'b0;
       read_pointer  <= 3'd0;
       write_pointer <= 3'd0;
       count         <= 4'd0;
     end else begin
+      event_miss    <= tlb_req_valid;
       in_valid      <= in_hold || tlb_req_valid;
       read_pointer  <= read_pointer + {2'd0, pop};
       write_pointer <= write_pointer + {2'd0, push};
@@ -78,8 +80,6 @@ module ptw_intake
   always_ff @(posedge in_clk) begin
     in_flit <= tlb_req_flit;
   end
-
-  assign event_miss = in_valid && !in_hold;
 
   // slots gated one by one, written only on a push
   for (genvar i = 0; i < Depth; i++) begin : g_slot
