@@ -122,6 +122,8 @@ module ptw_queue #(
     end
   end
 
+  no_overflow : assert property (@(posedge clk) disable iff (!rst_n) push |-> !full);
+
   // head and tail by decoded pointers, since DEPTH need not be a power of two
   always_comb begin
     head_valid = 1'b0;

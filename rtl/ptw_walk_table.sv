@@ -143,6 +143,9 @@ module ptw_walk_table
   end
 
   chosen_single : assert property (@(posedge clk) disable iff (!rst_n) cmp_key |-> $onehot0(chosen));
+  entry_held : assert property (@(posedge clk) disable iff (!rst_n) mrg_allocate |-> (|free_entry));
+  slot_held : assert property (@(posedge clk) disable iff (!rst_n)
+                               (cmp_key && !cmp_continuation) |-> slot_candidate_valid[mrg_bank]);
 
   // free entry, found one edge ahead for both outcomes of this edge
   logic [WALK_DEPTH-1:0] free_entry;
