@@ -1,0 +1,7 @@
+run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+1,a677616,placed,-149.4,-1796.0,-5.1,0,,14425
+2,44d4c7c,placed,-0.7,-0.7,-2.7,0,,14473
+3,bb610b8,synthesized,,,,,,12552
+4,bb610b8,placed,-127.4,-984.6,-5.3,0,,14382
+5,bb610b8,placed,-153.8,-1182.6,-4.6,0,,14376
+6,80f9391,cts,44.0,0.0,11.6,0,,14645
