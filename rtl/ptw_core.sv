@@ -80,7 +80,6 @@ module ptw_core
   logic                     rd_bank;
   logic [SLOT_WIDTH-1:0]    rd_slot;
   logic                     rd_marked;
-  logic                     rd_stale;
   logic                     rd_scrub_address;
 
   op_t                      cmp_op;
@@ -127,15 +126,14 @@ module ptw_core
     .mark_context (command_context)
   );
 
-
   // scrub of both pointer caches
-  logic       scrub_pending;
-  logic       scrub_by_address;
-  logic [7:0] scrub_set;
+  logic                     scrub_pending;
+  logic                     scrub_by_address;
+  logic [7:0]               scrub_set;
   logic [CONTEXT_WIDTH-1:0] scrub_context;
   logic [VA_WIDTH-1:0]      scrub_va;
-  logic       scrub_issue;
-  logic       scrub_in_flight;
+  logic                     scrub_issue;
+  logic                     scrub_in_flight;
 
   assign scrub_in_flight = (sel_op == OP_SCRUB) || (rd_op == OP_SCRUB) || (cmp_op == OP_SCRUB);
   assign scrub_active = scrub_pending || scrub_in_flight;
@@ -208,18 +206,20 @@ module ptw_core
   logic       slot_room;
 
   assign held = 2'(sel_op == OP_MISS) + 2'(rd_op == OP_MISS) + 2'(cmp_op == OP_MISS);
+
   always_comb begin
     entry_room = 1'b0;
     drain_room = 1'b0;
     slot_room = 1'b0;
     for (int h = 0; h < 4; h++) begin
       if (held == 2'(h)) begin
-        entry_room = beat_level3 ? (committed_entries < 8'(WALK_DEPTH + 1 - h)) : (committed_entries < 8'(WALK_DEPTH - h));
+        entry_room = committed_entries < (beat_level3 ? 8'(WALK_DEPTH + 1 - h) : 8'(WALK_DEPTH - h));
         drain_room = committed_drains < 8'(WALK_DEPTH + 8 - h);
         slot_room = free_slots > 9'(h);
       end
     end
   end
+
   assign miss_ready = init_done && !write_ahead && !scrub_active && !fill_select && !continuation_select
                       && !pushback_full && entry_room && drain_room && slot_room;
   assign miss_take = miss_valid && miss_ready;
@@ -244,7 +244,8 @@ module ptw_core
     if (!rst_n) begin
       sel_marked <= 1'b0;
     end else if (continuation_select) begin
-      sel_marked <= continuation_marked[continuation_bank] || (mark_valid && (continuation[continuation_bank].context_slot == command_context));
+      sel_marked <= continuation_marked[continuation_bank]
+                    || (mark_valid && (continuation[continuation_bank].context_slot == command_context));
     end else begin
       sel_marked <= miss_take && (mark_valid && (miss_context == command_context));
     end
@@ -318,15 +319,13 @@ module ptw_core
       cmp_op <= OP_NONE;
       rd_marked <= 1'b0;
       cmp_marked <= 1'b0;
-      rd_stale <= 1'b0;
       cmp_stale <= 1'b0;
     end else begin
       rd_op <= sel_fill_dropped ? OP_NONE : sel_op;
       cmp_op <= rd_fill_dropped ? OP_NONE : rd_op;
       rd_marked <= sel_marked || (mark_valid && (sel_context == command_context));
       cmp_marked <= rd_marked || (mark_valid && (rd_context == command_context));
-      rd_stale <= 1'b0;
-      cmp_stale <= rd_stale || rd_overtaken;
+      cmp_stale <= rd_overtaken;
     end
   end
 
