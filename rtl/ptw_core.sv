@@ -120,7 +120,6 @@ module ptw_core
     .head_data    (fill_head),
     .head_marked  (fill_head_marked),
     .full         (fill_full),
-    .count        (),
     .any_marked   (fill_marked_any),
     .mark_valid   (mark_valid),
     .mark_context (command_context)

@@ -84,7 +84,6 @@ module ptw_fan_out
     .head_data    (queue_head),
     .head_marked  (queue_head_marked),
     .full         (),
-    .count        (),
     .any_marked   (queue_marked),
     .mark_valid   (mark_valid),
     .mark_context (mark_context)
@@ -254,7 +253,6 @@ module ptw_fan_out
       .head_data    (continuation[b]),
       .head_marked  (continuation_marked[b]),
       .full         (continuation_full[b]),
-      .count        (),
       .any_marked   (continuation_any_marked[b]),
       .mark_valid   (mark_valid),
       .mark_context (mark_context)
@@ -275,7 +273,6 @@ module ptw_fan_out
       .head_data    (pushback_head_data),
       .head_marked  (),
       .full         (pushback_is_full),
-      .count        (),
       .any_marked   (),
       .mark_valid   (1'b0),
       .mark_context ('0)

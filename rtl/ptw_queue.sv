@@ -4,8 +4,7 @@ module ptw_queue #(
   parameter bit MARKABLE = 1'b0,
   parameter int CONTEXT_LSB = 0,
   parameter bit GATED = 1'b0,
-  localparam int PointerWidth = $clog2(DEPTH),
-  localparam int CountWidth = $clog2(DEPTH + 1)
+  localparam int PointerWidth = $clog2(DEPTH)
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -20,7 +19,6 @@ module ptw_queue #(
   output logic [WIDTH-1:0]      head_data,
   output logic                  head_marked,
   output logic                  full,
-  output logic [CountWidth-1:0] count,
   output logic                  any_marked,
 
   input  logic                  mark_valid,
@@ -36,12 +34,11 @@ module ptw_queue #(
 
   assign take = pop && head_valid;
 
-  // pointers and count
+  // pointers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pointer  <= '0;
       write_pointer <= '0;
-      count         <= '0;
     end else begin
       if (push) begin
         write_pointer <= (write_pointer == PointerWidth'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
@@ -49,7 +46,6 @@ module ptw_queue #(
       if (take) begin
         read_pointer <= (read_pointer == PointerWidth'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end
-      count <= count + CountWidth'(push) - CountWidth'(take);
     end
   end
 

@@ -106,7 +106,6 @@ module ptw_sequencer
     .head_data    (queue_walk),
     .head_marked  (),
     .full         (),
-    .count        (),
     .any_marked   (),
     .mark_valid   (1'b0),
     .mark_context ('0)
