@@ -33,7 +33,7 @@ proc set_port_budget {clock max ports} {
   set timed {}
   set unread {}
   foreach port $ports {
-    if {[get_property $port direction] eq "input" && ![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]]} {
+    if {[get_property $port direction] eq "input" && ![llength [get_pins -quiet -of_objects [get_nets -quiet [get_property $port full_name]]]]} {
       lappend unread $port
     } else {
       lappend timed $port
