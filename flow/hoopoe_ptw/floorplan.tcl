@@ -1,4 +1,3 @@
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set site_width 0.054
 set row_height 0.27
 
