@@ -88,17 +88,17 @@ module ptw_command_sync (
         end
       end
       Captured: begin
-        if (!request_synced) begin
-          state_next = Idle;
-        end else if (op == OpInvalidate) begin
+        if (op == OpInvalidate) begin
           state_next = Command;
         end else begin
           state_next = Acknowledged;
         end
       end
       Command: begin
-        if (command_ready) begin
-          state_next = (owed && request_synced) ? Acknowledged : Idle;
+        if (command_ready && owed) begin
+          state_next = Acknowledged;
+        end else if (command_ready) begin
+          state_next = Idle;
         end
       end
       Acknowledged: begin
@@ -106,13 +106,10 @@ module ptw_command_sync (
           state_next = Idle;
         end
       end
-      default: begin
-        state_next = Idle;
-      end
     endcase
   end
 
-  // an acknowledgement is owed only to the request that is still up, so that one
+  // an acknowledgement goes only to the request that is still up, so that one
   // withdrawn by a register-side reset is never answered
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -122,7 +119,7 @@ module ptw_command_sync (
     end else begin
       state             <= state_next;
       owed              <= capture || (owed && request_synced);
-      cross_acknowledge <= (state_next == Acknowledged);
+      cross_acknowledge <= (state_next == Acknowledged) && request_synced;
     end
   end
 
@@ -131,7 +128,7 @@ module ptw_command_sync (
     if (!rst_n) begin
       enable       <= 1'b0;
       cache_enable <= 1'b0;
-    end else if (state == Captured && request_synced && op == OpControl) begin
+    end else if (state == Captured && op == OpControl) begin
       enable       <= data[0];
       cache_enable <= data[1];
     end
@@ -212,7 +209,7 @@ module ptw_command_sync (
   logic snapshot_clk;
   logic take_snapshot;
 
-  assign take_snapshot = (state == Captured) && request_synced && (op == OpSnapshot);
+  assign take_snapshot = (state == Captured) && (op == OpSnapshot);
 
   clock_gate u_snapshot_gate (
     .clk         (clk),

@@ -35,8 +35,7 @@ module ptw_registers
   localparam logic [7:0] AddressCounters = 8'h20;
   localparam int Snapshots = 9;
 
-  typedef enum logic [2:0] {
-    Start,
+  typedef enum logic [1:0] {
     Idle,
     Launch,
     Cross,
@@ -69,7 +68,7 @@ module ptw_registers
   logic       command_kind;
   logic [3:0] snapshot_index;
 
-  assign access = (state == Idle) && reg_req;
+  assign access = (state == Idle) && reg_req && !startup;
   assign counter_address = (reg_addr[1:0] == 2'd0) && (reg_addr >= AddressCounters) && (reg_addr[7:2] < 6'(8 + Snapshots));
   assign command_kind = (reg_wdata[1:0] == COMMAND_CONTEXT) || (reg_wdata[1:0] == COMMAND_ADDRESS);
   assign snapshot_index = 4'(reg_addr[7:2] - 6'd8);
@@ -131,16 +130,13 @@ module ptw_registers
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state         <= Start;
+      state         <= Idle;
       cross_request <= 1'b0;
       reg_ack       <= 1'b0;
     end else begin
       case (state)
-        Start: begin
-          state <= Launch;
-        end
         Idle: begin
-          if (crossing) begin
+          if (startup || crossing) begin
             state <= Launch;
           end else if (access) begin
             state   <= Answer;
@@ -170,9 +166,6 @@ module ptw_registers
             reg_ack <= 1'b0;
           end
         end
-        default: begin
-          state <= Start;
-        end
       endcase
     end
   end
@@ -180,7 +173,7 @@ module ptw_registers
   // op and data held from before the request rises until the next access, and kept
   // through a reset because the core side may still sample them
   always_ff @(posedge clk) begin
-    if (state == Start) begin
+    if (state == Idle && startup) begin
       cross_op   <= OpControl;
       cross_data <= '0;
     end else if (write_control) begin
