@@ -36,5 +36,9 @@ constrained                    error             19 of 19
 exceptions                     error             3 of 3
 =============================  ================  ==================
 
+The whole flow of commit 0df5f88 then ran from a clean checkout: 52,550 synthesized cells, 57,039
+placed, +25.7 ps after placement and +37.0 ps with hold at +10.4 ps (SS) behind the tree, the placed
+netlist proved equal to the RTL, the floorplan and scan check and the early sign-off passed.
+
 Whether a full sign-off, with the tree's reference pins, accepts the plain clock on unread ports is
 not yet known: the early run does not judge what a port delay counts from.

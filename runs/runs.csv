@@ -5,3 +5,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 4,bb610b8,placed,-127.4,-984.6,-5.3,0,,14382
 5,bb610b8,placed,-153.8,-1182.6,-4.6,0,,14376
 6,80f9391,cts,44.0,0.0,11.6,0,,14645
+7,0df5f88,cts,37.0,0.0,10.4,0,,14593
