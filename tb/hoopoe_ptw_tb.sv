@@ -1,8 +1,8 @@
 module hoopoe_ptw_tb;
-  import ptw_tb_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import ptw_tb_pkg::*;
 
   localparam int WALK_DEPTH = 64;
   localparam int K = 3;
@@ -170,11 +170,14 @@ module hoopoe_ptw_tb;
   // counts for the whole run
   longint total_responses = 0;
   longint stale_in_window = 0;
-  longint last_response_cycle = 0;
   longint first_window_response = -1;
   longint last_window_response = -1;
   longint window_responses = 0;
   bit response_window = 1'b0;
+
+  // waiters of one walk, to check that they leave on both channels in turn
+  int balance_group[bit [23:0]];
+  int balance_count[int][2];
 
   function automatic void check_response(int channel, logic [63:0] flit);
     response_t got;
@@ -205,12 +208,15 @@ module hoopoe_ptw_tb;
                        got.tag, request.slot, {request.va_page, 12'h000}, request.base, flit, expected,
                        expected.fault, expected.level, {expected.pa_page, 12'h000}));
     end
+    if (balance_group.exists(got.tag)) begin
+      balance_count[balance_group[got.tag]][channel]++;
+      balance_group.delete(got.tag);
+    end
     pending.delete(got.tag);
     response_count++;
     total_responses++;
     if (got.fault)
       fault_count++;
-    last_response_cycle = cycle;
     if (response_window) begin
       if (first_window_response < 0)
         first_window_response = cycle;
@@ -277,7 +283,6 @@ module hoopoe_ptw_tb;
   int held[2] = '{0, 0};
   logic credit_history1[2] = '{1'b1, 1'b1};
   logic credit_history2[2] = '{1'b1, 1'b1};
-  longint channel_responses[2] = '{0, 0};
 
   always @(posedge core_clk) begin
     logic valid[2];
@@ -302,7 +307,6 @@ module hoopoe_ptw_tb;
           fail($sformatf("response %0d receiver overflow: %0d places already held", channel, places[channel]));
         else
           held[channel]++;
-        channel_responses[channel]++;
         check_response(channel, flit[channel]);
       end
       room = places[channel] - held[channel];
@@ -333,8 +337,6 @@ module hoopoe_ptw_tb;
   int outstanding = 0;
   int peak_outstanding = 0;
   longint ar_count = 0;
-  longint beat_count = 0;
-  longint last_ar_cycle = -1;
   bit ar_waiting = 1'b0;
   bit [5:0] ar_waiting_id;
   bit [39:0] ar_waiting_address;
@@ -365,6 +367,8 @@ module hoopoe_ptw_tb;
       // address channel
       if (ar_waiting && (axi_arvalid !== 1'b1 || axi_arid !== ar_waiting_id || axi_araddr !== ar_waiting_address))
         fail("AR request changed or withdrawn before arready");
+      if (axi_arvalid === 1'b1 && accepted_count == 0)
+        fail("AR request with no miss taken since core reset");
       if (axi_arvalid === 1'b1 && axi_arready) begin
         if ($isunknown({axi_arid, axi_araddr}))
           fail($sformatf("AR with unknown fields: id %h address %h", axi_arid, axi_araddr));
@@ -382,7 +386,6 @@ module hoopoe_ptw_tb;
           peak_outstanding = outstanding;
         ar_count++;
         read_count++;
-        last_ar_cycle = cycle;
         if (log_reads) begin
           ar_log.push_back(axi_araddr);
           ar_cycle_log.push_back(cycle);
@@ -400,7 +403,6 @@ module hoopoe_ptw_tb;
         beat_valid = 1'b0;
         id_busy[beat.id] = 1'b0;
         outstanding--;
-        beat_count++;
       end
       if (!beat_valid) begin
         eligible.delete();
@@ -440,8 +442,6 @@ module hoopoe_ptw_tb;
   end
 
   // block outputs around core reset
-  longint core_release_cycle = 0;
-
   always @(posedge core_clk) begin
     if (core_reset_seen && $isunknown(tlb_req_credit))
       fail("tlb_req_credit is unknown");
@@ -495,6 +495,10 @@ module hoopoe_ptw_tb;
       @(posedge cfg_clk);
     while (reg_ack !== 1'b1);
     value = reg_rdata;
+    repeat ($urandom_range(3) == 0 ? $urandom_range(3, 1) : 0)
+      @(posedge cfg_clk);
+    if (reg_ack !== 1'b1)
+      fail("reg_ack fell while the request was held");
     reg_req <= 1'b0;
     reg_write <= $urandom_range(1);
     reg_addr <= 8'($urandom);
@@ -609,7 +613,6 @@ module hoopoe_ptw_tb;
     @(posedge core_clk);
     #(period_ns * 0.4);
     core_rst_n = 1'b1;
-    core_release_cycle = cycle;
   endtask
 
   task automatic assert_cfg_reset();
@@ -693,7 +696,7 @@ module hoopoe_ptw_tb;
   endfunction
 
   function automatic bit [27:0] page_frame(int slot, bit [35:0] va_page);
-    return 28'({slot[3:0], va_page[23:0]}) ^ 28'h5A00000;
+    return {8'(slot), va_page[19:0]} ^ 28'h5A00000;
   endfunction
 
   function automatic void map(int slot, bit [35:0] va_page);
@@ -719,36 +722,48 @@ module hoopoe_ptw_tb;
                      position < ar_log.size() ? ar_log[position] : 40'h0, address));
   endtask
 
-  // traffic over a world of mapped, blocked, faulting and aborted addresses
+  // traffic over a world of mapped, blocked, faulting and aborted addresses; slots differ from the first in
+  // one bit each and the table indices take both values of every bit, so that a bit lost in a stored key
+  // shows as a wrong translation
   typedef struct {
     int slot;
     bit [35:0] va_page;
   } key_t;
 
   key_t recent[$];
+  int world_slots[8] = '{8'h01, 8'h11, 8'h21, 8'h41, 8'h81, 8'h03, 8'h05, 8'h09};
+  bit [8:0] world_index0[2] = '{9'h0AA, 9'h155};
+  bit [8:0] world_index1[3] = '{9'h0F0, 9'h10F, 9'h033};
+  bit [8:0] world_index2[4] = '{9'h1CC, 9'h033, 9'h0AA, 9'h155};
+  localparam bit [8:0] UNMAPPED_INDEX0 = 9'h1FF;
+  localparam bit [8:0] ABORTED_INDEX0 = 9'h003;
+
+  function automatic bit [8:0] world_index3(int position);
+    return 9'(position * 73);
+  endfunction
 
   function automatic void build_world(int slot);
     bit [27:0] base;
     bit [35:0] va_page;
     base = base_for(slot);
-    for (int index0 = 1; index0 <= 2; index0++)
-      for (int index1 = 0; index1 < 3; index1++) begin
-        if (index0 == 2 && index1 == 2) begin
-          map_block(base, va_of(index0, index1, 0, 0), 1, 28'({slot[3:0], 6'(index1), 18'h0}) | 28'h8000000);
+    for (int a0 = 0; a0 < 2; a0++)
+      for (int a1 = 0; a1 < 3; a1++) begin
+        if (a0 == 1 && a1 == 2) begin
+          map_block(base, va_of(world_index0[a0], world_index1[a1], 0, 0), 1, {8'(slot), 2'(a1), 18'h0});
           continue;
         end
-        for (int index2 = 0; index2 < 4; index2++) begin
-          va_page = va_of(index0, index1, index2, 0);
-          if (index2 == 3 && index1 == 1) begin
-            map_block(base, va_page, 2, 28'({slot[3:0], 6'(index0), 9'(index1), 9'h0}));
+        for (int a2 = 0; a2 < 4; a2++) begin
+          va_page = va_of(world_index0[a0], world_index1[a1], world_index2[a2], 0);
+          if (a1 == 1 && a2 == 3) begin
+            map_block(base, va_page, 2, {8'(slot), 2'(a0), world_index1[a1], 9'h0});
             continue;
           end
-          if (index2 == 2 && index1 == 2 && index0 == 1) begin
+          if (a0 == 0 && a1 == 2 && a2 == 2) begin
             abort_at(base, va_page, 2);
             continue;
           end
-          for (int index3 = 0; index3 < 64; index3++) begin
-            va_page = va_of(index0, index1, index2, index3 * 7);
+          for (int a3 = 0; a3 < 64; a3++) begin
+            va_page[8:0] = world_index3(a3);
             case ($urandom_range(99)) inside
               [0 : 3]: ;
               [4 : 6]: set_descriptor(base, va_page, 3, leaf_descriptor(3, page_frame(slot, va_page), 1'b0));
@@ -758,7 +773,12 @@ module hoopoe_ptw_tb;
           end
         end
       end
-    abort_at(base, va_of(4, 0, 0, 0), 0);
+    abort_at(base, va_of(ABORTED_INDEX0, 0, 0, 0), 0);
+  endfunction
+
+  function automatic void build_worlds(int slots);
+    for (int index = 0; index < slots; index++)
+      build_world(world_slots[index]);
   endfunction
 
   function automatic key_t random_key(int slots);
@@ -767,17 +787,19 @@ module hoopoe_ptw_tb;
     if (recent.size() != 0 && $urandom_range(99) < 25)
       key = recent[$urandom_range(recent.size() - 1)];
     else begin
-      key.slot = 1 + $urandom_range(slots - 1);
+      key.slot = world_slots[$urandom_range(slots - 1)];
       choice = $urandom_range(99);
-      key.va_page = va_of(choice < 3 ? 3 + $urandom_range(1) : 1 + $urandom_range(1), $urandom_range(2),
-                          $urandom_range(3), 7 * $urandom_range(63));
+      key.va_page = va_of(world_index0[$urandom_range(1)], world_index1[$urandom_range(2)],
+                          world_index2[$urandom_range(3)], world_index3($urandom_range(63)));
+      if (choice < 3)
+        key.va_page[35:27] = $urandom_range(1) ? UNMAPPED_INDEX0 : ABORTED_INDEX0;
       if (choice >= 97)
         key.va_page[8:0] = 9'($urandom);
       if (recent.size() != 0 && $urandom_range(99) < 30) begin
         key = recent[$urandom_range(recent.size() - 1)];
-        key.va_page[8:0] = 9'(7 * $urandom_range(63));
-        if ($urandom_range(1))
-          key.va_page[17:9] = 9'($urandom_range(3));
+        key.va_page[8:0] = world_index3($urandom_range(63));
+        if ($urandom_range(1) != 0)
+          key.va_page[17:9] = world_index2[$urandom_range(3)];
       end
     end
     recent.push_back(key);
@@ -938,8 +960,7 @@ module hoopoe_ptw_tb;
     figure_misses_per_cycle();
     figure_walks_per_round_trip();
     figure_translations_per_cycle();
-    for (int slot = 1; slot <= 4; slot++)
-      build_world(slot);
+    build_worlds(4);
     latency_min = 20;
     latency_max = 200;
     out_of_order = 1'b1;
@@ -1046,16 +1067,91 @@ module hoopoe_ptw_tb;
     wait_idle(10000, "full table of joins, then one more miss");
   endtask
 
-  task automatic cache_enable_case(bit [35:0] va_page, int expected_reads, string what);
-    map(5, va_page);
+  task automatic cache_probe(int slot, bit [35:0] va_page, int expected_reads, string what);
+    map(slot, va_page);
     count_reads_start();
-    void'(send_to(5, va_page));
+    void'(send_to(slot, va_page));
     wait_idle(2000, what);
     expect_reads(expected_reads, what);
     core_cycles(20);
   endtask
 
+  task automatic cache_enable_case(bit [35:0] va_page, int expected_reads, string what);
+    cache_probe(5, va_page, expected_reads, what);
+  endtask
+
+  task automatic expect_balanced(string what);
+    foreach (balance_count[group])
+      if (balance_count[group][0] > balance_count[group][1] + 1 || balance_count[group][1] > balance_count[group][0] + 1)
+        fail($sformatf("%s: the waiters of walk %0d left %0d on channel 0 and %0d on channel 1", what, group,
+                       balance_count[group][0], balance_count[group][1]));
+    balance_count.delete();
+  endtask
+
+  // sixteen level-0 entries, filled from an empty cache, each then used
+  task automatic level0_entries();
+    int slots[8] = '{8'h01, 8'h02, 8'h04, 8'h08, 8'h10, 8'h20, 8'h40, 8'h80};
+    latency_min = 20;
+    latency_max = 20;
+    foreach (slots[index])
+      for (int half = 0; half < 2; half++) begin
+        map(slots[index], va_of(world_index0[half], 1, 1, 1));
+        map(slots[index], va_of(world_index0[half], 2, 1, 1));
+      end
+    foreach (slots[index])
+      for (int half = 0; half < 2; half++)
+        cache_probe(slots[index], va_of(world_index0[half], 1, 1, 1), 4, "cold walk");
+    foreach (slots[index])
+      for (int half = 0; half < 2; half++)
+        cache_probe(slots[index], va_of(world_index0[half], 2, 1, 1), 3, "walk from one of 16 level-0 entries");
+  endtask
+
+  // one-read walks joined at depth 3, first in most entries, then in the entries allocated last
+  task automatic full_table_of_joins();
+    latency_min = 400;
+    latency_max = 400;
+    for (int page = 0; page < 64; page++)
+      map(9, va_of(50, 1, 1, page));
+    cache_probe(9, va_of(50, 1, 1, 0), 4, "cold walk");
+    count_reads_start();
+    for (int round = 0; round < 4; round++)
+      for (int page = 1; page <= 48; page++)
+        balance_group[send_to(9, va_of(50, 1, 1, page))] = page;
+    wait_idle(5000, "a full table of walks joined at depth 3");
+    expect_reads(48, "a full table of walks joined at depth 3");
+    expect_balanced("a full table of walks joined at depth 3");
+
+    // every entry in use, then joins to the walks that end last
+    for (int page = 0; page < WALK_DEPTH; page++)
+      map(9, va_of(50, 1, 2, page));
+    cache_probe(9, va_of(50, 1, 2, 0), 2, "walk under a cached level-1 pointer");
+    for (int page = 0; page < WALK_DEPTH; page++)
+      balance_group[send_to(9, va_of(50, 1, 2, page))] = page;
+    for (int round = 0; round < 3; round++)
+      for (int page = WALK_DEPTH - 1; page >= WALK_DEPTH - 8; page--)
+        balance_group[send_to(9, va_of(50, 1, 2, page))] = page;
+    wait_idle(5000, "joins to a full table");
+    for (int page = 0; page < WALK_DEPTH - 8; page++)
+      balance_count.delete(page);
+    expect_balanced("joins to a full table");
+  endtask
+
+  // four tags in one set of each pointer cache, filled one after another, then each used
+  task automatic cache_ways();
+    latency_min = 20;
+    latency_max = 20;
+    for (int way = 0; way < 4; way++)
+      cache_probe(10, va_of(60 + way, 9'h03B, 9'h0F7, 1), 4, "cold walk");
+    for (int way = 0; way < 4; way++)
+      cache_probe(10, va_of(60 + way, 9'h03B, 9'h0F7, 2), 1, "walk from one of four level-2 ways");
+    for (int way = 0; way < 4; way++)
+      cache_probe(10, va_of(60 + way, 9'h03B, 9'h0F6, 1), 2, "walk from one of four level-1 ways");
+  endtask
+
   task automatic test_merge();
+    level0_entries();
+    cache_ways();
+    full_table_of_joins();
     latency_min = 60;
     latency_max = 60;
     for (int depth = 0; depth < 4; depth++)
@@ -1205,8 +1301,7 @@ module hoopoe_ptw_tb;
     wait_idle(3000, "faults and blocks with waiters");
 
     // mixed traffic with faults, out of order
-    for (int slot = 1; slot <= 3; slot++)
-      build_world(slot);
+    build_worlds(3);
     latency_min = 5;
     latency_max = 120;
     out_of_order = 1'b1;
@@ -1308,8 +1403,7 @@ module hoopoe_ptw_tb;
   task automatic test_backpressure();
     longint accepted_before;
     longint start;
-    for (int slot = 1; slot <= 3; slot++)
-      build_world(slot);
+    build_worlds(3);
     latency_min = 10;
     latency_max = 150;
     out_of_order = 1'b1;
@@ -1394,18 +1488,20 @@ module hoopoe_ptw_tb;
       expect_register(unknown_addresses[index], 32'hFFFFFFFF, 32'h0, "unknown address");
     end
 
-    for (int slot = 1; slot <= 4; slot++)
-      build_world(slot);
+    build_worlds(4);
     latency_min = 20;
     latency_max = 100;
     out_of_order = 1'b1;
 
-    // core reset alone
+    // core reset alone, with reads waiting for arready
     fork
       random_traffic(500, 2, 64);
       begin
-        core_cycles(700);
+        core_cycles(600);
+        arready_percent = 20;
+        core_cycles(100);
         assert_core_reset();
+        arready_percent = 100;
         injected.slot = 8'd1;
         injected.va_page = va_of(1, 1, 1, 7);
         injected.base = base_for(1);
@@ -1511,6 +1607,34 @@ module hoopoe_ptw_tb;
     stream(4, va_of(1, 1, 1, 0), 100, 0);
     wait_idle(10000, "after the second command");
 
+    // an invalidation waiting behind a scrub, cut by a cfg reset, then written again
+    open_remap(4, va_of(1, 1, 1, 0), 2);
+    stream(4, va_of(1, 1, 1, 0), 100, 0);
+    invalidate(1, 3, '0);
+    reg_write_word(INV_CONTEXT, 32'd4);
+    reg_write_word(INV_VA_LOW, va_of(1, 1, 1, 0));
+    while (reg_lock)
+      @(posedge cfg_clk);
+    reg_lock = 1'b1;
+    @(posedge cfg_clk);
+    reg_req <= 1'b1;
+    reg_write <= 1'b1;
+    reg_addr <= INV_COMMAND;
+    reg_wdata <= 32'd2;
+    repeat (20) @(posedge cfg_clk);
+    if (reg_ack !== 1'b0)
+      fail("an INV_COMMAND write was acknowledged during the scrub before it");
+    assert_cfg_reset();
+    reg_req <= 1'b0;
+    repeat (3) @(posedge cfg_clk);
+    release_cfg_reset();
+    reg_lock = 1'b0;
+    enable(1'b1);
+    invalidate(2, 4, va_of(1, 1, 1, 0));
+    wait_invalidation_done(10000, "command written again after a cfg reset cut it");
+    stream(4, va_of(1, 1, 1, 0), 100, 0);
+    wait_idle(10000, "after the command written again");
+
     // core reset by the software sequence: disable, wait for reads to end
     random_traffic(200, 4, 400);
     wait_sent();
@@ -1554,15 +1678,14 @@ module hoopoe_ptw_tb;
   // random mix of everything
   task automatic test_random();
     int slots;
-    slots = 4;
-    for (int slot = 1; slot <= slots; slot++)
-      build_world(slot);
+    slots = 8;
+    build_worlds(slots);
     fork
       begin
         for (int round = 0; round < 6; round++) begin
           latency_min = $urandom_range(40, 1);
-          latency_max = latency_min + $urandom_range(200);
-          out_of_order = $urandom_range(1);
+          latency_max = latency_min + $urandom_range(300);
+          out_of_order = $urandom_range(1) != 0;
           arready_percent = 100 - $urandom_range(60);
           stall_percent[0] = $urandom_range(60);
           stall_percent[1] = $urandom_range(60);
@@ -1573,16 +1696,17 @@ module hoopoe_ptw_tb;
       begin
         for (int round = 0; round < 6; round++) begin
           int slot;
+          bit [35:0] va_page;
           core_cycles(300 + $urandom_range(600));
-          slot = 1 + $urandom_range(slots - 1);
+          slot = world_slots[$urandom_range(slots - 1)];
           case ($urandom_range(3))
             0: begin
-              open_remap(slot, va_of(1 + $urandom_range(1), 0, 0, 0), 0);
+              open_remap(slot, va_of(world_index0[$urandom_range(1)], 0, 0, 0), 0);
               invalidate(1, slot, '0);
             end
             1: begin
-              bit [35:0] va_page;
-              va_page = va_of(1 + $urandom_range(1), $urandom_range(1), $urandom_range(1), 0);
+              va_page = va_of(world_index0[$urandom_range(1)], world_index1[$urandom_range(1)],
+                              world_index2[$urandom_range(1)], 0);
               open_remap(slot, va_page, 2);
               invalidate(2, slot, va_page);
             end
