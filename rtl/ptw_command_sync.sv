@@ -168,20 +168,26 @@ module ptw_command_sync (
 
   assign status = {enable, reads_idle, busy, init_done_registered};
 
-  // counters
+  // counters, fed from registered events because several events come straight from ports
   localparam int Counters = 8;
 
   logic [Counters-1:0][1:0]  increment;
   logic [Counters-1:0][31:0] count;
 
-  assign increment[0] = {1'b0, event_miss};
-  assign increment[1] = {1'b0, event_walk};
-  assign increment[2] = {1'b0, event_join};
-  assign increment[3] = {1'b0, event_read};
-  assign increment[4] = {1'b0, event_translation[0]} + {1'b0, event_translation[1]};
-  assign increment[5] = {1'b0, event_fault[0]} + {1'b0, event_fault[1]};
-  assign increment[6] = {1'b0, event_fill_dropped};
-  assign increment[7] = {1'b0, event_repeated_walk};
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      increment <= '0;
+    end else begin
+      increment[0] <= {1'b0, event_miss};
+      increment[1] <= {1'b0, event_walk};
+      increment[2] <= {1'b0, event_join};
+      increment[3] <= {1'b0, event_read};
+      increment[4] <= {1'b0, event_translation[0]} + {1'b0, event_translation[1]};
+      increment[5] <= {1'b0, event_fault[0]} + {1'b0, event_fault[1]};
+      increment[6] <= {1'b0, event_fill_dropped};
+      increment[7] <= {1'b0, event_repeated_walk};
+    end
+  end
 
   for (genvar i = 0; i < Counters; i++) begin : g_counter
     logic        counter_clk;
