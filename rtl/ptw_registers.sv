@@ -33,6 +33,7 @@ module ptw_registers
   localparam logic [7:0] AddressCommand = 8'h14;
   localparam logic [7:0] AddressSnapshot = 8'h18;
   localparam logic [7:0] AddressCounters = 8'h20;
+  localparam logic [7:0] AddressEnd = 8'h44;
   localparam int Snapshots = 9;
 
   typedef enum logic [1:0] {
@@ -69,9 +70,9 @@ module ptw_registers
   logic [3:0] snapshot_index;
 
   assign access = (state == Idle) && reg_req && !startup;
-  assign counter_address = (reg_addr[1:0] == 2'd0) && (reg_addr >= AddressCounters) && (reg_addr[7:2] < 6'(8 + Snapshots));
+  assign counter_address = (reg_addr[1:0] == 2'd0) && (reg_addr >= AddressCounters) && (reg_addr < AddressEnd);
   assign command_kind = (reg_wdata[1:0] == COMMAND_CONTEXT) || (reg_wdata[1:0] == COMMAND_ADDRESS);
-  assign snapshot_index = 4'(reg_addr[7:2] - 6'd8);
+  assign snapshot_index = 4'(reg_addr[7:2] - AddressCounters[7:2]);
 
   logic write_control;
   logic write_context;
