@@ -82,3 +82,17 @@ model:
 
 clean:
 	rm -rf $(BUILD)
+
+# verification and continuous integration
+SIGNOFF_JOBS ?= 4
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+
+.PHONY: test function ci
+test:
+	python3 -m pytest -q tests
+
+function:
+	signoff run signoff/$(BLOCK).toml --only $(FUNCTION_CHECKS) --out build/signoff/function -j $(SIGNOFF_JOBS)
+
+ci:
+	sh scripts/ci.sh
