@@ -74,7 +74,9 @@ module ptw_sequencer
     issue_address <= allocate_address;
   end
 
-  // AR queue of walks whose address waits in the table word
+  // AR queue of walks whose address waits in the table word; a finished drain
+  // yields the word's write port to any walk at ISS, so the port's data never
+  // waits for the bypass decision
   logic                  queue_valid;
   logic [IndexWidth-1:0] queue_walk;
   logic                  queue_push;
@@ -89,7 +91,7 @@ module ptw_sequencer
   assign address_free = !axi_arvalid || axi_arready;
   assign bypass = issue_valid && !queue_valid && !fetch_valid && address_free;
   assign issue_parked = issue_valid && !bypass;
-  assign finish_grant = finish_request && !issue_parked;
+  assign finish_grant = finish_request && !issue_valid;
   assign queue_push = issue_parked || finish_grant;
   assign queue_push_walk = issue_parked ? issue_walk : finish_walk;
   assign queue_pop = queue_valid && !fetch_valid && address_free;
@@ -120,8 +122,8 @@ module ptw_sequencer
     .raddr_in  (6'(queue_walk)),
     .rdata_out (word_read),
     .wen_in    (queue_push),
-    .waddr_in  (6'(queue_push_walk)),
-    .wdata_in  ({27'b0, issue_parked ? issue_address : finish_address}),
+    .waddr_in  (6'(issue_valid ? issue_walk : finish_walk)),
+    .wdata_in  ({27'b0, issue_valid ? issue_address : finish_address}),
     .wmask_in  ({64{1'b1}})
   );
 
