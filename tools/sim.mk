@@ -1,2 +1,8 @@
 # four-state simulator for the testbench runs
 SIM_RUN = poppy sim --threads 1 --timescale 1ns/1ps
+
+# Own checks: $(call SIM_CHECK,TOP,FILES,CACHE) for RTL, SIM_CHECK_NETLIST for a netlist on the kit's cell
+# models. Netlists run with zero delay, because no SDF is annotated: the models' paths and timing checks are off.
+SIM_CHECK_THREADS ?= 4
+SIM_CHECK = poppy sim --threads 1 --timescale 1ns/1ps --top $(1) --cache $(3) $(2)
+SIM_CHECK_NETLIST = poppy sim --threads $(SIM_CHECK_THREADS) --timescale 1ns/1ps -nospecify --top $(1) --cache $(3) $(2)
