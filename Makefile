@@ -96,3 +96,35 @@ function:
 
 ci:
 	sh scripts/ci.sh
+
+# own simulations: the four-state reset check on RTL and on a netlist, and the scan shift through every chain
+NETLIST ?= $(BUILD)/placed.v
+CHECKS := build/extras
+CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
+XCHECK_RTL ?= $(filter-out tb/%,$(shell cat tb/bench.f))
+MACRO_MODELS := $(filter models/fake%,$(shell cat tb/bench.f))
+SCAN_FLOPS = $(shell grep -cE '^ *SDF[HL]x[0-9]+_ASAP7_75t_[A-Z]+ ' $(NETLIST))
+
+include tools/sim.mk
+
+# a run passes only with exit status 0 and its own PASS line
+verdict = status=$$?; grep -v -e warning -e '^$$' $(1) | tail -n 12; [ $$status -eq 0 ] && grep -qx '$(2)' $(1)
+
+.PHONY: xcheck xcheck-netlist scan-sim
+$(CELL_MODELS): scripts/prepare_cell_models.py
+	python3 scripts/prepare_cell_models.py --out $@
+
+xcheck: $(XCHECK_RTL) tests/xcheck/hoopoe_ptw_xcheck_tb.sv
+	mkdir -p $(CHECKS)/xcheck
+	$(call SIM_CHECK,hoopoe_ptw_xcheck_tb,$^,$(CHECKS)/xcheck/rtl.cache) > $(CHECKS)/xcheck/rtl.log 2>&1; \
+	  $(call verdict,$(CHECKS)/xcheck/rtl.log,XCHECK PASS)
+
+xcheck-netlist: $(NETLIST) $(CELL_MODELS) $(MACRO_MODELS) tests/xcheck/hoopoe_ptw_xcheck_tb.sv
+	mkdir -p $(CHECKS)/xcheck
+	$(call SIM_CHECK_NETLIST,hoopoe_ptw_xcheck_tb,$^,$(CHECKS)/xcheck/netlist.cache) > $(CHECKS)/xcheck/netlist.log 2>&1; \
+	  $(call verdict,$(CHECKS)/xcheck/netlist.log,XCHECK PASS)
+
+scan-sim: $(NETLIST) $(CELL_MODELS) $(MACRO_MODELS) tests/scan/hoopoe_ptw_scan_tb.sv
+	mkdir -p $(CHECKS)/scan
+	$(call SIM_CHECK_NETLIST,hoopoe_ptw_scan_tb,$^ +scan_flops=$(SCAN_FLOPS),$(CHECKS)/scan/cache) > $(CHECKS)/scan/scan.log 2>&1; \
+	  $(call verdict,$(CHECKS)/scan/scan.log,SCAN PASS)
