@@ -21,9 +21,11 @@ make function > build/ci/function.log 2>&1 &
 function_job=$!
 
 step test make test
+step xcheck make xcheck
 step place make place
 step check-floorplan make check-floorplan
 step equiv make equiv
+step scan-sim make scan-sim
 step early make early
 
 if wait $function_job; then
