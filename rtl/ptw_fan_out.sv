@@ -89,7 +89,14 @@ module ptw_fan_out
     .mark_context (mark_context)
   );
 
-  assign ended_drain_pop = start && queue_head.outcome.final_level;
+  // an ended walk leaves the admission count one edge after its drain starts
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ended_drain_pop <= 1'b0;
+    end else begin
+      ended_drain_pop <= start && queue_head.outcome.final_level;
+    end
+  end
 
   // current drain
   logic                     drain_valid;
