@@ -279,13 +279,19 @@ module ptw_walk_table
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         active[e] <= 1'b0;
-        marked[e] <= 1'b0;
       end else if (allocated) begin
         active[e] <= 1'b1;
-        marked[e] <= cmp_marked;
       end else if (beat && beat_final) begin
         active[e] <= 1'b0;
+      end
+    end
+
+    // the mark counts only while the entry is active, so a free leaves it alone
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
         marked[e] <= 1'b0;
+      end else if (allocated) begin
+        marked[e] <= cmp_marked;
       end else if (marking) begin
         marked[e] <= 1'b1;
       end
