@@ -46,7 +46,8 @@ set halo $block(macro_halo)
 # level-2 cache
 # Each way's tag and data macro are mirrored so that their pins face one channel, which holds that way's
 # compare. Neighbouring pairs stand back to back, so the north edge west of the notch has no slivers of rows,
-# and the row ends short of the notch to leave room for the AXI request pins.
+# at least three sites apart, which keeps their M4 supply stripes at the spacing of wide metal. The row ends
+# short of the notch to leave room for the AXI request pins.
 set tags [macros_of fakeram7_256x34]
 set datas [macros_of fakeram7_256x32]
 set span_start [expr {$west + 8.0}]
@@ -62,7 +63,7 @@ foreach tag $tags data $datas {
   place_on_grid $tag $x $y MY
   set x [expr {[microns [[$tag getBBox] xMax]] + $channel}]
   place_on_grid $data $x $y R0
-  set x [expr {[microns [[$data getBBox] xMax]] + 0.054}]
+  set x [expr {[microns [[$data getBBox] xMax]] + 0.216}]
 }
 set cache_south [expr {$north - [macro_height [lindex $tags 0]] - $halo}]
 puts [format "Level-2 channels: %.2f um" $channel]
@@ -104,20 +105,47 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 tapcell -distance $block(tap_distance) -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo -halo_width_y $halo
 
+# macro pin edges
+# A via from M5 onto a macro pin brings an M4 patch that reaches the macro's supply stripes 0.024 um inside
+# its edge, so M5 is kept off each macro's pin edge and the router enters the pins along M4.
+set block_db [ord::get_db_block]
+set m5 [[ord::get_db_tech] findLayer M5]
+foreach inst [$block_db getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set edges {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL"} {
+      set box [$iterm getBBox]
+      lappend edges [$box xMin] [$box xMax]
+    }
+  }
+  set box [$inst getBBox]
+  set keep_out [expr {round(0.1 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  odb::dbObstruction_create $block_db $m5 [expr {[tcl::mathfunc::min {*}$edges] - $keep_out}] [$box yMin] \
+    [expr {[tcl::mathfunc::max {*}$edges] + $keep_out}] [$box yMax]
+}
+
 # pins
 # AXI read data comes in on the notch's south face and requests leave on its west face, where the
 # sequencer sits. TLB channels take the west edge, and the register port, clocks, resets and scan the south.
+# The router takes the notch for an obstruction, so the pins there stand two tracks back from its edges, each
+# on a track of its layer.
+proc on_track {value} {
+  expr {0.012 + round(($value - 0.012) / 0.048) * 0.048}
+}
 set pitch 0.384
 set read_ports [get_ports {axi_arready axi_rvalid axi_rid[*] axi_rdata[*] axi_rresp[*] axi_rlast}]
 set x [expr {$notch_x + ($die_width - $notch_x - [llength $read_ports] * $pitch) / 2}]
 foreach port [lsort -dictionary [lmap port $read_ports {get_property $port name}]] {
-  place_pin -pin_name $port -layer M5 -location [list $x [expr {$notch_y - 0.2}]] -pin_size {0.024 0.4}
+  place_pin -pin_name $port -layer M5 -location [list [on_track $x] [expr {$notch_y - 0.296}]] -pin_size {0.024 0.4}
   set x [expr {$x + $pitch}]
 }
 set request_ports [get_ports {axi_arvalid axi_arid[*] axi_araddr[*] axi_rready}]
 set y [expr {$notch_y + ($die_height - $notch_y - [llength $request_ports] * $pitch) / 2}]
 foreach port [lsort -dictionary [lmap port $request_ports {get_property $port name}]] {
-  place_pin -pin_name $port -layer M4 -location [list [expr {$notch_x - 0.2}] $y] -pin_size {0.4 0.024}
+  place_pin -pin_name $port -layer M4 -location [list [expr {$notch_x - 0.296}] [on_track $y]] -pin_size {0.4 0.024}
   set y [expr {$y + $pitch}]
 }
 set_io_pin_constraint -pin_names [get_ports tlb_*] -region left:[format %.3f $south]-[format %.3f $cache_south]
