@@ -24,3 +24,18 @@ set block(chains) {core_clk 7 cfg_clk 1}
 
 # placement
 set block(density) 0.62
+
+# clock tree and routing
+# Repairs after the tree see setup and hold at SS and hold at FF. The hold margin before detailed routing
+# covers the step from estimated to extracted wires, and the one after it the step to the sign-off's own
+# extraction.
+set block(repair_corners) {SS FF}
+set block(hold_margin) 15
+set block(routed_hold_margin) 5
+set block(route_adjustment) 0.25
+set block(bottom_layer) M1
+set block(top_layer) M7
+
+# fill
+# Plain fillers alone, of every flavour, since decap cells carry M1 shapes that would need the router again.
+set block(fill_cells) {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

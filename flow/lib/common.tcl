@@ -5,17 +5,34 @@ source flow/$block_name/setup.tcl
 source flow/$block_name/eco.tcl
 file mkdir $build/reports
 
-proc read_views {} {
+# Reads the kit's views at the given corners; with several, each gets its own libraries, the macros'
+# typical views included.
+proc read_views {{corners {}}} {
   global kit block
+  if {![llength $corners]} {
+    set corners [list $block(corner)]
+  }
   read_lef $kit(tech_lef)
   foreach lef [concat $kit(cell_lef) $kit(macro_lef)] {
     read_lef $lef
   }
-  foreach flavour $block(flavours) {
-    read_liberty $kit(lib,$block(corner),$flavour)
+  if {[llength $corners] == 1} {
+    foreach flavour $block(flavours) {
+      read_liberty $kit(lib,$corners,$flavour)
+    }
+    foreach lib $kit(macro_lib) {
+      read_liberty $lib
+    }
+    return
   }
-  foreach lib $kit(macro_lib) {
-    read_liberty $lib
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach flavour $block(flavours) {
+      read_liberty -corner $corner $kit(lib,$corner,$flavour)
+    }
+    foreach lib $kit(macro_lib) {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -53,9 +70,9 @@ proc read_constraints {} {
   set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
-proc load_stage {stage} {
+proc load_stage {stage {corners {}}} {
   global build block
-  read_views
+  read_views $corners
   read_db $build/$stage.odb
   read_constraints
   set_routing_layers -signal $block(signal_layers) -clock $block(clock_layers)
@@ -91,7 +108,7 @@ proc report_cell_shares {stage} {
   set banned 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
       continue
     }
     incr cells
@@ -149,13 +166,18 @@ proc macro_height {inst} {
   microns [[$inst getMaster] getHeight]
 }
 
-# Puts a macro's lower-left corner on the row and site grid at or below the given point.
+# Puts a macro's lower-left corner on the site grid and on a row edge at or below the given point, or just
+# inside the core's south edge. The macros' pins lie on M4, whose tracks (0.048 um pitch from the die's
+# origin) meet the row edges every 2.16 um, so the corner goes on that grid and every pin falls on a track
+# that the router can enter.
 proc place_on_grid {inst x y orientation} {
   set core [[ord::get_db_block] getCoreArea]
   set x0 [microns [$core xMin]]
-  set y0 [microns [$core yMin]]
   set x [expr {$x0 + floor(($x - $x0) / 0.054 + 1e-6) * 0.054}]
-  set y [expr {$y0 + floor(($y - $y0) / 0.27 + 1e-6) * 0.27}]
+  set y [expr {floor($y / 2.16 + 1e-6) * 2.16}]
+  if {$y < [microns [$core yMin]]} {
+    set y [expr {ceil([microns [$core yMin]] / 2.16) * 2.16}]
+  }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 }

@@ -1,6 +1,6 @@
 source flow/lib/common.tcl
 
-load_stage placed
+load_stage placed $block(repair_corners)
 source flow/$block_name/clock.tcl
 report_clock_skew -digits 1 > $build/reports/cts.skew.rpt
 
@@ -11,7 +11,7 @@ set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $block(hold_margin)
 detailed_placement
 check_placement -verbose
 check_constraints cts
