@@ -16,8 +16,9 @@ SDC := constraints/$(BLOCK)_func.sdc
 export BLOCK BUILD THREADS WALK_DEPTH
 export KIT_TCL := $(KIT)/kit.tcl
 
-.PHONY: all kit synth floorplan place cts image check-floorplan equiv early model clean
-all: cts image
+.PHONY: all kit synth floorplan place cts route final gds image picture check-floorplan clock-report \
+  capacitance-margin equiv early signoff model clean
+all: gds image
 
 kit: $(KIT)/kit.tcl
 $(KIT)/kit.tcl $(KIT)/kit.mk &: scripts/prepare_kit.py
@@ -49,12 +50,52 @@ $(BUILD)/cts.odb: $(BUILD)/placed.odb $(FLOW_FILES)
 	  || (tail -20 $(BUILD)/cts.log; exit 1)
 	grep -h "^Cts:" $(BUILD)/cts.log
 
+route: $(BUILD)/routed.odb
+$(BUILD)/routed.odb: $(BUILD)/cts.odb $(FLOW_FILES)
+	$(PLACE_AND_ROUTE) flow/lib/route.tcl > $(BUILD)/route.log 2>&1 \
+	  || (tail -20 $(BUILD)/route.log; exit 1)
+	grep -h "^Grt:" $(BUILD)/route.log
+
+final: $(BUILD)/final.odb
+$(BUILD)/final.odb: $(BUILD)/routed.odb $(FLOW_FILES)
+	$(PLACE_AND_ROUTE) flow/lib/final.tcl > $(BUILD)/final.log 2>&1 \
+	  || (tail -20 $(BUILD)/final.log; exit 1)
+	grep -h "^Final" $(BUILD)/final.log
+
+# the cells' layouts are merged by KLayout; the kit's fake macros have none and stay empty
+gds: $(BUILD)/final.gds
+$(BUILD)/final.gds: $(BUILD)/final.odb scripts/stream_gds.py
+	python3 scripts/stream_gds.py --def $(BUILD)/final.def --technology $(KIT_LAYERS) --lef $(KIT_LEFS) \
+	  --gds $(KIT_GDS) --out $@ > $(BUILD)/gds.log 2>&1 || (tail -20 $(BUILD)/gds.log; exit 1)
+	tail -1 $(BUILD)/gds.log
+
 image: $(BUILD)/placed.png
 # the picture leaves out the supply wires, which would hide the cells
 $(BUILD)/placed.png: $(BUILD)/placed.odb flow/lib/image.tcl
 	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(BUILD)/placed.def > $(BUILD)/picture.def
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/picture.def IMAGE=$@ openroad -no_splash -exit flow/lib/image.tcl \
 	  > $(BUILD)/image.log 2>&1
+
+# The routed layout's picture in the README is written by this target. It shows the macros and the wires on
+# M6 and M7, without the supply grid and its pins, since the lower layers would cover everything else.
+picture: doc/layout.png
+doc/layout.png: $(BUILD)/final.odb flow/lib/image.tcl
+	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(BUILD)/final.def \
+	  | awk '/^PINS /{pins=1} /^END PINS/{pins=0} pins && /^    - (VDD|VSS) /{skip=1} skip && /;$$/{skip=0; next} !skip' \
+	  > $(BUILD)/final_picture.def
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final_picture.def IMAGE=$@ RESOLUTION=0.35 HIDDEN_LAYERS="M2 M3 M4 M5" \
+	  openroad -no_splash -exit flow/lib/image.tcl > $(BUILD)/picture.log 2>&1
+
+# insertion delay and skew of both clocks at every corner, and the repairs that the kit revision's capacitance needs
+clock-report: $(BUILD)/final.odb
+	for corner in SS TT FF; do \
+	  CORNER=$$corner $(PLACE_AND_ROUTE) scripts/clock_report.tcl > $(BUILD)/clock_$$corner.log 2>&1; status=$$?; \
+	  sed -n '/^clock /,$$p' $(BUILD)/clock_$$corner.log; [ $$status -eq 0 ] || exit 1; \
+	done
+
+capacitance-margin: $(BUILD)/final.odb
+	$(PLACE_AND_ROUTE) scripts/capacitance_margin.tcl > $(BUILD)/capacitance.log 2>&1; status=$$?; \
+	  grep -E "^(Capacitance|SS|FF|Repairs|After|CAPACITANCE)" $(BUILD)/capacitance.log; exit $$status
 
 # The checker refuses inputs behind a symbolic link or in its working folder, so it runs in the build folder's
 # real path with its inputs one folder below. The placed netlist loses its scan outputs, as the reference does.
@@ -76,6 +117,18 @@ check-floorplan: $(BUILD)/placed.odb
 
 early: $(BUILD)/placed.odb
 	signoff run signoff/$(BLOCK).toml --early $(BUILD)/placed.def
+
+# The whole sign-off, from a clean build to GDS, then the project's own checks on the final layout and
+# netlist. Every check runs, and any failure fails the target.
+signoff:
+	$(MAKE) clean
+	$(MAKE) gds
+	status=0; \
+	signoff run signoff/$(BLOCK).toml -j $(SIGNOFF_JOBS) || status=1; \
+	for check in check-floorplan clock-report capacitance-margin xcheck-netlist scan-sim; do \
+	  $(MAKE) $$check NETLIST=$(BUILD)/final.v || status=1; \
+	done; \
+	exit $$status
 
 model:
 	$(MAKE) -C model

@@ -166,7 +166,16 @@ def main():
     print(f"{out / 'kit.tcl'} written")
 
     libraries = " ".join(str(merged[("SS", flavour)]) for flavour in ("LVT", "RVT")) + " " + " ".join(map(str, macro_libs))
-    (out / "kit.mk").write_text(f"KIT_SLOW_LIBS := {libraries}\n")
+    lefs = [lef_dir / "asap7_tech_1x_201209.lef"]
+    lefs += [lef_dir / f"asap7sc7p5t_28_{suffix}_1x_220121a.lef" for suffix in FLAVOURS.values()]
+    lefs += [lef_dir / f"{macro}.lef" for macro in MACROS]
+    layouts = [platform / "gds" / f"asap7sc7p5t_28_{suffix}_220121a.gds" for suffix in FLAVOURS.values()]
+    (out / "kit.mk").write_text(
+        f"KIT_SLOW_LIBS := {libraries}\n"
+        f"KIT_LEFS := {' '.join(map(str, lefs))}\n"
+        f"KIT_GDS := {' '.join(map(str, layouts))}\n"
+        f"KIT_LAYERS := {platform / 'KLayout' / 'asap7.lyt'}\n"
+    )
 
 
 if __name__ == "__main__":

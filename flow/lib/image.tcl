@@ -6,4 +6,10 @@ foreach lef [concat $kit(cell_lef) $kit(macro_lef)] {
 }
 read_def $::env(DEF)
 
-save_image -resolution 0.1 $::env(IMAGE)
+set options {}
+if {[info exists ::env(HIDDEN_LAYERS)]} {
+  foreach layer $::env(HIDDEN_LAYERS) {
+    lappend options -display_option [list Layers/$layer false]
+  }
+}
+save_image -resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.1}] {*}$options $::env(IMAGE)
