@@ -45,3 +45,82 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the eight chains stitched by placement after synthesis"
+
+# supply bumps
+# The chip feeds the block from bumps over its M9 straps: each rail has a bump over every second strap of
+# its net, 45 um apart along the strap, with the rows of VDD and VSS staggered by half that pitch. A 16 um
+# pad feeds its strap at three points. The points are written by scripts/power_sources.py from the final DEF.
+[power]
+sources.VDD = [
+  ["M9", 9.180, 17.571],
+  ["M9", 9.180, 23.571],
+  ["M9", 9.180, 29.571],
+  ["M9", 9.180, 62.571],
+  ["M9", 9.180, 68.571],
+  ["M9", 9.180, 74.571],
+  ["M9", 9.180, 107.571],
+  ["M9", 9.180, 113.571],
+  ["M9", 9.180, 119.571],
+  ["M9", 52.380, 17.571],
+  ["M9", 52.380, 23.571],
+  ["M9", 52.380, 29.571],
+  ["M9", 52.380, 62.571],
+  ["M9", 52.380, 68.571],
+  ["M9", 52.380, 74.571],
+  ["M9", 52.380, 107.571],
+  ["M9", 52.380, 113.571],
+  ["M9", 52.380, 119.571],
+  ["M9", 95.580, 17.571],
+  ["M9", 95.580, 23.571],
+  ["M9", 95.580, 29.571],
+  ["M9", 95.580, 62.571],
+  ["M9", 95.580, 68.571],
+  ["M9", 95.580, 74.571],
+  ["M9", 95.580, 107.571],
+  ["M9", 95.580, 113.571],
+  ["M9", 95.580, 119.571],
+  ["M9", 138.780, 17.571],
+  ["M9", 138.780, 23.571],
+  ["M9", 138.780, 29.571],
+  ["M9", 138.780, 62.571],
+  ["M9", 138.780, 68.571],
+  ["M9", 138.780, 74.571],
+  ["M9", 138.780, 107.571],
+  ["M9", 138.780, 113.571],
+  ["M9", 138.780, 119.571],
+  ["M9", 181.980, 17.571],
+  ["M9", 181.980, 23.571],
+  ["M9", 181.980, 29.571],
+  ["M9", 181.980, 62.571],
+  ["M9", 181.980, 68.571],
+  ["M9", 181.980, 74.571],
+]
+sources.VSS = [
+  ["M9", 3.780, 39.329],
+  ["M9", 3.780, 45.329],
+  ["M9", 3.780, 51.329],
+  ["M9", 3.780, 84.329],
+  ["M9", 3.780, 90.329],
+  ["M9", 3.780, 96.329],
+  ["M9", 46.980, 39.329],
+  ["M9", 46.980, 45.329],
+  ["M9", 46.980, 51.329],
+  ["M9", 46.980, 84.329],
+  ["M9", 46.980, 90.329],
+  ["M9", 46.980, 96.329],
+  ["M9", 90.180, 39.329],
+  ["M9", 90.180, 45.329],
+  ["M9", 90.180, 51.329],
+  ["M9", 90.180, 84.329],
+  ["M9", 90.180, 90.329],
+  ["M9", 90.180, 96.329],
+  ["M9", 133.380, 39.329],
+  ["M9", 133.380, 45.329],
+  ["M9", 133.380, 51.329],
+  ["M9", 133.380, 84.329],
+  ["M9", 133.380, 90.329],
+  ["M9", 133.380, 96.329],
+  ["M9", 176.580, 39.329],
+  ["M9", 176.580, 45.329],
+  ["M9", 176.580, 51.329],
+]
