@@ -1,0 +1,60 @@
+BUILD ?= ../build/murphi
+THREADS ?= 4
+LIMIT ?= 300
+
+RUMUR = rumur --quiet --threads $(THREADS) --scalarset-schedules off --set-capacity 4000000000
+CFLAGS = -O2 -mcx16
+
+# message.m runs twice: at full size without invalidation, and with invalidation and the
+# liveness check at two entries and two waiter slots
+INVALIDATION_SIZE = -e 's/^  ENTRY_COUNT: 3;/  ENTRY_COUNT: 2;/' -e 's/^  SLOT_COUNT: 4;/  SLOT_COUNT: 2;/' \
+  -e 's/^  DRAIN_DEPTH: 3;/  DRAIN_DEPTH: 2;/' -e 's/^  INVALIDATION: 0;/  INVALIDATION: 1;/' \
+  -e 's/^  CHECK_LIVENESS: 0;/  CHECK_LIVENESS: 1;/'
+
+MODELS = message message_invalidation pipeline
+
+.PHONY: all model unfixed rumur clean
+.SECONDARY:
+all model: $(MODELS:%=$(BUILD)/%.pass)
+
+rumur:
+	@command -v rumur >/dev/null || apt-get install -y rumur
+
+$(BUILD)/message.m: message.m | $(BUILD)
+	cp $< $@
+
+$(BUILD)/message_invalidation.m: message.m | $(BUILD)
+	sed $(INVALIDATION_SIZE) $< > $@
+
+$(BUILD)/pipeline.m: pipeline.m | $(BUILD)
+	cp $< $@
+
+$(BUILD)/%.c: $(BUILD)/%.m | rumur
+	$(RUMUR) --output $@ $<
+
+$(BUILD)/%.verifier: $(BUILD)/%.c
+	$(CC) $(CFLAGS) -o $@ $< -lpthread
+
+# a time-out or any error, deadlock included, fails the target
+$(BUILD)/%.pass: $(BUILD)/%.verifier
+	timeout $(LIMIT) $< > $(BUILD)/$*.log 2>&1 || { tail -40 $(BUILD)/$*.log; exit 1; }
+	grep -q "No error found" $(BUILD)/$*.log && grep -E "^\s+[0-9]+ states, [0-9]+ rules fired" $(BUILD)/$*.log
+	touch $@
+
+# each unfixed variant must fail
+UNFIXED = message:DRAIN_BEFORE_READ message:ADMIT_BY_DRAIN_QUEUE pipeline:LOOKUP_AFTER_WRITE
+
+unfixed: | $(BUILD) rumur
+	@for item in $(UNFIXED); do \
+	  model=$${item%%:*}; switch=$${item#*:}; name=$(BUILD)/unfixed_$${model}_$$switch; \
+	  sed "s/^  $$switch: 1;/  $$switch: 0;/" $$model.m > $$name.m; \
+	  $(RUMUR) --output $$name.c $$name.m && $(CC) $(CFLAGS) -o $$name.verifier $$name.c -lpthread || exit 1; \
+	  if timeout $(LIMIT) $$name.verifier > $$name.log 2>&1; then echo "$$model $$switch: no error found"; exit 1; fi; \
+	  echo "$$model $$switch:"; grep -A2 "error trace for the error" $$name.log | tail -1; \
+	done
+
+$(BUILD):
+	mkdir -p $@
+
+clean:
+	rm -rf $(BUILD)
