@@ -1,7 +1,8 @@
 BLOCK := hoopoe_ptw
 BUILD := build/$(BLOCK)
 KIT := build/kit
-WALK_DEPTH ?= 64
+# the walk-table depth follows the top's default unless given
+WALK_DEPTH ?= $(shell sed -n 's/.*parameter int WALK_DEPTH = \([0-9]*\).*/\1/p' rtl/hoopoe_ptw.sv)
 
 include tools/tools.mk
 -include $(KIT)/kit.mk
