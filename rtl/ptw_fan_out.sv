@@ -134,6 +134,23 @@ module ptw_fan_out
   logic [8:0]            free_count;
   logic [1:0]            continuation_any_marked;
 
+  // lowest set bit of a free vector, found by a tree of two-way picks
+  function automatic logic [SLOT_WIDTH-1:0] lowest_slot(input logic [BANK_DEPTH-1:0] slots);
+    logic [BANK_DEPTH-1:0]                 present;
+    logic [BANK_DEPTH-1:0][SLOT_WIDTH-1:0] index;
+    present = slots;
+    index = '0;
+    for (int width = 1; width < BANK_DEPTH; width = width * 2) begin
+      for (int i = 0; i < BANK_DEPTH; i = i + 2 * width) begin
+        if (!present[i]) begin
+          index[i] = index[i + width] | SLOT_WIDTH'(width);
+        end
+        present[i] = present[i] || present[i + width];
+      end
+    end
+    lowest_slot = index[0];
+  endfunction
+
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic [1:0]            depth_of_walk;
     logic [PA_WIDTH-1:0]   translated;
@@ -319,8 +336,6 @@ module ptw_fan_out
     logic [BANK_DEPTH-1:0] candidate_mask;
     logic [BANK_DEPTH-1:0] release_mask;
     logic [BANK_DEPTH-1:0] after_take;
-    logic [BANK_DEPTH-1:0] first_kept;
-    logic [BANK_DEPTH-1:0] first_taken;
     logic [SLOT_WIDTH-1:0] index_kept;
     logic [SLOT_WIDTH-1:0] index_taken;
     logic                  slot_taken;
@@ -329,21 +344,11 @@ module ptw_fan_out
     assign candidate_mask = slot_candidate_valid[b] ? (BANK_DEPTH'(1) << slot_candidate[b]) : '0;
     assign release_mask = free_release[b] ? (BANK_DEPTH'(1) << free_release_slot[b]) : '0;
     assign after_take = free & ~candidate_mask;
-    assign first_kept = free & (~free + 1'b1);
-    assign first_taken = after_take & (~after_take + 1'b1);
+    assign index_kept = lowest_slot(free);
+    assign index_taken = lowest_slot(after_take);
 
-    always_comb begin
-      index_kept = '0;
-      index_taken = '0;
-      for (int i = 0; i < BANK_DEPTH; i++) begin
-        if (first_kept[i]) begin
-          index_kept = index_kept | SLOT_WIDTH'(i);
-        end
-        if (first_taken[i]) begin
-          index_taken = index_taken | SLOT_WIDTH'(i);
-        end
-      end
-    end
+    candidate_free : assert property (@(posedge clk) disable iff (!rst_n)
+                                      slot_candidate_valid[b] |-> free[slot_candidate[b]]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
