@@ -156,7 +156,9 @@ place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 2 -
 # M1 and M2 rails, M5 and M6 straps over the cells, M5 over each macro's M4 supply pins, and M8 and M9
 # across the whole L-shape with the block's pins on M9. M6 and M8 both run east-west, so each M8 strap lies
 # over one pair of M6 straps and joins it by via stacks through M7, which is left to signals otherwise. The
-# cut pitches keep the grid's via arrays within the kit's via spacing.
+# stacks are single cuts on every second M7 track, because one array along the strap would draw an M7 bar
+# wider than the kit allows and leave no M7 track across it. The other cut pitches keep the grid's via arrays
+# within the kit's via spacing.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -177,7 +179,7 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 21.6 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M8} -split_cuts {M7 0.128} -ongrid M7 -dont_use_vias {.*widePWR.*}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo $halo -grid_over_pg_pins

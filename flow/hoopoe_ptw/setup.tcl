@@ -33,7 +33,7 @@ set block(repair_corners) {SS FF}
 set block(hold_margin) 15
 set block(routed_hold_margin) 5
 set block(route_adjustment) 0.25
-set block(bottom_layer) M1
+set block(bottom_layer) M2
 set block(top_layer) M7
 
 # fill
