@@ -38,7 +38,7 @@ proc read_views {{corners {}}} {
 
 # Reads an SDC with every object query made strict: a pattern that matches nothing stops the flow, where
 # the timer would only warn and drop the constraint.
-proc read_sdc_strict {file} {
+proc read_sdc_strict {file args} {
   set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   foreach command $queries {
     rename ::$command ::loose_$command
@@ -50,7 +50,7 @@ proc read_sdc_strict {file} {
       return $found
     }]
   }
-  set failed [catch {read_sdc $file} message]
+  set failed [catch {read_sdc {*}$args $file} message]
   foreach command $queries {
     rename ::$command {}
     rename ::loose_$command ::$command
@@ -62,12 +62,25 @@ proc read_sdc_strict {file} {
 
 proc read_constraints {} {
   global kit block
+  set_mode func
   read_sdc_strict $block(sdc)
   source $kit(set_rc)
 
   # the kit gives M8 and M9 no resistance, which stops the drop analysis
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# Adds the shift mode, timed at the given corners, so that repairs also see the shift paths from the scan
+# inputs, which the functional mode holds still.
+proc add_scan_mode {corners} {
+  global kit block
+  read_sdc_strict $block(scan_sdc) -mode scan
+  foreach corner $corners {
+    set libraries [lmap flavour $block(flavours) {file rootname [file tail $kit(lib,$corner,$flavour)]}]
+    define_scene scan_$corner -mode scan -liberty [concat $libraries $kit(macros)]
+  }
+  set_mode func
 }
 
 proc load_stage {stage {corners {}}} {

@@ -7,6 +7,7 @@ report_clock_skew -digits 1 > $build/reports/cts.skew.rpt
 # Port budgets count from the tree's mean arrival, so the constraints are read again once it stands.
 set ::clock_tree_built 1
 read_constraints
+add_scan_mode $block(repair_corners)
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement

@@ -2,6 +2,7 @@ source flow/lib/common.tcl
 
 set ::clock_tree_built 1
 load_stage routed $block(repair_corners)
+add_scan_mode $block(repair_corners)
 set_propagated_clock [all_clocks]
 
 # fill, then the router's check of the finished rows
@@ -28,6 +29,7 @@ report_design_area > $build/reports/final.summary.rpt
 foreach corner $block(repair_corners) {
   puts [format "Final %s: wns %.1f hold %.1f" $corner [sta::worst_slack -max -corner $corner] \
     [sta::worst_slack -min -corner $corner]]
+  puts [format "Final shift %s: hold %.1f" $corner [sta::worst_slack -min -corner scan_$corner]]
 }
 report_cell_shares final
 report_worst_paths $build/reports/final.paths.rpt

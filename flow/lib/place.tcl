@@ -12,6 +12,8 @@ global_placement -timing_driven -density $block(density)
 save_stage global_place
 report_stage global_place
 
+# a buffer at each port that switches, as sign-off asks
+buffer_ports
 estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_R/L

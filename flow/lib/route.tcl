@@ -3,6 +3,7 @@ source flow/lib/common.tcl
 # behind the tree, port budgets count from its mean arrival
 set ::clock_tree_built 1
 load_stage cts $block(repair_corners)
+add_scan_mode $block(repair_corners)
 set_propagated_clock [all_clocks]
 
 # global route, then repair on its wires
