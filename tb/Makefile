@@ -1,4 +1,3 @@
-# make -C tb verilator | sim | all
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 BUILD := $(ROOT)/build/tb
 PERIOD_NS := 1.17647

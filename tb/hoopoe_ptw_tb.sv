@@ -225,7 +225,7 @@ module hoopoe_ptw_tb;
     end
   endfunction
 
-  // TLB request sender: launches at an edge only on the credit registered at the edge before
+  // tlb request sender, launching only on the credit registered at the edge before
   request_t send_queue[$];
   int send_idle_percent = 0;
   logic sender_credit = 1'b0;
@@ -276,7 +276,7 @@ module hoopoe_ptw_tb;
     return request.tag;
   endfunction
 
-  // TLB response receivers, each with a fixed number of places
+  // tlb response receivers, each with a fixed number of places
   int places[2] = '{K, K};
   int stall_percent[2] = '{0, 0};
   bit withhold[2] = '{1'b0, 1'b0};
@@ -696,7 +696,7 @@ module hoopoe_ptw_tb;
   endfunction
 
   function automatic bit [27:0] page_frame(int slot, bit [35:0] va_page);
-    return {8'(slot), va_page[19:0]} ^ 28'h5A00000;
+    return {8'(slot), va_page[19:0]} ^ {va_page[35:27], 19'h0} ^ 28'h5A00000;
   endfunction
 
   function automatic void map(int slot, bit [35:0] va_page);
@@ -722,9 +722,9 @@ module hoopoe_ptw_tb;
                      position < ar_log.size() ? ar_log[position] : 40'h0, address));
   endtask
 
-  // traffic over a world of mapped, blocked, faulting and aborted addresses; slots differ from the first in
-  // one bit each and the table indices take both values of every bit, so that a bit lost in a stored key
-  // shows as a wrong translation
+  // traffic over a world of mapped, blocked, faulting and aborted addresses. The slots, and the level-0
+  // indices after the second, differ from the first in one bit each, so that a bit lost in a stored key
+  // makes a false match and a wrong translation.
   typedef struct {
     int slot;
     bit [35:0] va_page;
@@ -732,11 +732,17 @@ module hoopoe_ptw_tb;
 
   key_t recent[$];
   int world_slots[8] = '{8'h01, 8'h11, 8'h21, 8'h41, 8'h81, 8'h03, 8'h05, 8'h09};
-  bit [8:0] world_index0[2] = '{9'h0AA, 9'h155};
+  bit [8:0] world_index0[11] = '{9'h0AA, 9'h155, 9'h0AB, 9'h0A8, 9'h0AE, 9'h0A2, 9'h0BA, 9'h08A, 9'h0EA, 9'h02A, 9'h1AA};
   bit [8:0] world_index1[3] = '{9'h0F0, 9'h10F, 9'h033};
   bit [8:0] world_index2[4] = '{9'h1CC, 9'h033, 9'h0AA, 9'h155};
   localparam bit [8:0] UNMAPPED_INDEX0 = 9'h1FF;
   localparam bit [8:0] ABORTED_INDEX0 = 9'h003;
+
+  // loop bounds held in variables, so that the simulator keeps these loops rolled
+  int pages_per_table = 64;
+  int world_count0 = $size(world_index0);
+  int world_count1 = $size(world_index1);
+  int world_count2 = $size(world_index2);
 
   function automatic bit [8:0] world_index3(int position);
     return 9'(position * 73);
@@ -746,23 +752,23 @@ module hoopoe_ptw_tb;
     bit [27:0] base;
     bit [35:0] va_page;
     base = base_for(slot);
-    for (int a0 = 0; a0 < 2; a0++)
-      for (int a1 = 0; a1 < 3; a1++) begin
+    for (int a0 = 0; a0 < world_count0; a0++)
+      for (int a1 = 0; a1 < world_count1; a1++) begin
         if (a0 == 1 && a1 == 2) begin
           map_block(base, va_of(world_index0[a0], world_index1[a1], 0, 0), 1, {8'(slot), 2'(a1), 18'h0});
           continue;
         end
-        for (int a2 = 0; a2 < 4; a2++) begin
+        for (int a2 = 0; a2 < world_count2; a2++) begin
           va_page = va_of(world_index0[a0], world_index1[a1], world_index2[a2], 0);
           if (a1 == 1 && a2 == 3) begin
-            map_block(base, va_page, 2, {8'(slot), 2'(a0), world_index1[a1], 9'h0});
+            map_block(base, va_page, 2, {8'(slot), 4'(a0), 7'(world_index1[a1]), 9'h0});
             continue;
           end
           if (a0 == 0 && a1 == 2 && a2 == 2) begin
             abort_at(base, va_page, 2);
             continue;
           end
-          for (int a3 = 0; a3 < 64; a3++) begin
+          for (int a3 = 0; a3 < pages_per_table; a3++) begin
             va_page[8:0] = world_index3(a3);
             case ($urandom_range(99)) inside
               [0 : 3]: ;
@@ -789,7 +795,7 @@ module hoopoe_ptw_tb;
     else begin
       key.slot = world_slots[$urandom_range(slots - 1)];
       choice = $urandom_range(99);
-      key.va_page = va_of(world_index0[$urandom_range(1)], world_index1[$urandom_range(2)],
+      key.va_page = va_of(world_index0[$urandom_range($size(world_index0) - 1)], world_index1[$urandom_range(2)],
                           world_index2[$urandom_range(3)], world_index3($urandom_range(63)));
       if (choice < 3)
         key.va_page[35:27] = $urandom_range(1) ? UNMAPPED_INDEX0 : ABORTED_INDEX0;
@@ -841,7 +847,7 @@ module hoopoe_ptw_tb;
     remap(base_for(slot), va_page, level, 28'h0400000);
   endtask
 
-  // workload: throughput figures, then mixed traffic for activity
+  // throughput figures, then mixed traffic for activity
   task automatic figure_miss_to_read();
     bit [27:0] base;
     bit [35:0] va_page;
@@ -1013,7 +1019,7 @@ module hoopoe_ptw_tb;
     bit [35:0] va_page;
     bit [35:0] first;
     first = va_of(index0, 1, 1, 0);
-    for (int page = 0; page < 64; page++) begin
+    for (int page = 0; page < pages_per_table; page++) begin
       map(slot, va_of(index0, 1, 1, page));
       map(slot, va_of(index0, 1, 2, page));
       map(slot, va_of(index0, 2, 1, page));
@@ -1110,7 +1116,7 @@ module hoopoe_ptw_tb;
   task automatic full_table_of_joins();
     latency_min = 400;
     latency_max = 400;
-    for (int page = 0; page < 64; page++)
+    for (int page = 0; page < pages_per_table; page++)
       map(9, va_of(50, 1, 1, page));
     cache_probe(9, va_of(50, 1, 1, 0), 4, "cold walk");
     count_reads_start();
@@ -1185,7 +1191,7 @@ module hoopoe_ptw_tb;
       void'(send_to(4, va_of(33, 0, 0, 0)));
     wait_idle(10000, "more waiters than bank places");
 
-    // cache enable: lookups miss and nothing is filled while it is 0, entries are kept
+    // lookups miss and nothing is filled while the caches are disabled, and entries are kept
     latency_min = 30;
     latency_max = 30;
     cache_enable_case(va_of(1, 1, 1, 1), 4, "cold walk");
@@ -1199,7 +1205,7 @@ module hoopoe_ptw_tb;
     cache_enable_case(va_of(1, 1, 1, 4), 1, "cached entry kept while disabled");
     cache_enable_case(va_of(2, 1, 1, 3), 4, "no fill while disabled");
 
-    // level-0 waiters released while a scrub holds every lookup; the walk's next read waits for the drain
+    // level-0 waiters released while a scrub holds every lookup, so that the walk's next read waits for the drain
     latency_min = 250;
     latency_max = 250;
     map(6, va_of(40, 0, 0, 0));
@@ -1334,7 +1340,7 @@ module hoopoe_ptw_tb;
     latency_min = 20;
     latency_max = 60;
     out_of_order = 1'b1;
-    for (int page = 0; page < 64; page++)
+    for (int page = 0; page < pages_per_table; page++)
       for (int index2 = 0; index2 < 4; index2++) begin
         map(1, va_of(1, 1, index2, page));
         map(2, va_of(1, 1, index2, page));
@@ -1437,7 +1443,7 @@ module hoopoe_ptw_tb;
     arready_percent = 100;
     wait_idle(10000, "arready held low");
 
-    // intake disabled in mid-traffic: credit falls, misses inside are served
+    // intake disabled in mid-traffic, with the misses inside still served
     accepted_before = sent_count;
     random_traffic(300, 3, 400);
     while (sent_count < accepted_before + 50)
@@ -1498,7 +1504,7 @@ module hoopoe_ptw_tb;
       random_traffic(500, 2, 64);
       begin
         core_cycles(600);
-        arready_percent = 20;
+        arready_percent = 0;
         core_cycles(100);
         assert_core_reset();
         arready_percent = 100;
@@ -1540,7 +1546,7 @@ module hoopoe_ptw_tb;
     if (value != snapshot + 100)
       fail($sformatf("MISSES %0d after 100 more misses, %0d before", value, snapshot));
 
-    // cfg reset alone: walks keep running, intake is disabled
+    // cfg reset alone, with walks running on and intake disabled
     fork
       random_traffic(900, 4, 400);
       begin
@@ -1584,7 +1590,7 @@ module hoopoe_ptw_tb;
     check_counters("after a cfg reset alone");
 
     // cfg reset during an invalidation, then a second command
-    for (int page = 0; page < 64; page++) begin
+    for (int page = 0; page < pages_per_table; page++) begin
       map(3, va_of(1, 1, 1, page));
       map(4, va_of(1, 1, 1, page));
     end
@@ -1635,7 +1641,7 @@ module hoopoe_ptw_tb;
     stream(4, va_of(1, 1, 1, 0), 100, 0);
     wait_idle(10000, "after the command written again");
 
-    // core reset by the software sequence: disable, wait for reads to end
+    // core reset after disabling and waiting for the reads to end
     random_traffic(200, 4, 400);
     wait_sent();
     reg_write_word(CTRL, 32'h2);

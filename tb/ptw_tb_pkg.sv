@@ -211,7 +211,8 @@ package ptw_tb_pkg;
     return first;
   endfunction
 
-  // replaces the table below one table descriptor by a moved copy; the old descriptor stays valid until close
+  // replaces the table below one table descriptor by a moved copy, keeping the old descriptor for the
+  // invalidation window
   function automatic void remap(bit [27:0] base, bit [35:0] va_page, int level, bit [27:0] pa_offset);
     bit [39:0] address;
     bit [63:0] descriptor;

@@ -1,5 +1,4 @@
 #!/bin/sh
-# usage: tb/run_bench.sh LOG_DIR "COMMAND" PERIOD_NS, from the repository's root
 log_dir=$1
 command=$2
 period_ns=$3
