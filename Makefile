@@ -84,7 +84,7 @@ doc/layout.png: $(BUILD)/final.odb flow/lib/image.tcl
 	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(BUILD)/final.def \
 	  | awk '/^PINS /{pins=1} /^END PINS/{pins=0} pins && /^    - (VDD|VSS) /{skip=1} skip && /;$$/{skip=0; next} !skip' \
 	  > $(BUILD)/final_picture.def
-	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final_picture.def IMAGE=$@ RESOLUTION=0.35 HIDDEN_LAYERS="M2 M3 M4 M5" \
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final_picture.def IMAGE=$@ RESOLUTION=0.4 HIDDEN_LAYERS="M2 M3 M4 M5" \
 	  openroad -no_splash -exit flow/lib/image.tcl > $(BUILD)/picture.log 2>&1
 
 # insertion delay and skew of both clocks at every corner, and the repairs that the kit revision's capacitance needs
