@@ -11,9 +11,9 @@ seen at them are given in the Hoopoe-PTW interface document.
 The block accepts one miss per cycle between cache fills and returns two translations per cycle. A miss reaches
 its first descriptor read within six cycles, or its merge within four, when nothing contends with it. Sustained
 walks per memory round trip equal the depth of the walk table, which is set by the parameter ``WALK_DEPTH``. The
-depth moves the block's size more than anything else. It is 64, and the requirements accept 48 to 96. The RTL
-supports 48 to 64, because one 64-word macro holds the walk-table words, and ``axi_arid`` is
-$clog2(``WALK_DEPTH``) bits wide.
+depth moves the block's size more than anything else. It is 50, the top's default, and the requirements accept
+48 to 96. The RTL supports 48 to 64, because one 64-word macro holds the walks' read addresses, and ``axi_arid``
+is $clog2(``WALK_DEPTH``) bits wide, which is 6 bits over that range.
 
 Requests and responses use the level credit of the router ports in "FPGA Prototyping and Parameterised based
 Resource Evaluation of Network on Chip Architecture", section V.A, with a skid of K = 3 flits because each
@@ -30,12 +30,14 @@ walk cache    level-0 entries, level-1 and level-2 pointer caches,       16 x 46
               fills, invalidation scrub                                  4 fakeram7_64x28, 4 fakeram7_256x34 and
                                                                          4 fakeram7_256x32
 walk table    match on context and VA prefix, deepest-prefix select,     context, VA[47:12], level, state, live
-              allocation, reservations                                   list heads and bank toggle in flops,
-                                                                         table words in one fakeregfile_64x64
-sequencer     AR issue (ID = walk index), R return, descriptor decode,   ready vector, AR queue, R register, fill
-              next level, fill requests, end of walk                     queue
+              allocation, reservations                                   list heads and bank toggle in flops
+sequencer     AR issue (ID = walk index), R return, descriptor decode,   AR queue, next read addresses in one
+              next level, fill requests, end of walk                     fakeregfile_64x64, R register, 4-entry
+                                                                         fill queue
 fan-out       waiter lists, drains, translations, continuations          2 fakeregfile_128x64 waiter banks, free
-                                                                         vectors, drain queue, continuation queue
+                                                                         vectors, drain queue, and per bank a
+                                                                         2-entry continuation queue and a 2-entry
+                                                                         survivor buffer
 response      two response channels with credit                          4-place flop queue and output register
                                                                          per channel
 registers     register port, enables, invalidation commands, counters,   cfg_clk flops, handshake synchronizers,
@@ -83,9 +85,14 @@ VA[28:21]. Its tag is {valid, context, VA[47:29]} in 28 of its 34 bits and its d
 
 A lookup gives the deepest cached level c, which is the level whose table descriptor the cache holds, or none.
 A table descriptor read at level k < 3 fills the level-k cache. A fill reads its set through the pipeline and
-writes the way that already holds the tag, or a victim way. Fills wait in the fill queue, and a fill is dropped
-when the queue is full. Table descriptors' attribute bits are not accumulated, and block descriptors are not
-cached.
+writes the way that already holds the tag, else an invalid way, else the cache's next victim way in turn. Fills
+wait in the 4-entry fill queue, and a fill is dropped when the queue is full. Table descriptors' attribute bits
+are not accumulated, and block descriptors are not cached.
+
+The pointer macros have a single port. A fill or a scrub step reads its set at RD and writes it two edges later,
+so SEL selects nothing at the edge after each fill or scrub step, and two fills are never selected at
+consecutive edges. Each fill thus takes two SEL cycles, and the block accepts one miss per cycle only between
+fills.
 
 The valid bits are in the macros' tag words, so they are undefined at power-up and survive a core reset alone.
 After ``core_rst_n`` is released the block writes all tag words invalid, which takes 256 cycles with the
@@ -101,10 +108,20 @@ the miss joins that walk as a waiter at depth s. Otherwise it allocates a free e
 at level 0 from the table base when nothing is cached. Every miss is a waiter of some walk, the walk's own first
 miss included, so all translations leave through the waiter banks.
 
-The table word of an entry, in the fakeregfile_64x64, holds the table address of the walk's current level and
-the two released-list heads. R-beat updates take its write port first, and allocation writes wait in a short
-buffer. Its readers are the drain and an AR that could not issue at once. At one miss per cycle and 64 one-read
-walks per 128 cycles this is about one write and half a read per cycle.
+At most one walk is usable at the deepest usable depth, so the select needs no priority among walks. If two
+walks were usable at one depth, the later of them was allocated while the earlier was already usable for its key
+at that depth or deeper, and that key would have joined instead. Levels only rise, and a mark stays until its
+walk ends, so the argument holds at every later edge. An assertion in the RTL checks it.
+
+The fakeregfile_64x64 holds the next read address of each walk (the table address of its current level with that
+level's index) in the word of the walk's index, its table word. Words 0 to 49 are used at a depth of 50. A new
+walk's first read goes straight from the ISS register to the AR register when the AR register is free and no walk
+waits. Otherwise the walk's address is written into its word and the walk joins the AR queue. A walk whose drain
+has finished after a table descriptor writes its next address and joins the queue in the same way. A walk at ISS
+takes the write port first, and a finished drain waits while any walk is at ISS, because the bypass is decided too
+late to free the port. The queue's head reads its word one edge before the AR register loads. A walk reaches the
+head one edge after its word is written at the earliest, and nothing writes the word of a walk that waits in the
+queue, so no read meets a write of the same word.
 
 Lists and release
 -----------------
@@ -120,16 +137,20 @@ context and VA[47:39] come from its entry.
 
 When a walk's level-k descriptor is taken, one edge changes the walk's level, or ends it, and detaches both live
 lists. Joins committed at that edge belong to the detached lists, and joins after it are decided against the new
-level. After a table descriptor the detached heads go into the walk's table word with the new table address, and
-after a final descriptor they go into the drain queue with the descriptor. Either way the walk joins the drain
-queue. The drain reads each record once. Waiters with s = k are released and waiters with s > k are pushed back
-onto the live list.
+level. The detached heads go into the drain queue with the descriptor, for a table descriptor as for a final
+one. The drain reads each record once. Waiters with s = k are released and waiters with s > k are pushed back
+onto the live list of the same bank.
+
+The waiter banks' write port belongs to MRG. A survivor therefore waits in its bank's 2-entry survivor buffer
+until MRG leaves the port free. While either buffer is full, SEL selects neither a continuation nor a new miss,
+so the buffer soon empties.
 
 A table descriptor at k < 3 fills the level-k cache and sends each released waiter back as a continuation from
-level k+1 with that pointer. The walk's next AR, and so its next detach, waits until the drain of its previous
-detached lists has finished and the survivors are back on its live list. Otherwise the next descriptor could
-return before a survivor is back, and the survivor would be left on a list that no release reads. One-read walks
-are not affected.
+level k+1 with that pointer. A continuation keeps its waiter slot, and so its bank. The walk's next AR, and so
+its next detach, waits until the drain of its previous detached lists has finished and the survivors are back on
+its live list. Otherwise the next descriptor could return before a survivor is back, and the survivor would be
+left on a list that no release reads. The next read address then goes through the walk's word and the AR queue.
+One-read walks are not affected.
 
 A page, a block or a fault ends the walk. Every waiter then gets the translation, with its own offset inside a
 block, or the same fault. The entry and its AXI ID are freed at the edge that ends the walk, since the drain needs
@@ -142,7 +163,7 @@ Nothing waits at MRG. A new miss leaves the intake FIFO for SEL only when both o
 
 - A free unreserved entry and a waiter slot are held for it.
 - The entries in use, reserved and held, together with the ended walks whose drain is still queued, number fewer
-  than the drain queue's depth, ``WALK_DEPTH`` + 8 (72 at a depth of 64).
+  than the drain queue's depth, ``WALK_DEPTH`` + 8 (58 at a depth of 50).
 
 Otherwise it waits at the FIFO head while continuations and fills go ahead. The second condition gives each walk
 that can end a place in the drain queue, which holds each queued drain's final descriptor and heads. R beats are
@@ -150,21 +171,27 @@ never refused, so a final beat that found the drain queue full would lose its wa
 
 At MRG the held entry is allocated, or becomes the reservation of a join at s < 3, because such a waiter will later
 need an entry of its own, or is returned after a join at s = 3. A released waiter keeps its bank slot and its
-reservation for its continuation, so a continuation always completes at MRG. Continuations take priority over new
-misses at SEL and fills over both, and a fill is dropped when the fill queue is full. A drain waits only for the
-continuation queue and the response channels, which always empty while the TLB receivers return credit.
+reservation for its continuation, so a continuation always completes at MRG. At SEL a scrub step comes first,
+then fills, then continuations, then new misses, and a fill is dropped when the fill queue is full. A drain waits
+only for its bank's survivor buffer, its bank's 2-entry continuation queue and its response channel. The buffer
+empties because SEL stops continuations and misses while it is full, the continuation queue empties because
+every continuation completes at MRG, and the response channel empties while the TLB receivers return credit.
 
 Invalidation
 ------------
 
 The register side writes a command, and the core latches its fields and acknowledges the crossing at once.
 Completion shows in the INV_BUSY status bit, so a cfg reset cannot pair an old acknowledgement with a new command.
-A command takes effect at one core edge, the command edge. By context it scrubs all sets of both pointer caches
-and the level-0 entries, which takes about 700 cycles while lookups stall. By address it clears the three entries
-that cover the VA.
+A command takes effect at one core edge, the command edge. At that edge the level-0 entries that the command
+covers are cleared. By context the command then scrubs the 256 sets of the level-2 cache, with the level-1 sets
+cleared in parallel, one step for each set. Each step is followed by an empty SEL cycle (see Walk caches), so the
+scrub keeps the core busy for about 513 cycles, during which lookups stall. By address one scrub step clears the
+level-1 and level-2 entries that cover the VA. A fill that writes a pointer cache at the command edge itself is
+not stopped, because the scrub that follows clears it.
 
 At the command edge every walk, key between SEL and MRG, continuation and queued drain of the command's context is
-marked, for both kinds of command. Whatever marked work starts is marked too, marked work fills nothing, and fills
+marked, for both kinds of command. An invalidation by address therefore marks more work than it needs, while its
+clearing of the caches is exact. Whatever marked work starts is marked too, marked work fills nothing, and fills
 of that context in the fill queue are dropped. Every flit already in a response queue or output register is
 marked as well, whatever its context, because a flit carries no context. A marked walk takes no new joins.
 INV_BUSY falls when the caches hold no matching entry, no marked work remains in the core and all marked flits
@@ -180,6 +207,28 @@ reused ID. ``core_rst_n`` also resets the interconnect's side of the AXI port. A
 register port to its reset values, sends CTRL = 0 to the core and leaves walks running. The interface document
 states what each enable does when it changes and what each reset of one domain alone does at the ports.
 
+Walk-table depth
+----------------
+
+The requirements estimate about 50,000 standard-cell instances, and the depth is set to come nearest that count
+after placement. Synthesis at SS, with registers kept as written, gave these counts, and the depth of 64 was also
+placed.
+
+========== =================== ======================
+Depth      Synthesized cells   Placed standard cells
+========== =================== ======================
+48         45,015              not placed
+56         48,030              not placed
+64         51,294              about 56,000
+========== =================== ======================
+
+Each entry costs about 390 cells, and placement added 9% at 64 (repair buffers and tie cells). A depth of 50 then
+gives about (45,015 + 2 x 390) x 1.09 = 49,900 placed cells, nearer 50,000 than any other depth. The placed
+figures for depths other than 64 are scaled from the ratio at 64.
+
+At a depth of 50 the AXI IDs run from 0 to 49 on 6 bits, words 0 to 49 of the fakeregfile_64x64 are used and
+the drain queue holds 58 entries. The throughput expected at this depth is derived below.
+
 Throughput
 ----------
 
@@ -191,10 +240,10 @@ for the g cycles from its final R beat to the next AR handshake on it. Walks per
 g follows from the stage table. The final beat is taken into the R register at edge t. A level-3 beat in the R
 register always ends its walk, so SEL counts its entry as free at edge t+1, the edge that frees it, and admits the
 waiting miss at that edge. The miss passes RD at t+2, CMP at t+3 and MRG at t+4, where it allocates the freed
-entry, ISS at t+5, and its AR handshake is at t+6. Hence g = 6, and the expected figure at a depth of 64 is
-64 x 128 / 134 = 61.1 against a limit of 0.95 x 64 = 60.8. If the entry were counted free only after the edge that
-frees it, g would be 7 and the figure 64 x 128 / 135 = 60.7, below the limit. The margin is 0.3 walks, so no cycle
-may be added between the final R beat and the next AR.
+entry, ISS at t+5, and its AR handshake is at t+6. Hence g = 6, and the expected figure at a depth of 50 is
+50 x 128 / 134 = 47.8 against a limit of 0.95 x 50 = 47.5. If the entry were counted free only after the edge that
+frees it, g would be 7 and the figure 50 x 128 / 135 = 47.4, below the limit. The margin is about 0.3 walks, so no
+cycle may be added between the final R beat and the next AR.
 
 The testbench prints these figures, with exactly these names.
 
@@ -209,6 +258,13 @@ Figure                       Definition                                         
 ``translations_per_cycle``   from the first to the last translation of a release of 256 waiters     1.95 at least
                              split over several walks
 ============================ ====================================================================== ============
+
+``translations_per_cycle`` is measured on one-read walks under warm caches, as its definition allows. With cold
+caches the design has a known limit, and translations can fall to about 1.5 per cycle. A continuation keeps its
+waiter slot, and so its bank, when it joins or allocates at MRG, and only new joins follow a walk's bank toggle.
+With misses that alternate between pages P and Q, the waiters of P and Q join a level-0 walk in turn and so sit in
+alternate banks. When they are released, every continuation of P is in one bank and every continuation of Q in the
+other, and each page's walk then drains from one bank at one translation per cycle.
 
 Clocks and resets
 -----------------
@@ -256,7 +312,7 @@ fakeram7_256x34     4     8.93 x 42.00     1,500.2    level-2 tags
 fakeram7_256x32     4     8.36 x 42.00     1,404.5    level-2 pointers
 fakeram7_64x21      4     5.51 x 11.20     246.8      level-1 tags
 fakeram7_64x28      4     14.63 x 6.00     351.1      level-1 pointers
-fakeregfile_64x64   1     8.36 x 28.00     234.1      walk-table words
+fakeregfile_64x64   1     8.36 x 28.00     234.1      walks' next read addresses
 fakeregfile_128x64  2     8.36 x 33.60     561.8      waiter banks
 total               19                     4,298.6
 =================== ===== ================ ========== ========================================================
@@ -269,7 +325,7 @@ centre, west of the inside corner   walk-table flops and the MRG logic, the dens
 north edge, west of the notch       level-2 cache, 8 macros as four mirrored tag and data pairs, each pair's pins
                                     facing a shared channel that holds that way's compare
 east edge, south of the notch       level-1 cache, 8 small macros stacked with their pins facing west
-inside corner                       sequencer and AXI registers, the walk-table word macro, the fill queue
+inside corner                       sequencer and AXI registers, the fakeregfile_64x64, the fill queue
 south edge                          the two waiter banks toward the west, since the fan-out feeds the west pins, the
                                     register port logic and its pins, clock, reset and scan pins
 =================================== ==================================================================================
@@ -360,23 +416,113 @@ gates come from RVT or LVT unless a path needs SLVT.
 Verification
 ------------
 
-The merge, release, reservation and invalidation rules are model-checked in Murphi before the walk-table and
-fan-out RTL is written. The message model covers misses, joins, allocation with a held entry and waiter slot,
-reservations, descriptor returns (table, page, block, fault), detach and drain with survivors, continuations,
-fills and dropped fills, and invalidation with marking and completion. A message that a state does not expect is
-an error. The pipeline model follows SEL, RD, CMP, MRG, ISS, the R register and the drain cycle by cycle, with
-the tables, the table word's port order and only the stalls and bypasses stated here. Both run at three walk
-entries, four waiter slots, one-slot continuation and fill queues and two contexts, the smallest size at which the
-deadlock cases appear. They check ownership, data, order and deadlock, and run outside CI. The credit rule is not
-modelled, since the proof in the interface document covers it. Each counterexample becomes a testbench case.
+Model checking
+~~~~~~~~~~~~~~
 
-A Python reference model computes translations and faults from the page tables in the testbench's memory image.
+The merge, release, reservation and invalidation rules were model-checked in Murphi before the walk-table and
+fan-out RTL was written, in two models that ``make model`` builds and runs outside CI. A model that runs past five
+minutes, or finds any error or deadlock, fails the target.
+
+The message model treats the walk table, the waiter lists, the drain queue, continuations, fills and
+invalidation as messages, and a message that a state does not expect is an error. It asserts that every
+translation is of its waiter's own page and ends at the right level with the right kind, that no stale
+translation leaves after its invalidation has completed, that no survivor is pushed back onto a free entry or
+another walk, that reservations match their waiters, that reserved and held entries are free and that the drain
+queue never overflows. The pipeline model follows SEL, RD, CMP, MRG, ISS, the R register and the drain one core
+edge at a time, with the walk table, the waiter slots, the table word's port order and only the stalls and
+bypasses of the plan. It asserts that MRG decides on the corrected pre-compare, that each entry holds one walk
+with consistent live heads, that every join or allocation has its held entry and waiter slot, that no queue or
+buffer overflows and that every busy walk is reading, waiting or draining. It finds deadlock in a quiet mode, in
+which misses stop and memory answers at once, so that a busy state that cannot move is flagged.
+
+=============================== ====================================== ====================== ========= ======
+Model                           Size                                   Checks                 States    Time
+=============================== ====================================== ====================== ========= ======
+message model                   3 walk entries, 4 waiter slots,        assertions and         3,739,533 80 s
+                                2 contexts, no invalidation            deadlock
+message model with invalidation 2 walk entries, 2 waiter slots,        assertions, deadlock   1,030,431 75 s
+                                2 contexts                             and every miss
+                                                                       eventually answered
+pipeline model                  2 walk entries, 3 waiter slots in one  assertions and         1,545,726 104 s
+                                bank, one context                      deadlock
+=============================== ====================================== ====================== ========= ======
+
+Both models are cut down to finish in five minutes, and they leave out the following.
+
+- The message model holds one key between SEL and MRG. Its two banks are one pool of four slots with one response
+  queue, its walk caches may hit at any cached level and remember only whether a line may be stale, and it has no
+  response credit. With invalidation it did not finish in five minutes at three entries and four slots, so
+  invalidation and liveness are checked at two entries and two slots only.
+- The pipeline model has no fills, no invalidation and no response credit, and its continuations do not look up
+  the walk caches.
+- Neither model has the survivor buffers, the bubble after a fill or the 2-entry continuation queues of the
+  design. Their continuation and fill queues hold one entry each.
+- The credit rule is not modelled, since the proof in the interface document covers it.
+
+Where the plan left a choice open, the models take these decisions. In the message model an invalidation by
+address matches work of the command's context with the command's VA[47:39]. The design marks all work of the
+context, which is a superset. Completion waits for marked work only. The pipeline model keeps the planned table
+word, which holds the released heads beside the table address, with R-beat writes first and allocation writes in
+a 2-entry buffer, and its drain reads the word before AR-queue lookups. The design carries the heads in the drain
+queue instead, so its drain never reads the word.
+
+With the rule that a walk's next AR waits for the drain of its previous lists turned off, the message model finds
+a walk whose level-3 beat ends it while its level-2 detach still waits to drain. The drain then pushes a survivor
+onto the freed entry, and that miss is never answered. With the drain-queue condition of admission turned off, a
+fourth miss is admitted while two entries are in use and one ended walk waits to drain, and the drain queue
+overflows. Both variants stay in the models behind a switch and must still fail, and both cases are testbench
+runs, listed in the design review document. The pipeline model also raised a hazard, a walk in the AR queue that
+reads its word at the edge that writes it and so gets the old address. The design cannot have it, because a walk
+reaches the AR queue's head one edge after its word is written and nothing writes the word of a waiting walk.
+
+Testbench
+~~~~~~~~~
+
 The self-checking SystemVerilog testbench is written from this specification and the interface document, not from
-the RTL. It has at most twelve runs, one of them the sustained workload at 850 MHz, which measures throughput and
-gives the activity for power. Its TLB receivers raise credit by the rule, stall at random and fail on overflow. They
-hold exactly three places, except in the run that measures translations per cycle, where they need room to take
-a flit every cycle. Its memory answers out of order, injects errors and has the fixed latency of the throughput
-run. Each finding of the design review has a covering run, listed in the design review document.
+the RTL. It computes each expected response with its own reference function from its memory image, and keeps the
+mapping before a remap so that an old translation is accepted while an invalidation that covers it is busy. A
+Python reference model computes translations and faults from a page-table memory image, and is checked against
+translations worked by hand from a small image.
+
+In every run the scoreboard checks every field of every response and that each miss is answered exactly once.
+The TLB sender launches only on the credit registered at the edge before. The TLB receivers raise credit by the
+rule and fail on overflow, and they hold exactly three places, except in the workload run, where they hold four
+so that they can take a flit every cycle. The memory checks that an AR request is held until it is accepted, is
+aligned and never reuses an outstanding ID. The testbench also checks that no control output is unknown and that
+the outputs are low in reset, and at the end of each run it compares the counters with its own counts. The runs
+are these ten, at 850 MHz.
+
+============ ====== ==================================================================================================
+Run          Seeds  Cases
+============ ====== ==================================================================================================
+workload     1      The five figures of the throughput section, with the memory's latency fixed at 128 cycles for
+                    ``walks_per_round_trip``. Then 3,000 mixed misses over four contexts with out-of-order memory,
+                    which give the activity for power.
+merge        1      Each of the 16 level-0 entries and the four ways of each pointer cache, filled and then used.
+                    Merges at each depth, early and after the first walk's level-2 read, with reads, walks and
+                    joins counted. A full table of depth-3 joins, each walk's waiters alternating between the
+                    channels. Joins in every cycle around the descriptor returns of one walk and of two. A full table
+                    of level-0 and level-2 joins, then one more miss. 300 waiters of one page, more than the banks
+                    hold. CACHE_ENABLE cleared and set again. Level-0 waiters released while a scrub holds every
+                    lookup.
+faults       2      Every fault kind at every level, 1 GB and 2 MB blocks with their offsets and not cached, and
+                    faults and blocks that end walks holding waiters at several depths. Then mixed traffic with
+                    faults and out-of-order memory.
+invalidate   3      By address, with old translations held in the response queues by withheld credit while INV_BUSY
+                    must stay 1. By context, with walks, continuations and keys of the context in flight and the
+                    receivers stalling. A command written during a scrub, whose acknowledgement must wait for it.
+backpressure 4      Random stalls of the AR channel, both response channels and the sender. Ended walks piling up
+                    while both response credits are withheld. One channel withheld for long. ``axi_arready`` held low.
+                    ENABLE cleared in mid-traffic, with the credit held low and the misses inside answered.
+resets       5      The register map and unknown addresses. A core reset alone in mid-traffic with reads held by
+                    ``axi_arready``, a flit during it ignored and a CTRL write held until it ends. Snapshots held
+                    between SNAPSHOT writes. A cfg reset alone in mid-traffic, with an access raised during it. A
+                    cfg reset during an invalidation, then a second command. A command waiting behind a scrub, cut
+                    by a cfg reset and written again. A core reset after a disable. A CTRL write in core reset cut by
+                    a cfg reset.
+random       6 to 9 Traffic over eight contexts with random latency, order and stalls, with invalidations after
+                    remaps, withheld credit and ENABLE cleared at random times.
+============ ====== ==================================================================================================
 
 A four-state simulation checks that no control output is unknown after reset, and a scan shift simulation runs
 through every chain. The sign-off command checks the testbench on RTL and netlists with coverage and mutants,
