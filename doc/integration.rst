@@ -73,8 +73,8 @@ What the chip supplies
   receiver takes a flit every cycle only if that room holds while it passes flits on at full rate. With fewer
   places it is safe but slows its channel below the block's two translations per cycle.
 - Flit and credit wires that cross the die in one cycle within the TLB budgets.
-- An AXI4 interconnect that shares ``core_rst_n``, takes reads with 6-bit IDs and up to 64 outstanding with
-  distinct IDs, and returns each read as one beat, in any order, with RLAST set. It ties the AR fields that are
+- An AXI4 interconnect that shares ``core_rst_n``, takes reads with 6-bit IDs (0 to 49) and up to 50 outstanding
+  with distinct IDs, and returns each read as one beat, in any order, with RLAST set. It ties the AR fields that are
   not ports (ARLEN 0, ARSIZE 8 bytes, ARBURST INCR, and ARCACHE, ARPROT, ARLOCK and ARQOS as the system needs for
   non-secure page-table reads). The block never stalls the R channel.
 - A register host that follows the four-phase handshake on ``cfg_clk``.

@@ -4,7 +4,7 @@ Hoopoe-PTW interface
 Hoopoe-PTW takes TLB misses on a credit-controlled request channel, walks stage-1 page tables over an AXI4 read
 port and returns translations on two credit-controlled response channels. A 32-bit register port on its own clock
 sets the enables, starts invalidations and reads the counters. Everything here is seen at the top module
-``hoopoe_ptw`` with its parameter ``WALK_DEPTH`` at 64.
+``hoopoe_ptw`` with its parameter ``WALK_DEPTH`` at 50, its default.
 
 Ports
 -----
@@ -184,11 +184,11 @@ AXI read port
 -------------
 
 Each read is a single beat of 8 bytes (ARLEN 0, ARSIZE 8 bytes, ARBURST INCR), and these fields are not ports.
-``axi_arid`` is the index of the walk that issues the read. A walk has at most one read outstanding, so at most
-``WALK_DEPTH`` reads are outstanding and no two carry the same ID. R beats may return in any order.
-``axi_rready`` is 1 whenever the core is out of reset and is never withdrawn, so the interconnect must never wait
-on the block to return a beat. An R beat whose ID has no read outstanding is a protocol error with no defined
-outcome. ``axi_rlast`` is expected to be 1 on each beat and is not checked.
+``axi_arid`` is the index of the walk that issues the read, from 0 to ``WALK_DEPTH`` - 1 (0 to 49). A walk has at
+most one read outstanding, so at most ``WALK_DEPTH`` reads are outstanding and no two carry the same ID. R beats
+may return in any order. ``axi_rready`` is 1 whenever the core is out of reset and is never withdrawn, so the
+interconnect must never wait on the block to return a beat. An R beat whose ID has no read outstanding is a
+protocol error with no defined outcome. ``axi_rlast`` is expected to be 1 on each beat and is not checked.
 
 ``core_rst_n`` is also the reset of the interconnect's side of this port. ``axi_arvalid`` and ``axi_rready`` are 0
 in core reset.
@@ -241,6 +241,11 @@ The registers from 0x20 to 0x40 read the snapshot copied by the last SNAPSHOT wr
 at one core edge. Counters are 32 bits and wrap. Counters and snapshots reset to 0 on core reset.
 OUTSTANDING_READS is a count of reads, not of events.
 
+The counters take their events from registers, so a snapshot contains every event seen at the ports at least
+three core edges before the snapshot edge, and may miss later ones. OUTSTANDING_READS follows the block's R
+register, not the pin, so it counts a read from the edge of its AR handshake until the edge after its R beat.
+A snapshot of an idle block is exact.
+
 Enables
 -------
 
@@ -277,9 +282,10 @@ remains in the core and all marked flits have left their ports. Once INV_BUSY ha
 block whose descriptors or cached pointers for the invalidated context (or VA) were read before the command edge.
 Translations that leave before it falls may be of the old mapping.
 
-An invalidation by context scrubs all sets of both pointer caches and takes about 700 core cycles, during which
-lookups stall. An invalidation by address takes a few cycles. Completion also waits for marked flits, so it
-waits as long as a TLB receiver withholds its credit.
+An invalidation by context scrubs all sets of both pointer caches and keeps the core busy for about 513 core
+cycles, during which lookups stall. An invalidation by address takes a few cycles. An invalidation by address marks
+all work of its context, so it can wait for walks that do not cover its VA. Completion also waits for marked flits,
+so it waits as long as a TLB receiver withholds its credit.
 
 Resets
 ------
@@ -303,8 +309,11 @@ reset reaches the block after it.
 A cfg reset alone resets the register port's registers and leaves walks running. After the release, and before it
 answers any access, the register block sends CTRL = 0 to the core, so intake stops (CORE_ENABLED falls) and the
 walk caches are no longer used. If the core is in reset at that time, the transfer and all accesses wait until it
-is out. A crossing access cut by a cfg reset takes effect in full or not at all, and is not acknowledged. An
-invalidation that the core has taken runs to completion and shows in INV_BUSY. Counters and snapshots are kept.
+is out. A crossing access cut by a cfg reset takes effect in full or not at all, and is not acknowledged. The core
+takes in an INV_COMMAND write within three ``core_clk`` edges of the request, even while an invalidation is in
+progress, and from then on a cfg reset that cuts the write does not stop the command. It is performed after the
+first command completes, without ``reg_ack``. An invalidation that the core has taken runs to completion and shows
+in INV_BUSY. Counters and snapshots are kept.
 
 An access that starts in the first ``cfg_clk`` cycle after cfg reset ends is answered after the CTRL transfer. A
 request flit on the first ``core_clk`` cycle after a core reset ends cannot occur, because ``tlb_req_credit`` is
@@ -345,7 +354,9 @@ a fill and a scrub or address clear             A fill of the command's context 
                                                 other contexts are kept, and their order with the scrub is free.
 a command written while one is in progress      The INV_COMMAND write waits without ``reg_ack`` until the first
                                                 command completes and the core takes the second. INV_BUSY stays
-                                                1 throughout.
+                                                1 throughout. A cfg reset that cuts the waiting write does not
+                                                stop the second command, which is then performed without
+                                                ``reg_ack``.
 CTRL written while an invalidation runs         Taken at once, and the invalidation goes on.
 two translations for one channel                The order within a channel and the choice of channel are free.
 a new miss and a full walk table or waiter bank The miss waits at the intake FIFO head. The credit falls when
