@@ -1,5 +1,5 @@
 module hoopoe_ptw #(
-  parameter int WALK_DEPTH = 64
+  parameter int WALK_DEPTH = 50
 ) (
   input  logic                          core_clk,
   input  logic                          cfg_clk,

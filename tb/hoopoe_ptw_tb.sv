@@ -4,7 +4,8 @@ module hoopoe_ptw_tb;
 
   import ptw_tb_pkg::*;
 
-  localparam int WALK_DEPTH = 64;
+  // the top's default depth; the workload run fails if the design holds another
+  localparam int WALK_DEPTH = 50;
   localparam int K = 3;
   localparam int WATCHDOG_CYCLES = 400000;
   localparam int STALL_CYCLES = 20000;
