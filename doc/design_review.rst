@@ -4,7 +4,8 @@ Hoopoe-PTW design review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan. They worked
 concrete cases through it for ordinary operation, for limits, errors and mode changes, and for the budgets, and
 reported only faults that they could show with a failing case. The plan was fixed as stated below, and the
-specification contains the fixes.
+specification contains the fixes. The runs named in the last column are the testbench's runs, described in the
+specification's section Verification, and the random runs are the four seeds of run random.
 
 .. list-table::
    :header-rows: 1
@@ -22,9 +23,10 @@ specification contains the fixes.
        after its last descriptor was left behind. The read port also needed one read per join and one per return.
      - high, lost or wrong translations
      - Live heads in flops beside each entry, updated at MRG. One edge changes the walk's level, or ends it, and
-       detaches both lists, and joins at that edge belong to the detached lists. The table word keeps the table
-       address and the released heads. Survivors (s > k) go back onto the live list.
-     - pipeline model, run merge (joins to one walk in every cycle around each of its descriptor returns)
+       detaches both lists, and joins at that edge belong to the detached lists. The drain queue carries the
+       released heads with the descriptor. Survivors (s > k) go back onto the live list.
+     - Pipeline model. Run merge (joins in every cycle around the descriptor returns of one walk and of two).
+       The random runs.
    * - R2
      - With the credit high while the receiver had room for one more flit, a TLB receiver that filled at edge u
        showed its low credit to the block only at u+1, and the flits launched at u and u+1 arrived into a full
@@ -32,8 +34,9 @@ specification contains the fixes.
      - high, lost translations and hung requesters
      - A skid of K = 3 for the intake and the TLB receivers alike, stated with its cycle diagrams in the interface
        document. S3 settles how the room is counted.
-     - TLB receivers of exactly three places that stall at random and fail on overflow, in every run,
-       run back-pressure
+     - The TLB receivers, which fail on overflow and hold exactly three places in every run but workload. They
+       stall at random in runs invalidate, backpressure and random. A flit lost at the intake shows as an
+       unanswered miss in every run.
    * - R3
      - With cold caches miss A allocated W0 at level 0, misses B1 to B63 joined W0 at s = 0 and reserved the other
        63 entries, and miss C could neither allocate nor reserve. C waited at MRG and stopped SEL, so W0's
@@ -43,7 +46,9 @@ specification contains the fixes.
      - Nothing waits at MRG. A new miss leaves the intake only with an entry and a waiter slot held for it.
        Continuations keep their slot and reservation and always complete, fills are dropped when their queue is
        full, and R beats are always accepted.
-     - message model, run review (a full table of s = 0 and s = 2 joins, then one more miss)
+     - Message model (3 walk entries, 4 waiter slots, one-slot queues). Run merge (a full table of level-0 and
+       level-2 joins, then one more miss, and 300 waiters of one page, more than the banks hold). No run reads
+       FILLS_DROPPED, so a full fill queue is not known to have been reached.
    * - R4
      - The bank was chosen by the global free count. With misses alternating between pages P and Q, every waiter
        of P landed in bank 0 and every waiter of Q in bank 1, so each release drained at one translation per
@@ -51,15 +56,19 @@ specification contains the fixes.
      - medium, two translations per cycle missed
      - Each walk's joins alternate between the banks by a toggle flop in its entry, using the other bank only
        when one is full.
-     - run throughput (``translations_per_cycle`` on a release of 256 waiters over several interleaved walks)
+     - Run workload (``translations_per_cycle`` on a release of 256 waiters over four interleaved walks, under
+       warm caches). Run merge (each walk's waiters in a full table leave on both channels in turn). With cold
+       caches continuations keep their bank, and translations can fall to about 1.5 per cycle. This known limit
+       is not covered.
    * - R5
      - An entry held no read for about six cycles between its final R beat and the next AR on it (heads read,
-       drain, free, MRG, ISS), giving 64 x 128 / 134 = 61 reads per round trip, and the figure counted reads as
-       walks.
+       drain, free, MRG, ISS), giving ``WALK_DEPTH`` x 128 / 134 reads per round trip instead of the depth
+       (47.8 at a depth of 50), and the figure counted reads as walks.
      - medium, throughput target
      - The entry and its AXI ID are freed at the final R beat. The figure counts one-read walks per 128-cycle
        round trip, expected as ``WALK_DEPTH`` x R / (R + g), with a limit of 0.95 of the depth. S5 settles g.
-     - run throughput (R = 128, ``walks_per_round_trip`` and ``walk_table_depth``)
+     - Run workload (``walks_per_round_trip`` with R = 128, and ``walk_table_depth``, which fails unless
+       ``WALK_DEPTH`` reads are outstanding at the peak).
    * - R6
      - An invalidation by address was acknowledged while a key that had read the old level-2 pointer at RD was
        still between RD and MRG. The key then started an unmarked walk and returned a translation from the old
@@ -69,7 +78,10 @@ specification contains the fixes.
      - The command takes effect at one edge. Every matching walk, pipeline key, continuation and queued drain is
        marked there, whatever marked work starts is marked, marked work fills nothing, matching queued fills are
        dropped, and completion waits for all marked work.
-     - run invalidate (matching keys in each stage and queue), message model
+     - Run invalidate (commands by address and by context while misses of the context stream in, old
+       translations accepted only until INV_BUSY falls). The random runs (commands after remaps at random
+       times). Message model with invalidation (2 walk entries, 2 waiter slots). Keys reach each stage and queue
+       by chance of the streams, not by a directed case.
    * - R7
      - The walk-cache valid bits sit in the SRAM tag words, so they read X after power-up and old entries stayed
        valid after a core reset alone. With reads outstanding at a core reset, old R beats for reused IDs were
@@ -78,15 +90,19 @@ specification contains the fixes.
      - After ``core_rst_n`` is released every tag word is written invalid (256 cycles) before
        ``tlb_req_credit`` rises. ``core_rst_n`` also resets the interconnect's side of the AXI port, and software
        disables the block and waits for it to be idle before a core reset alone.
-     - four-state simulation (no control output unknown after reset), run resets (each reset alone in
-       mid-traffic, an access in the first cycle after each reset)
+     - Four-state simulation (no control output unknown after reset). Run resets (a core reset alone in
+       mid-traffic with reads held by ``axi_arready`` and no read before a new miss after it, accesses in the
+       first cycles after each reset). Every run checks that ``tlb_req_credit`` stays low for 256 edges after a
+       core reset. No run changes the tables across a core reset, so an old cache entry that survived one would
+       go unseen.
    * - R8
      - A command was acknowledged only at completion, about 80 ``cfg_clk`` cycles later. A cfg reset in between,
        then a new command, and the old completion was taken as the new command's acknowledgement, so the new
        invalidation never ran.
      - high, stale translations
      - The core latches the command's fields and acknowledges the crossing at once. Completion is a status bit.
-     - run resets (a cfg reset during an invalidation, then a second command)
+     - Run resets (a cfg reset during an invalidation, then a second command, and a command waiting behind a
+       scrub, cut by a cfg reset and written again).
    * - R9
      - The outline was sized as (cells + macros) / 0.52 on the whole rectangle, so the L-shaped core started at
        56% utilization.
@@ -101,14 +117,15 @@ specification contains the fixes.
      - One fault bit, with the fault kind and level carried in the PA field of a fault response. Nine bits carry
        AttrIndx, SH, AP[2:1], UXN and PXN. nG and NS are not returned, for the reason given in the interface
        document.
-     - the scoreboard of each run, which checks all response fields against the reference model, run faults
+     - The scoreboard of every run, which checks every response field against the reference. Run faults (every
+       fault kind at every level, blocks with their offsets).
    * - R11
      - The ECO may change 5% of instances. Leaving up to 3% of them in the banned classes left 2% for repairs,
        and the swaps fall on the same critical paths as the 12% capacitance rise.
      - medium, ECO budget
      - The frozen block holds under 2% of its instances in the three banned classes, counted at every layout.
        Each routed layout is also timed with 12% more capacitance on M1 to M7 to count the repairs it needs.
-     - CI floorplan check of the class shares, timing at +12% capacitance from the first full pass
+     - CI floorplan check of the banned-class share, and the timing of each routed layout at +12% capacitance.
 
 The review left the IR drop open, because the plan gives no strap widths or pitches. The grid is sized at the
 floorplan and checked by the sign-off drop analysis from the first full pass.
@@ -137,8 +154,8 @@ that the specification contains.
      - high, lost or wrong translations
      - A walk's next AR, and so its next detach, waits until the drain of its previous detached lists has
        finished and the survivors are back on its live list. One-read walks are not affected.
-     - message model, pipeline model, run review (a level-k beat that returns while the previous detached lists
-       wait to drain)
+     - Message model, whose variant without the fix finds such a case. Pipeline model. Run merge (level-0 waiters
+       released while a scrub holds every lookup, so that the walk's next read waits for the drain).
    * - S2
      - Both response credits are withheld, so drains stop. Each final R beat frees its entry, waiting misses
        allocate the freed entries, and their one-read walks end too. Ended walks pile up beyond the drain queue's
@@ -147,7 +164,8 @@ that the specification contains.
      - high, lost translations
      - A new miss also needs (entries in use + reserved + held + ended walks whose drain is still queued) below
        the drain queue's depth, ``WALK_DEPTH`` + 8. The drain queue holds each drain's final descriptor and heads.
-     - message model, run review (many ended walks queued while both response credits are withheld)
+     - Message model, whose variant without the fix overflows the drain queue. Run backpressure (ended walks
+       piling up while both response credits are withheld).
    * - S3
      - The plan's count of K = 3 (one flit launched at the edge at which the credit falls, one already decided,
        one for the receiver's register) counts room before the edge and leaves out the input register. Counted
@@ -157,8 +175,8 @@ that the specification contains.
      - The credit loads 1 only while the room after the edge, the input register included, is at least 3. The
        specification's rule then holds with exactly K = 3, and the interface document gives its proof and the
        cycle diagrams for the intake and the TLB receivers.
-     - the testbench's TLB receivers with exactly three places, which stall at random and fail on overflow,
-       run back-pressure
+     - The TLB receivers, which fail on overflow and hold exactly three places in every run but workload. They
+       stall at random in runs invalidate, backpressure and random.
    * - S4
      - A translation of the old mapping sits in a response queue at the command edge, held there by a withheld
        credit. The core's marked work ends, INV_BUSY falls and software changes the tables. The queued
@@ -166,12 +184,37 @@ that the specification contains.
      - high, stale translation after an invalidation
      - At the command edge every flit already in a response queue is marked, and INV_BUSY stays set until the
        marked flits have left the port.
-     - run invalidate (response queues holding translations with credit withheld across an invalidation)
+     - Run invalidate (translations held in both response queues by withheld credit across a command by
+       address, with INV_BUSY read as 1 until they leave, and one channel withheld across a command by
+       context).
    * - S5
      - The g = 4 of R5's fix cannot be reached through the stage table. SEL to the AR handshake takes five edges,
        and with the entry counted free only after the edge that frees it, the waiting miss reaches SEL two edges
-       after the final beat. Then g = 7 and 64 x 128 / 135 = 60.7, below the limit of 60.8.
+       after the final beat. Then g = 7, and the figure is 128 / 135 = 0.948 of the depth (47.4 at a depth of
+       50), below the limit of 0.95 (47.5).
      - medium, throughput limit missed
      - A level-3 beat in the R register counts at SEL as a free entry at the edge that frees it, so g = 6 and the
-       expected figure is ``WALK_DEPTH`` x 128 / 134 = 61.1 at a depth of 64.
-     - run throughput (``walks_per_round_trip`` of at least 60.8)
+       expected figure is ``WALK_DEPTH`` x 128 / 134 = 47.8 at a depth of 50.
+     - Run workload (``walks_per_round_trip`` of at least 0.95 of the depth, 47.5 at 50).
+
+Found by model checking
+-----------------------
+
+The pipeline model raised one more case. It is not a fault of the design, and it is kept here with the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 12 30 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A walk waiting in the AR queue reads its table word at the edge that writes that word, and the macro
+       returns the old data, so the read is issued to an old address.
+     - high if it occurred, wrong translations
+     - None needed. A walk reaches the AR queue's head one edge after its word is written, and nothing writes
+       the word of a walk that waits in the queue, so the design cannot have the case.
+     - The random runs. Pipeline model, whose variant without its lookup rule finds the case.
