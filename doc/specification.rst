@@ -191,12 +191,12 @@ not stopped, because the scrub that follows clears it.
 
 At the command edge every walk, key between SEL and MRG, continuation and queued drain of the command's context is
 marked, for both kinds of command. An invalidation by address therefore marks more work than it needs, while its
-clearing of the caches is exact. Whatever marked work starts is marked too, marked work fills nothing, and fills
-of that context in the fill queue are dropped. Every flit already in a response queue or output register is
-marked as well, whatever its context, because a flit carries no context. A marked walk takes no new joins.
-INV_BUSY falls when the caches hold no matching entry, no marked work remains in the core and all marked flits
-have left their ports. A translation held in
-a response queue by a withheld credit therefore keeps the command busy until it has left.
+clearing of the caches is exact. Whatever marked work starts is marked too, marked work fills nothing, and fills of
+that context in the fill queue are dropped. Every flit already in a response queue or output register is marked as
+well, whatever its context, because a flit carries no context. A marked walk takes no new joins. INV_BUSY falls
+when the caches hold no matching entry, no marked work remains in the core and all marked flits have left their
+ports. A translation held in a response queue by a withheld credit therefore keeps the command busy until it has
+left.
 
 Reset
 -----
