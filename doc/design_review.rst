@@ -218,3 +218,58 @@ The pipeline model raised one more case. It is not a fault of the design, and it
      - None needed. A walk reaches the AR queue's head one edge after its word is written, and nothing writes
        the word of a walk that waits in the queue, so the design cannot have the case.
      - The random runs. Pipeline model, whose variant without its lookup rule finds the case.
+
+Review of the changes made during the build
+-------------------------------------------
+
+The changes that the build made to the plan, as the specification now describes them, were reviewed in the same
+way, from the requirements, the plan and the specification only. Three faults were shown, B1 to B3, and none is
+fixed yet. The other cases worked through held: the walk at the deepest usable depth stays unique with marks and
+continuations, no drain, survivor buffer or continuation queue waits on itself, and at a depth of 50 the figures
+are 47.8 walks per round trip against 47.5 and six edges from miss to read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 12 30 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - At a depth of 50 both response credits are withheld and misses of one-read walks wait at the intake. Walks
+       end and are replaced until 50 entries are in use and 8 ended walks wait to drain, a count of 58. Walk A's
+       level-3 beat is taken into the R register at edge t. At SEL t+1 A's entry counts as free and A's drain is
+       not yet queued, so the count reads 57 and one more miss is admitted, which makes it 59. The 50 walks then
+       end while the credits are still withheld, and the 59th final beat finds the 58-place drain queue full.
+       The beat cannot be refused, so its descriptor and heads are lost and its waiters are never answered.
+     - high, lost translations
+     - Open. The drain-queue condition must count a level-3 beat in the R register as an ended walk whose drain
+       is queued, while the free-entry condition still counts its entry as free. g stays 6, because the
+       workload's count stays near 52.
+     - Not covered. Run backpressure piles up ended walks behind withheld credit but is not stated to fill the
+       drain queue.
+   * - B2
+     - A fill or scrub step reads its set at RD and writes it two edges later, with SEL empty at the edge after
+       it. A scrub step selected at edge e reads at e+1 and writes at e+3. The next step, selected at e+2, reads
+       at e+3, so the single-port macros must read one set and write another at one edge. Every scrub step meets
+       the next in this way, and a key or fill selected two edges after a fill meets the fill's write. Either the
+       write is lost, and an entry that the command removes survives it, or the read returns the wrong set.
+     - high if built as stated, stale or wrong pointers
+     - Open. One empty SEL edge protects the write only if the write comes one edge after the read. Otherwise two
+       empty edges are needed, a fill takes three SEL cycles and a scrub by context about 769.
+     - Not covered. Run invalidate looks for stale translations after scrubs, but nothing checks the write edge.
+   * - B3
+     - A command by context Y is followed by one by context X, written during Y's scrub. During the scrub, walk W
+       of context X, allocated before Y's command, takes a level-0 table descriptor, and its level-0 fill waits
+       behind the scrub steps. W's one waiter survives, W reads level 1, gets a block and ends. Y has no marked
+       work left, so it completes as its scrub ends, W's fill is selected first, and X's command is taken while
+       the fill is between SEL and its write. The fill is neither queued nor from a marked walk, so it writes W's
+       old level-1 pointer at or after the level-0 clear. No scrub step covers the level-0 entries, so later
+       misses of X walk from the old table after INV_BUSY falls, or INV_BUSY never falls if it waits until the
+       caches hold no entry of X.
+     - high, stale translation after an invalidation
+     - Open. At the command edge, level-0 fills of the command's context that have left the fill queue must be
+       dropped, as keys between SEL and MRG are marked.
+     - Not covered.
