@@ -223,8 +223,8 @@ Review of the changes made during the build
 -------------------------------------------
 
 The changes that the build made to the plan, as the specification now describes them, were reviewed in the same
-way, from the requirements, the plan and the specification only. Three faults were shown, B1 to B3, and none is
-fixed yet. The other cases worked through held: the walk at the deepest usable depth stays unique with marks and
+way, from the requirements, the plan and the specification only. Three faults were shown against the text, B1 to B3. The
+RTL already held each case, and the specification now states the rule that it follows. The other cases worked through held: the walk at the deepest usable depth stays unique with marks and
 continuations, no drain, survivor buffer or continuation queue waits on itself, and at a depth of 50 the figures
 are 47.8 walks per round trip against 47.5 and six edges from miss to read.
 
@@ -245,11 +245,11 @@ are 47.8 walks per round trip against 47.5 and six edges from miss to read.
        end while the credits are still withheld, and the 59th final beat finds the 58-place drain queue full.
        The beat cannot be refused, so its descriptor and heads are lost and its waiters are never answered.
      - high, lost translations
-     - Open. The drain-queue condition must count a level-3 beat in the R register as an ended walk whose drain
-       is queued, while the free-entry condition still counts its entry as free. g stays 6, because the
-       workload's count stays near 52.
-     - Not covered. Run backpressure piles up ended walks behind withheld credit but is not stated to fill the
-       drain queue.
+     - None needed in the RTL. Its drain bound counts a walk from allocation until the walk's drain leaves the
+       queue, and the early free of a level-3 beat applies to the entry bound alone, so the count in the case
+       stays at 58 and the miss waits. The specification now says so.
+     - Run backpressure piles up ended walks behind withheld credit and checks that nothing is lost. No run is
+       known to hold the count at exactly 58.
    * - B2
      - A fill or scrub step reads its set at RD and writes it two edges later, with SEL empty at the edge after
        it. A scrub step selected at edge e reads at e+1 and writes at e+3. The next step, selected at e+2, reads
@@ -257,9 +257,10 @@ are 47.8 walks per round trip against 47.5 and six edges from miss to read.
        the next in this way, and a key or fill selected two edges after a fill meets the fill's write. Either the
        write is lost, and an entry that the command removes survives it, or the read returns the wrong set.
      - high if built as stated, stale or wrong pointers
-     - Open. One empty SEL edge protects the write only if the write comes one edge after the read. Otherwise two
-       empty edges are needed, a fill takes three SEL cycles and a scrub by context about 769.
-     - Not covered. Run invalidate looks for stale translations after scrubs, but nothing checks the write edge.
+     - None needed in the RTL. The empty SEL edge is the one two edges after the step's own SEL: a step selected
+       at e reads at e+1 and writes at e+3, and selection at e+2 is held while the step is at RD, so no read
+       falls on e+3. A step selected at e+1 reads at e+2. The specification now states which edge is empty.
+     - Runs invalidate and random (stale translations after scrubs); the write edge itself is not checked.
    * - B3
      - A command by context Y is followed by one by context X, written during Y's scrub. During the scrub, walk W
        of context X, allocated before Y's command, takes a level-0 table descriptor, and its level-0 fill waits
@@ -270,6 +271,7 @@ are 47.8 walks per round trip against 47.5 and six edges from miss to read.
        misses of X walk from the old table after INV_BUSY falls, or INV_BUSY never falls if it waits until the
        caches hold no entry of X.
      - high, stale translation after an invalidation
-     - Open. At the command edge, level-0 fills of the command's context that have left the fill queue must be
-       dropped, as keys between SEL and MRG are marked.
-     - Not covered.
+     - None needed in the RTL. At the command edge every fill of the command's context at SEL, RD or CMP is
+       cancelled, as keys in those stages are marked, so the old pointer is never written. The specification
+       now says so.
+     - Not covered by a directed case.

@@ -89,8 +89,9 @@ writes the way that already holds the tag, else an invalid way, else the cache's
 wait in the 4-entry fill queue, and a fill is dropped when the queue is full. Table descriptors' attribute bits
 are not accumulated, and block descriptors are not cached.
 
-The pointer macros have a single port. A fill or a scrub step reads its set at RD and writes it two edges later,
-so SEL selects nothing at the edge after each fill or scrub step, and two fills are never selected at
+The pointer macros have a single port. A fill or a scrub step selected at edge e reads its set at e+1 (RD) and
+writes it at e+3 (MRG). SEL selects nothing at e+2, while the step is at RD, since a read selected there would
+fall on the write. Work selected at e+1 reads at e+2 and meets nothing, and two fills are never selected at
 consecutive edges. Each fill thus takes two SEL cycles, and the block accepts one miss per cycle only between
 fills.
 
@@ -163,7 +164,9 @@ Nothing waits at MRG. A new miss leaves the intake FIFO for SEL only when both o
 
 - A free unreserved entry and a waiter slot are held for it.
 - The entries in use, reserved and held, together with the ended walks whose drain is still queued, number fewer
-  than the drain queue's depth, ``WALK_DEPTH`` + 8 (58 at a depth of 50).
+  than the drain queue's depth, ``WALK_DEPTH`` + 8 (58 at a depth of 50). A walk counts here from its allocation
+  until its drain leaves the queue. The early free of a level-3 beat in the R register (see Throughput) applies
+  to the first condition alone.
 
 Otherwise it waits at the FIFO head while continuations and fills go ahead. The second condition gives each walk
 that can end a place in the drain queue, which holds each queued drain's final descriptor and heads. R beats are
@@ -186,8 +189,9 @@ A command takes effect at one core edge, the command edge. At that edge the leve
 covers are cleared. By context the command then scrubs the 256 sets of the level-2 cache, with the level-1 sets
 cleared in parallel, one step for each set. Each step is followed by an empty SEL cycle (see Walk caches), so the
 scrub keeps the core busy for about 513 cycles, during which lookups stall. By address one scrub step clears the
-level-1 and level-2 entries that cover the VA. A fill that writes a pointer cache at the command edge itself is
-not stopped, because the scrub that follows clears it.
+level-1 and level-2 entries that cover the VA. Fills of the command's context at SEL, RD or CMP are cancelled at
+the command edge, so none of them writes after the clear. A fill that writes a pointer cache at the command edge
+itself is not stopped, because the scrub that follows clears it.
 
 At the command edge every walk, key between SEL and MRG, continuation and queued drain of the command's context is
 marked, for both kinds of command. An invalidation by address therefore marks more work than it needs, while its
