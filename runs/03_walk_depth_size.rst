@@ -20,3 +20,9 @@ it is set.
 
 Only the depth of 64 was placed. The counts at 48 and 56 are from synthesis alone, and the placed
 figures for them are scaled from the ratio at 64.
+
+The depth was then set to 50 (commit 02406a9). The RTL had lost some registers since commit bb610b8, so
+the first placement at 50 (continuous integration on a clean checkout of commit 02406a9) held 48,310
+standard cells with no tap cells, about 3% under the plan's figure. By the same slope a depth of 54 would
+come nearer, but the depth stays at the value chosen from the first syntheses, and the count is stated as
+it is.
