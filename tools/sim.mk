@@ -1,5 +1,7 @@
-# four-state simulator for the testbench runs
+# four-state simulator for the testbench runs, and the start of its own log lines, which are skipped where
+# a run's verdict is read
 SIM_RUN = poppy sim --threads 1 --timescale 1ns/1ps
+SIM_MESSAGES = ^poppy:
 
 # Own checks: $(call SIM_CHECK,TOP,FILES,CACHE) for RTL, SIM_CHECK_NETLIST for a netlist on the kit's cell
 # models. Netlists run with zero delay, because no SDF is annotated: the models' paths and timing checks are off.
