@@ -14,7 +14,8 @@ $(BUILD)/verilator/obj/bench: $(SOURCES) $(ROOT)/tb/bench.f
 	  --top-module hoopoe_ptw_tb -f tb/bench.f -Mdir $(BUILD)/verilator/obj -o bench > $(BUILD)/verilator.build.log 2>&1
 
 verilator: $(BUILD)/verilator/obj/bench
-	cd $(ROOT) && tb/run_bench.sh $(BUILD)/verilator "$(BUILD)/verilator/obj/bench +verilator+quiet" $(PERIOD_NS)
+	cd $(ROOT) && tb/run_bench.sh $(BUILD)/verilator "$(BUILD)/verilator/obj/bench +verilator+quiet" $(PERIOD_NS) '^- '
 
 sim: $(SOURCES)
-	cd $(ROOT) && tb/run_bench.sh $(BUILD)/sim "$(SIM_RUN) -f tb/bench.f --top hoopoe_ptw_tb --cache $(BUILD)/sim/cache" $(PERIOD_NS)
+	cd $(ROOT) && tb/run_bench.sh $(BUILD)/sim "$(SIM_RUN) -f tb/bench.f --top hoopoe_ptw_tb --cache $(BUILD)/sim/cache" $(PERIOD_NS) \
+	  '$(SIM_MESSAGES)'

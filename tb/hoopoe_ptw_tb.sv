@@ -282,6 +282,7 @@ module hoopoe_ptw_tb;
   int stall_percent[2] = '{0, 0};
   bit withhold[2] = '{1'b0, 1'b0};
   int held[2] = '{0, 0};
+  longint channel_count[2] = '{0, 0};
   logic credit_history1[2] = '{1'b1, 1'b1};
   logic credit_history2[2] = '{1'b1, 1'b1};
 
@@ -308,6 +309,7 @@ module hoopoe_ptw_tb;
           fail($sformatf("response %0d receiver overflow: %0d places already held", channel, places[channel]));
         else
           held[channel]++;
+        channel_count[channel]++;
         check_response(channel, flit[channel]);
       end
       room = places[channel] - held[channel];
@@ -482,20 +484,24 @@ module hoopoe_ptw_tb;
     previous_ack <= reg_ack;
   end
 
-  task automatic reg_access(input bit write, input bit [7:0] address, input bit [31:0] data,
-                            output bit [31:0] value);
-    while (reg_lock)
-      @(posedge cfg_clk);
-    reg_lock = 1'b1;
+  // every access is made by this one process, so that the simulator builds the handshake once
+  bit access_pending = 1'b0;
+  bit access_write;
+  bit [7:0] access_address;
+  bit [31:0] access_data;
+  bit [31:0] access_value;
+
+  initial forever begin
+    wait (access_pending);
     @(posedge cfg_clk);
     reg_req <= 1'b1;
-    reg_write <= write;
-    reg_addr <= address;
-    reg_wdata <= data;
+    reg_write <= access_write;
+    reg_addr <= access_address;
+    reg_wdata <= access_data;
     do
       @(posedge cfg_clk);
     while (reg_ack !== 1'b1);
-    value = reg_rdata;
+    access_value = reg_rdata;
     repeat ($urandom_range(3) == 0 ? $urandom_range(3, 1) : 0)
       @(posedge cfg_clk);
     if (reg_ack !== 1'b1)
@@ -507,6 +513,20 @@ module hoopoe_ptw_tb;
     do
       @(posedge cfg_clk);
     while (reg_ack !== 1'b0);
+    access_pending = 1'b0;
+  end
+
+  task automatic reg_access(input bit write, input bit [7:0] address, input bit [31:0] data,
+                            output bit [31:0] value);
+    while (reg_lock)
+      @(posedge cfg_clk);
+    reg_lock = 1'b1;
+    access_write = write;
+    access_address = address;
+    access_data = data;
+    access_pending = 1'b1;
+    wait (!access_pending);
+    value = access_value;
     reg_lock = 1'b0;
   endtask
 
@@ -608,6 +628,7 @@ module hoopoe_ptw_tb;
     response_count = 0;
     fault_count = 0;
     read_count = 0;
+    channel_count = '{0, 0};
   endtask
 
   task automatic release_core_reset();
@@ -683,6 +704,31 @@ module hoopoe_ptw_tb;
     reg_read_word(address, value);
   endtask
 
+  // walks, joins and reads of a directed step on an idle block, counted exactly
+  bit [31:0] walks_mark;
+  bit [31:0] joins_mark;
+  bit [31:0] reads_mark;
+
+  task automatic mark_counters();
+    reg_write_word(SNAPSHOT, 32'h1);
+    reg_read_word(WALKS, walks_mark);
+    reg_read_word(JOINS, joins_mark);
+    reg_read_word(READS, reads_mark);
+  endtask
+
+  task automatic expect_counters(int walks, int joins, int reads, string what);
+    bit [31:0] walks_now;
+    bit [31:0] joins_now;
+    bit [31:0] reads_now;
+    reg_write_word(SNAPSHOT, 32'h1);
+    reg_read_word(WALKS, walks_now);
+    reg_read_word(JOINS, joins_now);
+    reg_read_word(READS, reads_now);
+    if (walks_now - walks_mark != walks || joins_now - joins_mark != joins || reads_now - reads_mark != reads)
+      fail($sformatf("%s: WALKS, JOINS and READS rose by %0d, %0d and %0d, expected %0d, %0d and %0d", what,
+                     walks_now - walks_mark, joins_now - joins_mark, reads_now - reads_mark, walks, joins, reads));
+  endtask
+
   // contexts and their tables
   bit [27:0] base_of[int];
 
@@ -741,6 +787,11 @@ module hoopoe_ptw_tb;
 
   // loop bounds held in variables, so that the simulator keeps these loops rolled
   int pages_per_table = 64;
+  int walk_entries = WALK_DEPTH;
+  int turns = 4;
+  int pairs_per_turn = 5;
+  int rounds = 2;
+  int counter_registers = 9;
   int world_count0 = $size(world_index0);
   int world_count1 = $size(world_index1);
   int world_count2 = $size(world_index2);
@@ -815,9 +866,11 @@ module hoopoe_ptw_tb;
     return key;
   endfunction
 
+  bit traffic_stop = 1'b0;
+
   task automatic random_traffic(int count, int slots, int max_queue);
     key_t key;
-    for (int index = 0; index < count; index++) begin
+    for (int index = 0; index < count && !traffic_stop; index++) begin
       while (send_queue.size() >= max_queue)
         @(posedge core_clk);
       key = random_key(slots);
@@ -875,6 +928,8 @@ module hoopoe_ptw_tb;
       expect_read_at(0, address_for(base, cases[index], start_level[index]), "first read of an uncontended miss");
       if (ar_cycle_log.size() != 0) begin
         delay = ar_cycle_log[0] - last_sample;
+        if (delay > 6)
+          fail($sformatf("uncontended miss %0d reached its read after %0d cycles, more than 6", index, delay));
         if (delay > largest)
           largest = delay;
       end
@@ -885,6 +940,7 @@ module hoopoe_ptw_tb;
 
   task automatic figure_misses_per_cycle();
     longint start;
+    real rate;
     for (int page = 16; page < 32; page++)
       map(7, va_of(1, 1, 1, page));
     latency_min = 128;
@@ -904,7 +960,10 @@ module hoopoe_ptw_tb;
       if (ar_log[index][39:12] != table_for(base_for(7), va_of(1, 1, 1, 0), 3))
         fail($sformatf("sustained joins: read %h is not a level-3 descriptor", ar_log[index]));
     log_reads = 1'b0;
-    $display("FIGURE misses_per_cycle %0.3f", real'(window_samples) / real'(last_sample_cycle - first_sample_cycle + 1));
+    rate = real'(window_samples) / real'(last_sample_cycle - first_sample_cycle + 1);
+    if (rate < 0.99)
+      fail($sformatf("%0.3f misses accepted per cycle without fills, less than 0.99", rate));
+    $display("FIGURE misses_per_cycle %0.3f", rate);
   endtask
 
   // walks per round trip from the AR handshakes of a full table, over a whole number of table turns
@@ -912,6 +971,7 @@ module hoopoe_ptw_tb;
     localparam int FIRST = 128;
     localparam int SPAN = 12 * WALK_DEPTH;
     int count;
+    real rate;
     for (int page = 0; page < 512; page++) begin
       map(7, va_of(1, 1, 2, page));
       map(7, va_of(1, 2, 1, page));
@@ -936,12 +996,15 @@ module hoopoe_ptw_tb;
     exact_latency = 1'b0;
     if (peak_outstanding != WALK_DEPTH)
       fail($sformatf("walks per round trip: %0d reads at most outstanding, not %0d", peak_outstanding, WALK_DEPTH));
+    rate = real'(SPAN) * 128.0 / real'(ar_cycle_log[FIRST + SPAN] - ar_cycle_log[FIRST]);
+    if (rate < 0.95 * WALK_DEPTH)
+      fail($sformatf("%0.2f walks per round trip, less than 0.95 of the depth", rate));
     $display("FIGURE walk_table_depth %0d", peak_outstanding);
-    $display("FIGURE walks_per_round_trip %0.2f",
-             real'(SPAN) * 128.0 / real'(ar_cycle_log[FIRST + SPAN] - ar_cycle_log[FIRST]));
+    $display("FIGURE walks_per_round_trip %0.2f", rate);
   endtask
 
   task automatic figure_translations_per_cycle();
+    real rate;
     latency_min = 400;
     latency_max = 400;
     for (int page = 40; page < 44; page++)
@@ -957,8 +1020,10 @@ module hoopoe_ptw_tb;
     expect_reads(4, "release of 256 waiters over four walks");
     if (window_responses != 256)
       fail($sformatf("release of 256 waiters: %0d translations", window_responses));
-    $display("FIGURE translations_per_cycle %0.3f",
-             real'(window_responses) / real'(last_window_response - first_window_response + 1));
+    rate = real'(window_responses) / real'(last_window_response - first_window_response + 1);
+    if (rate < 1.95)
+      fail($sformatf("%0.3f translations per cycle on a release of 256 waiters, less than 1.95", rate));
+    $display("FIGURE translations_per_cycle %0.3f", rate);
   endtask
 
   task automatic test_workload();
@@ -1076,11 +1141,12 @@ module hoopoe_ptw_tb;
 
   task automatic cache_probe(int slot, bit [35:0] va_page, int expected_reads, string what);
     map(slot, va_page);
+    mark_counters();
     count_reads_start();
     void'(send_to(slot, va_page));
     wait_idle(2000, what);
     expect_reads(expected_reads, what);
-    core_cycles(20);
+    expect_counters(1, 0, expected_reads, what);
   endtask
 
   task automatic cache_enable_case(bit [35:0] va_page, int expected_reads, string what);
@@ -1141,6 +1207,87 @@ module hoopoe_ptw_tb;
     for (int page = 0; page < WALK_DEPTH - 8; page++)
       balance_count.delete(page);
     expect_balanced("joins to a full table");
+
+    // one join to the walk in every entry, in two rounds of an even number of walks, so that each entry is
+    // allocated on the same bank both times and its first join must take the other bank
+    for (int round = 0; round < rounds; round++) begin
+      for (int page = 0; page < walk_entries / 2; page++)
+        balance_group[send_to(9, va_of(50, 1, 2, page))] = page;
+      for (int page = 0; page < walk_entries / 2; page++)
+        balance_group[send_to(9, va_of(50, 1, 2, page))] = page;
+      for (int page = walk_entries / 2; page < walk_entries; page++)
+        balance_group[send_to(9, va_of(50, 1, 2, page))] = page;
+      for (int page = walk_entries - 1; page >= walk_entries / 2; page--)
+        balance_group[send_to(9, va_of(50, 1, 2, page))] = page;
+      wait_idle(5000, "one join to the walk in every entry");
+      expect_balanced("one join to the walk in every entry");
+    end
+  endtask
+
+  // a level-0 walk in each entry, joined at each depth while it reads level 0. One-read walks that end
+  // first hold the entries below it, and each joiner below the page depth starts a walk of its own when
+  // it is released. The level-0 walks use other level-2 sets than the one-read walks.
+  task automatic joins_in_every_entry();
+    int slot;
+    int index0;
+    int depth;
+    int walks;
+    int reads;
+    int last;
+    bit [35:0] second;
+    slot = 12;
+    for (int page = 0; page < walk_entries; page++)
+      map(slot, va_of(1, 1, 1, page));
+    latency_min = 30;
+    latency_max = 30;
+    cache_probe(slot, va_of(1, 1, 1, walk_entries), 4, "cold walk");
+    for (int turn = 0; turn < turns; turn++)
+      for (int low = 0; low < walk_entries; low += pairs_per_turn) begin
+        last = low + pairs_per_turn - 1;
+        mark_counters();
+        count_reads_start();
+        latency_min = 100;
+        latency_max = 100;
+        for (int page = 0; page < low; page++)
+          void'(send_to(slot, va_of(1, 1, 1, page)));
+        while (ar_log.size() < low)
+          @(posedge core_clk);
+        latency_min = 400;
+        latency_max = 400;
+        walks = low;
+        reads = low;
+        for (int entry = low; entry <= last; entry++) begin
+          index0 = 100 + 64 * turn + entry;
+          map(slot, va_of(index0, 1, 5, 1));
+          void'(send_to(slot, va_of(index0, 1, 5, 1)));
+          walks++;
+          reads += 4;
+        end
+        while (ar_log.size() <= last)
+          @(posedge core_clk);
+        latency_min = 30;
+        latency_max = 30;
+        for (int entry = low; entry <= last; entry++) begin
+          index0 = 100 + 64 * turn + entry;
+          depth = (entry + turn) % 4;
+          case (depth)
+            0: second = va_of(index0, 2, 5, 1);
+            1: second = va_of(index0, 1, 6, 1);
+            2: second = va_of(index0, 1, 5, 2);
+            default: second = va_of(index0, 1, 5, 1);
+          endcase
+          map(slot, second);
+          void'(send_to(slot, second));
+          if (depth < 3) begin
+            walks++;
+            reads += 3 - depth;
+          end
+        end
+        wait_idle(5000, "joins at every depth in every entry");
+        expect_reads(reads, "joins at every depth in every entry");
+        expect_counters(walks, pairs_per_turn, reads, $sformatf("joins at every depth to entries %0d to %0d", low,
+                                                                last));
+      end
   endtask
 
   // four tags in one set of each pointer cache, filled one after another, then each used
@@ -1159,6 +1306,7 @@ module hoopoe_ptw_tb;
     level0_entries();
     cache_ways();
     full_table_of_joins();
+    joins_in_every_entry();
     latency_min = 60;
     latency_max = 60;
     for (int depth = 0; depth < 4; depth++)
@@ -1404,12 +1552,53 @@ module hoopoe_ptw_tb;
     wait_invalidation_done(10000, "second command behind a scrub");
     stream(1, va_of(1, 1, 1, 0), 100, 0);
     wait_idle(10000, "after two commands");
+
+    // on an idle block a scrub by context keeps INV_BUSY up for about 513 cycles, and a clear by address
+    // for a few
+    invalidate(1, 2, '0);
+    start = cycle;
+    expect_register(STATUS, 32'h2, 32'h2, "INV_BUSY after a command by context was acknowledged");
+    while (cycle - start < 600)
+      @(posedge core_clk);
+    expect_register(STATUS, 32'h2, 32'h0, "INV_BUSY 600 cycles after a command by context on an idle block");
+    invalidate(2, 1, va_of(1, 1, 1, 0));
+    start = cycle;
+    while (cycle - start < 100)
+      @(posedge core_clk);
+    expect_register(STATUS, 32'h2, 32'h0, "INV_BUSY 100 cycles after a command by address on an idle block");
+  endtask
+
+  // both response queues filled behind withheld credit, until each has been full after every count of
+  // earlier flits modulo its four places
+  task automatic full_response_queues();
+    bit [3:0] places_seen[2];
+    int count;
+    latency_min = 20;
+    latency_max = 20;
+    for (int page = 0; page < pages_per_table; page++)
+      map(11, va_of(70, 1, 1, page));
+    places_seen = '{4'h0, 4'h0};
+    for (int round = 0; round < 40 && (places_seen[0] != 4'hF || places_seen[1] != 4'hF); round++) begin
+      withhold = '{1'b1, 1'b1};
+      count = $urandom_range(17, 10);
+      for (int index = 0; index < count; index++)
+        void'(send_to(11, va_of(70, 1, 1, round)));
+      core_cycles(300);
+      for (int channel = 0; channel < 2; channel++)
+        places_seen[channel][channel_count[channel] % 4] = 1'b1;
+      withhold = '{1'b0, 1'b0};
+      wait_idle(2000, "response queues full behind withheld credit");
+    end
+    if (places_seen[0] != 4'hF || places_seen[1] != 4'hF)
+      fail($sformatf("full response queues: earlier flits modulo 4 reached only %b and %b", places_seen[0],
+                     places_seen[1]));
   endtask
 
   // back-pressure on every port
   task automatic test_backpressure();
     longint accepted_before;
     longint start;
+    full_response_queues();
     build_worlds(3);
     latency_min = 10;
     latency_max = 150;
@@ -1508,6 +1697,8 @@ module hoopoe_ptw_tb;
         arready_percent = 0;
         core_cycles(100);
         assert_core_reset();
+        traffic_stop = 1'b1;
+        send_queue.delete();
         arready_percent = 100;
         injected.slot = 8'd1;
         injected.va_page = va_of(1, 1, 1, 7);
@@ -1533,10 +1724,20 @@ module hoopoe_ptw_tb;
           @(posedge core_clk);
       end
     join
+    traffic_stop = 1'b0;
     wait_status(INIT_DONE, 1'b1, 3000, "walk-cache clear after a core reset alone");
     expect_register(CTRL, 32'h3, 32'h3, "CTRL kept over a core reset");
     wait_idle(20000, "after a core reset alone");
     check_counters("after a core reset alone");
+
+    // cold walks one at a time after the reset, whose later reads pass through every place of the AR queue
+    latency_min = 20;
+    latency_max = 20;
+    out_of_order = 1'b0;
+    for (int index = 0; index < walk_entries / 3 + 2; index++)
+      cache_probe(13, va_of(200 + index, 1, 1, 1), 4, "cold walk after a core reset alone");
+    latency_max = 100;
+    out_of_order = 1'b1;
 
     // snapshots hold between SNAPSHOT writes
     read_counter(MISSES, snapshot);
@@ -1590,6 +1791,45 @@ module hoopoe_ptw_tb;
     wait_idle(20000, "after a cfg reset alone");
     check_counters("after a cfg reset alone");
 
+    // cfg reset alone on an idle block while a read is acknowledged and its request still held, which is
+    // answered anew after the reset
+    read_counter(MISSES, snapshot);
+    reg_write_word(INV_CONTEXT, 32'h5A);
+    reg_write_word(INV_VA_LOW, 32'h12345678);
+    reg_write_word(INV_VA_HIGH, 32'h9);
+    while (reg_lock)
+      @(posedge cfg_clk);
+    reg_lock = 1'b1;
+    @(posedge cfg_clk);
+    reg_req <= 1'b1;
+    reg_write <= 1'b0;
+    reg_addr <= INV_CONTEXT;
+    do
+      @(posedge cfg_clk);
+    while (reg_ack !== 1'b1);
+    if (reg_rdata != 32'h5A)
+      fail($sformatf("INV_CONTEXT reads %h before a cfg reset", reg_rdata));
+    repeat (2) @(posedge cfg_clk);
+    assert_cfg_reset();
+    repeat (4) @(posedge cfg_clk);
+    release_cfg_reset();
+    do
+      @(posedge cfg_clk);
+    while (reg_ack !== 1'b1);
+    if (reg_rdata != 32'h0)
+      fail($sformatf("INV_CONTEXT reads %h in a request held over a cfg reset", reg_rdata));
+    reg_req <= 1'b0;
+    do
+      @(posedge cfg_clk);
+    while (reg_ack !== 1'b0);
+    reg_lock = 1'b0;
+    expect_register(CTRL, 32'hFFFFFFFF, 32'h0, "CTRL after a cfg reset alone");
+    expect_register(INV_VA_LOW, 32'hFFFFFFFF, 32'h0, "INV_VA_LOW after a cfg reset alone");
+    expect_register(INV_VA_HIGH, 32'hFFFFFFFF, 32'h0, "INV_VA_HIGH after a cfg reset alone");
+    expect_register(STATUS, 32'hFFFFFFFF, 32'h5, "STATUS after a cfg reset alone on an idle block");
+    expect_register(MISSES, 32'hFFFFFFFF, snapshot, "MISSES snapshot kept over a cfg reset");
+    enable(1'b1);
+
     // cfg reset during an invalidation, then a second command
     for (int page = 0; page < pages_per_table; page++) begin
       map(3, va_of(1, 1, 1, page));
@@ -1636,6 +1876,7 @@ module hoopoe_ptw_tb;
     repeat (3) @(posedge cfg_clk);
     release_cfg_reset();
     reg_lock = 1'b0;
+    wait_status(CORE_ENABLED, 1'b0, 2000, "intake disabled by a cfg reset that cut a waiting command");
     enable(1'b1);
     invalidate(2, 4, va_of(1, 1, 1, 0));
     wait_invalidation_done(10000, "command written again after a cfg reset cut it");
@@ -1651,7 +1892,16 @@ module hoopoe_ptw_tb;
     assert_core_reset();
     core_cycles(20);
     release_core_reset();
+    expect_register(CTRL, 32'hFFFFFFFF, 32'h2, "CTRL kept over a core reset alone");
+    expect_register(INV_CONTEXT, 32'hFFFFFFFF, 32'h4, "INV_CONTEXT kept over a core reset alone");
+    expect_register(INV_VA_LOW, 32'hFFFFFFFF, 32'(va_of(1, 1, 1, 0)), "INV_VA_LOW kept over a core reset alone");
+    for (int index = 0; index < counter_registers; index++)
+      expect_register(OUTSTANDING_READS + 8'(4 * index), 32'hFFFFFFFF, 32'h0, "snapshot after a core reset alone");
     wait_status(INIT_DONE, 1'b1, 3000, "walk-cache clear after a core reset");
+    expect_register(STATUS, 32'hFFFFFFFF, 32'h5, "STATUS after a core reset alone");
+    reg_write_word(SNAPSHOT, 32'h1);
+    for (int index = 0; index < counter_registers; index++)
+      expect_register(OUTSTANDING_READS + 8'(4 * index), 32'hFFFFFFFF, 32'h0, "counter after a core reset alone");
 
     // a CTRL write waiting for the core in reset, cut by a cfg reset
     assert_core_reset();

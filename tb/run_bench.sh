@@ -2,6 +2,7 @@
 log_dir=$1
 command=$2
 period_ns=$3
+tool_lines=${4:-'^$'}
 mkdir -p "$log_dir"
 
 failed=0
@@ -12,7 +13,7 @@ while read -r plusargs; do
   name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
   log="$log_dir/$name.log"
   timeout 300 $command $plusargs +period_ns=$period_ns > "$log" 2>&1
-  verdict=$(grep -v -E '^(- |poppy: |\s*$)' "$log" | tail -n 1)
+  verdict=$(grep -v -E -e '^\s*$' -e "$tool_lines" "$log" | tail -n 1)
   if [ "$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
     passed=$((passed + 1))
     echo "pass  $name"
