@@ -7,5 +7,6 @@ PLACE_AND_ROUTE = $(PIN) laypnr -threads $(THREADS) -no_splash -exit
 CHECK_EQUIVALENCE = $(PIN) eqcheck --config
 
 # reference for the equivalence check: the RTL as word-level cells, without the scan outputs that the layout adds
-REFERENCE = $(PIN) gatesyn ref --top $(BLOCK) -G WALK_DEPTH=$(WALK_DEPTH) --remove-port scan_out --threads $(THREADS)
+REFERENCE = $(PIN) gatesyn ref --top $(BLOCK) -G WALK_DEPTH=$(WALK_DEPTH) --remove-port scan_out --threads $(THREADS) \
+  --findings $(EQUIV)/reference.findings
 EQUIVALENCE_JOB := tools/equivalence.yaml
