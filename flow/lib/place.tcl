@@ -13,7 +13,19 @@ save_stage global_place
 report_stage global_place
 
 # a buffer at each port that switches, as sign-off asks
+# buffer_ports passes over inputs under case analysis, as the scan inputs are in functional mode, so those
+# that still meet a cell other than a buffer get one here.
 buffer_ports
+foreach port [get_ports scan_in*] {
+  set name [get_full_name $port]
+  set loads [get_pins -quiet -of_objects [get_nets $name] -filter "direction == input"]
+  if {[llength $loads] == 1 && [get_property [get_property $loads instance] is_buffer]} {
+    continue
+  }
+  set index [regsub -all {\D} $name {}]
+  insert_buffer -net [get_nets $name] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name scan_in_buffer_$index \
+    -net_name scan_in_buffered_$index
+}
 estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_R/L
