@@ -53,10 +53,15 @@ proc cell_masters {} {
 
 # timing at the raised capacitance
 set report [open $out/summary.rpt w]
+set setup_failing 0
+set hold_failing 0
 foreach corner $block(repair_corners) {
+  set setup [failing_endpoints max $corner]
+  set hold [failing_endpoints min $corner]
+  incr setup_failing $setup
+  incr hold_failing $hold
   set line [format "%s: setup wns %.1f ps, %d endpoints failing; hold wns %.1f ps, %d endpoints failing" $corner \
-    [sta::worst_slack -max -corner $corner] [failing_endpoints max $corner] \
-    [sta::worst_slack -min -corner $corner] [failing_endpoints min $corner]]
+    [sta::worst_slack -max -corner $corner] $setup [sta::worst_slack -min -corner $corner] $hold]
   puts $line
   puts $report $line
 }
@@ -75,11 +80,15 @@ dict for {name master} $before {
   }
 }
 
-# A trial repair counts what the ECO would change, with the fillers out of the rows as the ECO takes them.
-# It runs on this session's copy, which is not saved.
+# A trial repair of the failing checks counts what the ECO would change, with the fillers out of the rows
+# as the ECO takes them. It runs on this session's copy, which is not saved.
 remove_fillers
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $block(hold_margin)
+if {$setup_failing} {
+  repair_timing -setup -skip_pin_swap
+}
+if {$hold_failing} {
+  repair_timing -hold -hold_margin $block(routed_hold_margin)
+}
 set after [cell_masters]
 set resized 0
 set removed 0
