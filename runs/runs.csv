@@ -6,3 +6,11 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 5,bb610b8,placed,-153.8,-1182.6,-4.6,0,,14376
 6,80f9391,cts,44.0,0.0,11.6,0,,14645
 7,0df5f88,cts,37.0,0.0,10.4,0,,14593
+8,8dffb63,global_route,-13.9,-15.0,14.6,0,,
+9,8dffb63,routed,16.2,0.0,14.6,0,667,
+10,8dffb63,routed,6.3,0.0,13.3,0,126,
+11,32fb4b9,routed,23.3,0.0,14.6,0,0,
+12,32fb4b9,routed,21.6,0.0,11.9,0,0,
+13,05b2c25,routed,18.9,0.0,12.1,0,0,
+14,8c455d4,routed,29.3,0.0,11.7,0,0,15161
+15,8c455d4,final,67.8,0.0,13.4,0,0,15231
