@@ -302,7 +302,8 @@ module hoopoe_ptw_tb;
         held[channel]--;
       if (core_reset_seen && $isunknown(valid[channel]))
         fail($sformatf("tlb_rsp%0d_valid is unknown", channel));
-      if (valid[channel] === 1'b1) begin
+      // outputs are judged only once a core reset has acted, since a netlist starts in a random state
+      if (core_reset_seen && valid[channel] === 1'b1) begin
         if (credit_history2[channel] !== 1'b1)
           fail($sformatf("response %0d launched without credit", channel));
         if (held[channel] >= places[channel])
@@ -361,7 +362,7 @@ module hoopoe_ptw_tb;
       axi_arready <= 1'b0;
       if (core_reset_edges >= 1 && (axi_arvalid !== 1'b0 || axi_rready !== 1'b0))
         fail("axi_arvalid or axi_rready is not low in core reset");
-    end else begin
+    end else if (core_reset_seen) begin
       if (core_reset_seen && $isunknown(axi_arvalid))
         fail("axi_arvalid is unknown");
       if (core_run_edges >= 4 && axi_rready !== 1'b1)
