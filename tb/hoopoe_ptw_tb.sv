@@ -455,7 +455,7 @@ module hoopoe_ptw_tb;
       if (tlb_rsp0_valid !== 1'b0 || tlb_rsp1_valid !== 1'b0)
         fail("a response is valid in core reset");
     end
-    if (core_rst_n && core_run_edges < 256 && tlb_req_credit === 1'b1)
+    if (core_reset_seen && core_rst_n && core_run_edges < 256 && tlb_req_credit === 1'b1)
       fail($sformatf("tlb_req_credit rose %0d edges after core reset, before the walk caches can be cleared",
                      core_run_edges));
     if (core_reset_seen && $isunknown(scan_out))
