@@ -49,3 +49,16 @@ Walks per round trip              61.13 of 64      47.76 of 50
 
 The lock check was not applicable in this run, since the build folder has no locked limits beside it;
 the continuous integration compares them on every landing. runs/signoff.csv was written by this run.
+
+The project's own checks on the same layout passed. The clock report at SS gave core_clk a mean insertion
+delay of 266.0 ps at 13,280 registers with 35.4 ps of skew, and 277.0 ps at the 19 SRAM clock pins;
+cfg_clk 101.5 ps with 2.6 ps of skew. With 12% more M1 to M7 capacitance, setup at SS fell from +48.0 ps
+to +38.0 ps on the flow's extraction, hold at FF stayed at +13.6 ps, and no endpoint failed, so the
+kit-update ECO needs no repair for the capacitance alone:
+
+.. code-block:: text
+
+   SS: setup wns 38.0 ps, 0 endpoints failing; hold wns 37.4 ps, 0 endpoints failing
+   FF: setup wns 355.5 ps, 0 endpoints failing; hold wns 13.6 ps, 0 endpoints failing
+   Repairs: 0.00% of the standard cells change, against the ECO's 5%
+   CAPACITANCE MARGIN PASSED
