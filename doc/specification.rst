@@ -508,22 +508,26 @@ merge        1      Each of the 16 level-0 entries and the four ways of each poi
                     channels. Joins in every cycle around the descriptor returns of one walk and of two. A full table
                     of level-0 and level-2 joins, then one more miss. 300 waiters of one page, more than the banks
                     hold. CACHE_ENABLE cleared and set again. Level-0 waiters released while a scrub holds every
-                    lookup.
+                    lookup. Joins at every depth in every walk entry, and one join per entry, whose two waiters
+                    must leave on different channels, with reads, walks and joins counted exactly.
 faults       2      Every fault kind at every level, 1 GB and 2 MB blocks with their offsets and not cached, and
                     faults and blocks that end walks holding waiters at several depths. Then mixed traffic with
                     faults and out-of-order memory.
 invalidate   3      By address, with old translations held in the response queues by withheld credit while INV_BUSY
                     must stay 1. By context, with walks, continuations and keys of the context in flight and the
                     receivers stalling. A command written during a scrub, whose acknowledgement must wait for it.
+                    The length of a scrub and of a clear by address on an idle block.
 backpressure 4      Random stalls of the AR channel, both response channels and the sender. Ended walks piling up
                     while both response credits are withheld. One channel withheld for long. ``axi_arready`` held low.
-                    ENABLE cleared in mid-traffic, with the credit held low and the misses inside answered.
+                    ENABLE cleared in mid-traffic, with the credit held low and the misses inside answered. Both
+                    response queues filled behind withheld credit at every offset of their slots.
 resets       5      The register map and unknown addresses. A core reset alone in mid-traffic with reads held by
                     ``axi_arready``, a flit during it ignored and a CTRL write held until it ends. Snapshots held
                     between SNAPSHOT writes. A cfg reset alone in mid-traffic, with an access raised during it. A
                     cfg reset during an invalidation, then a second command. A command waiting behind a scrub, cut
                     by a cfg reset and written again. A core reset after a disable. A CTRL write in core reset cut by
-                    a cfg reset.
+                    a cfg reset. Cold walks through every place of the AR queue after a core reset. Every
+                    register's value after each reset alone, and a cfg reset over an acknowledged access.
 random       6 to 9 Traffic over eight contexts with random latency, order and stalls, with invalidations after
                     remaps, withheld credit and ENABLE cleared at random times.
 ============ ====== ==================================================================================================
