@@ -1,0 +1,102 @@
+# Hoopoe-PTW
+
+Hoopoe-PTW is the page-table walk request merger of one I/O SMMU. It takes TLB misses on a credit-controlled
+request channel, merges each with the in-flight walk that shares the deepest part of its table path, walks
+stage-1 page tables (4 KB granule, four levels, 40-bit PA) over an AXI4 read port, and returns translations on
+two credit-controlled response channels. It is one flat hard block, `hoopoe_ptw`, in ASAP7 at 850 MHz, with
+about 50,000 standard-cell instances and 19 SRAM macros, and a walk table of 50 entries (`WALK_DEPTH`).
+
+![Routed layout: level-2 cache along the north edge, level-1 cache on the east edge below the notch, waiter banks on the south edge](doc/layout.png)
+
+**The block is not signed off.** The last whole sign-off (run 14 in [runs/](runs/), the layout of commit a0e0440 with the testbench of commit c817edb) passed 25 checks and failed two: static IR drop, which stays open, and the gate-level runs, which pass since commit ac0301c (20 of 20, run on the same netlists). The open items, each with its figure and cause, are listed in
+[signoff/pending](signoff/pending) and below.
+
+**RTL freeze:** the RTL and the macro models are frozen at commit 02406a9, the RTL of the whole sign-off in
+run 14. That run asked for no RTL change: its failures were the drop, a fault of the grid, and the gate-level
+runs, a fault of the testbench. A later RTL change needs a reason from a report, a review or a failing test.
+
+## Targets and results
+
+Figures are from the whole sign-off of run 14 (layout of commit a0e0440, `WALK_DEPTH` = 50) unless the
+row names another run. `signoff` measured every row but those marked *own*, which come from the project's scripts.
+Paths through the SRAMs, the power and the IR drop rest on the macros' typical-only views and are estimates.
+
+| target | limit | measured | status |
+| --- | --- | --- | --- |
+| core clock 850 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | setup slack >= 0 | +60.6 ps (both modes, SS, TT, FF) | met |
+| hold at SS and FF, 8 ps uncertainty | hold slack >= 0 | +10.4 ps (shift mode at FF) | met |
+| control clock 100 MHz, scan shift 100 MHz | slack >= 0 | met in `func` and `scan` | met |
+| port budgets: TLB 590 / 530 ps, AXI 470 ps, register 4.5 ns; skew at port registers | sign-off's sdc and clocks checks | pass; port skew 15.6 ps (limit 58.8) | met |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits | 13 of 13 | met |
+| walks per memory round trip | >= 0.95 x depth | 47.76 of 50 (0.955) | met |
+| miss to first descriptor read | <= 6 cycles | 6 | met |
+| misses accepted per cycle | >= 0.99 | 1.00 | met |
+| translations per cycle | >= 1.95 | 2.00 (warm caches; about 1.5 with cold caches and interleaved pages, see Open items) | met |
+| size | about 50,000 instances, 19 macros | 44,036 synthesized, 48,310 placed, 55,294 final standard cells; 19 macros | planned size |
+| outline: 1.6:1 less the north-east quarter by third, 52% start | *own* check | 208.0 x 129.6 um, notch 52.0 x 43.2 um, 52.0% at the floorplan | met |
+| pin edges, macro facing, keep-outs, M1 to M7 signals | *own* check, sign-off's routing | all pins on their edge, 19 of 19 macros facing logic, no signal above M7 | met |
+| SLVT share | <= 35% of instances | 0% | met |
+| the kit revision's banned cells | < 2% of instances | 0% | met |
+| ECO budget at +12% M1 to M7 capacitance | *own* check, repairs <= 5% | setup +38.0 ps at SS, hold +13.6 ps at FF; no failing endpoint, no repair (own check on the layout of run 14) | met |
+| static IR drop at the specified macro powers | <= 3% per rail | VDD 22.3%, VSS 25.5% | **open** |
+| DRC, LVS, routing, placement, grid | no violation | pass (DRC on the deck's window sample) | met |
+| equivalence and RTL comparison of the final netlist | proved | pass | met |
+| clock-domain crossings, structure | listed schemes | pass (346 crossings) | met |
+| testbench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 10 of 10; 100% lines, 99.4% branches; 90% and 95% | met |
+| gate-level runs, three random starts and all ones | all pass | 20 of 20 (testbench of commit ac0301c); 10 of 20 in run 14 | met since ac0301c |
+| scan shift through every chain, four-state reset check | *own* checks | 8 chains shift clean; no control output unknown after either reset | met |
+| insertion delay and skew | *own* report | core_clk 266 ps mean at the registers at SS, skew 35 ps, SRAM pins 277 ps mean; cfg_clk 102 ps | recorded |
+| power, workload at TT | recorded | 118.5 mW (108 mW of it in the macros) | recorded |
+| kit-update ECO and its sign-off | all targets at +12% capacitance, no banned cell | not started | **open** |
+
+
+## Open items
+
+- **Static IR drop** is 22.3% on VDD and 25.5% on VSS against 3%, worst at the level-1 macros on the east
+  edge, which the sparse M8 and M9 straps feed poorly. The sign-off adds the specified macro powers to the
+  macros' own Liberty power, so the macros draw about twice the specified power in its analysis.
+- **Kit-update ECO** has not been started: the frozen database, the ECO script, its configuration with a
+  `[frozen]` table and its sign-off are still to come.
+- **Throughput with cold caches:** continuations keep their waiter bank, so with cold caches and interleaved
+  pages translations can fall to about 1.5 per cycle. The specified figure is measured on a release with warm
+  caches, as its definition allows.
+- **Size:** the walk-table depth of 50 was chosen from the first syntheses to come nearest 50,000 placed cells;
+  after later RTL changes the layout places 48,310.
+- **DRC** runs on the sample of windows that the sign-off draws (62 of 308 at depth 64), not on the whole die.
+- **Equivalence in CI** takes the reference's unknown values as don't-care, because a walk table of 50 entries
+  with 6-bit indices reads past entry 49; [tools/README.rst](tools/README.rst) gives the reason.
+
+
+## Documents
+
+| document | contents |
+| --- | --- |
+| [doc/specification.rst](doc/specification.rst) | the specification: units, pipeline, merge and release rules, invalidation, floorplan, clocking, power grid, budgets, verification |
+| [doc/interface.rst](doc/interface.rst) | everything seen at the ports and registers |
+| [doc/integration.rst](doc/integration.rst) | integration notes |
+| [doc/design_review.rst](doc/design_review.rst) | the design reviews' findings, their fixes and what covers each |
+| [runs/](runs/) | the table of runs and a record of each run that decided something |
+| [tools/README.rst](tools/README.rst) | the synthesis, layout, simulation and equivalence tools, their versions and which runs each step |
+
+## Building and testing
+
+The project needs the tools listed in [tools/README.rst](tools/README.rst), OpenROAD, KLayout, Verilator,
+Python 3 with pytest, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, rumur for the models, and the
+machine's sign-off command `signoff`. `signoff` is the project's sign-off: only its verdict SIGNOFF PASS signs
+the block off, and the project writes no check of its own in its place.
+
+The test command is `make ci`. It runs, beside each other, the sign-off's function checks (lock, design, bench,
+coverage and mutants) and the flow through placement with the checks on it: the reference model's tests, the
+four-state reset check, synthesis, floorplan and placement (which stop on an unconstrained endpoint, a constraint
+that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check, equivalence of the
+placed netlist with the RTL, the scan shift through every chain, and the early sign-off of the placed layout.
+
+| command | what it does |
+| --- | --- |
+| `make ci` | the test command above, about 35 minutes on 12 cores |
+| `make` | every stage through placement from the committed files, each saving its database under `build/hoopoe_ptw/` |
+| `make final gds` | clock trees, routing, the final database, netlist and SPEF, and the GDS |
+| `make signoff` | rebuilds the block from a clean checkout to GDS, runs the whole sign-off and the project's own checks |
+| `make model` | the Murphi models of the merge, release and invalidation rules (outside CI) |
+
+`build/` may be a link to a cache folder. Every result is rebuilt from committed files.
