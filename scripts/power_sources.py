@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Writes the [power] sources of the sign-off configuration: the chip's supply bumps over the block's M9 straps.
 
-Each rail has a bump over every second M9 strap of its net, in rows a bump pitch apart, with the rows of VDD
-and VSS staggered by half a pitch. A bump feeds its strap at three points along the pad.
+The bumps stand on a square array over the die, centred on it, with VDD and VSS alternating in a
+checkerboard. A bump feeds every M9 strap of its net that lies under its pad, at three points along the pad.
+Bumps whose pad is not wholly over the die, or over no strap of their net, are left out.
 """
 
 import argparse
@@ -10,9 +11,10 @@ import re
 from collections import defaultdict
 
 
-def m9_straps(def_file):
-    """{net: [(x, y_low, y_high)]} of the M9 stripes, in um."""
+def read_def(def_file):
+    """The die outline as a list of (x, y) corners and {net: [(x, y_low, y_high, width)]} of the M9 stripes, in um."""
     straps = defaultdict(list)
+    outline = []
     units = 1000.0
     net = None
     in_special = False
@@ -20,6 +22,12 @@ def m9_straps(def_file):
         for line in stream:
             if line.startswith("UNITS DISTANCE MICRONS"):
                 units = float(line.split()[3])
+            elif line.startswith("DIEAREA"):
+                values = [int(value) / units for value in re.findall(r"-?\d+", line)]
+                outline = list(zip(values[0::2], values[1::2]))
+                if len(outline) == 2:
+                    (x0, y0), (x1, y1) = outline
+                    outline = [(x0, y0), (x1, y0), (x1, y1), (x0, y1)]
             elif line.startswith("SPECIALNETS"):
                 in_special = True
             elif line.startswith("END SPECIALNETS"):
@@ -28,34 +36,67 @@ def m9_straps(def_file):
                 start = re.match(r"\s*- (\S+)", line)
                 if start:
                     net = start.group(1)
-                stripe = re.search(r"M9 \d+ \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+                stripe = re.search(r"M9 (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
                 if stripe and net:
-                    x0, y0, x1, y1 = (int(value) / units for value in stripe.groups())
+                    width, x0, y0, x1, y1 = (int(value) / units for value in stripe.groups())
                     if x0 == x1:
-                        straps[net].append((x0, min(y0, y1), max(y0, y1)))
-    return straps
+                        straps[net].append((x0, min(y0, y1), max(y0, y1), width))
+    return outline, straps
+
+
+def inside(outline, x, y):
+    """Whether a point lies inside a rectilinear polygon, by ray casting."""
+    result = False
+    for (x0, y0), (x1, y1) in zip(outline, outline[1:] + outline[:1]):
+        if (y0 > y) != (y1 > y) and x < x0 + (y - y0) * (x1 - x0) / (y1 - y0):
+            result = not result
+    return result
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--pitch", type=float, default=45.0, help="bump pitch of one rail along the straps, um")
+    parser.add_argument("--pitch", type=float, default=40.0, help="bump pitch of the array, um")
     parser.add_argument("--pad", type=float, default=16.0, help="bump pad size, um")
+    parser.add_argument("--east", type=float, help="centre of the easternmost bump column, um; default: the array is centred")
     arguments = parser.parse_args()
 
-    straps = m9_straps(arguments.def_file)
-    lines = []
-    for rank, net in enumerate(("VDD", "VSS")):
-        points = []
-        for index, (x, low, high) in enumerate(sorted(straps[net])):
-            if index % 2:
+    outline, straps = read_def(arguments.def_file)
+    pitch = arguments.pitch
+    half = arguments.pad / 2
+    xs = [x for x, _ in outline]
+    ys = [y for _, y in outline]
+    columns = int((max(xs) - min(xs) - arguments.pad) // pitch) + 1
+    rows = int((max(ys) - min(ys) - arguments.pad) // pitch) + 1
+    x_first = (min(xs) + max(xs)) / 2 - (columns - 1) * pitch / 2
+    if arguments.east is not None:
+        columns = int((arguments.east - half - min(xs)) // pitch) + 1
+        x_first = arguments.east - (columns - 1) * pitch
+    y_first = (min(ys) + max(ys)) / 2 - (rows - 1) * pitch / 2
+
+    points = {"VDD": [], "VSS": []}
+    bumps = {"VDD": 0, "VSS": 0}
+    for row in range(rows):
+        for column in range(columns):
+            x = x_first + column * pitch
+            y = y_first + row * pitch
+            corners = [(x - half, y - half), (x + half, y - half), (x + half, y + half), (x - half, y + half)]
+            if not all(inside(outline, *corner) for corner in corners):
                 continue
-            y = low + arguments.pitch / 2 + rank * arguments.pitch / 2
-            while y + arguments.pad / 2 <= high:
-                for offset in (-arguments.pad * 3 / 8, 0.0, arguments.pad * 3 / 8):
-                    points.append(f'["M9", {x:.3f}, {y + offset:.3f}]')
-                y += arguments.pitch
-        lines.append(f"sources.{net} = [\n  " + ",\n  ".join(points) + ",\n]")
+            net = "VDD" if (row + column) % 2 == 0 else "VSS"
+            fed = []
+            for strap_x, low, high, width in straps[net]:
+                if abs(strap_x - x) + width / 2 <= half and low <= y - half and y + half <= high:
+                    for offset in (-arguments.pad * 3 / 8, 0.0, arguments.pad * 3 / 8):
+                        fed.append(f'["M9", {strap_x:.3f}, {y + offset:.3f}]')
+            if fed:
+                bumps[net] += 1
+                points[net].extend(fed)
+
+    lines = []
+    for net in ("VDD", "VSS"):
+        lines.append(f"# {net}: {bumps[net]} bumps")
+        lines.append(f"sources.{net} = [\n  " + ",\n  ".join(points[net]) + ",\n]")
     print("\n".join(lines))
 
 

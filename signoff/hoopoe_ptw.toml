@@ -90,80 +90,107 @@ to = ["u_registers.reg_rdata"]
 reason = "counter snapshot, held stable by the core between snapshot commands and read by the register port only at the edge that sees the synchronized acknowledgement"
 
 # supply bumps
-# The chip feeds the block from bumps over its M9 straps: each rail has a bump over every second strap of
-# its net, 45 um apart along the strap, with the rows of VDD and VSS staggered by half that pitch. A 16 um
-# pad feeds its strap at three points. The points are written by scripts/power_sources.py from the final DEF.
+# The chip feeds the block from a square array of bumps at a 40 um pitch, the pitch of fine-pitch micro
+# bumps, centred on the die, with VDD and VSS alternating in a checkerboard. Each 16 um pad feeds every M9
+# strap of its net beneath it at three points along the pad. The points are written by
+# scripts/power_sources.py from the final DEF.
 [power]
+# VDD: 7 bumps
 sources.VDD = [
-  ["M9", 9.180, 17.571],
-  ["M9", 9.180, 23.571],
-  ["M9", 9.180, 29.571],
-  ["M9", 9.180, 62.571],
-  ["M9", 9.180, 68.571],
-  ["M9", 9.180, 74.571],
-  ["M9", 9.180, 107.571],
-  ["M9", 9.180, 113.571],
-  ["M9", 9.180, 119.571],
-  ["M9", 52.380, 17.571],
-  ["M9", 52.380, 23.571],
-  ["M9", 52.380, 29.571],
-  ["M9", 52.380, 62.571],
-  ["M9", 52.380, 68.571],
-  ["M9", 52.380, 74.571],
-  ["M9", 52.380, 107.571],
-  ["M9", 52.380, 113.571],
-  ["M9", 52.380, 119.571],
-  ["M9", 95.580, 17.571],
-  ["M9", 95.580, 23.571],
-  ["M9", 95.580, 29.571],
-  ["M9", 95.580, 62.571],
-  ["M9", 95.580, 68.571],
-  ["M9", 95.580, 74.571],
-  ["M9", 95.580, 107.571],
-  ["M9", 95.580, 113.571],
-  ["M9", 95.580, 119.571],
-  ["M9", 138.780, 17.571],
-  ["M9", 138.780, 23.571],
-  ["M9", 138.780, 29.571],
-  ["M9", 138.780, 62.571],
-  ["M9", 138.780, 68.571],
-  ["M9", 138.780, 74.571],
-  ["M9", 138.780, 107.571],
-  ["M9", 138.780, 113.571],
-  ["M9", 138.780, 119.571],
-  ["M9", 181.980, 17.571],
-  ["M9", 181.980, 23.571],
-  ["M9", 181.980, 29.571],
-  ["M9", 181.980, 62.571],
-  ["M9", 181.980, 68.571],
-  ["M9", 181.980, 74.571],
+  ["M9", 28.928, 18.800],
+  ["M9", 28.928, 24.800],
+  ["M9", 28.928, 30.800],
+  ["M9", 22.928, 18.800],
+  ["M9", 22.928, 24.800],
+  ["M9", 22.928, 30.800],
+  ["M9", 106.928, 18.800],
+  ["M9", 106.928, 24.800],
+  ["M9", 106.928, 30.800],
+  ["M9", 100.928, 18.800],
+  ["M9", 100.928, 24.800],
+  ["M9", 100.928, 30.800],
+  ["M9", 190.928, 18.800],
+  ["M9", 190.928, 24.800],
+  ["M9", 190.928, 30.800],
+  ["M9", 184.928, 18.800],
+  ["M9", 184.928, 24.800],
+  ["M9", 184.928, 30.800],
+  ["M9", 178.928, 18.800],
+  ["M9", 178.928, 24.800],
+  ["M9", 178.928, 30.800],
+  ["M9", 70.928, 58.800],
+  ["M9", 70.928, 64.800],
+  ["M9", 70.928, 70.800],
+  ["M9", 64.928, 58.800],
+  ["M9", 64.928, 64.800],
+  ["M9", 64.928, 70.800],
+  ["M9", 58.928, 58.800],
+  ["M9", 58.928, 64.800],
+  ["M9", 58.928, 70.800],
+  ["M9", 148.928, 58.800],
+  ["M9", 148.928, 64.800],
+  ["M9", 148.928, 70.800],
+  ["M9", 142.928, 58.800],
+  ["M9", 142.928, 64.800],
+  ["M9", 142.928, 70.800],
+  ["M9", 28.928, 98.800],
+  ["M9", 28.928, 104.800],
+  ["M9", 28.928, 110.800],
+  ["M9", 22.928, 98.800],
+  ["M9", 22.928, 104.800],
+  ["M9", 22.928, 110.800],
+  ["M9", 106.928, 98.800],
+  ["M9", 106.928, 104.800],
+  ["M9", 106.928, 110.800],
+  ["M9", 100.928, 98.800],
+  ["M9", 100.928, 104.800],
+  ["M9", 100.928, 110.800],
 ]
+# VSS: 7 bumps
 sources.VSS = [
-  ["M9", 3.780, 39.329],
-  ["M9", 3.780, 45.329],
-  ["M9", 3.780, 51.329],
-  ["M9", 3.780, 84.329],
-  ["M9", 3.780, 90.329],
-  ["M9", 3.780, 96.329],
-  ["M9", 46.980, 39.329],
-  ["M9", 46.980, 45.329],
-  ["M9", 46.980, 51.329],
-  ["M9", 46.980, 84.329],
-  ["M9", 46.980, 90.329],
-  ["M9", 46.980, 96.329],
-  ["M9", 90.180, 39.329],
-  ["M9", 90.180, 45.329],
-  ["M9", 90.180, 51.329],
-  ["M9", 90.180, 84.329],
-  ["M9", 90.180, 90.329],
-  ["M9", 90.180, 96.329],
-  ["M9", 133.380, 39.329],
-  ["M9", 133.380, 45.329],
-  ["M9", 133.380, 51.329],
-  ["M9", 133.380, 84.329],
-  ["M9", 133.380, 90.329],
-  ["M9", 133.380, 96.329],
-  ["M9", 176.580, 39.329],
-  ["M9", 176.580, 45.329],
-  ["M9", 176.580, 51.329],
+  ["M9", 67.928, 18.800],
+  ["M9", 67.928, 24.800],
+  ["M9", 67.928, 30.800],
+  ["M9", 61.928, 18.800],
+  ["M9", 61.928, 24.800],
+  ["M9", 61.928, 30.800],
+  ["M9", 145.928, 18.800],
+  ["M9", 145.928, 24.800],
+  ["M9", 145.928, 30.800],
+  ["M9", 139.928, 18.800],
+  ["M9", 139.928, 24.800],
+  ["M9", 139.928, 30.800],
+  ["M9", 25.928, 58.800],
+  ["M9", 25.928, 64.800],
+  ["M9", 25.928, 70.800],
+  ["M9", 19.928, 58.800],
+  ["M9", 19.928, 64.800],
+  ["M9", 19.928, 70.800],
+  ["M9", 109.928, 58.800],
+  ["M9", 109.928, 64.800],
+  ["M9", 109.928, 70.800],
+  ["M9", 103.928, 58.800],
+  ["M9", 103.928, 64.800],
+  ["M9", 103.928, 70.800],
+  ["M9", 97.928, 58.800],
+  ["M9", 97.928, 64.800],
+  ["M9", 97.928, 70.800],
+  ["M9", 187.928, 58.800],
+  ["M9", 187.928, 64.800],
+  ["M9", 187.928, 70.800],
+  ["M9", 181.928, 58.800],
+  ["M9", 181.928, 64.800],
+  ["M9", 181.928, 70.800],
+  ["M9", 67.928, 98.800],
+  ["M9", 67.928, 104.800],
+  ["M9", 67.928, 110.800],
+  ["M9", 61.928, 98.800],
+  ["M9", 61.928, 104.800],
+  ["M9", 61.928, 110.800],
+  ["M9", 145.928, 98.800],
+  ["M9", 145.928, 104.800],
+  ["M9", 145.928, 110.800],
+  ["M9", 139.928, 98.800],
+  ["M9", 139.928, 104.800],
+  ["M9", 139.928, 110.800],
 ]

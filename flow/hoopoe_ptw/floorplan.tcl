@@ -154,11 +154,22 @@ place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 2 -
 
 # power grid
 # M1 and M2 rails, M5 and M6 straps over the cells, M5 over each macro's M4 supply pins, and M8 and M9
-# across the whole L-shape with the block's pins on M9. M6 and M8 both run east-west, so each M8 strap lies
-# over one pair of M6 straps and joins it by via stacks through M7, which is left to signals otherwise. The
-# stacks are single cuts on every second M7 track, because one array along the strap would draw an M7 bar
-# wider than the kit allows and leave no M7 track across it. The other cut pitches keep the grid's via arrays
-# within the kit's via spacing.
+# across the whole L-shape with the block's pins on M9. M8 and M9 carry nothing but supply, so they are
+# covered densely with both rails interleaved. M9 straps are 2 um wide, the deck's maximum, at the 1 um
+# spacing of wide metal, and their pattern is aligned to the east edge so that one pair of straps lies over
+# the level-1 stack there. M6 straps of the two rails stand half a pitch apart, and each has an M8 strap of
+# its own rail centred over it, so that every macro of one pitch's height has both rails on M6 and M8 above
+# it. M8 straps are 1.7 um wide, under the width at which the kit asks for two cuts in every via from
+# below, and fill the half pitch at the spacing of wide metal. They join their M6 strap by via stacks
+# through M7, which is left to signals otherwise. The stacks are single cuts on every second M7 track,
+# because one array along the strap would draw an M7 bar wider than the kit allows and leave no M7 track
+# across it. The other cut pitches keep the grid's via arrays within the kit's via spacing. The macros'
+# M5 straps stand at half the cells' pitch, for twice the vias down to their M4 pins and up to M6.
+#
+# The chip feeds the grid from bumps over the block, on a square array at a 40 um pitch with VDD and VSS
+# alternating in a checkerboard. That is the usual pitch of fine-pitch micro bumps, and at the block's power
+# density of about 5 W/mm2 it keeps each bump near 25 mA. The sign-off configuration takes the bumps as
+# feed points on the M9 straps under each 16 um pad.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -166,16 +177,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 set m6_pitch 5.4
 set m6_offset 0.513
-set m8_width 1.6
-set m8_offset [expr {$m6_offset + 0.336 - $m8_width / 2}]
+set m8_width 1.7
+set m9_width 2.0
+set m9_pitch 6.0
+set m9_offset [expr {fmod($east - $m9_width / 2 - $west, $m9_pitch)}]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
-add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m6_pitch - $m8_width}] -pitch [expr {4 * $m6_pitch}] \
-  -offset $m8_offset
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 21.6 -offset 2.7
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing [expr {$m6_pitch / 2 - 0.288}] -pitch $m6_pitch -offset $m6_offset
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m6_pitch / 2 - $m8_width}] -pitch $m6_pitch \
+  -offset $m6_offset
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] -pitch $m9_pitch \
+  -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -183,7 +197,7 @@ add_pdn_connect -grid core -layers {M6 M8} -split_cuts {M7 0.128} -ongrid M7 -do
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo $halo -grid_over_pg_pins
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 pdngen
