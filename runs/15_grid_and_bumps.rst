@@ -54,8 +54,10 @@ Standard cells, final          55,658          55,661          55,539          5
 
 The run 14 grid was rebuilt here with the old bump script, so its figures repeat run 14's. Power was
 118.6 mW in every run. The 30 um array with a column over the east stack gave 2.79% on VDD and 3.47% on
-VSS. No grid met 3% on both rails, so the flow and the sign-off configuration are left
-unchanged, and grid 2 and the revised sources script are kept outside the repository. Grid 2 costs M7:
+VSS. No grid met 3% on both rails. Grid 2 with the 40 um array, centred, was then taken into the
+flow and the sign-off configuration (commit 791dd35) as the best state that assumes no more of the chip's
+bump plan than a common micro-bump pitch, since it cuts the drop from 25.5% to 4.9% at no cost in timing or
+routing. Grid 2 costs M7:
 its via stacks to M8 now stand under every M6 strap, so every second M7 track is cut every 2.7 um, and the
 router still closed without a violation. The next step is a stronger feed of the level-1 macros, such as
 more M6 over the east stack or a bump column over it, and the bump plan itself, which the chip has to
