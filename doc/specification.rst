@@ -359,8 +359,16 @@ Power grid
 The grid has M1 followpin rails and M2 rails in the rows, M5 and M6 straps over the cells, and M5 straps over
 each macro's M4 supply pins. M8 and M9 straps run across the L-shape, and the block's supply pins are on M9. M7
 carries signals only, so its tracks are lost only to the via stacks from M6 to M8. Signals are routed on M1 to M7.
-Strap widths and pitches are set in the floorplan script and checked by the sign-off drop analysis from the first
-full pass.
+M8 and M9 carry nothing but supply, so they are covered densely with both rails interleaved: M9 straps of 2 um
+(the deck's widest) on a 6 um pitch, aligned so that a pair lies over the level-1 stack, and over each M6 strap an
+M8 strap of 1.7 um of its own rail, so that both rails have M6 and M8 over every macro. The M6 straps of the two
+rails stand 2.7 um apart, and the macros' M5 straps stand at 1.35 um. M8 stays under 1.805 um, the width at which
+the kit asks for two cuts in every via from below, because the stacks from M6 to M8 are single cuts on every
+second M7 track.
+
+The chip is taken to feed the block from a square array of 16 um bumps at a 40 um pitch, centred on the die,
+with VDD and VSS alternating in a checkerboard, each bump feeding every M9 strap of its net beneath its pad. The
+chip has to confirm this plan, and the drop analysis must be repeated with the chip's own.
 
 Static IR drop is at most 3% of the supply per rail at the typical corner, which is 21 mV at 0.7 V. The block is
 one level, so the whole limit is its own. The analysis takes 3.5 mW for each 256-word macro, 1.5 mW for each

@@ -8,7 +8,7 @@ about 50,000 standard-cell instances and 19 SRAM macros, and a walk table of 50 
 
 ![Routed layout: level-2 cache along the north edge, level-1 cache on the east edge below the notch, waiter banks on the south edge](doc/layout.png)
 
-**The block is not signed off.** The last whole sign-off (run 14 in [runs/](runs/), the layout of commit a0e0440 with the testbench of commit c817edb) passed 25 checks and failed two: static IR drop, which stays open, and the gate-level runs, which pass since commit ac0301c (20 of 20, run on the same netlists). The open items, each with its figure and cause, are listed in
+**The block is not signed off.** The last whole sign-off (run 14 in [runs/](runs/), the layout of commit a0e0440 with the testbench of commit c817edb) passed 25 checks and failed two: static IR drop, and the gate-level runs, which pass since commit ac0301c (20 of 20, run on the same netlists). A denser upper grid (run 15, commit 791dd35) then cut the drop from 25.5% to 4.9%, still over its 3% limit; that grid passed the drop, routing and DRC checks on their own, not yet a whole run. The open items, each with its figure and cause, are listed in
 [signoff/pending](signoff/pending) and below.
 
 **RTL freeze:** the RTL and the macro models are frozen at commit 02406a9, the RTL of the whole sign-off in
@@ -38,7 +38,7 @@ Paths through the SRAMs, the power and the IR drop rest on the macros' typical-o
 | SLVT share | <= 35% of instances | 0% | met |
 | the kit revision's banned cells | < 2% of instances | 0% | met |
 | ECO budget at +12% M1 to M7 capacitance | *own* check, repairs <= 5% | setup +38.0 ps at SS, hold +13.6 ps at FF; no failing endpoint, no repair (own check on the layout of run 14) | met |
-| static IR drop at the specified macro powers | <= 3% per rail | VDD 22.3%, VSS 25.5% | **open** |
+| static IR drop at the specified macro powers | <= 3% per rail | VDD 3.37%, VSS 4.95% (run 15, grid of commit 791dd35; 22.3% and 25.5% in run 14) | **open** |
 | DRC, LVS, routing, placement, grid | no violation | pass (DRC on the deck's window sample) | met |
 | equivalence and RTL comparison of the final netlist | proved | pass | met |
 | clock-domain crossings, structure | listed schemes | pass (346 crossings) | met |
@@ -52,9 +52,13 @@ Paths through the SRAMs, the power and the IR drop rest on the macros' typical-o
 
 ## Open items
 
-- **Static IR drop** is 22.3% on VDD and 25.5% on VSS against 3%, worst at the level-1 macros on the east
-  edge, which the sparse M8 and M9 straps feed poorly. The sign-off adds the specified macro powers to the
-  macros' own Liberty power, so the macros draw about twice the specified power in its analysis.
+- **Static IR drop** is 3.37% on VDD and 4.95% on VSS against 3% (run 15), worst at the level-1 macros on the
+  east edge, the farthest from a bump. The grid of run 14 gave 22.3% and 25.5%; a dense M8 and M9 grid with
+  both rails over every macro brought it down, with the chip's bumps taken as a 40 um checkerboard centred on
+  the die, which the chip team has to confirm. The sign-off adds the specified macro powers to the macros' own
+  Liberty power, so the macros draw about twice the specified power in its analysis.
+- **Record:** runs/signoff.csv holds run 14's figures, on the old grid, and is to be recorded again with the
+  next whole run.
 - **Kit-update ECO** has not been started: the frozen database, the ECO script, its configuration with a
   `[frozen]` table and its sign-off are still to come.
 - **Throughput with cold caches:** continuations keep their waiter bank, so with cold caches and interleaved
