@@ -310,7 +310,7 @@ begin
   return count;
 end;
 
--- helpers
+-- functions
 
 procedure free_entry(e: Entry);
 begin

@@ -211,7 +211,7 @@ begin
     | (b.issue.valid & b.issue.walk = e) | (b.ar.valid & b.ar.walk = e);
 end;
 
--- helpers
+-- functions
 
 procedure clear_key(var key: Key);
 begin
