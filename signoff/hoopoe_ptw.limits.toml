@@ -108,3 +108,8 @@ min = 0.99
 [[goal]]
 figure = "bench_translations_per_cycle"
 min = 1.95
+
+# outline at RTL freeze: 52% starting utilization of the L-shaped core gives 208.0 x 129.6 um (bounding box)
+[[goal]]
+figure = "die_area_um2"
+max = 27000
