@@ -11,7 +11,8 @@ comma := ,
 RTL_FILES := rtl/ptw_pkg.sv $(filter-out rtl/ptw_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 # synthesis and the equivalence reference read one copy of the RTL, taken when synthesis starts
 SYNTH_RTL = $(addprefix $(BUILD)/synth/,$(RTL_FILES))
-FLOW_FILES := $(wildcard flow/lib/*.tcl flow/$(BLOCK)/*.tcl)
+# the ECO's own scripts run on the frozen database and never rebuild it
+FLOW_FILES := $(filter-out %/eco.tcl flow/lib/eco_%.tcl,$(wildcard flow/lib/*.tcl flow/$(BLOCK)/*.tcl))
 SDC := constraints/$(BLOCK)_func.sdc
 
 export BLOCK BUILD THREADS WALK_DEPTH
@@ -182,3 +183,6 @@ scan-sim: $(NETLIST) $(CELL_MODELS) $(MACRO_MODELS) tests/scan/hoopoe_ptw_scan_t
 	mkdir -p $(CHECKS)/scan
 	$(call SIM_CHECK_NETLIST,hoopoe_ptw_scan_tb,$^ +scan_flops=$(SCAN_FLOPS),$(CHECKS)/scan/cache) > $(CHECKS)/scan/scan.log 2>&1; \
 	  $(call verdict,$(CHECKS)/scan/scan.log,SCAN PASS)
+
+# kit-update ECO and hand-off views
+include mk/eco.mk mk/views.mk

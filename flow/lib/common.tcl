@@ -2,7 +2,7 @@ set block_name $::env(BLOCK)
 set build $::env(BUILD)
 source $::env(KIT_TCL)
 source flow/$block_name/setup.tcl
-source flow/$block_name/eco.tcl
+source flow/$block_name/revision.tcl
 file mkdir $build/reports
 
 # Reads the kit's views at the given corners; with several, each gets its own libraries, the macros'

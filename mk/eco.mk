@@ -1,0 +1,1 @@
+# kit-update ECO on the frozen routed database
