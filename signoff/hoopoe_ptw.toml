@@ -1,4 +1,4 @@
-include = "signoff/hoopoe_ptw.limits.toml"
+include = ["signoff/hoopoe_ptw.limits.toml", "signoff/hoopoe_ptw_design.toml"]
 design = "design.json"
 patience = 3
 
@@ -6,191 +6,3 @@ patience = 3
 synth = "build/hoopoe_ptw/synth/hoopoe_ptw.v"
 def = "build/hoopoe_ptw/final.def"
 gds = "build/hoopoe_ptw/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/hoopoe_ptw_func.sdc"]
-
-[[mode]]
-name = "scan"
-sdc = ["constraints/hoopoe_ptw_scan.sdc"]
-
-# kit macros, with the project's own behavioural models
-[[macro]]
-name = "fakeram7_64x21"
-model = ["models/fakeram7_64x21.sv"]
-
-[[macro]]
-name = "fakeram7_64x28"
-model = ["models/fakeram7_64x28.sv"]
-
-[[macro]]
-name = "fakeram7_256x34"
-model = ["models/fakeram7_256x34.sv"]
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["models/fakeram7_256x32.sv"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["models/fakeregfile_64x64.sv"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["models/fakeregfile_128x64.sv"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and the eight chains stitched by placement after synthesis"
-
-# inputs that no cell reads
-[[allow]]
-what = "unread_input"
-names = [
-  "axi_rdata[5]", "axi_rdata[11]", "axi_rdata[40]", "axi_rdata[41]", "axi_rdata[42]", "axi_rdata[43]",
-  "axi_rdata[44]", "axi_rdata[45]", "axi_rdata[46]", "axi_rdata[47]", "axi_rdata[48]", "axi_rdata[49]",
-  "axi_rdata[50]", "axi_rdata[51]", "axi_rdata[52]", "axi_rdata[55]", "axi_rdata[56]", "axi_rdata[57]",
-  "axi_rdata[58]", "axi_rdata[59]", "axi_rdata[60]", "axi_rdata[61]", "axi_rdata[62]", "axi_rdata[63]",
-  "axi_rresp[0]", "axi_rlast",
-]
-reason = "descriptor bits that the walk ignores (63:55, 52:40, 11 and 5), the low bit of RRESP, which only tells OKAY from EXOKAY, and RLAST, since every read is one beat"
-
-# crossings between core_clk and cfg_clk, and the resets
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_registers.cross_request", "u_command_sync.cross_acknowledge", "u_command_sync.busy", "u_command_sync.enable",
-  "u_command_sync.init_done_registered", "u_command_sync.reads_idle"]
-reason = "the command handshake's request and acknowledge and the four status bits, each a register of its own domain into a two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-to = ["u_core_reset_sync.stage1", "u_core_reset_sync.rst_n_out"]
-reason = "core reset, asserted asynchronously and released through its two-flop reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["cfg_rst_n"]
-to = ["u_cfg_reset_sync.stage1", "u_cfg_reset_sync.rst_n_out"]
-reason = "register port reset, asserted asynchronously and released through its two-flop reset synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_registers.cross_op", "u_registers.cross_data"]
-to = ["u_command_sync.op", "u_command_sync.data"]
-reason = "command code and data, held by the register side while the request is high and captured in the core at the edge that sees the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_command_sync.snapshot"]
-to = ["u_registers.reg_rdata"]
-reason = "counter snapshot, held stable by the core between snapshot commands and read by the register port only at the edge that sees the synchronized acknowledgement"
-
-# supply bumps
-# The chip feeds the block from a square array of bumps at a 40 um pitch, the pitch of fine-pitch micro
-# bumps, centred on the die, with VDD and VSS alternating in a checkerboard. Each 16 um pad feeds every M9
-# strap of its net beneath it at three points along the pad. The points are written by
-# scripts/power_sources.py from the final DEF.
-[power]
-# VDD: 7 bumps
-sources.VDD = [
-  ["M9", 28.928, 18.800],
-  ["M9", 28.928, 24.800],
-  ["M9", 28.928, 30.800],
-  ["M9", 22.928, 18.800],
-  ["M9", 22.928, 24.800],
-  ["M9", 22.928, 30.800],
-  ["M9", 106.928, 18.800],
-  ["M9", 106.928, 24.800],
-  ["M9", 106.928, 30.800],
-  ["M9", 100.928, 18.800],
-  ["M9", 100.928, 24.800],
-  ["M9", 100.928, 30.800],
-  ["M9", 190.928, 18.800],
-  ["M9", 190.928, 24.800],
-  ["M9", 190.928, 30.800],
-  ["M9", 184.928, 18.800],
-  ["M9", 184.928, 24.800],
-  ["M9", 184.928, 30.800],
-  ["M9", 178.928, 18.800],
-  ["M9", 178.928, 24.800],
-  ["M9", 178.928, 30.800],
-  ["M9", 70.928, 58.800],
-  ["M9", 70.928, 64.800],
-  ["M9", 70.928, 70.800],
-  ["M9", 64.928, 58.800],
-  ["M9", 64.928, 64.800],
-  ["M9", 64.928, 70.800],
-  ["M9", 58.928, 58.800],
-  ["M9", 58.928, 64.800],
-  ["M9", 58.928, 70.800],
-  ["M9", 148.928, 58.800],
-  ["M9", 148.928, 64.800],
-  ["M9", 148.928, 70.800],
-  ["M9", 142.928, 58.800],
-  ["M9", 142.928, 64.800],
-  ["M9", 142.928, 70.800],
-  ["M9", 28.928, 98.800],
-  ["M9", 28.928, 104.800],
-  ["M9", 28.928, 110.800],
-  ["M9", 22.928, 98.800],
-  ["M9", 22.928, 104.800],
-  ["M9", 22.928, 110.800],
-  ["M9", 106.928, 98.800],
-  ["M9", 106.928, 104.800],
-  ["M9", 106.928, 110.800],
-  ["M9", 100.928, 98.800],
-  ["M9", 100.928, 104.800],
-  ["M9", 100.928, 110.800],
-]
-# VSS: 7 bumps
-sources.VSS = [
-  ["M9", 67.928, 18.800],
-  ["M9", 67.928, 24.800],
-  ["M9", 67.928, 30.800],
-  ["M9", 61.928, 18.800],
-  ["M9", 61.928, 24.800],
-  ["M9", 61.928, 30.800],
-  ["M9", 145.928, 18.800],
-  ["M9", 145.928, 24.800],
-  ["M9", 145.928, 30.800],
-  ["M9", 139.928, 18.800],
-  ["M9", 139.928, 24.800],
-  ["M9", 139.928, 30.800],
-  ["M9", 25.928, 58.800],
-  ["M9", 25.928, 64.800],
-  ["M9", 25.928, 70.800],
-  ["M9", 19.928, 58.800],
-  ["M9", 19.928, 64.800],
-  ["M9", 19.928, 70.800],
-  ["M9", 109.928, 58.800],
-  ["M9", 109.928, 64.800],
-  ["M9", 109.928, 70.800],
-  ["M9", 103.928, 58.800],
-  ["M9", 103.928, 64.800],
-  ["M9", 103.928, 70.800],
-  ["M9", 97.928, 58.800],
-  ["M9", 97.928, 64.800],
-  ["M9", 97.928, 70.800],
-  ["M9", 187.928, 58.800],
-  ["M9", 187.928, 64.800],
-  ["M9", 187.928, 70.800],
-  ["M9", 181.928, 58.800],
-  ["M9", 181.928, 64.800],
-  ["M9", 181.928, 70.800],
-  ["M9", 67.928, 98.800],
-  ["M9", 67.928, 104.800],
-  ["M9", 67.928, 110.800],
-  ["M9", 61.928, 98.800],
-  ["M9", 61.928, 104.800],
-  ["M9", 61.928, 110.800],
-  ["M9", 145.928, 98.800],
-  ["M9", 145.928, 104.800],
-  ["M9", 145.928, 110.800],
-  ["M9", 139.928, 98.800],
-  ["M9", 139.928, 104.800],
-  ["M9", 139.928, 110.800],
-]
