@@ -78,14 +78,17 @@ $(BUILD)/placed.png: $(BUILD)/placed.odb flow/lib/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/picture.def IMAGE=$@ openroad -no_splash -exit flow/lib/image.tcl \
 	  > $(BUILD)/image.log 2>&1
 
-# The routed layout's picture in the README is written by this target. It shows the macros and the wires on
-# M6 and M7, without the supply grid and its pins, since the lower layers would cover everything else.
+# The README's picture of the final layout shows the macros, the placed logic and the M8 straps of the upper
+# grid. Signal wires, the supply pins, the layers below M8, M9 and the fill, decap and tap cells are left out,
+# since each of them would cover the floorplan. Cells are drawn only at 0.25 um a pixel or finer.
 picture: doc/layout.png
 doc/layout.png: $(BUILD)/final.odb flow/lib/image.tcl
-	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(BUILD)/final.def \
+	awk '/^NETS /{skip=1} /^END NETS/{skip=0; next} !skip' $(BUILD)/final.def \
 	  | awk '/^PINS /{pins=1} /^END PINS/{pins=0} pins && /^    - (VDD|VSS) /{skip=1} skip && /;$$/{skip=0; next} !skip' \
+	  | awk '/^COMPONENTS/{c=1} /^END COMPONENTS/{c=0} c && /^    - [^ ]* (FILLER|DECAP|TAPCELL)/{skip=1} skip && /;$$/{skip=0; next} !skip' \
 	  > $(BUILD)/final_picture.def
-	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final_picture.def IMAGE=$@ RESOLUTION=0.4 HIDDEN_LAYERS="M2 M3 M4 M5" \
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final_picture.def IMAGE=$@ RESOLUTION=0.25 \
+	  HIDDEN_LAYERS="M1 M2 M3 M4 M5 M6 M7 M9 V1 V2 V3 V4 V5 V6 V7 V8" \
 	  openroad -no_splash -exit flow/lib/image.tcl > $(BUILD)/picture.log 2>&1
 
 # insertion delay and skew of both clocks at every corner, and the repairs that the kit revision's capacitance needs
@@ -118,7 +121,7 @@ check-floorplan: $(BUILD)/placed.odb
 	  --settings flow/$(BLOCK)/setup.tcl --kit $(KIT_TCL)
 
 early: $(BUILD)/placed.odb
-	signoff run signoff/$(BLOCK).toml --early $(BUILD)/placed.def
+	$(PIN) signoff run signoff/$(BLOCK).toml --early $(BUILD)/placed.def
 
 # The whole sign-off, from a clean build to GDS, then the project's own checks on the final layout and
 # netlist. Every check runs, and any failure fails the target.
@@ -147,7 +150,7 @@ test:
 	python3 -m pytest -q tests
 
 function:
-	signoff run signoff/$(BLOCK).toml --only $(FUNCTION_CHECKS) --out build/signoff/function -j $(SIGNOFF_JOBS)
+	$(PIN) signoff run signoff/$(BLOCK).toml --only $(FUNCTION_CHECKS) --out build/signoff/function -j $(SIGNOFF_JOBS)
 
 ci:
 	sh scripts/ci.sh
@@ -171,17 +174,17 @@ $(CELL_MODELS): scripts/prepare_cell_models.py
 
 xcheck: $(XCHECK_RTL) tests/xcheck/hoopoe_ptw_xcheck_tb.sv
 	mkdir -p $(CHECKS)/xcheck
-	$(call SIM_CHECK,hoopoe_ptw_xcheck_tb,$^,$(CHECKS)/xcheck/rtl.cache) > $(CHECKS)/xcheck/rtl.log 2>&1; \
+	$(PIN) $(call SIM_CHECK,hoopoe_ptw_xcheck_tb,$^,$(CHECKS)/xcheck/rtl.cache) > $(CHECKS)/xcheck/rtl.log 2>&1; \
 	  $(call verdict,$(CHECKS)/xcheck/rtl.log,XCHECK PASS)
 
 xcheck-netlist: $(NETLIST) $(CELL_MODELS) $(MACRO_MODELS) tests/xcheck/hoopoe_ptw_xcheck_tb.sv
 	mkdir -p $(CHECKS)/xcheck
-	$(call SIM_CHECK_NETLIST,hoopoe_ptw_xcheck_tb,$^,$(CHECKS)/xcheck/netlist.cache) > $(CHECKS)/xcheck/netlist.log 2>&1; \
+	$(PIN) $(call SIM_CHECK_NETLIST,hoopoe_ptw_xcheck_tb,$^,$(CHECKS)/xcheck/netlist.cache) > $(CHECKS)/xcheck/netlist.log 2>&1; \
 	  $(call verdict,$(CHECKS)/xcheck/netlist.log,XCHECK PASS)
 
 scan-sim: $(NETLIST) $(CELL_MODELS) $(MACRO_MODELS) tests/scan/hoopoe_ptw_scan_tb.sv
 	mkdir -p $(CHECKS)/scan
-	$(call SIM_CHECK_NETLIST,hoopoe_ptw_scan_tb,$^ +scan_flops=$(SCAN_FLOPS),$(CHECKS)/scan/cache) > $(CHECKS)/scan/scan.log 2>&1; \
+	$(PIN) $(call SIM_CHECK_NETLIST,hoopoe_ptw_scan_tb,$^ +scan_flops=$(SCAN_FLOPS),$(CHECKS)/scan/cache) > $(CHECKS)/scan/scan.log 2>&1; \
 	  $(call verdict,$(CHECKS)/scan/scan.log,SCAN PASS)
 
 # kit-update ECO and hand-off views
