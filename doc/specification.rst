@@ -366,14 +366,15 @@ rails stand 2.7 um apart, and the macros' M5 straps stand at 1.35 um. M8 stays u
 the kit asks for two cuts in every via from below, because the stacks from M6 to M8 are single cuts on every
 second M7 track.
 
-The chip is taken to feed the block from a square array of 16 um bumps at a 40 um pitch, centred on the die,
-with VDD and VSS alternating in a checkerboard, each bump feeding every M9 strap of its net beneath its pad. The
-chip has to confirm this plan, and the drop analysis must be repeated with the chip's own.
+Static IR drop is at most 3% of the supply per rail at the typical corner, which is 21 mV at 0.7 V. It is signed
+off at the block's boundary, as the timing is signed off at the port budgets. The analysis feeds each rail over
+the block's M9 supply pins, and the drop from the chip's bumps to those pins is the chip's share, which adds to
+the block's own. The integration notes give an estimate of the whole drop for an assumed bump array.
 
-Static IR drop is at most 3% of the supply per rail at the typical corner, which is 21 mV at 0.7 V. The block is
-one level, so the whole limit is its own. The analysis takes 3.5 mW for each 256-word macro, 1.5 mW for each
-64-word macro and 5 mW for each 1R1W macro, 55 mW for the 19 macros, and the cells' power from the activity of the
-testbench's sustained workload.
+The analysis adds 3.5 mW for each 256-word macro, 1.5 mW for each 64-word macro and 5 mW for each 1R1W macro
+(55 mW for the 19 macros) to the power of each macro's own Liberty view, which gives about 108 mW of macro power
+in all. The analysis is therefore pessimistic by the Liberty part, and that pessimism is kept. The cells' power
+comes from the activity of the testbench's sustained workload.
 
 Timing budgets
 --------------
