@@ -124,12 +124,13 @@ early: $(BUILD)/placed.odb
 	$(PIN) signoff run signoff/$(BLOCK).toml --early $(BUILD)/placed.def
 
 # The whole sign-off, from a clean build to GDS, then the project's own checks on the final layout and
-# netlist. Every check runs, and any failure fails the target.
+# netlist. Every check runs, and any failure fails the target. The run's figures are written to
+# runs/signoff.csv, to be committed with the run's record.
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds
 	status=0; \
-	signoff run signoff/$(BLOCK).toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(PIN) signoff run signoff/$(BLOCK).toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	for check in check-floorplan clock-report capacitance-margin xcheck-netlist scan-sim; do \
 	  $(MAKE) $$check NETLIST=$(BUILD)/final.v || status=1; \
 	done; \

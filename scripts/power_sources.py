@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
-"""Writes the [power] sources of the sign-off configuration: the chip's supply bumps over the block's M9 straps.
+"""Writes [power] sources for the chip's drop estimate: supply bumps over the block's M9 straps.
 
-The bumps stand on a square array over the die, centred on it, with VDD and VSS alternating in a
-checkerboard. A bump feeds every M9 strap of its net that lies under its pad, at three points along the pad.
+The sign-off feeds the block from its M9 supply pins. This estimate assumes a square array of bumps over
+the die, centred on it, with VDD and VSS alternating in a checkerboard of the given phase. A bump feeds every M9 strap of its net that lies under its pad, at three points along the pad.
 Bumps whose pad is not wholly over the die, or over no strap of their net, are left out.
 """
 
@@ -58,6 +58,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--pitch", type=float, default=40.0, help="bump pitch of the array, um")
     parser.add_argument("--pad", type=float, default=16.0, help="bump pad size, um")
+    parser.add_argument("--phase", type=int, choices=(0, 1), default=0,
+                        help="0: a VDD bump at the south-west corner of the array; 1: a VSS bump there")
     parser.add_argument("--east", type=float, help="centre of the easternmost bump column, um; default: the array is centred")
     arguments = parser.parse_args()
 
@@ -83,7 +85,7 @@ def main():
             corners = [(x - half, y - half), (x + half, y - half), (x + half, y + half), (x - half, y + half)]
             if not all(inside(outline, *corner) for corner in corners):
                 continue
-            net = "VDD" if (row + column) % 2 == 0 else "VSS"
+            net = "VDD" if (row + column + arguments.phase) % 2 == 0 else "VSS"
             fed = []
             for strap_x, low, high, width in straps[net]:
                 if abs(strap_x - x) + width / 2 <= half and low <= y - half and y + half <= high:
