@@ -1,1 +1,50 @@
 # hand-off views of the frozen and ECO databases
+VIEWS := build/views
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func scan
+ECO_DB ?= build/$(BLOCK)_eco
+ECO_KIT_TCL ?= build/kit_revised/kit.tcl
+VIEW_SCRIPTS := scripts/write_views.tcl scripts/pin_order.py flow/lib/common.tcl flow/$(BLOCK)/setup.tcl \
+  flow/$(BLOCK)/revision.tcl constraints/$(BLOCK)_func.sdc constraints/$(BLOCK)_scan.sdc
+
+.PHONY: views eco-views
+
+# Views of one level: $(1) the level, $(2) its database's folder, $(3) its kit. Each timing model is written in
+# a session of its own corner and mode, since with several corners loaded every model gets the slow corner's
+# clock to output.
+define write_views
+rm -rf $(VIEWS)/$(1)
+mkdir -p $(VIEWS)/$(1)/model $(VIEWS)/$(1)/logs
+for mode in $(VIEW_MODES); do \
+  sed '/^ *set_driving_cell /d' constraints/$(BLOCK)_$$mode.sdc > $(VIEWS)/$(1)/model/$(BLOCK)_$$mode.sdc || exit 1; \
+  ! grep -n set_driving_cell $(VIEWS)/$(1)/model/$(BLOCK)_$$mode.sdc || exit 1; \
+done
+for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
+  log=$(VIEWS)/$(1)/logs/model_$${mode}_$$corner.log; \
+  BUILD=$(VIEWS)/$(1) DATABASE=$(2) KIT_TCL=$(3) CORNER=$$corner MODE=$$mode VIEW=model \
+    $(PLACE_AND_ROUTE) scripts/write_views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+done; done
+for mode in $(VIEW_MODES); do \
+  log=$(VIEWS)/$(1)/logs/abstract_$$mode.log; \
+  BUILD=$(VIEWS)/$(1) DATABASE=$(2) KIT_TCL=$(3) CORNER=SS MODE=$$mode VIEW=abstract \
+    $(PLACE_AND_ROUTE) scripts/write_views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+done
+cp $(2)/final.gds $(VIEWS)/$(1)/$(BLOCK).gds
+python3 scripts/pin_order.py --def $(2)/final.def --out $(VIEWS)/$(1)/$(BLOCK)_pins.csv
+{ echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- || echo ' with uncommitted changes')"; \
+  echo "database $(2)"; sha256sum $(2)/final.odb $(2)/final.def $(2)/final.gds; \
+  echo "kit $(3)"; sha256sum $(3); \
+  echo "views"; cd $(VIEWS)/$(1) && sha256sum $(BLOCK).gds $(BLOCK).lef $(BLOCK).v $(BLOCK)_pins.csv *.lib *.spef \
+    $(BLOCK)_func.sdc $(BLOCK)_scan.sdc; } > $(VIEWS)/$(1)/MANIFEST.partial
+mv $(VIEWS)/$(1)/MANIFEST.partial $(VIEWS)/$(1)/MANIFEST
+endef
+
+view_inputs = $(1)/final.odb $(1)/final.def $(1)/final.gds $(2) $(VIEW_SCRIPTS)
+
+views: $(VIEWS)/$(BLOCK)/MANIFEST
+$(VIEWS)/$(BLOCK)/MANIFEST: $(call view_inputs,$(BUILD),$(KIT_TCL))
+	$(call write_views,$(BLOCK),$(BUILD),$(KIT_TCL))
+
+eco-views: $(VIEWS)/$(BLOCK)_eco/MANIFEST
+$(VIEWS)/$(BLOCK)_eco/MANIFEST: $(call view_inputs,$(ECO_DB),$(ECO_KIT_TCL))
+	$(call write_views,$(BLOCK)_eco,$(ECO_DB),$(ECO_KIT_TCL))
