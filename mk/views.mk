@@ -7,7 +7,7 @@ ECO_KIT_TCL ?= build/kit_revised/kit.tcl
 VIEW_SCRIPTS := scripts/write_views.tcl scripts/pin_order.py flow/lib/common.tcl flow/$(BLOCK)/setup.tcl \
   flow/$(BLOCK)/revision.tcl constraints/$(BLOCK)_func.sdc constraints/$(BLOCK)_scan.sdc
 
-.PHONY: views eco-views
+.PHONY: views eco-views check-views check-eco-views
 
 # Views of one level: $(1) the level, $(2) its database's folder, $(3) its kit. Each timing model is written in
 # a session of its own corner and mode, since with several corners loaded every model gets the slow corner's
@@ -39,6 +39,27 @@ python3 scripts/pin_order.py --def $(2)/final.def --out $(VIEWS)/$(1)/$(BLOCK)_p
 mv $(VIEWS)/$(1)/MANIFEST.partial $(VIEWS)/$(1)/MANIFEST
 endef
 
+# The timing models are held to the block's own timing at the same corner and mode, port by port, and the
+# constraints handed off are read back on their own.
+define check_views
+rm -rf $(VIEWS)/$(1)/check
+mkdir -p $(VIEWS)/$(1)/check
+for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
+  log=$(VIEWS)/$(1)/check/timing_$${mode}_$$corner.log; \
+  BUILD=$(VIEWS)/$(1) DATABASE=$(2) KIT_TCL=$(3) CORNER=$$corner MODE=$$mode \
+    TIMING=$(VIEWS)/$(1)/check/timing_$${mode}_$$corner.csv \
+    $(PLACE_AND_ROUTE) scripts/check_views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+done; done
+for mode in $(VIEW_MODES); do \
+  log=$(VIEWS)/$(1)/check/constraints_$$mode.log; \
+  BUILD=$(VIEWS)/$(1) DATABASE=$(2) KIT_TCL=$(3) CORNER=SS MODE=$$mode CONSTRAINTS=$(VIEWS)/$(1)/$(BLOCK)_$$mode.sdc \
+    $(PLACE_AND_ROUTE) scripts/check_views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+  grep -h "^Constraints" $$log; \
+done
+python3 scripts/check_views.py --views $(VIEWS)/$(1) --def $(2)/final.def --kit $(3) --technology $(KIT_LAYERS) \
+  --block $(BLOCK) --corners $(VIEW_CORNERS) --modes $(VIEW_MODES)
+endef
+
 view_inputs = $(1)/final.odb $(1)/final.def $(1)/final.gds $(2) $(VIEW_SCRIPTS)
 
 views: $(VIEWS)/$(BLOCK)/MANIFEST
@@ -48,3 +69,9 @@ $(VIEWS)/$(BLOCK)/MANIFEST: $(call view_inputs,$(BUILD),$(KIT_TCL))
 eco-views: $(VIEWS)/$(BLOCK)_eco/MANIFEST
 $(VIEWS)/$(BLOCK)_eco/MANIFEST: $(call view_inputs,$(ECO_DB),$(ECO_KIT_TCL))
 	$(call write_views,$(BLOCK)_eco,$(ECO_DB),$(ECO_KIT_TCL))
+
+check-views: views
+	$(call check_views,$(BLOCK),$(BUILD),$(KIT_TCL))
+
+check-eco-views: eco-views
+	$(call check_views,$(BLOCK)_eco,$(ECO_DB),$(ECO_KIT_TCL))

@@ -17,8 +17,8 @@ if {$view eq "model" && $mode eq "func"} {
 }
 read_spef $spef
 
-# The timing model is written from the copy of the constraints without the port drivers, since the model
-# would otherwise carry the clock port's driving cell in every arc.
+# The timing model is written from the copy of the constraints without the port drivers, so that no arc can
+# hold the drive of a cell that the chip does not place.
 if {$view eq "model"} {
   read_sdc_strict $build/model/${block_name}_$mode.sdc
   set_propagated_clock [all_clocks]

@@ -1,0 +1,546 @@
+#!/usr/bin/env python3
+"""Checks the hand-off views against the database that they come from: the abstract's pins, layers and size
+and the netlist's ports against the final DEF, and the timing models' pins and arcs against the block's own
+timing at the same corner and mode."""
+
+import argparse
+import csv
+import re
+import sys
+from pathlib import Path
+
+from pin_order import DefError, read_def
+
+# model against the block's own timing, in ps
+TOLERANCE_PS = 2.0
+TOLERANCE_SHARE = 0.005
+
+
+class ViewError(Exception):
+    pass
+
+
+# Liberty
+
+class Group:
+    def __init__(self, kind, args):
+        self.kind = kind
+        self.args = args
+        self.attributes = {}
+        self.complex = {}
+        self.groups = []
+
+    def find(self, kind):
+        return [group for group in self.groups if group.kind == kind]
+
+
+TOKEN = re.compile(r'\s+|\\\n|/\*.*?\*/|"(?:[^"\\]|\\.)*"|[(){}:;,]|[^\s(){}:;,"]+', re.S)
+
+
+def tokens(text, path):
+    position = 0
+    found = []
+    while position < len(text):
+        match = TOKEN.match(text, position)
+        if not match:
+            line = text.count("\n", 0, position) + 1
+            raise ViewError(f"{path}:{line}: unreadable text")
+        word = match.group(0)
+        if not (word.isspace() or word == "\\\n" or word.startswith("/*")):
+            found.append((word, position))
+        position = match.end()
+    return found
+
+
+def read_liberty(path):
+    text = Path(path).read_text()
+    words = tokens(text, path)
+    place = 0
+
+    def fail(message):
+        at = words[min(place, len(words) - 1)][1]
+        raise ViewError(f"{path}:{text.count(chr(10), 0, at) + 1}: {message}")
+
+    def take(expected=None):
+        nonlocal place
+        if place >= len(words):
+            fail("file ends early")
+        word = words[place][0]
+        if expected is not None and word != expected:
+            fail(f"'{expected}' expected, '{word}' found")
+        place += 1
+        return word
+
+    def value(word):
+        return word[1:-1] if word.startswith('"') else word
+
+    def body(group):
+        while words[place][0] != "}":
+            name = take()
+            if words[place][0] == ":":
+                take(":")
+                parts = []
+                while words[place][0] != ";":
+                    parts.append(value(take()))
+                take(";")
+                group.attributes[name] = " ".join(parts)
+            elif words[place][0] == "(":
+                take("(")
+                args = []
+                while words[place][0] != ")":
+                    word = take()
+                    if word != ",":
+                        args.append(value(word))
+                take(")")
+                if words[place][0] == "{":
+                    take("{")
+                    child = Group(name, args)
+                    body(child)
+                    take("}")
+                    group.groups.append(child)
+                else:
+                    take(";")
+                    group.complex.setdefault(name, []).append(args)
+            else:
+                fail(f"attribute or group expected after '{name}'")
+
+    take("library")
+    take("(")
+    library = Group("library", [value(take())])
+    take(")")
+    take("{")
+    body(library)
+    take("}")
+    if place != len(words):
+        fail("text after the library")
+    return library
+
+
+def numbers(text):
+    try:
+        return [float(item) for item in text.split(",")]
+    except ValueError:
+        raise ViewError(f"'{text}' is not a list of numbers")
+
+
+def table_value(table, templates, point):
+    """The table interpolated at the given value of each of its variables."""
+    if table.args == ["scalar"]:
+        return numbers(table.complex["values"][0][0])[0]
+    template = templates.get(table.args[0])
+    if template is None:
+        raise ViewError(f"table template {table.args[0]} is not defined")
+    axes = []
+    for number in (1, 2):
+        variable = template.attributes.get(f"variable_{number}")
+        if variable is None:
+            break
+        index = table.complex.get(f"index_{number}", template.complex.get(f"index_{number}"))
+        if variable not in point or not index:
+            raise ViewError(f"table variable {variable} has no index or no value to look up")
+        axes.append((numbers(index[0][0]), point[variable]))
+    if "values" not in table.complex:
+        raise ViewError(f"table {table.kind} has no values")
+    rows = [numbers(row) for row in table.complex["values"][0]]
+
+    def weights(index, at):
+        if len(index) == 1:
+            return [(0, 1.0)]
+        low = max(0, min(len(index) - 2, sum(1 for item in index if item <= at) - 1))
+        share = (at - index[low]) / (index[low + 1] - index[low])
+        return [(low, 1.0 - share), (low + 1, share)]
+
+    if len(axes) == 1:
+        values = rows[0] if len(rows) == 1 else [row[0] for row in rows]
+        return sum(weight * values[i] for i, weight in weights(*axes[0]))
+    total = 0.0
+    for i, first in weights(*axes[0]):
+        for j, second in weights(*axes[1]):
+            total += first * second * rows[i][j]
+    return total
+
+
+def model_pins(library, block):
+    cells = [cell for cell in library.find("cell") if cell.args == [block]]
+    if len(cells) != 1:
+        raise ViewError(f"the model holds {len(cells)} cells named {block}")
+    cell = cells[0]
+    pins = {}
+    for group in cell.groups:
+        if group.kind == "pin":
+            pins[group.args[0]] = group
+        elif group.kind == "bus":
+            for member in group.find("pin"):
+                pins[member.args[0]] = member
+                member.attributes.setdefault("direction", group.attributes.get("direction"))
+    supplies = {group.args[0]: group.attributes.get("pg_type") for group in cell.find("pg_pin")}
+    return cell, pins, supplies
+
+
+def model_arcs(pin, templates, load):
+    """{(clock, arc, edge): ps} of one pin at an ideal clock edge, no input transition and the given load."""
+    arcs = {}
+
+    def add(key, table, point):
+        if key in arcs:
+            raise ViewError(f"pin {pin.args[0]} has two {key[1]} {key[2]} arcs to {key[0]}")
+        arcs[key] = table_value(table, templates, point)
+
+    timings = pin.find("timing")
+    for timing in timings:
+        clock = timing.attributes.get("related_pin")
+        kind = timing.attributes.get("timing_type")
+        if kind in ("setup_rising", "hold_rising"):
+            point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0}
+            for edge in ("rise", "fall"):
+                for table in timing.find(f"{edge}_constraint"):
+                    add((clock, kind.split("_")[0], edge), table, point)
+        elif kind == "rising_edge":
+            # the writer keeps the early times in a second group, marked by an sdf_cond
+            paired = [other for other in timings if other.attributes.get("related_pin") == clock
+                      and other.attributes.get("timing_type") == kind]
+            if len(paired) == 1:
+                sides = ["late", "early"]
+            elif len(paired) == 2 and sum("sdf_cond" in other.attributes for other in paired) == 1:
+                sides = ["early"] if "sdf_cond" in timing.attributes else ["late"]
+            else:
+                raise ViewError(f"pin {pin.args[0]} has {len(paired)} arcs from {clock} that the check can't pair")
+            point = {"input_net_transition": 0.0, "total_output_net_capacitance": load}
+            for edge in ("rise", "fall"):
+                for table in timing.find(f"cell_{edge}"):
+                    for side in sides:
+                        add((clock, side, edge), table, point)
+        elif kind in ("min_clock_tree_path", "max_clock_tree_path"):
+            side = "tree_early" if kind.startswith("min") else "tree_late"
+            for edge in ("rise", "fall"):
+                for table in timing.find(f"cell_{edge}"):
+                    add((pin.args[0], side, edge), table, {"input_net_transition": 0.0})
+        elif kind not in ("minimum_period", "min_pulse_width"):
+            raise ViewError(f"pin {pin.args[0]} has a {kind} arc, which the check does not read")
+    return arcs
+
+
+def corner_conditions(kit, corner):
+    match = re.search(rf"set kit\(conditions,{corner}\)\s+(\d+)P(\d+)V_(-?\d+)C", Path(kit).read_text())
+    if not match:
+        raise ViewError(f"{kit} gives no conditions for {corner}")
+    return float(f"{match.group(1)}.{match.group(2)}"), float(match.group(3))
+
+
+def sdc_settings(path):
+    """The output load and the cells' late and early derates of an SDC."""
+    text = Path(path).read_text()
+    load = re.search(r"^set_load ([\d.]+) \[all_outputs\]", text, re.M)
+    late = re.search(r"^set_timing_derate -late ([\d.]+) -cell_delay$", text, re.M)
+    early = re.search(r"^set_timing_derate -early ([\d.]+) -cell_delay$", text, re.M)
+    if not (load and late and early):
+        raise ViewError(f"{path} gives no output load or no cell derates")
+    if re.search(r"set_driving_cell", text):
+        raise ViewError(f"{path} still sets a driving cell")
+    return float(load.group(1)), float(late.group(1)), float(early.group(1))
+
+
+def check_model(path, timing_path, sdc_path, kit, corner, block, pins, faults):
+    library = read_liberty(path)
+    templates = {group.args[0]: group for group in library.find("lu_table_template")}
+    _, model, supplies = model_pins(library, block)
+
+    voltage, temperature = corner_conditions(kit, corner)
+    if abs(float(library.attributes.get("nom_voltage", "nan")) - voltage) > 1e-6 \
+            or abs(float(library.attributes.get("nom_temperature", "nan")) - temperature) > 1e-6:
+        faults.append(f"{path}: conditions {library.attributes.get('nom_voltage')} V "
+                      f"{library.attributes.get('nom_temperature')} C, not those of {corner}")
+    if library.complex.get("capacitive_load_unit") != [["1", "fF"]] or library.attributes.get("time_unit") != "1ps":
+        faults.append(f"{path}: units are not ps and fF")
+
+    # pins against the DEF
+    signals = {pin["name"]: pin["direction"].lower() for pin in pins if pin["use"] == "SIGNAL"}
+    for name in sorted(set(signals) | set(model)):
+        if name not in model:
+            faults.append(f"{path}: pin {name} is missing")
+        elif name not in signals:
+            faults.append(f"{path}: pin {name} is not a pin of the layout")
+        elif model[name].attributes.get("direction") != signals[name]:
+            faults.append(f"{path}: pin {name} is {model[name].attributes.get('direction')}, the layout's is {signals[name]}")
+    wanted = {pin["name"]: {"POWER": "primary_power", "GROUND": "primary_ground"}[pin["use"]]
+              for pin in pins if pin["use"] != "SIGNAL"}
+    if supplies != wanted:
+        faults.append(f"{path}: supply pins {supplies}, the layout's are {wanted}")
+
+    # arcs against the block's own timing
+    load, late, early = sdc_settings(sdc_path)
+    derate = {"late": late, "early": early, "tree_late": late, "tree_early": early, "setup": 1.0, "hold": 1.0}
+    own = {}
+    unarced = set()
+    with open(timing_path) as stream:
+        for row in csv.DictReader(stream):
+            if row["arc"] == "none":
+                unarced.add(row["port"])
+            else:
+                own[(row["port"], row["clock"], row["arc"], row["edge"])] = float(row["ps"])
+    if not own:
+        raise ViewError(f"{timing_path} holds no arcs")
+    compared = 0
+    worst = (0.0, None)
+    for name, pin in model.items():
+        if name not in signals:
+            continue
+        arcs = model_arcs(pin, templates, load)
+        if name in unarced and arcs:
+            faults.append(f"{path}: pin {name} has arcs, but no path of the layout starts or ends at it")
+        for (clock, arc, edge), value in arcs.items():
+            key = (name, clock, arc, edge)
+            if key not in own:
+                faults.append(f"{path}: {arc} {edge} of {name} to {clock} has no path in the layout")
+                continue
+            # The model's delays leave out the derates, since the top derates the block's instance like any cell.
+            # Its setup and hold times include them.
+            stated = value * derate[arc]
+            gap = stated - own.pop(key)
+            compared += 1
+            if abs(gap) > abs(worst[0]):
+                worst = (gap, key)
+            if abs(gap) > max(TOLERANCE_PS, TOLERANCE_SHARE * abs(stated)):
+                faults.append(f"{path}: {arc} {edge} of {name} to {clock} is {stated:.1f} ps, the layout's is "
+                              f"{stated - gap:.1f} ps")
+    for key in sorted(own):
+        faults.append(f"{path}: {key[2]} {key[3]} of {key[0]} to {key[1]} is missing")
+    print(f"Model {Path(path).name}: {len(model)} pins, {compared} arcs, widest gap {worst[0]:+.2f} ps"
+          + (f" ({worst[1][2]} {worst[1][3]} of {worst[1][0]})" if worst[1] else ""))
+
+
+# LEF
+
+LEF_SKIPPED = {"VERSION", "BUSBITCHARS", "DIVIDERCHAR", "FOREIGN", "SYMMETRY", "SITE"}
+
+
+def read_lef(path, block):
+    macro = {"size": None, "class": None, "origin": (0.0, 0.0), "pins": {}, "obstructions": []}
+    found = False
+    section = []
+    pin = None
+    layer = None
+    units = None
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.replace(";", " ; ").split()
+        if not words or words[0].startswith("#"):
+            continue
+        keyword = words[0]
+        where = f"{path}:{number}"
+        if keyword == "END":
+            if words[1:] == ["LIBRARY"] and not section:
+                continue
+            if not section:
+                raise ViewError(f"{where}: END without a section")
+            section.pop()
+            if section == ["MACRO"] and pin is not None and len(words) > 1 and words[1] == pin["name"]:
+                pin = None
+            continue
+        if keyword == "UNITS":
+            section.append("UNITS")
+        elif keyword == "DATABASE" and section == ["UNITS"]:
+            units = float(words[2])
+        elif keyword == "MACRO":
+            if words[1] != block or found:
+                raise ViewError(f"{where}: macro {words[1]}, one macro {block} expected")
+            found = True
+            section.append("MACRO")
+        elif keyword == "CLASS" and section == ["MACRO"]:
+            macro["class"] = words[1]
+        elif keyword == "ORIGIN" and section == ["MACRO"]:
+            macro["origin"] = (float(words[1]), float(words[2]))
+        elif keyword == "SIZE" and section == ["MACRO"]:
+            macro["size"] = (float(words[1]), float(words[3]))
+        elif keyword == "PIN" and section == ["MACRO"]:
+            pin = {"name": words[1], "direction": None, "use": "SIGNAL", "shapes": []}
+            macro["pins"][pin["name"]] = pin
+            section.append("PIN")
+        elif keyword == "DIRECTION" and section == ["MACRO", "PIN"]:
+            pin["direction"] = words[1]
+        elif keyword == "USE" and section == ["MACRO", "PIN"]:
+            pin["use"] = words[1]
+        elif keyword == "SHAPE" and section == ["MACRO", "PIN"]:
+            pass
+        elif keyword == "PORT" and section == ["MACRO", "PIN"]:
+            section.append("PORT")
+            layer = None
+        elif keyword == "OBS" and section == ["MACRO"]:
+            section.append("OBS")
+            layer = None
+        elif keyword == "LAYER" and section[-1:] in (["PORT"], ["OBS"]):
+            layer = words[1]
+        elif keyword == "RECT" and section[-1:] in (["PORT"], ["OBS"]) and layer:
+            rect = (layer, *[float(word) for word in words[1:5]])
+            if section[-1] == "PORT":
+                pin["shapes"].append(rect)
+            else:
+                macro["obstructions"].append(rect)
+            continue
+        elif keyword in LEF_SKIPPED:
+            continue
+        else:
+            raise ViewError(f"{where}: '{line.strip()}' is not read by the check")
+        if keyword in ("DIRECTION", "USE", "CLASS", "SIZE", "ORIGIN", "LAYER", "DATABASE") and words[-1] != ";":
+            raise ViewError(f"{where}: statement without ';'")
+    if not found or macro["size"] is None or section:
+        raise ViewError(f"{path}: no complete macro {block}")
+    if units is None:
+        raise ViewError(f"{path}: no units")
+    return macro
+
+
+def rounded(shape):
+    return (shape[0], *[round(value, 3) for value in shape[1:]])
+
+
+def overlaps(first, second):
+    return first[0] == second[0] and first[1] < second[3] and second[1] < first[3] \
+        and first[2] < second[4] and second[2] < first[4]
+
+
+def check_abstract(path, outline, pins, block, faults):
+    macro = read_lef(path, block)
+    xs = [x for x, _ in outline]
+    ys = [y for _, y in outline]
+    width, height = max(xs) - min(xs), max(ys) - min(ys)
+    if macro["class"] != "BLOCK":
+        faults.append(f"{path}: class {macro['class']}, not BLOCK")
+    if macro["origin"] != (0.0, 0.0) or min(xs) != 0 or min(ys) != 0:
+        faults.append(f"{path}: origin {macro['origin']} and die corner ({min(xs)}, {min(ys)}) differ from (0, 0)")
+    if abs(macro["size"][0] - width) > 0.0005 or abs(macro["size"][1] - height) > 0.0005:
+        faults.append(f"{path}: size {macro['size'][0]} x {macro['size'][1]}, the die is {width} x {height}")
+    layout = {pin["name"]: pin for pin in pins}
+    for name in sorted(set(layout) | set(macro["pins"])):
+        if name not in macro["pins"]:
+            faults.append(f"{path}: pin {name} is missing")
+            continue
+        if name not in layout:
+            faults.append(f"{path}: pin {name} is not a pin of the layout")
+            continue
+        mine, theirs = macro["pins"][name], layout[name]
+        if (mine["direction"], mine["use"]) != (theirs["direction"], theirs["use"]):
+            faults.append(f"{path}: pin {name} is {mine['direction']} {mine['use']}, the layout's is "
+                          f"{theirs['direction']} {theirs['use']}")
+        if sorted(map(rounded, mine["shapes"])) != sorted(map(rounded, theirs["shapes"])):
+            faults.append(f"{path}: pin {name} has shapes {sorted(map(rounded, mine['shapes']))[:3]}, the layout's are "
+                          f"{sorted(map(rounded, theirs['shapes']))[:3]}")
+    for shape in macro["obstructions"]:
+        if shape[1] < -0.0005 or shape[2] < -0.0005 or shape[3] > width + 0.0005 or shape[4] > height + 0.0005:
+            faults.append(f"{path}: obstruction {shape} leaves the block")
+    # the writer merges the pins' own shapes into the obstructions of their layer
+    covered = sum(1 for pin in macro["pins"].values() if pin["use"] == "SIGNAL"
+                  and any(overlaps(shape, cover) for shape in pin["shapes"] for cover in macro["obstructions"]))
+    layers = sorted({shape[0] for pin in macro["pins"].values() for shape in pin["shapes"]})
+    print(f"Abstract {Path(path).name}: {width:.3f} x {height:.3f} um, {len(macro['pins'])} pins on {' '.join(layers)}, "
+          f"{len(macro['obstructions'])} obstructions, {covered} signal pins inside an obstruction of their layer")
+
+
+# netlist
+
+def check_netlist(path, pins, block, faults):
+    ports = {}
+    text = Path(path).read_text()
+    header = re.search(rf"^module {re.escape(block)} \((.*?)\);\n", text, re.S | re.M)
+    if not header:
+        raise ViewError(f"{path}: no module {block}")
+    listed = {name.strip() for name in header.group(1).split(",")}
+    for line in text[header.end():].splitlines():
+        declaration = re.match(r"\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+);$", line)
+        if declaration:
+            direction, high, low, name = declaration.groups()
+            if high:
+                for bit in range(min(int(low), int(high)), max(int(low), int(high)) + 1):
+                    ports[f"{name}[{bit}]"] = direction
+            else:
+                ports[name] = direction
+        elif line.strip() and not re.match(r"\s*wire\b", line):
+            break
+    if {re.sub(r"\[\d+\]$", "", name) for name in ports} != listed:
+        faults.append(f"{path}: the port list and the declarations of {block} differ")
+    signals = {pin["name"]: pin["direction"].lower() for pin in pins if pin["use"] == "SIGNAL"}
+    if ports != signals:
+        differ = sorted(set(ports.items()) ^ set(signals.items()))
+        faults.append(f"{path}: ports differ from the layout's pins, such as {differ[:4]}")
+    print(f"Netlist {Path(path).name}: {len(ports)} ports")
+
+
+def check_layout(path, outline, block, technology, faults):
+    import klayout.db as db
+
+    boundary = re.search(r"'DIEAREA : (\d+)/(\d+)'", Path(technology).read_text())
+    if not boundary:
+        raise ViewError(f"{technology} names no die-area layer")
+    layout = db.Layout()
+    layout.read(str(path))
+    tops = [cell.name for cell in layout.top_cells()]
+    if tops != [block]:
+        faults.append(f"{path}: top cells {tops}, not {block}")
+        return
+    top = layout.top_cell()
+    xs = [x for x, _ in outline]
+    ys = [y for _, y in outline]
+    box = top.dbbox()
+    if max(abs(box.left - min(xs)), abs(box.bottom - min(ys)), abs(box.right - max(xs)), abs(box.top - max(ys))) > 0.0005:
+        faults.append(f"{path}: extent {box}, the die is ({min(xs)},{min(ys)};{max(xs)},{max(ys)})")
+
+    # nothing but the die-area rectangle enters the notch
+    scale = 1 / layout.dbu
+    die = db.Region(db.Box(round(min(xs) * scale), round(min(ys) * scale), round(max(xs) * scale), round(max(ys) * scale)))
+    notch = die - db.Region(db.Polygon([db.Point(round(x * scale), round(y * scale)) for x, y in outline]))
+    intruders = 0
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if (info.layer, info.datatype) == (int(boundary.group(1)), int(boundary.group(2))):
+            continue
+        if not notch.is_empty():
+            intruders += (db.Region(top.begin_shapes_rec_overlapping(index, notch.bbox())) & notch).count()
+    if intruders:
+        faults.append(f"{path}: {intruders} shapes lie in the notch")
+    print(f"Layout {Path(path).name}: top cell {block}, {box.width():.3f} x {box.height():.3f} um, {intruders} shapes "
+          f"in the notch of {notch.bbox().width() / scale:.3f} x {notch.bbox().height() / scale:.3f} um")
+
+
+def check_constraints(path, faults):
+    text = Path(path).read_text()
+    if re.search(r"^\s*source\b", text, re.M):
+        faults.append(f"{path}: sources another file")
+    clocks = re.findall(r"^create_clock .*-name (\S+)", text, re.M)
+    if sorted(clocks) != ["cfg_clk", "core_clk"]:
+        faults.append(f"{path}: clocks {clocks}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--views", required=True, help="folder of the views")
+    parser.add_argument("--def", dest="def_file", required=True, help="final DEF of the database")
+    parser.add_argument("--kit", required=True, help="kit settings, for the corners' conditions")
+    parser.add_argument("--technology", required=True, help="layout technology, for the die-area layer")
+    parser.add_argument("--block", required=True)
+    parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--modes", nargs="+", required=True)
+    args = parser.parse_args()
+    views = Path(args.views)
+    faults = []
+    try:
+        outline, pins = read_def(args.def_file)
+        check_abstract(views / f"{args.block}.lef", outline, pins, args.block, faults)
+        check_netlist(views / f"{args.block}.v", pins, args.block, faults)
+        check_layout(views / f"{args.block}.gds", outline, args.block, args.technology, faults)
+        for mode in args.modes:
+            check_constraints(views / f"{args.block}_{mode}.sdc", faults)
+            for corner in args.corners:
+                check_model(views / f"{args.block}_{mode}_{corner}.lib", views / "check" / f"timing_{mode}_{corner}.csv",
+                            views / "model" / f"{args.block}_{mode}.sdc", args.kit, corner, args.block, pins, faults)
+    except (DefError, ViewError, OSError, KeyError, IndexError, ValueError) as error:
+        print(f"VIEWS CHECK FAILED: {error}")
+        return 1
+    if faults:
+        print(f"VIEWS CHECK FAILED: {len(faults)} faults")
+        print("\n".join(faults[:40]))
+        return 1
+    print(f"VIEWS CHECK PASSED ({views})")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
