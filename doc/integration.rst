@@ -22,6 +22,32 @@ The block routes its signals on M1 to M7. M8 and M9 carry only its power. The po
 pins. The chip's side of each port, its wires across the die to the TLB units included, must fit within the port
 delays of the specification, which for the TLB channels are 590 ps in and 530 ps out of the 1,176 ps cycle.
 
+Supply and IR drop
+------------------
+
+The block's supply pins are its M9 straps, 2 um wide on a 6 um pitch with VDD and VSS alternating, across the
+whole L-shape. The block is signed off for static drop from those pins: fed over every M9 strap, the final
+layout drops 1.03% on VDD and 2.29% on VSS at the typical corner (run 17), against 3% per rail. The chip's drop from its
+bumps to the M9 straps adds to this, and the chip must keep the sum within its own budget.
+
+The figures below estimate the whole drop, the block's and the chip's together, for an assumed bump plan: a
+square array of 16 um bumps at a 40 um pitch, centred on the die, with VDD and VSS alternating in a
+checkerboard and each bump feeding every M9 strap of its net under its pad. They rest on that assumption and on
+the macros' estimated powers, and the analysis must be repeated with the chip's real bump plan. The points are
+written by ``scripts/power_sources.py`` in either phase of the checkerboard.
+
+====================================== ============ ============ ===================================================
+Feed                                   VDD          VSS          worst point
+====================================== ============ ============ ===================================================
+M9 supply pins (sign-off, run 17)      1.03%        2.29%        level-1 macros on the east edge
+40 um array, phase 0 (run 15)          3.37%        4.95%        south-east level-1 data macro, for VSS
+40 um array, phase 1 (run 17)          3.79%        3.44%        south-east level-1 tag macro, for VDD
+====================================== ============ ============ ===================================================
+
+In both phases the level-1 macros on the east edge are the worst points, because the east stack is the part of
+the block farthest from the bumps of one rail or the other. A bump plan that places a bump of each rail over the
+east stack, or a finer pitch there, keeps the whole drop near the block's own.
+
 Clocks and resets
 -----------------
 
