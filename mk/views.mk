@@ -2,8 +2,8 @@
 VIEWS := build/views
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func scan
-ECO_DB ?= build/$(BLOCK)_eco
-ECO_KIT_TCL ?= build/kit_revised/kit.tcl
+ECO_DB ?= $(ECO_BUILD)
+ECO_KIT_TCL ?= $(KIT_REVISED)/kit.tcl
 VIEW_SCRIPTS := scripts/write_views.tcl scripts/pin_order.py flow/lib/common.tcl flow/$(BLOCK)/setup.tcl \
   flow/$(BLOCK)/revision.tcl constraints/$(BLOCK)_func.sdc constraints/$(BLOCK)_scan.sdc
 
