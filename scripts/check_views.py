@@ -9,7 +9,7 @@ import re
 import sys
 from pathlib import Path
 
-from pin_order import DefError, read_def
+from pin_order import DefError, edges, read_def
 
 # model against the block's own timing, in ps
 TOLERANCE_PS = 2.0
@@ -398,6 +398,14 @@ def overlaps(first, second):
         and first[2] < second[4] and second[2] < first[4]
 
 
+def side_gap(shape, side):
+    """Distance from a shape to one side of the outline, zero where they touch."""
+    _, (x0, y0), (x1, y1) = side
+    dx = max(x0 - shape[3], shape[1] - x1, 0.0)
+    dy = max(y0 - shape[4], shape[2] - y1, 0.0)
+    return max(dx, dy)
+
+
 def check_abstract(path, outline, pins, block, faults):
     macro = read_lef(path, block)
     xs = [x for x, _ in outline]
@@ -430,9 +438,17 @@ def check_abstract(path, outline, pins, block, faults):
     # the writer merges the pins' own shapes into the obstructions of their layer
     covered = sum(1 for pin in macro["pins"].values() if pin["use"] == "SIGNAL"
                   and any(overlaps(shape, cover) for shape in pin["shapes"] for cover in macro["obstructions"]))
+    sides = edges(outline)
+    inset = {}
+    for pin in macro["pins"].values():
+        if pin["use"] == "SIGNAL":
+            inset[pin["name"]] = min(side_gap(shape, side) for shape in pin["shapes"] for side in sides)
+    deepest = max(inset, key=inset.get)
     layers = sorted({shape[0] for pin in macro["pins"].values() for shape in pin["shapes"]})
     print(f"Abstract {Path(path).name}: {width:.3f} x {height:.3f} um, {len(macro['pins'])} pins on {' '.join(layers)}, "
-          f"{len(macro['obstructions'])} obstructions, {covered} signal pins inside an obstruction of their layer")
+          f"{len(macro['obstructions'])} obstructions, {covered} signal pins inside an obstruction of their layer, "
+          f"{sum(1 for gap in inset.values() if gap > 0.0005)} short of the outline by up to {inset[deepest]:.3f} um "
+          f"({deepest})")
 
 
 # netlist
