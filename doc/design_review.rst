@@ -275,3 +275,62 @@ are 47.8 walks per round trip against 47.5 and six edges from miss to read.
        cancelled, as keys in those stages are marked, so the old pointer is never written. The specification
        now says so.
      - Not covered by a directed case.
+
+Review of the build after the first full pass
+---------------------------------------------
+
+The build as it stood after the first full pass was reviewed once more, from the requirements, the
+specification, the sign-off configuration and the run records. Five faults were shown, L1 to L5. None of them
+asks for a change to the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 12 30 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The drop analysis fed the block from a bump array that the project assumed, lately a 40 um checkerboard
+       centred on the die. On the grid of run 15 the figure moved from 2.8% to 3.4% on VDD and from 3.5% to
+       4.9% on VSS as the array's pitch and position changed, and the worst point, the south-east level-1 data
+       macro, lay over 50 um from a VSS bump only because of where the checkerboard fell. A figure that rests
+       on an invented bump map can neither pass the block nor fail it.
+     - high, sign-off figure without a basis
+     - The drop is signed off at the block's boundary, as the timing is at the port budgets. The sign-off
+       feeds each rail over the block's M9 supply pins, and the chip's drop from its bumps to those pins is
+       the chip's share. The dense M8 and M9 grid of run 15 is kept, and the bump-fed figures move to the
+       integration notes as an estimate for the chip.
+     - Run 17 (fed from the pins) beside the estimates of runs 15 and 17, and the whole run 18.
+   * - L2
+     - The specification said that the drop analysis takes 55 mW for the 19 macros. The sign-off adds each
+       macro's specified power to the power of the macro's own Liberty view, about 108 mW of macro power in
+       runs 14 and 15.
+     - low, wrong text
+     - The specification now gives the sum and says that the analysis is pessimistic by the Liberty part,
+       which is kept.
+     - Power figures of run 18.
+   * - L3
+     - No whole sign-off had been made on the layout with the dense grid. The recorded figures and the README
+       still came from run 14, on the old grid and an older testbench.
+     - medium, figures of another layout
+     - A whole ``make signoff`` from a clean checkout, recorded in runs/signoff.csv, and the README's table
+       from that run.
+     - Run 18.
+   * - L4
+     - The README's picture showed the routed signal wires over the whole die, so the macros, the notch and
+       the placement could not be seen.
+     - low, documentation
+     - ``make picture`` draws the final database with the macros, the placed logic and the M8 straps of the
+       upper grid, without signal wires, fill or supply pins.
+     - ``make picture`` on the final database of run 18.
+   * - L5
+     - The continuous integration took about 36 minutes against an aim of 20. The function checks ran beside
+       the flow without fixed cores, and the four checks of the placed netlist ran one after another.
+     - low, turnaround
+     - The function checks hold seven cores for the whole run, the flow holds the other eight, and the checks
+       of the placed netlist run side by side on those eight, each at a fixed thread count. Each step prints
+       its time.
+     - The continuous integration's own log.

@@ -16,3 +16,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 15,8c455d4,final,67.8,0.0,13.4,0,0,15231
 16,3d351ea,final,88.3,0.0,8.8,0,0,13655
 17,5dee261,final,88.3,0.0,8.8,0,,13655
+18,efaadcc,signoff,96.4,0.0,12.2,0,0,13655

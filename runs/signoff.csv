@@ -4,17 +4,17 @@ hoopoe_ptw,bench_misses_per_cycle,1
 hoopoe_ptw,bench_translations_per_cycle,2
 hoopoe_ptw,bench_walk_table_depth,50
 hoopoe_ptw,bench_walks_per_round_trip,47.76
-hoopoe_ptw,cell_area_um2,9213.13
+hoopoe_ptw,cell_area_um2,9231.12
 hoopoe_ptw,core_area_um2,25262.9
 hoopoe_ptw,die_area_um2,26957.8
 hoopoe_ptw,excepted_endpoints,376
 hoopoe_ptw,exceptions,21
-hoopoe_ptw,hold_slack_ns,0.010441
+hoopoe_ptw,hold_slack_ns,0.012167
 hoopoe_ptw,max_delays_ns,11.1765
 hoopoe_ptw,period_ns,1.17647
-hoopoe_ptw,power_mw,118.54
-hoopoe_ptw,setup_slack_ns,0.06056
+hoopoe_ptw,power_mw,118.638
+hoopoe_ptw,setup_slack_ns,0.096414
 hoopoe_ptw,synth_cells,44036
 hoopoe_ptw,timed_endpoints,55860
 hoopoe_ptw,walks_per_depth,0.9552
-hoopoe_ptw,wire_length_um,453311
+hoopoe_ptw,wire_length_um,453967
