@@ -1,41 +1,54 @@
 #!/bin/sh
-# runs every check of the continuous integration, the sign-off's function checks beside the flow
+# Runs every check of the continuous integration on 15 cores. The sign-off's function checks hold cores
+# 8 to 14 for the whole run. The flow to global placement holds cores 0 to 7, and the four checks of its
+# placed netlist then share those cores. Each step prints its time, so the slowest can be found.
 mkdir -p build/ci
-passed=0
-failed=0
+results=build/ci/results
+: > $results
 
 step() {
   name=$1
   shift
+  start=$(date +%s)
   if "$@" > build/ci/$name.log 2>&1; then
-    passed=$((passed + 1))
-    echo "pass  $name"
+    verdict=pass
   else
-    failed=$((failed + 1))
-    echo "FAIL  $name"
+    verdict=FAIL
   fi
-  tail -n 4 build/ci/$name.log | sed 's/^/      /'
+  echo "$verdict $name $(($(date +%s) - start))" >> $results
 }
 
-make function > build/ci/function.log 2>&1 &
+# kit first, since every make call reads it
+make kit > build/ci/kit.log 2>&1
+
+# function checks and the quick RTL checks
+step function make function CPUS=8-14 SIGNOFF_JOBS=6 &
 function_job=$!
+(step test make test; step xcheck make xcheck CPUS=14) &
+rtl_job=$!
 
-step test make test
-step xcheck make xcheck
-step place make place
-step check-floorplan make check-floorplan
-step equiv make equiv
-step scan-sim make scan-sim
-step early make early
+# flow to global placement, then its checks side by side
+step place make place CPUS=0-7 THREADS=8
+step equiv make equiv CPUS=0-3 THREADS=4 &
+equiv_job=$!
+step scan-sim make scan-sim CPUS=4-5 SIM_CHECK_THREADS=2 &
+scan_job=$!
+(step early make early CPUS=6-7; step check-floorplan make check-floorplan) &
+early_job=$!
+wait $equiv_job $scan_job $early_job $rtl_job $function_job
 
-if wait $function_job; then
-  passed=$((passed + 1))
-  echo "pass  function"
-else
-  failed=$((failed + 1))
-  echo "FAIL  function"
-fi
+for name in test xcheck place equiv scan-sim early check-floorplan function; do
+  if ! grep -q " $name " $results; then
+    echo "FAIL $name 0" >> $results
+  fi
+done
+while read -r verdict name seconds; do
+  printf '%-5s %-16s %5d s\n' "$verdict" "$name" "$seconds"
+  tail -n 4 build/ci/$name.log | sed 's/^/      /'
+done < $results
 grep -E '^(PASS|FAIL|OPEN) |^SIGNOFF' build/ci/function.log | sed 's/^/      /'
 
+passed=$(grep -c '^pass ' $results)
+failed=$(grep -c '^FAIL ' $results)
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
