@@ -94,7 +94,7 @@ placed netlist with the RTL, the scan shift through every chain, and the early s
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command above, about 35 minutes on 12 cores |
+| `make ci` | the test command above, about 12 minutes on 15 cores; the function checks (mutants most of all) take the longest |
 | `make` | every stage through placement from the committed files, each saving its database under `build/hoopoe_ptw/` |
 | `make final gds` | clock trees, routing, the final database, netlist and SPEF, and the GDS |
 | `make signoff` | rebuilds the block from a clean checkout to GDS, runs the whole sign-off and the project's own checks |
