@@ -123,24 +123,43 @@ check-floorplan: $(BUILD)/placed.odb
 early: $(BUILD)/placed.odb
 	$(PIN) signoff run signoff/$(BLOCK).toml --early $(BUILD)/placed.def
 
-# The whole sign-off, from a clean build to GDS, then the project's own checks on the final layout and
-# netlist. Every check runs, and any failure fails the target. The run's figures are written to
-# runs/signoff.csv, to be committed with the run's record.
+# The whole sign-off of both levels from a clean build: the frozen block to GDS, the kit-update ECO on its
+# routed database, both sign-offs side by side on cores of their own, then the project's own checks on each
+# level and the hand-off views of both. Every check runs, and any failure fails the target. Both runs write
+# their figures to runs/signoff.csv, to be committed with the runs' records. A release then runs each level
+# with --release, which compares the figures with that record.
+SIGNOFF_FLAGS ?= --record
+FROZEN_CPUS ?= 0-6
+ECO_CPUS ?= 7-13
 signoff:
 	$(MAKE) clean
-	$(MAKE) gds
+	$(MAKE) gds eco
+	mkdir -p build/signoff
 	status=0; \
-	$(PIN) signoff run signoff/$(BLOCK).toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	taskset -c $(FROZEN_CPUS) signoff run signoff/$(BLOCK).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	  > build/signoff/$(BLOCK).log 2>&1 & frozen=$$!; \
+	taskset -c $(ECO_CPUS) signoff run signoff/$(BLOCK)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	  > build/signoff/$(BLOCK)_eco.log 2>&1 & eco=$$!; \
+	wait $$frozen || status=1; \
+	wait $$eco || status=1; \
+	grep -v "^ *note:" build/signoff/$(BLOCK).log build/signoff/$(BLOCK)_eco.log; \
 	for check in check-floorplan clock-report capacitance-margin xcheck-netlist scan-sim; do \
 	  $(MAKE) $$check NETLIST=$(BUILD)/final.v || status=1; \
 	done; \
+	for check in check-kit-revision eco-count; do \
+	  $(MAKE) $$check || status=1; \
+	done; \
+	for check in xcheck-netlist scan-sim; do \
+	  $(MAKE) $$check NETLIST=$(ECO_BUILD)/final.v || status=1; \
+	done; \
+	$(MAKE) check-views check-eco-views || status=1; \
 	exit $$status
 
 model:
 	$(MAKE) -C model
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(VIEWS)
 
 # verification and continuous integration
 SIGNOFF_JOBS ?= 4
