@@ -31,7 +31,7 @@ for mode in $(VIEW_MODES); do \
 done
 cp $(2)/final.gds $(VIEWS)/$(1)/$(BLOCK).gds
 python3 scripts/pin_order.py --def $(2)/final.def --out $(VIEWS)/$(1)/$(BLOCK)_pins.csv
-{ echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- || echo ' with uncommitted changes')"; \
+{ echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- $(VIEW_SCRIPTS) mk/views.mk || echo ' with changes to the view scripts')"; \
   echo "database $(2)"; sha256sum $(2)/final.odb $(2)/final.def $(2)/final.gds; \
   echo "kit $(3)"; sha256sum $(3); \
   echo "views"; cd $(VIEWS)/$(1) && sha256sum $(BLOCK).gds $(BLOCK).lef $(BLOCK).v $(BLOCK)_pins.csv *.lib *.spef \
