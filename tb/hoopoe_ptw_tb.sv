@@ -338,6 +338,8 @@ module hoopoe_ptw_tb;
   bit out_of_order = 1'b0;
   bit exact_latency = 1'b0;
   int arready_percent = 100;
+  bit arready_late = 1'b0;
+  logic arready_next = 1'b0;
   int outstanding = 0;
   int peak_outstanding = 0;
   longint ar_count = 0;
@@ -360,6 +362,7 @@ module hoopoe_ptw_tb;
       ar_waiting = 1'b0;
       axi_rvalid <= 1'b0;
       axi_arready <= 1'b0;
+      arready_next = 1'b0;
       if (core_reset_edges >= 1 && (axi_arvalid !== 1'b0 || axi_rready !== 1'b0))
         fail("axi_arvalid or axi_rready is not low in core reset");
     end else if (core_reset_seen) begin
@@ -398,7 +401,9 @@ module hoopoe_ptw_tb;
       ar_waiting = axi_arvalid === 1'b1 && !axi_arready;
       ar_waiting_id = axi_arid;
       ar_waiting_address = axi_araddr;
-      axi_arready <= $urandom_range(99) < arready_percent;
+      arready_next = $urandom_range(99) < arready_percent;
+      if (!arready_late)
+        axi_arready <= arready_next;
 
       // read data channel, one beat a read
       if (beat_valid && axi_rready === 1'b1) begin
@@ -444,6 +449,14 @@ module hoopoe_ptw_tb;
       end
     end
   end
+
+  // late ARREADY, changed after the falling edge because the pin's value may reach the logic behind it at any
+  // time before the next rising edge
+  always @(posedge core_clk)
+    if (arready_late) begin
+      #(period_ns * 0.8);
+      axi_arready = arready_next;
+    end
 
   // block outputs around core reset
   always @(posedge core_clk) begin
@@ -1601,6 +1614,7 @@ module hoopoe_ptw_tb;
     longint start;
     full_response_queues();
     build_worlds(3);
+    arready_late = 1'b1;
     latency_min = 10;
     latency_max = 150;
     out_of_order = 1'b1;
