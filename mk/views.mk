@@ -4,14 +4,15 @@ VIEW_CORNERS := SS TT FF
 VIEW_MODES := func scan
 ECO_DB ?= $(ECO_BUILD)
 ECO_KIT_TCL ?= $(KIT_REVISED)/kit.tcl
-VIEW_SCRIPTS := scripts/write_views.tcl scripts/pin_order.py flow/lib/common.tcl flow/$(BLOCK)/setup.tcl \
-  flow/$(BLOCK)/revision.tcl constraints/$(BLOCK)_func.sdc constraints/$(BLOCK)_scan.sdc
+VIEW_SCRIPTS := scripts/write_views.tcl scripts/shape_abstract.py scripts/pin_order.py flow/lib/common.tcl \
+  flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/revision.tcl constraints/$(BLOCK)_func.sdc constraints/$(BLOCK)_scan.sdc
 
 .PHONY: views eco-views check-views check-eco-views
 
 # Views of one level: $(1) the level, $(2) its database's folder, $(3) its kit. Each timing model is written in
 # a session of its own corner and mode, since with several corners loaded every model gets the slow corner's
-# clock to output.
+# clock to output. The abstract as written obstructs the notch and takes each pin into the obstruction of its
+# layer, so it is rewritten on the L-shaped die with a clearing at every pin, and the written one is kept in logs.
 define write_views
 rm -rf $(VIEWS)/$(1)
 mkdir -p $(VIEWS)/$(1)/model $(VIEWS)/$(1)/logs
@@ -29,6 +30,9 @@ for mode in $(VIEW_MODES); do \
   BUILD=$(VIEWS)/$(1) DATABASE=$(2) KIT_TCL=$(3) CORNER=SS MODE=$$mode VIEW=abstract \
     $(PLACE_AND_ROUTE) scripts/write_views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 done
+mv $(VIEWS)/$(1)/$(BLOCK).lef $(VIEWS)/$(1)/logs/$(BLOCK)_unshaped.lef
+python3 scripts/shape_abstract.py --lef $(VIEWS)/$(1)/logs/$(BLOCK)_unshaped.lef --def $(2)/final.def --kit $(3) \
+  --out $(VIEWS)/$(1)/$(BLOCK).lef
 cp $(2)/final.gds $(VIEWS)/$(1)/$(BLOCK).gds
 python3 scripts/pin_order.py --def $(2)/final.def --out $(VIEWS)/$(1)/$(BLOCK)_pins.csv
 { echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- $(VIEW_SCRIPTS) mk/views.mk || echo ' with changes to the view scripts')"; \
