@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Checks the hand-off views against the database that they come from: the abstract's pins, layers and size
-and the netlist's ports against the final DEF, and the timing models' pins and arcs against the block's own
-timing at the same corner and mode."""
+and the netlist's ports against the final DEF, the abstract's obstructions against the L-shaped die and its pins,
+and the timing models' pins and arcs against the block's own timing at the same corner and mode."""
 
 import argparse
 import csv
@@ -10,6 +10,7 @@ import sys
 from pathlib import Path
 
 from pin_order import DefError, edges, read_def
+from shape_abstract import AbstractError, spacing_margins, tech_lef
 
 # model against the block's own timing, in ps
 TOLERANCE_PS = 2.0
@@ -393,11 +394,6 @@ def rounded(shape):
     return (shape[0], *[round(value, 3) for value in shape[1:]])
 
 
-def overlaps(first, second):
-    return first[0] == second[0] and first[1] < second[3] and second[1] < first[3] \
-        and first[2] < second[4] and second[2] < first[4]
-
-
 def side_gap(shape, side):
     """Distance from a shape to one side of the outline, zero where they touch."""
     _, (x0, y0), (x1, y1) = side
@@ -406,7 +402,7 @@ def side_gap(shape, side):
     return max(dx, dy)
 
 
-def check_abstract(path, outline, pins, block, faults):
+def check_abstract(path, outline, pins, block, margins, faults):
     macro = read_lef(path, block)
     xs = [x for x, _ in outline]
     ys = [y for _, y in outline]
@@ -435,9 +431,6 @@ def check_abstract(path, outline, pins, block, faults):
     for shape in macro["obstructions"]:
         if shape[1] < -0.0005 or shape[2] < -0.0005 or shape[3] > width + 0.0005 or shape[4] > height + 0.0005:
             faults.append(f"{path}: obstruction {shape} leaves the block")
-    # the writer merges the pins' own shapes into the obstructions of their layer
-    covered = sum(1 for pin in macro["pins"].values() if pin["use"] == "SIGNAL"
-                  and any(overlaps(shape, cover) for shape in pin["shapes"] for cover in macro["obstructions"]))
     sides = edges(outline)
     inset = {}
     for pin in macro["pins"].values():
@@ -446,9 +439,130 @@ def check_abstract(path, outline, pins, block, faults):
     deepest = max(inset, key=inset.get)
     layers = sorted({shape[0] for pin in macro["pins"].values() for shape in pin["shapes"]})
     print(f"Abstract {Path(path).name}: {width:.3f} x {height:.3f} um, {len(macro['pins'])} pins on {' '.join(layers)}, "
-          f"{len(macro['obstructions'])} obstructions, {covered} signal pins inside an obstruction of their layer, "
           f"{sum(1 for gap in inset.values() if gap > 0.0005)} short of the outline by up to {inset[deepest]:.3f} um "
           f"({deepest})")
+    check_obstructions(path, macro, outline, margins, faults)
+
+
+def nm(value):
+    return int(round(value * 1000))
+
+
+def merged(spans):
+    joined = []
+    for low, high in sorted(spans):
+        if joined and low <= joined[-1][1]:
+            joined[-1] = (joined[-1][0], max(joined[-1][1], high))
+        else:
+            joined.append((low, high))
+    return joined
+
+
+def uncovered_area(targets, covers):
+    """Area of the union of the target boxes that the cover boxes leave open, boxes as (x0, y0, x1, y1) in nm."""
+    targets, covers = sorted(targets), sorted(covers)
+    xs = sorted({x for box in targets + covers for x in (box[0], box[2])})
+    open_area = 0
+    active_targets, active_covers = [], []
+    next_target = next_cover = 0
+    for start, end in zip(xs, xs[1:]):
+        while next_target < len(targets) and targets[next_target][0] <= start:
+            active_targets.append(targets[next_target])
+            next_target += 1
+        while next_cover < len(covers) and covers[next_cover][0] <= start:
+            active_covers.append(covers[next_cover])
+            next_cover += 1
+        active_targets = [box for box in active_targets if box[2] > start]
+        active_covers = [box for box in active_covers if box[2] > start]
+        if not active_targets:
+            continue
+        covered = merged([(box[1], box[3]) for box in active_covers])
+        for low, high in merged([(box[1], box[3]) for box in active_targets]):
+            length = high - low
+            for cover_low, cover_high in covered:
+                length -= max(0, min(high, cover_high) - max(low, cover_low))
+            open_area += length * (end - start)
+    return open_area
+
+
+def die_boxes(outline):
+    """The die as boxes in nm, one per span between the outline's corners in x."""
+    points = [(nm(x), nm(y)) for x, y in outline]
+    xs = sorted({x for x, _ in points})
+    boxes = []
+    for start, end in zip(xs, xs[1:]):
+        middle = (start + end) / 2
+        crossings = sorted(y0 for (x0, y0), (x1, y1) in zip(points, points[1:] + points[:1])
+                           if y0 == y1 and min(x0, x1) < middle < max(x0, x1))
+        boxes += [(start, low, end, high) for low, high in zip(crossings[0::2], crossings[1::2])]
+    return boxes
+
+
+def keep_clear(shape, margin, sides):
+    """The box that no obstruction may enter around a signal pin: the pin grown by its layer's margin and carried
+    out to the nearest side of the die."""
+    _, (side_x0, side_y0), (side_x1, side_y1) = min(sides, key=lambda side: side_gap(shape, side))
+    x0, y0, x1, y1 = shape[1] - margin, shape[2] - margin, shape[3] + margin, shape[4] + margin
+    if side_x0 == side_x1:
+        x0, x1 = min(x0, side_x0), max(x1, side_x0)
+    else:
+        y0, y1 = min(y0, side_y0), max(y1, side_y0)
+    return nm(x0), nm(y0), nm(x1), nm(y1)
+
+
+def check_obstructions(path, macro, outline, margins, faults):
+    """Nothing is obstructed in the notch, no obstruction comes within a layer's widest spacing of a signal pin or
+    of the path from it to the nearest side of the die, no obstruction overlaps a supply pin, and the obstructions,
+    the pins and those clearings cover the die on every routing layer up to the highest pin."""
+    die = die_boxes(outline)
+    sides = edges(outline)
+    obstructions = {}
+    for layer, *box in macro["obstructions"]:
+        obstructions.setdefault(layer, []).append(tuple(nm(value) for value in box))
+    routing = list(margins)
+    pin_layers = {shape[0] for pin in macro["pins"].values() for shape in pin["shapes"]}
+    unknown = pin_layers - set(routing)
+    if unknown:
+        raise ViewError(f"{path}: pins on {sorted(unknown)}, which are not routing layers")
+    required = routing[:max(routing.index(layer) for layer in pin_layers) + 1]
+
+    clearings = {}
+    blocked = 0
+    for pin in macro["pins"].values():
+        for shape in pin["shapes"]:
+            layer = shape[0]
+            if pin["use"] == "SIGNAL":
+                zone = keep_clear(shape, margins[layer], sides)
+            else:
+                zone = tuple(nm(value) for value in shape[1:])
+            clearings.setdefault(layer, []).append(zone)
+            hits = [box for box in obstructions.get(layer, [])
+                    if box[0] < zone[2] and zone[0] < box[2] and box[1] < zone[3] and zone[1] < box[3]]
+            if hits:
+                blocked += 1
+                faults.append(f"{path}: {len(hits)} obstructions on {layer} within the clearing of pin {pin['name']}, "
+                              f"such as {[value / 1000 for value in hits[0]]}")
+
+    in_notch = {}
+    open_die = {}
+    for layer in sorted(set(obstructions) | set(required), key=lambda name: (name not in routing, name)):
+        outside = uncovered_area(obstructions.get(layer, []), die)
+        if outside:
+            in_notch[layer] = outside / 1e6
+            faults.append(f"{path}: obstructions on {layer} cover {outside / 1e6:.3f} um2 off the die, in the notch")
+        if layer in required:
+            left = uncovered_area(die, obstructions.get(layer, []) + clearings.get(layer, []))
+            if left:
+                open_die[layer] = left / 1e6
+                faults.append(f"{path}: {left / 1e6:.3f} um2 of the die on {layer} is neither obstructed nor a pin "
+                              f"or its clearing")
+    counts = ", ".join(f"{layer} {len(obstructions.get(layer, []))}" for layer in
+                       sorted(obstructions, key=lambda name: (name not in routing, routing.index(name)
+                                                               if name in routing else 0, name)))
+    shapes = sum(len(pin["shapes"]) for pin in macro["pins"].values())
+    print(f"Obstructions {Path(path).name}: {counts}. {len(in_notch)} layers obstructed in the notch, {blocked} of "
+          f"{shapes} pin shapes with an obstruction in their clearing, {len(open_die)} of the {len(required)} layers "
+          f"{required[0]} to {required[-1]} open beyond the clearings")
 
 
 # netlist
@@ -529,7 +643,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", required=True, help="folder of the views")
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF of the database")
-    parser.add_argument("--kit", required=True, help="kit settings, for the corners' conditions")
+    parser.add_argument("--kit", required=True, help="kit settings, for the corners' conditions and the layers' spacing")
     parser.add_argument("--technology", required=True, help="layout technology, for the die-area layer")
     parser.add_argument("--block", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
@@ -539,7 +653,8 @@ def main():
     faults = []
     try:
         outline, pins = read_def(args.def_file)
-        check_abstract(views / f"{args.block}.lef", outline, pins, args.block, faults)
+        margins = spacing_margins(tech_lef(args.kit))
+        check_abstract(views / f"{args.block}.lef", outline, pins, args.block, margins, faults)
         check_netlist(views / f"{args.block}.v", pins, args.block, faults)
         check_layout(views / f"{args.block}.gds", outline, args.block, args.technology, faults)
         for mode in args.modes:
@@ -547,7 +662,7 @@ def main():
             for corner in args.corners:
                 check_model(views / f"{args.block}_{mode}_{corner}.lib", views / "check" / f"timing_{mode}_{corner}.csv",
                             views / "model" / f"{args.block}_{mode}.sdc", args.kit, corner, args.block, pins, faults)
-    except (DefError, ViewError, OSError, KeyError, IndexError, ValueError) as error:
+    except (DefError, ViewError, AbstractError, OSError, KeyError, IndexError, ValueError) as error:
         print(f"VIEWS CHECK FAILED: {error}")
         return 1
     if faults:
