@@ -104,3 +104,172 @@ What the chip supplies
   not ports (ARLEN 0, ARSIZE 8 bytes, ARBURST INCR, and ARCACHE, ARPROT, ARLOCK and ARQOS as the system needs for
   non-secure page-table reads). The block never stalls the R channel.
 - A register host that follows the four-phase handshake on ``cfg_clk``.
+- ``core_clk`` at 850 MHz and ``cfg_clk`` at 100 MHz, asynchronous to each other, and both at 100 MHz during scan
+  shift, with a clock tree that takes each clock pin of the block as a sink with the insertion delays given under
+  Timing at the chip.
+- ``core_rst_n`` and ``cfg_rst_n``, asserted at any time and released while their clocks run, and ``scan_en`` held
+  low in functional operation.
+- The chip's side of every port within the specification's port delays: TLB channels 590 ps in and 530 ps out, the
+  AXI port 470 ps, and the register port 4.5 ns.
+- VDD and VSS to every M9 strap of the block, with the drop from the bumps to the straps kept within the chip's
+  own share, since the block's 1.03% and 2.29% add to it (see Supply and IR drop).
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the frozen database (``build/hoopoe_ptw/final``) into
+``build/views/hoopoe_ptw/``, and ``make eco-views`` writes those of the ECO database (``build/hoopoe_ptw_eco/final``)
+into ``build/views/hoopoe_ptw_eco/``, with the revised kit's Liberty and extraction rules. The views are built, not
+committed. Each folder holds a MANIFEST with the commit at which the views were written and the checksums of the
+database's final odb, DEF and GDS, of the kit settings and of every view.
+
+==================== ========================================= =================================================
+View                 File                                      Contents
+==================== ========================================= =================================================
+layout               ``hoopoe_ptw.gds``                        the final layout with the cells' layouts merged; the
+                                                               fake macros stay empty cells
+abstract             ``hoopoe_ptw.lef``                        one CLASS BLOCK macro of 208.008 x 129.600 um with
+                                                               every pin and each layer's obstructions over the
+                                                               L-shape
+netlist              ``hoopoe_ptw.v``                          the routed netlist, with scan chains, clock trees,
+                                                               repair buffers and fill cells
+parasitics           ``hoopoe_ptw_SS.spef``, ``_TT``, ``_FF``  extracted from the final layout, one file a corner
+timing models        ``hoopoe_ptw_func_SS.lib`` to             one cell ``hoopoe_ptw`` for each mode (``func``,
+                     ``hoopoe_ptw_scan_FF.lib``                ``scan``) and corner (SS, TT, FF)
+constraints          ``hoopoe_ptw_func.sdc``,                  each mode's constraints as the timer read them, in
+                     ``hoopoe_ptw_scan.sdc``                   ps, with nothing sourced
+pin order            ``hoopoe_ptw_pins.csv``                   every pin with its direction, use, edge, layer,
+                                                               order along the edge and position
+==================== ========================================= =================================================
+
+Each timing model is written in a session with its own corner and mode alone, because with several corners loaded
+every model would take the slow corner's clock to output. The models are written from copies of the constraints
+without ``set_driving_cell``, so that no arc holds the drive of a cell that the chip does not place. ASAP7 has one
+set of extraction rules, so the three SPEF files of one database hold the same parasitics. The ECO's are extracted
+with the revised rules, which raise the capacitance of M1 to M7 by 12%.
+
+The pin order names the edges west, north, notch west (the notch's west side), notch south, east and south. The
+order counts from 1 at the west end of a horizontal edge and at the south end of a vertical one. The position is
+the centre of the pin's shape in um from the die's lower-left corner. VDD and VSS have one row for each M9 strap,
+with the edge ``area``, counted from the west.
+
+Checks on the views
+~~~~~~~~~~~~~~~~~~~
+
+``make check-views`` and ``make check-eco-views`` compare each view with the database that it comes from. Any
+mismatch, and any input that cannot be read, fails them. The check was seen to fail on an abstract with the pin
+``tlb_req_valid`` deleted, on an SS model with the setup of ``axi_arready`` raised by 10 ps, and on a layout with an
+M4 shape in the notch, and on the abstract as the tool writes it, with the notch obstructed. The figures below
+are from both targets at commit f961dba.
+
+============== ================================================ =========================== ===========================
+View           Checked against the database                     Frozen database             ECO database
+============== ================================================ =========================== ===========================
+layout         one top cell ``hoopoe_ptw``, extent equal to the pass                        pass
+               die, nothing in the notch but the die-area
+               rectangle
+abstract       every pin's name, direction, use, layer and      451 pins, pass              451 pins, pass
+               shapes against the final DEF, size against the
+               die; obstructions: none in the notch or in a
+               pin's clearing, M1 to M9 covered
+netlist        port names and directions against the DEF's pins 449 ports, pass             449 ports, pass
+constraints    read back alone, every name matched, no          setup 88.3 ps, hold 39.6 ps setup 81.2 ps, hold 39.8 ps
+               unconstrained endpoint, unclocked register or    (``func``, SS)              (``func``, SS)
+               loop
+timing models  corner conditions, pins and supply pins against  widest gap 1.32 ps          widest gap 1.44 ps
+               the DEF, every arc against the block's own
+               timing at the same corner and mode, within 2 ps
+               or 0.5%
+parasitics     read by the timing check, not compared with the  not compared                not compared
+               sign-off's own extraction
+pin order      written from the same DEF pins that the abstract 449 pins, 69 straps         449 pins, 69 straps
+               check compares
+============== ================================================ =========================== ===========================
+
+Each ``func`` model holds 1,650 arcs and each ``scan`` model 1,682, and all were compared.
+
+The block's own timing for that comparison is taken from the database with the corner's SPEF and the model's
+constraints, every port delay set to 0 against its clock at the clock pin and no clock uncertainty. It covers the
+setup and hold of every input, the clock to output of every output, early and late, and each clock's insertion
+delay to its earliest and latest register or macro. The arcs of minimum period and pulse width are not compared.
+The layout's DRC and LVS and the netlist's equivalence with the RTL are the sign-off's checks, on the same files.
+
+Timing at the chip
+~~~~~~~~~~~~~~~~~~
+
+The models' arcs count from an ideal clock edge at the block's clock pin, with no input transition, port delay or
+clock uncertainty, which the chip adds. Setup and hold include the block's 5% OCV. Clock to output and the clock
+insertion delays leave it out, so the chip must derate the block's instance by 5% early and late as it derates
+its own cells. The figures below are the frozen database's and include it. The ECO's models differ from them by
+up to 25.3 ps (the clock to output of ``axi_rready`` at SS), from the raised capacitance, so the ECO database is
+timed with its own views.
+
+========== ====== ===================== ==========================
+Clock      Corner Earliest register     Latest register or macro
+========== ====== ===================== ==========================
+core_clk   SS     207.8 ps              287.3 ps
+core_clk   TT     150.5 ps              208.3 ps
+core_clk   FF     118.0 ps              163.8 ps
+cfg_clk    SS     60.0 ps               72.2 ps
+cfg_clk    TT     44.9 ps               54.7 ps
+cfg_clk    FF     36.2 ps               44.6 ps
+========== ====== ===================== ==========================
+
+The specification's port delays count from the mean clock arrival at the block's port registers. The chip meets
+them when its own registers at the far side of each port are clocked at that arrival, which means that its clock
+tree must take each clock pin of the block as a sink with the insertion delay above. The worst arcs of each
+interface at SS are:
+
+=================== ============ ============ ===================== =====================
+Ports               Setup        Hold         Clock to output, late Clock to output, early
+=================== ============ ============ ===================== =====================
+``tlb_`` inputs     71.7 ps      177.6 ps
+``tlb_`` outputs                              527.5 ps              345.7 ps
+``axi_`` inputs     265.1 ps     175.6 ps
+``axi_`` outputs                              639.8 ps              367.6 ps
+``reg_`` inputs     682.2 ps     12.3 ps
+``reg_`` outputs                              332.0 ps              213.5 ps
+=================== ============ ============ ===================== =====================
+
+Both resets are asserted asynchronously and released through synchronizers inside the block. The models give
+each reset's release a setup to its clock pin with the clock's latency counted (``core_rst_n`` -207.3 ps and
+``cfg_rst_n`` -66.0 ps at SS), whereas the block's own constraints bound only the release's spread over its
+synchronizer, to one period without clock latency.
+
+The ``scan`` models time ``scan_in`` and ``scan_out`` at the 10 ns shift clock, chains 0 to 6 on ``core_clk`` and
+chain 7 on ``cfg_clk``. In the ``func`` models ``scan_in`` has no arc and ``scan_out`` has a clock to output that the
+functional mode does not use. ``scan_en`` has no arc in either mode, since each mode holds it constant, so the chip
+must settle it before a mode starts.
+
+The abstract's only supply pins are VDD (USE POWER) and VSS (USE GROUND), 34 and 35 straps on M9, and the models'
+power pins have the same names. Their drop is given under Supply and IR drop.
+
+Outline and notch
+~~~~~~~~~~~~~~~~~
+
+The block is a rectangle of 208.008 by 129.600 um less its north-east corner, a notch of 52.002 by 43.200 um in
+which the I/O mesh station is placed. The abstract gives this rectangle as its SIZE, because LEF has no other
+outline, but its obstructions follow the L-shape. Every layer from M1 to M9 is obstructed over the whole L-shape,
+and nothing is obstructed in the notch on any layer. The GDS has no shape in the notch.
+
+The 123 AXI pins stand 0.096 um inside the notch's edges: 48 on M4 along its west edge and 75 on M5 along its
+south edge. Every signal pin lies in a clearing of its layer's widest spacing (0.072 um on M4 and M5) that runs
+out to the nearest side of the outline, so a wire from the notch or from beyond the west and south edges reaches
+the pin on its own layer without crossing an obstruction. The M9 supply pins are left open, with the obstruction
+beside them. The obstructions are rewritten by ``scripts/shape_abstract.py`` from the abstract that the
+place-and-route tool writes and from the final DEF's die area, and ``make check-views`` checks both levels'
+abstracts for an empty notch, clear pins and full cover.
+
+The abstract was tried at a throwaway top that holds only the block and six nets from the top's edges to
+``tlb_req_valid``, ``tlb_req_flit[0]``, ``axi_araddr[0]`` and ``axi_araddr[39]`` (notch west edge),
+``axi_arready`` and ``axi_rvalid`` (notch south edge), routed on M2 to M7 with detailed routing.
+
+============================== ======================== =============================================
+Abstract                       Global routing           Detailed routing
+============================== ======================== =============================================
+as written by the tool         overflow of 2 (notch     10 violations, 9 shorts and 1 spacing fault,
+                               obstructed)              all between the AXI nets and the block
+with shaped obstructions       no overflow              no violation, all six nets routed
+============================== ======================== =============================================
+
+The trial did not model the mesh station's own blockages or the chip's routing around it.
