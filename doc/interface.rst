@@ -290,8 +290,9 @@ so it waits as long as a TLB receiver withholds its credit.
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a synchronizer in its own domain, so its clock must
-run while it is released. No port accepts a transfer while the logic behind it is in reset. In core reset
+Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain, so its
+clock must run while it is released, and the logic behind it leaves reset at the second rising edge of its clock
+after the reset input rises. No port accepts a transfer while the logic behind it is in reset. In core reset
 ``tlb_req_credit``, ``tlb_rsp0_valid``, ``tlb_rsp1_valid``, ``axi_arvalid`` and ``axi_rready`` are 0, and a flit
 on ``tlb_req_valid`` is ignored. In cfg reset ``reg_ack`` is 0.
 
@@ -315,7 +316,9 @@ progress, and from then on a cfg reset that cuts the write does not stop the com
 first command completes, without ``reg_ack``. An invalidation that the core has taken runs to completion and shows
 in INV_BUSY. Counters and snapshots are kept.
 
-An access that starts in the first ``cfg_clk`` cycle after cfg reset ends is answered after the CTRL transfer. A
+An access that starts in the first ``cfg_clk`` cycle after cfg reset ends is answered after the CTRL transfer.
+With the core out of reset and ``core_clk`` at 850 MHz, an access to a register that the register side answers
+itself, waiting when ``cfg_rst_n`` rises, is acknowledged at the eighth rising edge of ``cfg_clk`` after that. A
 request flit on the first ``core_clk`` cycle after a core reset ends cannot occur, because ``tlb_req_credit`` is
 still 0. An R beat cannot arrive then either, because the interconnect shares the reset.
 

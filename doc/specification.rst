@@ -85,7 +85,10 @@ VA[28:21]. Its tag is {valid, context, VA[47:29]} in 28 of its 34 bits and its d
 
 A lookup gives the deepest cached level c, which is the level whose table descriptor the cache holds, or none.
 A table descriptor read at level k < 3 fills the level-k cache. A fill reads its set through the pipeline and
-writes the way that already holds the tag, else an invalid way, else the cache's next victim way in turn. Fills
+writes the way that already holds the tag, else the lowest-numbered invalid way, else the way that the cache's
+victim counter names. Each cache has one victim counter for all its sets, a way number at levels 1 and 2 and an
+entry number at level 0. It is 0 after a core reset and advances by one, wrapping to 0, at each fill that replaces
+a valid way. Fills
 wait in the 4-entry fill queue, and a fill is dropped when the queue is full. Table descriptors' attribute bits
 are not accumulated, and block descriptors are not cached.
 
