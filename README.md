@@ -97,7 +97,10 @@ placed netlist with the RTL, the scan shift through every chain, and the early s
 | `make ci` | the test command above, about 12 minutes on 15 cores; the function checks (mutants most of all) take the longest |
 | `make` | every stage through placement from the committed files, each saving its database under `build/hoopoe_ptw/` |
 | `make final gds` | clock trees, routing, the final database, netlist and SPEF, and the GDS |
-| `make signoff` | rebuilds the block from a clean checkout to GDS, runs the whole sign-off and the project's own checks |
+| `make signoff` | rebuilds both levels from a clean checkout, the frozen block to GDS and the kit-update ECO on its routed database, runs both sign-offs side by side and the project's own checks on each, builds and checks the hand-off views of both, and writes both levels' figures to runs/signoff.csv |
+| `make eco` | the kit-update ECO on the frozen routed database, with the revised kit's views (`make kit-revised`, checked by `make check-kit-revision`), into `build/hoopoe_ptw_eco/`; `make eco-count` counts its changes |
+| `make views`, `make eco-views` | the hand-off views of each database into `build/views/`: GDS, abstract, netlist, SPEF and timing models at SS, TT and FF, the constraints of both modes and the pin order; `make check-views` and `make check-eco-views` check them against their database |
+| `make picture` | the README's picture, from the final database |
 | `make model` | the Murphi models of the merge, release and invalidation rules (outside CI) |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from committed files.
