@@ -148,8 +148,12 @@ module hoopoe_ptw_tb;
     end
   end
 
-  always @(posedge cfg_clk)
+  int cfg_run_edges = 0;
+
+  always @(posedge cfg_clk) begin
     cfg_reset_edges <= cfg_rst_n ? 0 : cfg_reset_edges + 1;
+    cfg_run_edges <= cfg_rst_n ? cfg_run_edges + 1 : 0;
+  end
 
   // scoreboard
   typedef struct {
@@ -1778,9 +1782,15 @@ module hoopoe_ptw_tb;
         reg_addr <= CTRL;
         repeat (8) @(posedge cfg_clk);
         release_cfg_reset();
+
+        // a read that the register side answers itself, waiting over the release, is acknowledged at the
+        // eighth cfg_clk edge, after two synchronizer edges and the CTRL transfer
         do
-          @(posedge cfg_clk);
+          @(negedge cfg_clk);
         while (reg_ack !== 1'b1);
+        if (cfg_run_edges != 8)
+          fail($sformatf("a CTRL read held over a cfg reset was acknowledged at cfg_clk edge %0d, not 8",
+                         cfg_run_edges));
         if (reg_rdata[1:0] != 2'b00)
           fail($sformatf("CTRL reads %h in the first access after a cfg reset", reg_rdata));
         reg_req <= 1'b0;
