@@ -1179,7 +1179,7 @@ module hoopoe_ptw_tb;
     balance_count.delete();
   endtask
 
-  // sixteen level-0 entries, filled from an empty cache, each then used
+  // sixteen level-0 entries, filled by cold walks, each then used
   task automatic level0_entries();
     int slots[8] = '{8'h01, 8'h02, 8'h04, 8'h08, 8'h10, 8'h20, 8'h40, 8'h80};
     latency_min = 20;
@@ -1320,7 +1320,24 @@ module hoopoe_ptw_tb;
       cache_probe(10, va_of(60 + way, 9'h03B, 9'h0F6, 1), 2, "walk from one of four level-1 ways");
   endtask
 
+  // five level-2 tags in one set right after the core reset. The first four take the invalid ways in order and
+  // the fifth replaces way 0, the victim counter's reset value, so only the first tag has to be read again.
+  task automatic level2_replacement();
+    bit [35:0] region[5];
+    latency_min = 20;
+    latency_max = 20;
+    foreach (region[index])
+      region[index] = va_of(9'h1E0, 9'h0C0 + 9'(index), 9'h0E5, 0);
+    foreach (region[index])
+      cache_probe(11, region[index] | 36'd1, index == 0 ? 4 : 3, "walk filling one level-2 set");
+    for (int index = 1; index < 5; index++)
+      cache_probe(11, region[index] | 36'd2, 1, "walk under a level-2 tag kept over a replacement");
+    cache_probe(11, region[0] | 36'd2, 2, "walk under the level-2 tag that the victim counter replaced");
+    expect_read_at(0, address_for(base_for(11), region[0], 2), "walk under the replaced level-2 tag");
+  endtask
+
   task automatic test_merge();
+    level2_replacement();
     level0_entries();
     cache_ways();
     full_table_of_joins();
