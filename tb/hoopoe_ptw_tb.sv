@@ -1320,18 +1320,35 @@ module hoopoe_ptw_tb;
       cache_probe(10, va_of(60 + way, 9'h03B, 9'h0F6, 1), 2, "walk from one of four level-1 ways");
   endtask
 
-  // five level-2 tags in one set right after the core reset. The first four take the invalid ways in order and
-  // the fifth replaces way 0, the victim counter's reset value, so only the first tag has to be read again.
+  // a walk launched at a core_clk edge of the given parity, which fixes the parity of the edges of its fills
+  task automatic cache_probe_on(int parity, int slot, bit [35:0] va_page, int expected_reads, string what);
+    map(slot, va_page);
+    mark_counters();
+    count_reads_start();
+    do
+      @(negedge core_clk);
+    while (cycle % 2 != parity);
+    void'(send_to(slot, va_page));
+    wait_idle(2000, what);
+    expect_reads(expected_reads, what);
+    expect_counters(1, 0, expected_reads, what);
+  endtask
+
+  // six level-2 tags in one set right after the core reset. The first four take the invalid ways in order, and
+  // the fifth and sixth replace ways 0 and 1 as the victim counter advances from its reset value. They are
+  // filled on edges of opposite parity, so that a counter bit that flips at every edge replaces another way.
   task automatic level2_replacement();
-    bit [35:0] region[5];
+    bit [35:0] region[6];
     latency_min = 20;
     latency_max = 20;
     foreach (region[index])
       region[index] = va_of(9'h1E0, 9'h0C0 + 9'(index), 9'h0E5, 0);
-    foreach (region[index])
+    for (int index = 0; index < 4; index++)
       cache_probe(11, region[index] | 36'd1, index == 0 ? 4 : 3, "walk filling one level-2 set");
-    for (int index = 1; index < 5; index++)
-      cache_probe(11, region[index] | 36'd2, 1, "walk under a level-2 tag kept over a replacement");
+    cache_probe_on(0, 11, region[4] | 36'd1, 3, "walk replacing a level-2 way");
+    cache_probe_on(1, 11, region[5] | 36'd1, 3, "walk replacing a level-2 way");
+    for (int index = 2; index < 6; index++)
+      cache_probe(11, region[index] | 36'd2, 1, "walk under a level-2 tag kept over two replacements");
     cache_probe(11, region[0] | 36'd2, 2, "walk under the level-2 tag that the victim counter replaced");
     expect_read_at(0, address_for(base_for(11), region[0], 2), "walk under the replaced level-2 tag");
   endtask
