@@ -429,6 +429,12 @@ at least 3% for repairs. From the first full pass each routed layout is also tim
 M1 to M7, to count the repairs that the ECO will need. SLVT cells are at most 35% of instances, and flops and clock
 gates come from RVT or LVT unless a path needs SLVT.
 
+The kit preparation of the frozen flow already bars the fractional-drive inverters, and the flow reads no SLVT
+library, so the frozen block holds no banned instance. At the revised capacitance no setup, hold, slew or
+capacitance check fails, so the ECO swaps and repairs nothing, and its database equals the frozen one. Its
+sign-off is still run whole, with the revised Liberty and extraction rules, and the scripts' repair path is
+tested on planted banned cells and on a larger capacitance.
+
 Verification
 ------------
 

@@ -1,4 +1,4 @@
-Run 18: the kit-update ECO
+Run 19: the kit-update ECO
 ==========================
 
 The late kit revision bans INVxp33 and INVxp67 at every threshold, and every SLVT flip-flop, scan flop, latch
@@ -72,8 +72,10 @@ The ECO's sign-off ran in parts first (timing, then logic, layout and decks, in
 The frozen check refuses a start whose file is the same as the final layout's, and here the two DEFs are
 equal byte for byte, since the ECO changed nothing. It therefore compared nothing, and the goal on the
 changed share, which is computed from that check's figures, had none to compute. The ECO change count
-stands in for both until the sign-off can compare equal layouts. The record check fails because
-runs/signoff.csv holds no figures of the ECO yet. They are to be written by the release run.
+stands in for both until the sign-off can compare equal layouts, and both stand in signoff/pending as faults
+of the sign-off command. The record check failed because runs/signoff.csv held no figures of the ECO yet. They
+were then written by a run of the checks that give the recorded figures (bench, size, placement, routing,
+power, slack, exceptions, constrained, sdc and goals) with ``--record``, on the same layout.
 
 Each own check was seen to fail once on a bad input. The kit revision check failed with 3,069 faults on views
 written from a revision that left INVxp67 in and scaled the capacitance by 1.2. The count failed on a copy of
