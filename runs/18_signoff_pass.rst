@@ -50,5 +50,6 @@ Mutants caught                  28/30, 19/20        28/30, 19/20
 
 Three mutants survived, as they did with the testbench of run 14: the register port's reset synchronizer with
 its first stage stuck at 1 (release one edge early), the read clock of the 64x64 table word inverted, and one
-bit of the level-2 walk cache's replacement choice inverted. The testbench is being given checks for them. DRC
+bit of the level-2 walk cache's replacement choice inverted. The testbench was then given checks for them,
+and run 20 caught all three. DRC
 ran on the deck's sample of 55 windows, not on the whole die.

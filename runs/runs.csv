@@ -18,3 +18,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 17,5dee261,final,88.3,0.0,8.8,0,,13655
 18,efaadcc,signoff,96.4,0.0,12.2,0,0,13655
 19,ee9ce4a,eco,81.2,0.0,10.0,0,0,13655
+20,73236ac,release,96.4,0.0,12.2,0,0,13655
