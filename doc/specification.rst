@@ -520,7 +520,9 @@ Run          Seeds  Cases
 workload     1      The five figures of the throughput section, with the memory's latency fixed at 128 cycles for
                     ``walks_per_round_trip``. Then 3,000 mixed misses over four contexts with out-of-order memory,
                     which give the activity for power.
-merge        1      Each of the 16 level-0 entries and the four ways of each pointer cache, filled and then used.
+merge        1      Six level-2 tags filled into one set after the start-up core reset, whose fifth and sixth must
+                    replace ways 0 and 1, with the reads that follow counted exactly. Each of the 16 level-0
+                    entries and the four ways of each pointer cache, filled and then used.
                     Merges at each depth, early and after the first walk's level-2 read, with reads, walks and
                     joins counted. A full table of depth-3 joins, each walk's waiters alternating between the
                     channels. Joins in every cycle around the descriptor returns of one walk and of two. A full table
@@ -538,14 +540,16 @@ invalidate   3      By address, with old translations held in the response queue
 backpressure 4      Random stalls of the AR channel, both response channels and the sender. Ended walks piling up
                     while both response credits are withheld. One channel withheld for long. ``axi_arready`` held low.
                     ENABLE cleared in mid-traffic, with the credit held low and the misses inside answered. Both
-                    response queues filled behind withheld credit at every offset of their slots.
+                    response queues filled behind withheld credit at every offset of their slots. ``axi_arready``
+                    changes after the falling edge of ``core_clk``, as the input budget allows.
 resets       5      The register map and unknown addresses. A core reset alone in mid-traffic with reads held by
                     ``axi_arready``, a flit during it ignored and a CTRL write held until it ends. Snapshots held
                     between SNAPSHOT writes. A cfg reset alone in mid-traffic, with an access raised during it. A
                     cfg reset during an invalidation, then a second command. A command waiting behind a scrub, cut
                     by a cfg reset and written again. A core reset after a disable. A CTRL write in core reset cut by
                     a cfg reset. Cold walks through every place of the AR queue after a core reset. Every
-                    register's value after each reset alone, and a cfg reset over an acknowledged access.
+                    register's value after each reset alone, and a cfg reset over an acknowledged access. A CTRL
+                    read held over a cfg reset, acknowledged at the eighth ``cfg_clk`` edge after the release.
 random       6 to 9 Traffic over eight contexts with random latency, order and stalls, with invalidations after
                     remaps, withheld credit and ENABLE cleared at random times.
 ============ ====== ==================================================================================================
