@@ -105,7 +105,7 @@ placed netlist with the RTL, the scan shift through every chain, and the early s
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command above, about 12 minutes on 15 cores; the function checks (mutants most of all) take the longest |
+| `make ci` | the test command above: 7 minutes 28 seconds on 15 cores at commit 73236ac, of which the function checks (mutants most of all) took 437 s and the early check of the placed layout 344 s |
 | `make` | every stage through placement from the committed files, each saving its database under `build/hoopoe_ptw/` |
 | `make final gds` | clock trees, routing, the final database, netlist and SPEF, and the GDS |
 | `make signoff` | rebuilds both levels from a clean checkout, the frozen block to GDS and the kit-update ECO on its routed database, runs both sign-offs side by side and the project's own checks on each, builds and checks the hand-off views of both, and writes both levels' figures to runs/signoff.csv; `make signoff SIGNOFF_FLAGS=--release` applies the release bars instead, comparing the figures with that record |
