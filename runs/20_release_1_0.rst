@@ -60,4 +60,7 @@ Mutants caught                  30/30, 20/20        30/30, 20/20
 Standard cells changed          -                   0 of 55,539
 ==============================  ==================  ==================
 
-DRC ran on the deck's sample of 55 of the die's 273 windows on both levels, as at every run.
+DRC ran on the deck's sample of 55 of the die's 273 windows on both levels, as at every run. Four more draws
+of 55 windows each (``--only drc --seed 1`` to ``4``, on the same layout) found no violation either. The draws
+may overlap, so the share of the die that they cover together is not known, and the whole die has not been
+checked in one run.

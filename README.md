@@ -62,7 +62,8 @@ drop rest on the macros' typical-only views and are estimates.
 - **ECO sign-off:** the frozen comparison and the changed-share goal cannot run on an ECO whose layout equals
   its start (two `tool:` rows in signoff/pending). The project's change count stands in. The ECO's repair path
   ran only on planted banned cells and on a tripled capacitance, since the real revision asked for no repair.
-- **DRC** runs on the sample of windows that the sign-off draws (55 of 273), not on the whole die.
+- **DRC** runs on the sample of windows that the sign-off draws (55 of 273), not on the whole die. Four more
+  draws (seeds 1 to 4) on the release layout were clean too (run 20).
 - **IR drop at the chip:** the block is signed off from its M9 pins. The whole drop from the chip's bumps
   depends on the chip's bump plan; [doc/integration.rst](doc/integration.rst) gives an estimate for an assumed
   40 um checkerboard (3.4% to 4.95% on the worst rail), which the chip has to repeat with its own plan.
