@@ -121,7 +121,9 @@ Hand-off views
 ``build/views/hoopoe_ptw/``, and ``make eco-views`` writes those of the ECO database (``build/hoopoe_ptw_eco/final``)
 into ``build/views/hoopoe_ptw_eco/``, with the revised kit's Liberty and extraction rules. The views are built, not
 committed. Each folder holds a MANIFEST with the commit at which the views were written and the checksums of the
-database's final odb, DEF and GDS, of the kit settings and of every view.
+database's final odb, DEF and GDS, of the kit settings and of every view. The views of release 1.0 were built and
+checked by run 20 from commit 73236ac, in which the ECO database equals the frozen one cell for cell and is
+timed with the revised views.
 
 ==================== ========================================= =================================================
 View                 File                                      Contents
