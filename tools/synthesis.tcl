@@ -2,8 +2,14 @@ set out $::env(SYNTH_OUT)
 source $::env(KIT_TCL)
 set_thread_count $::env(THREADS)
 
-# slow corner, LVT and RVT
-read_liberty $kit(lib,SS,LVT) $kit(lib,SS,RVT) {*}$kit(macro_lib)
+# the level's settings: its libraries' flavours and, for a speed grade, its core clock period
+source flow/$::env(BLOCK)/setup.tcl
+if {[info exists block(core_clk_period_ps)]} {
+  set ::core_clk_period_ps $block(core_clk_period_ps)
+}
+
+# slow corner, the level's flavours
+read_liberty {*}[lmap flavour $block(flavours) {set kit(lib,SS,$flavour)}] {*}$kit(macro_lib)
 read_lef -tech $kit(tech_lef)
 read_lef -library {*}$kit(cell_lef) {*}$kit(macro_lef)
 
@@ -16,7 +22,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top hoopoe_ptw -parameter WALK_DEPTH=$::env(WALK_DEPTH) {*}$::env(RTL_FILES)
+read_rtl -top $block(top) -parameter WALK_DEPTH=$::env(WALK_DEPTH) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
 synthesize -stages $out/stages
