@@ -1,10 +1,14 @@
-BLOCK := hoopoe_ptw
+# The design's top module, and the level built from it: the block as released, or its speed grade
+# (BLOCK=hoopoe_ptw_fast), whose settings stand in mk/fast.mk.
+TOP := hoopoe_ptw
+BLOCK ?= $(TOP)
 BUILD := build/$(BLOCK)
 KIT := build/kit
 # the walk-table depth follows the top's default unless given
 WALK_DEPTH ?= $(shell sed -n 's/.*parameter int WALK_DEPTH = \([0-9]*\).*/\1/p' rtl/hoopoe_ptw.sv)
 
 include tools/tools.mk
+include mk/fast.mk
 -include $(KIT)/kit.mk
 
 comma := ,
@@ -12,8 +16,8 @@ RTL_FILES := rtl/ptw_pkg.sv $(filter-out rtl/ptw_pkg.sv,$(sort $(wildcard rtl/*.
 # synthesis and the equivalence reference read one copy of the RTL, taken when synthesis starts
 SYNTH_RTL = $(addprefix $(BUILD)/synth/,$(RTL_FILES))
 # the ECO's own scripts run on the frozen database and never rebuild it
-FLOW_FILES := $(filter-out %/eco.tcl flow/lib/eco_%.tcl,$(wildcard flow/lib/*.tcl flow/$(BLOCK)/*.tcl))
-SDC := constraints/$(BLOCK)_func.sdc
+FLOW_FILES := $(filter-out %/eco.tcl flow/lib/eco_%.tcl,$(sort $(wildcard flow/lib/*.tcl flow/$(TOP)/*.tcl flow/$(BLOCK)/*.tcl)))
+SDC := constraints/$(TOP)_func.sdc
 
 export BLOCK BUILD THREADS WALK_DEPTH
 export KIT_TCL := $(KIT)/kit.tcl
@@ -23,11 +27,11 @@ export KIT_TCL := $(KIT)/kit.tcl
 all: gds image
 
 kit: $(KIT)/kit.tcl
-$(KIT)/kit.tcl $(KIT)/kit.mk &: scripts/prepare_kit.py
-	python3 scripts/prepare_kit.py --out $(KIT)
+build/kit/kit.tcl build/kit/kit.mk &: scripts/prepare_kit.py
+	python3 scripts/prepare_kit.py --out build/kit
 
-synth: $(BUILD)/synth/$(BLOCK).v
-$(BUILD)/synth/$(BLOCK).v: $(RTL_FILES) $(SDC) tools/synthesis.tcl $(KIT)/kit.tcl
+synth: $(BUILD)/synth/$(TOP).v
+$(BUILD)/synth/$(TOP).v: $(RTL_FILES) $(SDC) tools/synthesis.tcl $(KIT)/kit.tcl
 	rm -rf $(BUILD)/synth
 	mkdir -p $(BUILD)/synth/rtl
 	cp $(RTL_FILES) $(BUILD)/synth/rtl/
@@ -36,7 +40,7 @@ $(BUILD)/synth/$(BLOCK).v: $(RTL_FILES) $(SDC) tools/synthesis.tcl $(KIT)/kit.tc
 	grep -h "FLOW-040" $(BUILD)/synth/synth.log
 
 floorplan: $(BUILD)/floorplan.odb
-$(BUILD)/floorplan.odb: $(BUILD)/synth/$(BLOCK).v $(SDC) $(FLOW_FILES)
+$(BUILD)/floorplan.odb: $(BUILD)/synth/$(TOP).v $(SDC) $(FLOW_FILES)
 	NETLIST=$< $(PLACE_AND_ROUTE) flow/lib/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 \
 	  || (tail -20 $(BUILD)/floorplan.log; exit 1)
 

@@ -1,7 +1,12 @@
 source /opt/signoff/sdc.tcl
 
 # clocks
-create_clock -name core_clk -period 1176.47 [get_ports core_clk]
+# core_clk runs at 850 MHz, or at the period in ps that a speed grade sets in core_clk_period_ps before this
+# file is read
+if {![info exists ::core_clk_period_ps]} {
+  set ::core_clk_period_ps 1176.47
+}
+create_clock -name core_clk -period $::core_clk_period_ps [get_ports core_clk]
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -setup 300 [get_clocks cfg_clk]
@@ -68,7 +73,7 @@ set_port_budget cfg_clk 4500 [get_ports {reg_ack reg_rdata[*]}]
 # resets
 # Both resets are asserted asynchronously and released through a two-flop synchronizer, so only their spread
 # over the synchronizer's clear pins is bounded, to one period of the domain's clock.
-set_max_delay 1176.47 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $::core_clk_period_ps -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports cfg_rst_n]
@@ -84,7 +89,7 @@ set_false_path -hold -to [get_ports {scan_out[*]}]
 # Commands, enables and counter snapshots cross with their data held stable behind a synchronized handshake, and
 # status bits cross through two-flop synchronizers. Each crossing is bounded to one core_clk period, which keeps
 # the bits of a word within the synchronizer's one-cycle window, and has no hold check between the two clocks.
-set_max_delay 1176.47 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_max_delay $::core_clk_period_ps -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
-set_max_delay 1176.47 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_max_delay $::core_clk_period_ps -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]

@@ -158,6 +158,21 @@ def main():
     (out / "kit.tcl").write_text("\n".join(lines) + "\n")
     print(f"{out / 'kit.tcl'} written")
 
+    # make's view of the revised kit, as the frozen kit's kit.mk gives it; the slow libraries hold every
+    # flavour, since the speed grade maps to SLVT too
+    libraries = [merged[("SS", flavour)] for flavour in prepare_kit.FLAVOURS] + macro_libs
+    lefs = [lef_dir / "asap7_tech_1x_201209.lef"]
+    lefs += [lef_dir / f"asap7sc7p5t_28_{suffix}_1x_220121a.lef" for suffix in prepare_kit.FLAVOURS.values()]
+    lefs += [lef_dir / f"{macro}.lef" for macro in prepare_kit.MACROS]
+    layouts = [platform / "gds" / f"asap7sc7p5t_28_{suffix}_220121a.gds" for suffix in prepare_kit.FLAVOURS.values()]
+    (out / "kit.mk").write_text(
+        f"KIT_SLOW_LIBS := {' '.join(map(str, libraries))}\n"
+        f"KIT_LEFS := {' '.join(map(str, lefs))}\n"
+        f"KIT_GDS := {' '.join(map(str, layouts))}\n"
+        f"KIT_LAYERS := {platform / 'KLayout' / 'asap7.lyt'}\n"
+    )
+    print(f"{out / 'kit.mk'} written")
+
 
 if __name__ == "__main__":
     main()

@@ -6,3 +6,12 @@ patience = 3
 synth = "build/hoopoe_ptw/synth/hoopoe_ptw.v"
 def = "build/hoopoe_ptw/final.def"
 gds = "build/hoopoe_ptw/final.gds"
+
+# functional and scan shift modes, from the block's constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/hoopoe_ptw_func.sdc"]
+
+[[mode]]
+name = "scan"
+sdc = ["constraints/hoopoe_ptw_scan.sdc"]

@@ -1,11 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/hoopoe_ptw_func.sdc"]
-
-[[mode]]
-name = "scan"
-sdc = ["constraints/hoopoe_ptw_scan.sdc"]
-
 # kit macros, with the project's own behavioural models
 [[macro]]
 name = "fakeram7_64x21"

@@ -8,6 +8,15 @@ synth = "build/hoopoe_ptw/synth/hoopoe_ptw.v"
 def = "build/hoopoe_ptw_eco/final.def"
 gds = "build/hoopoe_ptw_eco/final.gds"
 
+# functional and scan shift modes, from the block's constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/hoopoe_ptw_func.sdc"]
+
+[[mode]]
+name = "scan"
+sdc = ["constraints/hoopoe_ptw_scan.sdc"]
+
 # the kit revision's views: Liberty without the banned cells, and M1 to M7 capacitance raised by 12%
 [[corner]]
 name = "SS"

@@ -22,6 +22,12 @@ set die_width [expr {floor($die_height * $block(aspect) * 0.99 / (4 * $site_widt
 while {[core_area $die_width $die_height $margin $block(notch_width) $block(notch_height)] < $needed} {
   set die_width [expr {$die_width + 4 * $site_width}]
 }
+# A speed grade takes the released block's outline and pins (block(slot)), so that it fits the same slot;
+# the macros then stand where the same steps put them.
+if {[info exists block(slot)]} {
+  lassign [read_slot $block(slot)] slot_die slot_pins
+  lassign $slot_die die_width die_height
+}
 set core_area [core_area $die_width $die_height $margin $block(notch_width) $block(notch_height)]
 set notch_x [expr {$die_width * (1.0 - $block(notch_width))}]
 set notch_y [expr {$die_height * (1.0 - $block(notch_height))}]
@@ -135,22 +141,30 @@ foreach inst [$block_db getInsts] {
 proc on_track {value} {
   expr {0.012 + round(($value - 0.012) / 0.048) * 0.048}
 }
-set pitch 0.384
-set read_ports [get_ports {axi_arready axi_rvalid axi_rid[*] axi_rdata[*] axi_rresp[*] axi_rlast}]
-set x [expr {$notch_x + ($die_width - $notch_x - [llength $read_ports] * $pitch) / 2}]
-foreach port [lsort -dictionary [lmap port $read_ports {get_property $port name}]] {
-  place_pin -pin_name $port -layer M5 -location [list [on_track $x] [expr {$notch_y - 0.296}]] -pin_size {0.024 0.4}
-  set x [expr {$x + $pitch}]
+if {[info exists block(slot)]} {
+  foreach pin $slot_pins {
+    lassign $pin name layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  }
+  puts "Pins: [llength $slot_pins] placed as in $block(slot)"
+} else {
+  set pitch 0.384
+  set read_ports [get_ports {axi_arready axi_rvalid axi_rid[*] axi_rdata[*] axi_rresp[*] axi_rlast}]
+  set x [expr {$notch_x + ($die_width - $notch_x - [llength $read_ports] * $pitch) / 2}]
+  foreach port [lsort -dictionary [lmap port $read_ports {get_property $port name}]] {
+    place_pin -pin_name $port -layer M5 -location [list [on_track $x] [expr {$notch_y - 0.296}]] -pin_size {0.024 0.4}
+    set x [expr {$x + $pitch}]
+  }
+  set request_ports [get_ports {axi_arvalid axi_arid[*] axi_araddr[*] axi_rready}]
+  set y [expr {$notch_y + ($die_height - $notch_y - [llength $request_ports] * $pitch) / 2}]
+  foreach port [lsort -dictionary [lmap port $request_ports {get_property $port name}]] {
+    place_pin -pin_name $port -layer M4 -location [list [expr {$notch_x - 0.296}] [on_track $y]] -pin_size {0.4 0.024}
+    set y [expr {$y + $pitch}]
+  }
+  set_io_pin_constraint -pin_names [get_ports tlb_*] -region left:[format %.3f $south]-[format %.3f $cache_south]
+  set_io_pin_constraint -pin_names [get_ports {reg_* scan_* core_clk cfg_clk core_rst_n cfg_rst_n}] -region bottom:*
+  place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
 }
-set request_ports [get_ports {axi_arvalid axi_arid[*] axi_araddr[*] axi_rready}]
-set y [expr {$notch_y + ($die_height - $notch_y - [llength $request_ports] * $pitch) / 2}]
-foreach port [lsort -dictionary [lmap port $request_ports {get_property $port name}]] {
-  place_pin -pin_name $port -layer M4 -location [list [expr {$notch_x - 0.296}] [on_track $y]] -pin_size {0.4 0.024}
-  set y [expr {$y + $pitch}]
-}
-set_io_pin_constraint -pin_names [get_ports tlb_*] -region left:[format %.3f $south]-[format %.3f $cache_south]
-set_io_pin_constraint -pin_names [get_ports {reg_* scan_* core_clk cfg_clk core_rst_n cfg_rst_n}] -region bottom:*
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
 
 # power grid
 # M1 and M2 rails, M5 and M6 straps over the cells, M5 over each macro's M4 supply pins, and M8 and M9

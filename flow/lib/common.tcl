@@ -2,7 +2,7 @@ set block_name $::env(BLOCK)
 set build $::env(BUILD)
 source $::env(KIT_TCL)
 source flow/$block_name/setup.tcl
-source flow/$block_name/revision.tcl
+source flow/$block(top)/revision.tcl
 file mkdir $build/reports
 
 # Reads the kit's views at the given corners; with several, each gets its own libraries, the macros'
@@ -62,6 +62,9 @@ proc read_sdc_strict {file args} {
 
 proc read_constraints {} {
   global kit block
+  if {[info exists block(core_clk_period_ps)]} {
+    set ::core_clk_period_ps $block(core_clk_period_ps)
+  }
   set_mode func
   read_sdc_strict $block(sdc)
   source $kit(set_rc)
@@ -193,6 +196,44 @@ proc place_on_grid {inst x y orientation} {
   }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
+}
+
+# The slot of a released floorplan, read from its DEF: the die's bounding box in um, and for each signal pin its
+# layer, centre and size in um. Supply pins are left out, since the grid makes them.
+proc read_slot {def} {
+  set stream [open $def]
+  set text [read $stream]
+  close $stream
+  if {![regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $text -> units]} {
+    error "$def: no UNITS"
+  }
+  if {![regexp {\nDIEAREA ([^;]*);} $text -> points]} {
+    error "$def: no DIEAREA"
+  }
+  set xs {}
+  set ys {}
+  foreach {x y} [regsub -all {[()]} $points { }] {
+    lappend xs $x
+    lappend ys $y
+  }
+  set die [list [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($units)}] \
+    [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($units)}]]
+  if {![regexp {\nPINS \d+ ;(.*)\nEND PINS} $text -> section]} {
+    error "$def: no PINS"
+  }
+  set pins {}
+  foreach entry [lrange [split [regsub -all {\n\s*- } $section "\x01"] "\x01"] 1 end] {
+    if {[string match "* + USE POWER*" $entry] || [string match "* + USE GROUND*" $entry]} {
+      continue
+    }
+    set pattern {^(\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) N ;}
+    if {![regexp $pattern [string trim $entry] -> name layer x0 y0 x1 y1 x y]} {
+      error "$def: pin entry not read: [string range [string trim $entry] 0 80]"
+    }
+    lappend pins [list $name $layer [expr {($x + ($x0 + $x1) / 2.0) / $units}] [expr {($y + ($y0 + $y1) / 2.0) / $units}] \
+      [expr {($x1 - $x0) / double($units)}] [expr {($y1 - $y0) / double($units)}]]
+  }
+  list $die $pins
 }
 
 # Standard-cell area with every flop that will be swapped counted as its scan twin, and macro area.

@@ -1,7 +1,7 @@
 source flow/lib/common.tcl
 
 load_stage placed $block(repair_corners)
-source flow/$block_name/clock.tcl
+source flow/$block(top)/clock.tcl
 report_clock_skew -digits 1 > $build/reports/cts.skew.rpt
 
 # Port budgets count from the tree's mean arrival, so the constraints are read again once it stands.

@@ -7,7 +7,7 @@ link_design $block(top)
 read_constraints
 check_constraints synthesis
 
-source flow/$block_name/floorplan.tcl
+source flow/$block(top)/floorplan.tcl
 
 swap_scan_flops
 global_connect

@@ -1,0 +1,12 @@
+# Speed grade: the block closed at 1.0 GHz on the kit revision's views. Every setting that is not named here
+# is the block's own.
+source flow/hoopoe_ptw/setup.tcl
+
+# core clock period in ps, which the block's constraints read
+set block(core_clk_period_ps) 1000
+
+# libraries: SLVT for combinational cells too, since the revised kit has no SLVT flip-flop, latch or clock gate
+set block(flavours) {LVT RVT SLVT}
+
+# the released block's floorplan, whose outline, pins and pin order the grade takes
+set block(slot) build/hoopoe_ptw/floorplan.def
