@@ -10,3 +10,6 @@ set block(flavours) {LVT RVT SLVT}
 
 # the released block's floorplan, whose outline, pins and pin order the grade takes
 set block(slot) build/hoopoe_ptw/floorplan.def
+
+# repair the scan enable's tree, which case analysis hides from the timer
+set block(repair_held_nets) 1

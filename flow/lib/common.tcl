@@ -143,6 +143,36 @@ proc report_cell_shares {stage} {
     [expr {100.0 * $slvt / $cells}] [expr {100.0 * $banned / $cells}]]
 }
 
+# Case analysis holds scan_en still in both modes, so the timer gives its buffer tree no slew and
+# repair_design passes it over, while sign-off holds those nets to the slew and capacitance limits too. Where
+# a level asks for it (block(repair_held_nets)), the tree is repaired with the case analysis lifted.
+proc repair_held_nets {} {
+  global block
+  if {![info exists block(repair_held_nets)] || !$block(repair_held_nets)} {
+    return
+  }
+  set_mode func
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Slew and capacitance of the nets that case analysis holds still, with it lifted.
+proc report_held_nets {stage} {
+  global block build
+  if {![info exists block(repair_held_nets)] || !$block(repair_held_nets)} {
+    return
+  }
+  set_mode func
+  unset_case_analysis [get_ports scan_en]
+  report_check_types -max_slew -max_capacitance -violators > $build/reports/$stage.held_limits.rpt
+  set_case_analysis 0 [get_ports scan_en]
+  set stream [open $build/reports/$stage.held_limits.rpt]
+  set violations [regexp -all {VIOLATED} [read $stream]]
+  close $stream
+  puts "[string totitle $stage] held nets: $violations slew or capacitance violations with scan_en free"
+}
+
 # Fails the stage on any gap in the constraints: unclocked registers, unconstrained endpoints, loops and
 # clocks without a master.
 proc check_constraints {stage} {

@@ -32,4 +32,5 @@ foreach corner $block(repair_corners) {
   puts [format "Final shift %s: hold %.1f" $corner [sta::worst_slack -min -corner scan_$corner]]
 }
 report_cell_shares final
+report_held_nets final
 report_worst_paths $build/reports/final.paths.rpt

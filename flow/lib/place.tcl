@@ -28,6 +28,7 @@ foreach port [get_ports scan_in*] {
 }
 estimate_parasitics -placement
 repair_design
+repair_held_nets
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_R/H
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"

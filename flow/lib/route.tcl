@@ -11,6 +11,7 @@ set_global_routing_layer_adjustment $block(signal_layers) $block(route_adjustmen
 global_route -congestion_report_file $build/reports/grt.congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_design
+repair_held_nets
 repair_timing -setup
 repair_timing -hold -hold_margin $block(hold_margin)
 global_route -start_incremental
