@@ -1,11 +1,13 @@
-# hand-off views of the frozen and ECO databases
+# hand-off views of a level and of its ECO database
+# Each folder is named after its level and its files after the top module, which is the cell that the chip places.
 VIEWS := build/views
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func scan
 ECO_DB ?= $(ECO_BUILD)
 ECO_KIT_TCL ?= $(KIT_REVISED)/kit.tcl
 VIEW_SCRIPTS := scripts/write_views.tcl scripts/shape_abstract.py scripts/pin_order.py flow/lib/common.tcl \
-  flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/revision.tcl constraints/$(BLOCK)_func.sdc constraints/$(BLOCK)_scan.sdc
+  $(sort flow/$(TOP)/setup.tcl flow/$(BLOCK)/setup.tcl) flow/$(TOP)/revision.tcl constraints/$(TOP)_func.sdc \
+  constraints/$(TOP)_scan.sdc
 
 .PHONY: views eco-views check-views check-eco-views
 
@@ -17,8 +19,8 @@ define write_views
 rm -rf $(VIEWS)/$(1)
 mkdir -p $(VIEWS)/$(1)/model $(VIEWS)/$(1)/logs
 for mode in $(VIEW_MODES); do \
-  sed '/^ *set_driving_cell /d' constraints/$(BLOCK)_$$mode.sdc > $(VIEWS)/$(1)/model/$(BLOCK)_$$mode.sdc || exit 1; \
-  ! grep -n set_driving_cell $(VIEWS)/$(1)/model/$(BLOCK)_$$mode.sdc || exit 1; \
+  sed '/^ *set_driving_cell /d' constraints/$(TOP)_$$mode.sdc > $(VIEWS)/$(1)/model/$(TOP)_$$mode.sdc || exit 1; \
+  ! grep -n set_driving_cell $(VIEWS)/$(1)/model/$(TOP)_$$mode.sdc || exit 1; \
 done
 for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
   log=$(VIEWS)/$(1)/logs/model_$${mode}_$$corner.log; \
@@ -30,21 +32,21 @@ for mode in $(VIEW_MODES); do \
   BUILD=$(VIEWS)/$(1) DATABASE=$(2) KIT_TCL=$(3) CORNER=SS MODE=$$mode VIEW=abstract \
     $(PLACE_AND_ROUTE) scripts/write_views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 done
-mv $(VIEWS)/$(1)/$(BLOCK).lef $(VIEWS)/$(1)/logs/$(BLOCK)_unshaped.lef
-python3 scripts/shape_abstract.py --lef $(VIEWS)/$(1)/logs/$(BLOCK)_unshaped.lef --def $(2)/final.def --kit $(3) \
-  --out $(VIEWS)/$(1)/$(BLOCK).lef
-cp $(2)/final.gds $(VIEWS)/$(1)/$(BLOCK).gds
-python3 scripts/pin_order.py --def $(2)/final.def --out $(VIEWS)/$(1)/$(BLOCK)_pins.csv
+mv $(VIEWS)/$(1)/$(TOP).lef $(VIEWS)/$(1)/logs/$(TOP)_unshaped.lef
+python3 scripts/shape_abstract.py --lef $(VIEWS)/$(1)/logs/$(TOP)_unshaped.lef --def $(2)/final.def --kit $(3) \
+  --out $(VIEWS)/$(1)/$(TOP).lef
+cp $(2)/final.gds $(VIEWS)/$(1)/$(TOP).gds
+python3 scripts/pin_order.py --def $(2)/final.def --out $(VIEWS)/$(1)/$(TOP)_pins.csv
 { echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- $(VIEW_SCRIPTS) mk/views.mk || echo ' with changes to the view scripts')"; \
   echo "database $(2)"; sha256sum $(2)/final.odb $(2)/final.def $(2)/final.gds; \
   echo "kit $(3)"; sha256sum $(3); \
-  echo "views"; cd $(VIEWS)/$(1) && sha256sum $(BLOCK).gds $(BLOCK).lef $(BLOCK).v $(BLOCK)_pins.csv *.lib *.spef \
-    $(BLOCK)_func.sdc $(BLOCK)_scan.sdc; } > $(VIEWS)/$(1)/MANIFEST.partial
+  echo "views"; cd $(VIEWS)/$(1) && sha256sum $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_pins.csv *.lib *.spef \
+    $(TOP)_func.sdc $(TOP)_scan.sdc; } > $(VIEWS)/$(1)/MANIFEST.partial
 mv $(VIEWS)/$(1)/MANIFEST.partial $(VIEWS)/$(1)/MANIFEST
 endef
 
 # The timing models are held to the block's own timing at the same corner and mode, port by port, and the
-# constraints handed off are read back on their own.
+# constraints handed off are read back on their own and held to the level's clocks in its sign-off limits.
 define check_views
 rm -rf $(VIEWS)/$(1)/check
 mkdir -p $(VIEWS)/$(1)/check
@@ -56,12 +58,12 @@ for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
 done; done
 for mode in $(VIEW_MODES); do \
   log=$(VIEWS)/$(1)/check/constraints_$$mode.log; \
-  BUILD=$(VIEWS)/$(1) DATABASE=$(2) KIT_TCL=$(3) CORNER=SS MODE=$$mode CONSTRAINTS=$(VIEWS)/$(1)/$(BLOCK)_$$mode.sdc \
+  BUILD=$(VIEWS)/$(1) DATABASE=$(2) KIT_TCL=$(3) CORNER=SS MODE=$$mode CONSTRAINTS=$(VIEWS)/$(1)/$(TOP)_$$mode.sdc \
     $(PLACE_AND_ROUTE) scripts/check_views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
   grep -h "^Constraints" $$log; \
 done
 python3 scripts/check_views.py --views $(VIEWS)/$(1) --def $(2)/final.def --kit $(3) --technology $(KIT_LAYERS) \
-  --block $(BLOCK) --corners $(VIEW_CORNERS) --modes $(VIEW_MODES)
+  --top $(TOP) --limits signoff/$(1).limits.toml --corners $(VIEW_CORNERS) --modes $(VIEW_MODES)
 endef
 
 view_inputs = $(1)/final.odb $(1)/final.def $(1)/final.gds $(2) $(VIEW_SCRIPTS)

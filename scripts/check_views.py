@@ -1,15 +1,18 @@
 #!/usr/bin/env python3
-"""Checks the hand-off views against the database that they come from: the abstract's pins, layers and size
-and the netlist's ports against the final DEF, the abstract's obstructions against the L-shaped die and its pins,
-and the timing models' pins and arcs against the block's own timing at the same corner and mode."""
+"""Checks the hand-off views against the database that they come from: the abstract's pins, layers and size,
+the netlist's ports and the pin order against the final DEF, the abstract's obstructions against the L-shaped die
+and its pins, the timing models' pins and arcs against the block's own timing at the same corner and mode, and the
+constraints' clocks against the level's sign-off limits."""
 
 import argparse
 import csv
+import fnmatch
 import re
 import sys
+import tomllib
 from pathlib import Path
 
-from pin_order import DefError, edges, read_def
+from pin_order import DefError, edges, pin_order, read_def, table_rows
 from shape_abstract import AbstractError, spacing_margins, tech_lef
 
 # model against the block's own timing, in ps
@@ -630,13 +633,60 @@ def check_layout(path, outline, block, technology, faults):
           f"in the notch of {notch.bbox().width() / scale:.3f} x {notch.bbox().height() / scale:.3f} um")
 
 
-def check_constraints(path, faults):
+def limit_clocks(path):
+    """[(name patterns, modes, period in ps, hold and setup uncertainty in ps)] of a level's sign-off limits."""
+    with open(path, "rb") as stream:
+        limits = tomllib.load(stream)
+    clocks = limits.get("timing", {}).get("clock", [])
+    if not clocks:
+        raise ViewError(f"{path} gives no clocks")
+    return [(clock["name"], clock["modes"], clock["period_ns"] * 1000,
+             [value * 1000 for value in clock["uncertainty_ns"]]) for clock in clocks]
+
+
+def check_constraints(path, mode, limits, faults):
     text = Path(path).read_text()
     if re.search(r"^\s*source\b", text, re.M):
         faults.append(f"{path}: sources another file")
-    clocks = re.findall(r"^create_clock .*-name (\S+)", text, re.M)
-    if sorted(clocks) != ["cfg_clk", "core_clk"]:
-        faults.append(f"{path}: clocks {clocks}")
+    periods = dict(re.findall(r"^create_clock -name (\S+) -period ([\d.]+) ", text, re.M))
+    if sorted(periods) != ["cfg_clk", "core_clk"] or len(re.findall(r"^create_clock ", text, re.M)) != 2:
+        faults.append(f"{path}: clocks {sorted(periods)}")
+    uncertainty = {(clock, side): float(value) for side, value, clock in
+                   re.findall(r"^set_clock_uncertainty -(setup|hold) ([\d.]+) (\S+)$", text, re.M)}
+    stated = []
+    for clock, period in sorted(periods.items()):
+        matches = [entry for entry in limits if mode in entry[1] and any(fnmatch.fnmatchcase(clock, name)
+                                                                         for name in entry[0])]
+        if len(matches) != 1:
+            faults.append(f"{path}: {len(matches)} entries of the limits give {clock} in {mode}")
+            continue
+        _, _, wanted, (hold, setup) = matches[0]
+        if abs(float(period) - wanted) > 0.01:
+            faults.append(f"{path}: {clock} has a period of {float(period):.2f} ps, the limits' is {wanted:.2f} ps")
+        for side, value in (("setup", setup), ("hold", hold)):
+            found = uncertainty.get((clock, side))
+            if found is None or abs(found - value) > 0.01:
+                faults.append(f"{path}: {side} uncertainty of {clock} is {found} ps, the limits' is {value:.2f} ps")
+        stated.append(f"{clock} {float(period):.2f} ps")
+    print(f"Constraints {Path(path).name}: {', '.join(stated)}")
+
+
+def check_pin_order(path, outline, pins, faults):
+    with open(path, newline="") as stream:
+        written = list(csv.reader(stream))
+    wanted = table_rows(pin_order(outline, pins))
+    if written[:1] != wanted[:1]:
+        faults.append(f"{path}: columns {written[:1]}, not {wanted[0]}")
+    if len(written) != len(wanted):
+        faults.append(f"{path}: {len(written) - 1} rows, the layout gives {len(wanted) - 1}")
+    differ = [(number, mine, theirs) for number, (mine, theirs) in enumerate(zip(written, wanted)) if mine != theirs]
+    for number, mine, theirs in differ[:8]:
+        faults.append(f"{path}: row {number} is {','.join(mine)}, the layout's is {','.join(theirs)}")
+    if len(differ) > 8:
+        faults.append(f"{path}: {len(differ) - 8} more rows differ from the layout's")
+    signals = sum(1 for row in wanted[1:] if row[2] == "signal")
+    print(f"Pin order {Path(path).name}: {signals} pins, {len(wanted) - 1 - signals} supply straps, "
+          f"{len(differ)} rows differ from the layout")
 
 
 def main():
@@ -645,7 +695,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF of the database")
     parser.add_argument("--kit", required=True, help="kit settings, for the corners' conditions and the layers' spacing")
     parser.add_argument("--technology", required=True, help="layout technology, for the die-area layer")
-    parser.add_argument("--block", required=True)
+    parser.add_argument("--top", required=True, help="top module, the cell that the views describe")
+    parser.add_argument("--limits", required=True, help="the level's sign-off limits, for its clocks")
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
     args = parser.parse_args()
@@ -654,15 +705,18 @@ def main():
     try:
         outline, pins = read_def(args.def_file)
         margins = spacing_margins(tech_lef(args.kit))
-        check_abstract(views / f"{args.block}.lef", outline, pins, args.block, margins, faults)
-        check_netlist(views / f"{args.block}.v", pins, args.block, faults)
-        check_layout(views / f"{args.block}.gds", outline, args.block, args.technology, faults)
+        limits = limit_clocks(args.limits)
+        top = args.top
+        check_abstract(views / f"{top}.lef", outline, pins, top, margins, faults)
+        check_netlist(views / f"{top}.v", pins, top, faults)
+        check_layout(views / f"{top}.gds", outline, top, args.technology, faults)
+        check_pin_order(views / f"{top}_pins.csv", outline, pins, faults)
         for mode in args.modes:
-            check_constraints(views / f"{args.block}_{mode}.sdc", faults)
+            check_constraints(views / f"{top}_{mode}.sdc", mode, limits, faults)
             for corner in args.corners:
-                check_model(views / f"{args.block}_{mode}_{corner}.lib", views / "check" / f"timing_{mode}_{corner}.csv",
-                            views / "model" / f"{args.block}_{mode}.sdc", args.kit, corner, args.block, pins, faults)
-    except (DefError, ViewError, AbstractError, OSError, KeyError, IndexError, ValueError) as error:
+                check_model(views / f"{top}_{mode}_{corner}.lib", views / "check" / f"timing_{mode}_{corner}.csv",
+                            views / "model" / f"{top}_{mode}.sdc", args.kit, corner, top, pins, faults)
+    except (DefError, ViewError, AbstractError, OSError, KeyError, IndexError, ValueError, TypeError) as error:
         print(f"VIEWS CHECK FAILED: {error}")
         return 1
     if faults:

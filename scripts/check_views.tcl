@@ -2,13 +2,14 @@ source flow/lib/common.tcl
 
 set corner $::env(CORNER)
 set mode $::env(MODE)
+set top $block(top)
 set ::clock_tree_built 1
 
 read_views $corner
 read_db $::env(DATABASE)/final.odb
-read_spef $build/${block_name}_$corner.spef
+read_spef $build/${top}_$corner.spef
 
-# The constraints as handed off must stand alone and leave no gap.
+# The constraints as handed off must stand alone and leave no gap, so no variable is set for them.
 if {[info exists ::env(CONSTRAINTS)]} {
   read_sdc_strict $::env(CONSTRAINTS)
   set_propagated_clock [all_clocks]
@@ -26,7 +27,11 @@ if {[info exists ::env(CONSTRAINTS)]} {
   exit
 }
 
-read_sdc_strict $build/model/${block_name}_$mode.sdc
+# the level's core clock period, which the model's copy of the constraints reads
+if {[info exists block(core_clk_period_ps)]} {
+  set ::core_clk_period_ps $block(core_clk_period_ps)
+}
+read_sdc_strict $build/model/${top}_$mode.sdc
 set_propagated_clock [all_clocks]
 
 # Each port is timed against the clock edge at the clock pin, with no port delay and no uncertainty, which is

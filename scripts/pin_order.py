@@ -155,6 +155,19 @@ def pin_order(outline, pins):
     return ordered
 
 
+COLUMNS = ["pin", "direction", "use", "edge", "layer", "order", "x_um", "y_um", "width_um", "height_um"]
+
+
+def table_rows(rows):
+    """The pin order as the lines of its table, header first, every field as text."""
+    lines = [COLUMNS]
+    for pin, edge, shape, order in rows:
+        x, y = centre(shape)
+        lines.append([pin["name"], pin["direction"].lower(), pin["use"].lower(), edge, shape[0], str(order),
+                      f"{x:.3f}", f"{y:.3f}", f"{shape[3] - shape[1]:.3f}", f"{shape[4] - shape[2]:.3f}"])
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -167,12 +180,7 @@ def main():
         print(f"PIN ORDER FAILED: {error}")
         return 1
     with open(args.out, "w", newline="") as stream:
-        table = csv.writer(stream)
-        table.writerow(["pin", "direction", "use", "edge", "layer", "order", "x_um", "y_um", "width_um", "height_um"])
-        for pin, edge, shape, order in rows:
-            x, y = centre(shape)
-            table.writerow([pin["name"], pin["direction"].lower(), pin["use"].lower(), edge, shape[0], order,
-                            f"{x:.3f}", f"{y:.3f}", f"{shape[3] - shape[1]:.3f}", f"{shape[4] - shape[2]:.3f}"])
+        csv.writer(stream).writerows(table_rows(rows))
     counts = {}
     for _, edge, _, _ in rows:
         counts[edge] = counts.get(edge, 0) + 1
