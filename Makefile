@@ -120,9 +120,13 @@ $(EQUIV)/report.json: $(BUILD)/placed.odb $(EQUIVALENCE_JOB)
 	cd $$(realpath $(EQUIV)) && $(CHECK_EQUIVALENCE) job.yaml > run.log 2>&1 || (tail -20 run.log; exit 1)
 	tail -3 $(EQUIV)/run.log
 
+# A level in the block's slot is also held to the block's placed macros, and a level on the kit revision's views
+# to no banned cell at all.
+FLOORPLAN_OPTIONS = $(if $(filter-out $(TOP),$(BLOCK)),--slot-layout build/$(TOP)/placed.def) \
+  $(if $(filter $(KIT_REVISED),$(KIT)),--revised-kit)
 check-floorplan: $(BUILD)/placed.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/placed.def --floorplan $(BUILD)/floorplan.def \
-	  --settings flow/$(BLOCK)/setup.tcl --kit $(KIT_TCL)
+	  --settings flow/$(BLOCK)/setup.tcl --kit $(KIT_TCL) --revision flow/$(TOP)/revision.tcl $(FLOORPLAN_OPTIONS)
 
 early: $(BUILD)/placed.odb
 	$(PIN) signoff run signoff/$(BLOCK).toml --early $(BUILD)/placed.def

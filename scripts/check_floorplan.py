@@ -2,6 +2,7 @@
 """Holds a placed layout and the flow's settings to the floorplan and scan targets."""
 
 import argparse
+import fnmatch
 import re
 import sys
 from collections import defaultdict
@@ -9,17 +10,20 @@ from pathlib import Path
 
 UTILIZATION_TOLERANCE = 0.005
 SLVT_SHARE = 0.35
-BANNED_SHARE = 0.02
 TOP_SIGNAL_LAYER = 7
-BANNED = [r"^INVxp(33|67)_ASAP7_75t_", r"^(DFF|SDF|DHL|DLL)\w*_SL$", r"^ICG\w*_SL$"]
 OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 CLOCK_PASS = {"ICG": "CLK", "BUF": "A", "INV": "A", "CKINV": "A", "HB": "A"}
 
 
-def read_settings(path):
-    settings = {}
+def read_settings(path, array="block", settings=None):
+    """One array of a flow settings file, following its source lines in order, as Tcl reads them."""
+    settings = {} if settings is None else settings
     for line in Path(path).read_text().splitlines():
-        match = re.match(r"set block\((\w+)\)\s+(.+)$", line.strip())
+        sourced = re.match(r"source\s+(\S+)$", line.strip())
+        if sourced:
+            read_settings(sourced.group(1), array, settings)
+            continue
+        match = re.match(rf"set {array}\((\w+)\)\s+(.+)$", line.strip())
         if match:
             value = match.group(2).strip()
             expression = re.match(r"\[expr \{(.+)\}\]$", value)
@@ -78,7 +82,10 @@ def statements(text, section):
 
 
 def read_def(path):
-    text = Path(path).read_text()
+    return parse_def(Path(path).read_text())
+
+
+def parse_def(text):
     scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [(int(x) / scale, int(y) / scale) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", re.search(r"DIEAREA(.*?);", text).group(1))]
     components = {}
@@ -93,7 +100,9 @@ def read_def(path):
         layers = re.findall(r"\+ LAYER (\w+)", item)
         place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", item)
         location = (int(place.group(2)) / scale, int(place.group(3)) / scale) if place else None
-        pins[name] = (layers, location, "+ SPECIAL" in item)
+        shapes = [(layer,) + tuple(int(value) / scale for value in box)
+                  for layer, *box in re.findall(r"\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", item)]
+        pins[name] = (layers, location, "+ SPECIAL" in item, shapes)
     nets = {}
     wires = defaultdict(int)
     for item in statements(text, "NETS"):
@@ -104,11 +113,105 @@ def read_def(path):
     return die, components, pins, nets, wires
 
 
-def polygon_area(points):
+def signed_area(points):
     total = 0.0
     for (x0, y0), (x1, y1) in zip(points, points[1:] + points[:1]):
         total += x0 * y1 - x1 * y0
-    return abs(total) / 2
+    return total / 2
+
+
+def outline(points):
+    """A die area as its corners, counter-clockwise from the lowest of the westernmost."""
+    if len(points) == 2:
+        (x0, y0), (x1, y1) = points
+        points = [(x0, y0), (x1, y0), (x1, y1), (x0, y1)]
+    if signed_area(points) < 0:
+        points = points[::-1]
+    start = points.index(min(points))
+    return points[start:] + points[:start]
+
+
+def pin_side(points, location):
+    """The side of an outline nearest a point, and the point's place along that side. Sides at the outline's
+    extremes take a compass name, and the others their coordinate."""
+    xs = [x for x, _ in points]
+    ys = [y for _, y in points]
+    x, y = location
+    best = None
+    for (x0, y0), (x1, y1) in zip(points, points[1:] + points[:1]):
+        if x0 == x1:
+            low, high = sorted((y0, y1))
+            distance = abs(x - x0) + max(0.0, low - y, y - high)
+            name = "west" if x0 == min(xs) else "east" if x0 == max(xs) else f"x = {x0:.3f}"
+            along = y
+        else:
+            low, high = sorted((x0, x1))
+            distance = abs(y - y0) + max(0.0, low - x, x - high)
+            name = "south" if y0 == min(ys) else "north" if y0 == max(ys) else f"y = {y0:.3f}"
+            along = x
+        if best is None or distance < best[0]:
+            best = (distance, name, along)
+    return best[1], best[2]
+
+
+def compare_slot(level, slot, layout, macro_masters):
+    """Faults of a level against the slot that it must fit, as (name, message) by kind, and the number of pins,
+    sides and macros compared. The macros are those of the layout that gave the slot."""
+    faults = {"outline": [], "pins": [], "order": [], "macros": []}
+    level_outline = outline(level[0])
+    slot_outline = outline(slot[0])
+    if level_outline != slot_outline:
+        faults["outline"].append(("die", f"{level_outline}, in the slot {slot_outline}"))
+
+    level_pins = {name: pin for name, pin in level[2].items() if not pin[2]}
+    slot_pins = {name: pin for name, pin in slot[2].items() if not pin[2]}
+    for name in sorted(set(slot_pins) - set(level_pins)):
+        faults["pins"].append((name, "is missing"))
+    for name in sorted(set(level_pins) - set(slot_pins)):
+        faults["pins"].append((name, "is not in the slot"))
+    sides = {"level": {}, "slot": {}}
+    for name in sorted(set(slot_pins) & set(level_pins)):
+        _, level_location, _, level_shapes = level_pins[name]
+        _, slot_location, _, slot_shapes = slot_pins[name]
+        if level_location is None or slot_location is None:
+            faults["pins"].append((name, "is not placed"))
+            continue
+        level_side = pin_side(level_outline, level_location)
+        slot_side = pin_side(slot_outline, slot_location)
+        sides["level"].setdefault(level_side[0], []).append((level_side[1], name))
+        sides["slot"].setdefault(slot_side[0], []).append((slot_side[1], name))
+        level_layers = " ".join(shape[0] for shape in level_shapes)
+        slot_layers = " ".join(shape[0] for shape in slot_shapes)
+        if level_layers != slot_layers:
+            faults["pins"].append((name, f"is on {level_layers}, in the slot on {slot_layers}"))
+        elif level_location != slot_location or level_shapes != slot_shapes:
+            faults["pins"].append((name, f"is at {level_location}, in the slot at {slot_location}"))
+        if level_side[0] != slot_side[0]:
+            faults["pins"].append((name, f"is on the {level_side[0]} side, in the slot on the {slot_side[0]} side"))
+
+    all_sides = sorted(set(sides["level"]) | set(sides["slot"]))
+    for side in all_sides:
+        order = [name for _, name in sorted(sides["level"].get(side, []))]
+        wanted = [name for _, name in sorted(sides["slot"].get(side, []))]
+        if order != wanted:
+            index = next((i for i, pair in enumerate(zip(order, wanted)) if pair[0] != pair[1]), min(len(order), len(wanted)))
+            here = order[index] if index < len(order) else "no pin"
+            there = wanted[index] if index < len(wanted) else "no pin"
+            faults["order"].append((side, f"side: pin {index + 1} is {here}, in the slot {there}"))
+
+    level_macros = {name: part for name, part in level[1].items() if part[0] in macro_masters}
+    slot_macros = {name: part for name, part in layout[1].items() if part[0] in macro_masters}
+    for name in sorted(set(slot_macros) | set(level_macros)):
+        if name not in level_macros:
+            faults["macros"].append((name, "is missing"))
+        elif name not in slot_macros:
+            faults["macros"].append((name, "is not in the block's layout"))
+        elif level_macros[name] != slot_macros[name]:
+            master, place = level_macros[name]
+            faults["macros"].append((name, f"is {master} at {place}, in the block's layout {slot_macros[name][0]} at "
+                                           f"{slot_macros[name][1]}"))
+    counts = {"pins": len(slot_pins), "order": len(all_sides), "macros": len(slot_macros)}
+    return faults, counts
 
 
 class Report:
@@ -127,9 +230,13 @@ def main():
     parser.add_argument("--floorplan", required=True, help="floorplan before placement")
     parser.add_argument("--settings", required=True, help="the block's setup.tcl")
     parser.add_argument("--kit", default="build/kit/kit.tcl")
+    parser.add_argument("--revision", required=True, help="the kit revision's settings, with the banned cells")
+    parser.add_argument("--revised-kit", action="store_true", help="the level is built on the kit revision's views")
+    parser.add_argument("--slot-layout", help="layout of the block whose slot the level takes, for its macros")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
+    revision = read_settings(arguments.revision, "eco")
     kit = read_kit(arguments.kit)
     sizes, sides = read_lef(kit["cell_lef"] + kit["macro_lef"])
     report = Report()
@@ -165,8 +272,12 @@ def main():
     start = read_def(arguments.floorplan)[1]
     cells, macros = used_area(start)
     target = float(settings["utilization"])
-    report.figure("utilization at floorplan", f"{(cells + macros) / core:.1%}", f"{target:.0%} +- {UTILIZATION_TOLERANCE:.1%}",
-                  abs((cells + macros) / core - target) <= UTILIZATION_TOLERANCE)
+    if "slot" in settings:
+        report.figure("utilization at floorplan", f"{(cells + macros) / core:.1%}", "(figure)", True)
+        print(f"  the outline is taken from the slot, so utilization is reported and not held to the {target:.0%} target")
+    else:
+        report.figure("utilization at floorplan", f"{(cells + macros) / core:.1%}",
+                      f"{target:.0%} +- {UTILIZATION_TOLERANCE:.1%}", abs((cells + macros) / core - target) <= UTILIZATION_TOLERANCE)
     cells, macros = used_area(components)
     report.figure("utilization placed", f"{(cells + macros) / core:.1%}", "(figure)", True)
 
@@ -223,7 +334,7 @@ def main():
 
     wanted = {"tlb_": "west", "axi_": "notch", "reg_": "south", "scan_": "south"}
     wrong = []
-    for name, (layers, location, special) in pins.items():
+    for name, (layers, location, special, _) in pins.items():
         if special:
             continue
         side = next((side for prefix, side in wanted.items() if name.startswith(prefix)), "south")
@@ -236,7 +347,7 @@ def main():
 
     # routing layers
     top = int(settings["signal_layers"].split("-")[1].lstrip("M"))
-    high_pins = [name for name, (layers, _, special) in pins.items() if not special and any(int(layer[1:]) > TOP_SIGNAL_LAYER for layer in layers)]
+    high_pins = [name for name, (layers, _, special, _) in pins.items() if not special and any(int(layer[1:]) > TOP_SIGNAL_LAYER for layer in layers)]
     high_wires = sum(count for layer, count in wires.items() if layer.startswith("M") and int(layer[1:]) > TOP_SIGNAL_LAYER)
     report.figure("top signal layer in the flow", f"M{top}", f"M{TOP_SIGNAL_LAYER} or lower", top <= TOP_SIGNAL_LAYER)
     report.figure("signal pins and wires above M7", str(len(high_pins) + high_wires), "0", not high_pins and high_wires == 0)
@@ -244,10 +355,35 @@ def main():
     # threshold flavours and the kit revision's banned cells
     standard = [master for master, _ in components.values() if master not in sides and not master.startswith("TAPCELL")]
     slvt = sum(1 for master in standard if master.endswith("_SL"))
-    banned = sum(1 for master in standard if any(re.match(pattern, master) for pattern in BANNED))
+    patterns = revision["banned"].split()
+    banned = sum(1 for master in standard if any(fnmatch.fnmatchcase(master, pattern) for pattern in patterns))
     report.figure("SLVT share of instances", f"{slvt / len(standard):.2%}", f"<= {SLVT_SHARE:.0%}", slvt / len(standard) <= SLVT_SHARE)
-    report.figure("banned-class share of instances", f"{banned / len(standard):.2%}", f"< {BANNED_SHARE:.0%}", banned / len(standard) < BANNED_SHARE)
+    if arguments.revised_kit:
+        report.figure("cells that the kit revision bans", str(banned), "none on the revised kit", banned == 0)
+    else:
+        share = float(revision["banned_share"])
+        report.figure("banned-class share of instances", f"{banned / len(standard):.2%}", f"< {share:.0%}",
+                      banned / len(standard) < share)
     report.figure("standard-cell instances", str(len(standard)), "(figure)", True)
+
+    # slot of the released block
+    if "slot" in settings:
+        slot = read_def(settings["slot"])
+        layout = read_def(arguments.slot_layout) if arguments.slot_layout else slot
+        faults, counts = compare_slot((die, components, pins), slot, layout, set(sides))
+        report.figure("outline as the slot's", "same" if not faults["outline"] else "differs", settings["slot"],
+                      not faults["outline"])
+        wrong = {name for name, _ in faults["pins"]}
+        report.figure("pins as in the slot", f"{counts['pins'] - len(wrong)}/{counts['pins']}", "layer, place and side",
+                      not faults["pins"])
+        report.figure("pin order along each side", f"{counts['order'] - len(faults['order'])}/{counts['order']} sides",
+                      "as in the slot", not faults["order"])
+        wrong = {name for name, _ in faults["macros"]}
+        report.figure("macros as in the block's layout", f"{counts['macros'] - len(wrong)}/{counts['macros']}",
+                      "place and orientation", not faults["macros"] and counts["macros"] > 0)
+        for kind in ("outline", "pins", "order", "macros"):
+            for name, message in faults[kind][:10]:
+                print(f"  {name} {message}")
 
     # scan chains
     pin_net = {}
