@@ -289,7 +289,9 @@ def check_model(path, timing_path, sdc_path, kit, corner, block, pins, faults):
     for name, pin in model.items():
         if name not in signals:
             continue
-        arcs = model_arcs(pin, templates, load)
+        # The timer adds an output pin's own capacitance to the load that the chip puts on it, and the writer
+        # gives that pin the capacitance of the block's wire from its driver to the pin.
+        arcs = model_arcs(pin, templates, load + float(pin.attributes.get("capacitance", 0.0)))
         if name in unarced and arcs:
             faults.append(f"{path}: pin {name} has arcs, but no path of the layout starts or ends at it")
         for (clock, arc, edge), value in arcs.items():
