@@ -11,13 +11,27 @@ if {[file exists $build/$stage.spef]} {
   estimate_parasitics -placement
 }
 
+# every cell but taps and fillers timed from a Liberty view of the level's flavours
+set faults {}
+set masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
+    dict set masters [$master getName] 1
+  }
+}
+foreach name [dict keys $masters] {
+  if {![llength [get_lib_cells -quiet */$name]]} {
+    lappend faults "$name has no Liberty view among $block(flavours)"
+  }
+}
+
 proc spread {values} {
   set sorted [lsort -real $values]
   list [lindex $sorted 0] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $sorted end]
 }
 
 # insertion delay of each clock at its registers and macros, late and early
-set faults {}
 set report [open $build/reports/clock.$stage.$corner.rpt w]
 puts $report [format "%-8s %-9s %6s %7s %7s %7s %7s %7s" clock sinks count min mean max skew early]
 foreach clock [all_clocks] {
@@ -64,4 +78,4 @@ if {[llength $faults]} {
   puts [join [lrange $faults 0 9] \n]
   exit 1
 }
-puts "CLOCK REPORT PASSED ($stage, $corner)"
+puts "CLOCK REPORT PASSED ($stage, $corner, [dict size $masters] cell types from $block(flavours))"
