@@ -162,7 +162,8 @@ Checks on the views
 mismatch, and any input that cannot be read, fails them. The check was seen to fail on an abstract with the pin
 ``tlb_req_valid`` deleted, on an SS model with the setup of ``axi_arready`` raised by 10 ps, and on a layout with an
 M4 shape in the notch, and on the abstract as the tool writes it, with the notch obstructed. The figures below
-are from both targets at commit f961dba.
+are from both targets at commit 9b0bc35, on views that equal those of release 1.0 byte for byte, apart from the
+date stamps in the ECO's GDS.
 
 ============== ================================================ =========================== ===========================
 View           Checked against the database                     Frozen database             ECO database
@@ -177,15 +178,16 @@ abstract       every pin's name, direction, use, layer and      451 pins, pass  
 netlist        port names and directions against the DEF's pins 449 ports, pass             449 ports, pass
 constraints    read back alone, every name matched, no          setup 88.3 ps, hold 39.6 ps setup 81.2 ps, hold 39.8 ps
                unconstrained endpoint, unclocked register or    (``func``, SS)              (``func``, SS)
-               loop
-timing models  corner conditions, pins and supply pins against  widest gap 1.32 ps          widest gap 1.44 ps
+               loop; clock periods and uncertainties equal to
+               the level's sign-off limits
+timing models  corner conditions, pins and supply pins against  widest gap 0.86 ps          widest gap 0.84 ps
                the DEF, every arc against the block's own
                timing at the same corner and mode, within 2 ps
                or 0.5%
 parasitics     read by the timing check, not compared with the  not compared                not compared
                sign-off's own extraction
-pin order      written from the same DEF pins that the abstract 449 pins, 69 straps         449 pins, 69 straps
-               check compares
+pin order      every row against the order that the final DEF   449 pins, 69 straps         449 pins, 69 straps
+               gives
 ============== ================================================ =========================== ===========================
 
 Each ``func`` model holds 1,650 arcs and each ``scan`` model 1,682, and all were compared.
@@ -194,6 +196,9 @@ The block's own timing for that comparison is taken from the database with the c
 constraints, every port delay set to 0 against its clock at the clock pin and no clock uncertainty. It covers the
 setup and hold of every input, the clock to output of every output, early and late, and each clock's insertion
 delay to its earliest and latest register or macro. The arcs of minimum period and pulse width are not compared.
+Each output pin of a model has the capacitance of the block's own wire from its driver to the pin (at most
+0.31 fF on the frozen database), and the timer adds it to the load that the chip puts on the pin, so the model's
+clock to output is looked up at the constraints' 4 fF plus that capacitance.
 The layout's DRC and LVS and the netlist's equivalence with the RTL are the sign-off's checks, on the same files.
 
 Timing at the chip
@@ -275,3 +280,145 @@ with shaped obstructions       no overflow              no violation, all six ne
 ============================== ======================== =============================================
 
 The trial did not model the mesh station's own blockages or the chip's routing around it.
+
+Speed grade
+-----------
+
+``hoopoe_ptw_fast`` is the block closed with ``core_clk`` at 1.0 GHz. It has the same RTL, top module and
+testbench as ``hoopoe_ptw``, and it is built on the kit revision's views, which ban the fractional-drive inverters
+and every SLVT flip-flop and clock gate and raise the capacitance of M1 to M7 by 12%. It uses LVT, RVT and SLVT
+cells, SLVT for combinational cells only. It takes the block's floorplan as its slot, so that it fits where the
+block fits and connects to the same wires at the chip.
+
+Views
+~~~~~
+
+``make BLOCK=hoopoe_ptw_fast views`` writes the grade's views from its final database
+(``build/hoopoe_ptw_fast/final``) into ``build/views/hoopoe_ptw_fast/``, with the revised kit's Liberty and
+extraction rules, and ``make BLOCK=hoopoe_ptw_fast check-views`` checks them against that database as described
+under Checks on the views. The files have the block's names and kinds, and each describes the cell
+``hoopoe_ptw``. The Liberty libraries are named after the level (``hoopoe_ptw_fast_func_SS`` to
+``hoopoe_ptw_fast_scan_FF``), so that a chip can tell the grades apart. The ``func`` constraints give ``core_clk``
+a period of 1,000 ps, and the bounds that follow the period (the crossings between the clocks and the release of
+``core_rst_n``) are written as 1,000 ps too, so the file needs no variable from the chip.
+
+The figures in this section come from ``make BLOCK=hoopoe_ptw_fast views check-views`` at commit 2eec45e, on the
+grade's layout of 55,591 standard cells whose checksums the MANIFEST holds. The block's figures beside them come
+from its release views, checked at commit 9b0bc35.
+
+============== =================================================================================================
+View           Check on the speed grade's views
+============== =================================================================================================
+layout         pass, 208.008 x 129.600 um, nothing in the notch
+abstract       451 pins, pass; the same file as the block's abstract, byte for byte
+netlist        449 ports, pass
+constraints    ``core_clk`` 1,000 ps in ``func`` and 10 ns in ``scan``, as the limits give; read back alone, setup
+               22.9 ps and hold 34.5 ps (``func``, SS)
+timing models  widest gap 0.96 ps over 1,650 arcs in each ``func`` model and 1,682 in each ``scan`` model
+pin order      449 pins, 69 straps; the same file as the block's pin order, byte for byte
+============== =================================================================================================
+
+The check failed on three bad copies of the grade's views: with the ``func`` constraints as the writer of release
+1.0 writes them for this level, which leaves ``core_clk`` at 1,176.47 ps (one fault), with ``tlb_req_flit[0]``
+and ``tlb_req_flit[1]`` swapped in the pin order (two faults), and with the block's SS ``func`` model in place of
+the grade's (1,471 faults).
+
+A timing model states no clock period. The grade's SS ``func`` model written with ``core_clk`` at 1,176.47 ps
+differed from the one at 1,000 ps only by 0.0001 ps in the minimum period of ``core_clk``, so the period reaches
+the chip through the constraints alone. A model's minimum period for a clock is the period less the setup slack of
+its own constraints at that corner, uncertainty included.
+
+Clocks
+~~~~~~
+
+======================================== ======================= =======================
+Clock                                    ``hoopoe_ptw``          ``hoopoe_ptw_fast``
+======================================== ======================= =======================
+``core_clk`` period (``func``)           1,176.47 ps (850 MHz)   1,000 ps (1.0 GHz)
+``core_clk`` uncertainty                 35 ps setup, 8 ps hold  35 ps setup, 8 ps hold
+``cfg_clk`` period                       10 ns                   10 ns
+``cfg_clk`` uncertainty                  300 ps setup, 8 ps hold 300 ps setup, 8 ps hold
+scan shift, both clocks                  10 ns                   10 ns
+minimum period of ``core_clk``, SS model 1,088.2 ps              977.1 ps
+setup slack at SS, sign-off              +96.4 ps (run 20)       (figure from run N)
+hold slack, sign-off                     +12.2 ps (run 20)       (figure from run N)
+======================================== ======================= =======================
+
+The uncertainty stays 35 ps, which is 3.5% of the grade's cycle against 3.0% of the block's.
+
+Timing of the grade at the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port delays of the specification are the same in ps for both grades (TLB channels 590 ps in and 530 ps out,
+AXI port 470 ps, register port 4.5 ns), since the wires across the die are the same. The chip's side of each port
+keeps its time, and the block's side of each ``core_clk`` port has 176.47 ps less. The chip's clock tree must take
+the grade's clock pins as sinks with the grade's insertion delays, which are longer than the block's:
+
+========== ====== ========================= ========================= ========================= =========================
+Clock      Corner Earliest register,        Earliest register,        Latest register or        Latest register or
+                  ``hoopoe_ptw``            ``hoopoe_ptw_fast``       macro, ``hoopoe_ptw``     macro, ``hoopoe_ptw_fast``
+========== ====== ========================= ========================= ========================= =========================
+core_clk   SS     207.8 ps                  214.8 ps                  287.3 ps                  309.9 ps
+core_clk   TT     150.5 ps                  156.0 ps                  208.3 ps                  223.0 ps
+core_clk   FF     118.0 ps                  121.1 ps                  163.8 ps                  174.2 ps
+cfg_clk    SS     60.0 ps                   55.5 ps                   72.2 ps                   67.9 ps
+cfg_clk    TT     44.9 ps                   41.3 ps                   54.7 ps                   50.4 ps
+cfg_clk    FF     36.2 ps                   32.9 ps                   44.6 ps                   40.6 ps
+========== ====== ========================= ========================= ========================= =========================
+
+The worst arcs of each interface, as the ``func`` models state them with the block's 5% OCV and a 4 fF load on
+each output, are:
+
+=================== ======================== ======== ======== ======== ======== ======== ========
+Ports               Arc                      SS,      SS,      TT,      TT,      FF,      FF,
+                                             block    grade    block    grade    block    grade
+=================== ======================== ======== ======== ======== ======== ======== ========
+``tlb_`` inputs     setup                    71.7     35.6     31.0     13.7     16.1     5.3
+``tlb_`` inputs     hold                     177.6    170.0    133.2    127.2    109.3    108.3
+``tlb_`` outputs    clock to output, late    527.7    529.6    366.8    366.3    276.1    272.7
+``tlb_`` outputs    clock to output, early   345.5    351.3    243.6    249.8    185.6    191.8
+``axi_`` inputs     setup                    265.9    175.1    167.7    112.8    126.5    82.0
+``axi_`` inputs     hold                     175.6    155.8    132.0    122.3    106.8    102.7
+``axi_`` outputs    clock to output, late    640.2    570.4    439.1    403.7    327.7    314.7
+``axi_`` outputs    clock to output, early   367.4    362.7    260.4    256.6    199.8    196.5
+``reg_`` inputs     setup                    682.2    708.2    451.7    469.3    327.5    342.1
+``reg_`` inputs     hold                     12.3     4.6      15.7     9.6      16.8     12.5
+``reg_`` outputs    clock to output, late    332.3    289.9    223.9    193.5    162.0    139.1
+``reg_`` outputs    clock to output, early   213.4    199.7    148.9    136.6    111.7    100.8
+``core_rst_n``      setup                    -207.3   -217.9   -153.1   -160.1   -120.8   -125.4
+``cfg_rst_n``       setup                    -66.0    -62.3    -47.6    -44.4    -37.8    -34.4
+=================== ======================== ======== ======== ======== ======== ======== ========
+
+All figures are in ps. The models state each arc within 1 ps of their layouts' own timing, so the block's figures
+here differ from those under Hand-off views by up to 0.8 ps. Ten of the grade's outputs are driven from more than
+1 fF of the block's own wire (at most 2.48 fF, ``axi_araddr[27]``), which their models carry as the pins'
+capacitance, as described under Checks on the views.
+
+Supply, drop and leakage
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 1.0 GHz the macros are accessed 1000/850 times as often, so the drop analysis of the grade scales the
+specification's macro powers by that ratio: 4.12 mW per 256-word macro, 1.76 mW per 64-word macro and 5.88 mW per
+1R1W, against 3.5, 1.5 and 5 mW. The limit stays 3% per rail, from the same M9 supply pins.
+
+=============================== ========================== ==========================
+Figure                          ``hoopoe_ptw``             ``hoopoe_ptw_fast``
+=============================== ========================== ==========================
+static drop at the M9 pins, VDD 1.03% (run 17)             (figure from run N)
+static drop at the M9 pins, VSS 2.29% (run 17)             (figure from run N)
+leakage at TT                   (figure from run N)        (figure from run N)
+=============================== ========================== ==========================
+
+The grade's SLVT cells draw more leakage than the block's LVT and RVT cells. The estimate of the whole drop for an
+assumed bump array, under Supply and IR drop, was made for the block alone and has not been repeated for the
+grade.
+
+What stays the same
+~~~~~~~~~~~~~~~~~~~
+
+The grade fits the block's slot. Its die is the block's rectangle of 208.008 by 129.600 um less the notch of
+52.002 by 43.200 um, and its GDS has no shape in the notch. Its abstract is the block's file byte for byte, with the
+same pins on the same layers and places, the same obstructions, and VDD and VSS as 34 and 35 straps on M9. Its pin
+order is the block's file byte for byte, so the edges under Pins and edges and the order along each edge hold for
+both grades. The register sequences, the clock and reset rules and what the chip supplies are the block's, with
+``core_clk`` at 1.0 GHz in place of 850 MHz.
