@@ -1,7 +1,8 @@
 #!/bin/sh
 # Runs every check of the continuous integration on 15 cores. The sign-off's function checks hold cores
-# 8 to 14 for the whole run. The flow to global placement holds cores 0 to 7, and the four checks of its
-# placed netlist then share those cores. Each step prints its time, so the slowest can be found.
+# 8 to 14 for the whole run. The flow to global placement holds cores 0 to 7, and the checks of its placed
+# netlist and the speed grade's flow to placement and its checks then share those cores. Each step prints
+# its time, so the slowest can be found.
 mkdir -p build/ci
 results=build/ci/results
 : > $results
@@ -27,17 +28,20 @@ function_job=$!
 (step test make test; step xcheck make xcheck CPUS=14) &
 rtl_job=$!
 
-# flow to global placement, then its checks side by side
+# flow to global placement, then its checks side by side, and the speed grade's synthesis and placement,
+# which take the block's floorplan as their slot
 step place make place CPUS=0-7 THREADS=8
-step equiv make equiv CPUS=0-3 THREADS=4 &
+(step fast-place make BLOCK=hoopoe_ptw_fast place CPUS=0-3 THREADS=4; \
+  step fast-early make BLOCK=hoopoe_ptw_fast early CPUS=0-1; \
+  step fast-check-floorplan make BLOCK=hoopoe_ptw_fast check-floorplan) &
+fast_job=$!
+(step equiv make equiv CPUS=4-5 THREADS=2; step scan-sim make scan-sim CPUS=4-5 SIM_CHECK_THREADS=2) &
 equiv_job=$!
-step scan-sim make scan-sim CPUS=4-5 SIM_CHECK_THREADS=2 &
-scan_job=$!
 (step early make early CPUS=6-7; step check-floorplan make check-floorplan) &
 early_job=$!
-wait $equiv_job $scan_job $early_job $rtl_job $function_job
+wait $fast_job $equiv_job $early_job $rtl_job $function_job
 
-for name in test xcheck place equiv scan-sim early check-floorplan function; do
+for name in test xcheck place equiv scan-sim early check-floorplan fast-place fast-early fast-check-floorplan function; do
   if ! grep -q " $name " $results; then
     echo "FAIL $name 0" >> $results
   fi
