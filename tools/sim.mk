@@ -8,3 +8,9 @@ SIM_MESSAGES = ^poppy:
 SIM_CHECK_THREADS ?= 4
 SIM_CHECK = poppy sim --threads 1 --timescale 1ns/1ps --top $(1) --cache $(3) $(2)
 SIM_CHECK_NETLIST = poppy sim --threads $(SIM_CHECK_THREADS) --timescale 1ns/1ps -nospecify --top $(1) --cache $(3) $(2)
+
+# A netlist's testbench run with every signal dumped: $(call SIM_DUMP,TOP,FILES,CACHE,DUMP). The flops start
+# from a seeded random state, because the scan flops have no reset and the testbench fails on an unknown
+# scan output.
+SIM_DUMP = poppy sim --threads $(SIM_CHECK_THREADS) --timescale 1ns/1ps -nospecify -initreg random:1 --top $(1) \
+  --cache $(3) -vcd $(4) $(2)
