@@ -23,7 +23,7 @@ export BLOCK BUILD THREADS WALK_DEPTH
 export KIT_TCL := $(KIT)/kit.tcl
 
 .PHONY: all kit synth floorplan place cts route final gds image picture check-floorplan clock-report \
-  capacitance-margin equiv early signoff model clean
+  capacitance-margin equiv early signoff own-checks model clean
 all: gds image
 
 kit: $(KIT)/kit.tcl
@@ -131,43 +131,66 @@ check-floorplan: $(BUILD)/placed.odb
 early: $(BUILD)/placed.odb
 	$(PIN) signoff run signoff/$(BLOCK).toml --early $(BUILD)/placed.def
 
-# The whole sign-off of both levels from a clean build: the frozen block to GDS, the kit-update ECO on its
-# routed database, both sign-offs side by side on cores of their own, then the project's own checks on each
-# level and the hand-off views of both. Every check runs, and any failure fails the target. Both runs write
-# their figures to runs/signoff.csv, to be committed with the runs' records. A release then runs each level
-# with --release, which compares the figures with that record.
-SIGNOFF_FLAGS ?= --record
-FROZEN_CPUS ?= 0-6
-ECO_CPUS ?= 7-13
+# The whole sign-off of the three levels from a clean build: the block to GDS, the kit-update ECO on its routed
+# database and the speed grade to GDS, then the three sign-offs side by side on cores of their own, while the
+# project's own checks of each level, the hand-off views and the power comparison run on the cores left. Every
+# check runs, and any failure fails the target. The block and the ECO are held to the figures that
+# runs/signoff.csv records for them; a first run of a level records its own (FAST_SIGNOFF_FLAGS=--record), to be
+# committed with the run's record. A release runs every level with --release, which also lets no open item stand.
+SIGNOFF_FLAGS ?=
+FAST_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+FROZEN_CPUS ?= 0-3
+ECO_CPUS ?= 4-7
+FAST_CPUS ?= 8-11
+CHECK_CPUS ?= 12-14
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds eco
+	$(MAKE) BLOCK=$(FAST) gds
 	mkdir -p build/signoff
 	status=0; \
-	taskset -c $(FROZEN_CPUS) signoff run signoff/$(BLOCK).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-	  > build/signoff/$(BLOCK).log 2>&1 & frozen=$$!; \
-	taskset -c $(ECO_CPUS) signoff run signoff/$(BLOCK)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-	  > build/signoff/$(BLOCK)_eco.log 2>&1 & eco=$$!; \
+	taskset -c $(FROZEN_CPUS) signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	  > build/signoff/$(TOP).log 2>&1 & frozen=$$!; \
+	taskset -c $(ECO_CPUS) signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	  > build/signoff/$(TOP)_eco.log 2>&1 & eco=$$!; \
+	taskset -c $(FAST_CPUS) signoff run signoff/$(FAST).toml -j $(SIGNOFF_JOBS) $(FAST_SIGNOFF_FLAGS) \
+	  > build/signoff/$(FAST).log 2>&1 & fast=$$!; \
+	$(MAKE) own-checks CPUS=$(CHECK_CPUS) THREADS=3 SIM_CHECK_THREADS=3 > build/signoff/own_checks.log 2>&1 || status=1; \
 	wait $$frozen || status=1; \
 	wait $$eco || status=1; \
-	grep -v "^ *note:" build/signoff/$(BLOCK).log build/signoff/$(BLOCK)_eco.log; \
-	for check in check-floorplan clock-report capacitance-margin xcheck-netlist scan-sim; do \
-	  $(MAKE) $$check NETLIST=$(BUILD)/final.v || status=1; \
+	wait $$fast || status=1; \
+	grep -v "^ *note:" build/signoff/$(TOP).log build/signoff/$(TOP)_eco.log build/signoff/$(FAST).log; \
+	grep "^OWN " build/signoff/own_checks.log; \
+	exit $$status
+
+# The project's own checks of the three levels: floorplan and scan targets, clock report, the margin at the
+# revised capacitance, the four-state reset check and the scan shift on each final netlist, the kit revision
+# and the ECO's change count, the hand-off views of each level against its database, and the power of the block
+# and the speed grade side by side. Each prints an OWN line with its verdict.
+OWN_CHECKS := check-floorplan clock-report capacitance-margin xcheck-netlist scan-sim check-views \
+  check-kit-revision eco-count ECO:xcheck-netlist ECO:scan-sim ECO:check-eco-views \
+  $(FAST):check-floorplan $(FAST):clock-report $(FAST):xcheck-netlist $(FAST):scan-sim $(FAST):check-views power-compare
+own-checks:
+	status=0; \
+	for item in $(OWN_CHECKS); do \
+	  case $$item in \
+	    ECO:*) check=$${item#ECO:}; level=$(TOP); netlist=$(ECO_BUILD)/final.v;; \
+	    $(FAST):*) check=$${item#*:}; level=$(FAST); netlist=build/$(FAST)/final.v;; \
+	    *) check=$$item; level=$(TOP); netlist=$(BUILD)/final.v;; \
+	  esac; \
+	  if $(MAKE) BLOCK=$$level $$check NETLIST=$$netlist; then \
+	    echo "OWN PASS $$item"; \
+	  else \
+	    echo "OWN FAIL $$item"; status=1; \
+	  fi; \
 	done; \
-	for check in check-kit-revision eco-count; do \
-	  $(MAKE) $$check || status=1; \
-	done; \
-	for check in xcheck-netlist scan-sim; do \
-	  $(MAKE) $$check NETLIST=$(ECO_BUILD)/final.v || status=1; \
-	done; \
-	$(MAKE) check-views check-eco-views || status=1; \
 	exit $$status
 
 model:
 	$(MAKE) -C model
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD) $(VIEWS)
+	rm -rf $(BUILD) $(ECO_BUILD) build/$(FAST) $(VIEWS) build/power
 
 # verification and continuous integration
 SIGNOFF_JOBS ?= 4
