@@ -435,6 +435,30 @@ capacitance check fails, so the ECO swaps and repairs nothing, and its database 
 sign-off is still run whole, with the revised Liberty and extraction rules, and the scripts' repair path is
 tested on planted banned cells and on a larger capacitance.
 
+Speed grade
+-----------
+
+``hoopoe_ptw_fast`` is the same RTL, testbench and pin plan closed with ``core_clk`` at 1.0 GHz (1,000 ps), on the
+kit as the revision left it. It is a second implementation that drops into the block's slot on the I/O die, so its
+outline, notch, pins, pin order, macro placement, grid and clock structure are the block's. The floorplan takes
+the outline and each pin's layer and place from the block's floorplan, and the macros then stand where the same
+steps put them. ``cfg_clk``, scan shift, the port budgets in ns, the drivers and loads, the corners and the drop
+limit are the block's.
+
+============================ ============ ============= ==================================================
+Ports at 1.0 GHz             Input delay  Output delay  Left inside the block
+============================ ============ ============= ==================================================
+``tlb_``                     590 ps       530 ps        375 ps in, 435 ps out
+``axi_``                     470 ps       470 ps        495 ps each way
+============================ ============ ============= ==================================================
+
+The grade maps to LVT and RVT, and to SLVT for combinational cells only, since the revised kit has no SLVT
+flip-flop, scan flop, latch or clock gate. SLVT cells stay at most 35% of instances and no banned cell is used. The
+wires are extracted with the revised rules (12% more capacitance on M1 to M7), and the drop analysis takes the
+macro powers scaled with the access rate by 1000/850: 4.12 mW for each 256-word macro, 1.76 mW for each 64-word
+macro and 5.88 mW for each 1R1W macro, 64.7 mW for the 19 macros. The testbench runs unchanged at a 1.0 ns
+period.
+
 Verification
 ------------
 
