@@ -340,8 +340,8 @@ Clock                                    ``hoopoe_ptw``          ``hoopoe_ptw_fa
 ``cfg_clk`` uncertainty                  300 ps setup, 8 ps hold 300 ps setup, 8 ps hold
 scan shift, both clocks                  10 ns                   10 ns
 minimum period of ``core_clk``, SS model 1,088.2 ps              977.1 ps
-setup slack at SS, sign-off              +96.4 ps (run 20)       (figure from run N)
-hold slack, sign-off                     +12.2 ps (run 20)       (figure from run N)
+setup slack at SS, sign-off              +96.4 ps (run 20)       +34.8 ps (run 22)
+hold slack, sign-off                     +12.2 ps (run 20)       +13.9 ps (run 22)
 ======================================== ======================= =======================
 
 The uncertainty stays 35 ps, which is 3.5% of the grade's cycle against 3.0% of the block's.
@@ -404,14 +404,22 @@ specification's macro powers by that ratio: 4.12 mW per 256-word macro, 1.76 mW 
 =============================== ========================== ==========================
 Figure                          ``hoopoe_ptw``             ``hoopoe_ptw_fast``
 =============================== ========================== ==========================
-static drop at the M9 pins, VDD 1.03% (run 17)             (figure from run N)
-static drop at the M9 pins, VSS 2.29% (run 17)             (figure from run N)
-leakage at TT                   (figure from run N)        (figure from run N)
+static drop at the M9 pins, VDD 1.03% (run 20)             1.21% (run 22)
+static drop at the M9 pins, VSS 2.29% (run 20)             2.68% (run 22)
+power at TT, sign-off           118.6 mW (run 20)          139.2 mW (run 22)
+leakage at SS                   2.64 mW                    2.70 mW
+leakage at TT                   2.47 mW                    2.48 mW
+leakage of the cells at SS      0.19 mW                    0.25 mW
+power at TT, workload           63.7 mW                    74.7 mW
 =============================== ========================== ==========================
 
-The grade's SLVT cells draw more leakage than the block's LVT and RVT cells. The estimate of the whole drop for an
-assumed bump array, under Supply and IR drop, was made for the block alone and has not been repeated for the
-grade.
+The sign-off's power and drop add the specified macro powers to the macros' Liberty views, scaled for the grade.
+The leakage and workload rows come from ``make power-compare`` at commit 084d4b9, which runs the testbench's
+workload on each final netlist at its own clock and takes the macros' Liberty views alone, so they leave out the
+macro powers that the drop analysis adds. Leakage is almost all in the macros, whose views are typical only. The
+grade's standard cells leak 0.25 mW at SS against the block's 0.19 mW, from its SLVT and added LVT cells. The
+estimate of the whole drop for an assumed bump array, under Supply and IR drop, was made for the block alone and
+has not been repeated for the grade.
 
 What stays the same
 ~~~~~~~~~~~~~~~~~~~

@@ -20,3 +20,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 19,ee9ce4a,eco,81.2,0.0,10.0,0,0,13655
 20,73236ac,release,96.4,0.0,12.2,0,0,13655
 21,8f76e4d,final,22.9,0.0,14.2,0,0,13658
+22,8f76e4d,signoff,34.8,0.0,13.9,0,0,13658
