@@ -536,7 +536,7 @@ rule and fail on overflow, and they hold exactly three places, except in the wor
 so that they can take a flit every cycle. The memory checks that an AR request is held until it is accepted, is
 aligned and never reuses an outstanding ID. The testbench also checks that no control output is unknown and that
 the outputs are low in reset, and at the end of each run it compares the counters with its own counts. The runs
-are these ten, at 850 MHz.
+are these ten, at 850 MHz for the block and at 1.0 GHz for the speed grade, with the same seeds.
 
 ============ ====== ==================================================================================================
 Run          Seeds  Cases
