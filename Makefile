@@ -85,8 +85,9 @@ $(BUILD)/placed.png: $(BUILD)/placed.odb flow/lib/image.tcl
 # The README's picture of the final layout shows the macros, the placed logic and the M8 straps of the upper
 # grid. Signal wires, the supply pins, the layers below M8, M9 and the fill, decap and tap cells are left out,
 # since each of them would cover the floorplan. Cells are drawn only at 0.25 um a pixel or finer.
-picture: doc/layout.png
-doc/layout.png: $(BUILD)/final.odb flow/lib/image.tcl
+PICTURE := doc/$(if $(filter $(FAST),$(BLOCK)),layout_fast,layout).png
+picture: $(PICTURE)
+$(PICTURE): $(BUILD)/final.odb flow/lib/image.tcl
 	awk '/^NETS /{skip=1} /^END NETS/{skip=0; next} !skip' $(BUILD)/final.def \
 	  | awk '/^PINS /{pins=1} /^END PINS/{pins=0} pins && /^    - (VDD|VSS) /{skip=1} skip && /;$$/{skip=0; next} !skip' \
 	  | awk '/^COMPONENTS/{c=1} /^END COMPONENTS/{c=0} c && /^    - [^ ]* (FILLER|DECAP|TAPCELL)/{skip=1} skip && /;$$/{skip=0; next} !skip' \
