@@ -406,7 +406,7 @@ Figure                          ``hoopoe_ptw``             ``hoopoe_ptw_fast``
 =============================== ========================== ==========================
 static drop at the M9 pins, VDD 1.03% (run 20)             1.21% (run 22)
 static drop at the M9 pins, VSS 2.29% (run 20)             2.68% (run 22)
-power at TT, sign-off           118.6 mW (run 20)          139.2 mW (run 22)
+power at TT, sign-off           118.6 mW (run 20)          139.1 mW (run 22)
 leakage at SS                   2.64 mW                    2.70 mW
 leakage at TT                   2.47 mW                    2.48 mW
 leakage of the cells at SS      0.19 mW                    0.25 mW

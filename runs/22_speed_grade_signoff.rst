@@ -30,7 +30,7 @@ Setup WNS at SS                    +96.4 ps                 +34.8 ps
 Hold WNS (FF)                      +12.2 ps (shift mode)    +13.9 ps (both modes)
 Static drop VDD, VSS               1.03%, 2.29%             1.21%, 2.68%
 Macro power in the drop analysis   55 mW added              64.7 mW added (x 1000/850)
-Power at TT                        118.6 mW                 139.2 mW
+Power at TT                        118.6 mW                 139.1 mW
 Standard cells, final              55,539                   55,591
 Cell area                          9,231 um2                9,233 um2
 Wire length                        453,967 um               431,830 um

@@ -21,3 +21,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 20,73236ac,release,96.4,0.0,12.2,0,0,13655
 21,8f76e4d,final,22.9,0.0,14.2,0,0,13658
 22,8f76e4d,signoff,34.8,0.0,13.9,0,0,13658
+23,d32c500,signoff,34.8,0.0,13.9,0,0,13658

@@ -37,3 +37,22 @@ hoopoe_ptw_eco,synth_cells,44036
 hoopoe_ptw_eco,timed_endpoints,55860
 hoopoe_ptw_eco,walks_per_depth,0.9552
 hoopoe_ptw_eco,wire_length_um,453967
+hoopoe_ptw_fast,bench_miss_to_read_cycles,6
+hoopoe_ptw_fast,bench_misses_per_cycle,1
+hoopoe_ptw_fast,bench_translations_per_cycle,2
+hoopoe_ptw_fast,bench_walk_table_depth,50
+hoopoe_ptw_fast,bench_walks_per_round_trip,47.76
+hoopoe_ptw_fast,cell_area_um2,9233.18
+hoopoe_ptw_fast,core_area_um2,25262.9
+hoopoe_ptw_fast,die_area_um2,26957.8
+hoopoe_ptw_fast,excepted_endpoints,376
+hoopoe_ptw_fast,exceptions,21
+hoopoe_ptw_fast,hold_slack_ns,0.013924
+hoopoe_ptw_fast,max_delays_ns,11
+hoopoe_ptw_fast,period_ns,1
+hoopoe_ptw_fast,power_mw,139.149
+hoopoe_ptw_fast,setup_slack_ns,0.034835
+hoopoe_ptw_fast,synth_cells,44047
+hoopoe_ptw_fast,timed_endpoints,55860
+hoopoe_ptw_fast,walks_per_depth,0.9552
+hoopoe_ptw_fast,wire_length_um,431832
