@@ -42,7 +42,13 @@ Feed                                   VDD          VSS          worst point
 M9 supply pins (sign-off, run 17)      1.03%        2.29%        level-1 macros on the east edge
 40 um array, phase 0 (run 15)          3.37%        4.95%        south-east level-1 data macro, for VSS
 40 um array, phase 1 (run 17)          3.79%        3.44%        south-east level-1 tag macro, for VDD
+speed grade, M9 supply pins (run 23)   1.21%        2.68%        level-1 macros on the east edge
+speed grade, 40 um array, phase 0      3.88%        5.74%        south-east level-1 data macro, for VSS
+speed grade, 40 um array, phase 1      4.39%        3.97%        south-east level-1 tag macro, for VDD
 ====================================== ============ ============ ===================================================
+
+The speed grade's rows take its macro powers scaled by 1000/850, and its array rows come from its final layout of
+run 23 with the points of ``scripts/power_sources.py`` added to its sign-off configuration, the drop check alone.
 
 In both phases the level-1 macros on the east edge are the worst points, because the east stack is the part of
 the block farthest from the bumps of one rail or the other. A bump plan that places a bump of each rail over the
@@ -417,9 +423,10 @@ The sign-off's power and drop add the specified macro powers to the macros' Libe
 The leakage and workload rows come from ``make power-compare`` at commit 084d4b9, which runs the testbench's
 workload on each final netlist at its own clock and takes the macros' Liberty views alone, so they leave out the
 macro powers that the drop analysis adds. Leakage is almost all in the macros, whose views are typical only. The
-grade's standard cells leak 0.25 mW at SS against the block's 0.19 mW, from its SLVT and added LVT cells. The
-estimate of the whole drop for an assumed bump array, under Supply and IR drop, was made for the block alone and
-has not been repeated for the grade.
+grade's standard cells leak 0.25 mW at SS against the block's 0.19 mW, from its SLVT and added LVT cells. Under
+Supply and IR drop, the estimate of the whole drop for an assumed bump array gives the grade 0.5 to 0.8 points more
+than the block on the worst rail of each phase (5.74% and 4.39%), so a chip that takes the grade has less of its
+budget left for the bumps than one that takes the block.
 
 What stays the same
 ~~~~~~~~~~~~~~~~~~~

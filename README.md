@@ -73,8 +73,9 @@ typical-only views and are estimates.
   ran only on planted banned cells and on a tripled capacitance, since the real revision asked for no repair.
 - **Speed grade margins:** setup at SS has +34.8 ps and the VSS drop 2.68% of its 3%, with the block's grid
   unchanged. Ten of the grade's outputs are driven through more than 1 fF of the block's own wire (at most
-  2.48 fF, against 0.31 fF in the block), which its timing models carry. The estimate of the drop from an assumed
-  bump array has been made for the block only. The leakage comparison takes the macros' Liberty views alone.
+  2.48 fF, against 0.31 fF in the block), which its timing models carry. For an assumed 40 um bump array the grade's
+  whole drop reaches 5.74% on the worst rail (the block's 4.95%), which the chip must repeat with its own bump
+  plan. The leakage comparison takes the macros' Liberty views alone.
 - **DRC** runs on the sample of windows that the sign-off draws (55 of 273), not on the whole die. Four more
   draws (seeds 1 to 4) on the release layout were clean too (run 20).
 - **IR drop at the chip:** the block is signed off from its M9 pins. The whole drop from the chip's bumps
