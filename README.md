@@ -13,15 +13,18 @@ so that it drops into the same slot on the I/O die.
 The speed grade's layout, in the same outline with the macros in the same places, is in
 [doc/layout_fast.png](doc/layout_fast.png).
 
-**Release 1.1 is the commit tagged `release-1.1`.** One `make signoff` from a clean checkout (run 23 in
-[runs/](runs/), commit d32c500) rebuilt the three levels and ran their sign-offs side by side:
+**Release 1.1 is commit 03758cd** (tag `release-1.1`). One `make signoff` from a clean checkout (run 23 in
+[runs/](runs/), commit d32c500) rebuilt the three levels and ran their sign-offs side by side, and the release
+run (run 24, from a clean clone of 03758cd with the release bars) repeated it:
 
-- **Speed grade `hoopoe_ptw_fast`, 1.0 GHz: signed off.** SIGNOFF PASS with 28 checks at the revised views,
-  its figures recorded in runs/signoff.csv, and the project's own checks pass.
-- **Block `hoopoe_ptw`, 850 MHz: signed off,** SIGNOFF PASS with 29 checks, held to the figures recorded for
-  release 1.0.
+- **Speed grade `hoopoe_ptw_fast`, 1.0 GHz: signed off.** SIGNOFF PASS at the revised views, with 28 checks in
+  run 23, which recorded its figures in runs/signoff.csv, and 29 at the release bars in run 24. The project's own
+  checks pass.
+- **Block `hoopoe_ptw`, 850 MHz: signed off,** SIGNOFF PASS with 29 checks in both runs, held to the figures
+  recorded for release 1.0.
 - **Kit-update ECO: not signed off,** as at release 1.0. It passes 28 checks at the revised views, and the two
-  that the sign-off command cannot run on an ECO that changed nothing stay open as faults of the command (below).
+  that the sign-off command cannot run on an ECO that changed nothing stay open as faults of the command (below),
+  so its verdict is SIGNOFF OPEN in run 23 and SIGNOFF FAIL at the release bars.
 
 **Release 1.0 is commit 73236ac** (run 20), with the block and the ECO as above. Run 23 rebuilt both from the
 shared scripts of release 1.1, and their final DEFs and netlists are those of run 20 byte for byte.
