@@ -124,7 +124,7 @@ speed grade's synthesis and placement, its floorplan check and its early sign-of
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command above: 8 minutes 37 seconds on 15 cores at commit 8f2b89b, of which the function checks (mutants most of all) took 505 s and the two early checks 389 s and 407 s |
+| `make ci` | the test command above: 8 minutes 6 seconds on 15 cores on a clean clone of commit 0fe7449, of which the function checks (mutants most of all) took 476 s and the early checks of the block and the speed grade 361 s and 375 s |
 | `make` | every stage through placement from the committed files, each saving its database under `build/hoopoe_ptw/` |
 | `make final gds` | clock trees, routing, the final database, netlist and SPEF, and the GDS |
 | `make BLOCK=hoopoe_ptw_fast gds` | the speed grade through the same stages into `build/hoopoe_ptw_fast/`, with the settings of `flow/hoopoe_ptw_fast/setup.tcl` and the revised kit; any target above takes `BLOCK=hoopoe_ptw_fast` |
