@@ -27,3 +27,7 @@ The speed grade and the block pass every check at the release bars, each within 
 ECO level fails the two checks whose rows stand in signoff/pending as faults of the command, as it did at release
 1.0, since the release bars let no open row stand, and the target therefore exits with an error. The 17 own checks
 passed, with the figures of run 23. Commit 03758cd is tagged ``release-1.1``.
+
+The deck's sample covers 55 of the die's 273 windows. Three more draws on the speed grade's layout, the same as
+that of this run, with ``signoff run signoff/hoopoe_ptw_fast.toml --only drc --seed N`` for N of 1 to 3, were
+clean too, with 3 of 3 items passed in each.

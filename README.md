@@ -80,7 +80,8 @@ typical-only views and are estimates.
   whole drop reaches 5.74% on the worst rail (the block's 4.95%), which the chip must repeat with its own bump
   plan. The leakage comparison takes the macros' Liberty views alone.
 - **DRC** runs on the sample of windows that the sign-off draws (55 of 273), not on the whole die. Four more
-  draws (seeds 1 to 4) on the release layout were clean too (run 20).
+  draws (seeds 1 to 4) on the release 1.0 layout were clean too (run 20), and so were three more (seeds 1 to 3)
+  on the speed grade's layout (run 24).
 - **IR drop at the chip:** the block is signed off from its M9 pins. The whole drop from the chip's bumps
   depends on the chip's bump plan; [doc/integration.rst](doc/integration.rst) gives an estimate for an assumed
   40 um checkerboard (3.4% to 4.95% on the worst rail), which the chip has to repeat with its own plan.
