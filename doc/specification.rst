@@ -150,7 +150,12 @@ until MRG leaves the port free. While either buffer is full, SEL selects neither
 so the buffer soon empties.
 
 A table descriptor at k < 3 fills the level-k cache and sends each released waiter back as a continuation from
-level k+1 with that pointer. A continuation keeps its waiter slot, and so its bank. The walk's next AR, and so
+level k+1 with that pointer. The released waiter's slot returns to its bank's free vector when the drain reads it,
+and the continuation takes a slot again at MRG in the same way as a new miss. When it joins, the slot is in the bank
+that the walk's toggle names, and when it allocates, in the bank that the allocation toggle names, with the same
+fall-back to the other bank when that one has no free slot. The waiters of a walk reached through continuations
+therefore alternate between the banks as its own joins do, whatever bank they held before, and its release
+drains at two translations per cycle. Survivors keep their slot and bank. The walk's next AR, and so
 its next detach, waits until the drain of its previous detached lists has finished and the survivors are back on
 its live list. Otherwise the next descriptor could return before a survivor is back, and the survivor would be
 left on a list that no release reads. The next read address then goes through the walk's word and the AR queue.
@@ -159,6 +164,13 @@ One-read walks are not affected.
 A page, a block or a fault ends the walk. Every waiter then gets the translation, with its own offset inside a
 block, or the same fault. The entry and its AXI ID are freed at the edge that ends the walk, since the drain needs
 only the detached heads and the final descriptor, which the drain queue holds.
+
+The bank of a continuation is chosen at MRG, rather than each bank draining its own lists from the drain queue on
+its own, for two reasons. Independent drains need a second read port on the 58-entry drain queue, or a copy of
+each drain for each bank, which costs several walk entries' worth of cells. They also leave each page's waiters
+in one bank, so that two pages' releases reach two per cycle only when their final descriptors return together.
+The slot taken at MRG uses the free-slot candidates that new misses already use, and the continuation no longer
+carries a slot number through the pipeline.
 
 Deadlock rules
 --------------
@@ -176,8 +188,13 @@ that can end a place in the drain queue, which holds each queued drain's final d
 never refused, so a final beat that found the drain queue full would lose its waiters.
 
 At MRG the held entry is allocated, or becomes the reservation of a join at s < 3, because such a waiter will later
-need an entry of its own, or is returned after a join at s = 3. A released waiter keeps its bank slot and its
-reservation for its continuation, so a continuation always completes at MRG. At SEL a scrub step comes first,
+need an entry of its own, or is returned after a join at s = 3. A released waiter keeps its reservation for its
+continuation. Its slot goes back to the free vector, but the count of free slots that admission reads keeps it for
+the continuation: the count falls when a new miss takes a slot at MRG and rises when a final translation frees
+one, and a continuation's release and its take at MRG leave it unchanged. The free vectors therefore always hold
+a slot for every continuation between its release and MRG, besides those held for new misses, and a continuation
+always completes at MRG. A released slot reaches the free-slot candidates three edges after the drain reads its
+record, and the continuation reaches MRG five edges after it at the earliest. At SEL a scrub step comes first,
 then fills, then continuations, then new misses, and a fill is dropped when the fill queue is full. A drain waits
 only for its bank's survivor buffer, its bank's 2-entry continuation queue and its response channel. The buffer
 empties because SEL stops continuations and misses while it is full, the continuation queue empties because
@@ -264,14 +281,28 @@ Figure                       Definition                                         
 ``misses_per_cycle``         misses accepted per cycle in a window with no fills                    0.99 at least
 ``translations_per_cycle``   from the first to the last translation of a release of 256 waiters     1.95 at least
                              split over several walks
+``translations_per_cycle_``  as ``translations_per_cycle``, with the walk caches empty and the      1.95 at least
+``cold``                     final walks reached through continuations
 ============================ ====================================================================== ============
 
-``translations_per_cycle`` is measured on one-read walks under warm caches, as its definition allows. With cold
-caches the design has a known limit, and translations can fall to about 1.5 per cycle. A continuation keeps its
-waiter slot, and so its bank, when it joins or allocates at MRG, and only new joins follow a walk's bank toggle.
-With misses that alternate between pages P and Q, the waiters of P and Q join a level-0 walk in turn and so sit in
-alternate banks. When they are released, every continuation of P is in one bank and every continuation of Q in the
-other, and each page's walk then drains from one bank at one translation per cycle.
+``translations_per_cycle`` is measured on one-read walks under warm caches, with the memory answering each read
+400 cycles after its handshake so that every waiter has joined before its walk's descriptor returns.
+
+``translations_per_cycle_cold`` is measured in the same way with the walk caches empty, once after a core reset and
+once after an invalidation of the context. A first miss starts a walk at level 0 that ends at level 1 in a 1 GB
+block. Then 256 misses follow under the same level-0 entry, each page in a 1 GB region of its own, alternating
+between pages, so that the level-0 descriptor releases all of them as continuations and every page's final walk is
+reached through continuations. The 256th miss waits for a waiter slot until the first miss's translation has left.
+The figure is counted over the 256 from their first to their last translation, and the lowest of three patterns is
+printed: two pages in turn, four pages in turn, and two pages with three misses to the first for each miss to the
+second. With two pages in turn the waiters of each page sit in one bank of the level-0 walk, and before slots were
+taken at MRG each page's walk drained from that bank alone at one translation per cycle.
+
+A walk that releases continuations keeps its own survivors in the banks that its joins chose, and reads on only
+after the drain, which takes about one cycle for each continuation. When misses alternate between the walk's own
+page and another page, the own page's waiters sit in one bank and its release comes that many cycles after the
+continuations' walks have drained. Such a release stays near one translation per cycle from its first to its
+last translation, although each drain runs at the rate that its banks allow.
 
 Clocks and resets
 -----------------

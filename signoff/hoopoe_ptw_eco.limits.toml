@@ -109,6 +109,12 @@ min = 0.99
 figure = "bench_translations_per_cycle"
 min = 1.95
 
+# two translations returned per cycle with cold caches too: a release reached through continuations, with
+# misses that alternate between pages
+[[goal]]
+figure = "bench_translations_per_cycle_cold"
+min = 1.95
+
 # outline at RTL freeze: 52% starting utilization of the L-shaped core gives 208.0 x 129.6 um (bounding box)
 [[goal]]
 figure = "die_area_um2"
