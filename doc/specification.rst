@@ -132,9 +132,12 @@ Lists and release
 
 Each walk has one waiter list in each bank. The live heads are flops beside the entry, so a join is one write of
 the new waiter record (its next pointer is the old head) and a head update at the MRG edge, and back-to-back joins
-to one walk need no bypass. A walk's joins alternate between the banks by a toggle flop in its entry and fall
-back to the other bank only when one is full, so each release drains at two translations per cycle. Bank b's
-translations leave on response channel b.
+to one walk need no bypass. A new walk's first waiter goes to the bank that the allocation toggle names, a
+single flop that advances at every allocation, continuations' included. The walk's later joins alternate between
+the banks by a toggle flop in its entry, which starts at the other bank, and fall back to the other bank only when
+one is full. A walk's waiters are therefore split evenly between the banks, and its release drains at two
+translations per cycle, unless the joins of its own page interleave with those of another page in step with the
+toggle (see Throughput). Bank b's translations leave on response channel b.
 
 A waiter record has 64 bits: requester tag, VA[38:12], s, and the next pointer with its valid bit. The walk's
 context and VA[47:39] come from its entry.
@@ -142,7 +145,8 @@ context and VA[47:39] come from its entry.
 When a walk's level-k descriptor is taken, one edge changes the walk's level, or ends it, and detaches both live
 lists. Joins committed at that edge belong to the detached lists, and joins after it are decided against the new
 level. The detached heads go into the drain queue with the descriptor, for a table descriptor as for a final
-one. The drain reads each record once. Waiters with s = k are released and waiters with s > k are pushed back
+one. The drain takes each record once, and reads it again only while the record's next place is full. Waiters
+with s = k are released and waiters with s > k are pushed back
 onto the live list of the same bank.
 
 The waiter banks' write port belongs to MRG. A survivor therefore waits in its bank's 2-entry survivor buffer
@@ -150,8 +154,9 @@ until MRG leaves the port free. While either buffer is full, SEL selects neither
 so the buffer soon empties.
 
 A table descriptor at k < 3 fills the level-k cache and sends each released waiter back as a continuation from
-level k+1 with that pointer. The released waiter's slot returns to its bank's free vector when the drain reads it,
-and the continuation takes a slot again at MRG in the same way as a new miss. When it joins, the slot is in the bank
+level k+1 with that pointer. The released waiter's slot returns to its bank's free vector when the drain passes
+the record to the continuation queue, and the continuation takes a slot again at MRG in the same way as a new
+miss. When it joins, the slot is in the bank
 that the walk's toggle names, and when it allocates, in the bank that the allocation toggle names, with the same
 fall-back to the other bank when that one has no free slot. The waiters of a walk reached through continuations
 therefore alternate between the banks as its own joins do, whatever bank they held before, and its release
@@ -193,8 +198,9 @@ continuation. Its slot goes back to the free vector, but the count of free slots
 the continuation: the count falls when a new miss takes a slot at MRG and rises when a final translation frees
 one, and a continuation's release and its take at MRG leave it unchanged. The free vectors therefore always hold
 a slot for every continuation between its release and MRG, besides those held for new misses, and a continuation
-always completes at MRG. A released slot reaches the free-slot candidates three edges after the drain reads its
-record, and the continuation reaches MRG five edges after it at the earliest. At SEL a scrub step comes first,
+always completes at MRG. If the drain passes a record to the continuation queue in the cycle before edge d, the
+slot is free at edge d+1, reaches the free-slot candidates at d+2, and the continuation reaches MRG at d+4 at the
+earliest. An assertion checks that the record that a drain holds is never in a free vector. At SEL a scrub step comes first,
 then fills, then continuations, then new misses, and a fill is dropped when the fill queue is full. A drain waits
 only for its bank's survivor buffer, its bank's 2-entry continuation queue and its response channel. The buffer
 empties because SEL stops continuations and misses while it is full, the continuation queue empties because
@@ -290,19 +296,22 @@ Figure                       Definition                                         
 
 ``translations_per_cycle_cold`` is measured in the same way with the walk caches empty, once after a core reset and
 once after an invalidation of the context. A first miss starts a walk at level 0 that ends at level 1 in a 1 GB
-block. Then 256 misses follow under the same level-0 entry, each page in a 1 GB region of its own, alternating
-between pages, so that the level-0 descriptor releases all of them as continuations and every page's final walk is
-reached through continuations. The 256th miss waits for a waiter slot until the first miss's translation has left.
-The figure is counted over the 256 from their first to their last translation, and the lowest of three patterns is
-printed: two pages in turn, four pages in turn, and two pages with three misses to the first for each miss to the
-second. With two pages in turn the waiters of each page sit in one bank of the level-0 walk, and before slots were
-taken at MRG each page's walk drained from that bank alone at one translation per cycle.
+block. Then 255 misses follow under the same level-0 entry, each page in a 1 GB region of its own, alternating
+between pages. Each of them joins the level-0 walk at s = 0 with a reserved entry, so the first ``WALK_DEPTH`` - 1
+of them join and the rest wait at the intake until the level-0 descriptor returns. That descriptor releases the
+joined ones as continuations, which allocate each page's final walk or join it, and the waiting misses then join
+those walks directly. The figure is counted over all 256 translations from the first to the last, and the lowest of
+three patterns is printed: two pages in turn, four pages in turn, and two pages with three misses to the first for
+each miss to the second. With two pages in turn, the continuations of each page sit in one bank of the level-0
+walk. Before slots were taken at MRG they kept that bank in their page's final walk, which then drained them
+from that bank alone.
 
-A walk that releases continuations keeps its own survivors in the banks that its joins chose, and reads on only
-after the drain, which takes about one cycle for each continuation. When misses alternate between the walk's own
-page and another page, the own page's waiters sit in one bank and its release comes that many cycles after the
-continuations' walks have drained. Such a release stays near one translation per cycle from its first to its
-last translation, although each drain runs at the rate that its banks allow.
+A walk keeps its survivors in their banks. When the joins of the walk's own page interleave with joins at a
+smaller depth in step with its toggle (X1, Y1, X2, Y2 and so on, with X the walk's own page), every X sits in one
+bank, and the walk's final release runs at one translation per cycle. One toggle for each join depth in each entry
+would split each depth's waiters evenly. It is not built, and the case stays a known limit. Such a walk also reads
+on only after the drain that released the other pages, which takes about one cycle for each continuation, so its
+release comes after theirs.
 
 Clocks and resets
 -----------------
