@@ -581,9 +581,11 @@ are these ten, at 850 MHz for the block and at 1.0 GHz for the speed grade, with
 ============ ====== ==================================================================================================
 Run          Seeds  Cases
 ============ ====== ==================================================================================================
-workload     1      The five figures of the throughput section, with the memory's latency fixed at 128 cycles for
-                    ``walks_per_round_trip``. Then 3,000 mixed misses over four contexts with out-of-order memory,
-                    which give the activity for power.
+workload     1      The six figures of the throughput section, with the memory's latency fixed at 128 cycles for
+                    ``walks_per_round_trip`` and at 400 cycles for both releases. Each pattern of the cold release
+                    follows a core reset, and the two-page pattern runs once more after an invalidation by context,
+                    with reads, walks and joins counted exactly. Then 3,000 mixed misses over four contexts with
+                    out-of-order memory, which give the activity for power.
 merge        1      Six level-2 tags filled into one set after the start-up core reset, whose fifth and sixth must
                     replace ways 0 and 1, with the reads that follow counted exactly. Each of the 16 level-0
                     entries and the four ways of each pointer cache, filled and then used.

@@ -180,6 +180,12 @@ module hoopoe_ptw_tb;
   longint window_responses = 0;
   bit response_window = 1'b0;
 
+  // translations of chosen tags, for a window that leaves other responses out
+  bit measured[bit [23:0]];
+  longint first_measured_response = -1;
+  longint last_measured_response = -1;
+  longint measured_responses = 0;
+
   // waiters of one walk, to check that they leave on both channels in turn
   int balance_group[bit [23:0]];
   int balance_count[int][2];
@@ -227,6 +233,13 @@ module hoopoe_ptw_tb;
         first_window_response = cycle;
       last_window_response = cycle;
       window_responses++;
+    end
+    if (measured.exists(got.tag)) begin
+      measured.delete(got.tag);
+      if (first_measured_response < 0)
+        first_measured_response = cycle;
+      last_measured_response = cycle;
+      measured_responses++;
     end
   endfunction
 
@@ -1044,12 +1057,116 @@ module hoopoe_ptw_tb;
     $display("FIGURE translations_per_cycle %0.3f", rate);
   endtask
 
+  // cold releases, from a level-0 walk that ends in a 1 GB block
+  localparam int COLD_SLOT = 13;
+
+  function automatic bit [35:0] cold_first();
+    return va_of(20, 9, 4, 6);
+  endfunction
+
+  function automatic bit [35:0] cold_page(int page);
+    return va_of(20, 10 + page, 3, 5);
+  endfunction
+
+  // pattern 0 takes two pages in turn, 1 four pages in turn, 2 three misses to page 0 for each to page 1
+  function automatic int cold_page_of(int pattern, int index);
+    case (pattern)
+      0: return index % 2;
+      1: return index % 4;
+      default: return (index % 4 == 3) ? 1 : 0;
+    endcase
+  endfunction
+
+  task automatic core_reset_when_idle(string what);
+    wait_idle(10000, what);
+    check_counters(what);
+    reg_write_word(CTRL, 32'h2);
+    wait_status(CORE_ENABLED, 1'b0, 1000, what);
+    wait_status(READS_IDLE, 1'b1, 2000, what);
+    assert_core_reset();
+    core_cycles(20);
+    release_core_reset();
+    wait_status(INIT_DONE, 1'b1, 3000, what);
+    enable(1'b1);
+    wait_status(CORE_ENABLED, 1'b1, 1000, what);
+  endtask
+
+  task automatic cold_release(int pattern, string what, output real rate);
+    bit [27:0] base;
+    int pages;
+    int expected[bit [39:0]];
+    base = base_for(COLD_SLOT);
+    pages = (pattern == 1) ? 4 : 2;
+    latency_min = 400;
+    latency_max = 400;
+    exact_latency = 1'b1;
+    measured.delete();
+    measured_responses = 0;
+    first_measured_response = -1;
+    last_measured_response = -1;
+    mark_counters();
+    count_reads_start();
+    void'(send_to(COLD_SLOT, cold_first()));
+    for (int index = 0; index < 256; index++)
+      measured[send_to(COLD_SLOT, cold_page(cold_page_of(pattern, index)))] = 1'b1;
+    wait_idle(8000, what);
+    exact_latency = 1'b0;
+
+    // each descriptor on the walk paths read exactly once, from level 0 on
+    expected[address_for(base, cold_first(), 0)] = 1;
+    expected[address_for(base, cold_first(), 1)] = 1;
+    for (int page = 0; page < pages; page++)
+      for (int level = 1; level < 4; level++)
+        expected[address_for(base, cold_page(page), level)] = 1;
+    expect_read_at(0, address_for(base, cold_first(), 0), what);
+    foreach (ar_log[index])
+      if (expected.exists(ar_log[index]) && expected[ar_log[index]] == 1)
+        expected[ar_log[index]] = 0;
+      else
+        fail($sformatf("%s: read %h is off the walk paths or repeated", what, ar_log[index]));
+    expect_reads(2 + 3 * pages, what);
+
+    // Each level-0 join holds an entry for its continuation, so only WALK_DEPTH - 1 misses join the level-0
+    // walk before its descriptor returns. Those become continuations, and the rest join the page walks.
+    expect_counters(1 + pages, 256 + WALK_DEPTH - 1 - pages, 2 + 3 * pages, what);
+
+    if (measured_responses != 256)
+      fail($sformatf("%s: %0d of 256 translations", what, measured_responses));
+    rate = real'(measured_responses) / real'(last_measured_response - first_measured_response + 1);
+    $display("cold release, %s: %0.3f translations per cycle", what, rate);
+  endtask
+
+  task automatic figure_translations_per_cycle_cold();
+    string names[3] = '{"two pages in turn", "four pages in turn", "three misses to one page for each to another"};
+    real rate;
+    real lowest;
+    map_block(base_for(COLD_SLOT), cold_first(), 1, 28'h3C40000);
+    for (int page = 0; page < 4; page++)
+      map(COLD_SLOT, cold_page(page));
+    lowest = 2.0;
+    for (int pattern = 0; pattern < 3; pattern++) begin
+      core_reset_when_idle("core reset before a cold release");
+      cold_release(pattern, {names[pattern], " after a core reset"}, rate);
+      if (rate < lowest)
+        lowest = rate;
+    end
+    invalidate(1, COLD_SLOT, '0);
+    wait_invalidation_done(3000, "invalidation by context before a cold release");
+    cold_release(0, {names[0], " after an invalidation by context"}, rate);
+    if (rate < lowest)
+      lowest = rate;
+    if (lowest < 1.95)
+      fail($sformatf("%0.3f translations per cycle on a cold release of 256 waiters, less than 1.95", lowest));
+    $display("FIGURE translations_per_cycle_cold %0.3f", lowest);
+  endtask
+
   task automatic test_workload();
     places = '{K + 1, K + 1};
     figure_miss_to_read();
     figure_misses_per_cycle();
     figure_walks_per_round_trip();
     figure_translations_per_cycle();
+    figure_translations_per_cycle_cold();
     build_worlds(4);
     latency_min = 20;
     latency_max = 200;
