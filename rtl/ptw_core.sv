@@ -66,8 +66,6 @@ module ptw_core
   logic [TAG_WIDTH-1:0]     sel_tag;
   logic [1:0]               sel_level;
   logic [PA_WIDTH-1:0]      sel_pointer;
-  logic                     sel_bank;
-  logic [SLOT_WIDTH-1:0]    sel_slot;
   logic                     sel_marked;
   logic                     sel_scrub_address;
 
@@ -77,8 +75,6 @@ module ptw_core
   logic [TAG_WIDTH-1:0]     rd_tag;
   logic [1:0]               rd_level;
   logic [PA_WIDTH-1:0]      rd_pointer;
-  logic                     rd_bank;
-  logic [SLOT_WIDTH-1:0]    rd_slot;
   logic                     rd_marked;
   logic                     rd_scrub_address;
 
@@ -88,8 +84,6 @@ module ptw_core
   logic [TAG_WIDTH-1:0]     cmp_tag;
   logic [1:0]               cmp_level;
   logic [PA_WIDTH-1:0]      cmp_pointer;
-  logic                     cmp_bank;
-  logic [SLOT_WIDTH-1:0]    cmp_slot;
   logic                     cmp_marked;
   logic                     cmp_stale;
 
@@ -252,8 +246,6 @@ module ptw_core
 
   always_ff @(posedge clk) begin
     sel_scrub_address <= scrub_by_address;
-    sel_bank <= continuation_bank;
-    sel_slot <= continuation[continuation_bank].slot;
     if (scrub_issue) begin
       sel_context <= scrub_context;
       sel_va <= scrub_by_address ? scrub_va : {12'b0, scrub_set[5:0], 1'b0, scrub_set, 9'b0};
@@ -334,16 +326,12 @@ module ptw_core
     rd_tag <= sel_tag;
     rd_level <= sel_level;
     rd_pointer <= sel_pointer;
-    rd_bank <= sel_bank;
-    rd_slot <= sel_slot;
     rd_scrub_address <= sel_scrub_address;
     cmp_context <= rd_context;
     cmp_va <= rd_va;
     cmp_tag <= rd_tag;
     cmp_level <= rd_level;
     cmp_pointer <= rd_pointer;
-    cmp_bank <= rd_bank;
-    cmp_slot <= rd_slot;
   end
 
   // walk caches
@@ -440,6 +428,7 @@ module ptw_core
   logic [1:0]               pushback_write;
   logic [IndexWidth-1:0]    pushback_walk [2];
   logic [SLOT_WIDTH-1:0]    pushback_slot [2];
+  logic [1:0]               pushback_shallow;
   logic [1:0]               pushback_head_valid;
   logic [SLOT_WIDTH-1:0]    pushback_head [2];
   logic                     table_marked;
@@ -452,14 +441,11 @@ module ptw_core
     .rd_context           (rd_context),
     .rd_va                (rd_va),
     .cmp_key              (cmp_key),
-    .cmp_continuation     (cmp_continuation),
     .cmp_context          (cmp_context),
     .cmp_va               (cmp_va),
     .cmp_tag              (cmp_tag),
     .cmp_start_level      (start_level),
     .cmp_marked           (mrg_marked),
-    .cmp_bank             (cmp_bank),
-    .cmp_slot             (cmp_slot),
     .slot_candidate_valid (slot_candidate_valid),
     .slot_candidate       (slot_candidate),
     .mrg_join             (mrg_join),
@@ -485,6 +471,7 @@ module ptw_core
     .pushback_write       (pushback_write),
     .pushback_walk        (pushback_walk),
     .pushback_slot        (pushback_slot),
+    .pushback_shallow     (pushback_shallow),
     .pushback_head_valid  (pushback_head_valid),
     .pushback_head        (pushback_head),
     .mark_valid           (mark_valid),
@@ -558,7 +545,7 @@ module ptw_core
     .rst_n                (rst_n),
     .scan_en              (scan_en),
     .mrg_write            (cmp_key),
-    .mrg_take             (cmp_key && !cmp_continuation),
+    .mrg_miss             (cmp_key && !cmp_continuation),
     .mrg_bank             (mrg_bank),
     .mrg_slot             (mrg_slot),
     .mrg_record           (mrg_record),
@@ -574,6 +561,7 @@ module ptw_core
     .pushback_write       (pushback_write),
     .pushback_walk        (pushback_walk),
     .pushback_slot        (pushback_slot),
+    .pushback_shallow     (pushback_shallow),
     .pushback_head_valid  (pushback_head_valid),
     .pushback_head        (pushback_head),
     .pushback_full        (pushback_full),

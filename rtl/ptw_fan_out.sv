@@ -10,7 +10,7 @@ module ptw_fan_out
   input  logic                     scan_en,
 
   input  logic                     mrg_write,
-  input  logic                     mrg_take,
+  input  logic                     mrg_miss,
   input  logic                     mrg_bank,
   input  logic [SLOT_WIDTH-1:0]    mrg_slot,
   input  waiter_t                  mrg_record,
@@ -30,6 +30,7 @@ module ptw_fan_out
   output logic [1:0]               pushback_write,
   output logic [IndexWidth-1:0]    pushback_walk [2],
   output logic [SLOT_WIDTH-1:0]    pushback_slot [2],
+  output logic [1:0]               pushback_shallow,
   input  logic [1:0]               pushback_head_valid,
   input  logic [SLOT_WIDTH-1:0]    pushback_head [2],
   output logic                     pushback_full,
@@ -128,6 +129,7 @@ module ptw_fan_out
   logic [1:0]            read_enable;
   logic [SLOT_WIDTH-1:0] read_address [2];
   logic [1:0]            free_release;
+  logic [1:0]            final_release;
   logic [SLOT_WIDTH-1:0] free_release_slot [2];
   logic [63:0]           bank_read [2];
   logic [63:0]           flit [2];
@@ -237,13 +239,15 @@ module ptw_fan_out
     assign rsp_valid[b] = reading[b] && final_drain;
     assign rsp_marked[b] = drain_marked;
 
-    // slot and reservation returned by a final translation
+    // a released waiter frees its slot, and its continuation takes one again at MRG
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         free_release[b] <= 1'b0;
+        final_release[b] <= 1'b0;
         reservation_return[b] <= 1'b0;
       end else begin
-        free_release[b] <= accepted[b] && final_drain;
+        free_release[b] <= accepted[b] && released[b];
+        final_release[b] <= accepted[b] && final_drain;
         reservation_return[b] <= accepted[b] && final_drain && (record[b].depth != 2'd3);
       end
     end
@@ -254,7 +258,6 @@ module ptw_fan_out
 
     // continuation queue
     assign continuation_data.tag = record[b].tag;
-    assign continuation_data.slot = slot[b];
     assign continuation_data.start_level = depth_of_walk + 2'd1;
     assign continuation_data.pointer = drain_outcome.pa;
     assign continuation_data.va = {drain_read_va[35:27], record[b].va};
@@ -305,6 +308,7 @@ module ptw_fan_out
     assign pushback_valid[b] = pushback_empty_n;
     assign pushback_room[b] = !pushback_is_full;
     assign {pushback_walk[b], pushback_slot[b], pushback_tag, pushback_va, pushback_depth} = pushback_head_data;
+    assign pushback_shallow[b] = (pushback_depth != 2'd3);
 
     // bank write port: MRG first
     assign mrg_here = mrg_write && (mrg_bank == 1'(b));
@@ -340,7 +344,7 @@ module ptw_fan_out
     logic [SLOT_WIDTH-1:0] index_taken;
     logic                  slot_taken;
 
-    assign slot_taken = mrg_take && (mrg_bank == 1'(b));
+    assign slot_taken = mrg_write && (mrg_bank == 1'(b));
     assign candidate_mask = slot_candidate_valid[b] ? (BANK_DEPTH'(1) << slot_candidate[b]) : '0;
     assign release_mask = free_release[b] ? (BANK_DEPTH'(1) << free_release_slot[b]) : '0;
     assign after_take = free & ~candidate_mask;
@@ -349,6 +353,7 @@ module ptw_fan_out
 
     candidate_free : assert property (@(posedge clk) disable iff (!rst_n)
                                       slot_candidate_valid[b] |-> free[slot_candidate[b]]);
+    record_held : assert property (@(posedge clk) disable iff (!rst_n) reading[b] |-> !free[slot[b]]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -365,12 +370,13 @@ module ptw_fan_out
     end
   end
 
-  // free slots of both banks, of which a miss at MRG takes one whichever bank it picks
+  // free slots of both banks less those kept for continuations between their release
+  // and MRG, so only new misses and final translations move the count
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_count <= 9'(2 * BANK_DEPTH);
     end else begin
-      free_count <= free_count - 9'(mrg_take) + 9'(free_release[0]) + 9'(free_release[1]);
+      free_count <= free_count - 9'(mrg_miss) + 9'(final_release[0]) + 9'(final_release[1]);
     end
   end
 

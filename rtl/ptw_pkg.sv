@@ -75,7 +75,6 @@ package ptw_pkg;
   // a released waiter on its way back to SEL
   typedef struct packed {
     logic [TAG_WIDTH-1:0]     tag;
-    logic [SLOT_WIDTH-1:0]    slot;
     logic [1:0]               start_level;
     logic [PA_WIDTH-1:0]      pointer;
     logic [VA_WIDTH-1:0]      va;

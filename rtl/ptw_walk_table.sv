@@ -12,14 +12,11 @@ module ptw_walk_table
   input  logic [VA_WIDTH-1:0]      rd_va,
 
   input  logic                     cmp_key,
-  input  logic                     cmp_continuation,
   input  logic [CONTEXT_WIDTH-1:0] cmp_context,
   input  logic [VA_WIDTH-1:0]      cmp_va,
   input  logic [TAG_WIDTH-1:0]     cmp_tag,
   input  logic [1:0]               cmp_start_level,
   input  logic                     cmp_marked,
-  input  logic                     cmp_bank,
-  input  logic [SLOT_WIDTH-1:0]    cmp_slot,
 
   input  logic [1:0]               slot_candidate_valid,
   input  logic [SLOT_WIDTH-1:0]    slot_candidate [2],
@@ -51,6 +48,7 @@ module ptw_walk_table
   input  logic [1:0]               pushback_write,
   input  logic [IndexWidth-1:0]    pushback_walk [2],
   input  logic [SLOT_WIDTH-1:0]    pushback_slot [2],
+  input  logic [1:0]               pushback_shallow,
   output logic [1:0]               pushback_head_valid,
   output logic [SLOT_WIDTH-1:0]    pushback_head [2],
 
@@ -64,6 +62,7 @@ module ptw_walk_table
   logic [WALK_DEPTH-1:0]    active;
   logic [WALK_DEPTH-1:0]    marked;
   logic [WALK_DEPTH-1:0]    toggle;
+  logic [WALK_DEPTH-1:0]    shallow;
   logic [1:0]               level [WALK_DEPTH];
   logic [CONTEXT_WIDTH-1:0] entry_context [WALK_DEPTH];
   logic [VA_WIDTH-1:0]      entry_va [WALK_DEPTH];
@@ -144,8 +143,7 @@ module ptw_walk_table
 
   chosen_single : assert property (@(posedge clk) disable iff (!rst_n) cmp_key |-> $onehot0(chosen));
   entry_held : assert property (@(posedge clk) disable iff (!rst_n) mrg_allocate |-> (|free_entry));
-  slot_held : assert property (@(posedge clk) disable iff (!rst_n)
-                               (cmp_key && !cmp_continuation) |-> slot_candidate_valid[mrg_bank]);
+  slot_held : assert property (@(posedge clk) disable iff (!rst_n) cmp_key |-> slot_candidate_valid[mrg_bank]);
 
   // free entry, found one edge ahead for both outcomes of this edge
   logic [WALK_DEPTH-1:0] free_entry;
@@ -166,7 +164,7 @@ module ptw_walk_table
   end
 
   // each walk alternates its joins between the banks and falls back when one is
-  // full, and a continuation keeps its own slot
+  // full, continuations included
   logic                  allocate_toggle;
   logic                  allocate_bank;
   logic [WALK_DEPTH-1:0] join_bank;
@@ -179,9 +177,9 @@ module ptw_walk_table
     bank_with_room = room[preferred] ? preferred : !preferred;
   endfunction
 
-  assign allocate_bank = cmp_continuation ? cmp_bank : bank_with_room(allocate_toggle, slot_candidate_valid);
-  assign bank_slot[0] = cmp_continuation ? cmp_slot : slot_candidate[0];
-  assign bank_slot[1] = cmp_continuation ? cmp_slot : slot_candidate[1];
+  assign allocate_bank = bank_with_room(allocate_toggle, slot_candidate_valid);
+  assign bank_slot[0] = slot_candidate[0];
+  assign bank_slot[1] = slot_candidate[1];
 
   always_comb begin
     allocate_index = '0;
@@ -190,7 +188,7 @@ module ptw_walk_table
     chosen_head[0] = '0;
     chosen_head[1] = '0;
     for (int e = 0; e < WALK_DEPTH; e++) begin
-      join_bank[e] = cmp_continuation ? cmp_bank : bank_with_room(toggle[e], slot_candidate_valid);
+      join_bank[e] = bank_with_room(toggle[e], slot_candidate_valid);
       if (free_entry[e]) begin
         allocate_index = allocate_index | IndexWidth'(e);
       end
@@ -214,7 +212,7 @@ module ptw_walk_table
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       allocate_toggle <= 1'b0;
-    end else if (mrg_allocate && !cmp_continuation) begin
+    end else if (mrg_allocate) begin
       allocate_toggle <= !allocate_toggle;
     end
   end
@@ -235,10 +233,20 @@ module ptw_walk_table
     end
   end
 
-  // a descriptor edge detaches both lists, including a join made at that same edge
+  // a descriptor edge detaches both lists, including a join made at that same edge,
+  // but a table descriptor leaves them live when every waiter shares the walk's page,
+  // so that the walk reads on after an empty drain instead of pushing each one back
   logic [1:0]            beat_join;
   logic [1:0]            beat_live_valid;
   logic [SLOT_WIDTH-1:0] beat_live [2];
+  logic                  beat_keep;
+
+  assign beat_keep = !beat_final && !shallow[beat_walk] && !(mrg_join && chosen[beat_walk]);
+
+  for (genvar b = 0; b < 2; b++) begin : g_drained_first
+    drained_first : assert property (@(posedge clk) disable iff (!rst_n)
+                                     beat_update |-> !(pushback_write[b] && (pushback_walk[b] == beat_walk)));
+  end
 
   always_comb begin
     beat_live_valid = head_valid[beat_walk];
@@ -246,7 +254,7 @@ module ptw_walk_table
     beat_live[1] = head[beat_walk][1];
     for (int b = 0; b < 2; b++) begin
       beat_join[b] = mrg_join && chosen[beat_walk] && (join_bank[beat_walk] == 1'(b));
-      beat_head_valid[b] = beat_join[b] || beat_live_valid[b];
+      beat_head_valid[b] = !beat_keep && (beat_join[b] || beat_live_valid[b]);
       beat_head[b] = beat_join[b] ? bank_slot[b] : beat_live[b];
     end
   end
@@ -269,12 +277,28 @@ module ptw_walk_table
     logic joined;
     logic beat;
     logic marking;
+    logic keep;
+    logic pushed_shallow;
     logic key_clk;
 
     assign allocated = mrg_allocate && free_entry[e];
     assign joined = mrg_join && chosen[e];
     assign beat = beat_update && (beat_walk == IndexWidth'(e));
     assign marking = mark_valid && active[e] && (entry_context[e] == mark_context);
+    assign keep = !beat_final && !shallow[e] && !joined;
+    assign pushed_shallow = (pushback_write[0] && pushback_shallow[0] && (pushback_walk[0] == IndexWidth'(e)))
+                            || (pushback_write[1] && pushback_shallow[1] && (pushback_walk[1] == IndexWidth'(e)));
+
+    // some waiter on the live lists joined short of the walk's page
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        shallow[e] <= 1'b0;
+      end else if (allocated || (beat && !keep)) begin
+        shallow[e] <= 1'b0;
+      end else if ((joined && !mrg_join_page) || pushed_shallow) begin
+        shallow[e] <= 1'b1;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -307,7 +331,9 @@ module ptw_walk_table
         toggle[e] <= !allocate_bank;
         level[e] <= cmp_start_level;
       end else if (beat) begin
-        head_valid[e] <= '0;
+        if (!keep) begin
+          head_valid[e] <= '0;
+        end
         level[e] <= beat_next_level;
       end else begin
         if (joined) begin
