@@ -149,6 +149,13 @@ one. The drain takes each record once, and reads it again only while the record'
 with s = k are released and waiters with s > k are pushed back
 onto the live list of the same bank.
 
+A table descriptor leaves both lists live when every waiter on them joined at s = 3 and no join reaches the walk
+at that edge, because the drain would release none of them and push every one back. A flag in each entry records
+a join at s < 3 and a survivor with s < 3 pushed back onto the walk, and is cleared when the lists detach. The
+descriptor then goes into the drain queue with no heads, and the empty drain only sends the walk on to its next
+read. A walk reached through continuations therefore reads on after each table descriptor within a few cycles,
+however many waiters it holds, instead of after a drain of all of them.
+
 The waiter banks' write port belongs to MRG. A survivor therefore waits in its bank's 2-entry survivor buffer
 until MRG leaves the port free. While either buffer is full, SEL selects neither a continuation nor a new miss,
 so the buffer soon empties.
@@ -296,22 +303,27 @@ Figure                       Definition                                         
 
 ``translations_per_cycle_cold`` is measured in the same way with the walk caches empty, once after a core reset and
 once after an invalidation of the context. A first miss starts a walk at level 0 that ends at level 1 in a 1 GB
-block. Then 255 misses follow under the same level-0 entry, each page in a 1 GB region of its own, alternating
+block. Then 256 misses follow under the same level-0 entry, each page in a 1 GB region of its own, alternating
 between pages. Each of them joins the level-0 walk at s = 0 with a reserved entry, so the first ``WALK_DEPTH`` - 1
 of them join and the rest wait at the intake until the level-0 descriptor returns. That descriptor releases the
-joined ones as continuations, which allocate each page's final walk or join it, and the waiting misses then join
-those walks directly. The figure is counted over all 256 translations from the first to the last, and the lowest of
-three patterns is printed: two pages in turn, four pages in turn, and two pages with three misses to the first for
-each miss to the second. With two pages in turn, the continuations of each page sit in one bank of the level-0
-walk. Before slots were taken at MRG they kept that bank in their page's final walk, which then drained them
-from that bank alone.
+joined ones as continuations, which allocate each page's walk or join it, and the waiting misses then join those
+walks directly, the last of them once a translation has freed a waiter slot. The figure is counted over the 256
+from their first to their last translation, and the lowest of four releases is printed: two pages in turn, four
+pages in turn, and two pages with three misses to the first for each miss to the second, each after a core reset,
+and two pages in turn after an invalidation by context.
+
+The released RTL gave 0.948 on this case. With two pages in turn, the continuations of each page sat in one bank
+of the level-0 walk and kept it in their page's walk, which then drained them from that bank alone. Each page walk
+also pushed all its waiters back at each table descriptor, one drain after another, so that with three misses to
+one page for each to the other the larger walk fell about 170 cycles behind by its last read.
 
 A walk keeps its survivors in their banks. When the joins of the walk's own page interleave with joins at a
 smaller depth in step with its toggle (X1, Y1, X2, Y2 and so on, with X the walk's own page), every X sits in one
 bank, and the walk's final release runs at one translation per cycle. One toggle for each join depth in each entry
 would split each depth's waiters evenly. It is not built, and the case stays a known limit. Such a walk also reads
 on only after the drain that released the other pages, which takes about one cycle for each continuation, so its
-release comes after theirs.
+release comes after theirs, and a walk that holds waiters at s < 3 still drains all of them at each table
+descriptor.
 
 Clocks and resets
 -----------------
