@@ -153,8 +153,10 @@ A table descriptor leaves both lists live when every waiter on them joined at s 
 at that edge, because the drain would release none of them and push every one back. A flag in each entry records
 a join at s < 3 and a survivor with s < 3 pushed back onto the walk, and is cleared when the lists detach. The
 descriptor then goes into the drain queue with no heads, and the empty drain only sends the walk on to its next
-read. A walk reached through continuations therefore reads on after each table descriptor within a few cycles,
-however many waiters it holds, instead of after a drain of all of them.
+read. With no other drain queued and no walk at ISS, its next AR handshake comes exactly 8 cycles after the R
+handshake of the table descriptor, however many waiters it holds, where a drain of all of them would take about
+one cycle for every two waiters more. A walk reached through continuations therefore reads on soon after each
+table descriptor.
 
 The waiter banks' write port belongs to MRG. A survivor therefore waits in its bank's 2-entry survivor buffer
 until MRG leaves the port free. While either buffer is full, SEL selects neither a continuation nor a new miss,
