@@ -44,8 +44,8 @@ specification's section Verification, and the random runs are the four seeds of 
        queue, which stopped R beats, or through full waiter banks.
      - high, deadlock
      - Nothing waits at MRG. A new miss leaves the intake only with an entry and a waiter slot held for it.
-       Continuations keep their slot and reservation and always complete, fills are dropped when their queue is
-       full, and R beats are always accepted.
+       Continuations keep their reservation and a slot in the admission count and always complete, fills are
+       dropped when their queue is full, and R beats are always accepted.
      - Message model (3 walk entries, 4 waiter slots, one-slot queues). Run merge (a full table of level-0 and
        level-2 joins, then one more miss, and 300 waiters of one page, more than the banks hold). No run reads
        FILLS_DROPPED, so a full fill queue is not known to have been reached.
@@ -57,9 +57,8 @@ specification's section Verification, and the random runs are the four seeds of 
      - Each walk's joins alternate between the banks by a toggle flop in its entry, using the other bank only
        when one is full.
      - Run workload (``translations_per_cycle`` on a release of 256 waiters over four interleaved walks, under
-       warm caches). Run merge (each walk's waiters in a full table leave on both channels in turn). With cold
-       caches continuations keep their bank, and translations can fall to about 1.5 per cycle. This known limit
-       is not covered.
+       warm caches). Run merge (each walk's waiters in a full table leave on both channels in turn). Run
+       workload (``translations_per_cycle_cold``, since continuations take their slot at MRG, C1 below).
    * - R5
      - An entry held no read for about six cycles between its final R beat and the next AR on it (heads read,
        drain, free, MRG, ISS), giving ``WALK_DEPTH`` x 128 / 134 reads per round trip instead of the depth
@@ -334,3 +333,67 @@ asks for a change to the RTL.
        of the placed netlist run side by side on those eight, each at a fixed thread count. Each step prints
        its time.
      - The continuous integration's own log.
+
+Review of the cold-cache release change
+---------------------------------------
+
+Continuations were changed to give up their slot at release and take one again at MRG in their walk's toggle
+bank, with the admission count keeping a slot for each of them. One reviewer who had no part in the change
+worked it through against the whole specification: both banks full, the drain queue, survivor buffers and
+continuation queues full, invalidation by context and by address during a drain and with continuations between
+release and MRG, a core reset with drains queued, a cfg reset alone, fills and scrub steps holding SEL, the MRG
+loop and the free-slot candidates, and the budgets. The slot count, the candidates, the queues, invalidation,
+the resets, the six-cycle budget, one miss per cycle, walks per round trip (47.76 of 50, no cycle added) and the
+warm figure held. Five faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 12 30 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The cold figure's case asked for 256 misses after the first to join the level-0 walk as continuations.
+       Each join at s = 0 reserves an entry, so only ``WALK_DEPTH`` - 1 of them join, the rest wait at the
+       intake, and the 256th waited for the first final translation and allocated a walk of its own after the
+       others had ended, about 0.62 translations per cycle.
+     - medium, a stated case that cannot be built
+     - 255 misses follow the first. The first ``WALK_DEPTH`` - 1 join as continuations and the rest join the
+       pages' final walks directly, and the figure counts all 256 translations.
+     - Run workload (``translations_per_cycle_cold``, three patterns, after a core reset and after an
+       invalidation by context).
+   * - C2
+     - Misses X1, Y1, X2, Y2 and so on, X the walk's own page and Y joining at s = 0. The walk's toggle puts
+       every X in one bank, the X are survivors and keep it, and the walk's final release runs at one
+       translation per cycle. The specification said that each release drains at two per cycle.
+     - medium, a stated rule untrue
+     - Not built: one toggle for each join depth in each entry (150 flops at a depth of 50 and a select on the
+       deepest depth inside the MRG loop) would fix it. The specification now states the case as a known
+       limit, and the claim is narrowed to walks whose joins do not interleave in step with the toggle.
+     - Not covered by a limit. The case is stated in the specification's Throughput section.
+   * - C3
+     - The text returned a released slot when the drain read it. The drain reads a record again while its
+       continuation queue is full, so a slot returned at the first read could be taken by a continuation at
+       MRG and rewritten while the drain still followed the old record's next pointer.
+     - low, wrong text (the RTL frees the slot when the record is taken)
+     - The slot returns when the record passes to the continuation queue. An assertion checks that the record
+       that a drain holds is never in a free vector.
+     - The assertion in every run. It failed in runs merge and random on a copy of the RTL that also freed
+       survivors' slots.
+   * - C4
+     - The allocation toggle was named but not defined: whether a continuation's allocation advances it, and
+       which bank a new walk's own toggle starts at.
+     - low, missing rule
+     - The specification defines it: one flop, advanced by every allocation, continuations' included, and the
+       walk's toggle starts at the other bank.
+     - Run merge (one join per entry, whose two waiters must leave on different channels).
+   * - C5
+     - Texts left stale by the change: the Testbench table's five figures, rows R3 and R4 here, and the
+       models' description, in which continuations kept their slot.
+     - low, wrong text
+     - Updated with the change, and the models take the new rule.
+     - ``make model``.
+

@@ -287,6 +287,22 @@ with shaped obstructions       no overflow              no violation, all six ne
 
 The trial did not model the mesh station's own blockages or the chip's routing around it.
 
+Release 1.2
+-----------
+
+Release 1.2 revises the RTL of both grades in two release rules. A released waiter gives its waiter slot back and
+its continuation takes one again in its walk's toggle bank, and a table descriptor leaves a walk's lists in place
+when every waiter on them shares the walk's page. Nothing changes at the ports or registers, and the outline, pin
+plan, pin order, supply pins, macros and the form of every view stay as in release 1.1. The views and their
+figures are those of the release 1.2 layouts.
+
+What the chip sees is the translation rate after a cold start. With empty walk caches, after a core reset, a
+remap or an invalidation, misses that interleave pages under one walk now come back at two translations per cycle
+when their walks' descriptors return, where release 1.1 gave 0.95 to 1.66 in the same cases. One case stays at
+one translation per cycle: a walk's own page whose misses interleave with those of pages that share only the
+upper levels, in step with the walk's bank toggle (specification, Throughput). The TLB receivers need the same
+room as before to take two translations per cycle.
+
 Speed grade
 -----------
 
