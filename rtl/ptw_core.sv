@@ -297,11 +297,22 @@ module ptw_core
   assign cmp_overtaken = fill_overtakes(fill_write, fill_write_level, fill_write_context, fill_write_prefix,
                                         cmp_context, cmp_va[35:9]);
 
-  // RD and CMP registers; a fill of the command's context is dropped at the command edge
+  // RD and CMP registers; a fill of the command's context is dropped at the command edge,
+  // and a fill that SEL takes from the queue at that edge is dropped one edge later
   logic sel_fill_dropped;
   logic rd_fill_dropped;
+  logic sel_fill_cancelled;
 
-  assign sel_fill_dropped = (sel_op == OP_FILL) && mark_valid && (sel_context == command_context);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sel_fill_cancelled <= 1'b0;
+    end else begin
+      sel_fill_cancelled <= fill_select && mark_valid && (fill_head.context_slot == command_context);
+    end
+  end
+
+  assign sel_fill_dropped = (sel_op == OP_FILL)
+                            && (sel_fill_cancelled || (mark_valid && (sel_context == command_context)));
   assign rd_fill_dropped = (rd_op == OP_FILL) && mark_valid && (rd_context == command_context);
 
   always_ff @(posedge clk) begin
