@@ -270,10 +270,10 @@ are 47.8 walks per round trip against 47.5 and six edges from miss to read.
        misses of X walk from the old table after INV_BUSY falls, or INV_BUSY never falls if it waits until the
        caches hold no entry of X.
      - high, stale translation after an invalidation
-     - None needed in the RTL. At the command edge every fill of the command's context at SEL, RD or CMP is
-       cancelled, as keys in those stages are marked, so the old pointer is never written. The specification
-       now says so.
-     - Not covered by a directed case.
+     - At the command edge every fill of the command's context at SEL, RD or CMP is cancelled, as keys in those
+       stages are marked, so the old pointer is never written. The specification says so. The RTL held this
+       case but missed a fill taken into SEL at the command edge itself, F1 below.
+     - Not covered by a directed case. F1's case covers the command edge.
 
 Review of the build after the first full pass
 ---------------------------------------------
@@ -396,4 +396,49 @@ warm figure held. Five faults were shown.
      - low, wrong text
      - Updated with the change, and the models take the new rule.
      - ``make model``.
+
+A second reviewer who had no part in the change worked through the rule that keeps a walk's lists at a table
+descriptor, and the slot rule where the two meet, against the whole specification and the RTL, with a harness of
+its own around the core: joins at and around the descriptor edge, joins at s = 3 after the level change, survivors
+still buffered, marked walks and invalidation around the descriptor edge, final descriptors after kept ones, the
+drain queue's depth and admission with empty drains, a core reset with empty drains queued, entry reuse, full
+queues, and the budgets and figures. The rule held in each case. Three faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 12 30 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A walk's level-0 descriptor pushes a fill, and SEL takes that fill from the fill queue at the very edge at
+       which the core takes an invalidation of the walk's context. A fill leaving the queue at that edge is not
+       marked there, and the cancel at SEL sees only a fill that was already in SEL, so the fill wrote its entry
+       three edges later, after the level-0 clear, or into a level-2 set that the scrub had already read. A miss
+       to the same address after INV_BUSY fell then walked from the old table and returned the old frame. Level-1
+       fills by address and level-2 fills by context failed the same way. This was in the RTL since release 1.0.
+     - high, stale translation after an invalidation
+     - The fill is flagged at the command edge and dropped at RD (RTL commit e124345), and the specification's
+       Invalidation section names the case.
+     - The core-level harness of the review (all three variants give the new frame with the fix, the old frame
+       without). A directed case in run invalidate is open (see the README).
+   * - F2
+     - The rule that keeps a walk's lists live at a table descriptor was in neither model, although the
+       specification said that the release rules were model-checked. Two wrong forms of the rule (a join at the
+       descriptor edge left on the kept lists, and the flag not set by a survivor at s < 3) give wrong frames,
+       and the testbench catches both, but run merge alone does not catch the first.
+     - medium, a stated check not made
+     - The models take the rule, with both wrong forms behind switches that must fail.
+     - ``make model``.
+   * - F3
+     - "Reads on after each table descriptor within a few cycles" was untrue while other drains are queued: a
+       kept walk's empty drain waits behind them, 26 cycles behind a drain of 41 translations and 322 cycles
+       while both response credits were withheld.
+     - low, text
+     - The specification states the 8 cycles only with no other drain queued and no walk at ISS, and says that
+       the empty drain waits in the drain queue like any other.
+     - Run merge (the 8 cycles on every entry).
 

@@ -155,8 +155,9 @@ a join at s < 3 and a survivor with s < 3 pushed back onto the walk, and is clea
 descriptor then goes into the drain queue with no heads, and the empty drain only sends the walk on to its next
 read. With no other drain queued and no walk at ISS, its next AR handshake comes exactly 8 cycles after the R
 handshake of the table descriptor, however many waiters it holds, where a drain of all of them would take about
-one cycle for every two waiters more. A walk reached through continuations therefore reads on soon after each
-table descriptor.
+one cycle for every two waiters more. The empty drain waits in the drain queue behind the drains queued ahead of
+it, as any drain does. A walk reached through continuations therefore no longer waits at each table descriptor
+for a drain of its own waiters.
 
 The waiter banks' write port belongs to MRG. A survivor therefore waits in its bank's 2-entry survivor buffer
 until MRG leaves the port free. While either buffer is full, SEL selects neither a continuation nor a new miss,
@@ -225,7 +226,8 @@ covers are cleared. By context the command then scrubs the 256 sets of the level
 cleared in parallel, one step for each set. Each step is followed by an empty SEL cycle (see Walk caches), so the
 scrub keeps the core busy for about 513 cycles, during which lookups stall. By address one scrub step clears the
 level-1 and level-2 entries that cover the VA. Fills of the command's context at SEL, RD or CMP are cancelled at
-the command edge, so none of them writes after the clear. A fill that writes a pointer cache at the command edge
+the command edge, and so is a fill that SEL takes from the fill queue at that edge, one edge later at RD, so none
+of them writes after the clear. A fill that writes a pointer cache at the command edge
 itself is not stopped, because the scrub that follows clears it.
 
 At the command edge every walk, key between SEL and MRG, continuation and queued drain of the command's context is

@@ -39,8 +39,8 @@ Fix
 A table descriptor now leaves a walk's lists live when every waiter on them joined at the walk's page (s = 3) and
 no join reaches the walk at that edge. A flag in each entry records any join or survivor at s < 3, and is cleared
 when the lists detach. The descriptor enters the drain queue with no heads, and the empty drain sends the walk on
-to its next read. Page walks reached through continuations now read on a few cycles after each table
-descriptor, however many waiters they hold. Both rules are in RTL commit d35c2dd and the specification's Lists
+to its next read. Page walks reached through continuations no longer wait at each table descriptor for a drain
+of their own waiters, only for the drains queued ahead of theirs. Both rules are in RTL commit d35c2dd and the specification's Lists
 and release, Deadlock rules and Throughput sections.
 
 =================================================== ============ ============ ============
