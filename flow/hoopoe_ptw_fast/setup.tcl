@@ -13,3 +13,8 @@ set block(slot) build/hoopoe_ptw/floorplan.def
 
 # repair the scan enable's tree, which case analysis hides from the timer
 set block(repair_held_nets) 1
+
+# placement
+# The grade's setup repair behind the clock tree starts from failing paths and moves cells, and it pulled 111 of
+# the output buffers inward along their input wires, so the buffers are fixed beside their pins once placed.
+set block(fixed_output_buffers) 1

@@ -37,6 +37,22 @@ report_stage repaired
 
 detailed_placement
 optimize_mirroring
+
+# output buffers fixed beside their pins, where a level asks for it
+if {[info exists block(fixed_output_buffers)] && $block(fixed_output_buffers)} {
+  set fixed 0
+  foreach port [all_outputs] {
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"] {
+      set inst [get_property $pin instance]
+      if {[get_property $inst is_buffer]} {
+        [sta::sta_to_db_inst $inst] setPlacementStatus FIRM
+        incr fixed
+      }
+    }
+  }
+  puts "Placed: $fixed output buffers fixed beside their pins"
+}
+
 check_placement -verbose
 check_constraints placed
 global_connect
