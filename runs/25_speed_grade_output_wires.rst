@@ -61,7 +61,7 @@ Results
 -------
 
 ====================================== =============== ==========================
-Figure (speed grade)                   Release 1.1     Fixed (877b6ed)
+Figure (speed grade)                   Release 1.1     Fixed (1544876)
 ====================================== =============== ==========================
 Widest output wire                     2.48 fF         0.33 fF (``reg_rdata[0]``)
 Outputs over 1 fF, over 0.5 fF         10, 48          0, 0

@@ -23,4 +23,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 22,8f76e4d,signoff,34.8,0.0,13.9,0,0,13658
 23,d32c500,signoff,34.8,0.0,13.9,0,0,13658
 24,03758cd,release,34.8,0.0,13.9,0,0,13658
-25,877b6ed,final,28.2,0.0,14.1,0,0,13665
+25,1544876,final,28.2,0.0,14.1,0,0,13665
