@@ -522,32 +522,46 @@ Model checking
 ~~~~~~~~~~~~~~
 
 The merge, release, reservation and invalidation rules were model-checked in Murphi before the walk-table and
-fan-out RTL was written, in two models that ``make model`` builds and runs outside CI. A model that runs past five
-minutes, or finds any error or deadlock, fails the target.
+fan-out RTL was written, in two models that ``make model`` builds and runs outside CI, and the models were checked
+again when continuations began to take their waiter slot at MRG. A model that runs past five minutes, or finds any
+error or deadlock, fails the target.
 
-The message model treats the walk table, the waiter lists, the drain queue, continuations, fills and
-invalidation as messages, and a message that a state does not expect is an error. It asserts that every
-translation is of its waiter's own page and ends at the right level with the right kind, that no stale
-translation leaves after its invalidation has completed, that no survivor is pushed back onto a free entry or
-another walk, that reservations match their waiters, that reserved and held entries are free and that the drain
-queue never overflows. The pipeline model follows SEL, RD, CMP, MRG, ISS, the R register and the drain one core
-edge at a time, with the walk table, the waiter slots, the table word's port order and only the stalls and
-bypasses of the plan. It asserts that MRG decides on the corrected pre-compare, that each entry holds one walk
-with consistent live heads, that every join or allocation has its held entry and waiter slot, that no queue or
-buffer overflows and that every busy walk is reading, waiting or draining. It finds deadlock in a quiet mode, in
-which misses stop and memory answers at once, so that a busy state that cannot move is flagged.
+The message model treats the walk table, the waiter lists, the drain queue, continuations, fills and invalidation
+as messages, and a message that a state does not expect is an error. It asserts that every translation is of its
+waiter's own page and ends at the right level with the right kind, that no stale translation leaves after its
+invalidation has completed, that no survivor is pushed back onto a free entry or another walk, that reservations
+match their waiters, that reserved and held entries are free and that the drain queue never overflows. A released
+waiter's slot is free as soon as the drain takes its record, and its continuation takes any free slot at MRG. One
+new miss can pass the continuation at SEL while its record is on the way to the continuation queue. The model
+asserts that every key at MRG, continuation or new miss, finds a free slot, and that the count of free slots that
+admission reads equals the free slots less those promised to continuations and is never below the misses held
+between SEL and MRG.
+
+The pipeline model follows SEL, RD, CMP, MRG, ISS, the R register and the drain one core edge at a time, with the
+walk table, the waiter slots, the table word's port order and only the stalls and bypasses of the plan. It asserts
+that MRG decides on the corrected pre-compare, that each entry holds one walk with consistent live heads, that
+every join or allocation has its held entry and waiter slot, that no queue or buffer overflows and that every busy
+walk is reading, waiting or draining. A record that the drain takes at edge e passes to the continuation queue at
+edge d = e+1, its slot reaches the free-slot candidates at d+2 and the continuation reaches MRG at d+4 at the
+earliest, as the deadlock rules state. The first MRG that can take the slot is at d+3. The continuation then takes
+a slot among the candidates as a new miss does. The model asserts that every key at MRG finds a free candidate, and
+that the slot count equals the free slots, counting those on their way to the candidates, less the slots promised
+to continuations between the drain and MRG, and is never below the misses held. It finds deadlock in a quiet mode,
+in which misses stop and memory answers at once, so that a busy state that cannot move is flagged.
 
 =============================== ====================================== ====================== ========= ======
 Model                           Size                                   Checks                 States    Time
 =============================== ====================================== ====================== ========= ======
-message model                   3 walk entries, 4 waiter slots,        assertions and         3,739,533 80 s
+message model                   3 walk entries, 4 waiter slots,        assertions and         4,314,336 160 s
                                 2 contexts, no invalidation            deadlock
-message model with invalidation 2 walk entries, 2 waiter slots,        assertions, deadlock   1,030,431 75 s
+message model with invalidation 2 walk entries, 2 waiter slots,        assertions, deadlock   1,257,145 63 s
                                 2 contexts                             and every miss
                                                                        eventually answered
-pipeline model                  2 walk entries, 3 waiter slots in one  assertions and         1,545,726 104 s
+pipeline model                  2 walk entries, 3 waiter slots in one  assertions and         4,699,614 123 s
                                 bank, one context                      deadlock
 =============================== ====================================== ====================== ========= ======
+
+The figures are from one run of ``make model THREADS=2`` on two cores.
 
 Both models are cut down to finish in five minutes, and they leave out the following.
 
@@ -557,24 +571,48 @@ Both models are cut down to finish in five minutes, and they leave out the follo
   invalidation and liveness are checked at two entries and two slots only.
 - The pipeline model has no fills, no invalidation and no response credit, and its continuations do not look up
   the walk caches.
+- Neither model has the bank toggles, the allocation toggle or the fall-back to the other bank. A key falls back
+  whenever its own bank has no free slot, so it finds a slot while either bank has one, and one pool checks the
+  slot count exactly. Which bank a continuation takes, and so the rate of its walk's release, is measured only by
+  ``translations_per_cycle_cold``.
 - Neither model has the survivor buffers, the bubble after a fill or the 2-entry continuation queues of the
-  design. Their continuation and fill queues hold one entry each.
+  design. Their continuation and fill queues hold one entry each, and SEL never stalls a continuation in the
+  pipeline model, so its drain never holds a record for a full continuation queue.
+- Neither model has the table descriptor that leaves a walk's lists live when every waiter joined at s = 3, or
+  the flag that records a join or survivor at s < 3. Every table descriptor detaches and drains both lists.
 - The credit rule is not modelled, since the proof in the interface document covers it.
 
-Where the plan left a choice open, the models take these decisions. In the message model an invalidation by
-address matches work of the command's context with the command's VA[47:39]. The design marks all work of the
-context, which is a superset. Completion waits for marked work only. The pipeline model keeps the planned table
-word, which holds the released heads beside the table address, with R-beat writes first and allocation writes in
-a 2-entry buffer, and its drain reads the word before AR-queue lookups. The design carries the heads in the drain
-queue instead, so its drain never reads the word.
+Where the plan left a choice open, the models take these decisions. In the message model an invalidation by address
+matches work of the command's context with the command's VA[47:39]. The design marks all work of the context, which
+is a superset. Completion waits for marked work only. The pipeline model keeps the planned table word, which holds
+the released heads beside the table address, with R-beat writes first and allocation writes in a 2-entry buffer,
+and its drain reads the word before AR-queue lookups. The design carries the heads in the drain queue instead, so
+its drain never reads the word. The pipeline model returns the slot of a final translation through the same three
+edges as a released waiter's slot and raises the slot count at the edge that takes the record, the earliest that
+the drain can. A miss admitted on that count at the next edge reaches MRG at the first edge at which the slot is a
+candidate, so there is no margin. With four edges from the take to the candidates the model finds a join without
+its held slot, so the count must not rise more than three edges before the slot reaches the candidates.
 
-With the rule that a walk's next AR waits for the drain of its previous lists turned off, the message model finds
-a walk whose level-3 beat ends it while its level-2 detach still waits to drain. The drain then pushes a survivor
+With the rule that a walk's next AR waits for the drain of its previous lists turned off, the message model finds a
+walk whose level-3 beat ends it while its level-2 detach still waits to drain. The drain then pushes a survivor
 onto the freed entry, and that miss is never answered. With the drain-queue condition of admission turned off, a
 fourth miss is admitted while two entries are in use and one ended walk waits to drain, and the drain queue
-overflows. Both variants stay in the models behind a switch and must still fail, and both cases are testbench
-runs, listed in the design review document. The pipeline model also raised a hazard, a walk in the AR queue that
-reads its word at the edge that writes it and so gets the old address. The design cannot have it, because a walk
+overflows. Both cases are testbench runs, listed in the design review document. At its size the pipeline model
+finds neither failure.
+
+With the slot count turned off, so that a continuation's release raises it and its take at MRG lowers it, both
+models find a key at MRG with no free slot. In the message model a walk holds three waiters at s = 3 and one at its
+own level, which fill the pool. The walk's descriptor releases that one, a new miss passes its continuation at SEL
+and takes the freed slot, and the continuation then reaches MRG with none. In the pipeline model a walk holds two
+waiters at s = 3 and one at its own level in the three slots, and its descriptor releases that one. The
+continuation takes the last free slot at MRG at the edge at which the walk's level-3 beat in the R register frees
+its entry, and SEL admits a new miss at that edge on the count that the continuation is using. Three edges later
+that miss reaches MRG while the slots of the walk's two final translations are still on their way to the
+candidates. This case is not yet a testbench run.
+
+All these variants, and the four-edge return, stay in the models behind a switch or constant, and
+``make -C model unfixed`` fails unless each of them fails. The pipeline model also raised a hazard, a walk in the
+AR queue that reads its word at the edge that writes it and so gets the old address. The design cannot have it, because a walk
 reaches the AR queue's head one edge after its word is written and nothing writes the word of a waiting walk.
 
 Testbench

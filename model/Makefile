@@ -2,7 +2,7 @@ BUILD ?= ../build/murphi
 THREADS ?= 4
 LIMIT ?= 300
 
-RUMUR = rumur --quiet --threads $(THREADS) --scalarset-schedules off --set-capacity 4000000000
+RUMUR = rumur --quiet --threads $(THREADS) --scalarset-schedules off --pack-state off --set-capacity 4000000000
 CFLAGS = -O2 -mcx16
 
 # message.m runs twice: at full size without invalidation, and with invalidation and the
@@ -41,16 +41,21 @@ $(BUILD)/%.pass: $(BUILD)/%.verifier
 	grep -q "No error found" $(BUILD)/$*.log && grep -E "^\s+[0-9]+ states, [0-9]+ rules fired" $(BUILD)/$*.log
 	touch $@
 
-# each unfixed variant must fail
-UNFIXED = message:DRAIN_BEFORE_READ message:ADMIT_BY_DRAIN_QUEUE pipeline:LOOKUP_AFTER_WRITE
+# each unfixed variant must fail: a switch set to 0, or a constant set to the value given
+UNFIXED = message:DRAIN_BEFORE_READ message:ADMIT_BY_DRAIN_QUEUE message:KEEP_CONTINUATION_SLOTS \
+  pipeline:LOOKUP_AFTER_WRITE pipeline:KEEP_CONTINUATION_SLOTS pipeline:RETURN_EDGES=4
 
 unfixed: | $(BUILD) rumur
 	@for item in $(UNFIXED); do \
-	  model=$${item%%:*}; switch=$${item#*:}; name=$(BUILD)/unfixed_$${model}_$$switch; \
-	  sed "s/^  $$switch: 1;/  $$switch: 0;/" $$model.m > $$name.m; \
+	  model=$${item%%:*}; setting=$${item#*:}; switch=$${setting%%=*}; value=0; \
+	  case $$setting in *=*) value=$${setting#*=};; esac; name=$(BUILD)/unfixed_$${model}_$$switch; \
+	  grep -q "^  $$switch: [0-9]*;" $$model.m || { echo "$$model: no constant $$switch"; exit 1; }; \
+	  sed "s/^  $$switch: [0-9]*;/  $$switch: $$value;/" $$model.m > $$name.m; \
 	  $(RUMUR) --output $$name.c $$name.m && $(CC) $(CFLAGS) -o $$name.verifier $$name.c -lpthread || exit 1; \
-	  if timeout $(LIMIT) $$name.verifier > $$name.log 2>&1; then echo "$$model $$switch: no error found"; exit 1; fi; \
-	  echo "$$model $$switch:"; grep -A2 "error trace for the error" $$name.log | tail -1; \
+	  timeout $(LIMIT) $$name.verifier > $$name.log 2>&1; status=$$?; \
+	  if [ $$status -eq 124 ]; then echo "$$model $$switch $$value: timed out"; exit 1; fi; \
+	  grep -q "error trace for the error" $$name.log || { echo "$$model $$switch $$value: no error found"; exit 1; }; \
+	  echo "$$model $$switch $$value:"; grep -A2 "error trace for the error" $$name.log | tail -1; \
 	done
 
 $(BUILD):

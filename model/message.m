@@ -17,6 +17,7 @@ const
   -- 0 gives the unfixed variants
   DRAIN_BEFORE_READ: 1;
   ADMIT_BY_DRAIN_QUEUE: 1;
+  KEEP_CONTINUATION_SLOTS: 1;
 
 type
   Entry: scalarset(ENTRY_COUNT);
@@ -26,10 +27,11 @@ type
   Level: 0..3;
   CacheLevel: 0..2;
   Depth: -1..3;
+  CacheDepth: -1..2;
   KeyIndex: 0..KEY_COUNT-1;
   DrainIndex: 0..DRAIN_DEPTH-1;
   Kind: enum { TABLE, PAGE, BLOCK, FAULT };
-  WaiterState: enum { W_FREE, W_LIVE, W_DETACHED, W_CONTINUE };
+  WaiterState: enum { W_FREE, W_LIVE, W_DETACHED };
 
   WalkEntry: record
     busy: boolean;
@@ -54,7 +56,6 @@ type
   Key: record
     valid: boolean;
     continuation: boolean;
-    slot: Slot;
     context: Context;
     page: Page;
     cached: Depth;
@@ -74,9 +75,12 @@ type
     marked: boolean;
   end;
 
+  -- a released waiter, not yet queued while its record is read
   Continuation: record
     valid: boolean;
-    slot: Slot;
+    queued: boolean;
+    context: Context;
+    page: Page;
     level: Level;
     stale: boolean;
     marked: boolean;
@@ -112,6 +116,7 @@ var
   response: Flit;
   stale_line: array[Context] of array[CacheLevel] of array[Page] of boolean;
   reserved: 0..ENTRY_COUNT;
+  free_count: 0..SLOT_COUNT;
   ended_queued: 0..DRAIN_DEPTH;
   invalidate_busy: boolean;
   invalidate_by_context: boolean;
@@ -200,6 +205,19 @@ begin
   return count;
 end;
 
+function promised(): 0..KEY_COUNT+1;
+var count: 0..KEY_COUNT+1;
+begin
+  count := 0;
+  if continuation.valid then count := count + 1; endif;
+  for i: KeyIndex do
+    if keys[i].valid then
+      if keys[i].continuation then count := count + 1; endif;
+    endif;
+  end;
+  return count;
+end;
+
 function keys_queued(): 0..KEY_COUNT;
 var count: 0..KEY_COUNT;
 begin
@@ -232,6 +250,16 @@ begin
   return count;
 end;
 
+function admits(): boolean;
+var waiting: 0..KEY_COUNT;
+    taken: 0..2*ENTRY_COUNT+KEY_COUNT;
+begin
+  waiting := held();
+  if free_count <= waiting then return false; endif;
+  taken := entries_in_use() + reserved + waiting;
+  return taken < ENTRY_COUNT & (ADMIT_BY_DRAIN_QUEUE = 0 | taken + ended_queued < DRAIN_DEPTH);
+end;
+
 function deepest_usable(context: Context; page: Page): Depth;
 var best: Depth;
     shared: Depth;
@@ -255,10 +283,10 @@ end;
 
 -- checks
 
-function reservations_held(): 0..SLOT_COUNT;
-var count: 0..SLOT_COUNT;
+function reservations_held(): 0..SLOT_COUNT+KEY_COUNT+1;
+var count: 0..SLOT_COUNT+KEY_COUNT+1;
 begin
-  count := 0;
+  count := promised();
   for w: Slot do
     if waiters[w].state != W_FREE then
       if waiters[w].reserve then count := count + 1; endif;
@@ -287,23 +315,6 @@ begin
     if drains[d].valid then
       if !drains[d].final then
         if drains[d].walk = e then count := count + 1; endif;
-      endif;
-    endif;
-  end;
-  return count;
-end;
-
-function continuations_of(w: Slot): 0..KEY_COUNT+1;
-var count: 0..KEY_COUNT+1;
-begin
-  count := 0;
-  if continuation.valid then
-    if continuation.slot = w then count := count + 1; endif;
-  endif;
-  for i: KeyIndex do
-    if keys[i].valid then
-      if keys[i].continuation then
-        if keys[i].slot = w then count := count + 1; endif;
       endif;
     endif;
   end;
@@ -438,6 +449,7 @@ begin
     for p: Page do fenced[c][p] := false; end;
   end;
   reserved := 0;
+  free_count := SLOT_COUNT;
   ended_queued := 0;
   invalidate_busy := false;
   undefine invalidate_by_context;
@@ -456,51 +468,50 @@ begin
   fill.valid := false;
 end;
 
-ruleset cached: Depth do
+ruleset cached: CacheDepth do
   rule "select continuation"
-    continuation.valid & keys_queued() < KEY_COUNT & !fill.valid
+    continuation.valid & continuation.queued & !keys[KEY_COUNT - 1].valid & !fill.valid
     & cached >= continuation.level - 1
-    & cached < end_level(waiters[continuation.slot].context, waiters[continuation.slot].page) & cached <= 2
+    & cached < end_level(continuation.context, continuation.page)
   ==>
   var i: KeyIndex;
   begin
-    alias waiter: waiters[continuation.slot] do
-      assert waiter.state = W_CONTINUE "continuation without its waiter";
-      assert waiter.reserve "continuation without a reservation";
-      i := keys_queued();
-      keys[i].valid := true;
-      keys[i].continuation := true;
-      keys[i].slot := continuation.slot;
-      keys[i].context := waiter.context;
-      keys[i].page := waiter.page;
-      keys[i].cached := cached;
-      if cached >= continuation.level then
-        keys[i].stale := line_stale(waiter.context, cached, waiter.page);
-      else
-        keys[i].stale := continuation.stale;
-      endif;
-      keys[i].marked := continuation.marked;
-    end;
+    i := keys_queued();
+    keys[i].valid := true;
+    keys[i].continuation := true;
+    keys[i].context := continuation.context;
+    keys[i].page := continuation.page;
+    keys[i].cached := cached;
+    if cached >= continuation.level then
+      keys[i].stale := line_stale(continuation.context, cached, continuation.page);
+    else
+      keys[i].stale := continuation.stale;
+    endif;
+    keys[i].marked := continuation.marked;
     undefine continuation;
     continuation.valid := false;
   end;
 end;
 
--- a miss leaves the intake only with a free unreserved entry and a waiter slot held for it
-ruleset c: Context; p: Page; cached: Depth do
+rule "continuation queued"
+  continuation.valid & !continuation.queued
+==>
+begin
+  continuation.queued := true;
+end;
+
+-- a miss leaves the intake only with a free unreserved entry and a waiter slot held for it.
+-- one miss can pass a released record on its way to the continuation queue.
+ruleset c: Context; p: Page; cached: CacheDepth do
   rule "select miss"
-    requested(c, p) & cached < end_level(c, p) & cached <= 2
-    & keys_queued() < KEY_COUNT & !fill.valid & !continuation.valid
-    & entries_in_use() + reserved + held() < ENTRY_COUNT
-    & slots_in_use() + held() < SLOT_COUNT
-    & (ADMIT_BY_DRAIN_QUEUE = 0 | entries_in_use() + reserved + held() + ended_queued < DRAIN_DEPTH)
+    requested(c, p) & !keys[KEY_COUNT - 1].valid & !fill.valid & !(continuation.valid & continuation.queued)
+    & admits() & cached < end_level(c, p)
   ==>
   var i: KeyIndex;
   begin
     i := keys_queued();
     keys[i].valid := true;
     keys[i].continuation := false;
-    undefine keys[i].slot;
     keys[i].context := c;
     keys[i].page := p;
     keys[i].cached := cached;
@@ -510,6 +521,7 @@ ruleset c: Context; p: Page; cached: Depth do
       keys[i].stale := false;
     endif;
     keys[i].marked := false;
+    if continuation.valid then continuation.queued := true; endif;
   end;
 end;
 
@@ -517,29 +529,24 @@ end;
 
 ruleset e: Entry; w: Slot do
   rule "merge join"
-    keys[0].valid & entries[e].busy & entries[e].context = keys[0].context
+    keys[0].valid & waiters[w].state = W_FREE & entries[e].busy & entries[e].context = keys[0].context
     & share(keys[0].context, keys[0].page, entries[e].page) >= entries[e].level
     & share(keys[0].context, keys[0].page, entries[e].page) = deepest_usable(keys[0].context, keys[0].page)
     & deepest_usable(keys[0].context, keys[0].page) > keys[0].cached
-    & (keys[0].continuation -> w = keys[0].slot)
-    & (!keys[0].continuation -> waiters[w].state = W_FREE)
   ==>
   var depth: Level;
   begin
     depth := share(keys[0].context, keys[0].page, entries[e].page);
     alias waiter: waiters[w] do
+      waiter.context := keys[0].context;
+      waiter.page := keys[0].page;
+      waiter.reserve := depth < 3;
       if keys[0].continuation then
-        assert waiter.state = W_CONTINUE "join of a continuation without its waiter";
-        assert waiter.reserve "join of a continuation without a reservation";
-        if depth = 3 then
-          waiter.reserve := false;
-          reserved := reserved - 1;
-        endif;
+        if depth = 3 then reserved := reserved - 1; endif;
+        if KEEP_CONTINUATION_SLOTS = 0 then free_count := free_count - 1; endif;
       else
-        waiter.context := keys[0].context;
-        waiter.page := keys[0].page;
-        waiter.reserve := depth < 3;
         if depth < 3 then reserved := reserved + 1; endif;
+        free_count := free_count - 1;
       endif;
       place(w, e, depth);
     end;
@@ -547,22 +554,19 @@ ruleset e: Entry; w: Slot do
   end;
 
   rule "merge allocate"
-    keys[0].valid & !entries[e].busy
+    keys[0].valid & waiters[w].state = W_FREE & !entries[e].busy
     & deepest_usable(keys[0].context, keys[0].page) <= keys[0].cached
-    & (keys[0].continuation -> w = keys[0].slot)
-    & (!keys[0].continuation -> waiters[w].state = W_FREE)
   ==>
   begin
     alias waiter: waiters[w] do
+      waiter.context := keys[0].context;
+      waiter.page := keys[0].page;
+      waiter.reserve := false;
       if keys[0].continuation then
-        assert waiter.state = W_CONTINUE "allocation by a continuation without its waiter";
-        assert waiter.reserve "allocation by a continuation without a reservation";
-        waiter.reserve := false;
         reserved := reserved - 1;
+        if KEEP_CONTINUATION_SLOTS = 0 then free_count := free_count - 1; endif;
       else
-        waiter.context := keys[0].context;
-        waiter.page := keys[0].page;
-        waiter.reserve := false;
+        free_count := free_count - 1;
       endif;
     end;
     assert entries_in_use() + reserved + held() <= ENTRY_COUNT "allocation without a free entry";
@@ -626,16 +630,19 @@ ruleset w: Slot do
         response.stale := item.stale;
         response.marked := item.marked;
         if waiter.reserve then reserved := reserved - 1; endif;
+        free_count := free_count + 1;
         free_slot(w);
       elsif waiter.depth = item.level then
-        waiter.state := W_CONTINUE;
-        undefine waiter.drain;
-        waiter.depth := item.level + 1;
+        assert waiter.reserve "continuation without a reservation";
         continuation.valid := true;
-        continuation.slot := w;
+        continuation.queued := false;
+        continuation.context := waiter.context;
+        continuation.page := waiter.page;
         continuation.level := item.level + 1;
         continuation.stale := item.stale;
         continuation.marked := item.marked;
+        if KEEP_CONTINUATION_SLOTS = 0 then free_count := free_count + 1; endif;
+        free_slot(w);
       else
         alias walk: entries[item.walk] do
           assert walk.busy "survivor pushed back onto a free entry";
@@ -705,7 +712,7 @@ ruleset c: Context; by_context: boolean; x: Page do
       endif;
     end;
     if continuation.valid then
-      if matches(waiters[continuation.slot].context, waiters[continuation.slot].page) then
+      if matches(continuation.context, continuation.page) then
         continuation.marked := true;
         continuation.stale := true;
       endif;
@@ -781,14 +788,19 @@ invariant "one drain per draining walk"
     (DRAIN_BEFORE_READ = 1 & entries[e].busy) -> (entries[e].draining -> drains_of(e) = 1)
   end;
 
-invariant "every continuation in one place"
-  forall w: Slot do
-    waiters[w].state = W_CONTINUE -> continuations_of(w) = 1
-  end;
+invariant "key at mrg finds a free waiter slot"
+  keys[0].valid -> slots_in_use() < SLOT_COUNT;
+
+invariant "slot count keeps the promised slots"
+  KEEP_CONTINUATION_SLOTS = 1 -> free_count + slots_in_use() + promised() = SLOT_COUNT;
+
+invariant "slot count covers the held misses"
+  KEEP_CONTINUATION_SLOTS = 1 -> free_count >= held();
 
 invariant "idle block holds nothing"
-  (slots_in_use() = 0 & held() = 0) ->
-    (entries_in_use() = 0 & reserved = 0 & keys_queued() = 0 & !continuation.valid);
+  (slots_in_use() = 0 & held() = 0 & promised() = 0) ->
+    (entries_in_use() = 0 & reserved = 0 & keys_queued() = 0);
 
 liveness "every miss answered"
-  CHECK_LIVENESS = 0 | slots_in_use() = 0 & held() = 0 & !response.valid & !invalidate_busy & drains_queued() = 0;
+  CHECK_LIVENESS = 0
+  | slots_in_use() = 0 & held() = 0 & promised() = 0 & !response.valid & !invalidate_busy & drains_queued() = 0;

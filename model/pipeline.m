@@ -11,11 +11,15 @@ const
   BUFFER_DEPTH: 2;
   NONE: ENTRY_COUNT;
 
+  -- edges from the drain taking a record to its slot among the free candidates
+  RETURN_EDGES: 3;
+
   -- 0 gives the unfixed variants
   DRAIN_BEFORE_READ: 1;
   ADMIT_BY_DRAIN_QUEUE: 1;
   FREE_AT_R_REGISTER: 1;
   LOOKUP_AFTER_WRITE: 1;
+  KEEP_CONTINUATION_SLOTS: 1;
 
 type
   Entry: 0..ENTRY_COUNT-1;
@@ -26,7 +30,7 @@ type
   Depth: -1..3;
   DrainIndex: 0..DRAIN_DEPTH-1;
   BufferIndex: 0..BUFFER_DEPTH-1;
-  WaiterState: enum { W_FREE, W_LIVE, W_DETACHED, W_CONTINUE };
+  WaiterState: enum { W_FREE, W_LIVE, W_DETACHED, W_RETURNING };
 
   WalkEntry: record
     busy: boolean;
@@ -51,12 +55,12 @@ type
     walk: Entry;
     drain: DrainIndex;
     reserve: boolean;
+    age: 0..RETURN_EDGES-1;
   end;
 
   Key: record
     valid: boolean;
     continuation: boolean;
-    slot: Slot;
     page: Page;
     cached: Depth;
     usable: array[Entry] of Depth;
@@ -74,7 +78,7 @@ type
 
   Continuation: record
     valid: boolean;
-    slot: Slot;
+    page: Page;
     level: Level;
   end;
 
@@ -105,8 +109,10 @@ type
     r_register: Beat;
     buffer: array[BufferIndex] of Address;
     drains: array[DrainIndex] of Drain;
+    released: Continuation;
     continuation: Continuation;
     reserved: 0..ENTRY_COUNT;
+    free_count: 0..SLOT_COUNT;
     ended_queued: 0..DRAIN_DEPTH;
   end;
 
@@ -124,7 +130,7 @@ begin
   return 1;
 end;
 
-function usable(b: Block; e: Entry; page: Page): Depth;
+function usable(var b: Block; e: Entry; page: Page): Depth;
 var shared: Depth;
 begin
   if !b.entries[e].busy then return -1; endif;
@@ -135,7 +141,7 @@ end;
 
 -- counts
 
-function entries_in_use(b: Block): 0..ENTRY_COUNT;
+function entries_in_use(var b: Block): 0..ENTRY_COUNT;
 var count: 0..ENTRY_COUNT;
 begin
   count := 0;
@@ -145,7 +151,7 @@ begin
   return count;
 end;
 
-function held(b: Block): 0..3;
+function held(var b: Block): 0..3;
 var count: 0..3;
 begin
   count := 0;
@@ -155,7 +161,7 @@ begin
   return count;
 end;
 
-function slots_in_use(b: Block): 0..SLOT_COUNT;
+function slots_in_use(var b: Block): 0..SLOT_COUNT;
 var count: 0..SLOT_COUNT;
 begin
   count := 0;
@@ -165,7 +171,31 @@ begin
   return count;
 end;
 
-function drains_queued(b: Block): 0..DRAIN_DEPTH;
+-- released waiters between the drain and mrg
+function promised(var b: Block): 0..5;
+var count: 0..5;
+begin
+  count := 0;
+  if b.released.valid then count := count + 1; endif;
+  if b.continuation.valid then count := count + 1; endif;
+  if b.rd.valid & b.rd.continuation then count := count + 1; endif;
+  if b.cmp.valid & b.cmp.continuation then count := count + 1; endif;
+  if b.mrg.valid & b.mrg.continuation then count := count + 1; endif;
+  return count;
+end;
+
+-- free in the vector, returning slots included
+function slots_free(var b: Block): 0..SLOT_COUNT;
+var count: 0..SLOT_COUNT;
+begin
+  count := 0;
+  for w: Slot do
+    if b.waiters[w].state = W_FREE | b.waiters[w].state = W_RETURNING then count := count + 1; endif;
+  end;
+  return count;
+end;
+
+function drains_queued(var b: Block): 0..DRAIN_DEPTH;
 var count: 0..DRAIN_DEPTH;
 begin
   count := 0;
@@ -175,7 +205,7 @@ begin
   return count;
 end;
 
-function buffered(b: Block): 0..BUFFER_DEPTH;
+function buffered(var b: Block): 0..BUFFER_DEPTH;
 var count: 0..BUFFER_DEPTH;
 begin
   count := 0;
@@ -185,7 +215,7 @@ begin
   return count;
 end;
 
-function records_left(b: Block; d: DrainIndex): 0..SLOT_COUNT;
+function records_left(var b: Block; d: DrainIndex): 0..SLOT_COUNT;
 var count: 0..SLOT_COUNT;
 begin
   count := 0;
@@ -197,7 +227,7 @@ begin
   return count;
 end;
 
-function freed_in_r_register(b: Block): 0..1;
+function freed_in_r_register(var b: Block): 0..1;
 begin
   if FREE_AT_R_REGISTER = 1 & b.r_register.valid then
     if b.entries[b.r_register.walk].level = 3 then return 1; endif;
@@ -205,7 +235,7 @@ begin
   return 0;
 end;
 
-function queued_for_read(b: Block; e: Entry): boolean;
+function queued_for_read(var b: Block; e: Entry): boolean;
 begin
   return (exists i: Entry do b.ar_queue[i] = e end) | b.ar_lookup = e
     | (b.issue.valid & b.issue.walk = e) | (b.ar.valid & b.ar.walk = e);
@@ -275,12 +305,12 @@ begin
   end;
 end;
 
-function sum_reserved(): 0..SLOT_COUNT;
-var count: 0..SLOT_COUNT;
+function sum_reserved(): 0..SLOT_COUNT+5;
+var count: 0..SLOT_COUNT+5;
 begin
-  count := 0;
+  count := promised(block);
   for w: Slot do
-    if block.waiters[w].state != W_FREE then
+    if block.waiters[w].state = W_LIVE | block.waiters[w].state = W_DETACHED then
       if block.waiters[w].reserve then count := count + 1; endif;
     endif;
   end;
@@ -288,13 +318,13 @@ begin
 end;
 
 -- a word being written at this edge reads back old data
-function write_pending(b: Block; e: Entry): boolean;
+function write_pending(var b: Block; e: Entry): boolean;
 begin
   return (exists i: BufferIndex do b.buffer[i].valid & b.buffer[i].walk = e end)
     | (b.r_register.valid & b.r_register.walk = e);
 end;
 
-function first_reading(b: Block): EntryOrNone;
+function first_reading(var b: Block): EntryOrNone;
 begin
   for e: Entry do
     if b.entries[e].busy & b.entries[e].reading then return e; endif;
@@ -302,12 +332,25 @@ begin
   return NONE;
 end;
 
-function idle(b: Block): boolean;
+function idle(var b: Block): boolean;
 begin
-  return slots_in_use(b) = 0 & held(b) = 0 & drains_queued(b) = 0;
+  return slots_in_use(b) = 0 & held(b) = 0 & promised(b) = 0 & drains_queued(b) = 0;
 end;
 
-function word_current(b: Block; e: Entry): boolean;
+-- a new miss leaves the intake with a free unreserved entry and a waiter slot held for it
+function admits(var b: Block): boolean;
+var waiting: 0..3;
+    taken: 0..2*ENTRY_COUNT+3;
+begin
+  if b.continuation.valid then return false; endif;
+  waiting := held(b);
+  if b.free_count <= waiting then return false; endif;
+  taken := entries_in_use(b) + b.reserved + waiting;
+  return taken - freed_in_r_register(b) < ENTRY_COUNT
+    & (ADMIT_BY_DRAIN_QUEUE = 0 | taken + b.ended_queued < DRAIN_DEPTH);
+end;
+
+function word_current(var b: Block; e: Entry): boolean;
 begin
   return b.entries[e].busy & b.words[e].generation = b.entries[e].generation
     & b.words[e].level = b.entries[e].level;
@@ -346,9 +389,12 @@ begin
     undefine block.drains[d];
     block.drains[d].valid := false;
   end;
+  undefine block.released;
+  block.released.valid := false;
   undefine block.continuation;
   block.continuation.valid := false;
   block.reserved := 0;
+  block.free_count := SLOT_COUNT;
   block.ended_queued := 0;
   quiet := false;
 end;
@@ -371,13 +417,16 @@ end;
 
 -- one core_clk edge
 -- inputs: a miss at the intake head (page, or 4 for none) with the deepest level its walk
--- caches will report, the id of an R beat (NONE for none) and arready
+-- caches will report, the id of an R beat (NONE for none) and arready. a miss that sel
+-- cannot take and arready without a request change nothing, so they are left out.
 
 ruleset page: 0..4; cached: -1..2; beat: EntryOrNone; arready: boolean do
   rule "edge"
     (page = 4 -> cached = -1)
-    & (quiet -> (page = 4 & arready & beat = first_reading(block)))
+    & (!block.ar.valid -> arready)
     & (beat != NONE -> (block.entries[beat].busy & block.entries[beat].reading))
+    & (quiet -> (page = 4 & arready & beat = first_reading(block)))
+    & (page != 4 -> admits(block))
   ==>
   var b: Block;
       n: Block;
@@ -397,6 +446,8 @@ ruleset page: 0..4; cached: -1..2; beat: EntryOrNone; arready: boolean do
     allocate_write.valid := false;
     undefine n.issue;
     n.issue.valid := false;
+    undefine n.released;
+    n.released.valid := false;
     for e: Entry do n.entries[e].changed := false; end;
 
     -- mrg: the pre-compare from cmp, corrected for entries changed at the previous edge
@@ -418,23 +469,21 @@ ruleset page: 0..4; cached: -1..2; beat: EntryOrNone; arready: boolean do
         for e: Entry do
           if choice = NONE & usable(b, e, b.mrg.page) = best then choice := e; endif;
         end;
+        found := false;
+        for w: Slot do
+          if !found & n.waiters[w].state = W_FREE then slot := w; found := true; endif;
+        end;
         if b.mrg.continuation then
-          slot := b.mrg.slot;
-          assert n.waiters[slot].state = W_CONTINUE & n.waiters[slot].reserve "join of a lost continuation";
-          if best = 3 then
-            n.waiters[slot].reserve := false;
-            n.reserved := n.reserved - 1;
-          endif;
+          assert found "continuation at mrg without a free waiter slot";
+          if best = 3 then n.reserved := n.reserved - 1; endif;
+          if KEEP_CONTINUATION_SLOTS = 0 then n.free_count := n.free_count - 1; endif;
         else
-          found := false;
-          for w: Slot do
-            if !found & n.waiters[w].state = W_FREE then slot := w; found := true; endif;
-          end;
           assert found "join without a held waiter slot";
-          n.waiters[slot].page := b.mrg.page;
-          n.waiters[slot].reserve := best < 3;
           if best < 3 then n.reserved := n.reserved + 1; endif;
+          n.free_count := n.free_count - 1;
         endif;
+        n.waiters[slot].page := b.mrg.page;
+        n.waiters[slot].reserve := best < 3;
         n.waiters[slot].state := W_LIVE;
         n.waiters[slot].walk := choice;
         n.waiters[slot].depth := best;
@@ -445,20 +494,20 @@ ruleset page: 0..4; cached: -1..2; beat: EntryOrNone; arready: boolean do
           if choice = NONE & !b.entries[e].busy then choice := e; endif;
         end;
         assert choice != NONE "allocation without a free entry";
+        found := false;
+        for w: Slot do
+          if !found & n.waiters[w].state = W_FREE then slot := w; found := true; endif;
+        end;
         if b.mrg.continuation then
-          slot := b.mrg.slot;
-          assert n.waiters[slot].state = W_CONTINUE & n.waiters[slot].reserve "allocation by a lost continuation";
-          n.waiters[slot].reserve := false;
+          assert found "continuation at mrg without a free waiter slot";
           n.reserved := n.reserved - 1;
+          if KEEP_CONTINUATION_SLOTS = 0 then n.free_count := n.free_count - 1; endif;
         else
-          found := false;
-          for w: Slot do
-            if !found & n.waiters[w].state = W_FREE then slot := w; found := true; endif;
-          end;
           assert found "allocation without a held waiter slot";
-          n.waiters[slot].page := b.mrg.page;
-          n.waiters[slot].reserve := false;
+          n.free_count := n.free_count - 1;
         endif;
+        n.waiters[slot].page := b.mrg.page;
+        n.waiters[slot].reserve := false;
         n.waiters[slot].state := W_LIVE;
         n.waiters[slot].walk := choice;
         n.waiters[slot].depth := 3;
@@ -567,15 +616,25 @@ ruleset page: 0..4; cached: -1..2; beat: EntryOrNone; arready: boolean do
       n.ar_queue[ENTRY_COUNT - 1] := NONE;
     endif;
 
+    -- returning slots reach the free candidates
+    for w: Slot do
+      if b.waiters[w].state = W_RETURNING then
+        if b.waiters[w].age = RETURN_EDGES - 1 then
+          undefine n.waiters[w];
+          n.waiters[w].state := W_FREE;
+        else
+          n.waiters[w].age := b.waiters[w].age + 1;
+        endif;
+      endif;
+    end;
+
     -- drain: one record of the head per edge, after its heads are read
     if b.drains[0].valid & b.drains[0].heads_read then
       found := false;
       for w: Slot do
         if !found & b.waiters[w].state = W_DETACHED & b.waiters[w].drain = 0 then
-          if b.drains[0].final | b.waiters[w].depth != b.drains[0].level | !b.continuation.valid then
-            found := true;
-            slot := w;
-          endif;
+          found := true;
+          slot := w;
         endif;
       end;
       if found then
@@ -583,14 +642,19 @@ ruleset page: 0..4; cached: -1..2; beat: EntryOrNone; arready: boolean do
         assert share(b.waiters[slot].page, b.drains[0].page) >= b.drains[0].level "waiter on another path";
         if b.drains[0].final then
           if b.waiters[slot].reserve then n.reserved := n.reserved - 1; endif;
+          n.free_count := n.free_count + 1;
           undefine n.waiters[slot];
-          n.waiters[slot].state := W_FREE;
+          n.waiters[slot].state := W_RETURNING;
+          n.waiters[slot].age := 0;
         elsif b.waiters[slot].depth = b.drains[0].level then
-          n.waiters[slot].state := W_CONTINUE;
-          undefine n.waiters[slot].drain;
-          n.continuation.valid := true;
-          n.continuation.slot := slot;
-          n.continuation.level := b.drains[0].level + 1;
+          assert b.waiters[slot].reserve "continuation without a reservation";
+          n.released.valid := true;
+          n.released.page := b.waiters[slot].page;
+          n.released.level := b.drains[0].level + 1;
+          if KEEP_CONTINUATION_SLOTS = 0 then n.free_count := n.free_count + 1; endif;
+          undefine n.waiters[slot];
+          n.waiters[slot].state := W_RETURNING;
+          n.waiters[slot].age := 0;
         else
           assert n.entries[b.drains[0].walk].busy & n.entries[b.drains[0].walk].generation = b.drains[0].generation
             "survivor pushed back onto another walk";
@@ -617,21 +681,21 @@ ruleset page: 0..4; cached: -1..2; beat: EntryOrNone; arready: boolean do
     if b.continuation.valid then
       n.rd.valid := true;
       n.rd.continuation := true;
-      n.rd.slot := b.continuation.slot;
-      n.rd.page := b.waiters[b.continuation.slot].page;
+      n.rd.page := b.continuation.page;
       n.rd.cached := b.continuation.level - 1;
       undefine n.continuation;
       n.continuation.valid := false;
-    elsif page != 4
-      & entries_in_use(b) - freed_in_r_register(b) + b.reserved + held(b) < ENTRY_COUNT
-      & slots_in_use(b) + held(b) < SLOT_COUNT
-      & (ADMIT_BY_DRAIN_QUEUE = 0
-         | entries_in_use(b) + b.reserved + held(b) + b.ended_queued < DRAIN_DEPTH) then
+    elsif page != 4 then
       n.rd.valid := true;
       n.rd.continuation := false;
-      undefine n.rd.slot;
       n.rd.page := page;
       n.rd.cached := cached;
+    endif;
+
+    -- the record read at the previous edge enters the continuation queue
+    if b.released.valid then
+      assert !n.continuation.valid "continuation queue overflow";
+      n.continuation := b.released;
     endif;
 
     block := n;
@@ -650,6 +714,12 @@ invariant "one walk per entry and consistent heads"
 
 invariant "reservations match their waiters"
   block.reserved = sum_reserved();
+
+invariant "slot count keeps the promised slots"
+  KEEP_CONTINUATION_SLOTS = 1 -> block.free_count + promised(block) = slots_free(block);
+
+invariant "slot count covers the held misses"
+  KEEP_CONTINUATION_SLOTS = 1 -> block.free_count >= held(block);
 
 invariant "every busy walk reads, waits or drains"
   forall e: Entry do
