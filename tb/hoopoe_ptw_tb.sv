@@ -271,6 +271,8 @@ module hoopoe_ptw_tb;
       accepted_count++;
       sent_count++;
       last_sample = cycle + 1;
+      if (log_reads)
+        sample_log.push_back(cycle + 1);
       if (sample_window) begin
         if (first_sample_cycle < 0)
           first_sample_cycle = cycle + 1;
@@ -365,7 +367,15 @@ module hoopoe_ptw_tb;
   bit [39:0] ar_waiting_address;
   bit [39:0] ar_log[$];
   longint ar_cycle_log[$];
+  bit [5:0] ar_id_log[$];
+  bit [39:0] r_log[$];
+  longint r_cycle_log[$];
+  bit [5:0] r_id_log[$];
+  longint sample_log[$];
   bit log_reads = 1'b0;
+
+  // latency of chosen addresses, in place of the range
+  int latency_at[bit [39:0]];
 
   always @(posedge core_clk) begin
     read_t read;
@@ -402,7 +412,10 @@ module hoopoe_ptw_tb;
           fail($sformatf("AR id %0d reused while its read is outstanding", axi_arid));
         read.id = axi_arid;
         read.address = axi_araddr;
-        read.due = cycle + ((latency_min == latency_max) ? latency_min : $urandom_range(latency_max, latency_min));
+        if (latency_at.exists(axi_araddr))
+          read.due = cycle + latency_at[axi_araddr];
+        else
+          read.due = cycle + ((latency_min == latency_max) ? latency_min : $urandom_range(latency_max, latency_min));
         reads.push_back(read);
         id_busy[axi_arid] = 1'b1;
         outstanding++;
@@ -413,6 +426,7 @@ module hoopoe_ptw_tb;
         if (log_reads) begin
           ar_log.push_back(axi_araddr);
           ar_cycle_log.push_back(cycle);
+          ar_id_log.push_back(axi_arid);
         end
       end
       ar_waiting = axi_arvalid === 1'b1 && !axi_arready;
@@ -429,6 +443,11 @@ module hoopoe_ptw_tb;
         beat_valid = 1'b0;
         id_busy[beat.id] = 1'b0;
         outstanding--;
+        if (log_reads) begin
+          r_log.push_back(beat.address);
+          r_cycle_log.push_back(cycle);
+          r_id_log.push_back(beat.id);
+        end
       end
       if (!beat_valid) begin
         eligible.delete();
@@ -785,6 +804,11 @@ module hoopoe_ptw_tb;
   task automatic count_reads_start();
     ar_log.delete();
     ar_cycle_log.delete();
+    ar_id_log.delete();
+    r_log.delete();
+    r_cycle_log.delete();
+    r_id_log.delete();
+    sample_log.delete();
     log_reads = 1'b1;
   endtask
 
@@ -798,6 +822,60 @@ module hoopoe_ptw_tb;
     if (position >= ar_log.size() || ar_log[position] != address)
       fail($sformatf("%s: read %0d is %h, expected %h", what, position,
                      position < ar_log.size() ? ar_log[position] : 40'h0, address));
+  endtask
+
+  // A table descriptor that leaves a walk's lists live sends the walk to its next read exactly 8 cycles after
+  // its R handshake. That holds only with no other drain queued and no walk at ISS, so a beat or handshake of
+  // another read, or a miss, beside the descriptor fails the check as unmeasurable.
+  localparam int KEPT_LISTS_CYCLES = 8;
+
+  task automatic expect_kept_lists(bit [39:0] descriptor, bit [39:0] next_read, int level, string what,
+                                   output int entry);
+    int beat_index;
+    int read_index;
+    longint beat_cycle;
+    longint delay;
+    entry = -1;
+    beat_index = -1;
+    foreach (r_log[index])
+      if (r_log[index] == descriptor)
+        beat_index = index;
+    if (beat_index < 0) begin
+      fail($sformatf("%s: no R beat of the level-%0d table descriptor at %h", what, level, descriptor));
+      return;
+    end
+    entry = r_id_log[beat_index];
+    beat_cycle = r_cycle_log[beat_index];
+    read_index = -1;
+    foreach (ar_log[index])
+      if (read_index < 0 && ar_cycle_log[index] > beat_cycle && ar_id_log[index] == entry)
+        read_index = index;
+    if (read_index < 0 || ar_log[read_index] != next_read) begin
+      fail($sformatf("%s: walk entry %0d made no read of %h after its level-%0d table descriptor at cycle %0d", what,
+                     entry, next_read, level, beat_cycle));
+      return;
+    end
+
+    // conditions of the rule
+    foreach (r_log[index])
+      if (index != beat_index && r_cycle_log[index] >= beat_cycle - 12 && r_cycle_log[index] <= beat_cycle + 8)
+        fail($sformatf("%s: entry %0d's R beat at cycle %0d is beside the level-%0d descriptor of entry %0d at %0d",
+                       what, r_id_log[index], r_cycle_log[index], level, entry, beat_cycle));
+    foreach (ar_log[index])
+      if (index != read_index && ar_cycle_log[index] >= beat_cycle - 4
+          && ar_cycle_log[index] <= ar_cycle_log[read_index])
+        fail($sformatf("%s: entry %0d's AR at cycle %0d is beside the level-%0d descriptor of entry %0d at %0d",
+                       what, ar_id_log[index], ar_cycle_log[index], level, entry, beat_cycle));
+    foreach (sample_log[index])
+      if (sample_log[index] >= beat_cycle - 8 && sample_log[index] <= beat_cycle + 8)
+        fail($sformatf("%s: a miss sampled at cycle %0d is beside the level-%0d descriptor of entry %0d at %0d",
+                       what, sample_log[index], level, entry, beat_cycle));
+
+    delay = ar_cycle_log[read_index] - beat_cycle;
+    if (delay != KEPT_LISTS_CYCLES)
+      fail({$sformatf("%s: walk entry %0d read level %0d at cycle %0d, %0d cycles after the R handshake", what, entry,
+                      level + 1, ar_cycle_log[read_index], delay),
+            $sformatf(" of its level-%0d table descriptor at %0d, not %0d", level, beat_cycle, KEPT_LISTS_CYCLES)});
   endtask
 
   // traffic over a world of mapped, blocked, faulting and aborted addresses. The slots, and the level-0
@@ -1470,6 +1548,115 @@ module hoopoe_ptw_tb;
     expect_read_at(0, address_for(base_for(11), region[0], 2), "walk under the replaced level-2 tag");
   endtask
 
+  // A walk of own-page waiters only in every entry at once, each reading levels 1 to 3. The walks start about
+  // 20 cycles apart and memory answers after 1,500, so the table fills before the first descriptor returns and
+  // each table descriptor meets no other drain, read or miss.
+  task automatic kept_lists_every_entry();
+    string what;
+    int slot;
+    int joins;
+    int entry;
+    bit [27:0] base;
+    bit [35:0] va_page;
+    bit [WALK_DEPTH-1:0] entries_seen[3];
+    what = "own-page waiters in every entry";
+    slot = 14;
+    base = base_for(slot);
+    latency_min = 20;
+    latency_max = 20;
+    arready_percent = 100;
+    cache_probe(slot, va_of(80, 500, 1, 1), 4, "cold walk");
+    for (int walk = 0; walk < walk_entries; walk++)
+      map(slot, va_of(80, 10 + walk, 3, 1));
+    latency_min = 1500;
+    latency_max = 1500;
+    exact_latency = 1'b1;
+    mark_counters();
+    count_reads_start();
+    joins = 0;
+    for (int walk = 0; walk < walk_entries; walk++) begin
+      for (int waiter = 0; waiter < 4 + walk % 2; waiter++)
+        void'(send_to(slot, va_of(80, 10 + walk, 3, 1)));
+      joins += 3 + walk % 2;
+      wait_sent();
+      core_cycles(16);
+    end
+    wait_idle(10000, what);
+    exact_latency = 1'b0;
+    expect_reads(3 * walk_entries, what);
+    expect_counters(walk_entries, joins, 3 * walk_entries, what);
+
+    // both table descriptors of every walk, on every entry
+    entries_seen = '{default: '0};
+    for (int walk = 0; walk < walk_entries; walk++)
+      for (int level = 1; level < 3; level++) begin
+        va_page = va_of(80, 10 + walk, 3, 1);
+        expect_kept_lists(address_for(base, va_page, level), address_for(base, va_page, level + 1), level, what,
+                          entry);
+        if (entry >= 0)
+          entries_seen[level][entry] = 1'b1;
+      end
+    for (int level = 1; level < 3; level++)
+      for (int index = 0; index < walk_entries; index++)
+        if (!entries_seen[level][index])
+          fail($sformatf("%s: no walk read its level-%0d table descriptor on entry %0d", what, level, index));
+  endtask
+
+  // A walk with a waiter at depth k, released as a continuation by its level-k table descriptor, and 49
+  // waiters of its own page, 8 of them joined after that descriptor. Its later table descriptors must keep
+  // the lists, where a drain of the 49 would hold its next read some 25 cycles longer. The continuation's walk
+  // reads its first descriptor only after all of them.
+  task automatic kept_lists_after_continuation(int depth);
+    string what;
+    int slot;
+    int index0;
+    int entry;
+    int reads;
+    bit [27:0] base;
+    bit [35:0] own;
+    bit [35:0] other;
+    what = $sformatf("own-page waiters after a continuation from level %0d", depth);
+    slot = 14;
+    base = base_for(slot);
+    index0 = 90 + depth;
+    own = va_of(index0, 1, 1, 1);
+    other = (depth == 0) ? va_of(index0, 2, 1, 1) : va_of(index0, 1, 2, 1);
+    latency_min = 20;
+    latency_max = 20;
+    arready_percent = 100;
+    if (depth == 1)
+      cache_probe(slot, va_of(index0, 9, 9, 9), 4, "cold walk");
+    map(slot, own);
+    map(slot, other);
+    latency_min = 150;
+    latency_max = 150;
+    latency_at[address_for(base, other, depth + 1)] = 1500;
+    exact_latency = 1'b1;
+    mark_counters();
+    count_reads_start();
+    for (int index = 0; index < 21; index++)
+      void'(send_to(slot, own));
+    void'(send_to(slot, other));
+    for (int index = 0; index < 20; index++)
+      void'(send_to(slot, own));
+    while (r_log.size() == 0)
+      @(posedge core_clk);
+    core_cycles(60);
+    for (int index = 0; index < 8; index++)
+      void'(send_to(slot, own));
+    wait_idle(5000, what);
+    exact_latency = 1'b0;
+    latency_at.delete();
+    reads = (4 - depth) + (3 - depth);
+    expect_reads(reads, what);
+    expect_counters(2, 49, reads, what);
+    for (int level = depth + 1; level < 3; level++) begin
+      expect_kept_lists(address_for(base, own, level), address_for(base, own, level + 1), level, what, entry);
+      expect_kept_lists(address_for(base, other, level), address_for(base, other, level + 1), level,
+                        {what, ", the continuation's walk"}, entry);
+    end
+  endtask
+
   task automatic test_merge();
     level2_replacement();
     level0_entries();
@@ -1538,6 +1725,11 @@ module hoopoe_ptw_tb;
     invalidate(1, 99, '0);
     wait_idle(10000, "level-0 release during a scrub");
     wait_invalidation_done(5000, "scrub of an unused context");
+
+    // table descriptors that keep the lists of own-page waiters
+    kept_lists_every_entry();
+    kept_lists_after_continuation(0);
+    kept_lists_after_continuation(1);
   endtask
 
   // faults, blocks and external aborts
