@@ -523,8 +523,8 @@ Model checking
 
 The merge, release, reservation and invalidation rules were model-checked in Murphi before the walk-table and
 fan-out RTL was written, in two models that ``make model`` builds and runs outside CI, and the models were checked
-again when continuations began to take their waiter slot at MRG. A model that runs past five minutes, or finds any
-error or deadlock, fails the target.
+again when continuations began to take their waiter slot at MRG and a table descriptor began to leave lists live. A
+model that runs past five minutes, or finds any error or deadlock, fails the target.
 
 The message model treats the walk table, the waiter lists, the drain queue, continuations, fills and invalidation
 as messages, and a message that a state does not expect is an error. It asserts that every translation is of its
@@ -549,15 +549,20 @@ that the slot count equals the free slots, counting those on their way to the ca
 to continuations between the drain and MRG, and is never below the misses held. It finds deadlock in a quiet mode,
 in which misses stop and memory answers at once, so that a busy state that cannot move is flagged.
 
+Both models keep a walk's lists live at a table descriptor, and queue an empty drain that only sends the walk on to
+its next read, when the walk's flag shows no join and no survivor pushed back at s < 3 since its lists last
+detached. In the pipeline model a join that reaches the walk at the descriptor's edge also makes the lists detach.
+Both models assert that the walk of every live waiter at s < 3 has its flag set.
+
 =============================== ====================================== ====================== ========= ======
 Model                           Size                                   Checks                 States    Time
 =============================== ====================================== ====================== ========= ======
-message model                   3 walk entries, 4 waiter slots,        assertions and         4,314,336 160 s
+message model                   3 walk entries, 4 waiter slots,        assertions and         3,810,232 157 s
                                 2 contexts, no invalidation            deadlock
-message model with invalidation 2 walk entries, 2 waiter slots,        assertions, deadlock   1,257,145 63 s
+message model with invalidation 2 walk entries, 2 waiter slots,        assertions, deadlock   1,265,266 60 s
                                 2 contexts                             and every miss
                                                                        eventually answered
-pipeline model                  2 walk entries, 3 waiter slots in one  assertions and         4,699,614 123 s
+pipeline model                  2 walk entries, 3 waiter slots in one  assertions and         4,234,510 124 s
                                 bank, one context                      deadlock
 =============================== ====================================== ====================== ========= ======
 
@@ -578,8 +583,6 @@ Both models are cut down to finish in five minutes, and they leave out the follo
 - Neither model has the survivor buffers, the bubble after a fill or the 2-entry continuation queues of the
   design. Their continuation and fill queues hold one entry each, and SEL never stalls a continuation in the
   pipeline model, so its drain never holds a record for a full continuation queue.
-- Neither model has the table descriptor that leaves a walk's lists live when every waiter joined at s = 3, or
-  the flag that records a join or survivor at s < 3. Every table descriptor detaches and drains both lists.
 - The credit rule is not modelled, since the proof in the interface document covers it.
 
 Where the plan left a choice open, the models take these decisions. In the message model an invalidation by address
@@ -594,26 +597,33 @@ candidate, so there is no margin. With four edges from the take to the candidate
 its held slot, so the count must not rise more than three edges before the slot reaches the candidates.
 
 With the rule that a walk's next AR waits for the drain of its previous lists turned off, the message model finds a
-walk whose level-3 beat ends it while its level-2 detach still waits to drain. The drain then pushes a survivor
-onto the freed entry, and that miss is never answered. With the drain-queue condition of admission turned off, a
-fourth miss is admitted while two entries are in use and one ended walk waits to drain, and the drain queue
-overflows. Both cases are testbench runs, listed in the design review document. At its size the pipeline model
-finds neither failure.
+walk whose level-2 descriptor kept its lists live and whose level-3 beat ends it while that empty drain is still
+queued. The drain then finishes for a freed entry and would send it on to a read. Before lists were kept live, the
+case found was a survivor pushed back onto the freed entry, whose miss was never answered. With the drain-queue
+condition of admission turned off, a fourth miss is admitted while two entries are in use and one ended walk waits
+to drain, and the drain queue overflows. The survivor case and the overflow are testbench runs, listed in the
+design review document. At its size the pipeline model finds neither failure.
 
 With the slot count turned off, so that a continuation's release raises it and its take at MRG lowers it, both
-models find a key at MRG with no free slot. In the message model a walk holds three waiters at s = 3 and one at its
-own level, which fill the pool. The walk's descriptor releases that one, a new miss passes its continuation at SEL
-and takes the freed slot, and the continuation then reaches MRG with none. In the pipeline model a walk holds two
-waiters at s = 3 and one at its own level in the three slots, and its descriptor releases that one. The
-continuation takes the last free slot at MRG at the edge at which the walk's level-3 beat in the R register frees
-its entry, and SEL admits a new miss at that edge on the count that the continuation is using. Three edges later
-that miss reaches MRG while the slots of the walk's two final translations are still on their way to the
-candidates. This case is not yet a testbench run.
+models find a key at MRG with no free slot. In the message model the pool is full when a descriptor releases a
+waiter. A new miss passes its continuation at SEL and takes the freed slot, and the continuation then reaches MRG
+with none. In the pipeline model a walk holds two waiters at s = 3 and one at its own level in the three slots, and
+its descriptor releases that one. The continuation takes the last free slot at MRG at the edge at which the walk's
+level-3 beat in the R register frees its entry, and SEL admits a new miss at that edge on the count that the
+continuation is using. Three edges later that miss reaches MRG while the slots of the walk's two final translations
+are still on their way to the candidates. This case is not yet a testbench run.
+
+With survivors left out of the flag, both models find a survivor at s < 3 pushed back onto a walk whose flag is
+clear, which the walk's next table descriptor would leave on its live lists below the walk's level, never released.
+With the join at the descriptor's edge left out, the pipeline model finds a miss that joins at s = 2 at MRG at the
+edge that takes the walk's level-2 descriptor. The lists stay live, and the waiter is left below the walk's level.
+Neither case is listed as a testbench run yet.
 
 All these variants, and the four-edge return, stay in the models behind a switch or constant, and
 ``make -C model unfixed`` fails unless each of them fails. The pipeline model also raised a hazard, a walk in the
-AR queue that reads its word at the edge that writes it and so gets the old address. The design cannot have it, because a walk
-reaches the AR queue's head one edge after its word is written and nothing writes the word of a waiting walk.
+AR queue that reads its word at the edge that writes it and so gets the old address. The design cannot have it,
+because a walk reaches the AR queue's head one edge after its word is written and nothing writes the word of a
+waiting walk.
 
 Testbench
 ~~~~~~~~~

@@ -43,7 +43,8 @@ $(BUILD)/%.pass: $(BUILD)/%.verifier
 
 # each unfixed variant must fail: a switch set to 0, or a constant set to the value given
 UNFIXED = message:DRAIN_BEFORE_READ message:ADMIT_BY_DRAIN_QUEUE message:KEEP_CONTINUATION_SLOTS \
-  pipeline:LOOKUP_AFTER_WRITE pipeline:KEEP_CONTINUATION_SLOTS pipeline:RETURN_EDGES=4
+  message:FLAG_SURVIVORS pipeline:LOOKUP_AFTER_WRITE pipeline:KEEP_CONTINUATION_SLOTS pipeline:RETURN_EDGES=4 \
+  pipeline:FLAG_SURVIVORS pipeline:DETACH_AT_JOIN
 
 unfixed: | $(BUILD) rumur
 	@for item in $(UNFIXED); do \

@@ -18,6 +18,7 @@ const
   DRAIN_BEFORE_READ: 1;
   ADMIT_BY_DRAIN_QUEUE: 1;
   KEEP_CONTINUATION_SLOTS: 1;
+  FLAG_SURVIVORS: 1;
 
 type
   Entry: scalarset(ENTRY_COUNT);
@@ -41,6 +42,7 @@ type
     stale: boolean;
     marked: boolean;
     draining: boolean;
+    may_release: boolean;
   end;
 
   Waiter: record
@@ -344,6 +346,7 @@ begin
   entries[e].stale := stale;
   entries[e].marked := marked;
   entries[e].draining := false;
+  entries[e].may_release := false;
 end;
 
 procedure place(w: Slot; e: Entry; depth: Level);
@@ -383,8 +386,9 @@ begin
   end;
 end;
 
--- detach the live list of a walk onto a new drain at the queue tail
-procedure detach(e: Entry; final: boolean; kind: Kind);
+-- detach the live lists of a walk onto a new drain at the queue tail, or queue an empty drain
+-- that keeps them live
+procedure detach(e: Entry; final: boolean; kind: Kind; lists: boolean);
 var tail: DrainIndex;
 begin
   if drains_queued() = DRAIN_DEPTH then error "drain queue overflow"; endif;
@@ -401,7 +405,7 @@ begin
     item.marked := walk.marked;
   end;
   for w: Slot do
-    if waiters[w].state = W_LIVE then
+    if lists & waiters[w].state = W_LIVE then
       if waiters[w].walk = e then
         waiters[w].state := W_DETACHED;
         undefine waiters[w].walk;
@@ -541,6 +545,7 @@ ruleset e: Entry; w: Slot do
       waiter.context := keys[0].context;
       waiter.page := keys[0].page;
       waiter.reserve := depth < 3;
+      if depth < 3 then entries[e].may_release := true; endif;
       if keys[0].continuation then
         if depth = 3 then reserved := reserved - 1; endif;
         if KEEP_CONTINUATION_SLOTS = 0 then free_count := free_count - 1; endif;
@@ -576,7 +581,8 @@ ruleset e: Entry; w: Slot do
   end;
 end;
 
--- sequencer: a descriptor read and its return, always accepted
+-- sequencer: a descriptor read and its return, always accepted. a table descriptor keeps the
+-- lists live when no waiter on them joined below s = 3.
 
 ruleset e: Entry do
   rule "read"
@@ -587,7 +593,8 @@ ruleset e: Entry do
     alias walk: entries[e] do
       kind := descriptor(walk.context, walk.level, walk.page);
       if kind = TABLE then
-        detach(e, false, kind);
+        detach(e, false, kind, walk.may_release);
+        walk.may_release := false;
         if !walk.marked & !fill.valid then
           fill.valid := true;
           fill.context := walk.context;
@@ -598,7 +605,7 @@ ruleset e: Entry do
         walk.level := walk.level + 1;
         walk.draining := true;
       else
-        detach(e, true, kind);
+        detach(e, true, kind, true);
         ended_queued := ended_queued + 1;
         free_entry(e);
       endif;
@@ -649,6 +656,7 @@ ruleset w: Slot do
           assert walk.context = item.context & walk.page = item.page "survivor pushed back onto another walk";
           assert waiter.depth >= walk.level "survivor pushed back below its walk level";
           place(w, item.walk, waiter.depth);
+          if FLAG_SURVIVORS = 1 & waiter.depth < 3 then walk.may_release := true; endif;
         end;
       endif;
     end;
@@ -759,6 +767,11 @@ begin
 end;
 
 -- invariants
+
+invariant "waiters below s = 3 flag their walk"
+  forall w: Slot do
+    (waiters[w].state = W_LIVE & waiters[w].depth < 3) -> entries[waiters[w].walk].may_release
+  end;
 
 invariant "reservations match their waiters"
   reserved = reservations_held();

@@ -20,6 +20,8 @@ const
   FREE_AT_R_REGISTER: 1;
   LOOKUP_AFTER_WRITE: 1;
   KEEP_CONTINUATION_SLOTS: 1;
+  FLAG_SURVIVORS: 1;
+  DETACH_AT_JOIN: 1;
 
 type
   Entry: 0..ENTRY_COUNT-1;
@@ -40,6 +42,7 @@ type
     draining: boolean;
     reading: boolean;
     changed: boolean;
+    may_release: boolean;
   end;
 
   -- the 64x64 word: table address of a level and, after a table beat, the released heads
@@ -262,7 +265,8 @@ begin
   assert placed "read queue overflow";
 end;
 
-procedure detach(var b: Block; e: Entry; final: boolean);
+-- an empty drain keeps the lists live and has no heads to read
+procedure detach(var b: Block; e: Entry; final: boolean; lists: boolean);
 var tail: DrainIndex;
 begin
   if drains_queued(b) = DRAIN_DEPTH then error "drain queue overflow"; endif;
@@ -273,9 +277,9 @@ begin
   b.drains[tail].walk := e;
   b.drains[tail].generation := b.entries[e].generation;
   b.drains[tail].page := b.entries[e].page;
-  b.drains[tail].heads_read := final;
+  b.drains[tail].heads_read := final | !lists;
   for w: Slot do
-    if b.waiters[w].state = W_LIVE then
+    if lists & b.waiters[w].state = W_LIVE then
       if b.waiters[w].walk = e then
         b.waiters[w].state := W_DETACHED;
         undefine b.waiters[w].walk;
@@ -435,6 +439,7 @@ ruleset page: 0..4; cached: -1..2; beat: EntryOrNone; arready: boolean do
       choice: EntryOrNone;
       depth: Depth;
       slot: Slot;
+      joined: EntryOrNone;
       found: boolean;
       write_done: boolean;
       allocate_write: Address;
@@ -444,6 +449,7 @@ ruleset page: 0..4; cached: -1..2; beat: EntryOrNone; arready: boolean do
     b := block;
     n := block;
     allocate_write.valid := false;
+    joined := NONE;
     undefine n.issue;
     n.issue.valid := false;
     undefine n.released;
@@ -484,6 +490,8 @@ ruleset page: 0..4; cached: -1..2; beat: EntryOrNone; arready: boolean do
         endif;
         n.waiters[slot].page := b.mrg.page;
         n.waiters[slot].reserve := best < 3;
+        if best < 3 then n.entries[choice].may_release := true; endif;
+        joined := choice;
         n.waiters[slot].state := W_LIVE;
         n.waiters[slot].walk := choice;
         n.waiters[slot].depth := best;
@@ -519,6 +527,7 @@ ruleset page: 0..4; cached: -1..2; beat: EntryOrNone; arready: boolean do
         n.entries[choice].draining := false;
         n.entries[choice].reading := false;
         n.entries[choice].changed := true;
+        n.entries[choice].may_release := false;
         n.issue.valid := true;
         n.issue.walk := choice;
         n.issue.generation := n.entries[choice].generation;
@@ -527,14 +536,18 @@ ruleset page: 0..4; cached: -1..2; beat: EntryOrNone; arready: boolean do
       endif;
     endif;
 
-    -- r register: the beat registered at the previous edge changes the walk at this one
+    -- r register: the beat registered at the previous edge changes the walk at this one. a
+    -- table beat keeps the lists live when no waiter on them joined below s = 3 and no join
+    -- reaches the walk at this edge.
     write_done := false;
     if b.r_register.valid then
       level := b.entries[b.r_register.walk].level;
       assert b.entries[b.r_register.walk].busy "beat for a free entry";
       n.entries[b.r_register.walk].changed := true;
       if level < 3 then
-        detach(n, b.r_register.walk, false);
+        detach(n, b.r_register.walk, false,
+          b.entries[b.r_register.walk].may_release | (DETACH_AT_JOIN = 1 & joined = b.r_register.walk));
+        n.entries[b.r_register.walk].may_release := false;
         n.entries[b.r_register.walk].level := level + 1;
         n.entries[b.r_register.walk].draining := true;
         n.words[b.r_register.walk].generation := b.entries[b.r_register.walk].generation;
@@ -542,7 +555,7 @@ ruleset page: 0..4; cached: -1..2; beat: EntryOrNone; arready: boolean do
         write_done := true;
         if DRAIN_BEFORE_READ = 0 then enqueue_read(n, b.r_register.walk); endif;
       else
-        detach(n, b.r_register.walk, true);
+        detach(n, b.r_register.walk, true, true);
         n.ended_queued := n.ended_queued + 1;
         undefine n.entries[b.r_register.walk];
         n.entries[b.r_register.walk].busy := false;
@@ -662,6 +675,9 @@ ruleset page: 0..4; cached: -1..2; beat: EntryOrNone; arready: boolean do
           n.waiters[slot].state := W_LIVE;
           n.waiters[slot].walk := b.drains[0].walk;
           undefine n.waiters[slot].drain;
+          if FLAG_SURVIVORS = 1 & b.waiters[slot].depth < 3 then
+            n.entries[b.drains[0].walk].may_release := true;
+          endif;
         endif;
         if records_left(n, 0) = 0 then pop_drain(n); endif;
       elsif records_left(b, 0) = 0 then
@@ -710,6 +726,11 @@ invariant "one walk per entry and consistent heads"
       (block.entries[block.waiters[w].walk].busy
        & block.waiters[w].depth >= block.entries[block.waiters[w].walk].level
        & share(block.waiters[w].page, block.entries[block.waiters[w].walk].page) >= block.waiters[w].depth)
+  end;
+
+invariant "waiters below s = 3 flag their walk"
+  forall w: Slot do
+    (block.waiters[w].state = W_LIVE & block.waiters[w].depth < 3) -> block.entries[block.waiters[w].walk].may_release
   end;
 
 invariant "reservations match their waiters"
