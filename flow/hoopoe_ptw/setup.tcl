@@ -32,6 +32,11 @@ set block(density) 0.62
 set block(repair_corners) {SS FF}
 set block(hold_margin) 15
 set block(routed_hold_margin) 5
+
+# Setup repair after the tree keeps 40 ps over its estimate. Builds of nearly the same RTL ended 30 to 100 ps
+# apart at the end of the flow, where the counters' carry chains of RVT OR3 cells met 41 ps of skew, and repair
+# to zero slack left such a class wherever placement put it.
+set block(setup_margin) 40
 set block(route_adjustment) 0.25
 set block(bottom_layer) M2
 set block(top_layer) M7

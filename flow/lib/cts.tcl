@@ -11,7 +11,7 @@ add_scan_mode $block(repair_corners)
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $block(setup_margin)
 repair_timing -hold -hold_margin $block(hold_margin)
 detailed_placement
 check_placement -verbose

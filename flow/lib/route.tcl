@@ -12,7 +12,7 @@ global_route -congestion_report_file $build/reports/grt.congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_design
 repair_held_nets
-repair_timing -setup
+repair_timing -setup -setup_margin $block(setup_margin)
 repair_timing -hold -hold_margin $block(hold_margin)
 global_route -start_incremental
 detailed_placement
