@@ -267,6 +267,11 @@ Each entry costs about 390 cells, and placement added 9% at 64 (repair buffers a
 gives about (45,015 + 2 x 390) x 1.09 = 49,900 placed cells, nearer 50,000 than any other depth. The placed
 figures for depths other than 64 are scaled from the ratio at 64.
 
+The release rules of release 1.2 were counted again with the flow's own synthesis, which gave 44,036 cells at a
+depth of 50 for release 1.0. The revised RTL gives 44,484 cells at 50 and 43,653 at 48, so an entry costs 415
+cells and the change 448, a little more than one entry. The layout at 50 places 48,868 standard cells and at 48
+would place about 48,000, so 50 stays nearest 50,000.
+
 At a depth of 50 the AXI IDs run from 0 to 49 on 6 bits, words 0 to 49 of the fakeregfile_64x64 are used and
 the drain queue holds 58 entries. The throughput expected at this depth is derived below.
 
@@ -659,7 +664,10 @@ merge        1      Six level-2 tags filled into one set after the start-up core
                     of level-0 and level-2 joins, then one more miss. 300 waiters of one page, more than the banks
                     hold. CACHE_ENABLE cleared and set again. Level-0 waiters released while a scrub holds every
                     lookup. Joins at every depth in every walk entry, and one join per entry, whose two waiters
-                    must leave on different channels, with reads, walks and joins counted exactly.
+                    must leave on different channels, with reads, walks and joins counted exactly. A walk of
+                    waiters of its own page on every walk entry at once, and walks whose waiter at a smaller depth
+                    has left as a continuation, each of which must read its next level exactly 8 cycles after
+                    the R handshake of each table descriptor.
 faults       2      Every fault kind at every level, 1 GB and 2 MB blocks with their offsets and not cached, and
                     faults and blocks that end walks holding waiters at several depths. Then mixed traffic with
                     faults and out-of-order memory.
