@@ -12,6 +12,12 @@ set block(aspect) 1.6
 set block(notch_width) 0.25
 set block(notch_height) [expr {1.0 / 3.0}]
 set block(core_margin) 1.08
+
+# The outline that the floorplan's sizing found for release 1.0, which the die-area limit and the chip's slot now
+# hold. The release rules of release 1.2 add 0.5% of cell area, which would have widened the die by three steps
+# of four sites, to 27,042 um2.
+set block(outline) {208.008 129.6}
+
 set block(macro_halo) 2.0
 set block(tap_distance) 25
 
