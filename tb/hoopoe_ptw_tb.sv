@@ -9,6 +9,7 @@ module hoopoe_ptw_tb;
   localparam int K = 3;
   localparam int WATCHDOG_CYCLES = 400000;
   localparam int STALL_CYCLES = 20000;
+  localparam real CFG_PERIOD_NS = 10.0;
 
   localparam bit [7:0] CTRL = 8'h00;
   localparam bit [7:0] STATUS = 8'h04;
@@ -45,7 +46,7 @@ module hoopoe_ptw_tb;
     forever #(period_ns / 2.0) core_clk = ~core_clk;
   end
 
-  always #5 cfg_clk = ~cfg_clk;
+  always #(CFG_PERIOD_NS / 2.0) cfg_clk = ~cfg_clk;
 
   // ports
   logic tlb_req_valid = 1'b0;
@@ -541,9 +542,55 @@ module hoopoe_ptw_tb;
   bit [31:0] access_data;
   bit [31:0] access_value;
 
+  // place of each cfg_clk edge in the core_clk period
+  realtime core_edge_time = 0.0;
+  realtime core_period_seen = 1.0;
+
+  always @(posedge core_clk) begin
+    core_period_seen = $realtime - core_edge_time;
+    core_edge_time = $realtime;
+  end
+
+  // While a sweep holds the request phase, a request is raised only at a cfg_clk edge that keeps the first
+  // one's count of core_clk edges up to each of the next six cfg_clk edges, with no two edges within 2% of a
+  // core period. The command then reaches its core edge a fixed number of core cycles after the request,
+  // however deep the crossing, although the two clocks drift against each other.
+  bit request_phase_held = 1'b0;
+  bit request_counts_set = 1'b0;
+  int request_counts[6];
+  longint request_cycle = 0;
+  longint ack_cycle = 0;
+  event request_raised;
+
+  function automatic bit request_phase_fits();
+    real phase;
+    real position;
+    int counts[6];
+    phase = ($realtime - core_edge_time) / core_period_seen;
+    for (int step = 0; step <= 6; step++) begin
+      position = phase + step * CFG_PERIOD_NS / core_period_seen;
+      if (position - $floor(position) < 0.02 || position - $floor(position) > 0.98)
+        return 1'b0;
+      if (step > 0)
+        counts[step - 1] = $rtoi($floor(position));
+    end
+    if (!request_counts_set) begin
+      request_counts = counts;
+      request_counts_set = 1'b1;
+    end
+    foreach (counts[step])
+      if (counts[step] != request_counts[step])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   initial forever begin
     wait (access_pending);
     @(posedge cfg_clk);
+    while (request_phase_held && !request_phase_fits())
+      @(posedge cfg_clk);
+    request_cycle = cycle;
+    -> request_raised;
     reg_req <= 1'b1;
     reg_write <= access_write;
     reg_addr <= access_address;
@@ -551,6 +598,7 @@ module hoopoe_ptw_tb;
     do
       @(posedge cfg_clk);
     while (reg_ack !== 1'b1);
+    ack_cycle = cycle;
     access_value = reg_rdata;
     repeat ($urandom_range(3) == 0 ? $urandom_range(3, 1) : 0)
       @(posedge cfg_clk);
@@ -1845,6 +1893,158 @@ module hoopoe_ptw_tb;
     end
   endtask
 
+  // The walk's level-k table descriptor is held and returned a chosen number of core cycles after the request
+  // of an invalidation of the walk's context, one cycle later at each point of a sweep, so that the fill that
+  // it pushes reaches SEL at the command edge at one point. After each command the table under the descriptor
+  // is replaced, and a miss to the same page must walk from level 0 to the new frame.
+  localparam int SWEEP_POINTS = 64;
+
+  // Level-2 pages sit in set 0, so that a scrub that starts there has read the set before a fill taken at
+  // its command edge is written. They alternate between the two tags that share one level-1 entry.
+  function automatic bit [35:0] sweep_page(int level, int point);
+    int indices[4] = '{20, 21, 22, 23};
+    indices[level] = (level == 2) ? 256 * ((point + 2) % 2) : 100 + point;
+    return va_of(indices[0], indices[1], indices[2], indices[3]);
+  endfunction
+
+  function automatic bit read_waiting(bit [39:0] address);
+    foreach (reads[index])
+      if (reads[index].address == address)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic write_sweep_page(bit [35:0] va_page, inout bit [3:0] va_high);
+    reg_write_word(INV_VA_LOW, va_page[31:0]);
+    if (va_page[35:32] != va_high)
+      reg_write_word(INV_VA_HIGH, {28'd0, va_page[35:32]});
+    va_high = va_page[35:32];
+  endtask
+
+  // an invalidation by address takes the VA registers as written at the point before
+  task automatic fill_at_command(int level, int command, int slot, int point, string what, inout bit [3:0] va_high,
+                                 output longint beat_after_request, output longint ack_after_request);
+    bit [27:0] base;
+    bit [35:0] va_page;
+    bit [39:0] held;
+    longint start;
+    longint command_request;
+    base = base_for(slot);
+    va_page = sweep_page(level, point);
+    map(slot, va_page);
+    held = address_for(base, va_page, level);
+    beat_after_request = -1;
+    ack_after_request = -1;
+
+    // first miss, held at its level-k read
+    latency_at[held] = WATCHDOG_CYCLES;
+    count_reads_start();
+    void'(send_to(slot, va_page));
+    start = cycle;
+    while (!read_waiting(held) && cycle - start < 100)
+      @(posedge core_clk);
+    latency_at.delete(held);
+    if (!read_waiting(held)) begin
+      fail($sformatf("%s: the walk made no read of its level-%0d table descriptor", what, level));
+      wait_idle(2000, what);
+      return;
+    end
+
+    // command, with the beat released from its request
+    request_phase_held = 1'b1;
+    fork
+      reg_write_word(INV_COMMAND, 32'(command));
+      begin
+        @(request_raised);
+        command_request = request_cycle;
+        foreach (reads[index])
+          if (reads[index].address == held)
+            reads[index].due = command_request + point + 1;
+      end
+    join
+    request_phase_held = 1'b0;
+    ack_after_request = ack_cycle - command_request;
+    wait_invalidation_done(2000, what);
+
+    // new tables, then a miss to the same page
+    remap(base, va_page, level, 28'h0400000);
+    old_image.delete();
+    void'(send_to(slot, va_page));
+    fork
+      wait_idle(2000, what);
+      if (command == 2)
+        write_sweep_page(sweep_page(level, point + 1), va_high);
+    join
+    expect_reads(8 - level, what);
+    expect_read_at(0, held, what);
+    expect_read_at(4 - level, address_for(base, va_page, 0), {what, ", the miss after the command"});
+    foreach (r_log[index])
+      if (beat_after_request < 0 && r_log[index] == held)
+        beat_after_request = r_cycle_log[index] - command_request;
+  endtask
+
+  // The block samples the request at the next cfg_clk edge at the earliest, and the command crosses on through
+  // a synchronizer, so a fill that follows the first beat within a few cycles is taken before the command edge.
+  // The core's acknowledgement crosses back through a two-flop synchronizer on cfg_clk to the reg_ack register,
+  // so the command edge comes more than three cfg_clk periods before the edge that sees reg_ack high, and the
+  // sweep ends once a beat falls after that.
+  task automatic sweep_fill_at_command(int level, int command, int slot);
+    string name;
+    string what;
+    real cfg_cycles;
+    bit [3:0] va_high;
+    longint beat;
+    longint ack;
+    longint first_ack;
+    longint first_beat;
+    longint last_beat;
+    int points;
+    name = $sformatf("level-%0d fill at an invalidation by %s", level, (command == 1) ? "context" : "address");
+    latency_min = 4;
+    latency_max = 4;
+    out_of_order = 1'b0;
+    reg_write_word(INV_CONTEXT, 32'(slot));
+    if (command == 2) begin
+      va_high = 4'(sweep_page(level, 0) >> 32);
+      reg_write_word(INV_VA_HIGH, {28'd0, va_high});
+      write_sweep_page(sweep_page(level, 0), va_high);
+    end
+    if (level > 0) begin
+      map(slot, sweep_page(level, -1));
+      void'(send_to(slot, sweep_page(level, -1)));
+      wait_idle(2000, {name, ", warm-up"});
+    end
+    cfg_cycles = CFG_PERIOD_NS / core_period_seen;
+    request_counts_set = 1'b0;
+    first_ack = 0;
+    first_beat = 0;
+    last_beat = 0;
+    points = 0;
+    while (points < SWEEP_POINTS) begin
+      what = $sformatf("%s, R beat %0d cycles after the request", name, points + 1);
+      fill_at_command(level, command, slot, points, what, va_high, beat, ack);
+      if (beat != points + 1)
+        fail($sformatf("%s: the R beat came %0d cycles after the request", what, beat));
+      if (points == 0) begin
+        first_ack = ack;
+        first_beat = beat;
+      end else if (ack != first_ack)
+        fail($sformatf("%s: acknowledged %0d cycles after the request, %0d at the first point, so the %s", what,
+                       ack, first_ack, "command edge moved"));
+      last_beat = beat - ack;
+      points++;
+      if (real'(last_beat) >= -3.0 * cfg_cycles)
+        break;
+    end
+    if (real'(first_beat) >= cfg_cycles)
+      fail($sformatf("%s: the first R beat came %0d cycles after the request, not before the next cfg_clk edge", name,
+                     first_beat));
+    if (real'(last_beat) < -3.0 * cfg_cycles)
+      fail($sformatf("%s: the sweep ended with the R beat %0d cycles before the acknowledgement", name, -last_beat));
+    $display("%s: %0d points, R beats %0d to %0d cycles after the request and %0d to %0d before the acknowledgement",
+             name, points, first_beat, last_beat + first_ack, first_ack - first_beat, -last_beat);
+  endtask
+
   task automatic test_invalidate();
     longint start;
     latency_min = 20;
@@ -1927,6 +2127,11 @@ module hoopoe_ptw_tb;
     while (cycle - start < 100)
       @(posedge core_clk);
     expect_register(STATUS, 32'h2, 32'h0, "INV_BUSY 100 cycles after a command by address on an idle block");
+
+    // fills taken into SEL around the command edge
+    sweep_fill_at_command(0, 2, 31);
+    sweep_fill_at_command(1, 2, 32);
+    sweep_fill_at_command(2, 1, 33);
   endtask
 
   // both response queues filled behind withheld credit, until each has been full after every count of
