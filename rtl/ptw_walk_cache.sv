@@ -258,9 +258,10 @@ module ptw_walk_cache
       end
     end
 
+    // a fill cancelled at the command edge writes nothing, or a valid entry that it replaced would keep its bit
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (written),
+      .enable      (written && !cmp_cancelled),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
