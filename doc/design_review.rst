@@ -402,7 +402,8 @@ descriptor, and the slot rule where the two meet, against the whole specificatio
 its own around the core: joins at and around the descriptor edge, joins at s = 3 after the level change, survivors
 still buffered, marked walks and invalidation around the descriptor edge, final descriptors after kept ones, the
 drain queue's depth and admission with empty drains, a core reset with empty drains queued, entry reuse, full
-queues, and the budgets and figures. The rule held in each case. Three faults were shown.
+queues, and the budgets and figures. The rule held in each case. Three faults were shown, and the
+testbench case for the first found a fourth.
 
 .. list-table::
    :header-rows: 1
@@ -423,8 +424,9 @@ queues, and the budgets and figures. The rule held in each case. Three faults we
      - high, stale translation after an invalidation
      - The fill is flagged at the command edge and dropped at RD (RTL commit e124345), and the specification's
        Invalidation section names the case.
-     - The core-level harness of the review (all three variants give the new frame with the fix, the old frame
-       without). A directed case in run invalidate is open (see the README).
+     - Run invalidate, which sweeps a walk's level-0, level-1 and level-2 descriptors across the command edge
+       one cycle at a time and fails on the RTL without the fix (the old frame, and 7 descriptor reads where 8
+       were due). The core-level harness of the review gave the same.
    * - F2
      - The rule that keeps a walk's lists live at a table descriptor was in neither model, although the
        specification said that the release rules were model-checked. Two wrong forms of the rule (a join at the
@@ -441,4 +443,14 @@ queues, and the budgets and figures. The rule held in each case. Three faults we
      - The specification states the 8 cycles only with no other drain queued and no walk at ISS, and says that
        the empty drain waits in the drain queue like any other.
      - Run merge (the 8 cycles on every entry).
+   * - F4
+     - Found by run invalidate's sweep at a 1.0 ns period. A level-0 fill that writes at the command edge is
+       cancelled there, which kept its entry's valid bit from being set, but the entry's clock gate still loaded
+       the fill's context, VA and pointer. With all 16 entries valid the fill replaces the victim, which keeps its
+       bit, so the entry held the invalidated VA with the old pointer after INV_BUSY fell, and a miss to it got
+       the old frame. This was in the RTL since release 1.0.
+     - high, stale translation after an invalidation
+     - The entry's clock gate opens only for a fill that is not cancelled (RTL commit 23c9763).
+     - Run invalidate at 1.0 ns. At 850 MHz the sweep's fill finds a free entry, so the case is not covered
+       there.
 

@@ -227,7 +227,7 @@ cleared in parallel, one step for each set. Each step is followed by an empty SE
 scrub keeps the core busy for about 513 cycles, during which lookups stall. By address one scrub step clears the
 level-1 and level-2 entries that cover the VA. Fills of the command's context at SEL, RD or CMP are cancelled at
 the command edge, and so is a fill that SEL takes from the fill queue at that edge, one edge later at RD, so none
-of them writes after the clear. A fill that writes a pointer cache at the command edge
+of them writes after the clear. A level-0 fill cancelled at the command edge writes no part of its entry. A fill that writes a pointer cache at the command edge
 itself is not stopped, because the scrub that follows clears it.
 
 At the command edge every walk, key between SEL and MRG, continuation and queued drain of the command's context is
@@ -674,7 +674,9 @@ faults       2      Every fault kind at every level, 1 GB and 2 MB blocks with t
 invalidate   3      By address, with old translations held in the response queues by withheld credit while INV_BUSY
                     must stay 1. By context, with walks, continuations and keys of the context in flight and the
                     receivers stalling. A command written during a scrub, whose acknowledgement must wait for it.
-                    The length of a scrub and of a clear by address on an idle block.
+                    The length of a scrub and of a clear by address on an idle block. A walk's level-0, level-1
+                    and level-2 descriptors returned one cycle apart across a command's edge, each followed by a
+                    remap and a miss that must read from level 0 and get the new frame.
 backpressure 4      Random stalls of the AR channel, both response channels and the sender. Ended walks piling up
                     while both response credits are withheld. One channel withheld for long. ``axi_arready`` held low.
                     ENABLE cleared in mid-traffic, with the credit held low and the misses inside answered. Both
