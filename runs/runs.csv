@@ -24,3 +24,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 23,d32c500,signoff,34.8,0.0,13.9,0,0,13658
 24,03758cd,release,34.8,0.0,13.9,0,0,13658
 25,1544876,final,28.2,0.0,14.1,0,0,13665
+26,d35c2dd,bench,,,,,,
+27,8dc84de,signoff,65.5,0.0,4.3,0,0,13703
