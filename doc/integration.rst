@@ -15,8 +15,11 @@ Ports                                          Edge                             
 ``axi_*``                                      the notch's inner edges, facing the mesh   123
                                                station
 ``reg_*``, clocks, resets, ``scan_*``          south                                      96
-VDD, VSS                                       M9 straps across the L-shape
+VDD, VSS                                       M9 straps across the L-shape               69
 ============================================== ========================================== ====
+
+The counts are those of the release 1.2 layout and its pin order (run 27, commit 8dc84de), with 34 VDD and
+35 VSS straps.
 
 The block routes its signals on M1 to M7. M8 and M9 carry only its power. The port registers sit beside their
 pins. The chip's side of each port, its wires across the die to the TLB units included, must fit within the port
@@ -26,33 +29,37 @@ Supply and IR drop
 ------------------
 
 The block's supply pins are its M9 straps, 2 um wide on a 6 um pitch with VDD and VSS alternating, across the
-whole L-shape. The block is signed off for static drop from those pins: fed over every M9 strap, the final
-layout drops 1.03% on VDD and 2.29% on VSS at the typical corner (run 17), against 3% per rail. The chip's drop from its
-bumps to the M9 straps adds to this, and the chip must keep the sum within its own budget.
+whole L-shape. The block is signed off for static drop from those pins: fed over every M9 strap, the release 1.2
+layout drops 1.01% on VDD and 2.29% on VSS at the typical corner (run 27, commit 8dc84de), against 3% per rail. The
+chip's drop from its bumps to the M9 straps adds to this, and the chip must keep the sum within its own budget.
 
 The figures below estimate the whole drop, the block's and the chip's together, for an assumed bump plan: a
 square array of 16 um bumps at a 40 um pitch, centred on the die, with VDD and VSS alternating in a
 checkerboard and each bump feeding every M9 strap of its net under its pad. They rest on that assumption and on
 the macros' estimated powers, and the analysis must be repeated with the chip's real bump plan. The points are
-written by ``scripts/power_sources.py`` in either phase of the checkerboard.
+written by ``scripts/power_sources.py`` in either phase of the checkerboard. The array rows are estimates of
+earlier layouts, the block's of the layout of runs 15 and 17 (commit 791dd35, before release 1.0) and the speed
+grade's of its release 1.1 layout (run 23). They were not repeated on the release 1.2 layouts, whose die is
+0.648 um wider, with every M9 strap 0.648 um further east.
 
-====================================== ============ ============ ===================================================
-Feed                                   VDD          VSS          worst point
-====================================== ============ ============ ===================================================
-M9 supply pins (sign-off, run 17)      1.03%        2.29%        level-1 macros on the east edge
-40 um array, phase 0 (run 15)          3.37%        4.95%        south-east level-1 data macro, for VSS
-40 um array, phase 1 (run 17)          3.79%        3.44%        south-east level-1 tag macro, for VDD
-speed grade, M9 supply pins (run 23)   1.21%        2.68%        level-1 macros on the east edge
-speed grade, 40 um array, phase 0      3.88%        5.74%        south-east level-1 data macro, for VSS
-speed grade, 40 um array, phase 1      4.39%        3.97%        south-east level-1 tag macro, for VDD
-====================================== ============ ============ ===================================================
+============================================ ======= ======= ===================================================
+Feed                                         VDD     VSS     worst point
+============================================ ======= ======= ===================================================
+M9 supply pins (sign-off, run 27)            1.01%   2.29%   level-1 macros on the east edge
+40 um array, phase 0 (run 15)                3.37%   4.95%   south-east level-1 data macro, for VSS
+40 um array, phase 1 (run 17)                3.79%   3.44%   south-east level-1 tag macro, for VDD
+speed grade, M9 supply pins (run 27)         1.19%   2.68%   level-1 macros on the east edge
+speed grade, 40 um array, phase 0 (run 23)   3.88%   5.74%   south-east level-1 data macro, for VSS
+speed grade, 40 um array, phase 1 (run 23)   4.39%   3.97%   south-east level-1 tag macro, for VDD
+============================================ ======= ======= ===================================================
 
-The speed grade's rows take its macro powers scaled by 1000/850, and its array rows come from its final layout of
-run 23 with the points of ``scripts/power_sources.py`` added to its sign-off configuration, the drop check alone.
+The speed grade's rows take its macro powers scaled by 1000/850, and its array rows come from its release 1.1
+layout of run 23 with the points of ``scripts/power_sources.py`` added to its sign-off configuration, the drop check
+alone.
 
-In both phases the level-1 macros on the east edge are the worst points, because the east stack is the part of
-the block farthest from the bumps of one rail or the other. A bump plan that places a bump of each rail over the
-east stack, or a finer pitch there, keeps the whole drop near the block's own.
+In both phases of those estimates the level-1 macros on the east edge are the worst points, because the east
+stack is the part of the block farthest from the bumps of one rail or the other. A bump plan that places a bump of
+each rail over the east stack, or a finer pitch there, keeps the whole drop near the block's own.
 
 Clocks and resets
 -----------------
@@ -118,7 +125,7 @@ What the chip supplies
 - The chip's side of every port within the specification's port delays: TLB channels 590 ps in and 530 ps out, the
   AXI port 470 ps, and the register port 4.5 ns.
 - VDD and VSS to every M9 strap of the block, with the drop from the bumps to the straps kept within the chip's
-  own share, since the block's 1.03% and 2.29% add to it (see Supply and IR drop).
+  own share, since the block's 1.01% and 2.29% add to it (see Supply and IR drop).
 
 Hand-off views
 --------------
@@ -127,16 +134,18 @@ Hand-off views
 ``build/views/hoopoe_ptw/``, and ``make eco-views`` writes those of the ECO database (``build/hoopoe_ptw_eco/final``)
 into ``build/views/hoopoe_ptw_eco/``, with the revised kit's Liberty and extraction rules. The views are built, not
 committed. Each folder holds a MANIFEST with the commit at which the views were written and the checksums of the
-database's final odb, DEF and GDS, of the kit settings and of every view. The views of release 1.0 were built and
-checked by run 20 from commit 73236ac, in which the ECO database equals the frozen one cell for cell and is
-timed with the revised views.
+database's final odb, DEF and GDS, of the kit settings and of every view. The views of release 1.2 were built and
+checked by run 27, a ``make signoff`` of commit 8dc84de, in which the ECO database equals the frozen one cell for
+cell (0 of 56,708 standard cells changed, with the same final DEF and netlist) and is timed with the revised
+views. The figures of the views, the sign-off and the power comparison in these notes come from that run, unless
+a figure names another.
 
 ==================== ========================================= =================================================
 View                 File                                      Contents
 ==================== ========================================= =================================================
 layout               ``hoopoe_ptw.gds``                        the final layout with the cells' layouts merged; the
                                                                fake macros stay empty cells
-abstract             ``hoopoe_ptw.lef``                        one CLASS BLOCK macro of 208.008 x 129.600 um with
+abstract             ``hoopoe_ptw.lef``                        one CLASS BLOCK macro of 208.656 x 129.600 um with
                                                                every pin and each layer's obstructions over the
                                                                L-shape
 netlist              ``hoopoe_ptw.v``                          the routed netlist, with scan chains, clock trees,
@@ -168,8 +177,7 @@ Checks on the views
 mismatch, and any input that cannot be read, fails them. The check was seen to fail on an abstract with the pin
 ``tlb_req_valid`` deleted, on an SS model with the setup of ``axi_arready`` raised by 10 ps, and on a layout with an
 M4 shape in the notch, and on the abstract as the tool writes it, with the notch obstructed. The figures below
-are from both targets at commit 9b0bc35, on views that equal those of release 1.0 byte for byte, apart from the
-date stamps in the ECO's GDS.
+are from both targets in run 27 (commit 8dc84de), on the release 1.2 views.
 
 ============== ================================================ =========================== ===========================
 View           Checked against the database                     Frozen database             ECO database
@@ -182,11 +190,11 @@ abstract       every pin's name, direction, use, layer and      451 pins, pass  
                die; obstructions: none in the notch or in a
                pin's clearing, M1 to M9 covered
 netlist        port names and directions against the DEF's pins 449 ports, pass             449 ports, pass
-constraints    read back alone, every name matched, no          setup 88.3 ps, hold 39.6 ps setup 81.2 ps, hold 39.8 ps
+constraints    read back alone, every name matched, no          setup 73.2 ps, hold 40.4 ps setup 58.2 ps, hold 40.3 ps
                unconstrained endpoint, unclocked register or    (``func``, SS)              (``func``, SS)
                loop; clock periods and uncertainties equal to
                the level's sign-off limits
-timing models  corner conditions, pins and supply pins against  widest gap 0.86 ps          widest gap 0.84 ps
+timing models  corner conditions, pins and supply pins against  widest gap 0.82 ps          widest gap 0.83 ps
                the DEF, every arc against the block's own
                timing at the same corner and mode, within 2 ps
                or 0.5%
@@ -203,8 +211,9 @@ constraints, every port delay set to 0 against its clock at the clock pin and no
 setup and hold of every input, the clock to output of every output, early and late, and each clock's insertion
 delay to its earliest and latest register or macro. The arcs of minimum period and pulse width are not compared.
 Each output pin of a model has the capacitance of the block's own wire from its driver to the pin (at most
-0.31 fF on the frozen database), and the timer adds it to the load that the chip puts on the pin, so the model's
-clock to output is looked up at the constraints' 4 fF plus that capacitance.
+0.33 fF on the frozen database and 0.37 fF on the ECO's, both on ``tlb_rsp0_valid``), and the timer adds it to the
+load that the chip puts on the pin, so the model's clock to output is looked up at the constraints' 4 fF plus that
+capacitance.
 The layout's DRC and LVS and the netlist's equivalence with the RTL are the sign-off's checks, on the same files.
 
 Timing at the chip
@@ -214,18 +223,18 @@ The models' arcs count from an ideal clock edge at the block's clock pin, with n
 clock uncertainty, which the chip adds. Setup and hold include the block's 5% OCV. Clock to output and the clock
 insertion delays leave it out, so the chip must derate the block's instance by 5% early and late as it derates
 its own cells. The figures below are the frozen database's and include it. The ECO's models differ from them by
-up to 25.3 ps (the clock to output of ``axi_rready`` at SS), from the raised capacitance, so the ECO database is
+up to 29.8 ps (the clock to output of ``tlb_req_credit`` at SS), from the raised capacitance, so the ECO database is
 timed with its own views.
 
 ========== ====== ===================== ==========================
 Clock      Corner Earliest register     Latest register or macro
 ========== ====== ===================== ==========================
-core_clk   SS     207.8 ps              287.3 ps
-core_clk   TT     150.5 ps              208.3 ps
-core_clk   FF     118.0 ps              163.8 ps
-cfg_clk    SS     60.0 ps               72.2 ps
-cfg_clk    TT     44.9 ps               54.7 ps
-cfg_clk    FF     36.2 ps               44.6 ps
+core_clk   SS     214.6 ps              311.2 ps
+core_clk   TT     155.7 ps              226.0 ps
+core_clk   FF     122.0 ps              178.2 ps
+cfg_clk    SS     53.4 ps               65.2 ps
+cfg_clk    TT     39.5 ps               48.5 ps
+cfg_clk    FF     31.6 ps               39.3 ps
 ========== ====== ===================== ==========================
 
 The specification's port delays count from the mean clock arrival at the block's port registers. The chip meets
@@ -236,17 +245,17 @@ interface at SS are:
 =================== ============ ============ ===================== =====================
 Ports               Setup        Hold         Clock to output, late Clock to output, early
 =================== ============ ============ ===================== =====================
-``tlb_`` inputs     71.7 ps      177.6 ps
-``tlb_`` outputs                              527.5 ps              345.7 ps
-``axi_`` inputs     265.1 ps     175.6 ps
-``axi_`` outputs                              639.8 ps              367.6 ps
-``reg_`` inputs     682.2 ps     12.3 ps
-``reg_`` outputs                              332.0 ps              213.5 ps
+``tlb_`` inputs     95.8 ps      206.2 ps
+``tlb_`` outputs                              627.9 ps              361.9 ps
+``axi_`` inputs     237.0 ps     185.4 ps
+``axi_`` outputs                              735.5 ps              368.5 ps
+``reg_`` inputs     786.7 ps     5.5 ps
+``reg_`` outputs                              329.6 ps              199.1 ps
 =================== ============ ============ ===================== =====================
 
 Both resets are asserted asynchronously and released through synchronizers inside the block. The models give
-each reset's release a setup to its clock pin with the clock's latency counted (``core_rst_n`` -207.3 ps and
-``cfg_rst_n`` -66.0 ps at SS), whereas the block's own constraints bound only the release's spread over its
+each reset's release a setup to its clock pin with the clock's latency counted (``core_rst_n`` -210.2 ps and
+``cfg_rst_n`` -59.0 ps at SS), whereas the block's own constraints bound only the release's spread over its
 synchronizer, to one period without clock latency.
 
 The ``scan`` models time ``scan_in`` and ``scan_out`` at the 10 ns shift clock, chains 0 to 6 on ``core_clk`` and
@@ -260,7 +269,7 @@ power pins have the same names. Their drop is given under Supply and IR drop.
 Outline and notch
 ~~~~~~~~~~~~~~~~~
 
-The block is a rectangle of 208.008 by 129.600 um less its north-east corner, a notch of 52.002 by 43.200 um in
+The block is a rectangle of 208.656 by 129.600 um less its north-east corner, a notch of 52.164 by 43.200 um in
 which the I/O mesh station is placed. The abstract gives this rectangle as its SIZE, because LEF has no other
 outline, but its obstructions follow the L-shape. Every layer from M1 to M9 is obstructed over the whole L-shape,
 and nothing is obstructed in the notch on any layer. The GDS has no shape in the notch.
@@ -273,9 +282,9 @@ beside them. The obstructions are rewritten by ``scripts/shape_abstract.py`` fro
 place-and-route tool writes and from the final DEF's die area, and ``make check-views`` checks both levels'
 abstracts for an empty notch, clear pins and full cover.
 
-The abstract was tried at a throwaway top that holds only the block and six nets from the top's edges to
-``tlb_req_valid``, ``tlb_req_flit[0]``, ``axi_araddr[0]`` and ``axi_araddr[39]`` (notch west edge),
-``axi_arready`` and ``axi_rvalid`` (notch south edge), routed on M2 to M7 with detailed routing.
+Before release 1.0 the abstract was tried at a throwaway top that holds only the block and six nets from the
+top's edges to ``tlb_req_valid``, ``tlb_req_flit[0]``, ``axi_araddr[0]`` and ``axi_araddr[39]`` (notch west
+edge), ``axi_arready`` and ``axi_rvalid`` (notch south edge), routed on M2 to M7 with detailed routing.
 
 ============================== ======================== =============================================
 Abstract                       Global routing           Detailed routing
@@ -285,16 +294,27 @@ as written by the tool         overflow of 2 (notch     10 violations, 9 shorts 
 with shaped obstructions       no overflow              no violation, all six nets routed
 ============================== ======================== =============================================
 
-The trial did not model the mesh station's own blockages or the chip's routing around it.
+The trial did not model the mesh station's own blockages or the chip's routing around it, and it was not repeated
+with the release 1.2 abstract, whose obstructions are shaped by the same script and pass the same check.
 
 Release 1.2
 -----------
 
 Release 1.2 revises the RTL of both grades in two release rules. A released waiter gives its waiter slot back and
 its continuation takes one again in its walk's toggle bank, and a table descriptor leaves a walk's lists in place
-when every waiter on them shares the walk's page. Nothing changes at the ports or registers, and the outline, pin
-plan, pin order, supply pins, macros and the form of every view stay as in release 1.1. The views and their
-figures are those of the release 1.2 layouts.
+when every waiter on them shares the walk's page. Nothing changes at the ports or registers. The pins keep their
+edges, layers and counts, the supply pins stay 34 VDD and 35 VSS straps on M9, the macros keep their places in
+the floorplan's regions and their orientations, and every view keeps its form. The views and their figures are those of the
+release 1.2 layouts (run 27, commit 8dc84de).
+
+The release 1.2 layout does not keep the slot of release 1.1, because the floorplan sizes the die from the
+synthesized cell area, which the revised RTL raised from 8,173.7 um2 (run 25) to 8,212.2 um2. The die is 208.656
+by 129.600 um, 0.648 um wider than the 208.008 um of release 1.1, and the notch is 52.164 um wide. The notch's pins
+keep their order and move with its edges by about 0.5 um, and the macros and the M9 straps stand up to 0.648 um
+further east. The pins of the west and south edges were placed afresh, so their order along those edges differs
+from release 1.1's (227 of the 230 west pins and 91 of the 96 south pins stand at another place in the order). A
+chip that placed release 1.1 must take the release 1.2 abstract and pin order. The die's bounding box of
+27,042 um2 is over the outline target of at most 27,000 um2, and the sign-off of run 27 fails that goal.
 
 What the chip sees is the translation rate after a cold start. With empty walk caches, after a core reset, a
 remap or an invalidation, misses that interleave pages under one walk now come back at two translations per cycle
@@ -324,31 +344,31 @@ under Checks on the views. The files have the block's names and kinds, and each 
 a period of 1,000 ps, and the bounds that follow the period (the crossings between the clocks and the release of
 ``core_rst_n``) are written as 1,000 ps too, so the file needs no variable from the chip.
 
-The figures in this section come from ``make BLOCK=hoopoe_ptw_fast views check-views`` at commit 2eec45e, on the
-grade's layout of 55,591 standard cells whose checksums the MANIFEST holds. The block's figures beside them come
-from its release views, checked at commit 9b0bc35.
+The figures in this section come from run 27 (commit 8dc84de), whose own checks ran
+``make BLOCK=hoopoe_ptw_fast views check-views`` on the grade's layout of 55,950 standard cells whose checksums the
+MANIFEST holds. The block's figures beside them come from the block's views of the same run.
 
 ============== =================================================================================================
 View           Check on the speed grade's views
 ============== =================================================================================================
-layout         pass, 208.008 x 129.600 um, nothing in the notch
+layout         pass, 208.656 x 129.600 um, nothing in the notch
 abstract       451 pins, pass; the same file as the block's abstract, byte for byte
 netlist        449 ports, pass
 constraints    ``core_clk`` 1,000 ps in ``func`` and 10 ns in ``scan``, as the limits give; read back alone, setup
-               22.9 ps and hold 34.5 ps (``func``, SS)
-timing models  widest gap 0.96 ps over 1,650 arcs in each ``func`` model and 1,682 in each ``scan`` model
+               56.3 ps and hold 31.5 ps (``func``, SS)
+timing models  widest gap 0.87 ps over 1,650 arcs in each ``func`` model and 1,682 in each ``scan`` model
 pin order      449 pins, 69 straps; the same file as the block's pin order, byte for byte
 ============== =================================================================================================
 
-The check failed on three bad copies of the grade's views: with the ``func`` constraints as the writer of release
-1.0 writes them for this level, which leaves ``core_clk`` at 1,176.47 ps (one fault), with ``tlb_req_flit[0]``
-and ``tlb_req_flit[1]`` swapped in the pin order (two faults), and with the block's SS ``func`` model in place of
-the grade's (1,471 faults).
+The check failed on three bad copies of the grade's release 1.1 views: with the ``func`` constraints as the
+writer of release 1.0 writes them for this level, which leaves ``core_clk`` at 1,176.47 ps (one fault), with
+``tlb_req_flit[0]`` and ``tlb_req_flit[1]`` swapped in the pin order (two faults), and with the block's SS ``func``
+model in place of the grade's (1,471 faults).
 
-A timing model states no clock period. The grade's SS ``func`` model written with ``core_clk`` at 1,176.47 ps
-differed from the one at 1,000 ps only by 0.0001 ps in the minimum period of ``core_clk``, so the period reaches
-the chip through the constraints alone. A model's minimum period for a clock is the period less the setup slack of
-its own constraints at that corner, uncertainty included.
+A timing model states no clock period. The grade's release 1.1 SS ``func`` model written with ``core_clk`` at
+1,176.47 ps differed from the one at 1,000 ps only by 0.0001 ps in the minimum period of ``core_clk``, so the
+period reaches the chip through the constraints alone. A model's minimum period for a clock is the period less
+the setup slack of its own constraints at that corner, uncertainty included.
 
 Clocks
 ~~~~~~
@@ -361,9 +381,9 @@ Clock                                    ``hoopoe_ptw``          ``hoopoe_ptw_fa
 ``cfg_clk`` period                       10 ns                   10 ns
 ``cfg_clk`` uncertainty                  300 ps setup, 8 ps hold 300 ps setup, 8 ps hold
 scan shift, both clocks                  10 ns                   10 ns
-minimum period of ``core_clk``, SS model 1,088.2 ps              977.1 ps
-setup slack at SS, sign-off              +96.4 ps (run 20)       +34.8 ps (run 22)
-hold slack, sign-off                     +12.2 ps (run 20)       +13.9 ps (run 22)
+minimum period of ``core_clk``, SS model 1,103.3 ps              943.7 ps
+setup slack at SS, sign-off              +86.7 ps (run 27)       +65.5 ps (run 27)
+hold slack, sign-off                     +11.0 ps (run 27)       +4.3 ps (run 27)
 ======================================== ======================= =======================
 
 The uncertainty stays 35 ps, which is 3.5% of the grade's cycle against 3.0% of the block's.
@@ -374,18 +394,18 @@ Timing of the grade at the chip
 The port delays of the specification are the same in ps for both grades (TLB channels 590 ps in and 530 ps out,
 AXI port 470 ps, register port 4.5 ns), since the wires across the die are the same. The chip's side of each port
 keeps its time, and the block's side of each ``core_clk`` port has 176.47 ps less. The chip's clock tree must take
-the grade's clock pins as sinks with the grade's insertion delays, which are longer than the block's:
+the grade's clock pins as sinks with the grade's insertion delays, which differ from the block's by up to 6.6 ps:
 
 ========== ====== ========================= ========================= ========================= =========================
 Clock      Corner Earliest register,        Earliest register,        Latest register or        Latest register or
                   ``hoopoe_ptw``            ``hoopoe_ptw_fast``       macro, ``hoopoe_ptw``     macro, ``hoopoe_ptw_fast``
 ========== ====== ========================= ========================= ========================= =========================
-core_clk   SS     207.8 ps                  214.8 ps                  287.3 ps                  309.9 ps
-core_clk   TT     150.5 ps                  156.0 ps                  208.3 ps                  223.0 ps
-core_clk   FF     118.0 ps                  121.1 ps                  163.8 ps                  174.2 ps
-cfg_clk    SS     60.0 ps                   55.5 ps                   72.2 ps                   67.9 ps
-cfg_clk    TT     44.9 ps                   41.3 ps                   54.7 ps                   50.4 ps
-cfg_clk    FF     36.2 ps                   32.9 ps                   44.6 ps                   40.6 ps
+core_clk   SS     214.6 ps                  216.9 ps                  311.2 ps                  309.2 ps
+core_clk   TT     155.7 ps                  156.6 ps                  226.0 ps                  225.6 ps
+core_clk   FF     122.0 ps                  121.4 ps                  178.2 ps                  178.4 ps
+cfg_clk    SS     53.4 ps                   57.3 ps                   65.2 ps                   71.8 ps
+cfg_clk    TT     39.5 ps                   42.0 ps                   48.5 ps                   53.4 ps
+cfg_clk    FF     31.6 ps                   33.4 ps                   39.3 ps                   43.2 ps
 ========== ====== ========================= ========================= ========================= =========================
 
 The worst arcs of each interface, as the ``func`` models state them with the block's 5% OCV and a 4 fF load on
@@ -395,26 +415,27 @@ each output, are:
 Ports               Arc                      SS,      SS,      TT,      TT,      FF,      FF,
                                              block    grade    block    grade    block    grade
 =================== ======================== ======== ======== ======== ======== ======== ========
-``tlb_`` inputs     setup                    71.7     35.6     31.0     13.7     16.1     5.3
-``tlb_`` inputs     hold                     177.6    170.0    133.2    127.2    109.3    108.3
-``tlb_`` outputs    clock to output, late    527.7    529.6    366.8    366.3    276.1    272.7
-``tlb_`` outputs    clock to output, early   345.5    351.3    243.6    249.8    185.6    191.8
-``axi_`` inputs     setup                    265.9    175.1    167.7    112.8    126.5    82.0
-``axi_`` inputs     hold                     175.6    155.8    132.0    122.3    106.8    102.7
-``axi_`` outputs    clock to output, late    640.2    570.4    439.1    403.7    327.7    314.7
-``axi_`` outputs    clock to output, early   367.4    362.7    260.4    256.6    199.8    196.5
-``reg_`` inputs     setup                    682.2    708.2    451.7    469.3    327.5    342.1
-``reg_`` inputs     hold                     12.3     4.6      15.7     9.6      16.8     12.5
-``reg_`` outputs    clock to output, late    332.3    289.9    223.9    193.5    162.0    139.1
-``reg_`` outputs    clock to output, early   213.4    199.7    148.9    136.6    111.7    100.8
-``core_rst_n``      setup                    -207.3   -217.9   -153.1   -160.1   -120.8   -125.4
-``cfg_rst_n``       setup                    -66.0    -62.3    -47.6    -44.4    -37.8    -34.4
+``tlb_`` inputs     setup                    95.8     25.0     57.4     17.6     35.9     12.9
+``tlb_`` inputs     hold                     206.2    221.4    150.1    154.5    119.6    119.0
+``tlb_`` outputs    clock to output, late    628.2    544.2    432.4    374.4    322.4    278.2
+``tlb_`` outputs    clock to output, early   361.7    346.9    255.7    247.3    194.9    189.9
+``axi_`` inputs     setup                    237.8    118.6    143.1    83.0     106.3    65.3
+``axi_`` inputs     hold                     185.4    191.0    133.4    137.4    111.5    109.6
+``axi_`` outputs    clock to output, late    735.8    556.4    512.7    401.9    386.7    316.3
+``axi_`` outputs    clock to output, early   368.3    357.4    262.5    254.8    202.7    196.3
+``reg_`` inputs     setup                    786.7    755.1    524.9    501.0    382.5    361.5
+``reg_`` inputs     hold                     5.5      9.8      10.4     12.8     11.3     14.6
+``reg_`` outputs    clock to output, late    329.8    310.6    219.3    209.8    157.2    152.4
+``reg_`` outputs    clock to output, early   199.1    199.6    136.9    139.6    101.1    104.8
+``core_rst_n``      setup                    -210.2   -170.3   -157.6   -128.8   -124.3   -102.2
+``cfg_rst_n``       setup                    -59.0    -59.0    -41.7    -43.5    -32.7    -32.1
 =================== ======================== ======== ======== ======== ======== ======== ========
 
 All figures are in ps. The models state each arc within 1 ps of their layouts' own timing, so the block's figures
-here differ from those under Hand-off views by up to 0.8 ps. Ten of the grade's outputs are driven from more than
-1 fF of the block's own wire (at most 2.48 fF, ``axi_araddr[27]``), which their models carry as the pins'
-capacitance, as described under Checks on the views.
+here differ from those under Hand-off views by up to 0.8 ps. The grade's output buffers are fixed beside their pins
+(run 25), so no output of the grade is driven from more than 0.39 fF of its own wire (``tlb_rsp0_flit[12]``),
+against 0.33 fF in the block. The models carry that wire as the pin's capacitance, as described under Checks on
+the views.
 
 Supply, drop and leakage
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -426,29 +447,30 @@ specification's macro powers by that ratio: 4.12 mW per 256-word macro, 1.76 mW 
 =============================== ========================== ==========================
 Figure                          ``hoopoe_ptw``             ``hoopoe_ptw_fast``
 =============================== ========================== ==========================
-static drop at the M9 pins, VDD 1.03% (run 20)             1.21% (run 22)
-static drop at the M9 pins, VSS 2.29% (run 20)             2.68% (run 22)
-power at TT, sign-off           118.6 mW (run 20)          139.1 mW (run 22)
-leakage at SS                   2.64 mW                    2.70 mW
-leakage at TT                   2.47 mW                    2.48 mW
-leakage of the cells at SS      0.19 mW                    0.25 mW
-power at TT, workload           63.7 mW                    74.7 mW
+static drop at the M9 pins, VDD 1.01% (run 27)             1.19% (run 27)
+static drop at the M9 pins, VSS 2.29% (run 27)             2.68% (run 27)
+power at TT, sign-off           117.5 mW (run 27)          137.8 mW (run 27)
+leakage at SS                   2.64 mW                    2.91 mW
+leakage at TT                   2.46 mW                    2.51 mW
+leakage of the cells at SS      0.19 mW                    0.46 mW
+power at TT, workload           62.6 mW                    73.2 mW
 =============================== ========================== ==========================
 
 The sign-off's power and drop add the specified macro powers to the macros' Liberty views, scaled for the grade.
-The leakage and workload rows come from ``make power-compare`` at commit 084d4b9, which runs the testbench's
-workload on each final netlist at its own clock and takes the macros' Liberty views alone, so they leave out the
-macro powers that the drop analysis adds. Leakage is almost all in the macros, whose views are typical only. The
-grade's standard cells leak 0.25 mW at SS against the block's 0.19 mW, from its SLVT and added LVT cells. Under
-Supply and IR drop, the estimate of the whole drop for an assumed bump array gives the grade 0.5 to 0.8 points more
-than the block on the worst rail of each phase (5.74% and 4.39%), so a chip that takes the grade has less of its
-budget left for the bumps than one that takes the block.
+The leakage and workload rows come from ``make power-compare`` in run 27, which runs the testbench's workload on
+each final netlist at its own clock and takes the macros' Liberty views alone, so they leave out the macro powers
+that the drop analysis adds. Leakage is mostly in the macros, whose views are typical only. The grade's standard
+cells leak 0.46 mW at SS against the block's 0.19 mW, from its SLVT cells (6.35% of its final instances) and its
+larger share of LVT cells. Under Supply and IR drop, the estimate of the whole drop for an assumed bump array,
+made on the earlier layouts named there, gives the grade 0.5 to 0.8 points more than the block on the worst rail
+of each phase (5.74% and 4.39%), so a chip that takes the grade has less of its budget left for the bumps than
+one that takes the block.
 
 What stays the same
 ~~~~~~~~~~~~~~~~~~~
 
-The grade fits the block's slot. Its die is the block's rectangle of 208.008 by 129.600 um less the notch of
-52.002 by 43.200 um, and its GDS has no shape in the notch. Its abstract is the block's file byte for byte, with the
+The grade fits the block's slot. Its die is the block's rectangle of 208.656 by 129.600 um less the notch of
+52.164 by 43.200 um, and its GDS has no shape in the notch. Its abstract is the block's file byte for byte, with the
 same pins on the same layers and places, the same obstructions, and VDD and VSS as 34 and 35 straps on M9. Its pin
 order is the block's file byte for byte, so the edges under Pins and edges and the order along each edge hold for
 both grades. The register sequences, the clock and reset rules and what the chip supplies are the block's, with
