@@ -302,19 +302,18 @@ Release 1.2
 
 Release 1.2 revises the RTL of both grades in two release rules. A released waiter gives its waiter slot back and
 its continuation takes one again in its walk's toggle bank, and a table descriptor leaves a walk's lists in place
-when every waiter on them shares the walk's page. Nothing changes at the ports or registers. The pins keep their
-edges, layers and counts, the supply pins stay 34 VDD and 35 VSS straps on M9, the macros keep their places in
-the floorplan's regions and their orientations, and every view keeps its form. The views and their figures are those of the
-release 1.2 layouts (run 27, commit 8dc84de).
+when every waiter on them shares the walk's page. Nothing changes at the ports or registers. The outline is
+release 1.1's, 208.008 by 129.600 um, held by a setting since the revised RTL's larger cell area had widened the
+die by 0.648 um in run 27, and the 19 macros stand exactly where release 1.1 has them. The supply pins stay 34 VDD
+and 35 VSS straps on M9, the notch's pins keep their order and places, and every view keeps its form.
 
-The release 1.2 layout does not keep the slot of release 1.1, because the floorplan sizes the die from the
-synthesized cell area, which the revised RTL raised from 8,173.7 um2 (run 25) to 8,212.2 um2. The die is 208.656
-by 129.600 um, 0.648 um wider than the 208.008 um of release 1.1, and the notch is 52.164 um wide. The notch's pins
-keep their order and move with its edges by about 0.5 um, and the macros and the M9 straps stand up to 0.648 um
-further east. The pins of the west and south edges were placed afresh, so their order along those edges differs
-from release 1.1's (227 of the 230 west pins and 91 of the 96 south pins stand at another place in the order). A
-chip that placed release 1.1 must take the release 1.2 abstract and pin order. The die's bounding box of
-27,042 um2 is over the outline target of at most 27,000 um2, and the sign-off of run 27 fails that goal.
+The pins of the west and south edges are not in release 1.1's places. The floorplan's pin placer sets them from
+the netlist, and with the revised netlist 318 of the 451 pins (every TLB pin, the register port, the clocks, the
+resets, ``scan_en`` and ``scan_out``) stand elsewhere on their edges and layers than in release 1.1. A chip that
+placed release 1.1 must therefore take the release 1.2 abstract and pin order, until the block places those pins
+from release 1.1's pin plan, which is open. The figures of the sections below come from run 27 (commit 8dc84de),
+whose die was the wider one. The layouts of run 28 (commit 23c9763, with the held outline) passed the views check
+at each level, and their own figures are in runs/28.
 
 What the chip sees is the translation rate after a cold start. With empty walk caches, after a core reset, a
 remap or an invalidation, misses that interleave pages under one walk now come back at two translations per cycle
