@@ -26,3 +26,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 25,1544876,final,28.2,0.0,14.1,0,0,13665
 26,d35c2dd,bench,,,,,,
 27,8dc84de,signoff,65.5,0.0,4.3,0,0,13703
+28,23c9763,signoff,68.5,0.0,12.9,0,,13692

@@ -13,87 +13,114 @@ so that it drops into the same slot on the I/O die.
 The speed grade's layout, in the same outline with the macros in the same places, is in
 [doc/layout_fast.png](doc/layout_fast.png).
 
-**Release 1.1 is commit 03758cd** (tag `release-1.1`). One `make signoff` from a clean checkout (run 23 in
-[runs/](runs/), commit d32c500) rebuilt the three levels and ran their sign-offs side by side, and the release
-run (run 24, from a clean clone of 03758cd with the release bars) repeated it:
+**Release 1.2 is not made yet.** The revised RTL of both grades brings a release of waiters that interleave pages
+back at two translations per cycle with cold walk caches, and fixes two ways in which a walk-cache fill could
+escape an invalidation. Ports, registers, outline and macros are those of release 1.1, but the floorplan's pin
+placer put 318 of the 451 pins of the west and south edges elsewhere than in release 1.1, so the revised block
+does not yet drop into release 1.1's slot, and no release commit is named (see Open items). Run 27, a whole
+`make signoff` from a clean clone of commit 8dc84de, failed the die-area limit at every level because the
+floorplan had widened the die, and the outline is now held at release 1.0's. Run 28 signed off the block and the
+speed grade on the layouts of commit 23c9763, built by `make` from the committed files, each sign-off whole and
+recorded:
 
-- **Speed grade `hoopoe_ptw_fast`, 1.0 GHz: signed off.** SIGNOFF PASS at the revised views, with 28 checks in
-  run 23, which recorded its figures in runs/signoff.csv, and 29 at the release bars in run 24. The project's own
-  checks pass.
-- **Block `hoopoe_ptw`, 850 MHz: signed off,** SIGNOFF PASS with 29 checks in both runs, held to the figures
-  recorded for release 1.0.
-- **Kit-update ECO: not signed off,** as at release 1.0. It passes 28 checks at the revised views, and the two
-  that the sign-off command cannot run on an ECO that changed nothing stay open as faults of the command (below),
-  so its verdict is SIGNOFF OPEN in run 23 and SIGNOFF FAIL at the release bars.
+- **Block `hoopoe_ptw`, 850 MHz: not yet signed off.** Run 28's sign-off passed the lock, size, structure,
+  design, placement, crossings, LVS, equivalence, grid, electrical, parasitics, slack, corners and RTL checks;
+  its other checks had not finished when this README was written (see runs/28).
+- **Speed grade `hoopoe_ptw_fast`, 1.0 GHz: not yet signed off.** Run 28 passed the same checks but the RTL
+  check. In run 27 every check of the grade passed but the die-area limit (DRC, gate-level runs 20 of 20,
+  coverage and mutants, drop and power among them).
+- **Kit-update ECO: not signed off.** The ECO again changed no cell of the new block (0 of 55,816, own count).
+  Its sign-off ran whole in run 27, on the wider die, where it passed 27 checks and failed the die-area limit and
+  the two checks that the sign-off command cannot run on an ECO that changed nothing (faults of the command,
+  below). It was not repeated on the release 1.2 layout.
 
-**Release 1.0 is commit 73236ac** (run 20), with the block and the ECO as above. Run 23 rebuilt both from the
-shared scripts of release 1.1, and their final DEFs and netlists are those of run 20 byte for byte.
+**Earlier releases:** release 1.1 is commit 03758cd (run 24) and release 1.0 is commit 73236ac (run 20). A clone
+holds branch main only, so releases are named by their commits. Both stay buildable at those commits.
 
-**RTL freeze:** the RTL and the macro models are frozen at commit 02406a9, and no RTL change has been made since.
+**RTL freeze:** the RTL and the macro models were first frozen at commit 02406a9, for releases 1.0 and 1.1. They
+were frozen a second time at commit 23c9763, for release 1.2, where the cold-cache release case passes,
+coverage and mutants hold on the new code (run 28) and the Murphi models pass with the changed rules (commit
+865dbd6). The second freeze was needed because the cold-cache release missed its figure (0.948 translations per
+cycle on the released RTL, run 26), and the review of that change and the testbench's new case found two ways
+in which a walk-cache fill escaped an invalidation.
 
 ## Targets and results
 
-Figures are from run 23 (commit d32c500, `WALK_DEPTH` = 50), which reproduced the block's and the ECO's figures of
-run 20 (release 1.0). The ECO and the speed grade are at the revised views: Liberty without the banned cells, and
-12% more capacitance on M1 to M7. `signoff` measured every row but those marked *own*, which come from the
-project's scripts on the same layouts. Paths through the SRAMs, the power and the IR drop rest on the macros'
-typical-only views and are estimates.
+The block and speed-grade columns are from run 28 (layouts of commit 23c9763, `WALK_DEPTH` = 50) for the checks
+that it had finished when this table was written, marked 28, and from run 27 (commit 8dc84de, the same RTL but
+for the level-0 write fix, on a die 0.648 um wider) for the others, marked 27. The ECO column is run 27. The ECO
+and the speed grade are at the revised views: Liberty without the banned cells, and 12% more capacitance on M1
+to M7. `signoff` measured every row but those marked *own*, which come from the project's scripts. Paths through
+the SRAMs, the power and the IR drop rest on the macros' typical-only views and are estimates.
 
 | target | limit | block, 850 MHz | ECO | speed grade, 1.0 GHz | status |
 | --- | --- | --- | --- | --- | --- |
-| core clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | setup slack >= 0 | +96.4 ps | +90.1 ps | +34.8 ps | met |
-| hold at SS and FF, 8 ps uncertainty | hold slack >= 0 | +12.2 ps (shift mode, FF) | +12.5 ps (FF) | +13.9 ps (FF, both modes) | met |
-| control clock 100 MHz, scan shift 100 MHz | slack >= 0 | met in `func` and `scan` | met | met | met |
-| port budgets: TLB 590 / 530 ps, AXI 470 ps, register 4.5 ns; skew at port registers | sign-off's sdc and clocks checks | pass; port skew 15.9 ps | pass; 15.4 ps | pass; 25.2 ps | met |
-| slew, capacitance, fanout, port buffers | Liberty and SDC limits | 13 of 13 | 13 of 13 | 13 of 13 | met |
+| core clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | setup slack >= 0 | +68.5 ps (28) | +73.2 ps (27) | +80.9 ps (28) | met |
+| hold at SS and FF, 8 ps uncertainty | hold slack >= 0 | +12.9 ps (FF, 28) | +10.8 ps (FF, 27) | +11.1 ps (FF, 28) | met |
+| control clock 100 MHz, scan shift 100 MHz | slack >= 0 | met in `func` and `scan` (28) | met (27) | met (28) | met |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits | 13 of 13 (28) | 13 of 13 (27) | 13 of 13 (28) | met |
 | walks per memory round trip | >= 0.95 x depth | 47.76 of 50 (0.955) | same | same, at 1.0 ns | met |
 | miss to first descriptor read | <= 6 cycles | 6 | same | 6 | met |
 | misses accepted per cycle | >= 0.99 | 1.00 | same | 1.00 | met |
-| translations per cycle | >= 1.95 | 2.00 (warm caches; see Open items) | same | 2.00 | met |
-| size | about 50,000 instances, 19 macros | 44,036 synthesized, 48,315 placed, 55,539 final standard cells; 19 macros | same | 44,047 synthesized, 48,168 placed, 55,591 final; 19 macros | planned size |
-| outline at RTL freeze | die <= 27,000 um2 | 208.0 x 129.6 um, 26,958 um2; notch 52.0 x 43.2 um | same | the block's outline, 26,958 um2 | met |
-| outline shape, 52% start | *own* check | 1.6:1 less the north-east quarter by third; 52.0% at the floorplan, 53.7% placed | same | the block's slot; 52.0% at the floorplan, 53.8% placed | met |
-| pin edges, macro facing, keep-outs, M1 to M7 signals | *own* check, sign-off's routing | 449 of 449 pins on their edge, 19 of 19 macros facing logic, no signal above M7 | same | every pin on the block's layer and place in the block's order, 19 of 19 macros where the block has them | met |
-| SLVT share | <= 35% of instances | 0% | 0% | 1.67% final, 4.94% placed (combinational cells only) | met |
+| translations per cycle, warm caches | >= 1.95 | 2.00 | same | 2.00 | met |
+| translations per cycle, cold caches (`translations_per_cycle_cold`) | >= 1.95 | 1.969 (0.948 at release 1.1, run 26) | same | 1.969 at 1.0 ns | met |
+| size | about 50,000 instances, 19 macros | 44,383 synthesized, 48,967 placed, 55,816 final standard cells (28); 19 macros | 56,708 (27) | 55,950 final (27); 19 macros | planned size |
+| outline | die <= 27,000 um2 | 208.0 x 129.6 um, 26,958 um2 (held, commit 35a13e7) | 27,042 um2 (27) | the block's outline | met at 28's layouts; failed in run 27 |
+| pin plan | the released slot | outline, notch pins and macros as release 1.1; 318 of 451 west and south pins moved | | the block's | open |
+| SLVT share | <= 35% of instances | 0% | 0% | 4.96% final (combinational cells only) | met |
 | banned cells of the kit revision | block < 2%, ECO and grade none | 0% | 0 instances | 0 instances | met |
-| ECO changes | <= 5% of standard cells, outline, pins and macros untouched | | 0 of 55,539 (*own* count; the sign-off's comparison cannot run, see Open items) | | met by own count |
-| static IR drop, fed from the block's M9 pins | <= 3% per rail | VDD 1.03%, VSS 2.29% | same | VDD 1.21%, VSS 2.68% (macro powers x 1000/850) | met |
-| DRC, LVS, routing, placement, grid | no violation | pass (DRC on the deck's sample of 55 of 273 windows) | pass | pass (same sample) | met |
-| equivalence and RTL comparison of the final netlist | proved | pass | pass | pass | met |
-| clock-domain crossings, structure | listed schemes | pass (346 crossings) | pass | pass (346) | met |
-| testbench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 10 of 10; 100% lines, 99.4% branches; 100% and 100% | same | 10 of 10 at 1.0 ns; 100% lines, 99.7% branches; 100% and 100% | met |
-| gate-level runs, three random starts and all ones | all pass | 20 of 20 | 20 of 20 | 20 of 20 at 1.0 ns | met |
-| scan shift through every chain, four-state reset check | *own* checks | 8 chains, 13,408 flops shift clean; no control output unknown after either reset | same | same | met |
-| hand-off views against their database | *own* check | timing models within 0.86 ps, abstract, netlist, GDS and constraints pass | within 0.84 ps, pass | within 0.96 ps, pass; abstract and pin order the block's byte for byte | met |
-| insertion delay and skew | *own* report | core_clk 268 ps mean at the registers at SS, skew 39 ps, SRAM pins 286 ps mean; cfg_clk 103 ps | | core_clk 274 ps mean at SS, skew 49 ps, SRAM pins 304 ps mean; cfg_clk 82 ps | recorded |
-| power, workload at TT | recorded | 118.6 mW (107.9 mW of it in the macros) | 118.8 mW | 139.1 mW (macro powers x 1000/850) | recorded |
-| leakage at SS and TT, power on the workload without the added macro powers | *own* report, recorded | 2.64 mW, 2.47 mW; 63.7 mW | | 2.70 mW, 2.48 mW; 74.7 mW | recorded |
+| ECO changes | <= 5% of standard cells | | 0 (*own* count; the sign-off's comparison cannot run) | | met by own count |
+| static IR drop, fed from the block's M9 pins | <= 3% per rail | VSS 2.29% (ECO layout, 27) | 2.29% (27) | VSS 2.68% (27) | met in run 27 |
+| DRC, LVS, routing, placement, grid | no violation | LVS, placement, grid pass (28) | pass (27) | LVS, placement, grid pass (28); DRC on the sample of 55 of 273 windows (27) | met |
+| equivalence and RTL comparison of the final netlist | proved | pass (28) | pass (27) | pass (28) | met |
+| clock-domain crossings, structure | listed schemes | pass (28) | pass (27) | pass (28) | met |
+| testbench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 10 of 10 | 10 of 10; 100% lines, 99.4% branches; 100% and 95% (27) | 10 of 10 at 1.0 ns; 100% lines, 99.7% branches; 100% and 95% (27) | met |
+| gate-level runs, three random starts and all ones | all pass | | 20 of 20 (27) | 20 of 20 at 1.0 ns (27) | met in run 27 |
+| own checks: floorplan and scan, reset, scan shift, clock report, views, power comparison | *own* checks | pass (28) | pass (28) | pass (28), the power comparison in run 27 | met |
+| power, workload at TT | recorded | | 117.6 mW (27) | 137.8 mW (27) | recorded |
 
 ## Open items
 
+- **Pin plan, and so release 1.2:** the floorplan's pin placer sets the west and south pins from the netlist,
+  and with the revised netlist 318 of the 451 pins (the TLB channels, the register port, clocks, resets,
+  `scan_en` and `scan_out`) stand elsewhere on their edges than in release 1.1; the outline, the notch's pins
+  and the macros are release 1.1's. The block must place those pins from release 1.1's pin plan, be signed off
+  again from a clean `make signoff` and at the release bars, and only then is release 1.2 named.
 - **ECO sign-off:** the frozen comparison and the changed-share goal cannot run on an ECO whose layout equals
-  its start (two `tool:` rows in signoff/pending). The project's change count stands in. The ECO's repair path
-  ran only on planted banned cells and on a tripled capacitance, since the real revision asked for no repair.
-- **Speed grade margins:** setup at SS has +34.8 ps and the VSS drop 2.68% of its 3%, with the block's grid
-  unchanged. Ten of the grade's outputs are driven through more than 1 fF of the block's own wire (at most
-  2.48 fF, against 0.31 fF in the block), which its timing models carry. For an assumed 40 um bump array the grade's
-  whole drop reaches 5.74% on the worst rail (the block's 4.95%), which the chip must repeat with its own bump
-  plan. The leakage comparison takes the macros' Liberty views alone.
-- **DRC** runs on the sample of windows that the sign-off draws (55 of 273), not on the whole die. Four more
-  draws (seeds 1 to 4) on the release 1.0 layout were clean too (run 20), and so were three more (seeds 1 to 3)
-  on the speed grade's layout (run 24).
+  its start (two `tool:` rows in signoff/pending, tried again with the installed sign-off in run 27). The
+  project's change count stands in. The ECO's repair path ran only on planted banned cells and on a tripled
+  capacitance, since the real revision asked for no repair on any release's block.
+- **Release run:** release 1.2's block and speed grade were signed off by run 28, on layouts that `make` built
+  from the committed files in a working checkout, not by one `make signoff` from a clean clone, and no second
+  run at the release bars was made, as runs 20 and 24 were for the earlier releases. The ECO level and the own
+  checks of run 28 are described in its record.
+- **Throughput with cold caches, remaining case:** a walk keeps its survivors in their banks, so when the misses
+  of a walk's own page interleave with misses of pages that share only its upper levels, in step with the walk's
+  bank toggle, that walk's release drains at one translation per cycle. One toggle per join depth would fix it
+  and is not built (specification, Throughput; design review C2). A walk that releases continuations also reads
+  on only after that drain, so its own release comes after theirs.
+- **Invalidation at the command edge:** run invalidate sweeps a walk's descriptor across the command edge. It
+  found that a level-0 fill cancelled at that edge still loaded an entry that it replaced (fixed), but only at a
+  1.0 ns period: at 850 MHz the sweep's fill finds a free entry, and no run fills all 16 level-0 entries before
+  the command.
+- **Models:** neither Murphi model has the bank toggles or the fall-back of the bank choice, which only the
+  cold-cache figure measures, and the pipeline model never holds a record in the drain for a full continuation
+  queue.
+- **Speed grade margins:** the VSS drop is 2.68% of its 3% (run 27), with the block's grid unchanged. Its 220 output buffers are now fixed beside their pins (run 25), and keep the SLVT BUFx3 that
+  placement gave them, about 27 uW more leakage at SS than smaller RVT buffers. Many output registers sit well
+  inside the die in both levels (the register of `tlb_req_credit` about 100 um from its pin), which the port
+  budgets do not assume. Their paths meet the budgets.
+- **DRC** runs on the sample of windows that the sign-off draws (55 of 273), not on the whole die. Extra draws
+  were clean on the release 1.0 and 1.1 layouts (runs 20 and 24) and were not repeated on release 1.2's.
 - **IR drop at the chip:** the block is signed off from its M9 pins. The whole drop from the chip's bumps
   depends on the chip's bump plan; [doc/integration.rst](doc/integration.rst) gives an estimate for an assumed
-  40 um checkerboard (3.4% to 4.95% on the worst rail), which the chip has to repeat with its own plan.
+  40 um checkerboard, which the chip has to repeat with its own plan.
 - **Abstract:** the L-shaped abstract's AXI pins were reached at a trial top with six nets, without the mesh
   station's own blockages.
 - **Timing models:** clock to output and insertion delays leave out the block's 5% OCV, which the chip applies
   to the block's instance ([doc/integration.rst](doc/integration.rst), Timing at the chip).
-- **Throughput with cold caches:** continuations keep their waiter bank, so with cold caches and interleaved
-  pages translations can fall to about 1.5 per cycle. The specified figure is measured on a release with warm
-  caches, as its definition allows.
-- **Size:** the walk-table depth of 50 was chosen from the first syntheses to come nearest 50,000 placed cells;
-  the layout places 48,315.
+- **Size:** the walk-table depth of 50 was chosen from the first syntheses to come nearest 50,000 placed cells,
+  and stays nearest with the release rules; the layout places 48,868.
 - **Equivalence in CI** takes the reference's unknown values as don't-care, because a walk table of 50 entries
   with 6-bit indices reads past entry 49; [tools/README.rst](tools/README.rst) gives the reason.
 
