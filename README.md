@@ -103,6 +103,9 @@ the SRAMs, the power and the IR drop rest on the macros' typical-only views and 
   found that a level-0 fill cancelled at that edge still loaded an entry that it replaced (fixed), but only at a
   1.0 ns period: at 850 MHz the sweep's fill finds a free entry, and no run fills all 16 level-0 entries before
   the command.
+- **Surviving mutant:** in the speed grade's mutation run of run 27 (1.0 ns), the mutant that never clears a
+  walk's flag at a detach (survivor 97) still survived, although run merge catches it at 850 MHz in Verilator and
+  the simulator. Its test needs to be found out at 1.0 ns.
 - **Models:** neither Murphi model has the bank toggles or the fall-back of the bank choice, which only the
   cold-cache figure measures, and the pipeline model never holds a record in the drain for a full continuation
   queue.
@@ -152,7 +155,7 @@ speed grade's synthesis and placement, its floorplan check and its early sign-of
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command above: 8 minutes 6 seconds on 15 cores on a clean clone of commit 0fe7449, of which the function checks (mutants most of all) took 476 s and the early checks of the block and the speed grade 361 s and 375 s |
+| `make ci` | the test command above: 8 minutes 6 seconds on 15 cores on a clean clone of commit 0fe7449, of which the function checks (mutants most of all) took 476 s and the early checks of the block and the speed grade 361 s and 375 s. The workload, merge and invalidate runs have grown about threefold since, and the target has not been timed again |
 | `make` | every stage through placement from the committed files, each saving its database under `build/hoopoe_ptw/` |
 | `make final gds` | clock trees, routing, the final database, netlist and SPEF, and the GDS |
 | `make BLOCK=hoopoe_ptw_fast gds` | the speed grade through the same stages into `build/hoopoe_ptw_fast/`, with the settings of `flow/hoopoe_ptw_fast/setup.tcl` and the revised kit; any target above takes `BLOCK=hoopoe_ptw_fast` |
