@@ -11,7 +11,8 @@ so that it drops into the same slot on the I/O die.
 ![Floorplan of the final layout: level-2 cache along the north edge, level-1 cache on the east edge below the notch, waiter banks on the south edge, the table word below the notch, with the M8 straps of the supply grid over everything](doc/layout.png)
 
 The speed grade's layout, in the same outline with the macros in the same places, is in
-[doc/layout_fast.png](doc/layout_fast.png).
+[doc/layout_fast.png](doc/layout_fast.png). Both pictures are of the release 1.1 layouts, whose outline and macros
+the revised layouts keep.
 
 **Release 1.2 is not made yet.** The revised RTL of both grades brings a release of waiters that interleave pages
 back at two translations per cycle with cold walk caches, and fixes two ways in which a walk-cache fill could
@@ -19,9 +20,9 @@ escape an invalidation. Ports, registers, outline and macros are those of releas
 placer put 318 of the 451 pins of the west and south edges elsewhere than in release 1.1, so the revised block
 does not yet drop into release 1.1's slot, and no release commit is named (see Open items). Run 27, a whole
 `make signoff` from a clean clone of commit 8dc84de, failed the die-area limit at every level because the
-floorplan had widened the die, and the outline is now held at release 1.0's. Run 28 signed off the block and the
-speed grade on the layouts of commit 23c9763, built by `make` from the committed files, each sign-off whole and
-recorded:
+floorplan had widened the die, and the outline is now held at release 1.0's. Run 28 started whole, recorded
+sign-offs of the block and the speed grade on the layouts of commit 23c9763, built by `make` from the committed
+files:
 
 - **Block `hoopoe_ptw`, 850 MHz: not yet signed off.** Run 28's sign-off passed the lock, size, structure,
   design, placement, crossings, LVS, equivalence, grid, electrical, parasitics, slack, corners and RTL checks;
@@ -39,7 +40,7 @@ holds branch main only, so releases are named by their commits. Both stay builda
 
 **RTL freeze:** the RTL and the macro models were first frozen at commit 02406a9, for releases 1.0 and 1.1. They
 were frozen a second time at commit 23c9763, for release 1.2, where the cold-cache release case passes,
-coverage and mutants hold on the new code (run 28) and the Murphi models pass with the changed rules (commit
+coverage and mutants hold on the new code (runs 27 and 28) and the Murphi models pass with the changed rules (commit
 865dbd6). The second freeze was needed because the cold-cache release missed its figure (0.948 translations per
 cycle on the released RTL, run 26), and the review of that change and the testbench's new case found two ways
 in which a walk-cache fill escaped an invalidation.
