@@ -24,11 +24,12 @@ SLVT share, final             0%                  4.96%
 The slack figures are the worst of the sign-off's own reports in both modes. The ECO changed no cell of the new
 block (``make eco-count``: 0 of 55,816).
 
-When this record was written the two sign-offs had passed lock, size, structure, design, placement, crossings,
-LVS, equivalence, grid, electrical, parasitics, slack and corners, and the block the RTL check too, with no check
-failing. Their remaining checks (bench, coverage, power, routing, drop, macros, exceptions, constraints, clocks,
-SDC, gate-level runs, DRC, mutants, goals and the record) had not finished, so neither level is signed off by this
-run as recorded here, and runs/signoff.csv still holds release 1.1's figures. 16 of the 17 own checks had passed
+When this record was last written the two sign-offs had passed lock, size, structure, design, placement,
+crossings, LVS, equivalence, grid, electrical, parasitics, slack, corners, coverage and power, the block also the
+RTL check, and the speed grade also the bench and the drop (1.21% VDD, 2.68% VSS at the M9 pins), with no check
+failing. Their remaining checks (routing, macros, exceptions, constraints, clocks, SDC, gate-level runs, DRC,
+mutants, goals and the record, and the block's bench and drop) had not finished, so neither level is signed off by
+this run as recorded here, and runs/signoff.csv still holds release 1.1's figures. 16 of the 17 own checks had passed
 on these layouts, the views checks of all three levels among them. The power comparison had not finished.
 
 The block's pins of the west and south edges are not release 1.1's: the floorplan's pin placer sets them from the

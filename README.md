@@ -25,10 +25,10 @@ sign-offs of the block and the speed grade on the layouts of commit 23c9763, bui
 files:
 
 - **Block `hoopoe_ptw`, 850 MHz: not yet signed off.** Run 28's sign-off passed the lock, size, structure,
-  design, placement, crossings, LVS, equivalence, grid, electrical, parasitics, slack, corners and RTL checks;
-  its other checks had not finished when this README was written (see runs/28).
+  design, placement, crossings, LVS, equivalence, grid, electrical, parasitics, slack, corners, RTL, coverage
+  and power checks; its other checks had not finished when this README was written (see runs/28).
 - **Speed grade `hoopoe_ptw_fast`, 1.0 GHz: not yet signed off.** Run 28 passed the same checks but the RTL
-  check. In run 27 every check of the grade passed but the die-area limit (DRC, gate-level runs 20 of 20,
+  check, and the bench, coverage, power and drop checks (1.21% VDD, 2.68% VSS) as well. In run 27 every check of the grade passed but the die-area limit (DRC, gate-level runs 20 of 20,
   coverage and mutants, drop and power among them).
 - **Kit-update ECO: not signed off.** The ECO again changed no cell of the new block (0 of 55,816, own count).
   Its sign-off ran whole in run 27, on the wider die, where it passed 27 checks and failed the die-area limit and
