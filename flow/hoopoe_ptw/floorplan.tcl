@@ -22,11 +22,7 @@ set die_width [expr {floor($die_height * $block(aspect) * 0.99 / (4 * $site_widt
 while {[core_area $die_width $die_height $margin $block(notch_width) $block(notch_height)] < $needed} {
   set die_width [expr {$die_width + 4 * $site_width}]
 }
-# Once an outline is released (block(outline)) it stays, since the chip has its slot.
-if {[info exists block(outline)]} {
-  lassign $block(outline) die_width die_height
-}
-# A speed grade takes the released block's outline and pins (block(slot)), so that it fits the same slot;
+# A level with a slot (block(slot)) takes the released outline and pins from it, so that it fits the chip;
 # the macros then stand where the same steps put them.
 if {[info exists block(slot)]} {
   lassign [read_slot $block(slot)] slot_die slot_pins

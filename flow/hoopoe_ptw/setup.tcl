@@ -13,10 +13,10 @@ set block(notch_width) 0.25
 set block(notch_height) [expr {1.0 / 3.0}]
 set block(core_margin) 1.08
 
-# The outline that the floorplan's sizing found for release 1.0, which the die-area limit and the chip's slot now
-# hold. The release rules of release 1.2 add 0.5% of cell area, which would have widened the die by three steps
-# of four sites, to 27,042 um2.
-set block(outline) {208.008 129.6}
+# The chip's slot: the outline and pins of releases 1.0 and 1.1, which the die-area limit and the chip hold. The
+# release rules of release 1.2 add 0.5% of cell area, which would have widened the die by three steps of four
+# sites, to 27,042 um2, and the pin placer would have moved 318 of the west and south pins with the netlist.
+set block(slot) flow/hoopoe_ptw/slot_release_1_0.def
 
 set block(macro_halo) 2.0
 set block(tap_distance) 25
