@@ -451,6 +451,7 @@ testbench case for the first found a fourth.
        the old frame. This was in the RTL since release 1.0.
      - high, stale translation after an invalidation
      - The entry's clock gate opens only for a fill that is not cancelled (RTL commit 23c9763).
-     - Run invalidate at 1.0 ns. At 850 MHz the sweep's fill finds a free entry, so the case is not covered
-       there.
+     - Run invalidate at both periods, whose level-0 sweep starts with all 16 entries valid. On the RTL
+       without the fix it fails at 850 MHz (R beat 16 cycles after the request) and at 1.0 ns (19 cycles), with
+       7 descriptor reads where 8 were due and the old frame.
 

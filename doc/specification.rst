@@ -676,7 +676,8 @@ invalidate   3      By address, with old translations held in the response queue
                     receivers stalling. A command written during a scrub, whose acknowledgement must wait for it.
                     The length of a scrub and of a clear by address on an idle block. A walk's level-0, level-1
                     and level-2 descriptors returned one cycle apart across a command's edge, each followed by a
-                    remap and a miss that must read from level 0 and get the new frame.
+                    remap and a miss that must read from level 0 and get the new frame. The level-0 sweep starts
+                    with all 16 level-0 entries valid, so that its fill at the command edge replaces a valid entry.
 backpressure 4      Random stalls of the AR channel, both response channels and the sender. Ended walks piling up
                     while both response credits are withheld. One channel withheld for long. ``axi_arready`` held low.
                     ENABLE cleared in mid-traffic, with the credit held low and the misses inside answered. Both

@@ -1983,6 +1983,16 @@ module hoopoe_ptw_tb;
         beat_after_request = r_cycle_log[index] - command_request;
   endtask
 
+  // Sixteen cold walks of other level-0 indices, each then used by a walk of three reads, leave all 16 level-0
+  // entries valid before the sweep. Each point's miss after the command fills its entry again, so the fill at
+  // the command edge replaces a valid victim at every period.
+  task automatic fill_level0_entries(int slot, string what);
+    for (int index = 0; index < 16; index++)
+      cache_probe(slot, va_of(200 + index, 1, 1, 1), 4, {what, ", cold walk before the sweep"});
+    for (int index = 0; index < 16; index++)
+      cache_probe(slot, va_of(200 + index, 2, 1, 1), 3, {what, ", walk from one of 16 level-0 entries"});
+  endtask
+
   // The block samples the request at the next cfg_clk edge at the earliest, and the command crosses on through
   // a synchronizer, so a fill that follows the first beat within a few cycles is taken before the command edge.
   // The core's acknowledgement crosses back through a two-flop synchronizer on cfg_clk to the reg_ack register,
@@ -2009,6 +2019,8 @@ module hoopoe_ptw_tb;
       reg_write_word(INV_VA_HIGH, {28'd0, va_high});
       write_sweep_page(sweep_page(level, 0), va_high);
     end
+    if (level == 0)
+      fill_level0_entries(slot, name);
     if (level > 0) begin
       map(slot, sweep_page(level, -1));
       void'(send_to(slot, sweep_page(level, -1)));
