@@ -666,8 +666,9 @@ merge        1      Six level-2 tags filled into one set after the start-up core
                     lookup. Joins at every depth in every walk entry, and one join per entry, whose two waiters
                     must leave on different channels, with reads, walks and joins counted exactly. A walk of
                     waiters of its own page on every walk entry at once, and walks whose waiter at a smaller depth
-                    has left as a continuation, each of which must read its next level exactly 8 cycles after
-                    the R handshake of each table descriptor.
+                    has left as a continuation, first on one entry and then on every walk entry, each of which
+                    must read its next level exactly 8 cycles after the R handshake of each later table
+                    descriptor.
 faults       2      Every fault kind at every level, 1 GB and 2 MB blocks with their offsets and not cached, and
                     faults and blocks that end walks holding waiters at several depths. Then mixed traffic with
                     faults and out-of-order memory.

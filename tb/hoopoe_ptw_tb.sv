@@ -1705,6 +1705,84 @@ module hoopoe_ptw_tb;
     end
   endtask
 
+  // Walks whose flag was set by a waiter short of their page, on every entry, must keep their lists at each
+  // table descriptor after the one that detached them. Each pair's walk W starts at level 0 with a waiter at
+  // depth 0, whose continuation starts walk V at level 1 while every W still reads, so the pairs hold every
+  // entry. V's level-1 read is held until every W has ended, and V then takes a waiter at depth 1, whose own
+  // walk reads late.
+  task automatic kept_lists_after_detach_every_entry();
+    string what;
+    int slot;
+    int pairs;
+    int entry;
+    bit [27:0] base;
+    bit [35:0] own[$];
+    bit [35:0] continued[$];
+    bit [35:0] branch[$];
+    bit [WALK_DEPTH-1:0] entries_seen;
+    what = "own-page waiters after a detach in every entry";
+    slot = 15;
+    base = base_for(slot);
+    pairs = walk_entries / 2;
+    for (int pair = 0; pair < pairs; pair++) begin
+      own.push_back(va_of(10 + pair, 1, 1, 1));
+      continued.push_back(va_of(10 + pair, 2, 1, 1));
+      branch.push_back(va_of(10 + pair, 2, 5, 1));
+      map(slot, own[pair]);
+      map(slot, continued[pair]);
+      map(slot, branch[pair]);
+      latency_at[address_for(base, continued[pair], 1)] = 6000;
+      latency_at[address_for(base, branch[pair], 2)] = 4500;
+    end
+    latency_min = 1500;
+    latency_max = 1500;
+    arready_percent = 100;
+    exact_latency = 1'b1;
+    mark_counters();
+    count_reads_start();
+
+    // walks W, the waiter at depth 0 last so that the last pair still finds an entry for its joins
+    for (int pair = 0; pair < pairs; pair++) begin
+      for (int waiter = 0; waiter < 4; waiter++)
+        void'(send_to(slot, own[pair]));
+      void'(send_to(slot, continued[pair]));
+      wait_sent();
+      core_cycles(25);
+    end
+
+    // waiters of walks V once every W has ended, the ones at depth 1 last
+    while (r_log.size() < 4 * pairs)
+      @(posedge core_clk);
+    core_cycles(20);
+    for (int pair = 0; pair < pairs; pair++)
+      for (int waiter = 0; waiter < 3; waiter++)
+        void'(send_to(slot, continued[pair]));
+    for (int pair = 0; pair < pairs; pair++)
+      void'(send_to(slot, branch[pair]));
+    wait_idle(20000, what);
+    exact_latency = 1'b0;
+    latency_at.delete();
+    expect_reads(9 * pairs, what);
+    expect_counters(3 * pairs, 8 * pairs, 9 * pairs, what);
+
+    entries_seen = '0;
+    for (int pair = 0; pair < pairs; pair++) begin
+      for (int level = 1; level < 3; level++) begin
+        expect_kept_lists(address_for(base, own[pair], level), address_for(base, own[pair], level + 1), level, what,
+                          entry);
+        if (entry >= 0)
+          entries_seen[entry] = 1'b1;
+      end
+      expect_kept_lists(address_for(base, continued[pair], 2), address_for(base, continued[pair], 3), 2,
+                        {what, ", the continuation's walk"}, entry);
+      if (entry >= 0)
+        entries_seen[entry] = 1'b1;
+    end
+    for (int index = 0; index < walk_entries; index++)
+      if (!entries_seen[index])
+        fail($sformatf("%s: no walk kept its lists after a detach on entry %0d", what, index));
+  endtask
+
   task automatic test_merge();
     level2_replacement();
     level0_entries();
@@ -1778,6 +1856,7 @@ module hoopoe_ptw_tb;
     kept_lists_every_entry();
     kept_lists_after_continuation(0);
     kept_lists_after_continuation(1);
+    kept_lists_after_detach_every_entry();
   endtask
 
   // faults, blocks and external aborts
