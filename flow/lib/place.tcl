@@ -26,6 +26,22 @@ foreach port [get_ports scan_in*] {
   insert_buffer -net [get_nets $name] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name scan_in_buffer_$index \
     -net_name scan_in_buffered_$index
 }
+
+# input buffers kept through repair, where a level asks for it
+if {[info exists block(kept_input_buffers)] && $block(kept_input_buffers)} {
+  set kept 0
+  foreach port [all_inputs -no_clocks] {
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+      set inst [get_property $pin instance]
+      if {[get_property $inst is_buffer]} {
+        set_dont_touch $inst
+        incr kept
+      }
+    }
+  }
+  puts "Placed: $kept input buffers kept through repair"
+}
+
 estimate_parasitics -placement
 repair_design
 repair_held_nets
