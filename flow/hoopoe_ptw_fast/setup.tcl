@@ -19,6 +19,3 @@ set block(repair_held_nets) 1
 # the output buffers inward along their input wires, so the buffers are fixed beside their pins once placed.
 set block(fixed_output_buffers) 1
 
-# The grade's setup repair at placement removes buffers on failing paths, and it removed the input buffer of
-# reg_addr[2], so that the port met logic directly. The input buffers are kept from buffer_ports on.
-set block(kept_input_buffers) 1

@@ -13,34 +13,40 @@ save_stage global_place
 report_stage global_place
 
 # a buffer at each port that switches, as sign-off asks
-# buffer_ports passes over inputs under case analysis, as the scan inputs are in functional mode, so those
-# that still meet a cell other than a buffer get one here.
+# buffer_ports passes over inputs under case analysis, as the scan inputs are in functional mode, and over some
+# that only reach asynchronous pins, as core_rst_n does, so every input that still meets a cell other than one
+# buffer gets one here.
 buffer_ports
-foreach port [get_ports scan_in*] {
+set added 0
+foreach port [all_inputs -no_clocks] {
   set name [get_full_name $port]
-  set loads [get_pins -quiet -of_objects [get_nets $name] -filter "direction == input"]
-  if {[llength $loads] == 1 && [get_property [get_property $loads instance] is_buffer]} {
+  set net [get_nets -quiet -of_objects $port]
+  if {![llength $net]} {
     continue
   }
-  set index [regsub -all {\D} $name {}]
-  insert_buffer -net [get_nets $name] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name scan_in_buffer_$index \
-    -net_name scan_in_buffered_$index
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {![llength $loads] || ([llength $loads] == 1 && [get_property [get_property $loads instance] is_buffer])} {
+    continue
+  }
+  set label [string map {[ _ ] {}} $name]
+  insert_buffer -net $net -buffer_cell BUFx2_ASAP7_75t_R -buffer_name ${label}_buffer -net_name ${label}_buffered
+  incr added
 }
+puts "Placed: $added more input buffers"
 
-# input buffers kept through repair, where a level asks for it
-if {[info exists block(kept_input_buffers)] && $block(kept_input_buffers)} {
-  set kept 0
-  foreach port [all_inputs -no_clocks] {
-    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
-      set inst [get_property $pin instance]
-      if {[get_property $inst is_buffer]} {
-        set_dont_touch $inst
-        incr kept
-      }
+# Setup repair removes buffers on failing paths, and in the speed grade it removed the buffer of an input, so
+# the input buffers are kept from here on.
+set kept 0
+foreach port [all_inputs -no_clocks] {
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"] {
+    set inst [get_property $pin instance]
+    if {[get_property $inst is_buffer]} {
+      set_dont_touch $inst
+      incr kept
     }
   }
-  puts "Placed: $kept input buffers kept through repair"
 }
+puts "Placed: $kept input buffers kept through repair"
 
 estimate_parasitics -placement
 repair_design
