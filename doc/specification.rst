@@ -371,7 +371,9 @@ station. The core is the L-shape, 11/12 of W x H. The starting utilization is 52
 
 The macros take 4,299 um2 and the first estimate of the cells is 8,000 um2. That gives W x H = 25,801 um2, so
 H = 127.0 um and W = 203.2 um, with a notch of 50.8 by 42.3 um. The first synthesis with scan flops sets the cell
-area, and so the outline, which is then fixed.
+area, and so the outline, which is then fixed. Once released, the outline, every pin and the macros' places
+stay as releases 1.0 and 1.1 have them. The floorplan reads them from a slot generated from that floorplan, so
+that a revised netlist cannot move them, and the floorplan check holds the block to the slot.
 
 =================== ===== ================ ========== ========================================================
 Macro               Count Size (um)        Area (um2) Use
@@ -465,7 +467,8 @@ every port, scan mode only   4.5 ns       4.5 ns        5.2 ns each way
 
 The last column is the period less the port delay and the setup uncertainty. Port delays are taken from the mean
 clock arrival at the port registers, which sit beside their pins. Each port is driven by a BUFx2_ASAP7_75t_R and
-loaded with 4 fF in every mode. The scan ports are budgeted only in scan mode.
+loaded with 4 fF in every mode. The scan ports are budgeted only in scan mode. Inside the block every input
+other than a clock meets one buffer, which timing repair may not remove, and every output is driven by one.
 
 Cells and nets have 5% OCV, early and late. The macros have only a typical view, so they are derated by 10%
 early and late at every corner, and figures that rest on them are estimates. Their read data then arrives

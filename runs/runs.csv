@@ -28,4 +28,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 27,8dc84de,signoff,65.5,0.0,4.3,0,0,13703
 28,23c9763,signoff,68.5,0.0,12.9,0,,13692
 29,a992996,placed,115.5,0.0,12.2,,,
-30,a992996,signoff,,,,,,
+30,a992996,final,90.8,0.0,12.7,,,
