@@ -18,7 +18,7 @@ Ports                                          Edge                             
 VDD, VSS                                       M9 straps across the L-shape               69
 ============================================== ========================================== ====
 
-The counts are those of the release 1.2 layout and its pin order (run 27, commit 8dc84de), with 34 VDD and
+The counts are those of the release 1.2 layout and its pin order (run 31, commit 6860d04), with 34 VDD and
 35 VSS straps.
 
 The block routes its signals on M1 to M7. M8 and M9 carry only its power. The port registers sit beside their
@@ -30,7 +30,7 @@ Supply and IR drop
 
 The block's supply pins are its M9 straps, 2 um wide on a 6 um pitch with VDD and VSS alternating, across the
 whole L-shape. The block is signed off for static drop from those pins: fed over every M9 strap, the release 1.2
-layout drops 1.01% on VDD and 2.29% on VSS at the typical corner (run 27, commit 8dc84de), against 3% per rail. The
+layout drops 1.03% on VDD and 2.29% on VSS at the typical corner (run 31, commit 6860d04), against 3% per rail. The
 chip's drop from its bumps to the M9 straps adds to this, and the chip must keep the sum within its own budget.
 
 The figures below estimate the whole drop, the block's and the chip's together, for an assumed bump plan: a
@@ -39,16 +39,16 @@ checkerboard and each bump feeding every M9 strap of its net under its pad. They
 the macros' estimated powers, and the analysis must be repeated with the chip's real bump plan. The points are
 written by ``scripts/power_sources.py`` in either phase of the checkerboard. The array rows are estimates of
 earlier layouts, the block's of the layout of runs 15 and 17 (commit 791dd35, before release 1.0) and the speed
-grade's of its release 1.1 layout (run 23). They were not repeated on the release 1.2 layouts, whose die is
-0.648 um wider, with every M9 strap 0.648 um further east.
+grade's of its release 1.1 layout (run 23). Those layouts have the outline and M9 grid of release 1.2, which keeps
+the outline of releases 1.0 and 1.1, but the estimates were not repeated on the release 1.2 layouts.
 
 ============================================ ======= ======= ===================================================
 Feed                                         VDD     VSS     worst point
 ============================================ ======= ======= ===================================================
-M9 supply pins (sign-off, run 27)            1.01%   2.29%   level-1 macros on the east edge
+M9 supply pins (sign-off, run 31)            1.03%   2.29%   level-1 macros on the east edge
 40 um array, phase 0 (run 15)                3.37%   4.95%   south-east level-1 data macro, for VSS
 40 um array, phase 1 (run 17)                3.79%   3.44%   south-east level-1 tag macro, for VDD
-speed grade, M9 supply pins (run 27)         1.19%   2.68%   level-1 macros on the east edge
+speed grade, M9 supply pins (run 31)         1.21%   2.68%   level-1 macros on the east edge
 speed grade, 40 um array, phase 0 (run 23)   3.88%   5.74%   south-east level-1 data macro, for VSS
 speed grade, 40 um array, phase 1 (run 23)   4.39%   3.97%   south-east level-1 tag macro, for VDD
 ============================================ ======= ======= ===================================================
@@ -125,7 +125,7 @@ What the chip supplies
 - The chip's side of every port within the specification's port delays: TLB channels 590 ps in and 530 ps out, the
   AXI port 470 ps, and the register port 4.5 ns.
 - VDD and VSS to every M9 strap of the block, with the drop from the bumps to the straps kept within the chip's
-  own share, since the block's 1.01% and 2.29% add to it (see Supply and IR drop).
+  own share, since the block's 1.03% and 2.29% add to it (see Supply and IR drop).
 
 Hand-off views
 --------------
@@ -135,8 +135,8 @@ Hand-off views
 into ``build/views/hoopoe_ptw_eco/``, with the revised kit's Liberty and extraction rules. The views are built, not
 committed. Each folder holds a MANIFEST with the commit at which the views were written and the checksums of the
 database's final odb, DEF and GDS, of the kit settings and of every view. The views of release 1.2 were built and
-checked by run 27, a ``make signoff`` of commit 8dc84de, in which the ECO database equals the frozen one cell for
-cell (0 of 56,708 standard cells changed, with the same final DEF and netlist) and is timed with the revised
+checked by run 31, a ``make signoff`` of commit 6860d04, in which the ECO database equals the frozen one cell for
+cell (0 of 55,910 standard cells changed, with the same final DEF and netlist) and is timed with the revised
 views. The figures of the views, the sign-off and the power comparison in these notes come from that run, unless
 a figure names another.
 
@@ -145,7 +145,7 @@ View                 File                                      Contents
 ==================== ========================================= =================================================
 layout               ``hoopoe_ptw.gds``                        the final layout with the cells' layouts merged; the
                                                                fake macros stay empty cells
-abstract             ``hoopoe_ptw.lef``                        one CLASS BLOCK macro of 208.656 x 129.600 um with
+abstract             ``hoopoe_ptw.lef``                        one CLASS BLOCK macro of 208.008 x 129.600 um with
                                                                every pin and each layer's obstructions over the
                                                                L-shape
 netlist              ``hoopoe_ptw.v``                          the routed netlist, with scan chains, clock trees,
@@ -177,7 +177,7 @@ Checks on the views
 mismatch, and any input that cannot be read, fails them. The check was seen to fail on an abstract with the pin
 ``tlb_req_valid`` deleted, on an SS model with the setup of ``axi_arready`` raised by 10 ps, and on a layout with an
 M4 shape in the notch, and on the abstract as the tool writes it, with the notch obstructed. The figures below
-are from both targets in run 27 (commit 8dc84de), on the release 1.2 views.
+are from both targets in run 31 (commit 6860d04), on the release 1.2 views.
 
 ============== ================================================ =========================== ===========================
 View           Checked against the database                     Frozen database             ECO database
@@ -190,11 +190,11 @@ abstract       every pin's name, direction, use, layer and      451 pins, pass  
                die; obstructions: none in the notch or in a
                pin's clearing, M1 to M9 covered
 netlist        port names and directions against the DEF's pins 449 ports, pass             449 ports, pass
-constraints    read back alone, every name matched, no          setup 73.2 ps, hold 40.4 ps setup 58.2 ps, hold 40.3 ps
+constraints    read back alone, every name matched, no          setup 74.3 ps, hold 28.0 ps setup 62.9 ps, hold 31.5 ps
                unconstrained endpoint, unclocked register or    (``func``, SS)              (``func``, SS)
                loop; clock periods and uncertainties equal to
                the level's sign-off limits
-timing models  corner conditions, pins and supply pins against  widest gap 0.82 ps          widest gap 0.83 ps
+timing models  corner conditions, pins and supply pins against  widest gap 0.51 ps          widest gap 0.49 ps
                the DEF, every arc against the block's own
                timing at the same corner and mode, within 2 ps
                or 0.5%
@@ -211,7 +211,7 @@ constraints, every port delay set to 0 against its clock at the clock pin and no
 setup and hold of every input, the clock to output of every output, early and late, and each clock's insertion
 delay to its earliest and latest register or macro. The arcs of minimum period and pulse width are not compared.
 Each output pin of a model has the capacitance of the block's own wire from its driver to the pin (at most
-0.33 fF on the frozen database and 0.37 fF on the ECO's, both on ``tlb_rsp0_valid``), and the timer adds it to the
+0.26 fF on the frozen database and 0.30 fF on the ECO's, both on ``reg_rdata[17]``), and the timer adds it to the
 load that the chip puts on the pin, so the model's clock to output is looked up at the constraints' 4 fF plus that
 capacitance.
 The layout's DRC and LVS and the netlist's equivalence with the RTL are the sign-off's checks, on the same files.
@@ -223,18 +223,18 @@ The models' arcs count from an ideal clock edge at the block's clock pin, with n
 clock uncertainty, which the chip adds. Setup and hold include the block's 5% OCV. Clock to output and the clock
 insertion delays leave it out, so the chip must derate the block's instance by 5% early and late as it derates
 its own cells. The figures below are the frozen database's and include it. The ECO's models differ from them by
-up to 29.8 ps (the clock to output of ``tlb_req_credit`` at SS), from the raised capacitance, so the ECO database is
+up to 26.8 ps (the clock to output of ``axi_rready`` at SS), from the raised capacitance, so the ECO database is
 timed with its own views.
 
 ========== ====== ===================== ==========================
 Clock      Corner Earliest register     Latest register or macro
 ========== ====== ===================== ==========================
-core_clk   SS     214.6 ps              311.2 ps
-core_clk   TT     155.7 ps              226.0 ps
-core_clk   FF     122.0 ps              178.2 ps
-cfg_clk    SS     53.4 ps               65.2 ps
-cfg_clk    TT     39.5 ps               48.5 ps
-cfg_clk    FF     31.6 ps               39.3 ps
+core_clk   SS     193.6 ps              304.1 ps
+core_clk   TT     139.7 ps              221.6 ps
+core_clk   FF     109.3 ps              175.2 ps
+cfg_clk    SS     53.4 ps               66.1 ps
+cfg_clk    TT     39.2 ps               49.7 ps
+cfg_clk    FF     31.0 ps               40.5 ps
 ========== ====== ===================== ==========================
 
 The specification's port delays count from the mean clock arrival at the block's port registers. The chip meets
@@ -245,17 +245,17 @@ interface at SS are:
 =================== ============ ============ ===================== =====================
 Ports               Setup        Hold         Clock to output, late Clock to output, early
 =================== ============ ============ ===================== =====================
-``tlb_`` inputs     95.8 ps      206.2 ps
-``tlb_`` outputs                              627.9 ps              361.9 ps
-``axi_`` inputs     237.0 ps     185.4 ps
-``axi_`` outputs                              735.5 ps              368.5 ps
-``reg_`` inputs     786.7 ps     5.5 ps
-``reg_`` outputs                              329.6 ps              199.1 ps
+``tlb_`` inputs     122.0 ps     179.8 ps
+``tlb_`` outputs                              520.6 ps              341.4 ps
+``axi_`` inputs     283.4 ps     172.5 ps
+``axi_`` outputs                              678.3 ps              345.4 ps
+``reg_`` inputs     770.9 ps     12.5 ps
+``reg_`` outputs                              376.7 ps              180.5 ps
 =================== ============ ============ ===================== =====================
 
 Both resets are asserted asynchronously and released through synchronizers inside the block. The models give
-each reset's release a setup to its clock pin with the clock's latency counted (``core_rst_n`` -210.2 ps and
-``cfg_rst_n`` -59.0 ps at SS), whereas the block's own constraints bound only the release's spread over its
+each reset's release a setup to its clock pin with the clock's latency counted (``core_rst_n`` -199.5 ps and
+``cfg_rst_n`` -60.3 ps at SS), whereas the block's own constraints bound only the release's spread over its
 synchronizer, to one period without clock latency.
 
 The ``scan`` models time ``scan_in`` and ``scan_out`` at the 10 ns shift clock, chains 0 to 6 on ``core_clk`` and
@@ -269,7 +269,7 @@ power pins have the same names. Their drop is given under Supply and IR drop.
 Outline and notch
 ~~~~~~~~~~~~~~~~~
 
-The block is a rectangle of 208.656 by 129.600 um less its north-east corner, a notch of 52.164 by 43.200 um in
+The block is a rectangle of 208.008 by 129.600 um less its north-east corner, a notch of 52.002 by 43.200 um in
 which the I/O mesh station is placed. The abstract gives this rectangle as its SIZE, because LEF has no other
 outline, but its obstructions follow the L-shape. Every layer from M1 to M9 is obstructed over the whole L-shape,
 and nothing is obstructed in the notch on any layer. The GDS has no shape in the notch.
@@ -302,18 +302,20 @@ Release 1.2
 
 Release 1.2 revises the RTL of both grades in two release rules. A released waiter gives its waiter slot back and
 its continuation takes one again in its walk's toggle bank, and a table descriptor leaves a walk's lists in place
-when every waiter on them shares the walk's page. Nothing changes at the ports or registers. The outline is
-release 1.1's, 208.008 by 129.600 um, held by a setting since the revised RTL's larger cell area had widened the
-die by 0.648 um in run 27, and the 19 macros stand exactly where release 1.1 has them. The supply pins stay 34 VDD
-and 35 VSS straps on M9, the notch's pins keep their order and places, and every view keeps its form.
+when every waiter on them shares the walk's page. Nothing changes at the ports or registers.
 
-The pins of the west and south edges are not in release 1.1's places. The floorplan's pin placer sets them from
-the netlist, and with the revised netlist 318 of the 451 pins (every TLB pin, the register port, the clocks, the
-resets, ``scan_en`` and ``scan_out``) stand elsewhere on their edges and layers than in release 1.1. A chip that
-placed release 1.1 must therefore take the release 1.2 abstract and pin order, until the block places those pins
-from release 1.1's pin plan, which is open. The figures of the sections below come from run 27 (commit 8dc84de),
-whose die was the wider one. The layouts of run 28 (commit 23c9763, with the held outline) passed the views check
-at each level, and their own figures are in runs/28.
+The block takes its outline, its 451 pins with their order along each edge, and its 19 macros from a slot
+generated from release 1.1's floorplan (run 29), and the speed grade takes them from the block. The die is
+therefore release 1.1's, 208.008 by 129.600 um, and every pin stands on the edge, layer and place that release 1.1
+gives it. The floorplan check holds the block's placed layout to the slot and the speed grade's to the block's, and
+in run 31 each found 449 of 449 signal pins, the pin order of 4 of 4 sides and 19 of 19 macros as in its slot. The
+supply pins stay 34 VDD and 35 VSS straps on M9, and every view keeps its form. A chip that placed release 1.1 can
+keep the block's place, pin order and wires. It must still take the release 1.2 abstract, netlist, parasitics,
+timing models and GDS, because the layout inside the outline has changed.
+
+Every input but the two clocks drives a single buffer inside the block, which repair keeps (run 30), and the
+port buffer item of the sign-off's electrical check passed at both grades in run 31. The figures of the sections
+below come from run 31 (commit 6860d04) unless a figure names another run.
 
 What the chip sees is the translation rate after a cold start. With empty walk caches, after a core reset, a
 remap or an invalidation, misses that interleave pages under one walk now come back at two translations per cycle
@@ -343,19 +345,19 @@ under Checks on the views. The files have the block's names and kinds, and each 
 a period of 1,000 ps, and the bounds that follow the period (the crossings between the clocks and the release of
 ``core_rst_n``) are written as 1,000 ps too, so the file needs no variable from the chip.
 
-The figures in this section come from run 27 (commit 8dc84de), whose own checks ran
-``make BLOCK=hoopoe_ptw_fast views check-views`` on the grade's layout of 55,950 standard cells whose checksums the
+The figures in this section come from run 31 (commit 6860d04), whose own checks ran
+``make BLOCK=hoopoe_ptw_fast views check-views`` on the grade's layout of 57,058 standard cells whose checksums the
 MANIFEST holds. The block's figures beside them come from the block's views of the same run.
 
 ============== =================================================================================================
 View           Check on the speed grade's views
 ============== =================================================================================================
-layout         pass, 208.656 x 129.600 um, nothing in the notch
+layout         pass, 208.008 x 129.600 um, nothing in the notch
 abstract       451 pins, pass; the same file as the block's abstract, byte for byte
 netlist        449 ports, pass
 constraints    ``core_clk`` 1,000 ps in ``func`` and 10 ns in ``scan``, as the limits give; read back alone, setup
-               56.3 ps and hold 31.5 ps (``func``, SS)
-timing models  widest gap 0.87 ps over 1,650 arcs in each ``func`` model and 1,682 in each ``scan`` model
+               63.8 ps and hold 33.1 ps (``func``, SS)
+timing models  widest gap 1.00 ps over 1,650 arcs in each ``func`` model and 1,682 in each ``scan`` model
 pin order      449 pins, 69 straps; the same file as the block's pin order, byte for byte
 ============== =================================================================================================
 
@@ -380,9 +382,9 @@ Clock                                    ``hoopoe_ptw``          ``hoopoe_ptw_fa
 ``cfg_clk`` period                       10 ns                   10 ns
 ``cfg_clk`` uncertainty                  300 ps setup, 8 ps hold 300 ps setup, 8 ps hold
 scan shift, both clocks                  10 ns                   10 ns
-minimum period of ``core_clk``, SS model 1,103.3 ps              943.7 ps
-setup slack at SS, sign-off              +86.7 ps (run 27)       +65.5 ps (run 27)
-hold slack, sign-off                     +11.0 ps (run 27)       +4.3 ps (run 27)
+minimum period of ``core_clk``, SS model 1,102.2 ps              933.1 ps
+setup slack at SS, sign-off              +86.2 ps (run 31)       +66.8 ps (run 31)
+hold slack, sign-off                     +10.4 ps (run 31)       +11.8 ps (run 31)
 ======================================== ======================= =======================
 
 The uncertainty stays 35 ps, which is 3.5% of the grade's cycle against 3.0% of the block's.
@@ -393,18 +395,18 @@ Timing of the grade at the chip
 The port delays of the specification are the same in ps for both grades (TLB channels 590 ps in and 530 ps out,
 AXI port 470 ps, register port 4.5 ns), since the wires across the die are the same. The chip's side of each port
 keeps its time, and the block's side of each ``core_clk`` port has 176.47 ps less. The chip's clock tree must take
-the grade's clock pins as sinks with the grade's insertion delays, which differ from the block's by up to 6.6 ps:
+the grade's clock pins as sinks with the grade's insertion delays, which are later than the block's by up to 28.8 ps:
 
 ========== ====== ========================= ========================= ========================= =========================
 Clock      Corner Earliest register,        Earliest register,        Latest register or        Latest register or
                   ``hoopoe_ptw``            ``hoopoe_ptw_fast``       macro, ``hoopoe_ptw``     macro, ``hoopoe_ptw_fast``
 ========== ====== ========================= ========================= ========================= =========================
-core_clk   SS     214.6 ps                  216.9 ps                  311.2 ps                  309.2 ps
-core_clk   TT     155.7 ps                  156.6 ps                  226.0 ps                  225.6 ps
-core_clk   FF     122.0 ps                  121.4 ps                  178.2 ps                  178.4 ps
-cfg_clk    SS     53.4 ps                   57.3 ps                   65.2 ps                   71.8 ps
-cfg_clk    TT     39.5 ps                   42.0 ps                   48.5 ps                   53.4 ps
-cfg_clk    FF     31.6 ps                   33.4 ps                   39.3 ps                   43.2 ps
+core_clk   SS     193.6 ps                  222.3 ps                  304.1 ps                  314.6 ps
+core_clk   TT     139.7 ps                  161.5 ps                  221.6 ps                  228.3 ps
+core_clk   FF     109.3 ps                  127.0 ps                  175.2 ps                  181.0 ps
+cfg_clk    SS     53.4 ps                   57.2 ps                   66.1 ps                   70.3 ps
+cfg_clk    TT     39.2 ps                   42.3 ps                   49.7 ps                   52.4 ps
+cfg_clk    FF     31.0 ps                   34.0 ps                   40.5 ps                   42.5 ps
 ========== ====== ========================= ========================= ========================= =========================
 
 The worst arcs of each interface, as the ``func`` models state them with the block's 5% OCV and a 4 fF load on
@@ -414,26 +416,26 @@ each output, are:
 Ports               Arc                      SS,      SS,      TT,      TT,      FF,      FF,
                                              block    grade    block    grade    block    grade
 =================== ======================== ======== ======== ======== ======== ======== ========
-``tlb_`` inputs     setup                    95.8     25.0     57.4     17.6     35.9     12.9
-``tlb_`` inputs     hold                     206.2    221.4    150.1    154.5    119.6    119.0
-``tlb_`` outputs    clock to output, late    628.2    544.2    432.4    374.4    322.4    278.2
-``tlb_`` outputs    clock to output, early   361.7    346.9    255.7    247.3    194.9    189.9
-``axi_`` inputs     setup                    237.8    118.6    143.1    83.0     106.3    65.3
-``axi_`` inputs     hold                     185.4    191.0    133.4    137.4    111.5    109.6
-``axi_`` outputs    clock to output, late    735.8    556.4    512.7    401.9    386.7    316.3
-``axi_`` outputs    clock to output, early   368.3    357.4    262.5    254.8    202.7    196.3
-``reg_`` inputs     setup                    786.7    755.1    524.9    501.0    382.5    361.5
-``reg_`` inputs     hold                     5.5      9.8      10.4     12.8     11.3     14.6
-``reg_`` outputs    clock to output, late    329.8    310.6    219.3    209.8    157.2    152.4
-``reg_`` outputs    clock to output, early   199.1    199.6    136.9    139.6    101.1    104.8
-``core_rst_n``      setup                    -210.2   -170.3   -157.6   -128.8   -124.3   -102.2
-``cfg_rst_n``       setup                    -59.0    -59.0    -41.7    -43.5    -32.7    -32.1
+``tlb_`` inputs     setup                    122.0    21.0     69.7     13.5     43.9     14.1
+``tlb_`` inputs     hold                     179.8    205.2    133.6    146.9    109.4    115.4
+``tlb_`` outputs    clock to output, late    520.8    537.0    357.1    373.9    264.0    281.2
+``tlb_`` outputs    clock to output, early   341.3    350.3    241.8    250.6    185.0    193.3
+``axi_`` inputs     setup                    283.4    106.3    180.5    69.8     133.3    54.0
+``axi_`` inputs     hold                     172.6    175.9    127.7    127.4    103.2    107.9
+``axi_`` outputs    clock to output, late    678.6    610.1    475.8    442.0    360.4    348.2
+``axi_`` outputs    clock to output, early   345.3    343.7    246.1    247.6    190.0    192.3
+``reg_`` inputs     setup                    770.9    725.5    508.3    478.1    364.9    344.2
+``reg_`` inputs     hold                     12.5     18.1     13.2     15.8     12.7     14.8
+``reg_`` outputs    clock to output, late    376.9    307.3    248.5    207.6    176.0    151.5
+``reg_`` outputs    clock to output, early   180.4    194.8    126.5    136.0    95.0     102.3
+``core_rst_n``      setup                    -199.5   -179.9   -149.1   -140.1   -118.5   -114.2
+``cfg_rst_n``       setup                    -60.3    -68.9    -42.6    -47.7    -32.9    -36.1
 =================== ======================== ======== ======== ======== ======== ======== ========
 
 All figures are in ps. The models state each arc within 1 ps of their layouts' own timing, so the block's figures
-here differ from those under Hand-off views by up to 0.8 ps. The grade's output buffers are fixed beside their pins
-(run 25), so no output of the grade is driven from more than 0.39 fF of its own wire (``tlb_rsp0_flit[12]``),
-against 0.33 fF in the block. The models carry that wire as the pin's capacitance, as described under Checks on
+here differ from those under Hand-off views by up to 0.3 ps. The grade's output buffers are fixed beside their pins
+(run 25), so no output of the grade is driven from more than 0.37 fF of its own wire (``reg_rdata[3]``),
+against 0.26 fF in the block. The models carry that wire as the pin's capacitance, as described under Checks on
 the views.
 
 Supply, drop and leakage
@@ -446,20 +448,20 @@ specification's macro powers by that ratio: 4.12 mW per 256-word macro, 1.76 mW 
 =============================== ========================== ==========================
 Figure                          ``hoopoe_ptw``             ``hoopoe_ptw_fast``
 =============================== ========================== ==========================
-static drop at the M9 pins, VDD 1.01% (run 27)             1.19% (run 27)
-static drop at the M9 pins, VSS 2.29% (run 27)             2.68% (run 27)
-power at TT, sign-off           117.5 mW (run 27)          137.8 mW (run 27)
-leakage at SS                   2.64 mW                    2.91 mW
-leakage at TT                   2.46 mW                    2.51 mW
-leakage of the cells at SS      0.19 mW                    0.46 mW
-power at TT, workload           62.6 mW                    73.2 mW
+static drop at the M9 pins, VDD 1.03% (run 31)             1.21% (run 31)
+static drop at the M9 pins, VSS 2.29% (run 31)             2.68% (run 31)
+power at TT, sign-off           117.5 mW (run 31)          138.1 mW (run 31)
+leakage at SS                   2.62 mW                    2.96 mW
+leakage at TT                   2.46 mW                    2.52 mW
+leakage of the cells at SS      0.17 mW                    0.51 mW
+power at TT, workload           62.6 mW                    73.6 mW
 =============================== ========================== ==========================
 
 The sign-off's power and drop add the specified macro powers to the macros' Liberty views, scaled for the grade.
-The leakage and workload rows come from ``make power-compare`` in run 27, which runs the testbench's workload on
+The leakage and workload rows come from ``make power-compare`` in run 31, which runs the testbench's workload on
 each final netlist at its own clock and takes the macros' Liberty views alone, so they leave out the macro powers
 that the drop analysis adds. Leakage is mostly in the macros, whose views are typical only. The grade's standard
-cells leak 0.46 mW at SS against the block's 0.19 mW, from its SLVT cells (6.35% of its final instances) and its
+cells leak 0.51 mW at SS against the block's 0.17 mW, from its SLVT cells (7.34% of its final instances) and its
 larger share of LVT cells. Under Supply and IR drop, the estimate of the whole drop for an assumed bump array,
 made on the earlier layouts named there, gives the grade 0.5 to 0.8 points more than the block on the worst rail
 of each phase (5.74% and 4.39%), so a chip that takes the grade has less of its budget left for the bumps than
@@ -468,8 +470,8 @@ one that takes the block.
 What stays the same
 ~~~~~~~~~~~~~~~~~~~
 
-The grade fits the block's slot. Its die is the block's rectangle of 208.656 by 129.600 um less the notch of
-52.164 by 43.200 um, and its GDS has no shape in the notch. Its abstract is the block's file byte for byte, with the
+The grade fits the block's slot. Its die is the block's rectangle of 208.008 by 129.600 um less the notch of
+52.002 by 43.200 um, and its GDS has no shape in the notch. Its abstract is the block's file byte for byte, with the
 same pins on the same layers and places, the same obstructions, and VDD and VSS as 34 and 35 straps on M9. Its pin
 order is the block's file byte for byte, so the edges under Pins and edges and the order along each edge hold for
 both grades. The register sequences, the clock and reset rules and what the chip supplies are the block's, with
