@@ -318,8 +318,9 @@ port buffer item of the sign-off's electrical check passed at both grades in run
 below come from run 31 (commit 6860d04) unless a figure names another run.
 
 What the chip sees is the translation rate after a cold start. With empty walk caches, after a core reset, a
-remap or an invalidation, misses that interleave pages under one walk now come back at two translations per cycle
-when their walks' descriptors return, where release 1.1 gave 0.95 to 1.66 in the same cases. One case stays at
+remap or an invalidation, misses that interleave pages under one walk now come back at 1.97 to 2.00 translations
+per cycle when their walks' descriptors return (1.969 in the case after an invalidation, run 31), where release
+1.1 gave 0.95 to 1.66 in the same cases. One case stays at
 one translation per cycle: a walk's own page whose misses interleave with those of pages that share only the
 upper levels, in step with the walk's bank toggle (specification, Throughput). The TLB receivers need the same
 room as before to take two translations per cycle.

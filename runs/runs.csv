@@ -29,3 +29,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 28,23c9763,signoff,68.5,0.0,12.9,0,,13692
 29,a992996,placed,115.5,0.0,12.2,,,
 30,a992996,final,90.8,0.0,12.7,,,
+31,6860d04,signoff,86.2,0.0,10.4,0,0,

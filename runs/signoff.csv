@@ -2,22 +2,23 @@ name,figure,value
 hoopoe_ptw,bench_miss_to_read_cycles,6
 hoopoe_ptw,bench_misses_per_cycle,1
 hoopoe_ptw,bench_translations_per_cycle,2
+hoopoe_ptw,bench_translations_per_cycle_cold,1.969
 hoopoe_ptw,bench_walk_table_depth,50
 hoopoe_ptw,bench_walks_per_round_trip,47.76
-hoopoe_ptw,cell_area_um2,9231.12
+hoopoe_ptw,cell_area_um2,9265.25
 hoopoe_ptw,core_area_um2,25262.9
 hoopoe_ptw,die_area_um2,26957.8
 hoopoe_ptw,excepted_endpoints,376
 hoopoe_ptw,exceptions,21
-hoopoe_ptw,hold_slack_ns,0.012167
+hoopoe_ptw,hold_slack_ns,0.010416
 hoopoe_ptw,max_delays_ns,11.1765
 hoopoe_ptw,period_ns,1.17647
-hoopoe_ptw,power_mw,118.638
-hoopoe_ptw,setup_slack_ns,0.096414
-hoopoe_ptw,synth_cells,44036
-hoopoe_ptw,timed_endpoints,55860
+hoopoe_ptw,power_mw,117.514
+hoopoe_ptw,setup_slack_ns,0.086153
+hoopoe_ptw,synth_cells,44364
+hoopoe_ptw,timed_endpoints,55864
 hoopoe_ptw,walks_per_depth,0.9552
-hoopoe_ptw,wire_length_um,453967
+hoopoe_ptw,wire_length_um,433898
 hoopoe_ptw_eco,bench_miss_to_read_cycles,6
 hoopoe_ptw_eco,bench_misses_per_cycle,1
 hoopoe_ptw_eco,bench_translations_per_cycle,2
@@ -40,19 +41,20 @@ hoopoe_ptw_eco,wire_length_um,453967
 hoopoe_ptw_fast,bench_miss_to_read_cycles,6
 hoopoe_ptw_fast,bench_misses_per_cycle,1
 hoopoe_ptw_fast,bench_translations_per_cycle,2
+hoopoe_ptw_fast,bench_translations_per_cycle_cold,1.969
 hoopoe_ptw_fast,bench_walk_table_depth,50
 hoopoe_ptw_fast,bench_walks_per_round_trip,47.76
-hoopoe_ptw_fast,cell_area_um2,9233.18
+hoopoe_ptw_fast,cell_area_um2,9348.55
 hoopoe_ptw_fast,core_area_um2,25262.9
 hoopoe_ptw_fast,die_area_um2,26957.8
 hoopoe_ptw_fast,excepted_endpoints,376
 hoopoe_ptw_fast,exceptions,21
-hoopoe_ptw_fast,hold_slack_ns,0.013924
+hoopoe_ptw_fast,hold_slack_ns,0.011756
 hoopoe_ptw_fast,max_delays_ns,11
 hoopoe_ptw_fast,period_ns,1
-hoopoe_ptw_fast,power_mw,139.149
-hoopoe_ptw_fast,setup_slack_ns,0.034835
-hoopoe_ptw_fast,synth_cells,44047
-hoopoe_ptw_fast,timed_endpoints,55860
+hoopoe_ptw_fast,power_mw,138.074
+hoopoe_ptw_fast,setup_slack_ns,0.066832
+hoopoe_ptw_fast,synth_cells,44458
+hoopoe_ptw_fast,timed_endpoints,55864
 hoopoe_ptw_fast,walks_per_depth,0.9552
-hoopoe_ptw_fast,wire_length_um,431832
+hoopoe_ptw_fast,wire_length_um,449308

@@ -11,29 +11,24 @@ so that it drops into the same slot on the I/O die.
 ![Floorplan of the final layout: level-2 cache along the north edge, level-1 cache on the east edge below the notch, waiter banks on the south edge, the table word below the notch, with the M8 straps of the supply grid over everything](doc/layout.png)
 
 The speed grade's layout, in the same outline with the macros in the same places, is in
-[doc/layout_fast.png](doc/layout_fast.png). Both pictures are of the release 1.1 layouts, whose outline and macros
-the revised layouts keep.
+[doc/layout_fast.png](doc/layout_fast.png). Both pictures are of the release 1.2 layouts of run 31.
 
-**Release 1.2 is not made yet.** The revised RTL of both grades brings a release of waiters that interleave pages
+**Release 1.2 is signed off but not yet named.** The revised RTL of both grades brings a release of waiters that interleave pages
 back at two translations per cycle with cold walk caches, and fixes two ways in which a walk-cache fill could
-escape an invalidation. Ports, registers, outline and macros are those of release 1.1, but the floorplan's pin
-placer put 318 of the 451 pins of the west and south edges elsewhere than in release 1.1, so the revised block
-does not yet drop into release 1.1's slot, and no release commit is named (see Open items). Run 27, a whole
-`make signoff` from a clean clone of commit 8dc84de, failed the die-area limit at every level because the
-floorplan had widened the die, and the outline is now held at release 1.0's. Run 28 started whole, recorded
-sign-offs of the block and the speed grade on the layouts of commit 23c9763, built by `make` from the committed
-files:
+escape an invalidation. Ports, registers, outline, pins, pin order and macros are those of release 1.1: the
+floorplan now reads them from a slot generated from release 1.1's floorplan (run 29). Run 31 is a whole
+`make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit 6860d04, after run 30 had found two inputs
+without a buffer:
 
-- **Block `hoopoe_ptw`, 850 MHz: not yet signed off.** Run 28's sign-off passed the lock, size, structure,
-  design, placement, crossings, LVS, equivalence, grid, electrical, parasitics, slack, corners, RTL, coverage
-  and power checks; its other checks had not finished when this README was written (see runs/28).
-- **Speed grade `hoopoe_ptw_fast`, 1.0 GHz: not yet signed off.** Run 28 passed the same checks but the RTL
-  check, and the bench, coverage, power and drop checks (1.21% VDD, 2.68% VSS) as well. In run 27 every check of the grade passed but the die-area limit (DRC, gate-level runs 20 of 20,
-  coverage and mutants, drop and power among them).
-- **Kit-update ECO: not signed off.** The ECO again changed no cell of the new block (0 of 55,816, own count).
-  Its sign-off ran whole in run 27, on the wider die, where it passed 27 checks and failed the die-area limit and
-  the two checks that the sign-off command cannot run on an ECO that changed nothing (faults of the command,
-  below). It was not repeated on the release 1.2 layout.
+- **Block `hoopoe_ptw`, 850 MHz: SIGNOFF PASS** with 28 checks in run 31, its figures recorded in
+  runs/signoff.csv: setup +86.2 ps at SS, hold +10.4 ps at FF, DRC on the sample of windows, LVS, equivalence,
+  gate-level runs 20 of 20, coverage and mutants, drop 1.03% VDD and 2.29% VSS.
+- **Speed grade `hoopoe_ptw_fast`, 1.0 GHz: SIGNOFF PASS** with 28 checks in run 31, its figures recorded:
+  setup +66.8 ps at SS, hold +11.8 ps at FF, gate-level runs 20 of 20 at 1.0 ns, drop 1.21% VDD and 2.68% VSS.
+- **Kit-update ECO: not signed off.** The ECO again changed no cell of the new block (0 of 55,910, own count).
+  Its sign-off inside `make signoff` passed 16 checks (timing, electrical, LVS, equivalence, bench and coverage
+  among them), with the frozen comparison open on its 'tool:' row, and was stopped to free memory and cores for
+  the two grades. It was then started again alone on the same layouts, with `--record`.
 
 **Earlier releases:** release 1.1 is commit 03758cd (run 24) and release 1.0 is commit 73236ac (run 20). A clone
 holds branch main only, so releases are named by their commits. Both stay buildable at those commits.
@@ -47,71 +42,66 @@ in which a walk-cache fill escaped an invalidation.
 
 ## Targets and results
 
-The block and speed-grade columns are from run 28 (layouts of commit 23c9763, `WALK_DEPTH` = 50) for the checks
-that it had finished when this table was written, marked 28, and from run 27 (commit 8dc84de, the same RTL but
-for the level-0 write fix, on a die 0.648 um wider) for the others, marked 27. The ECO column is run 27. The ECO
-and the speed grade are at the revised views: Liberty without the banned cells, and 12% more capacitance on M1
-to M7. `signoff` measured every row but those marked *own*, which come from the project's scripts. Paths through
-the SRAMs, the power and the IR drop rest on the macros' typical-only views and are estimates.
+The block and speed-grade columns are from run 31, a whole `make signoff` with `--record` from a clean clone of
+commit 6860d04 (`WALK_DEPTH` = 50). The ECO column is run 31 as well, its sign-off described under the ECO
+level above. The ECO and the speed grade are at the revised views: Liberty without the banned cells, and 12%
+more capacitance on M1 to M7. `signoff` measured every row but those marked *own*, which come from the project's
+scripts. Paths through the SRAMs, the power and the IR drop rest on the macros' typical-only views and are
+estimates.
 
 | target | limit | block, 850 MHz | ECO | speed grade, 1.0 GHz | status |
 | --- | --- | --- | --- | --- | --- |
-| core clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | setup slack >= 0 | +68.5 ps (28) | +73.2 ps (27) | +80.9 ps (28) | met |
-| hold at SS and FF, 8 ps uncertainty | hold slack >= 0 | +12.9 ps (FF, 28) | +10.8 ps (FF, 27) | +11.1 ps (FF, 28) | met |
-| control clock 100 MHz, scan shift 100 MHz | slack >= 0 | met in `func` and `scan` (28) | met (27) | met (28) | met |
-| slew, capacitance, fanout, port buffers | Liberty and SDC limits | 13 of 13 (28) | 13 of 13 (27) | 13 of 13 (28) | met |
+| core clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | setup slack >= 0 | +86.2 ps | +78.1 ps | +66.8 ps | met |
+| hold at SS and FF, 8 ps uncertainty | hold slack >= 0 | +10.4 ps (FF, scan) | +9.7 ps (FF, scan) | +11.8 ps (FF) | met |
+| control clock 100 MHz, scan shift 100 MHz | slack >= 0 | met in `func` and `scan` | met | met | met |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits | 13 of 13 | 13 of 13 | 13 of 13 | met |
 | walks per memory round trip | >= 0.95 x depth | 47.76 of 50 (0.955) | same | same, at 1.0 ns | met |
 | miss to first descriptor read | <= 6 cycles | 6 | same | 6 | met |
 | misses accepted per cycle | >= 0.99 | 1.00 | same | 1.00 | met |
 | translations per cycle, warm caches | >= 1.95 | 2.00 | same | 2.00 | met |
 | translations per cycle, cold caches (`translations_per_cycle_cold`) | >= 1.95 | 1.969 (0.948 at release 1.1, run 26) | same | 1.969 at 1.0 ns | met |
-| size | about 50,000 instances, 19 macros | 44,383 synthesized, 48,967 placed, 55,816 final standard cells (28); 19 macros | 56,708 (27) | 55,950 final (27); 19 macros | planned size |
-| outline | die <= 27,000 um2 | 208.0 x 129.6 um, 26,958 um2 (held, commit 35a13e7) | 27,042 um2 (27) | the block's outline | met at 28's layouts; failed in run 27 |
-| pin plan | the released slot | outline, notch pins and macros as release 1.1; 318 of 451 west and south pins moved | | the block's | open |
-| SLVT share | <= 35% of instances | 0% | 0% | 4.96% final (combinational cells only) | met |
+| size | about 50,000 instances, 19 macros | 44,383 synthesized, 48,660 placed, 55,910 final standard cells; 19 macros | 55,910 | 57,058 final; 19 macros | planned size |
+| outline | die <= 27,000 um2 | 208.0 x 129.6 um, 26,958 um2 | the block's | the block's | met |
+| pin plan | the released slot | outline, 449 signal pins in place and order, 19 macros as release 1.1 (*own* floorplan check) | the block's | the block's | met |
+| SLVT share | <= 35% of instances | 0% | 0% | 7.34% final (combinational cells only) | met |
 | banned cells of the kit revision | block < 2%, ECO and grade none | 0% | 0 instances | 0 instances | met |
 | ECO changes | <= 5% of standard cells | | 0 (*own* count; the sign-off's comparison cannot run) | | met by own count |
-| static IR drop, fed from the block's M9 pins | <= 3% per rail | VSS 2.29% (ECO layout, 27) | 2.29% (27) | VSS 2.68% (27) | met in run 27 |
-| DRC, LVS, routing, placement, grid | no violation | LVS, placement, grid pass (28) | pass (27) | LVS, placement, grid pass (28); DRC on the sample of 55 of 273 windows (27) | met |
-| equivalence and RTL comparison of the final netlist | proved | pass (28) | pass (27) | pass (28) | met |
-| clock-domain crossings, structure | listed schemes | pass (28) | pass (27) | pass (28) | met |
-| testbench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 10 of 10 | 10 of 10; 100% lines, 99.4% branches; 100% and 95% (27) | 10 of 10 at 1.0 ns; 100% lines, 99.7% branches; 100% and 95% (27) | met |
-| gate-level runs, three random starts and all ones | all pass | | 20 of 20 (27) | 20 of 20 at 1.0 ns (27) | met in run 27 |
-| own checks: floorplan and scan, reset, scan shift, clock report, views, power comparison | *own* checks | pass (28) | pass (28) | pass (28), the power comparison in run 27 | met |
-| power, workload at TT | recorded | | 117.6 mW (27) | 137.8 mW (27) | recorded |
+| static IR drop, fed from the block's M9 pins | <= 3% per rail | 1.03% VDD, 2.29% VSS | not yet run | 1.21% VDD, 2.68% VSS | met |
+| DRC, LVS, routing, placement, grid | no violation | pass; DRC on the sample of 55 of 273 windows | not yet run | pass; DRC on the sample of 55 of 273 windows | met |
+| equivalence and RTL comparison of the final netlist | proved | pass | pass | pass | met |
+| clock-domain crossings, structure | listed schemes | pass | pass | pass | met |
+| testbench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 10 of 10; 100% lines, 99.7% branches; 100% and 100% | not yet run | 10 of 10 at 1.0 ns; 100% lines, 99.7% branches; 100% and 100% | met |
+| gate-level runs, three random starts and all ones | all pass | 20 of 20 | not yet run | 20 of 20 at 1.0 ns | met |
+| own checks: floorplan and scan, reset, scan shift, clock report, views, power comparison | *own* checks | pass | pass | pass | met |
+| power, workload at TT | recorded | 117.5 mW | not yet run | 138.1 mW | recorded |
 
 ## Open items
 
-- **Pin plan, and so release 1.2:** the floorplan's pin placer sets the west and south pins from the netlist,
-  and with the revised netlist 318 of the 451 pins (the TLB channels, the register port, clocks, resets,
-  `scan_en` and `scan_out`) stand elsewhere on their edges than in release 1.1; the outline, the notch's pins
-  and the macros are release 1.1's. The block must place those pins from release 1.1's pin plan, be signed off
-  again from a clean `make signoff` and at the release bars, and only then is release 1.2 named.
+- **Release 1.2:** both grades are signed off from a clean `make signoff` (run 31). The ECO level's own
+  sign-off was still running when this was written, and no run at the release bars (`--release`, as runs 20 and
+  24 were for the earlier releases) has been made, so release 1.2 is not yet named.
 - **ECO sign-off:** the frozen comparison and the changed-share goal cannot run on an ECO whose layout equals
-  its start (two `tool:` rows in signoff/pending, tried again with the installed sign-off in run 27). The
+  its start (two `tool:` rows in signoff/pending, tried again with the installed sign-off in run 31). The
   project's change count stands in. The ECO's repair path ran only on planted banned cells and on a tripled
-  capacitance, since the real revision asked for no repair on any release's block.
-- **Release run:** release 1.2's block and speed grade were signed off by run 28, on layouts that `make` built
-  from the committed files in a working checkout, not by one `make signoff` from a clean clone, and no second
-  run at the release bars was made, as runs 20 and 24 were for the earlier releases. The ECO level and the own
-  checks of run 28 are described in its record.
+  capacitance, since the real revision asked for no repair on any release's block. In run 31 its sign-off was
+  stopped after 16 passing checks, so its DRC, gate-level runs, mutants and goals did not run on release 1.2.
 - **Throughput with cold caches, remaining case:** a walk keeps its survivors in their banks, so when the misses
   of a walk's own page interleave with misses of pages that share only its upper levels, in step with the walk's
   bank toggle, that walk's release drains at one translation per cycle. One toggle per join depth would fix it
   and is not built (specification, Throughput; design review C2). A walk that releases continuations also reads
   on only after that drain, so its own release comes after theirs.
-- **Invalidation at the command edge:** run invalidate sweeps a walk's descriptor across the command edge. It
-  found that a level-0 fill cancelled at that edge still loaded an entry that it replaced (fixed), but only at a
-  1.0 ns period: at 850 MHz the sweep's fill finds a free entry, and no run fills all 16 level-0 entries before
-  the command.
-- **Surviving mutant:** in the speed grade's mutation run of run 27 (1.0 ns), the mutant that never clears a
-  walk's flag at a detach (survivor 97) still survived, although run merge catches it at 850 MHz in Verilator and
-  the simulator. Its test needs to be found out at 1.0 ns.
+- **Tests added after the freeze:** run invalidate now fills all 16 level-0 entries before its sweep across the
+  invalidation command, so the cancelled level-0 fill replaces a valid entry at 850 MHz too, and run merge
+  checks the kept lists after a detach on every walk entry. The mutant that never clears a walk's flag at a
+  detach (survivor 97 of the mutation runs, on entry 21 alone) had survived run merge at both periods, not only
+  at 1.0 ns as run 27 suggested: the earlier check of it had held the flag on every entry. Both new tests fail on
+  their faults at both periods in scratch copies of the RTL (commits 58cba76 and 7008a09). The sign-off's
+  mutation runs of run 31 use these tests.
 - **Models:** neither Murphi model has the bank toggles or the fall-back of the bank choice, which only the
   cold-cache figure measures, and the pipeline model never holds a record in the drain for a full continuation
   queue.
-- **Speed grade margins:** the VSS drop is 2.68% of its 3% (run 27), with the block's grid unchanged. Its 220 output buffers are now fixed beside their pins (run 25), and keep the SLVT BUFx3 that
-  placement gave them, about 27 uW more leakage at SS than smaller RVT buffers. Many output registers sit well
+- **Speed grade margins:** the VSS drop is 2.68% of its 3% (run 31), with the block's grid unchanged. Its 220
+  output buffers are fixed beside their pins (run 25), and keep the SLVT BUFx3 that placement gave them, about 27 uW more leakage at SS than smaller RVT buffers. Many output registers sit well
   inside the die in both levels (the register of `tlb_req_credit` about 100 um from its pin), which the port
   budgets do not assume. Their paths meet the budgets.
 - **DRC** runs on the sample of windows that the sign-off draws (55 of 273), not on the whole die. Extra draws
@@ -122,9 +112,12 @@ the SRAMs, the power and the IR drop rest on the macros' typical-only views and 
 - **Abstract:** the L-shaped abstract's AXI pins were reached at a trial top with six nets, without the mesh
   station's own blockages.
 - **Timing models:** clock to output and insertion delays leave out the block's 5% OCV, which the chip applies
-  to the block's instance ([doc/integration.rst](doc/integration.rst), Timing at the chip).
+  to the block's instance ([doc/integration.rst](doc/integration.rst), Timing at the chip). The model writer
+  leaves each input's last swept transition in place while it times the next input, so an input that meets a
+  gate beside another input reads pessimistic (12.9 ps on `reg_addr[3]` in run 30, when `reg_addr[2]` had lost
+  its buffer). With every input buffered the models lie within 1.00 ps of the layouts' own timing (run 31).
 - **Size:** the walk-table depth of 50 was chosen from the first syntheses to come nearest 50,000 placed cells,
-  and stays nearest with the release rules; the layout places 48,868.
+  and stays nearest with the release rules; the layout places 48,660 (run 31).
 - **Equivalence in CI** takes the reference's unknown values as don't-care, because a walk table of 50 entries
   with 6-bit indices reads past entry 49; [tools/README.rst](tools/README.rst) gives the reason.
 
@@ -156,7 +149,7 @@ speed grade's synthesis and placement, its floorplan check and its early sign-of
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command above: 8 minutes 6 seconds on 15 cores on a clean clone of commit 0fe7449, of which the function checks (mutants most of all) took 476 s and the early checks of the block and the speed grade 361 s and 375 s. The workload, merge and invalidate runs have grown about threefold since, and the target has not been timed again |
+| `make ci` | the test command above. The continuous integration ran it in 18 minutes 10 seconds at commit 362ff1d, after the workload, merge and invalidate runs had grown about threefold (8 minutes 6 seconds on 15 cores on a clean clone of commit 0fe7449, before they grew). It has not been timed since the two tests added after the freeze |
 | `make` | every stage through placement from the committed files, each saving its database under `build/hoopoe_ptw/` |
 | `make final gds` | clock trees, routing, the final database, netlist and SPEF, and the GDS |
 | `make BLOCK=hoopoe_ptw_fast gds` | the speed grade through the same stages into `build/hoopoe_ptw_fast/`, with the settings of `flow/hoopoe_ptw_fast/setup.tcl` and the revised kit; any target above takes `BLOCK=hoopoe_ptw_fast` |
