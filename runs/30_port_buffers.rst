@@ -1,5 +1,5 @@
 Run 30: the first whole sign-off on release 1.1's pin plan, and two inputs without a buffer
-==========================================================================================
+===========================================================================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran from a clean clone of commit a992996 (the block's pins from release
 1.1's slot, run 29). The build of the three levels took 12 minutes, and the three sign-offs and the own checks

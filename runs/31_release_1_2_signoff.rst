@@ -18,10 +18,10 @@ Standard cells, placed        48,660              the block's         48,643
 Standard cells, final         55,910              55,910              57,058
 Synthesized cells             44,383              the block's         44,477
 SLVT share, final             0%                  0%                  7.34%
-IR drop at the M9 pins        1.03% / 2.29%       not run             1.21% / 2.68%
+IR drop at the M9 pins        1.03% / 2.29%       1.03% / 2.29%       1.21% / 2.68%
 ============================  ==================  ==================  ==================
 
-The ECO's figures are the worst slack of its sign-off's own timing reports. The ECO changed no cell of the block
+The ECO changed no cell of the block
 (``make eco-count``: 0 of 55,910), so its layout, netlist and GDS are the block's.
 
 Both grades passed every check that applies, 28 each, and their figures were written to runs/signoff.csv:
@@ -57,4 +57,15 @@ about 20 GB between them, so the ECO's was stopped to free memory and cores for 
 moved to cores 0 to 7 and 8 to 14. Its DRC, gate-level runs, mutants and goals would run on the block's own
 layout and netlist.
 ``make signoff`` itself therefore ended with an error once the two grades had passed. The ECO's sign-off was
-then started again alone in the same clone, on all 15 cores with 14 jobs and ``--record``.
+then started again alone in the same clone, on all 15 cores with 14 jobs and ``--record``, and took 45 minutes:
+
+::
+
+    SIGNOFF OPEN hoopoe_ptw_eco (not signed off): 27 passed; open: frozen, goals; not applicable: antenna,
+      rebuilt, levels, faults, record
+      setup_slack_ns=0.078066 hold_slack_ns=0.009654 power_mw=117.64 bench_translations_per_cycle_cold=1.969
+
+The two open items are the 'tool:' rows of releases 1.0 and 1.1: the frozen check refuses a start equal to the
+final layout, and the changed-share goal needs that check's counts. Its drop was 1.03% and 2.29%, DRC and the
+router's checker found nothing beyond stock markers, and its gate-level runs and mutants passed as the block's.
+The ECO's figures were recorded beside the grades' in runs/signoff.csv. No run at the release bars followed.

@@ -22,22 +22,23 @@ hoopoe_ptw,wire_length_um,433898
 hoopoe_ptw_eco,bench_miss_to_read_cycles,6
 hoopoe_ptw_eco,bench_misses_per_cycle,1
 hoopoe_ptw_eco,bench_translations_per_cycle,2
+hoopoe_ptw_eco,bench_translations_per_cycle_cold,1.969
 hoopoe_ptw_eco,bench_walk_table_depth,50
 hoopoe_ptw_eco,bench_walks_per_round_trip,47.76
-hoopoe_ptw_eco,cell_area_um2,9231.12
+hoopoe_ptw_eco,cell_area_um2,9265.25
 hoopoe_ptw_eco,core_area_um2,25262.9
 hoopoe_ptw_eco,die_area_um2,26957.8
 hoopoe_ptw_eco,excepted_endpoints,376
 hoopoe_ptw_eco,exceptions,21
-hoopoe_ptw_eco,hold_slack_ns,0.012452
+hoopoe_ptw_eco,hold_slack_ns,0.009654
 hoopoe_ptw_eco,max_delays_ns,11.1765
 hoopoe_ptw_eco,period_ns,1.17647
-hoopoe_ptw_eco,power_mw,118.798
-hoopoe_ptw_eco,setup_slack_ns,0.090086
-hoopoe_ptw_eco,synth_cells,44036
-hoopoe_ptw_eco,timed_endpoints,55860
+hoopoe_ptw_eco,power_mw,117.636
+hoopoe_ptw_eco,setup_slack_ns,0.078066
+hoopoe_ptw_eco,synth_cells,44364
+hoopoe_ptw_eco,timed_endpoints,55864
 hoopoe_ptw_eco,walks_per_depth,0.9552
-hoopoe_ptw_eco,wire_length_um,453967
+hoopoe_ptw_eco,wire_length_um,433898
 hoopoe_ptw_fast,bench_miss_to_read_cycles,6
 hoopoe_ptw_fast,bench_misses_per_cycle,1
 hoopoe_ptw_fast,bench_translations_per_cycle,2
