@@ -13,8 +13,8 @@ so that it drops into the same slot on the I/O die.
 The speed grade's layout, in the same outline with the macros in the same places, is in
 [doc/layout_fast.png](doc/layout_fast.png). Both pictures are of the release 1.2 layouts of run 31.
 
-**Release 1.2 is signed off but not yet named.** The revised RTL of both grades brings a release of waiters that interleave pages
-back at two translations per cycle with cold walk caches, and fixes two ways in which a walk-cache fill could
+**Release 1.2 is commit f3f226b.** The revised RTL of both grades brings a release of waiters that interleave
+pages back at two translations per cycle with cold walk caches, and fixes two ways in which a walk-cache fill could
 escape an invalidation. Ports, registers, outline, pins, pin order and macros are those of release 1.1: the
 floorplan now reads them from a slot generated from release 1.1's floorplan (run 29). Run 31 is a whole
 `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit 6860d04, after run 30 had found two inputs
@@ -32,7 +32,9 @@ without a buffer:
   and only its two 'tool:' rows stay open (faults of the command, below).
 
 **Earlier releases:** release 1.1 is commit 03758cd (run 24) and release 1.0 is commit 73236ac (run 20). A clone
-holds branch main only, so releases are named by their commits. Both stay buildable at those commits.
+holds branch main only, so releases are named by their commits, and each stays buildable at its commit. Release
+1.2 was signed off by run 31 with `--record` and, unlike the earlier two, has no second run at the release bars
+(see Open items).
 
 **RTL freeze:** the RTL and the macro models were first frozen at commit 02406a9, for releases 1.0 and 1.1. They
 were frozen a second time at commit 23c9763, for release 1.2, where the cold-cache release case passes,
