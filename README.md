@@ -151,7 +151,7 @@ speed grade's synthesis and placement, its floorplan check and its early sign-of
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command above. The continuous integration ran it in 18 minutes 10 seconds at commit 362ff1d, after the workload, merge and invalidate runs had grown about threefold (8 minutes 6 seconds on 15 cores on a clean clone of commit 0fe7449, before they grew). It has not been timed since the two tests added after the freeze |
+| `make ci` | the test command above: 16 minutes 55 seconds on 15 cores on a clean clone of commit 8d7b99d, 11 steps passed, of which the function checks (mutants most of all) took 1,011 s and the early checks of the block and the speed grade 563 s and 540 s |
 | `make` | every stage through placement from the committed files, each saving its database under `build/hoopoe_ptw/` |
 | `make final gds` | clock trees, routing, the final database, netlist and SPEF, and the GDS |
 | `make BLOCK=hoopoe_ptw_fast gds` | the speed grade through the same stages into `build/hoopoe_ptw_fast/`, with the settings of `flow/hoopoe_ptw_fast/setup.tcl` and the revised kit; any target above takes `BLOCK=hoopoe_ptw_fast` |
