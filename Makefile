@@ -133,33 +133,35 @@ early: $(BUILD)/placed.odb
 	$(PIN) signoff run signoff/$(BLOCK).toml --early $(BUILD)/placed.def
 
 # The whole sign-off of the three levels from a clean build: the block to GDS, the kit-update ECO on its routed
-# database and the speed grade to GDS, then the three sign-offs side by side on cores of their own, while the
-# project's own checks of each level, the hand-off views and the power comparison run on the cores left. Every
-# check runs, and any failure fails the target. The block and the ECO are held to the figures that
+# database and the speed grade to GDS, then the sign-offs and the project's own checks as jobs on the machine's
+# cores. The block and the speed grade start side by side with the own checks beside them, and the ECO starts
+# once the block's sign-off has ended and its cores and the own checks' cores are free, since three sign-offs
+# side by side queued their DRC windows for hours. build/signoff/jobs.txt gives each job's wall time and peak
+# memory. Every check runs, and any failure fails the target. The block and the ECO are held to the figures that
 # runs/signoff.csv records for them; a first run of a level records its own (FAST_SIGNOFF_FLAGS=--record), to be
 # committed with the run's record. A release runs every level with --release, which also lets no open item stand.
 SIGNOFF_FLAGS ?=
 FAST_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-FROZEN_CPUS ?= 0-3
-ECO_CPUS ?= 4-7
-FAST_CPUS ?= 8-11
-CHECK_CPUS ?= 12-14
+SIGNOFF_CPUS ?= 0-14
+LEVEL_CORES ?= 5
+ECO_CORES ?= 8
+CHECK_CORES ?= 3
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds eco
 	$(MAKE) BLOCK=$(FAST) gds
 	mkdir -p build/signoff
 	status=0; \
-	taskset -c $(FROZEN_CPUS) signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-	  > build/signoff/$(TOP).log 2>&1 & frozen=$$!; \
-	taskset -c $(ECO_CPUS) signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-	  > build/signoff/$(TOP)_eco.log 2>&1 & eco=$$!; \
-	taskset -c $(FAST_CPUS) signoff run signoff/$(FAST).toml -j $(SIGNOFF_JOBS) $(FAST_SIGNOFF_FLAGS) \
-	  > build/signoff/$(FAST).log 2>&1 & fast=$$!; \
-	$(MAKE) own-checks CPUS=$(CHECK_CPUS) THREADS=3 SIM_CHECK_THREADS=3 > build/signoff/own_checks.log 2>&1 || status=1; \
-	wait $$frozen || status=1; \
-	wait $$eco || status=1; \
-	wait $$fast || status=1; \
+	python3 scripts/run_jobs.py --cpus $(SIGNOFF_CPUS) --table build/signoff/jobs.txt \
+	  --job "$(TOP) $(LEVEL_CORES) sh -c 'signoff run signoff/$(TOP).toml -j {cores} $(SIGNOFF_FLAGS) \
+	    > build/signoff/$(TOP).log 2>&1'" \
+	  --job "$(FAST) $(LEVEL_CORES) sh -c 'signoff run signoff/$(FAST).toml -j {cores} $(FAST_SIGNOFF_FLAGS) \
+	    > build/signoff/$(FAST).log 2>&1'" \
+	  --job "own-checks $(CHECK_CORES) sh -c '$(MAKE) own-checks CPUS={cpus} THREADS={cores} \
+	    SIM_CHECK_THREADS={cores} > build/signoff/own_checks.log 2>&1'" \
+	  --job "$(TOP)_eco $(ECO_CORES) after=$(TOP) sh -c 'signoff run signoff/$(TOP)_eco.toml -j {cores} \
+	    $(SIGNOFF_FLAGS) > build/signoff/$(TOP)_eco.log 2>&1'" \
+	  || status=1; \
 	grep -v "^ *note:" build/signoff/$(TOP).log build/signoff/$(TOP)_eco.log build/signoff/$(FAST).log; \
 	grep "^OWN " build/signoff/own_checks.log; \
 	exit $$status
