@@ -46,3 +46,7 @@ placed at +115.5 ps as in run 29, and the speed grade at +44.4 ps (+50.6 ps in r
 The run was stopped once the failures were understood. The remaining checks had not run: at that point the block
 had passed 12 checks, the speed grade 14 and the ECO 9 (its frozen check open on its 'tool:' row as before), and
 16 of the 17 own checks had passed.
+
+The table's row takes overflow 0 from the global router's final congestion report and the design area (13,712 um2)
+from the final database's area report. The DRC column stays empty, since the sign-off was stopped before its DRC
+check ran.

@@ -69,3 +69,6 @@ The two open items are the 'tool:' rows of releases 1.0 and 1.1: the frozen chec
 final layout, and the changed-share goal needs that check's counts. Its drop was 1.03% and 2.29%, DRC and the
 router's checker found nothing beyond stock markers, and its gate-level runs and mutants passed as the block's.
 The ECO's figures were recorded beside the grades' in runs/signoff.csv. No run at the release bars followed.
+
+The table's row takes overflow 0 from the global router's final congestion report, DRC 0 from the sign-off and the
+design area (13,690 um2, standard cells, taps and macros) from the final database's area report.

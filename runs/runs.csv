@@ -27,6 +27,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 26,d35c2dd,bench,,,,,,
 27,8dc84de,signoff,65.5,0.0,4.3,0,0,13703
 28,23c9763,signoff,68.5,0.0,12.9,0,,13692
-29,a992996,placed,115.5,0.0,12.2,,,
-30,a992996,final,90.8,0.0,12.7,,,
-31,6860d04,signoff,86.2,0.0,10.4,0,0,
+29,a992996,placed,115.5,0.0,12.2,,,13006
+30,a992996,final,90.8,0.0,12.7,0,,13712
+31,6860d04,signoff,86.2,0.0,10.4,0,0,13690
