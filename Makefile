@@ -15,8 +15,8 @@ comma := ,
 RTL_FILES := rtl/ptw_pkg.sv $(filter-out rtl/ptw_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 # synthesis and the equivalence reference read one copy of the RTL, taken when synthesis starts
 SYNTH_RTL = $(addprefix $(BUILD)/synth/,$(RTL_FILES))
-# the ECO's own scripts run on the frozen database and never rebuild it
-FLOW_FILES := $(filter-out %/eco.tcl flow/lib/eco_%.tcl,$(sort $(wildcard flow/lib/*.tcl flow/$(TOP)/*.tcl flow/$(BLOCK)/*.tcl)))
+# the ECO scripts run on the databases that they start from and never rebuild them
+FLOW_FILES := $(filter-out %/eco.tcl flow/lib/eco_%.tcl flow/lib/metal_eco.tcl,$(sort $(wildcard flow/lib/*.tcl flow/$(TOP)/*.tcl flow/$(BLOCK)/*.tcl)))
 SDC := constraints/$(TOP)_func.sdc
 
 export BLOCK BUILD THREADS WALK_DEPTH
@@ -244,3 +244,4 @@ scan-sim: $(NETLIST) $(CELL_MODELS) $(MACRO_MODELS) tests/scan/hoopoe_ptw_scan_t
 # kit-update ECO and hand-off views
 include mk/eco.mk mk/views.mk
 include mk/power.mk
+include mk/metal_route.mk

@@ -17,6 +17,6 @@ KIT := build/kit_revised
 SLOT := build/$(TOP)/floorplan.def
 $(BUILD)/floorplan.odb: $(SLOT)
 $(SLOT): $(RTL_FILES) $(SDC) tools/synthesis.tcl scripts/prepare_kit.py \
-    $(filter-out %/eco.tcl flow/lib/eco_%.tcl,$(wildcard flow/lib/*.tcl flow/$(TOP)/*.tcl))
+    $(filter-out %/eco.tcl flow/lib/eco_%.tcl flow/lib/metal_eco.tcl,$(wildcard flow/lib/*.tcl flow/$(TOP)/*.tcl))
 	$(MAKE) BLOCK=$(TOP) floorplan
 endif
