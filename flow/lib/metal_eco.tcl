@@ -132,7 +132,12 @@ foreach cell $cells {
         }
       }
     }
-    if {!$tied} {
+    if {$tied} {
+      continue
+    }
+    if {$net ne "NULL" && [$iterm getSigType] eq "CLOCK"} {
+      lappend faults "$name/$pin is on the clock net [$net getName], which the patch must keep"
+    } else {
       lappend faults "$name/$pin is not on a tie net but on [expr {$net eq "NULL" ? "none" : [$net getName]}]"
     }
   }
