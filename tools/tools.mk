@@ -10,3 +10,7 @@ CHECK_EQUIVALENCE = $(PIN) eqcheck --config
 REFERENCE = $(PIN) gatesyn ref --top $(BLOCK) -G WALK_DEPTH=$(WALK_DEPTH) --remove-port scan_out --threads $(THREADS) \
   --findings $(EQUIV)/reference.findings
 EQUIVALENCE_JOB := tools/equivalence.yaml
+
+# Detailed routing of a metal-only change: laypnr cures antennas with repeaters or diodes unless told to use metal
+# bridges alone, and a new cell would break the change.
+METAL_ROUTE_OPTIONS := -bridge_antennas
