@@ -19,7 +19,7 @@ define metal_route
 build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef &: $(3)/final.odb \
     build/$(1)/patch.json $(KIT_REVISED)/kit.tcl $(METAL_ECO_FILES) flow/$(2)/setup.tcl
 	BLOCK=$(2) BUILD=build/$(1) FROZEN=$(3) PATCH=build/$(1)/patch.json KIT_TCL=$(KIT_REVISED)/kit.tcl \
-	  $$(PLACE_AND_ROUTE) flow/lib/metal_eco.tcl > build/$(1)/metal_eco.log 2>&1 \
+	  ROUTE_OPTIONS="$$(METAL_ROUTE_OPTIONS)" $$(PLACE_AND_ROUTE) flow/lib/metal_eco.tcl > build/$(1)/metal_eco.log 2>&1 \
 	  || (tail -20 build/$(1)/metal_eco.log; exit 1)
 	grep -h -E "^(Metal eco|Before|After)" build/$(1)/metal_eco.log
 

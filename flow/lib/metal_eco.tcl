@@ -216,9 +216,10 @@ destroy_wires [dict values $touched]
 puts "Metal eco: [dict size $touched] nets to route again: [lsort [dict keys $touched]]"
 
 # incremental route
-# Antennas are cured by metal alone, since a diode or a repeater would be a new cell.
+# ROUTE_OPTIONS holds the router's own options that keep its antenna cure to metal, since a diode or a repeater
+# would be a new cell.
 set route_options [list -bottom_routing_layer $block(bottom_layer) -top_routing_layer $block(top_layer) \
-  -bridge_antennas -output_drc $build/reports/metal_eco.drc.rpt -verbose 1]
+  -output_drc $build/reports/metal_eco.drc.rpt -verbose 1 {*}$::env(ROUTE_OPTIONS)]
 set began [clock milliseconds]
 global_route -end_incremental -congestion_report_file $build/reports/metal_eco.congestion.rpt
 if {[catch {detailed_route {*}$route_options} message]} {
