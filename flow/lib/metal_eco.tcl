@@ -334,31 +334,24 @@ report_checks -path_delay min -group_path_count 20 -digits 1 > $build/reports/me
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/metal_eco.limits.rpt
 report_worst_paths $build/reports/metal_eco.paths.rpt
 
-# paths through the patch
+# paths through each pin that the patch connected
 set patch_report $build/reports/metal_eco.patch.rpt
 file delete $patch_report
-foreach cell $cells {
-  set name [dict get $cell name]
-  set inst [$db_block findInst $name]
-  dict for {pin net_name} [dict get $cell pins] {
-    if {[[[$inst findITerm $pin] getMTerm] getIoType] ne "OUTPUT"} {
-      continue
-    }
-    set line "Metal eco: $name/$pin"
-    foreach scene $scenes {
-      foreach delay {max min} check {setup hold} {
-        set paths [find_timing_paths -through [get_pins $name/$pin] -path_delay $delay -scenes $scene \
-          -group_path_count 1]
-        if {[llength $paths]} {
-          append line [format " %s %s %.1f ps" $scene $check [get_property [lindex $paths 0] slack]]
-        } else {
-          append line " $scene $check unconstrained"
-        }
+foreach edit $edits {
+  lassign $edit name pin
+  set line "Metal eco: $name/$pin"
+  foreach scene $scenes {
+    foreach delay {max min} check {setup hold} {
+      set paths [find_timing_paths -through [get_pins $name/$pin] -path_delay $delay -scenes $scene -group_path_count 1]
+      if {[llength $paths]} {
+        append line [format " %s %s %.1f ps" $scene $check [get_property [lindex $paths 0] slack]]
+      } else {
+        append line " $scene $check unconstrained"
       }
-      report_checks -through [get_pins $name/$pin] -path_delay min_max -scenes $scene -digits 1 >> $patch_report
     }
-    puts $line
+    report_checks -through [get_pins $name/$pin] -path_delay min_max -scenes $scene -digits 1 >> $patch_report
   }
+  puts $line
 }
 if {[tcl::mathop::+ {*}[dict values $failing]]} {
   error "metal eco: failing checks remain, see $summary"
