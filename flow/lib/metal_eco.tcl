@@ -16,18 +16,20 @@ proc instance_places {} {
   return $places
 }
 
-# Each routed net's wire, as its length, shape count and bounding box in database units.
-proc wire_outlines {} {
-  set outlines {}
+# Each routed net's wire: its length in database units, then every opcode and value of its encoding.
+proc wire_contents {} {
+  set contents {}
   foreach net [[ord::get_db_block] getNets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-      set box [$wire getBBox]
-      dict set outlines [$net getName] [list [$wire getLength] [$wire count] [$box xMin] [$box yMin] [$box xMax] \
-        [$box yMax]]
+      set entries [list [$wire getLength]]
+      for {set index 0} {$index < [$wire count]} {incr index} {
+        lappend entries [$wire getOpcode $index] [$wire getData $index]
+      }
+      dict set contents [$net getName] $entries
     }
   }
-  return $outlines
+  return $contents
 }
 
 proc destroy_wires {nets} {
@@ -55,7 +57,7 @@ set scenes [concat $block(repair_corners) [lmap corner $block(repair_corners) {s
 set summary $build/reports/metal_eco.summary.rpt
 file delete $summary
 set start [instance_places]
-set start_wires [wire_outlines]
+set start_wires [wire_contents]
 
 # the patch
 set stream [open $::env(PATCH)]
@@ -293,13 +295,13 @@ dict for {kind names} $changes {
 }
 
 # wires of the touched nets, and the other nets whose wires the router moved
-set final_wires [wire_outlines]
+set final_wires [wire_contents]
 set stream [open $summary a]
 foreach name [lsort [dict keys $touched]] {
   set lengths {}
-  foreach outlines [list $start_wires $final_wires] {
-    if {[dict exists $outlines $name]} {
-      lappend lengths [format "%.1f um" [expr {[lindex [dict get $outlines $name] 0] / double($units)}]]
+  foreach wires [list $start_wires $final_wires] {
+    if {[dict exists $wires $name]} {
+      lappend lengths [format "%.1f um" [expr {[lindex [dict get $wires $name] 0] / double($units)}]]
     } else {
       lappend lengths none
     }
@@ -309,17 +311,14 @@ foreach name [lsort [dict keys $touched]] {
   puts $stream $line
 }
 set others {}
-dict for {name outline} $start_wires {
-  if {![dict exists $touched $name] && (![dict exists $final_wires $name] || [dict get $final_wires $name] ne $outline)} {
+dict for {name wire} $start_wires {
+  if {![dict exists $touched $name] && (![dict exists $final_wires $name] || [dict get $final_wires $name] ne $wire)} {
     lappend others $name
   }
 }
 set line "Metal eco: [llength $others] other nets rerouted by the router"
-if {[llength $others]} {
-  append line ", such as [lrange $others 0 9]"
-}
-puts $line
-puts $stream $line
+puts [expr {[llength $others] ? "$line, such as [lrange $others 0 9]" : $line}]
+puts $stream [expr {[llength $others] ? "$line: $others" : $line}]
 close $stream
 
 # Extraction drops the router's patches, so the database and the DEF are written ahead of it.
