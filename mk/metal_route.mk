@@ -14,10 +14,12 @@ metal-eco:
 metal-eco-fast:
 	$(MAKE) BLOCK=$(FAST) build/$(FAST)_metal_eco/final.gds
 
-# $(1) the level, $(2) the level whose settings it takes, $(3) the folder of its start database
+# $(1) the level, $(2) the level whose settings it takes, $(3) the folder of its start database. The script reads
+# the patch with tcllib's json package, which is installed where it is missing.
 define metal_route
 build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef &: $(3)/final.odb \
     build/$(1)/patch.json $(KIT_REVISED)/kit.tcl $(METAL_ECO_FILES) flow/$(2)/setup.tcl
+	echo 'package require json' | tclsh /dev/stdin > /dev/null 2>&1 || apt-get install -y tcllib
 	BLOCK=$(2) BUILD=build/$(1) FROZEN=$(3) PATCH=build/$(1)/patch.json KIT_TCL=$(KIT_REVISED)/kit.tcl \
 	  ROUTE_OPTIONS="$$(METAL_ROUTE_OPTIONS)" $$(PLACE_AND_ROUTE) flow/lib/metal_eco.tcl > build/$(1)/metal_eco.log 2>&1 \
 	  || (tail -20 build/$(1)/metal_eco.log; exit 1)
