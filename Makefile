@@ -215,7 +215,8 @@ CHECKS := build/extras
 CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
 XCHECK_RTL ?= $(filter-out tb/%,$(shell cat tb/bench.f))
 MACRO_MODELS := $(filter models/fake%,$(shell cat tb/bench.f))
-SCAN_FLOPS = $(shell grep -cE '^ *SDF[HL]x[0-9]+_ASAP7_75t_[A-Z]+ ' $(NETLIST))
+# the spare flops are on no chain
+SCAN_FLOPS = $(shell grep -E '^ *SDF[HL]x[0-9]+_ASAP7_75t_[A-Z]+ ' $(NETLIST) | grep -vc ' spare_')
 
 include tools/sim.mk
 

@@ -50,3 +50,13 @@ set block(top_layer) M7
 # fill
 # Plain fillers alone, of every flavour, since decap cells carry M1 shapes that would need the router again.
 set block(fill_cells) {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# spare cells
+# A cluster on each point of a grid over the core: grid rows 21.6 um (80 cell rows) apart, and clusters at most
+# 27 um apart along each grid row's free spans, each within 2.7 um of its point.
+set block(spare_pitch) {27.0 21.6}
+set block(spare_reach) 2.7
+set block(spare_cells) {flop SDFHx1_ASAP7_75t_R flop SDFHx1_ASAP7_75t_R nand2 NAND2x1_ASAP7_75t_L nor2 NOR2x1_ASAP7_75t_L \
+  and2 AND2x2_ASAP7_75t_L or2 OR2x2_ASAP7_75t_L inv INVx2_ASAP7_75t_L inv INVx2_ASAP7_75t_L aoi22 AOI22x1_ASAP7_75t_L \
+  oai22 OAI22x1_ASAP7_75t_L buf BUFx4_ASAP7_75t_L tiehi TIEHIx1_ASAP7_75t_R tielo TIELOx1_ASAP7_75t_R}
+set block(spare_tied_high) {nand2 {A B} and2 {A B} aoi22 {A1 A2} oai22 {B1 B2}}

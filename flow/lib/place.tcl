@@ -57,6 +57,9 @@ repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
 save_stage repaired
 report_stage repaired
 
+# spare cells on their grid, fixed before the cells around them are legalized
+source flow/lib/spares.tcl
+
 detailed_placement
 optimize_mirroring
 
