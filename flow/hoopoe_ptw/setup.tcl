@@ -59,4 +59,4 @@ set block(spare_reach) 2.7
 set block(spare_cells) {flop SDFHx1_ASAP7_75t_R flop SDFHx1_ASAP7_75t_R nand2 NAND2x1_ASAP7_75t_L nor2 NOR2x1_ASAP7_75t_L \
   and2 AND2x2_ASAP7_75t_L or2 OR2x2_ASAP7_75t_L inv INVx2_ASAP7_75t_L inv INVx2_ASAP7_75t_L aoi22 AOI22x1_ASAP7_75t_L \
   oai22 OAI22x1_ASAP7_75t_L buf BUFx4_ASAP7_75t_L tiehi TIEHIx1_ASAP7_75t_R tielo TIELOx1_ASAP7_75t_R}
-set block(spare_tied_high) {nand2 {A B} and2 {A B} aoi22 {A1 A2} oai22 {B1 B2}}
+set block(spare_tied_high) {nand2 {A B} and2 {A B} aoi22 {A2 B2} oai22 {A1 B1}}

@@ -120,35 +120,35 @@ proc free_place {x height row_width} {
 }
 
 # register block
-# Clusters whose grid point lies within half a pitch of the box of the cfg_clk registers clock their second
-# flop from cfg_clk, so that a fix in the register port finds a flop of its own domain close by.
-set west {}
+# The second flop of each cluster whose grid point lies within half a pitch of the box of the cfg_clk registers
+# is clocked from cfg_clk, so that a fix in the register port finds a flop of its own domain close by.
+set xs {}
+set ys {}
 foreach inst [$block_db getInsts] {
   if {([is_flop $inst] || [is_scan_flop $inst]) && [clock_source $inst] eq "cfg_clk"} {
     lassign [$inst getLocation] x y
-    if {$west eq ""} {
-      lassign [list $x $y $x $y] west south_edge east north
-    }
-    set west [expr {min($west, $x)}]
-    set east [expr {max($east, $x)}]
-    set south_edge [expr {min($south_edge, $y)}]
-    set north [expr {max($north, $y)}]
+    lappend xs $x
+    lappend ys $y
   }
 }
-if {$west eq ""} {
+if {![llength $xs]} {
   error "no register is clocked from cfg_clk"
 }
+set register_block [list [expr {[tcl::mathfunc::min {*}$xs] - $pitch_x / 2}] \
+  [expr {[tcl::mathfunc::min {*}$ys] - $pitch_y / 2}] [expr {[tcl::mathfunc::max {*}$xs] + $pitch_x / 2}] \
+  [expr {[tcl::mathfunc::max {*}$ys] + $pitch_y / 2}]]
+
 proc near_register_block {x y} {
-  global west east south_edge north pitch_x pitch_y
-  expr {$x >= $west - $pitch_x / 2 && $x <= $east + $pitch_x / 2 && $y >= $south_edge - $pitch_y / 2
-    && $y <= $north + $pitch_y / 2}
+  global register_block
+  lassign $register_block west south east north
+  expr {$x >= $west && $x <= $east && $y >= $south && $y <= $north}
 }
 
 # clusters
-# Every input is tied, outputs are left open. Inputs that block(spare_tied_high) names are tied high, at the
-# gate's non-controlling value, so that a fix can take one input and leave the others as they are. The flops
-# are clock tree sinks: their clock pins join the clock's root net here and the tree builder reaches them, so
-# that a fix needs no wire to a leaf of the tree and leaves its skew alone.
+# Inputs are tied and outputs left open. The inputs that block(spare_tied_high) names are tied high and all
+# others low, so that a fix can take one input of a gate (A1 or B1 of AOI22 and OAI22) and the gate passes it.
+# The flops' clock pins join the clock's root net, so that the tree builder takes them as sinks and a fix needs
+# no wire from a leaf of the tree, which would shift the skew of that leaf's registers.
 set core_clock [[$block_db findBTerm core_clk] getNet]
 set cfg_clock [[$block_db findBTerm cfg_clk] getNet]
 set placed 0
@@ -170,7 +170,10 @@ foreach {cluster x y} $points {
       $inst setOrient $orient
       $inst setLocation $left $height
       $inst setPlacementStatus FIRM
-      set high_pins [expr {[dict exists $block(spare_tied_high) $role] ? [dict get $block(spare_tied_high) $role] : {}}]
+      set high_pins {}
+      if {[dict exists $block(spare_tied_high) $role]} {
+        set high_pins [dict get $block(spare_tied_high) $role]
+      }
       foreach iterm [$inst getITerms] {
         set type [$iterm getSigType]
         if {$type in {POWER GROUND}} {
