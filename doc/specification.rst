@@ -499,6 +499,116 @@ capacitance check fails, so the ECO swaps and repairs nothing, and its database 
 sign-off is still run whole, with the revised Liberty and extraction rules, and the scripts' repair path is
 tested on planted banned cells and on a larger capacitance.
 
+Spare cells
+-----------
+
+Both grades carry spare cells in their base layers, so that a functional fix after tape-out changes only metal
+and vias. The spares stand in clusters, one on each point of a grid over the whole core, and every cluster holds
+the same cells.
+
+The plan is sized for a change of the size of MERGE_DISABLE (CTRL bit 2), the first fix that it must carry. In the
+``cfg_clk`` domain at the register block such a change takes a flop for the register bit, with its write enable,
+reset and read-back in about four gates. In the ``core_clk`` domain it takes a flop for the core's copy, with its
+load and reset in about three gates, and a gate on a decision elsewhere, here the join decision at MRG, with an
+inverter for the bit's polarity. A cluster holds two flops and nine gates, so that one domain's part of such a
+change comes from one cluster and leaves a flop and five gates there for a second fix.
+
+A fix must not need a long route across a macro row or round the notch, so every register lies within 25 um of
+wire of a cluster, counted as the Manhattan distance between the centre of the register and that of the cluster.
+A spare gate then adds at most 50 um of wire to a path, about 4.3 fF on each side of the gate at 0.173 fF/um. At
+SS an x2 LVT driver takes about 2.5 ps for each fF, so the two wires cost about 25 ps besides the gate's own 20 to
+25 ps. A fix on a path with less margin, such as the join decision in the MRG loop, takes its gate from the
+cluster that stands in that logic.
+
+======== ======================= ===== ================================== ==========================================
+Role     Cell                    Count Inputs                             Use
+======== ======================= ===== ================================== ==========================================
+flop     SDFHx1_ASAP7_75t_R      2     D, SE, SI low, CLK on the tree     a register bit, in the design's own scan
+                                                                          flop
+nand2    NAND2x1_ASAP7_75t_L     1     high                               general logic, at the smallest whole drive
+nor2     NOR2x1_ASAP7_75t_L      1     low                                general logic, at the smallest whole drive
+and2     AND2x2_ASAP7_75t_L      1     high                               a gate on a decision: its 0.5 fF input
+                                                                          loads the decision's net little, and its
+                                                                          x2 output stage drives the net's fan-out
+or2      OR2x2_ASAP7_75t_L       1     low                                as and2, for the other polarity
+inv      INVx2_ASAP7_75t_L       2     low                                the polarity of a bit that fans out
+aoi22    AOI22x1_ASAP7_75t_L     1     A1, B1 low, A2, B2 high            a register's hold and load, or a term
+                                                                          added to existing logic
+oai22    OAI22x1_ASAP7_75t_L     1     A1, B1 high, A2, B2 low            as aoi22, for the other polarity
+buf      BUFx4_ASAP7_75t_L       1     low                                a new net that is long or fans out
+tiehi    TIEHIx1_ASAP7_75t_R     1                                        the cluster's tie-high net
+tielo    TIELOx1_ASAP7_75t_R     1                                        the cluster's tie-low net
+======== ======================= ===== ================================== ==========================================
+
+A cluster takes 1.68 um2 on two cell rows, about 3.2 um wide. The gates are LVT, so that a spare on a critical
+path, the MRG loop of either grade included, switches as fast as the logic that repair leaves there. The flops
+and the tie cells are RVT, like most of the block's registers, because a spare flop starts a path and its bit
+seldom changes. No spare is a fractional-drive inverter or an SLVT flop, latch or clock gate, so every spare is
+legal under the kit revision, and the kit-update ECO swaps none of them.
+
+Every input is tied and every output is left open, except that the flops' clock pins are on the clock tree.
+Each cluster has its own tie nets. The inputs are tied so that a fix can take one input of a gate and the gate
+passes it: NAND2 and AND2 high, NOR2, OR2, the inverters and the buffer low, and AOI22 and OAI22 so that A1 or B1
+alone inverts and both together give a NOR2 or a NAND2. A fix that needs another value finds the other tie net in
+the same cluster.
+
+The spare flops are sinks of the clock trees. Their clock pins join the clock's root net before the tree is
+built, so the tree reaches them as it reaches every register. A fix that uses one then needs no new wire to a
+leaf of the tree, which would load that leaf and shift the skew of its registers in a way that metal alone cannot
+balance again. The cost is 88 sinks among about 13,500, and 40 fF of clock pins (0.46 fF each), under 1% of the
+load of the trees. A clock pin tied low would keep the flops off the trees, but the timer counts such a flop as
+an unclocked register. The flow's check of the constraints fails on it, and the sign-off's asks for the same clean
+check. The second
+flop of each cluster whose grid point lies within half a pitch of the box of the ``cfg_clk`` registers is clocked
+from ``cfg_clk``, so that a fix in the register block finds a flop of its own domain close by. All other spare
+flops are on ``core_clk``.
+
+The spare flops sit on no scan chain. The chains are stitched by location after the first global placement,
+before the spares are placed, and a spare on a chain would test nothing of the function, since its data input is
+tied and its output unread. Its chain wires would also bind it to its neighbours in the base layers. A fix that
+uses a spare flop can put it on the nearest chain in metal (SE to ``scan_en``, SI from a chain's flop, and its
+QN to that flop's successor), since it is a scan flop. The scan shift check counts the netlist's scan flops less
+the spares.
+
+Grid
+~~~~
+
+The grid rows stand 21.6 um (80 cell rows) apart, from 10.8 um above the core's south edge, each on the boundary
+between the two cell rows that its clusters take. Along a grid row, each span that both cell rows share between
+the core's edges, the notch and the macros' halos is cut into the fewest equal parts no longer than 27 um, and a
+cluster stands in the middle of each part. A register inside a span is then at most 27/2 + 21.6/2 = 24.3 um from
+the cluster of its part. The cell rows are cut at the macros' halos, so each channel of the level-2 row, the
+strips at the row's ends and the waiter banks' channel get clusters of their own. A cluster stands within 2.7 um
+of its point in x and in y, where tap cells or the end of a span leave room for it.
+
+========= ============= ====================================================================== ========
+Grid rows y (um)        Spans (x in um)                                                        Clusters
+========= ============= ====================================================================== ========
+1, 2      11.88, 33.48  1.08 to 24.62 west of the waiter banks, 37.04 to 43.74 between them,   8 each
+                        56.16 to 199.31 from the banks to the level-1 stack
+3, 4      55.08, 76.68  1.08 to 156.87 from the west edge to the table word's macro, 169.29 to 8 each
+                        199.31 from it to the level-1 stack
+5, 6      98.28, 119.88 1.08 to 7.02 west of the level-2 row, its four channels, and 145.26 to  6 each
+                        154.93 between the row and the notch
+========= ============= ====================================================================== ========
+
+The south arm, under the notch, holds the clusters of columns 7 and 8 of grid rows 1 to 4, and the west arm, beside
+the notch, the twelve clusters of grid rows 5 and 6, one in each channel and strip. Clusters are named by grid row
+and by column from the west, such as r3c3, and each cell by its cluster, role and number, such as
+``spare_r3c3_nand2_0``. The tie nets are ``spare_r3c3_tiehi`` and ``spare_r3c3_tielo``.
+
+Count and keeping
+~~~~~~~~~~~~~~~~~
+
+The grid holds 44 clusters in both grades, since the speed grade's cell rows are the block's: 572 spare cells
+(88 flops, 396 gates and 88 tie cells) in 73.8 um2.
+
+The spares are placed after global placement and timing repair, before detailed placement, which then legalizes
+the other cells around them. They are fixed in place and marked dont_touch with their tie nets, so that no later
+placement moves them and no repair resizes, removes, buffers or uses them. The tree builder takes the dont_touch
+flops as sinks. The floorplan check holds the spares' count, cells, ties, clocks and places to this section, and
+every register to its distance from a cluster.
+
 Speed grade
 -----------
 
