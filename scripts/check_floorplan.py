@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import math
 import re
 import sys
 from collections import defaultdict
@@ -11,6 +12,7 @@ from pathlib import Path
 UTILIZATION_TOLERANCE = 0.005
 SLVT_SHARE = 0.35
 TOP_SIGNAL_LAYER = 7
+SPARE_DISTANCE = 25.0
 OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 CLOCK_PASS = {"ICG": "CLK", "BUF": "A", "INV": "A", "CKINV": "A", "HB": "A"}
 
@@ -18,7 +20,7 @@ CLOCK_PASS = {"ICG": "CLK", "BUF": "A", "INV": "A", "CKINV": "A", "HB": "A"}
 def read_settings(path, array="block", settings=None):
     """One array of a flow settings file, following its source lines in order, as Tcl reads them."""
     settings = {} if settings is None else settings
-    for line in Path(path).read_text().splitlines():
+    for line in Path(path).read_text().replace("\\\n", " ").splitlines():
         sourced = re.match(r"source\s+(\S+)$", line.strip())
         if sourced:
             read_settings(sourced.group(1), array, settings)
@@ -29,7 +31,9 @@ def read_settings(path, array="block", settings=None):
             expression = re.match(r"\[expr \{(.+)\}\]$", value)
             if expression:
                 value = str(eval(expression.group(1), {"__builtins__": {}}))
-            settings[match.group(1)] = value.strip("{}")
+            if value.startswith("{") and value.endswith("}"):
+                value = value[1:-1]
+            settings[match.group(1)] = value
     return settings
 
 
@@ -43,8 +47,8 @@ def read_kit(path):
 
 
 def read_lef(paths):
-    """Size of each master, and for blocks the side that their signal pins face."""
-    sizes, sides = {}, {}
+    """Size of each master, for blocks the side that their signal pins face, and the direction of each pin."""
+    sizes, sides, directions = {}, {}, defaultdict(dict)
     for path in paths:
         macro, pin, use, xs, block = None, None, None, [], False
         for line in Path(path).read_text().splitlines():
@@ -59,6 +63,8 @@ def read_lef(paths):
                 sizes[macro] = (float(words[1]), float(words[3]))
             elif words[0] == "PIN":
                 pin, use = words[1], "SIGNAL"
+            elif words[0] == "DIRECTION" and pin and macro:
+                directions[macro][pin] = words[1]
             elif words[0] == "USE" and pin:
                 use = words[1]
             elif words[0] == "RECT" and pin and use == "SIGNAL" and macro:
@@ -71,7 +77,7 @@ def read_lef(paths):
                         mean = sum(xs) / len(xs)
                         sides[macro] = "west" if mean < sizes[macro][0] / 2 else "east"
                     macro = None
-    return sizes, sides
+    return sizes, sides, directions
 
 
 def statements(text, section):
@@ -214,6 +220,149 @@ def compare_slot(level, slot, layout, macro_masters):
     return faults, counts
 
 
+def tcl_words(value):
+    """The words of a Tcl list of one level, a braced group as one word."""
+    return [group if group or not word else word for group, word in re.findall(r"\{([^{}]*)\}|(\S+)", value)]
+
+
+def parse_rows(text):
+    """The DEF's database units and its rows as (y, x start, x end, site width), in those units."""
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    rows = [(int(y), int(x), int(x) + int(count) * int(step), int(step))
+            for x, y, count, step in re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0 ;", text, re.M)]
+    return units, rows
+
+
+def rounded(value):
+    """Rounds half away from zero, as Tcl does, for positive values."""
+    return math.floor(value + 0.5)
+
+
+def spare_plan(settings):
+    """The spare cells' plan from the flow's settings: grid pitches and reach in um, the cluster's cells as (role,
+    master) and the inputs tied high by role."""
+    pitch_x, pitch_y = (float(value) for value in settings["spare_pitch"].split())
+    words = settings["spare_cells"].split()
+    high = tcl_words(settings["spare_tied_high"])
+    return {"pitch": (pitch_x, pitch_y), "reach": float(settings["spare_reach"]),
+            "cells": list(zip(words[0::2], words[1::2])),
+            "high": {role: pins.split() for role, pins in zip(high[0::2], high[1::2])}}
+
+
+def spare_points(units, rows, plan, sizes):
+    """The grid points of the spare clusters as name: (x, y) in um. Grid rows stand a pitch apart from half a pitch
+    above the lowest cell row, each on the boundary of two cell rows. Each span that both cell rows share and that
+    holds a cluster's wider row of cells is cut into the fewest equal parts no longer than the pitch along the row,
+    and a point stands in the middle of each part."""
+    widths = [rounded(sizes[master][0] * units) for _, master in plan["cells"]]
+    site = min(row[3] for row in rows)
+    lower = upper = 0
+    for width in widths:
+        if lower + width <= sum(widths) // 2 + site:
+            lower += width
+        else:
+            upper += width
+    cluster = max(lower, upper)
+    pitch_x, pitch_y = (rounded(pitch * units) for pitch in plan["pitch"])
+    by_height = defaultdict(list)
+    for y, start, end, _ in rows:
+        by_height[y].append((start, end))
+    heights = sorted(by_height)
+    row_height = min(b - a for a, b in zip(heights, heights[1:]))
+    points = {}
+    index = 0
+    while True:
+        y = heights[0] + rounded((index + 0.5) * pitch_y / row_height) * row_height
+        if y > heights[-1]:
+            break
+        spans = []
+        for a in by_height.get(y - row_height, []):
+            for b in by_height.get(y, []):
+                start, end = max(a[0], b[0]), min(a[1], b[1])
+                if end - start >= cluster:
+                    spans.append((start, end))
+        column = 0
+        for start, end in sorted(spans):
+            parts = -(-(end - start) // pitch_x)
+            for part in range(parts):
+                column += 1
+                x = start + rounded((part + 0.5) * (end - start) / parts)
+                points[f"r{index + 1}c{column}"] = (x / units, y / units)
+        index += 1
+    return points
+
+
+SPARE_NAME = re.compile(r"spare_(r\d+c\d+)_([a-z0-9]+)_(\d+)$")
+
+
+def compare_spares(components, nets, units, rows, plan, sizes, directions):
+    """Faults of the spare cells against their plan, as (name, message) by kind, and the grid's points. Each grid
+    point must hold one cluster of the plan's cells, centred within the reach, with every input on the cluster's
+    tie net of its value or, for a clock, on a clock, and every output but the ties' open."""
+    faults = {"clusters": [], "cells": [], "places": [], "ties": []}
+    points = spare_points(units, rows, plan, sizes)
+    clusters = defaultdict(dict)
+    for name, (master, location) in components.items():
+        match = SPARE_NAME.match(name)
+        if match:
+            clusters[match.group(1)][(match.group(2), int(match.group(3)))] = (name, master, location)
+        elif name.startswith("spare_"):
+            faults["cells"].append((name, "is not named spare_<cluster>_<role>_<number>"))
+    wanted = {}
+    for role, master in plan["cells"]:
+        number = sum(1 for key in wanted if key[0] == role)
+        wanted[(role, number)] = master
+    for cluster in sorted(set(points) - set(clusters)):
+        faults["clusters"].append((cluster, "is missing"))
+    for cluster in sorted(set(clusters) - set(points)):
+        faults["clusters"].append((cluster, "is not on the grid"))
+
+    pins_on = defaultdict(list)
+    for net, connections in nets.items():
+        for instance, pin in connections:
+            pins_on[(instance, pin)].append(net)
+    for cluster in sorted(set(clusters) & set(points)):
+        cells = clusters[cluster]
+        for key in sorted(set(wanted) - set(cells)):
+            faults["cells"].append((f"spare_{cluster}_{key[0]}_{key[1]}", "is missing"))
+        for key in sorted(set(cells) - set(wanted)):
+            faults["cells"].append((cells[key][0], "is not in the plan"))
+        boxes = []
+        for key in sorted(set(cells) & set(wanted)):
+            name, master, location = cells[key]
+            if master != wanted[key]:
+                faults["cells"].append((name, f"is {master}, in the plan {wanted[key]}"))
+            if location is None:
+                faults["places"].append((name, "is not placed"))
+                continue
+            width, height = sizes[master]
+            boxes.append((location[0], location[1], location[0] + width, location[1] + height))
+            role = key[0]
+            for pin, direction in directions[master].items():
+                if pin in ("VDD", "VSS"):
+                    continue
+                on = pins_on.get((name, pin), [])
+                if direction == "OUTPUT":
+                    own = f"spare_{cluster}_{role}" if role in ("tiehi", "tielo") else None
+                    if on != ([own] if own else []):
+                        faults["ties"].append((f"{name}/{pin}", f"drives {on or 'nothing'}"))
+                elif pin == "CLK":
+                    if len(on) != 1 or on[0].startswith("spare_"):
+                        faults["ties"].append((f"{name}/{pin}", f"is on {on or 'no net'}, not on a clock"))
+                else:
+                    tie = f"spare_{cluster}_tiehi" if pin in plan["high"].get(role, []) else f"spare_{cluster}_tielo"
+                    if on != [tie]:
+                        faults["ties"].append((f"{name}/{pin}", f"is on {on or 'no net'}, in the plan on {tie}"))
+        if boxes:
+            x = (min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2
+            y = (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2
+            point = points[cluster]
+            if abs(x - point[0]) > plan["reach"] + 1e-6 or abs(y - point[1]) > plan["reach"] + 1e-6:
+                faults["places"].append((cluster, f"is centred at ({x:.3f}, {y:.3f}), its grid point is "
+                                                  f"({point[0]:.3f}, {point[1]:.3f})"))
+    return faults, points
+
+
 class Report:
     def __init__(self):
         self.misses = 0
@@ -238,7 +387,7 @@ def main():
     settings = read_settings(arguments.settings)
     revision = read_settings(arguments.revision, "eco")
     kit = read_kit(arguments.kit)
-    sizes, sides = read_lef(kit["cell_lef"] + kit["macro_lef"])
+    sizes, sides, directions = read_lef(kit["cell_lef"] + kit["macro_lef"])
     report = Report()
 
     die, components, pins, nets, wires = read_def(arguments.placed)
@@ -459,11 +608,67 @@ def main():
         chains.append(good)
         in_chain.update(members)
         report.figure(f"scan chain {index}", f"{len(members)} flops", f"stitched, {clock} alone", good)
-    scan_flops = [name for name, (master, _) in components.items() if master.startswith("SDFH")]
+    scan_flops = [name for name, (master, _) in components.items() if master.startswith("SDFH") and not SPARE_NAME.match(name)]
     loose = [name for name in scan_flops if name not in in_chain]
     report.figure("scan flops on no chain", str(len(loose)), "0", not loose)
     plain_flops = [name for name, (master, _) in components.items() if master.startswith("DFFHQN")]
     report.figure("flops left without scan", str(len(plain_flops)), "(synchronizer stages)", True)
+
+    # spare cells
+    plan = spare_plan(settings)
+    units, rows = parse_rows(Path(arguments.placed).read_text())
+    faults, points = compare_spares(components, nets, units, rows, plan, sizes, directions)
+    spares = {name: part for name, part in components.items() if SPARE_NAME.match(name)}
+    wrong = {name for name, _ in faults["clusters"]}
+    report.figure("spare clusters on the grid", f"{len(points) - len(wrong & set(points))}/{len(points)}",
+                  "one on each grid point", not faults["clusters"] and len(points) > 0)
+    wrong = {name for name, _ in faults["cells"]}
+    report.figure("spare cells as planned", f"{len(spares) - len(wrong & set(spares))}/{len(spares)}",
+                  f"{len(plan['cells'])} a cluster", not faults["cells"])
+    present = {SPARE_NAME.match(name).group(1) for name in spares} & set(points)
+    off = {name for name, _ in faults["places"]}
+    report.figure("spare clusters near their point", f"{len(present - off)}/{len(present)}",
+                  f"within {plan['reach']} um", not faults["places"])
+    report.figure("spare inputs tied, outputs open", str(len(faults["ties"])), "0 faults", not faults["ties"])
+    for kind in ("clusters", "cells", "places", "ties"):
+        for name, message in faults[kind][:10]:
+            print(f"  {name} {message}")
+    spare_area = sum(sizes[master][0] * sizes[master][1] for master, _ in spares.values())
+    cell_area = sum(sizes[master][0] * sizes[master][1] for master, _ in components.values()
+                    if master not in sides and not master.startswith("TAPCELL"))
+    report.figure("spare share of standard cells", f"{len(spares) / len(standard):.2%}", "(figure)", True)
+    report.figure("spare share of cell area", f"{spare_area:.1f} um2, {spare_area / cell_area:.2%}", "(figure)", True)
+
+    def centre(name):
+        master, location = components[name]
+        return location[0] + sizes[master][0] / 2, location[1] + sizes[master][1] / 2
+
+    centres = defaultdict(list)
+    for name in spares:
+        centres[SPARE_NAME.match(name).group(1)].append(centre(name))
+    clusters = {cluster: (sum(x for x, _ in cells) / len(cells), sum(y for _, y in cells) / len(cells))
+                for cluster, cells in centres.items()}
+    registers = {name: clock_of(name) for name, (master, _) in components.items()
+                 if master.startswith(("SDFH", "DFFHQN")) and name not in spares}
+    farthest = max((min(abs(x - cx) + abs(y - cy) for cx, cy in clusters.values()), name)
+                   for name, (x, y) in ((name, centre(name)) for name in registers)) if clusters else (float("inf"), "")
+    report.figure("register farthest from a cluster", f"{farthest[0]:.1f} um", f"<= {SPARE_DISTANCE:.0f} um of wire",
+                  farthest[0] <= SPARE_DISTANCE)
+    print(f"  {farthest[1]}")
+    flop_clocks = {name: clock_of(name) for name in spares if SPARE_NAME.match(name).group(2) == "flop"}
+    badly_clocked = [name for name, clock in flop_clocks.items()
+                     if clock not in ("core_clk", "cfg_clk") or name.endswith("_flop_0") and clock != "core_clk"]
+    report.figure("spare flops on a clock tree", f"{len(flop_clocks) - len(badly_clocked)}/{len(flop_clocks)}",
+                  "core_clk, cfg_clk near registers", not badly_clocked)
+    for name in badly_clocked[:10]:
+        print(f"  {name} is clocked from {flop_clocks[name]}")
+    cfg_flops = [centre(name) for name, clock in flop_clocks.items() if clock == "cfg_clk"]
+    cfg_registers = [centre(name) for name, clock in registers.items() if clock == "cfg_clk"]
+    cfg_farthest = max(min(abs(x - fx) + abs(y - fy) for fx, fy in cfg_flops) for x, y in cfg_registers) \
+        if cfg_flops and cfg_registers else float("inf")
+    report.figure("cfg_clk register farthest from", f"{cfg_farthest:.1f} um", f"<= {SPARE_DISTANCE:.0f} um of wire",
+                  cfg_farthest <= SPARE_DISTANCE)
+    print(f"  a cfg_clk spare flop, {len(cfg_flops)} of them")
 
     if report.misses:
         print(f"FLOORPLAN CHECK FAILED: {report.misses} target(s) missed")

@@ -72,9 +72,73 @@ def test_settings_follow_source_lines(tmp_path):
     block.write_text("set block(utilization) 0.52\nset block(flavours) {LVT RVT}\n"
                      "set block(notch_height) [expr {1.0 / 3.0}]\n")
     grade = tmp_path / "grade.tcl"
-    grade.write_text(f"source {block}\n\nset block(flavours) {{LVT RVT SLVT}}\nset block(slot) build/slot.def\n")
+    grade.write_text(f"source {block}\n\nset block(flavours) {{LVT RVT SLVT}}\nset block(slot) build/slot.def\n"
+                     "set block(spare_cells) {flop SDFHx1_ASAP7_75t_R \\\n  tiehi TIEHIx1_ASAP7_75t_R}\n"
+                     "set block(spare_tied_high) {nand2 {A B} aoi22 {A2 B2}}\n")
     settings = check.read_settings(grade)
     assert settings["utilization"] == "0.52"
     assert settings["flavours"] == "LVT RVT SLVT"
     assert settings["slot"] == "build/slot.def"
     assert abs(float(settings["notch_height"]) - 1 / 3) < 1e-12
+    assert settings["spare_cells"].split() == ["flop", "SDFHx1_ASAP7_75t_R", "tiehi", "TIEHIx1_ASAP7_75t_R"]
+    assert check.tcl_words(settings["spare_tied_high"]) == ["nand2", "A B", "aoi22", "A2 B2"]
+
+
+SPARES = (ROOT / "tests" / "cases" / "spares.def").read_text()
+SPARE_PLAN = {"pitch": (10.0, 5.4), "reach": 1.0,
+              "cells": [("flop", "SDFHx1_ASAP7_75t_R"), ("nand2", "NAND2x1_ASAP7_75t_L"),
+                        ("tiehi", "TIEHIx1_ASAP7_75t_R"), ("tielo", "TIELOx1_ASAP7_75t_R")],
+              "high": {"nand2": ["A", "B"]}}
+# sizes and pin directions of the kit's cells
+SPARE_SIZES = {"SDFHx1_ASAP7_75t_R": (1.35, 0.27), "NAND2x1_ASAP7_75t_L": (0.324, 0.27),
+               "NAND2x2_ASAP7_75t_L": (0.54, 0.27), "TIEHIx1_ASAP7_75t_R": (0.162, 0.27),
+               "TIELOx1_ASAP7_75t_R": (0.162, 0.27)}
+SPARE_PINS = {"SDFHx1_ASAP7_75t_R": {"CLK": "INPUT", "D": "INPUT", "SE": "INPUT", "SI": "INPUT", "QN": "OUTPUT"},
+              "NAND2x1_ASAP7_75t_L": {"A": "INPUT", "B": "INPUT", "Y": "OUTPUT"},
+              "NAND2x2_ASAP7_75t_L": {"A": "INPUT", "B": "INPUT", "Y": "OUTPUT"},
+              "TIEHIx1_ASAP7_75t_R": {"H": "OUTPUT"}, "TIELOx1_ASAP7_75t_R": {"L": "OUTPUT"}}
+
+
+def compare_spares(text):
+    _, components, _, nets, _ = check.parse_def(text)
+    units, rows = check.parse_rows(text)
+    return check.compare_spares(components, nets, units, rows, SPARE_PLAN, SPARE_SIZES, SPARE_PINS)
+
+
+def test_spares_on_their_grid():
+    faults, points = compare_spares(SPARES)
+    assert faulty(faults) == {}
+    assert sorted(points) == ["r1c1", "r1c2", "r2c1", "r2c2", "r2c3"]
+    assert points["r2c1"] == (2.998, 9.1)
+
+
+def test_removed_spare_cluster_is_caught():
+    text = "\n".join(line for line in SPARES.splitlines() if not line.startswith("    - spare_r2c2_"))
+    assert faulty(compare_spares(text)[0]) == {"clusters": ["r2c2"]}
+
+
+def test_moved_spare_cluster_is_caught():
+    text = SPARES
+    for before, after in (("15325 3700", "18325 3700"), ("15676 3430", "18676 3430"), ("16000 3430", "19000 3430"),
+                          ("16162 3430", "19162 3430")):
+        text = text.replace(f"( {before} )", f"( {after} )")
+    assert faulty(compare_spares(text)[0]) == {"places": ["r1c2"]}
+
+
+def test_spare_cluster_off_the_grid_is_caught():
+    text = SPARES.replace("spare_r2c3_", "spare_r3c1_")
+    assert faulty(compare_spares(text)[0]) == {"clusters": ["r2c3", "r3c1"]}
+
+
+def test_spare_of_another_master_is_caught():
+    text = SPARES.replace("spare_r1c1_nand2_0 NAND2x1_ASAP7_75t_L", "spare_r1c1_nand2_0 NAND2x2_ASAP7_75t_L")
+    assert faulty(compare_spares(text)[0]) == {"cells": ["spare_r1c1_nand2_0"]}
+
+
+def test_spare_input_tied_wrong_or_output_used_is_caught():
+    text = SPARES.replace("( spare_r1c1_nand2_0 B ) + USE SIGNAL", "+ USE SIGNAL")
+    text = text.replace("( spare_r1c1_flop_0 SI )", "( spare_r1c1_flop_0 SI ) ( spare_r1c1_nand2_0 B )")
+    text = text.replace("( spare_r2c1_flop_0 CLK ) ", "")
+    text = text.replace("NETS 11 ;", "NETS 12 ;\n    - used ( spare_r1c2_nand2_0 Y ) ;")
+    faults = faulty(compare_spares(text)[0])
+    assert faults == {"ties": ["spare_r1c1_nand2_0/B", "spare_r1c2_nand2_0/Y", "spare_r2c1_flop_0/CLK"]}
