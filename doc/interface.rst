@@ -210,6 +210,8 @@ reset to 0 on cfg reset, except STATUS and the counters, which follow the core.
 Address Name               Access Fields
 ======= ================== ====== =========================================================================
 0x00    CTRL               RW     [0] ENABLE, accept misses. [1] CACHE_ENABLE, use and fill the walk caches.
+                                  [2] MERGE_DISABLE, no miss from the intake joins a walk (metal-only ECO
+                                  levels only).
 0x04    STATUS             RO     [0] INIT_DONE, walk-cache clear after core reset done. [1] INV_BUSY.
                                   [2] READS_IDLE, no AXI read outstanding. [3] CORE_ENABLED, the core's copy
                                   of ENABLE.
@@ -249,7 +251,12 @@ A snapshot of an idle block is exact.
 Enables
 -------
 
-Both enables are 0 after cfg reset. Each change takes effect at the ``core_clk`` edge at which the core takes the
+CTRL holds ENABLE and CACHE_ENABLE at every level. MERGE_DISABLE, bit 2, exists only at the two metal-only ECO
+levels, ``hoopoe_ptw_metal_eco`` and ``hoopoe_ptw_fast_metal_eco``, which add it to the released design by a
+change in the metal layers alone. At the base levels, the block and its speed grade as released, bit 2 reads 0
+and ignores writes, and merging is always enabled.
+
+All three bits are 0 after cfg reset. Each change takes effect at the ``core_clk`` edge at which the core takes the
 CTRL write, before ``reg_ack`` rises.
 
 When ENABLE falls, ``tlb_req_credit`` loads 0 at the latest at the next edge. The flits already launched on earlier
@@ -261,6 +268,19 @@ into the caches. Entries are kept. A key already between SEL and MRG when the en
 setting, and fills queued at the change may be written or dropped. Both outcomes are correct, because software
 invalidates before it sets CACHE_ENABLE again if the tables have changed. Merges and invalidations are not
 affected by CACHE_ENABLE.
+
+While MERGE_DISABLE is 1, a miss from the intake never joins a walk. It starts a walk of its own at the level
+that the walk caches give it, and waits at the intake FIFO head for a free walk entry, as a miss that matches no
+walk does. Each such miss adds one to WALKS and nothing to JOINS. The bit is read when the miss reaches MRG, so a
+miss that is between SEL and MRG when the core takes the write follows the new value. Walks already in flight,
+their waiters and the continuations that they release go on as before, and a continuation still joins a walk by
+the rules of the specification, which JOINS counts.
+
+A miss that would have joined a walk with the bit at 0 starts a marked walk, marked as an invalidation marks
+work. No miss or continuation ever joins a marked walk, and it fills no walk cache, so at most one walk can be
+joined for each key and depth (specification, Walk table and merge). Its translation is the one that a join
+would have given. When MERGE_DISABLE returns to 0, misses join again, also walks that started while it was 1,
+except the marked ones. With MERGE_DISABLE at 0 the block behaves exactly as at the base levels.
 
 Invalidation
 ------------
@@ -282,6 +302,12 @@ remains in the core and all marked flits have left their ports. Once INV_BUSY ha
 block whose descriptors or cached pointers for the invalidated context (or VA) were read before the command edge.
 Translations that leave before it falls may be of the old mapping.
 
+Walks started in place of a join while MERGE_DISABLE is 1 are marked work as well (see Enables). INV_BUSY is
+therefore also 1 while such a walk or its translation is in the block, even without a command, and a command
+completes only when none of them is left. Under traffic that would merge, INV_BUSY can stay 1 for as long as such
+misses keep arriving. A CTRL write that changes MERGE_DISABLE while an invalidation runs is taken at once, the
+invalidation goes on, and misses that reach MRG after the write follow the new value.
+
 An invalidation by context scrubs all sets of both pointer caches and keeps the core busy for about 513 core
 cycles, during which lookups stall. An invalidation by address takes a few cycles. An invalidation by address marks
 all work of its context, so it can wait for walks that do not cover its VA. Completion also waits for marked flits,
@@ -296,25 +322,27 @@ after the reset input rises. No port accepts a transfer while the logic behind i
 ``tlb_req_credit``, ``tlb_rsp0_valid``, ``tlb_rsp1_valid``, ``axi_arvalid`` and ``axi_rready`` are 0, and a flit
 on ``tlb_req_valid`` is ignored. In cfg reset ``reg_ack`` is 0.
 
-A core reset alone drops all walks, waiters and queued responses without an answer and resets the counters and
-the core's copies of ENABLE and CACHE_ENABLE to 0. CTRL still reads the value last written. After the release the
-block writes all walk-cache tag words invalid in 256 core cycles, then sets INIT_DONE. ``tlb_req_credit`` stays 0
-until INIT_DONE is set and ENABLE has been written to 1 again. An invalidation in progress ends with the reset,
-since the reset empties the caches, and INV_BUSY falls. Accesses that stay on the register side are answered during
-a core reset. An access that crosses to the core (a write to CTRL, INV_COMMAND or SNAPSHOT, or a counter read)
-waits without ``reg_ack`` until the core is out of reset and is then performed. If the core took it just before
-the reset, it takes effect a second time. Software disables the block and waits for it to be idle before it
-asserts a core reset alone, as the integration notes describe, so that no R beat of a read issued before the
-reset reaches the block after it.
+A core reset alone drops all walks, waiters and queued responses without an answer and resets the counters and the
+core's copies of ENABLE, CACHE_ENABLE and MERGE_DISABLE to 0. CTRL still reads the value last written. Intake
+starts again only after a CTRL write has set ENABLE, and that write sets MERGE_DISABLE too, so every miss after the
+reset follows the MERGE_DISABLE of that write. After the release the block writes all walk-cache tag words invalid
+in 256 core cycles, then sets INIT_DONE. ``tlb_req_credit`` stays 0 until INIT_DONE is set and ENABLE has been
+written to 1 again. An invalidation in progress ends with the reset, since the reset empties the caches, and
+INV_BUSY falls. Accesses that stay on the register side are answered during a core reset. An access that crosses to
+the core (a write to CTRL, INV_COMMAND or SNAPSHOT, or a counter read) waits without ``reg_ack`` until the core is
+out of reset and is then performed. If the core took it just before the reset, it takes effect a second time.
+Software disables the block and waits for it to be idle before it asserts a core reset alone, as the integration
+notes describe, so that no R beat of a read issued before the reset reaches the block after it.
 
 A cfg reset alone resets the register port's registers and leaves walks running. After the release, and before it
-answers any access, the register block sends CTRL = 0 to the core, so intake stops (CORE_ENABLED falls) and the
-walk caches are no longer used. If the core is in reset at that time, the transfer and all accesses wait until it
-is out. A crossing access cut by a cfg reset takes effect in full or not at all, and is not acknowledged. The core
-takes in an INV_COMMAND write within three ``core_clk`` edges of the request, even while an invalidation is in
-progress, and from then on a cfg reset that cuts the write does not stop the command. It is performed after the
-first command completes, without ``reg_ack``. An invalidation that the core has taken runs to completion and shows
-in INV_BUSY. Counters and snapshots are kept.
+answers any access, the register block sends CTRL = 0 to the core, so intake stops (CORE_ENABLED falls), the walk
+caches are no longer used and merging is enabled again. Misses still in the intake when the core takes that
+transfer join walks by the rules for MERGE_DISABLE at 0. If the core is in reset at that time, the transfer and all
+accesses wait until it is out. A crossing access cut by a cfg reset takes effect in full or not at all, and is not
+acknowledged. The core takes in an INV_COMMAND write within three ``core_clk`` edges of the request, even while an
+invalidation is in progress, and from then on a cfg reset that cuts the write does not stop the command. It is
+performed after the first command completes, without ``reg_ack``. An invalidation that the core has taken runs to
+completion and shows in INV_BUSY. Counters and snapshots are kept.
 
 An access that starts in the first ``cfg_clk`` cycle after cfg reset ends is answered after the CTRL transfer.
 With the core out of reset and ``core_clk`` at 850 MHz, an access to a register that the register side answers
@@ -331,10 +359,18 @@ any order.
 =============================================== ================================================================
 Case                                            Outcome
 =============================================== ================================================================
-two misses to one page of one context           The second joins the first's walk at depth 3 if that walk is
-                                                in flight and unmarked at its MRG edge, else it starts a walk
-                                                of its own. Both are answered with the same page. The order of
-                                                the two answers and their channels are free.
+two misses to one page of one context           With MERGE_DISABLE at 0, the second joins the first's walk at
+                                                depth 3 if that walk is in flight and unmarked at its MRG edge,
+                                                else it starts a walk of its own. Both are answered with the
+                                                same page. The order of the two answers and their channels are
+                                                free.
+two misses to one page with MERGE_DISABLE set   Each starts a walk of its own. If the first's walk is in flight
+                                                and unmarked at the second's MRG edge, the second walk is
+                                                marked, takes no joins and fills no walk cache. Both are
+                                                answered with the same page, and both count in WALKS. The order
+                                                of the two answers and their channels are free.
+a miss and a change of MERGE_DISABLE            The miss follows the new value if the core takes the write
+                                                before the miss's MRG edge, and the old one otherwise.
 misses sharing a prefix                         A miss joins a walk that shares its VA through the walk's
                                                 current level, or starts its own walk, by the rules in the
                                                 specification's section Walk table and merge. The translation

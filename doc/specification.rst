@@ -98,6 +98,14 @@ fall on the write. Work selected at e+1 reads at e+2 and meets nothing, and two 
 consecutive edges. Each fill thus takes two SEL cycles, and the block accepts one miss per cycle only between
 fills.
 
+No set ever holds one tag in two ways. The next fill after one selected at edge e is selected at e+3 at the
+earliest and reads its set at e+4, after the write at e+3, so every fill sees the tags that earlier fills wrote,
+and it writes the way that already holds its tag. A level-0 fill compares its tag at SEL with the entries as
+written by then, in the same order. Two walks that fill one tag, such as a walk counted in REPEATED_WALKS and the
+walk that it repeats, or two walks of one page while merging is disabled, therefore write one way, the later over
+the earlier. A lookup thus hits at most one way of each cache, and the OR of the ways' data under their hits is
+that way's pointer.
+
 The valid bits are in the macros' tag words, so they are undefined at power-up and survive a core reset alone.
 After ``core_rst_n`` is released the block writes all tag words invalid, which takes 256 cycles with the
 level-1 sets cleared in parallel, and only then raises INIT_DONE and allows ``tlb_req_credit``.
@@ -116,6 +124,22 @@ At most one walk is usable at the deepest usable depth, so the select needs no p
 walks were usable at one depth, the later of them was allocated while the earlier was already usable for its key
 at that depth or deeper, and that key would have joined instead. Levels only rise, and a mark stays until its
 walk ends, so the argument holds at every later edge. An assertion in the RTL checks it.
+
+The two metal-only ECO levels, ``hoopoe_ptw_metal_eco`` and ``hoopoe_ptw_fast_metal_eco``, add CTRL bit 2,
+MERGE_DISABLE, so that merging can be turned off in the field if a merge fault is found. The base levels have no
+such bit, and bit 2 of CTRL reads 0 there. The core's copy of the bit comes with the other enables in the CTRL
+transfer, in a spare bit of the data that the crossing already holds. While it is set, a new miss at MRG
+allocates whatever it finds usable, which is one more gate on the join decision, and a continuation decides as
+before. The held entry then becomes the walk's, and the miss counts as an allocation for admission.
+
+A miss that found a walk usable at a depth of at least its start level, so that it would have joined, allocates
+its walk marked. Without the mark the select above would no longer be unique. After two misses of one page with
+the bit set, both walks are usable at depth 3 for a continuation of that page, or for a miss once the bit is
+clear again, and the join would link the new waiter into the lists of both walks. A marked walk is never usable,
+so the argument above holds for the unmarked walks, which are the only ones that can be joined. The mark has its
+usual effects. The walk fills no walk cache, and INV_BUSY waits for it and its translation, as the interface
+document states. The bit adds no register to MRG or to the path from a miss to its read, so the one-cycle MRG
+loop and the six edges from a miss to its AR handshake keep their cycles.
 
 The fakeregfile_64x64 holds the next read address of each walk (the table address of its current level with that
 level's index) in the word of the walk's index, its table word. Words 0 to 49 are used at a depth of 50. A new
@@ -245,7 +269,8 @@ Reset
 A core reset alone drops all walks and waiters, and the walk caches are cleared after it. Before a core reset
 alone, software disables the block and waits until it is idle, so that no R beat of an earlier read can reach a
 reused ID. ``core_rst_n`` also resets the interconnect's side of the AXI port. A cfg reset alone returns the
-register port to its reset values, sends CTRL = 0 to the core and leaves walks running. The interface document
+register port to its reset values, sends CTRL = 0 to the core and leaves walks running. At the metal-only ECO
+levels that transfer also enables merging again. The interface document
 states what each enable does when it changes and what each reset of one domain alone does at the ports.
 
 Walk-table depth
@@ -333,6 +358,24 @@ would split each depth's waiters evenly. It is not built, and the case stays a k
 on only after the drain that released the other pages, which takes about one cycle for each continuation, so its
 release comes after theirs, and a walk that holds waiters at s < 3 still drains all of them at each table
 descriptor.
+
+Throughput with merging off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the metal-only ECO levels with MERGE_DISABLE set, every miss from the intake takes a walk entry for a whole
+walk. There is one walk and one translation per miss, and the reads per translation are the levels below the
+deepest cached one, one under a cached level-2 pointer and four with nothing cached. A walk started in place of a
+join fills nothing, so on cold caches only a walk that found no usable walk at its MRG edge fills the pointers of
+its region, and later misses of the region start from the level that those fills reached.
+
+The walk table then bounds the intake. Under a cached level-2 pointer each miss holds its entry from its MRG edge
+until the edge after its final R beat, R + g cycles from one AR on the entry to the next, so misses are accepted
+at ``WALK_DEPTH`` / (R + g) per cycle, 50 / 134 = 0.373 at R = 128, where they were one per cycle with merging.
+Run merge_disable measures 0.372 on one page and holds the figure to within 1% of 0.373. Further misses wait at
+the intake FIFO head, and the credit falls when the FIFO is full, as for a miss that finds the table full with
+merging on. Translations leave at that same rate, far below two per cycle. Walks per round trip and the six
+cycles from a miss to its read are unchanged, since one-read walks of distinct pages never merge and the bit adds
+no cycle.
 
 Clocks and resets
 -----------------
@@ -648,56 +691,68 @@ rule and fail on overflow, and they hold exactly three places, except in the wor
 so that they can take a flit every cycle. The memory checks that an AR request is held until it is accepted, is
 aligned and never reuses an outstanding ID. The testbench also checks that no control output is unknown and that
 the outputs are low in reset, and at the end of each run it compares the counters with its own counts. The runs
-are these ten, at 850 MHz for the block and at 1.0 GHz for the speed grade, with the same seeds.
+are these ten, at 850 MHz for the block and at 1.0 GHz for the speed grade, with the same seeds. The testbench of
+the metal-only ECO levels adds the eleventh, merge_disable, and in its run resets CTRL reads 7 after a write of
+all ones.
 
-============ ====== ==================================================================================================
-Run          Seeds  Cases
-============ ====== ==================================================================================================
-workload     1      The six figures of the throughput section, with the memory's latency fixed at 128 cycles for
-                    ``walks_per_round_trip`` and at 400 cycles for both releases. Each pattern of the cold release
-                    follows a core reset, and the two-page pattern runs once more after an invalidation by context,
-                    with reads, walks and joins counted exactly. Then 3,000 mixed misses over four contexts with
-                    out-of-order memory, which give the activity for power.
-merge        1      Six level-2 tags filled into one set after the start-up core reset, whose fifth and sixth must
-                    replace ways 0 and 1, with the reads that follow counted exactly. Each of the 16 level-0
-                    entries and the four ways of each pointer cache, filled and then used.
-                    Merges at each depth, early and after the first walk's level-2 read, with reads, walks and
-                    joins counted. A full table of depth-3 joins, each walk's waiters alternating between the
-                    channels. Joins in every cycle around the descriptor returns of one walk and of two. A full table
-                    of level-0 and level-2 joins, then one more miss. 300 waiters of one page, more than the banks
-                    hold. CACHE_ENABLE cleared and set again. Level-0 waiters released while a scrub holds every
-                    lookup. Joins at every depth in every walk entry, and one join per entry, whose two waiters
-                    must leave on different channels, with reads, walks and joins counted exactly. A walk of
-                    waiters of its own page on every walk entry at once, and walks whose waiter at a smaller depth
-                    has left as a continuation, first on one entry and then on every walk entry, each of which
-                    must read its next level exactly 8 cycles after the R handshake of each later table
-                    descriptor.
-faults       2      Every fault kind at every level, 1 GB and 2 MB blocks with their offsets and not cached, and
-                    faults and blocks that end walks holding waiters at several depths. Then mixed traffic with
-                    faults and out-of-order memory.
-invalidate   3      By address, with old translations held in the response queues by withheld credit while INV_BUSY
-                    must stay 1. By context, with walks, continuations and keys of the context in flight and the
-                    receivers stalling. A command written during a scrub, whose acknowledgement must wait for it.
-                    The length of a scrub and of a clear by address on an idle block. A walk's level-0, level-1
-                    and level-2 descriptors returned one cycle apart across a command's edge, each followed by a
-                    remap and a miss that must read from level 0 and get the new frame. The level-0 sweep starts
-                    with all 16 level-0 entries valid, so that its fill at the command edge replaces a valid entry.
-backpressure 4      Random stalls of the AR channel, both response channels and the sender. Ended walks piling up
-                    while both response credits are withheld. One channel withheld for long. ``axi_arready`` held low.
-                    ENABLE cleared in mid-traffic, with the credit held low and the misses inside answered. Both
-                    response queues filled behind withheld credit at every offset of their slots. ``axi_arready``
-                    changes after the falling edge of ``core_clk``, as the input budget allows.
-resets       5      The register map and unknown addresses. A core reset alone in mid-traffic with reads held by
-                    ``axi_arready``, a flit during it ignored and a CTRL write held until it ends. Snapshots held
-                    between SNAPSHOT writes. A cfg reset alone in mid-traffic, with an access raised during it. A
-                    cfg reset during an invalidation, then a second command. A command waiting behind a scrub, cut
-                    by a cfg reset and written again. A core reset after a disable. A CTRL write in core reset cut by
-                    a cfg reset. Cold walks through every place of the AR queue after a core reset. Every
-                    register's value after each reset alone, and a cfg reset over an acknowledged access. A CTRL
-                    read held over a cfg reset, acknowledged at the eighth ``cfg_clk`` edge after the release.
-random       6 to 9 Traffic over eight contexts with random latency, order and stalls, with invalidations after
-                    remaps, withheld credit and ENABLE cleared at random times.
-============ ====== ==================================================================================================
+============= ====== ==================================================================================================
+Run           Seeds  Cases
+============= ====== ==================================================================================================
+workload      1      The six figures of the throughput section, with the memory's latency fixed at 128 cycles for
+                     ``walks_per_round_trip`` and at 400 cycles for both releases. Each pattern of the cold release
+                     follows a core reset, and the two-page pattern runs once more after an invalidation by context,
+                     with reads, walks and joins counted exactly. Then 3,000 mixed misses over four contexts with
+                     out-of-order memory, which give the activity for power.
+merge         1      Six level-2 tags filled into one set after the start-up core reset, whose fifth and sixth must
+                     replace ways 0 and 1, with the reads that follow counted exactly. Each of the 16 level-0
+                     entries and the four ways of each pointer cache, filled and then used.
+                     Merges at each depth, early and after the first walk's level-2 read, with reads, walks and
+                     joins counted. A full table of depth-3 joins, each walk's waiters alternating between the
+                     channels. Joins in every cycle around the descriptor returns of one walk and of two. A full table
+                     of level-0 and level-2 joins, then one more miss. 300 waiters of one page, more than the banks
+                     hold. CACHE_ENABLE cleared and set again. Level-0 waiters released while a scrub holds every
+                     lookup. Joins at every depth in every walk entry, and one join per entry, whose two waiters
+                     must leave on different channels, with reads, walks and joins counted exactly. A walk of
+                     waiters of its own page on every walk entry at once, and walks whose waiter at a smaller depth
+                     has left as a continuation, first on one entry and then on every walk entry, each of which
+                     must read its next level exactly 8 cycles after the R handshake of each later table
+                     descriptor.
+faults        2      Every fault kind at every level, 1 GB and 2 MB blocks with their offsets and not cached, and
+                     faults and blocks that end walks holding waiters at several depths. Then mixed traffic with
+                     faults and out-of-order memory.
+invalidate    3      By address, with old translations held in the response queues by withheld credit while INV_BUSY
+                     must stay 1. By context, with walks, continuations and keys of the context in flight and the
+                     receivers stalling. A command written during a scrub, whose acknowledgement must wait for it.
+                     The length of a scrub and of a clear by address on an idle block. A walk's level-0, level-1
+                     and level-2 descriptors returned one cycle apart across a command's edge, each followed by a
+                     remap and a miss that must read from level 0 and get the new frame. The level-0 sweep starts
+                     with all 16 level-0 entries valid, so that its fill at the command edge replaces a valid entry.
+backpressure  4      Random stalls of the AR channel, both response channels and the sender. Ended walks piling up
+                     while both response credits are withheld. One channel withheld for long. ``axi_arready`` held low.
+                     ENABLE cleared in mid-traffic, with the credit held low and the misses inside answered. Both
+                     response queues filled behind withheld credit at every offset of their slots. ``axi_arready``
+                     changes after the falling edge of ``core_clk``, as the input budget allows.
+resets        5      The register map and unknown addresses. A core reset alone in mid-traffic with reads held by
+                     ``axi_arready``, a flit during it ignored and a CTRL write held until it ends. Snapshots held
+                     between SNAPSHOT writes. A cfg reset alone in mid-traffic, with an access raised during it. A
+                     cfg reset during an invalidation, then a second command. A command waiting behind a scrub, cut
+                     by a cfg reset and written again. A core reset after a disable. A CTRL write in core reset cut by
+                     a cfg reset. Cold walks through every place of the AR queue after a core reset. Every
+                     register's value after each reset alone, and a cfg reset over an acknowledged access. A CTRL
+                     read held over a cfg reset, acknowledged at the eighth ``cfg_clk`` edge after the release.
+random        6 to 9 Traffic over eight contexts with random latency, order and stalls, with invalidations after
+                     remaps, withheld credit and ENABLE cleared at random times.
+merge_disable 10     Metal-only ECO levels only. With MERGE_DISABLE set, misses of one page and of pages sharing its
+                     upper levels on cold caches, each with its own walk and reads, and only the first walk filling
+                     the caches. A full walk table of one page with ten more misses waiting at the intake, and the
+                     misses accepted per cycle on one page. Waiters of a level-0 walk released as continuations
+                     after the bit is set, which still join. The bit cleared while walks of one page run, and the
+                     misses that follow joining the one unmarked walk. Eight bursts over eight pages with the bit
+                     changed between them while walks run, each miss of a burst with the bit set adding one walk.
+                     Walks, joins and reads counted exactly in each of these. The bit set and cleared during a scrub.
+                     A cfg reset alone with a full table and five misses in the intake, which then merge. A core
+                     reset alone with the bit set, idle and in mid-traffic.
+============= ====== ==================================================================================================
 
 A four-state simulation checks that no control output is unknown after reset, and a scan shift simulation runs
 through every chain. The sign-off command checks the testbench on RTL and netlists with coverage and mutants,
