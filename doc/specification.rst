@@ -683,7 +683,9 @@ The self-checking SystemVerilog testbench is written from this specification and
 the RTL. It computes each expected response with its own reference function from its memory image, and keeps the
 mapping before a remap so that an old translation is accepted while an invalidation that covers it is busy. A
 Python reference model computes translations and faults from a page-table memory image, and is checked against
-translations worked by hand from a small image.
+translations worked by hand from a small image. MERGE_DISABLE changes no translation, only which walk answers a
+miss, so the model serves the metal-only ECO levels unchanged, and their testbench checks walks and joins from
+the counters.
 
 In every run the scoreboard checks every field of every response and that each miss is answered exactly once.
 The TLB sender launches only on the credit registered at the edge before. The TLB receivers raise credit by the
