@@ -10,3 +10,7 @@ CHECK_EQUIVALENCE = $(PIN) eqcheck --config
 REFERENCE = $(PIN) gatesyn ref --top $(BLOCK) -G WALK_DEPTH=$(WALK_DEPTH) --remove-port scan_out --threads $(THREADS) \
   --findings $(EQUIV)/reference.findings
 EQUIVALENCE_JOB := tools/equivalence.yaml
+METAL_EQUIVALENCE_JOB := tools/metal_equivalence.yaml
+
+# Mapping of a metal-only patch's logic onto the spare cells' masters; the patch script fills in the braces.
+SPARE_MAPPER = $(PIN) gatesyn --top patch --threads 1 --lib {liberty} {avoid} -o {out} {logic}
