@@ -244,3 +244,4 @@ scan-sim: $(NETLIST) $(CELL_MODELS) $(MACRO_MODELS) tests/scan/hoopoe_ptw_scan_t
 # kit-update ECO and hand-off views
 include mk/eco.mk mk/views.mk
 include mk/power.mk
+include mk/metal_eco.mk

@@ -1,0 +1,45 @@
+module top (clk, rst_n, scan_en, a, b, c, md_in, y1, y2);
+ input clk;
+ input rst_n;
+ input scan_en;
+ input a;
+ input b;
+ input c;
+ input md_in;
+ output y1;
+ output y2;
+
+ wire reset_qn;
+ wire a_qn;
+ wire b_qn;
+ wire c_qn;
+ wire join;
+ wire join_buffered;
+ wire allocate;
+ wire r1_qn;
+ wire r2_qn;
+ wire spare_c0_tie;
+ wire spare_c1_tie;
+
+ DFFQNx1 \u_reset_sync.rst_n_out$_DFF_P_  (.CLK(clk), .D(rst_n), .QN(reset_qn));
+ SDFQNx1 \ra[0]$_DFF_P_  (.CLK(clk), .D(a), .QN(a_qn), .SE(scan_en), .SI(scan_en));
+ SDFQNx1 \rb[0]$_DFF_P_  (.CLK(clk), .D(b), .QN(b_qn), .SE(scan_en), .SI(a_qn));
+ SDFQNx1 \rc[0]$_DFF_P_  (.CLK(clk), .D(c), .QN(c_qn), .SE(scan_en), .SI(b_qn));
+ NOR2x1 u_join (.A(a_qn), .B(b_qn), .Y(join));
+ BUFx1 u_join_buffer (.A(join), .Y(join_buffered));
+ NOR2x1 u_allocate (.A(join_buffered), .B(c_qn), .Y(allocate));
+ SDFQNx1 \r1$_DFF_P_  (.CLK(clk), .D(join_buffered), .QN(r1_qn), .SE(scan_en), .SI(c_qn));
+ SDFQNx1 \r2$_DFF_P_  (.CLK(clk), .D(allocate), .QN(r2_qn), .SE(scan_en), .SI(r1_qn));
+ INVx1 u_y1 (.A(r1_qn), .Y(y1));
+ INVx1 u_y2 (.A(r2_qn), .Y(y2));
+ TIELOx1 spare_c0_tielo (.L(spare_c0_tie));
+ INVx1 spare_c0_inv_0 (.A(spare_c0_tie));
+ NAND2x1 spare_c0_nand2_0 (.A(spare_c0_tie), .B(spare_c0_tie));
+ NOR2x1 spare_c0_nor2_0 (.A(spare_c0_tie), .B(spare_c0_tie));
+ DFFQNx1 spare_c0_dff_0 (.CLK(spare_c0_tie), .D(spare_c0_tie));
+ TIELOx1 spare_c1_tielo (.L(spare_c1_tie));
+ INVx1 spare_c1_inv_0 (.A(spare_c1_tie));
+ NAND2x1 spare_c1_nand2_0 (.A(spare_c1_tie), .B(spare_c1_tie));
+ NOR2x1 spare_c1_nor2_0 (.A(spare_c1_tie), .B(spare_c1_tie));
+ DFFQNx1 spare_c1_dff_0 (.CLK(spare_c1_tie), .D(spare_c1_tie));
+endmodule
