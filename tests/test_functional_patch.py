@@ -101,11 +101,13 @@ def test_check_passes_with_the_patch(library, patch):
 
 def test_check_fails_with_a_load_left_unmoved(library, patch):
     patched = Model(read_verilog(CASES / "patch_patched.v", library), library, **OPTIONS)
-    broken = dict(patch, moves=patch["moves"][1:])
-    start = Model(apply_patch(read_verilog(CASES / "patch_start.v", library), broken), library, **OPTIONS)
     flop = next(cell["name"] for cell in patch["cells"] if cell["master"] == "DFFQNx1")
-    differences, clocks, failing = check(start, patched, {("register", "md"): flop}, 9, WIDTH)
-    assert {point for point, count in differences} == {("register", "r1"), ("register", "r2")}
+    for move in patch["moves"]:
+        broken = dict(patch, moves=[other for other in patch["moves"] if other is not move])
+        start = Model(apply_patch(read_verilog(CASES / "patch_start.v", library), broken), library, **OPTIONS)
+        differences, clocks, failing = check(start, patched, {("register", "md"): flop}, 9, WIDTH)
+        assert [point for point, count in differences] == [("register", "r1" if move["inst"].startswith("r1") else "r2")]
+        assert failing
 
 
 def test_patch_fails_without_a_spare_flop(tmp_path):

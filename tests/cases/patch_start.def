@@ -4,13 +4,12 @@ BUSBITCHARS "[]" ;
 DESIGN top ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 40000 20000 ) ;
-COMPONENTS 21 ;
+COMPONENTS 20 ;
     - u_reset_sync.rst_n_out$_DFF_P_ DFFQNx1 + PLACED ( 1000 1000 ) N ;
     - ra\[0\]$_DFF_P_ SDFQNx1 + PLACED ( 2000 2000 ) N ;
     - rb\[0\]$_DFF_P_ SDFQNx1 + PLACED ( 2000 4000 ) N ;
     - rc\[0\]$_DFF_P_ SDFQNx1 + PLACED ( 2000 6000 ) N ;
     - u_join NOR2x1 + PLACED ( 6000 3000 ) N ;
-    - u_join_buffer BUFx1 + PLACED ( 8000 3000 ) N ;
     - u_allocate NOR2x1 + PLACED ( 10000 5000 ) N ;
     - r1$_DFF_P_ SDFQNx1 + PLACED ( 12000 3000 ) N ;
     - r2$_DFF_P_ SDFQNx1 + PLACED ( 12000 6000 ) N ;
