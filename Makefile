@@ -132,52 +132,60 @@ check-floorplan: $(BUILD)/placed.odb
 early: $(BUILD)/placed.odb
 	$(PIN) signoff run signoff/$(BLOCK).toml --early $(BUILD)/placed.def
 
-# The whole sign-off of the three levels from a clean build: the block to GDS, the kit-update ECO on its routed
-# database and the speed grade to GDS, then the sign-offs and the project's own checks as jobs on the machine's
-# cores. The block and the speed grade start side by side with the own checks beside them, and the ECO starts
-# once the block's sign-off has ended and its cores and the own checks' cores are free, since three sign-offs
-# side by side queued their DRC windows for hours. build/signoff/jobs.txt gives each job's wall time and peak
-# memory. Every check runs, and any failure fails the target. The block and the ECO are held to the figures that
-# runs/signoff.csv records for them; a first run of a level records its own (FAST_SIGNOFF_FLAGS=--record), to be
-# committed with the run's record. A release runs every level with --release, which also lets no open item stand.
+# The whole sign-off of the five levels from a clean build: the block to GDS, the kit-update ECO on its routed
+# database, the speed grade to GDS, and the metal-only ECO of each grade on its start database; then the
+# sign-offs and the project's own checks as jobs on the machine's cores. The block and the speed grade start side
+# by side with the own checks beside them. The kit-update ECO takes the own checks' cores once they end, and the
+# two metal-only ECOs take the grades' cores once those end, so that no more than three sign-offs run side by
+# side: three on four cores each queued their DRC windows for hours in run 31. build/signoff/jobs.txt gives each
+# job's wall time and peak memory. Every check runs, and any failure fails the target. The levels are held to the
+# figures that runs/signoff.csv records for them; a first run of a level records its own (METAL_SIGNOFF_FLAGS=--record),
+# to be committed with the run's record. A release runs every level with --release, which lets no open item stand.
 SIGNOFF_FLAGS ?=
 FAST_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+METAL_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_CPUS ?= 0-14
 LEVEL_CORES ?= 5
-ECO_CORES ?= 8
 CHECK_CORES ?= 3
+signoff_job = --job "$(1) $(LEVEL_CORES) sh -c 'signoff run signoff/$(1).toml -j {cores} $(2) > build/signoff/$(1).log 2>&1'"
+SIGNOFF_LEVELS := $(TOP) $(FAST) $(TOP)_eco $(TOP)_metal_eco $(FAST)_metal_eco
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds eco
 	$(MAKE) BLOCK=$(FAST) gds
+	$(MAKE) metal-eco metal-eco-fast
 	mkdir -p build/signoff
 	status=0; \
 	python3 scripts/run_jobs.py --cpus $(SIGNOFF_CPUS) --table build/signoff/jobs.txt \
-	  --job "$(TOP) $(LEVEL_CORES) sh -c 'signoff run signoff/$(TOP).toml -j {cores} $(SIGNOFF_FLAGS) \
-	    > build/signoff/$(TOP).log 2>&1'" \
-	  --job "$(FAST) $(LEVEL_CORES) sh -c 'signoff run signoff/$(FAST).toml -j {cores} $(FAST_SIGNOFF_FLAGS) \
-	    > build/signoff/$(FAST).log 2>&1'" \
+	  $(call signoff_job,$(TOP),$(SIGNOFF_FLAGS)) \
+	  $(call signoff_job,$(FAST),$(FAST_SIGNOFF_FLAGS)) \
 	  --job "own-checks $(CHECK_CORES) sh -c '$(MAKE) own-checks CPUS={cpus} THREADS={cores} \
 	    SIM_CHECK_THREADS={cores} > build/signoff/own_checks.log 2>&1'" \
-	  --job "$(TOP)_eco $(ECO_CORES) after=$(TOP) sh -c 'signoff run signoff/$(TOP)_eco.toml -j {cores} \
-	    $(SIGNOFF_FLAGS) > build/signoff/$(TOP)_eco.log 2>&1'" \
+	  $(call signoff_job,$(TOP)_eco,$(SIGNOFF_FLAGS)) \
+	  $(call signoff_job,$(TOP)_metal_eco,$(METAL_SIGNOFF_FLAGS)) \
+	  $(call signoff_job,$(FAST)_metal_eco,$(METAL_SIGNOFF_FLAGS)) \
 	  || status=1; \
-	grep -v "^ *note:" build/signoff/$(TOP).log build/signoff/$(TOP)_eco.log build/signoff/$(FAST).log; \
+	grep -v "^ *note:" $(addprefix build/signoff/,$(addsuffix .log,$(SIGNOFF_LEVELS))); \
 	grep "^OWN " build/signoff/own_checks.log; \
 	exit $$status
 
-# The project's own checks of the three levels: floorplan and scan targets, clock report, the margin at the
-# revised capacitance, the four-state reset check and the scan shift on each final netlist, the kit revision
-# and the ECO's change count, the hand-off views of each level against its database, and the power of the block
-# and the speed grade side by side. Each prints an OWN line with its verdict.
+# The project's own checks of the five levels: floorplan, spare and scan targets, clock report, the margin at the
+# revised capacitance, the four-state reset check and the scan shift on each final netlist, the kit revision and
+# the kit-update ECO's change count, the hand-off views of each level against its database, and the power of the
+# block and the speed grade side by side. Each prints an OWN line with its verdict. The metal-only ECOs' own
+# count of changed cells is part of their build, which fails on any.
 OWN_CHECKS := check-floorplan clock-report capacitance-margin xcheck-netlist scan-sim check-views \
   check-kit-revision eco-count ECO:xcheck-netlist ECO:scan-sim ECO:check-eco-views \
-  $(FAST):check-floorplan $(FAST):clock-report $(FAST):xcheck-netlist $(FAST):scan-sim $(FAST):check-views power-compare
+  $(FAST):check-floorplan $(FAST):clock-report $(FAST):xcheck-netlist $(FAST):scan-sim $(FAST):check-views \
+  METAL:xcheck-netlist METAL:scan-sim METAL:check-metal-views \
+  FAST_METAL:xcheck-netlist FAST_METAL:scan-sim FAST_METAL:check-metal-views power-compare
 own-checks:
 	status=0; \
 	for item in $(OWN_CHECKS); do \
 	  case $$item in \
 	    ECO:*) check=$${item#ECO:}; level=$(TOP); netlist=$(ECO_BUILD)/final.v;; \
+	    METAL:*) check=$${item#METAL:}; level=$(TOP); netlist=build/$(TOP)_metal_eco/final.v;; \
+	    FAST_METAL:*) check=$${item#FAST_METAL:}; level=$(FAST); netlist=build/$(FAST)_metal_eco/final.v;; \
 	    $(FAST):*) check=$${item#*:}; level=$(FAST); netlist=build/$(FAST)/final.v;; \
 	    *) check=$$item; level=$(TOP); netlist=$(BUILD)/final.v;; \
 	  esac; \
@@ -193,7 +201,7 @@ model:
 	$(MAKE) -C model
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD) build/$(FAST) $(VIEWS) build/power
+	rm -rf $(BUILD) $(ECO_BUILD) build/$(FAST) build/$(TOP)_metal_eco build/$(FAST)_metal_eco build/metal_eco $(VIEWS) build/power
 
 # verification and continuous integration
 SIGNOFF_JOBS ?= 4

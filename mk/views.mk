@@ -9,7 +9,7 @@ VIEW_SCRIPTS := scripts/write_views.tcl scripts/shape_abstract.py scripts/pin_or
   $(sort flow/$(TOP)/setup.tcl flow/$(BLOCK)/setup.tcl) flow/$(TOP)/revision.tcl constraints/$(TOP)_func.sdc \
   constraints/$(TOP)_scan.sdc
 
-.PHONY: views eco-views check-views check-eco-views
+.PHONY: views eco-views check-views check-eco-views metal-views check-metal-views
 
 # Views of one level: $(1) the level, $(2) its database's folder, $(3) its kit. Each timing model is written in
 # a session of its own corner and mode, since with several corners loaded every model gets the slow corner's
@@ -63,7 +63,7 @@ for mode in $(VIEW_MODES); do \
   grep -h "^Constraints" $$log; \
 done
 python3 scripts/check_views.py --views $(VIEWS)/$(1) --def $(2)/final.def --kit $(3) --technology $(KIT_LAYERS) \
-  --top $(TOP) --limits signoff/$(1).limits.toml --corners $(VIEW_CORNERS) --modes $(VIEW_MODES)
+  --top $(TOP) --limits signoff/$(or $(4),$(1)).limits.toml --corners $(VIEW_CORNERS) --modes $(VIEW_MODES)
 endef
 
 view_inputs = $(1)/final.odb $(1)/final.def $(1)/final.gds $(2) $(VIEW_SCRIPTS)
@@ -81,3 +81,15 @@ check-views: views
 
 check-eco-views: eco-views
 	$(call check_views,$(BLOCK)_eco,$(ECO_DB),$(ECO_KIT_TCL))
+
+# A metal-only ECO level's views, on the kit revision's views. Its limits are those of the level whose database it
+# starts from: the kit-update ECO's for the block, the speed grade's own for the grade.
+METAL_DB = build/$(BLOCK)_metal_eco
+METAL_LIMITS = $(if $(filter $(FAST),$(BLOCK)),$(FAST),$(TOP)_eco)
+
+metal-views: $(VIEWS)/$(BLOCK)_metal_eco/MANIFEST
+$(VIEWS)/$(BLOCK)_metal_eco/MANIFEST: $(call view_inputs,$(METAL_DB),$(KIT_REVISED)/kit.tcl)
+	$(call write_views,$(BLOCK)_metal_eco,$(METAL_DB),$(KIT_REVISED)/kit.tcl)
+
+check-metal-views: metal-views
+	$(call check_views,$(BLOCK)_metal_eco,$(METAL_DB),$(KIT_REVISED)/kit.tcl,$(METAL_LIMITS))
