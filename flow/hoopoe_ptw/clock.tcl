@@ -10,6 +10,20 @@ foreach pin [get_pins -of_objects [get_cells * -filter "is_memory == 1"] -filter
 }
 puts "Clock: [expr {[llength $macro_clocks] / 2}] macro clock pins taken off the trees"
 
+# The spare flops leave their clock nets too, and each joins the nearest leaf of its clock's tree once it is
+# built. As sinks of the builder they moved the trees' leaves so that no macro buffer came within 9 ps of its
+# registers in the speed grade. Their dont_touch bars the move, so it is lifted until each has joined its leaf.
+set spare_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_*_flop_* [$inst getName]]} {
+    set iterm [$inst findITerm CLK]
+    lappend spare_clocks $iterm [$iterm getNet]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+  }
+}
+puts "Clock: [expr {[llength $spare_clocks] / 2}] spare flop clock pins taken off the trees"
+
 # Both trees are built of LVT buffers and routed on M5 and above. The kit's clock wire estimate is nearly
 # three times M5's resistance, which would size the tree for wires that it will not have.
 set_wire_rc -clock -layer M5
@@ -54,15 +68,7 @@ proc centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# hang the macros on the register trees
-# Each macro clock pin gets a buffer of its own beside it, fed from the input of the nearest leaf buffer of
-# its clock, so that no leaf takes the extra load. A macro clock pin loads as much as fifty register clock
-# pins, so the buffer's size is then chosen for the macro to arrive with that leaf's registers.
-set block_db [ord::get_db_block]
-set index 0
-set hung {}
-foreach {iterm root} $macro_clocks {
-  lassign [centre [$iterm getBBox]] x y
+proc nearest_leaf {root x y} {
   set best ""
   set best_distance 0
   foreach leaf [register_leaves $root] {
@@ -73,7 +79,19 @@ foreach {iterm root} $macro_clocks {
       set best_distance $distance
     }
   }
-  set leaf_buffer [driver $best]
+  return $best
+}
+
+# hang the macros on the register trees
+# Each macro clock pin gets a buffer of its own beside it, fed from the input of the nearest leaf buffer of
+# its clock, so that no leaf takes the extra load. A macro clock pin loads as much as fifty register clock
+# pins, so the buffer's size is then chosen for the macro to arrive with that leaf's registers.
+set block_db [ord::get_db_block]
+set index 0
+set hung {}
+foreach {iterm root} $macro_clocks {
+  lassign [centre [$iterm getBBox]] x y
+  set leaf_buffer [driver [nearest_leaf $root $x $y]]
   set buffer [odb::dbInst_create $block_db [$leaf_buffer getMaster] clkbuf_macro_$index]
   set net [odb::dbNet_create $block_db clknet_macro_$index]
   $net setSigType CLOCK
@@ -84,6 +102,13 @@ foreach {iterm root} $macro_clocks {
   $buffer setPlacementStatus PLACED
   lappend hung $buffer $leaf_buffer $iterm
   incr index
+}
+
+# hang the spare flops on the register trees
+foreach {iterm root} $spare_clocks {
+  lassign [centre [$iterm getBBox]] x y
+  $iterm connect [nearest_leaf $root $x $y]
+  [$iterm getInst] setDoNotTouch 1
 }
 global_connect
 detailed_placement

@@ -147,8 +147,8 @@ proc near_register_block {x y} {
 # clusters
 # Inputs are tied and outputs left open. The inputs that block(spare_tied_high) names are tied high and all
 # others low, so that a fix can take one input of a gate (A1 or B1 of AOI22 and OAI22) and the gate passes it.
-# The flops' clock pins join the clock's root net, so that the tree builder takes them as sinks and a fix needs
-# no wire from a leaf of the tree, which would shift the skew of that leaf's registers.
+# The flops' clock pins join the clock's root net, and the clock tree script moves each onto the nearest leaf of
+# its tree, so that a fix needs no new clock wire, which would shift the skew of that leaf's registers.
 set core_clock [[$block_db findBTerm core_clk] getNet]
 set cfg_clock [[$block_db findBTerm cfg_clk] getNet]
 set placed 0
