@@ -552,13 +552,15 @@ passes it: NAND2 and AND2 high, NOR2, OR2, the inverters and the buffer low, and
 alone inverts and both together give a NOR2 or a NAND2. A fix that needs another value finds the other tie net in
 the same cluster.
 
-The spare flops are sinks of the clock trees. Their clock pins join the clock's root net before the tree is
-built, so the tree reaches them as it reaches every register. A fix that uses one then needs no new wire to a
-leaf of the tree, which would load that leaf and shift the skew of its registers in a way that metal alone cannot
-balance again. The cost is 88 sinks among about 13,500, and 40 fF of clock pins (0.46 fF each), under 1% of the
-load of the trees. A clock pin tied low would keep the flops off the trees, but the timer counts such a flop as
-an unclocked register. The flow's check of the constraints fails on it, and the sign-off's asks for the same clean
-check. The second
+The spare flops are clocked from the leaves of the clock trees. At placement their clock pins are on the clock's
+root net. The trees are built without them, as without the macros, and each spare flop then joins the nearest
+leaf of its clock's tree. As sinks of the tree builder they moved its leaves so that every macro clock buffer of
+the speed grade arrived 9 to 14 ps away from its leaf's registers, where it comes within 5 ps without them (run 33). A fix
+that uses a spare flop needs no new wire to a leaf of the tree, which would load that leaf and shift the skew of
+its registers in a way that metal alone cannot balance again. The cost is two clock pins of 0.46 fF on a leaf of
+up to 24 registers, and 88 pins in all, under 1% of the load of the trees. A clock pin tied low would keep the
+flops off the trees, but the timer counts such a flop as an unclocked register. The flow's check of the
+constraints fails on it, and the sign-off's asks for the same clean check. The second
 flop of each cluster whose grid point lies within half a pitch of the box of the ``cfg_clk`` registers is clocked
 from ``cfg_clk``, so that a fix in the register block finds a flop of its own domain close by. All other spare
 flops are on ``core_clk``.
@@ -605,8 +607,8 @@ The grid holds 44 clusters in both grades, since the speed grade's cell rows are
 
 The spares are placed after global placement and timing repair, before detailed placement, which then legalizes
 the other cells around them. They are fixed in place and marked dont_touch with their tie nets, so that no later
-placement moves them and no repair resizes, removes, buffers or uses them. The tree builder takes the dont_touch
-flops as sinks. The floorplan check holds the spares' count, cells, ties, clocks and places to this section, and
+placement moves them and no repair resizes, removes, buffers or uses them. The clock tree script lifts the
+flops' dont_touch while it moves their clock pins and sets it again. The floorplan check holds the spares' count, cells, ties, clocks and places to this section, and
 every register to its distance from a cluster.
 
 Speed grade
