@@ -455,3 +455,62 @@ testbench case for the first found a fourth.
        without the fix it fails at 850 MHz (R beat 16 cycles after the request) and at 1.0 ns (19 cycles), with
        7 descriptor reads where 8 were due and the old frame.
 
+
+Review of the MERGE_DISABLE change
+----------------------------------
+
+CTRL bit 2, MERGE_DISABLE, which only the metal-only ECO levels have, was worked through against the whole
+specification by one reviewer who had no part in it, in simulation of the patched RTL with its assertions: the
+bit at 0 and at 1, set and cleared at random in mid-traffic over four contexts, with the walk table full, with
+continuations queued, with a key between SEL and MRG at the change, during a scrub, across each reset alone and in
+the first cycle after it, the admission count and reservations with joins refused, two walks of one page and the
+walk caches, the counters, and the MRG loop and six-cycle budgets. With the bit at 0 the workload run gave the
+release's figures, and no cycle is added to either budget. The walk started in place of a join must be marked:
+without the mark, two walks of one page stay usable and the select's one-hot assertion fires. Four faults were
+shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 12 30 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - With CTRL = 7 and one miss of one page every 50 cycles, a marked walk is always in flight, and INV_BUSY
+       waits for marked walks of any context. An invalidation by address of an idle context was acknowledged at
+       cycle 3,099 and INV_BUSY first read 0 at cycle 7,292, after the stream had stopped (35 cycles with the bit
+       at 0). INV_BUSY also read 1 with no command written, so the integration notes' invalidation sequence does
+       not end under such traffic.
+     - high, an invalidation that does not complete
+     - Specification and integration notes: with MERGE_DISABLE at 1, an invalidation is made with intake
+       stopped (ENABLE = 0, then the command, then ENABLE = 1 once INV_BUSY has fallen), and INV_BUSY may read 1
+       without a command while walks started in place of joins are in flight. The RTL is kept. Blocking every
+       join, continuations' included, would drop the mark but change continuations and allow the bit to be
+       cleared only with the block idle, and a flop of its own in each entry is beyond the spare cells.
+     - Not yet covered by a testbench case. The reviewer's case (the stream above, then an invalidation with
+       intake stopped) is to be added to run merge_disable.
+   * - M2
+     - The interface said that a second INV_COMMAND write waits until the first command completes. The core
+       takes it once the first command's scrub has ended: a second command was acknowledged 128 cycles after the
+       first, with the first's marked translation still in the block. This was so since release 1.0, and with the
+       change the text read as if a second command could hold the register port for as long as INV_BUSY stays 1.
+     - medium, interface statement untrue
+     - The interface states what the core does: a second command is taken once the scrub of the one in progress
+       has ended, and INV_BUSY stays 1 until both are complete.
+     - Run invalidate (a second command during the first, INV_BUSY until both end).
+   * - M3
+     - The specification says that the merge rules are model-checked, but neither Murphi model had the blocked
+       miss, which allocates while a walk is usable and is marked at allocation.
+     - medium, a stated check not made
+     - Both models take MERGE_DISABLE, changed at any edge, with an invariant of at most one usable walk at the
+       deepest depth, and the form without the mark behind a switch that must fail.
+     - ``make metal-model``, where the patched models stand.
+   * - M4
+     - "With MERGE_DISABLE at 0 the block behaves exactly as at the base levels" was untrue while walks started
+       with the bit at 1 are still in flight: INV_BUSY read 1 with no command after CTRL = 3.
+     - low, text
+     - The interface adds "once every walk started in place of a join has ended".
+     - Run merge_disable, case of the bit cleared while walks of one page run.

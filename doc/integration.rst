@@ -87,6 +87,15 @@ Invalidation:
 A context's table base may change only after an invalidation by context has completed. Software repeats an
 invalidation whose completion it has not seen before a cfg reset.
 
+Invalidation with MERGE_DISABLE set (metal-only ECO levels only):
+
+1. Write CTRL with ENABLE = 0, keeping MERGE_DISABLE = 1 and CACHE_ENABLE as it is.
+2. Perform the invalidation as above. INV_BUSY falls once the walks started in place of joins have ended.
+3. Write CTRL with ENABLE = 1 again.
+
+With intake running and MERGE_DISABLE at 1, INV_BUSY also waits for every walk that a miss starts in place of a
+join, and under traffic that would merge it may not fall at all.
+
 Disable:
 
 1. Write CTRL with ENABLE = 0. ``tlb_req_credit`` falls, and the misses already inside are answered.

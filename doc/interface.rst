@@ -235,8 +235,9 @@ Address Name               Access Fields
 Writes to CTRL, INV_COMMAND and SNAPSHOT cross to ``core_clk`` by one request and acknowledge handshake with the
 data held stable, and ``reg_ack`` for such a write rises only after the core has taken it. Reads of the registers
 from 0x20 to 0x40 cross by the same handshake and return the snapshot as it stands when the core acknowledges. The
-core takes CTRL and SNAPSHOT at once. It takes an invalidation at once, or after the one in progress has
-completed. Every other access is answered without the core.
+core takes CTRL and SNAPSHOT at once. It takes an invalidation at once, or once the scrub of the one in progress
+has ended (a few cycles for a command by address, about 513 for one by context). Every other access is answered
+without the core.
 
 STATUS bits cross from ``core_clk`` through two-flop synchronizers and are up to three ``cfg_clk`` cycles late.
 The registers from 0x20 to 0x40 read the snapshot copied by the last SNAPSHOT write, which copies all counters
@@ -280,7 +281,8 @@ A miss that would have joined a walk with the bit at 0 starts a marked walk, mar
 work. No miss or continuation ever joins a marked walk, and it fills no walk cache, so at most one walk can be
 joined for each key and depth (specification, Walk table and merge). Its translation is the one that a join
 would have given. When MERGE_DISABLE returns to 0, misses join again, also walks that started while it was 1,
-except the marked ones. With MERGE_DISABLE at 0 the block behaves exactly as at the base levels.
+except the marked ones. Once every walk started in place of a join has ended, the block with MERGE_DISABLE at 0
+behaves exactly as at the base levels. Until then INV_BUSY can read 1 without a command (see Invalidation).
 
 Invalidation
 ------------
@@ -305,7 +307,10 @@ Translations that leave before it falls may be of the old mapping.
 Walks started in place of a join while MERGE_DISABLE is 1 are marked work as well (see Enables). INV_BUSY is
 therefore also 1 while such a walk or its translation is in the block, even without a command, and a command
 completes only when none of them is left. Under traffic that would merge, INV_BUSY can stay 1 for as long as such
-misses keep arriving. A CTRL write that changes MERGE_DISABLE while an invalidation runs is taken at once, the
+misses keep arriving, so an invalidation with MERGE_DISABLE at 1 is made with intake stopped: software writes CTRL
+with ENABLE = 0 and MERGE_DISABLE = 1, performs the invalidation, and sets ENABLE again once INV_BUSY has fallen
+(integration notes, Register sequences). The walks in flight then end within a memory round trip for each level
+that they still read. A CTRL write that changes MERGE_DISABLE while an invalidation runs is taken at once, the
 invalidation goes on, and misses that reach MRG after the write follow the new value.
 
 An invalidation by context scrubs all sets of both pointer caches and keeps the core busy for about 513 core
@@ -391,9 +396,9 @@ a miss and an invalidation                      The miss is answered once. The a
 a fill and a scrub or address clear             A fill of the command's context that is queued at the command
                                                 edge, or comes from a marked walk, is never written. Fills of
                                                 other contexts are kept, and their order with the scrub is free.
-a command written while one is in progress      The INV_COMMAND write waits without ``reg_ack`` until the first
-                                                command completes and the core takes the second. INV_BUSY stays
-                                                1 throughout. A cfg reset that cuts the waiting write does not
+a command written while one is in progress      The INV_COMMAND write waits without ``reg_ack`` until the
+                                                first command's scrub has ended and the core takes the second.
+                                                INV_BUSY stays 1 until both are complete. A cfg reset that cuts the waiting write does not
                                                 stop the second command, which is then performed without
                                                 ``reg_ack``.
 CTRL written while an invalidation runs         Taken at once, and the invalidation goes on.
