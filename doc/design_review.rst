@@ -500,7 +500,8 @@ shown.
      - medium, interface statement untrue
      - The interface states what the core does: a second command is taken once the scrub of the one in progress
        has ended, and INV_BUSY stays 1 until both are complete.
-     - Run invalidate (a second command during the first, INV_BUSY until both end).
+     - Not covered by a testbench case. The reviewer's case (a second command while the first's marked walk
+       still reads) is to be added.
    * - M3
      - The specification says that the merge rules are model-checked, but neither Murphi model had the blocked
        miss, which allocates while a walk is usable and is marked at allocation.
