@@ -146,7 +146,7 @@
    end
  
 -  // join or allocate
-+  // join or allocate; a miss kept from joining starts a walk that is marked, so
++  // join or allocate, where a miss kept from joining allocates its walk marked so
 +  // that no later key finds two usable walks at one depth
    logic [1:0] mrg_depth;
 +  logic       mrg_match;

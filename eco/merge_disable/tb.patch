@@ -171,7 +171,7 @@
 +  endtask
 +
 +  // bursts of misses over eight pages under one cached level-2 pointer, the bit changed between bursts while
-+  // walks run; with no join short of a page there is no continuation, so every miss adds one walk or one join
++  // walks run. With no join short of a page there is no continuation, so every miss adds one walk or one join.
 +  task automatic merging_toggled();
 +    bit [31:0] misses_before;
 +    bit [31:0] walks_before;
