@@ -25,7 +25,7 @@ make kit > build/ci/kit.log 2>&1
 # function checks and the quick RTL checks
 step function make function CPUS=8-14 SIGNOFF_JOBS=6 &
 function_job=$!
-(step test make test; step xcheck make xcheck CPUS=14) &
+(step test make test; step xcheck make xcheck CPUS=14; step metal-bench make metal-bench CPUS=14) &
 rtl_job=$!
 
 # flow to global placement, then its checks side by side, and the speed grade's synthesis and placement,
@@ -41,7 +41,7 @@ equiv_job=$!
 early_job=$!
 wait $fast_job $equiv_job $early_job $rtl_job $function_job
 
-for name in test xcheck place equiv scan-sim early check-floorplan fast-place fast-early fast-check-floorplan function; do
+for name in test xcheck metal-bench place equiv scan-sim early check-floorplan fast-place fast-early fast-check-floorplan function; do
   if ! grep -q " $name " $results; then
     echo "FAIL $name 0" >> $results
   fi
