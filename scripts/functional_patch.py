@@ -73,13 +73,17 @@ class Builder:
         self.pool_values = {}
         # A net that matches the wanted values only where care is set is taken on at least this many patterns of
         # each value, since fewer match by chance.
-        self.evidence = 32
+        self.evidence = 64
 
     def node(self, *content):
         self.nodes.append(content)
         return len(self.nodes) - 1
 
     def leaf(self, value, leaves, forbidden):
+        # A net that rarely toggles can equal another on every pattern by chance, so such a net is built from
+        # its inputs instead.
+        if min(popcount(value), popcount(~value & self.mask)) < self.evidence:
+            return None
         for inverted, wanted in ((False, value), (True, ~value & self.mask)):
             for candidate in leaves.get(wanted, ()):
                 if candidate not in forbidden:
@@ -838,7 +842,8 @@ def main():
     parser.add_argument("--patterns", type=int, default=8192)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--check-seed", type=int, default=2)
-    parser.add_argument("--rounds", type=int, default=6, help="most rounds of patterns")
+    parser.add_argument("--rounds", type=int, default=8, help="most rounds of patterns")
+    parser.add_argument("--check-seeds", type=int, default=3, help="pattern sets of the check in each round")
     parser.add_argument("--gates", type=int, default=8, help="most gates of logic for one moved net, before mapping")
     parser.add_argument("--mapper", help="mapping command, with {liberty}, {logic}, {out} and {avoid} (cells not to use)")
     arguments = parser.parse_args()
@@ -908,14 +913,15 @@ def compute(arguments):
     check_seed = arguments.check_seed
     for round_number in range(1, arguments.rounds + 1):
         arguments.check_seed = check_seed + round_number - 1
-        patch, failing = analyse(arguments, Patterns(arguments.seed, width, extras), start, patched, new_registers,
-                                 spares, inventory, places, options)
+        patch, failures = analyse(arguments, Patterns(arguments.seed, width, extras), start, patched, new_registers,
+                                  spares, inventory, places, options)
         if patch is not None:
             return patch
-        positions = [position for position in range(arguments.patterns) if failing >> position & 1][:256]
-        extras.append((arguments.check_seed, positions))
-        print(f"Round {round_number}: {len(positions)} failing patterns of seed {arguments.check_seed} join the "
-              f"patterns of round {round_number + 1}")
+        for seed, failing in failures:
+            positions = [position for position in range(arguments.patterns) if failing >> position & 1][:256]
+            extras.append((seed, positions))
+            print(f"Round {round_number}: {len(positions)} failing patterns of seed {seed} join the patterns of round "
+                  f"{round_number + 1}")
     raise PatchError(f"the patched start netlist still differs from the patched netlist after {arguments.rounds} rounds")
 
 
@@ -1185,20 +1191,27 @@ def assemble(arguments, work, cells, assigns, leaf_of, new_registers, spares, pl
         Path(arguments.out).with_suffix(".failed.json").write_text(json.dumps(patch, indent=1) + "\n")
         raise
     print_patch(patch, start, model, places, chosen_flops, new_registers)
-    differences, clocks, failing = check(model, patched, chosen_flops, arguments.check_seed, arguments.patterns)
-    for point, difference in differences[:20]:
-        print(f"Check: {point} differs ({difference} of {arguments.patterns} patterns)")
-    for key, wanted, found in clocks[:20]:
-        print(f"Check: {key} is clocked by {found}, not {wanted}")
-    if clocks or any(difference == "missing" for point, difference in differences):
-        raise PatchError(f"the patched start netlist lacks compare points of the patched netlist or clocks "
-                         f"{len(clocks)} registers otherwise")
-    if differences:
-        print(f"Check: the patched start netlist differs from the patched netlist at {len(differences)} compare points")
-        return None, failing
+    failures = []
+    seeds = [arguments.check_seed + 1000 * number for number in range(arguments.check_seeds)]
+    for seed in seeds:
+        differences, clocks, failing = check(model, patched, chosen_flops, seed, arguments.patterns)
+        for point, difference in differences[:10]:
+            print(f"Check seed {seed}: {point} differs ({difference} of {arguments.patterns} patterns)")
+        for key, wanted, found in clocks[:10]:
+            print(f"Check: {key} is clocked by {found}, not {wanted}")
+        if clocks or any(difference == "missing" for point, difference in differences):
+            raise PatchError(f"the patched start netlist lacks compare points of the patched netlist or clocks "
+                             f"{len(clocks)} registers otherwise")
+        if differences:
+            print(f"Check seed {seed}: the patched start netlist differs from the patched netlist at {len(differences)} "
+                  f"compare points")
+            failures.append((seed, failing))
+    if failures:
+        return None, failures
     print(f"Check: the patched start netlist equals the patched netlist at all {len(patched.points)} compare points on "
-          f"{arguments.patterns} fresh patterns (seed {arguments.check_seed}), and every register keeps its clock")
-    return patch, 0
+          f"{len(seeds)} times {arguments.patterns} fresh patterns (seeds {', '.join(map(str, seeds))}), and every "
+          f"register keeps its clock")
+    return patch, []
 
 
 def take_nearest(free, master, points, places):

@@ -658,9 +658,10 @@ class Model:
 
 class Stimulus:
     """Random source values by name, so that two netlists see the same values on their common sources. The
-    patterns come in 16 blocks: two uniform, four biased towards 0 or 1, and ten that take every bit of a given
-    index (the last index in its name) from one word with a little noise, so that wide compares of registers
-    against registers match as often as they miss."""
+    patterns come in 16 blocks: two uniform, four biased towards 0 or 1, two with the bits of buses (names with
+    an index) mostly 0 and single signals uniform, so that a decoded address or a state is often 0 while its
+    strobes toggle, and eight that take every bit of a given index (the last index in its name) from one word
+    with a little noise, so that wide compares of registers against registers match as often as they miss."""
 
     BLOCKS = 16
 
@@ -672,7 +673,7 @@ class Stimulus:
         self.block = width // self.BLOCKS
         generator = random.Random(f"{seed}/index")
         self.indexed = []
-        for copy in range(self.BLOCKS - 6):
+        for copy in range(self.BLOCKS - 8):
             words = [generator.getrandbits(64) for _ in range(self.block)]
             self.indexed.append([sum((word >> index & 1) << pattern for pattern, word in enumerate(words))
                                  for index in range(64)])
@@ -690,6 +691,8 @@ class Stimulus:
             index = int(found[-1][0] or found[-1][1]) % 64
         parts = [word(), word(), word() & word(), word() | word(),
                  word() & word() & word() & word(), word() | word() | word() | word()]
+        for sparse in range(2):
+            parts.append(word() & word() & word() & word() if found else word())
         for copy, vectors in enumerate(self.indexed):
             noise = 0
             if copy % 3 == 1:
