@@ -240,20 +240,23 @@ def rounded(value):
 
 def spare_plan(settings):
     """The spare cells' plan from the flow's settings: grid pitches and reach in um, the cluster's cells as (role,
-    master) and the inputs tied high by role."""
+    master), the inputs tied high by role and the clusters moved to an end of their channel."""
     pitch_x, pitch_y = (float(value) for value in settings["spare_pitch"].split())
     words = settings["spare_cells"].split()
     high = tcl_words(settings["spare_tied_high"])
+    ends = settings.get("spare_channel_ends", "").split()
     return {"pitch": (pitch_x, pitch_y), "reach": float(settings["spare_reach"]),
             "cells": list(zip(words[0::2], words[1::2])),
-            "high": {role: pins.split() for role, pins in zip(high[0::2], high[1::2])}}
+            "high": {role: pins.split() for role, pins in zip(high[0::2], high[1::2])},
+            "ends": dict(zip(ends[0::2], ends[1::2]))}
 
 
 def spare_points(units, rows, plan, sizes):
     """The grid points of the spare clusters as name: (x, y) in um. Grid rows stand a pitch apart from half a pitch
     above the lowest cell row, each on the boundary of two cell rows. Each span that both cell rows share and that
     holds a cluster's wider row of cells is cut into the fewest equal parts no longer than the pitch along the row,
-    and a point stands in the middle of each part."""
+    and a point stands in the middle of each part. A point moved to a channel's end goes south or north to the last
+    pair of cell rows whose shared span around it is still the one at the grid row."""
     widths = [rounded(sizes[master][0] * units) for _, master in plan["cells"]]
     site = min(row[3] for row in rows)
     lower = upper = 0
@@ -269,27 +272,43 @@ def spare_points(units, rows, plan, sizes):
         by_height[y].append((start, end))
     heights = sorted(by_height)
     row_height = min(b - a for a, b in zip(heights, heights[1:]))
+    def shared_spans(y):
+        spans = []
+        for a in by_height.get(y - row_height, []):
+            for b in by_height.get(y, []):
+                start, end = max(a[0], b[0]), min(a[1], b[1])
+                if end > start:
+                    spans.append((start, end))
+        return spans
+
+    def span_around(y, x):
+        return next((span for span in shared_spans(y) if span[0] <= x < span[1]), None)
+
     points = {}
     index = 0
     while True:
         y = heights[0] + rounded((index + 0.5) * pitch_y / row_height) * row_height
         if y > heights[-1]:
             break
-        spans = []
-        for a in by_height.get(y - row_height, []):
-            for b in by_height.get(y, []):
-                start, end = max(a[0], b[0]), min(a[1], b[1])
-                if end - start >= cluster:
-                    spans.append((start, end))
+        spans = [span for span in shared_spans(y) if span[1] - span[0] >= cluster]
         column = 0
         for start, end in sorted(spans):
             parts = -(-(end - start) // pitch_x)
             for part in range(parts):
                 column += 1
                 x = start + rounded((part + 0.5) * (end - start) / parts)
-                points[f"r{index + 1}c{column}"] = (x / units, y / units)
+                points[f"r{index + 1}c{column}"] = (x, y)
         index += 1
-    return points
+    for name, direction in plan.get("ends", {}).items():
+        if name not in points:
+            raise ValueError(f"spare cluster {name} is not on the grid")
+        x, y = points[name]
+        span = span_around(y, x)
+        step = -row_height if direction == "south" else row_height
+        while span_around(y + step, x) == span:
+            y += step
+        points[name] = (x, y)
+    return {name: (x / units, y / units) for name, (x, y) in points.items()}
 
 
 SPARE_NAME = re.compile(r"spare_(r\d+c\d+)_([a-z0-9]+)_(\d+)$")

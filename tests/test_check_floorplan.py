@@ -142,3 +142,21 @@ def test_spare_input_tied_wrong_or_output_used_is_caught():
     text = text.replace("NETS 11 ;", "NETS 12 ;\n    - used ( spare_r1c2_nand2_0 Y ) ;")
     faults = faulty(compare_spares(text)[0])
     assert faults == {"ties": ["spare_r1c1_nand2_0/B", "spare_r1c2_nand2_0/Y", "spare_r2c1_flop_0/CLK"]}
+
+
+def test_spare_point_moves_to_the_end_of_its_channel():
+    # a channel 4 um wide between two macros for the lowest 40 cell rows, open rows above it
+    rows = []
+    for index in range(60):
+        y = 1000 + 270 * index
+        if index < 40:
+            rows += [(y, 1000, 3000, 54), (y, 5000, 9000, 54), (y, 11000, 13000, 54)]
+        else:
+            rows.append((y, 1000, 13000, 54))
+    plan = dict(SPARE_PLAN, pitch=(10.0, 5.4))
+    points = check.spare_points(1000, rows, plan, SPARE_SIZES)
+    assert points["r1c2"] == (7.0, 3.7)
+    moved = check.spare_points(1000, rows, dict(plan, ends={"r1c2": "north", "r2c2": "south"}), SPARE_SIZES)
+    assert moved["r1c2"] == (7.0, 1.0 + 0.27 * 40)
+    assert moved["r2c2"] == (7.0, 1.27)
+    assert moved["r1c1"] == points["r1c1"]

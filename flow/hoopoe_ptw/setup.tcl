@@ -60,3 +60,6 @@ set block(spare_cells) {flop SDFHx1_ASAP7_75t_R flop SDFHx1_ASAP7_75t_R nand2 NA
   and2 AND2x2_ASAP7_75t_L or2 OR2x2_ASAP7_75t_L inv INVx2_ASAP7_75t_L inv INVx2_ASAP7_75t_L aoi22 AOI22x1_ASAP7_75t_L \
   oai22 OAI22x1_ASAP7_75t_L buf BUFx4_ASAP7_75t_L tiehi TIEHIx1_ASAP7_75t_R tielo TIELOx1_ASAP7_75t_R}
 set block(spare_tied_high) {nand2 {A B} and2 {A B} aoi22 {A2 B2} oai22 {A1 B1}}
+# The waiter banks' channel keeps its clusters at its ends. In its middle they took the room where the banks'
+# write data gets its hold buffers, and the write data lost 21 to 39 ps in the speed grade.
+set block(spare_channel_ends) {r1c2 south r2c2 north}

@@ -99,6 +99,38 @@ for {set index 0} {1} {incr index} {
   }
 }
 
+# The span that the cell rows below and above the boundary y share around x, or empty.
+proc shared_span {y x} {
+  global row_height
+  foreach a [spans_of [expr {$y - $row_height}]] {
+    foreach b [spans_of $y] {
+      set start [expr {max([lindex $a 0], [lindex $b 0])}]
+      set end [expr {min([lindex $a 1], [lindex $b 1])}]
+      if {$start <= $x && $x < $end} {
+        return [list $start $end]
+      }
+    }
+  }
+  return {}
+}
+
+# channel ends
+# A cluster that block(spare_channel_ends) names moves along its channel, south or north, to the last pair of cell
+# rows whose shared span is still the channel's.
+foreach {cluster direction} $block(spare_channel_ends) {
+  set index [lsearch -exact $points $cluster]
+  if {$index < 0} {
+    error "spare cluster $cluster is not on the grid"
+  }
+  lassign [lrange $points $index+1 $index+2] x y
+  set span [shared_span $y $x]
+  set step [expr {$direction eq "south" ? -$row_height : $row_height}]
+  while {[shared_span [expr {$y + $step}] $x] eq $span} {
+    incr y $step
+  }
+  lset points $index+2 $y
+}
+
 # The left edge nearest to centring a row of cells on x, on the site grid, inside one segment of the cell row
 # at the given height and clear of fixed cells, with that segment's orientation; empty beyond the reach.
 proc free_place {x height row_width} {
