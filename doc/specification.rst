@@ -580,8 +580,12 @@ between the two cell rows that its clusters take. Along a grid row, each span th
 the core's edges, the notch and the macros' halos is cut into the fewest equal parts no longer than 27 um, and a
 cluster stands in the middle of each part. A register inside a span is then at most 27/2 + 21.6/2 = 24.3 um from
 the cluster of its part. The cell rows are cut at the macros' halos, so each channel of the level-2 row, the
-strips at the row's ends and the waiter banks' channel get clusters of their own. A cluster stands within 2.7 um
-of its point in x and in y, where tap cells or the end of a span leave room for it.
+strips at the row's ends and the waiter banks' channel get clusters of their own. The two clusters of the waiter
+banks' channel stand at its south and north ends rather than on grid rows 1 and 2, because in its middle they took
+the room in which the banks' write data gets its hold buffers. There the speed grade's write data lost 21 to 39 ps
+in three builds and none with the clusters at the ends (run 33), and the channel's registers stay within 25 um of
+them. A cluster stands within 2.7 um of its point in x and in y, where tap cells or the end of a span leave room
+for it.
 
 ========= ============= ====================================================================== ========
 Grid rows y (um)        Spans (x in um)                                                        Clusters
