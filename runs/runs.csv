@@ -31,3 +31,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 30,a992996,final,90.8,0.0,12.7,0,,13712
 31,6860d04,signoff,86.2,0.0,10.4,0,0,13690
 32,1d342a9,release,86.2,0.0,10.4,0,0,13690
+33,6c63814,final,88.8,0.0,7.9,0,,13687
