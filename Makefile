@@ -138,7 +138,8 @@ early: $(BUILD)/placed.odb
 # by side with the own checks beside them. The kit-update ECO takes the own checks' cores once they end, and the
 # two metal-only ECOs take the grades' cores once those end, so that no more than three sign-offs run side by
 # side: three on four cores each queued their DRC windows for hours in run 31. build/signoff/jobs.txt gives each
-# job's wall time and peak memory. Every check runs, and any failure fails the target. The levels are held to the
+# job's wall time and peak memory. Every check runs, and any failure fails the target: a metal-only ECO that
+# cannot be built leaves its sign-off without a layout, which then fails. The levels are held to the
 # figures that runs/signoff.csv records for them; a first run of a level records its own (METAL_SIGNOFF_FLAGS=--record),
 # to be committed with the run's record. A release runs every level with --release, which lets no open item stand.
 SIGNOFF_FLAGS ?=
@@ -153,9 +154,10 @@ signoff:
 	$(MAKE) clean
 	$(MAKE) gds eco
 	$(MAKE) BLOCK=$(FAST) gds
-	$(MAKE) metal-eco metal-eco-fast
 	mkdir -p build/signoff
 	status=0; \
+	$(MAKE) metal-eco metal-eco-fast > build/signoff/metal_eco_build.log 2>&1 \
+	  || { tail -20 build/signoff/metal_eco_build.log; status=1; }; \
 	python3 scripts/run_jobs.py --cpus $(SIGNOFF_CPUS) --table build/signoff/jobs.txt \
 	  $(call signoff_job,$(TOP),$(SIGNOFF_FLAGS)) \
 	  $(call signoff_job,$(FAST),$(FAST_SIGNOFF_FLAGS)) \
