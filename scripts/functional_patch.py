@@ -824,6 +824,141 @@ def check(start_model, patched, realized, seed, width):
     return differences, clocks, failing
 
 
+def reached_points(model, patch):
+    """The compare points after the patch's spares and moved loads."""
+    by_pin = {}
+    for key, (kind, target) in model.points.items():
+        if kind == "next":
+            for pin in model.registers[target].pins:
+                by_pin.setdefault((target, pin), []).append(key)
+        elif key[0] == "port":
+            by_pin.setdefault(("port", target), []).append(key)
+        else:
+            by_pin.setdefault((key[1], key[2]), []).append(key)
+    outputs = {}
+    for gate in model.gates:
+        outputs.setdefault(gate[3], []).append(gate[0])
+    points = set()
+    frontier = []
+    for move in patch["moves"]:
+        points.update(by_pin.get((move["inst"], move["pin"]), []))
+        frontier.extend(outputs.get(move["inst"], []))
+    for cell in patch["cells"]:
+        frontier.extend(outputs.get(cell["name"], []))
+        for pin in cell["pins"]:
+            points.update(by_pin.get((cell["name"], pin), []))
+    seen = set()
+    while frontier:
+        net = frontier.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        points.update(by_pin.get(("port", net), []))
+        for instance, pin in model.loads.get(net, []):
+            points.update(by_pin.get((instance, pin), []))
+            frontier.extend(outputs.get(instance, []))
+    return points
+
+
+def cone_module(model, points, keys, names):
+    """The compare points' logic as a Verilog module whose inputs are the sources, named by key."""
+    nets = []
+    outputs = []
+    for position, point in enumerate(points):
+        kind, target = model.points[point]
+        if kind == "net":
+            nets.append(target)
+            outputs.append(f"  assign point{position} = n{target};")
+        else:
+            register = model.registers[target]
+            pins = model.netlist.cells[target]
+            arguments = {}
+            for pin in register.pins:
+                if pins.get(pin) is None:
+                    arguments[pin] = "1'b0"
+                else:
+                    nets.append(model.index[pins[pin]])
+                    arguments[pin] = f"n{model.index[pins[pin]]}"
+            state = verilog_expression(parse_function(register.cell.next_state), arguments)
+            outputs.append(f"  assign point{position} = {'~' if register.negative else ''}({state});")
+    gates, sources = model.cone(nets)
+    lines = []
+    used = set(nets)
+    for key in sources:
+        name = names.setdefault(keys.get(key, key), f"source{len(names)}")
+        target = model.sources[key]
+        if key[0] == "register":
+            register = model.registers[target]
+            pins = model.netlist.cells[target]
+            variable = f"(~{name})" if register.negative else name
+            for pin, function in register.cell.outputs.items():
+                if pins.get(pin) is not None:
+                    net = model.index[pins[pin]]
+                    used.add(net)
+                    state = {register.cell.state[0]: variable, register.cell.state[1]: f"(~{variable})"}
+                    lines.append(f"  assign n{net} = {verilog_expression(parse_function(function), state)};")
+        elif key[0] == "port" and key[1] in model.constants:
+            used.add(target)
+            lines.append(f"  assign n{target} = 1'b{model.constants[key[1]]};")
+        else:
+            used.add(target)
+            lines.append(f"  assign n{target} = {name};")
+    for output, function, arguments, instance, inputs in gates:
+        used.add(output)
+        used.update(arguments)
+        cell = model.library[model.netlist.masters[instance]] if instance else None
+        if cell is None or cell.kind == "clock_gate":
+            lines.append(f"  assign n{output} = n{arguments[0]};")
+            continue
+        pins = model.netlist.cells[instance]
+        pin = next(pin for pin in cell.outputs if pins.get(pin) is not None and model.index[pins[pin]] == output)
+        expression = verilog_expression(parse_function(cell.outputs[pin]), {name: f"n{net}" for name, net in zip(inputs, arguments)})
+        lines.append(f"  assign n{output} = {expression};")
+    for constant, value in (("<0>", "1'b0"), ("<1>", "1'b1")):
+        if model.index[constant] in used:
+            lines.append(f"  assign n{model.index[constant]} = {value};")
+    return lines, outputs, used
+
+
+def prove(start_model, patched, realized, patch, folder, seconds):
+    """A proof, by Yosys's SAT solver, that the compare points after the patch take the same next values in
+    both netlists for every value of their sources, registers paired by name. Returns None when proved, a
+    counterexample (values by source key) when not, and "open" when the solver gives no answer in time."""
+    points = sorted(point for point in reached_points(start_model, patch) if point in patched.points)
+    keys = {("register", register_key(spare)): key for key, spare in realized.items()}
+    mine = [("register", register_key(realized[point])) if point in realized else point for point in points]
+    names = {}
+    gold, gold_outputs, _ = cone_module(patched, points, {}, names)
+    gate, gate_outputs, _ = cone_module(start_model, mine, keys, names)
+    ports = sorted(names.values()) + [f"point{position}" for position in range(len(points))]
+    for role, lines, outputs, model in (("gold", gold, gold_outputs, patched), ("gate", gate, gate_outputs, start_model)):
+        declared = sorted({int(found) for found in re.findall(r"\bn(\d+)\b", "\n".join(lines + outputs))})
+        text = [f"module {role} ({', '.join(ports)});"]
+        text += [f"  input {name};" for name in sorted(names.values())]
+        text += [f"  output point{position};" for position in range(len(points))]
+        text += [f"  wire n{net};" for net in declared]
+        Path(folder, f"{role}.v").write_text("\n".join(text + lines + outputs) + "\nendmodule\n")
+    script = (f"read_verilog {folder}/gold.v; read_verilog {folder}/gate.v; "
+              f"miter -equiv -flatten -make_outputs gold gate miter; hierarchy -top miter; opt_clean; "
+              f"sat -prove trigger 0 -show-inputs -timeout {seconds} miter")
+    environment = dict(os.environ, TMPDIR="/tmp", TERM="xterm")
+    result = subprocess.run(["yosys", "-p", script], capture_output=True, text=True, env=environment)
+    if "no model found: SUCCESS" in result.stdout:
+        print(f"Proof: the {len(points)} compare points after the patch are equal for all source values")
+        return None
+    if "model found: FAIL" not in result.stdout:
+        print(f"Proof: no answer from the solver in {seconds} s on {len(points)} compare points")
+        return "open"
+    by_name = {name: key for key, name in names.items()}
+    counterexample = {}
+    for line in result.stdout.splitlines():
+        words = line.split()
+        if len(words) >= 4 and words[0].startswith("\\in_") and words[0][4:] in by_name:
+            counterexample[by_name[words[0][4:]]] = int(words[-1][-1])
+    print(f"Proof: a counterexample with {len(counterexample)} sources set")
+    return counterexample
+
+
 # the patch
 
 def main():
@@ -844,6 +979,7 @@ def main():
     parser.add_argument("--check-seed", type=int, default=2)
     parser.add_argument("--rounds", type=int, default=8, help="most rounds of patterns")
     parser.add_argument("--check-seeds", type=int, default=3, help="pattern sets of the check in each round")
+    parser.add_argument("--proof-seconds", type=int, default=600, help="time of the proof after the check")
     parser.add_argument("--gates", type=int, default=8, help="most gates of logic for one moved net, before mapping")
     parser.add_argument("--mapper", help="mapping command, with {liberty}, {logic}, {out} and {avoid} (cells not to use)")
     arguments = parser.parse_args()
@@ -918,6 +1054,10 @@ def compute(arguments):
         if patch is not None:
             return patch
         for seed, failing in failures:
+            if isinstance(failing, dict):
+                extras.append((seed, failing))
+                print(f"Round {round_number}: the counterexample joins the patterns of round {round_number + 1}")
+                continue
             positions = [position for position in range(arguments.patterns) if failing >> position & 1][:256]
             extras.append((seed, positions))
             print(f"Round {round_number}: {len(positions)} failing patterns of seed {seed} join the patterns of round "
@@ -1012,11 +1152,23 @@ def realize(arguments, work, new_registers, spares, inventory, places, options):
 
     # logic of each target from the final values: every moved net and each new register's data
     # A target's logic reads no net after its own loads, counting the logic of the targets built before it.
+    # The two polarities of one patched net are built together: the first reads nothing after the loads of
+    # either, so that the second is its inverse.
     roots = []
     readers = {}
+    partners = {}
+    for position, target in enumerate(work.targets):
+        if target["kind"] == "frontier":
+            partners.setdefault(target["origin"][1], []).append(position)
     for position, target in enumerate(work.targets):
         forbidden = set()
-        reached = {target["net"]} | (set(work.downstream(target["loads"])[2]) if target["loads"] else set())
+        loads = list(target["loads"])
+        if target["kind"] == "frontier":
+            pair = partners[target["origin"][1]]
+            if pair[0] == position:
+                loads += [load for other in pair[1:] for load in work.targets[other]["loads"]]
+                forbidden.update(work.targets[other]["net"] for other in pair[1:])
+        reached = {target["net"]} | (set(work.downstream(loads)[2]) if loads else set())
         while reached:
             loads = []
             later = set()
@@ -1037,6 +1189,10 @@ def realize(arguments, work, new_registers, spares, inventory, places, options):
                 raise PatchError(f"the logic for the loads of {start.names[target['old']]} cannot be built")
         first = len(builder.nodes)
         roots.append(builder.make(found[1], leaves, forbidden, {}))
+        gates = sum(1 for content in builder.nodes[first:] if content[0] in ("gate", "not"))
+        name = start.names[target["old"]] if target["old"] is not None else new_registers[target["register"]]
+        print(f"Logic for {target['kind']} {name} ({len(target['loads'])} loads): {found[1][0]}, {gates} gates and "
+              f"inverters before mapping")
         for content in builder.nodes[first:]:
             if content[0] == "leaf":
                 readers.setdefault(content[1], []).append(position)
@@ -1211,6 +1367,12 @@ def assemble(arguments, work, cells, assigns, leaf_of, new_registers, spares, pl
     print(f"Check: the patched start netlist equals the patched netlist at all {len(patched.points)} compare points on "
           f"{len(seeds)} times {arguments.patterns} fresh patterns (seeds {', '.join(map(str, seeds))}), and every "
           f"register keeps its clock")
+    with tempfile.TemporaryDirectory() as folder:
+        answer = prove(model, patched, chosen_flops, patch, folder, arguments.proof_seconds)
+    if isinstance(answer, dict):
+        return None, [(arguments.check_seed, answer)]
+    if answer == "open":
+        print("Proof: the patch rests on the simulation alone")
     return patch, []
 
 

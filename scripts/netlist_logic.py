@@ -708,19 +708,29 @@ class Stimulus:
 
 
 class Patterns:
-    """A Stimulus with chosen patterns of other seeds after its own, such as those on which a check failed."""
+    """A Stimulus with chosen patterns after its own: patterns of other seeds (a seed and the positions), such as
+    those on which a check failed, and counterexamples (values by source key, the rest taken from a seed)."""
 
     def __init__(self, seed, width, extras=()):
         self.base = Stimulus(seed, width)
-        self.extras = [(Stimulus(other, width), positions) for other, positions in extras]
-        self.width = width + sum(len(positions) for other, positions in extras)
+        self.extras = []
+        for other, chosen in extras:
+            if isinstance(chosen, dict):
+                self.extras.append((Stimulus(other, width), [0], chosen))
+            else:
+                self.extras.append((Stimulus(other, width), chosen, None))
+        self.width = width + sum(len(positions) for stimulus, positions, fixed in self.extras)
         self.cache = {}
 
     def __call__(self, key):
         if key not in self.cache:
             value = self.base(key)
             shift = self.base.width
-            for stimulus, positions in self.extras:
+            for stimulus, positions, fixed in self.extras:
+                if fixed is not None and key in fixed:
+                    value |= fixed[key] << shift
+                    shift += 1
+                    continue
                 other = stimulus(key)
                 for position in positions:
                     value |= (other >> position & 1) << shift
