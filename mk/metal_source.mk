@@ -4,7 +4,7 @@ METAL_BUILD := build/metal_eco
 METAL_SOURCE := $(METAL_BUILD)/source
 METAL_PATCHES := $(sort $(wildcard eco/merge_disable/*.patch))
 
-.PHONY: metal-source metal-bench
+.PHONY: metal-source metal-bench metal-model
 
 metal-source: $(METAL_SOURCE)/patched
 $(METAL_SOURCE)/patched: $(METAL_PATCHES) $(RTL_FILES) $(wildcard tb/* model/* models/*)
@@ -30,3 +30,12 @@ metal-bench: $(METAL_SOURCE)/patched
 	grep -x -e '$(METAL_RUN)' $(METAL_SOURCE)/tb/runs.txt > $(METAL_BENCH)/tb/runs.txt
 	cd $(METAL_BENCH) && $(PIN) tb/run_bench.sh log \
 	  "$(SIM_RUN) -f tb/bench.f --top hoopoe_ptw_tb --cache cache" $(METAL_PERIOD_NS) '$(SIM_MESSAGES)'
+
+# The patched models, run as make model runs the released ones, then the variants of the change that must fail:
+# walks started in place of a join left unmarked in both models, and the page join left ungated in the pipeline
+# model's admission count.
+METAL_MODEL := $(CURDIR)/$(METAL_BUILD)/murphi
+
+metal-model: $(METAL_SOURCE)/patched
+	$(PIN) $(MAKE) -C $(METAL_SOURCE)/model BUILD=$(METAL_MODEL)
+	$(PIN) $(MAKE) -C $(METAL_SOURCE)/model BUILD=$(METAL_MODEL) unfixed
