@@ -725,9 +725,21 @@ message model with invalidation 2 walk entries, 2 waiter slots,        assertion
                                                                        eventually answered
 pipeline model                  2 walk entries, 3 waiter slots in one  assertions and         4,234,510 124 s
                                 bank, one context                      deadlock
+metal-only ECO levels           message model, 2 walk entries,         as in the rows above,  417,004   82 s
+                                4 waiter slots, 2 contexts             and at most one usable
+                                                                       walk at each depth of
+                                                                       every key
+
+                                message model with invalidation,                              951,535   152 s
+                                2 walk entries, 2 waiter slots,
+                                1 context
+
+                                pipeline model, 2 walk entries,                               1,078,334 115 s
+                                2 waiter slots in one bank
 =============================== ====================================== ====================== ========= ======
 
-The figures are from one run of ``make model THREADS=2`` on two cores.
+The figures are from one run of ``make model THREADS=2`` on two cores, and those of the metal-only ECO levels
+from one run of ``make metal-model THREADS=1`` on one core shared with other work.
 
 Both models are cut down to finish in five minutes, and they leave out the following.
 
@@ -745,6 +757,10 @@ Both models are cut down to finish in five minutes, and they leave out the follo
   design. Their continuation and fill queues hold one entry each, and SEL never stalls a continuation in the
   pipeline model, so its drain never holds a record for a full continuation queue.
 - The credit rule is not modelled, since the proof in the interface document covers it.
+- At the metal-only ECO levels a new miss may find MERGE_DISABLE set at any MRG, which adds 50 to 80% to the
+  states. All three runs therefore have two walk entries, the pipeline model two waiter slots and the message
+  model with invalidation one context. The three-entry cases of the deadlock rules, and invalidation beside the
+  work of another context, are checked only with merging on, by the runs above.
 
 Where the plan left a choice open, the models take these decisions. In the message model an invalidation by address
 matches work of the command's context with the command's VA[47:39]. The design marks all work of the context, which
@@ -785,6 +801,19 @@ All these variants, and the four-edge return, stay in the models behind a switch
 AR queue that reads its word at the edge that writes it and so gets the old address. The design cannot have it,
 because a walk reaches the AR queue's head one edge after its word is written and nothing writes the word of a
 waiting walk.
+
+At the metal-only ECO levels a patch of the models adds MERGE_DISABLE, and ``make metal-model`` runs them on the
+patched copy. The bit is read only at MRG, and a CTRL write can change it at any edge, so the models keep no copy
+of it and let every new miss at MRG find it either set or clear. A miss that finds it set allocates, and its walk
+is marked if the miss would have joined. As in the design, no key joins a marked walk, where the released message
+model also let keys join walks that an invalidation had marked. The pipeline model takes the admission count from
+the join at s = 3, as the RTL does, and the bit gates that join too. Both models assert that at most one unmarked
+walk is usable at each depth for every key. With the mark left out, both find two misses of one page on cold
+caches, the second reaching MRG with the bit set, which leave two unmarked level-0 walks of the page usable at
+every depth. A later join of that page would be linked into the lists of both. With the join at s = 3 left
+ungated, the pipeline model finds the same two misses, and the second walk is not counted, so the count falls
+below the walks in use. Both variants stay behind a switch, and ``make metal-model`` fails unless each fails. The
+merge_disable run has this case, with the bit cleared while walks of one page run.
 
 Testbench
 ~~~~~~~~~
