@@ -508,7 +508,9 @@ shown.
      - medium, a stated check not made
      - Both models take MERGE_DISABLE, changed at any edge, with an invariant of at most one usable walk at the
        deepest depth, and the form without the mark behind a switch that must fail.
-     - ``make metal-model``, where the patched models stand.
+     - ``make metal-model``: both patched models pass at two entries (417,004, 951,535 and 1,078,334 states), and
+       the forms without the mark and with the page join ungated fail on two misses of one page. The three-entry
+       cases are checked only by the released models, which have no MERGE_DISABLE.
    * - M4
      - "With MERGE_DISABLE at 0 the block behaves exactly as at the base levels" was untrue while walks started
        with the bit at 1 are still in flight: INV_BUSY read 1 with no command after CTRL = 3.

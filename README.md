@@ -16,25 +16,41 @@ The speed grade's layout, in the same outline with the macros in the same places
 **Release 1.2 is commit f3f226b.** The revised RTL of both grades brings a release of waiters that interleave
 pages back at two translations per cycle with cold walk caches, and fixes two ways in which a walk-cache fill could
 escape an invalidation. Ports, registers, outline, pins, pin order and macros are those of release 1.1: the
-floorplan now reads them from a slot generated from release 1.1's floorplan (run 29). Run 31 is a whole
-`make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit 6860d04, after run 30 had found two inputs
-without a buffer:
+floorplan reads them from a slot generated from release 1.1's floorplan (run 29). Run 31 is a whole
+`make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit 6860d04, and run 32 the same layouts, byte for
+byte, at the release bars from one `make signoff SIGNOFF_FLAGS=--release` that finished (commit 1d342a9, whose
+design and flow files are release 1.2's):
 
-- **Block `hoopoe_ptw`, 850 MHz: SIGNOFF PASS** with 28 checks in run 31, its figures recorded in
-  runs/signoff.csv: setup +86.2 ps at SS, hold +10.4 ps at FF, DRC on the sample of windows, LVS, equivalence,
-  gate-level runs 20 of 20, coverage and mutants, drop 1.03% VDD and 2.29% VSS.
-- **Speed grade `hoopoe_ptw_fast`, 1.0 GHz: SIGNOFF PASS** with 28 checks in run 31, its figures recorded:
+- **Block `hoopoe_ptw`, 850 MHz: SIGNOFF PASS** at the release bars with 29 checks in run 32, its record
+  included: setup +86.2 ps at SS, hold +10.4 ps at FF, DRC on the sample of windows, LVS, equivalence, gate-level
+  runs 20 of 20, coverage and mutants, drop 1.03% VDD and 2.29% VSS.
+- **Speed grade `hoopoe_ptw_fast`, 1.0 GHz: SIGNOFF PASS** at the release bars with 29 checks in run 32:
   setup +66.8 ps at SS, hold +11.8 ps at FF, gate-level runs 20 of 20 at 1.0 ns, drop 1.21% VDD and 2.68% VSS.
-- **Kit-update ECO: SIGNOFF OPEN, not signed off,** as at releases 1.0 and 1.1. The ECO again changed no cell
-  of the new block (0 of 55,910, own count). Its sign-off inside `make signoff` was stopped after 16 passing
-  checks to free memory and cores for the two grades, and was then run again alone on the same layouts with
-  `--record`: 27 checks passed (setup +78.1 ps, hold +9.7 ps at FF, DRC, gate-level runs 20 of 20, mutants),
-  and only its two 'tool:' rows stay open (faults of the command, below).
+- **Kit-update ECO: not signed off,** as at releases 1.0 and 1.1. The ECO again changed no cell of the block
+  (0 of 55,910, own count). In run 32 it passed 28 checks (setup +78.1 ps, hold +9.7 ps at FF, DRC, gate-level
+  runs 20 of 20, mutants) and failed only its two 'tool:' rows, which the release bars do not let stand
+  (faults of the command, below).
+
+**Release 1.3 is not named yet.** It is to put spare cells into the base layers of both grades and prove them
+with a metal-only ECO that adds CTRL bit 2, MERGE_DISABLE. What stands so far:
+
+- **Spare cells** in both grades (specification, Spare cells): 44 clusters of two flops, nine LVT gates and two
+  tie cells on a grid over the whole core, 572 cells in each grade, every register within 25 um of a cluster,
+  placed by flow/lib/spares.tcl after global placement and held by the floorplan check in CI. SPARE_SUMMARY
+- **MERGE_DISABLE** is specified in the interface and the specification and written as patches of the RTL and
+  the testbench in eco/merge_disable, applied by make to a copy. On the patched RTL the released runs pass with
+  the bit at 0 with the release's figures, the new run merge_disable passes, coverage is 100% of lines and 99.7%
+  of branches, and the mutants are caught 30 of 30 and 20 of 20. A review found four faults (design review
+  M1 to M4), fixed in the documents.
+- **The metal-only ECO levels** `hoopoe_ptw_metal_eco` and `hoopoe_ptw_fast_metal_eco` have their sign-off
+  configurations, their patch step (scripts/functional_patch.py, which finds the patch by simulation and maps it
+  onto spare cells) and their routing step (flow/lib/metal_eco.tcl, which connects spares and reroutes, moving no
+  cell). **No metal-only ECO database has been built:** the patch step stops on both grades, because the change
+  adds the late join match to each of the 50 walk entries' mark flops, and no single net of the start layouts
+  carries that mark (run 33). The two levels are therefore not signed off.
 
 **Earlier releases:** release 1.1 is commit 03758cd (run 24) and release 1.0 is commit 73236ac (run 20). A clone
-holds branch main only, so releases are named by their commits, and each stays buildable at its commit. Release
-1.2 was signed off by run 31 with `--record` and, unlike the earlier two, has no second run at the release bars
-(see Open items).
+holds branch main only, so releases are named by their commits, and each stays buildable at its commit.
 
 **RTL freeze:** the RTL and the macro models were first frozen at commit 02406a9, for releases 1.0 and 1.1. They
 were frozen a second time at commit 23c9763, for release 1.2, where the cold-cache release case passes,
@@ -46,7 +62,8 @@ in which a walk-cache fill escaped an invalidation.
 ## Targets and results
 
 All columns are from run 31, a whole `make signoff` with `--record` from a clean clone of commit 6860d04
-(`WALK_DEPTH` = 50), the ECO's from its sign-off run again alone on the same layouts, as described above. The ECO and the speed grade are at the revised views: Liberty without the banned cells, and 12%
+(`WALK_DEPTH` = 50), the ECO's from its sign-off run again alone on the same layouts. Run 32 gave every figure
+again at the release bars, on layouts byte-identical to run 31's. The ECO and the speed grade are at the revised views: Liberty without the banned cells, and 12%
 more capacitance on M1 to M7. `signoff` measured every row but those marked *own*, which come from the project's
 scripts. Paths through the SRAMs, the power and the IR drop rest on the macros' typical-only views and are
 estimates.
@@ -79,14 +96,25 @@ estimates.
 
 ## Open items
 
-- **Release bars:** release 1.2 was signed off by run 31 with `--record`. No second run at the release bars
-  (`--release`, as runs 20 and 24 were for releases 1.0 and 1.1) has been made: a whole sign-off took about
-  130 minutes here, with DRC windows of 4 to 37 minutes each while three sign-offs ran side by side.
+- **Release 1.3:** no metal-only ECO database exists, so neither metal-only ECO level is built or signed off, and
+  no run of the five levels at the release bars has been made. The patch step stops on the per-entry mark of
+  MERGE_DISABLE (run 33). Two ways forward are open: an RTL patch that carries the mark on one net into all
+  entries, or the form that the review weighed for fault M1, in which no key joins while the bit is set, no walk
+  is marked, and the bit may be cleared only with the block idle. The second also removes fault M1 and shortens
+  the patch to a few gates. The spare layouts of run 34 have a sign-off without the function checks only.
+- **MERGE_DISABLE tests:** the review's cases for faults M1 (an invalidation with intake stopped while the bit is
+  set) and M2 (a second command while the first's marked walk still reads) are not in the patched testbench yet.
+  None of the mutants that the sign-off draws lands on the new logic, with the default draw or with seeds 1 and
+  2; scratch copies of the patched RTL with the gate removed, with the gate on continuations too, without the
+  mark and with the page join ungated each fail run merge_disable. The core's copy of the bit returns to 0 at a
+  core reset, which no port shows, since the CTRL write that enables intake again also writes the bit.
+- **make signoff** now runs five levels as jobs (at most three sign-offs side by side). With three levels it
+  finished in 173 minutes (run 32); the five-level schedule has not run as a whole.
 - **ECO sign-off:** the frozen comparison and the changed-share goal cannot run on an ECO whose layout equals
-  its start (two `tool:` rows in signoff/pending, tried again with the installed sign-off in run 31). The
+  its start (two `tool:` rows in signoff/pending, tried again with the installed sign-off in run 32). The
   project's change count stands in. The ECO's repair path ran only on planted banned cells and on a tripled
-  capacitance, since the real revision asked for no repair on any release's block. In run 31 its sign-off ran
-  alone after `make signoff`, not beside the grades.
+  capacitance, since the real revision asked for no repair on any release's block, nor on the spare layouts
+  (0 of 55,783 cells changed, run 33).
 - **Throughput with cold caches, remaining case:** a walk keeps its survivors in their banks, so when the misses
   of a walk's own page interleave with misses of pages that share only its upper levels, in step with the walk's
   bank toggle, that walk's release drains at one translation per cycle. One toggle per join depth would fix it
@@ -151,12 +179,15 @@ speed grade's synthesis and placement, its floorplan check and its early sign-of
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command above: 16 minutes 55 seconds on 15 cores on a clean clone of commit 8d7b99d, 11 steps passed, of which the function checks (mutants most of all) took 1,011 s and the early checks of the block and the speed grade 563 s and 540 s |
+| `make ci` | the test command above, with the patched testbench's merge_disable run beside the quick RTL checks: 16 minutes 55 seconds on 15 cores on a clean clone of commit 8d7b99d, before the spare cells and that run were added, 11 steps passed, of which the function checks (mutants most of all) took 1,011 s and the early checks of the block and the speed grade 563 s and 540 s; not timed again since |
 | `make` | every stage through placement from the committed files, each saving its database under `build/hoopoe_ptw/` |
 | `make final gds` | clock trees, routing, the final database, netlist and SPEF, and the GDS |
 | `make BLOCK=hoopoe_ptw_fast gds` | the speed grade through the same stages into `build/hoopoe_ptw_fast/`, with the settings of `flow/hoopoe_ptw_fast/setup.tcl` and the revised kit; any target above takes `BLOCK=hoopoe_ptw_fast` |
-| `make signoff` | rebuilds the three levels from a clean checkout (the block to GDS, the kit-update ECO on its routed database, the speed grade to GDS), runs the three sign-offs side by side and, beside them, `make own-checks`: the project's own checks on each level, the hand-off views of each and the power comparison. The block and the ECO are held to their figures in runs/signoff.csv; `FAST_SIGNOFF_FLAGS=--record` records the grade's, and `SIGNOFF_FLAGS=--release` applies the release bars to all |
+| `make signoff` | rebuilds the five levels from a clean checkout (the block to GDS, the kit-update ECO on its routed database, the speed grade to GDS, the metal-only ECO of each grade on its start database) and runs their sign-offs and `make own-checks` as jobs on the cores (`scripts/run_jobs.py`): the block and the speed grade on five cores each beside the own checks on three, then the ECOs on the cores that those free; build/signoff/jobs.txt gives each job's wall time and peak memory. The levels are held to their figures in runs/signoff.csv; `METAL_SIGNOFF_FLAGS=--record` records the metal-only ECOs', and `SIGNOFF_FLAGS=--release` applies the release bars to all |
 | `make eco` | the kit-update ECO on the block's routed database, with the revised kit's views (`make kit-revised`, checked by `make check-kit-revision`), into `build/hoopoe_ptw_eco/`; `make eco-count` counts its changes |
+| `make metal-source`, `make metal-bench` | the patched RTL, testbench and models of eco/merge_disable in a copy under `build/metal_eco/source`, and the patched testbench's merge_disable run on it |
+| `make metal-synth`, `make metal-patch`, `make metal-equiv` | the patched RTL synthesized with each grade's settings, the functional patch of each metal-only ECO level on its start database (`build/LEVEL/patch.json`), and its equivalence with the patched netlist |
+| `make metal-eco`, `make metal-eco-fast` | the metal-only ECO of the block (on the kit-update ECO's database) and of the speed grade: spares connected and rerouted, no cell moved, into `build/hoopoe_ptw_metal_eco/` and `build/hoopoe_ptw_fast_metal_eco/`; `make BLOCK=... check-metal-views` writes and checks their views |
 | `make views`, `make eco-views` | the hand-off views of each database into `build/views/`: GDS, abstract, netlist, SPEF and timing models at SS, TT and FF, the constraints of both modes and the pin order; `make check-views` and `make check-eco-views` check them against their database, and `make BLOCK=hoopoe_ptw_fast views check-views` does both for the speed grade |
 | `make power-compare` | leakage at SS and TT and power at TT of the block and the speed grade, each on the testbench's workload at its own clock |
 | `make picture` | the README's picture, from the final database |
