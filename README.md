@@ -36,12 +36,16 @@ with a metal-only ECO that adds CTRL bit 2, MERGE_DISABLE. What stands so far:
 
 - **Spare cells** in both grades (specification, Spare cells): 44 clusters of two flops, nine LVT gates and two
   tie cells on a grid over the whole core, 572 cells in each grade, every register within 25 um of a cluster,
-  placed by flow/lib/spares.tcl after global placement and held by the floorplan check in CI. SPARE_SUMMARY
+  placed by flow/lib/spares.tcl after global placement and held by the floorplan check in CI. In run 34 (a clean
+  clone of commit b311aa8) the block ends at +96.4 ps setup in the flow and the speed grade at +45.3 ps (release
+  1.2: +74.3 and +66.9 ps), and a sign-off of the block without the function checks gave setup +105.7 ps at SS
+  and hold +1.1 ps at FF in scan mode (+12.6 ps in `func`). The spare layouts are not signed off as a whole.
 - **MERGE_DISABLE** is specified in the interface and the specification and written as patches of the RTL and
-  the testbench in eco/merge_disable, applied by make to a copy. On the patched RTL the released runs pass with
-  the bit at 0 with the release's figures, the new run merge_disable passes, coverage is 100% of lines and 99.7%
-  of branches, and the mutants are caught 30 of 30 and 20 of 20. A review found four faults (design review
-  M1 to M4), fixed in the documents.
+  the testbench in eco/merge_disable, applied by make to a copy. In the sign-off's function checks on the
+  patched sources (design_metal_eco.json), the released runs pass with the bit at 0 with the release's figures,
+  the new run merge_disable passes, coverage is 100% of lines and 99.7% of branches, and the mutants are caught
+  30 of 30 and 20 of 20. Both Murphi models take the bit (`make metal-model`) and fail without the mark. A review
+  found four faults (design review M1 to M4), fixed in the documents; two of them still lack a testbench case.
 - **The metal-only ECO levels** `hoopoe_ptw_metal_eco` and `hoopoe_ptw_fast_metal_eco` have their sign-off
   configurations, their patch step (scripts/functional_patch.py, which finds the patch by simulation and maps it
   onto spare cells) and their routing step (flow/lib/metal_eco.tcl, which connects spares and reroutes, moving no
@@ -108,6 +112,11 @@ estimates.
   2; scratch copies of the patched RTL with the gate removed, with the gate on continuations too, without the
   mark and with the page join ungated each fail run merge_disable. The core's copy of the bit returns to 0 at a
   core reset, which no port shows, since the CTRL write that enables intake again also writes the bit.
+- **Spare layouts:** the speed grade ends 21.6 ps below release 1.2 in the flow (+45.3 ps, run 34), and its class
+  table has not been taken on these layouts. The block's scan-mode hold at FF is +1.1 ps in run 34 (+10.4 ps in
+  release 1.2). Neither grade with spares has had its function checks, DRC or drop signed off yet.
+- **`make model`** from the top writes into `model/build/hoopoe_ptw` and runs eight threads, because the Makefile
+  exports `BUILD` and `THREADS`; `make metal-model` passes its own.
 - **make signoff** now runs five levels as jobs (at most three sign-offs side by side). With three levels it
   finished in 173 minutes (run 32); the five-level schedule has not run as a whole.
 - **ECO sign-off:** the frozen comparison and the changed-share goal cannot run on an ECO whose layout equals
