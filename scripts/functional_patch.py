@@ -1276,43 +1276,61 @@ def assemble(arguments, work, cells, assigns, leaf_of, new_registers, spares, pl
             return final(root_of[net[1]])
         return tie_net(start, net[1])
 
-    # spare instances, nearest the pins that each joins
-    def anchor_of(net, chosen_gates, chosen_flops):
+    # Spare instances nearest the pins that each joins: the items with most known pins are placed first, each at
+    # the free spare nearest the median of its known pins, and every item is placed again twice with all known.
+    items = [("gate", number, gate["master"], list(gate["nets"].values())) for number, gate in enumerate(gates)]
+    for key in new_registers:
+        nets = [("register", key, pin) for pin in work.registers[key]]
+        nets += [root_of[position] for position, target in enumerate(work.targets) if target.get("register") == key]
+        items.append(("flop", key, flop_master[key], nets))
+    users = {}
+    for position, item in enumerate(items):
+        for net in item[3]:
+            users.setdefault(net, []).append(position)
+        if item[0] == "flop":
+            for pin in work.registers[item[1]]:
+                users.setdefault(("register", item[1], pin), []).append(position)
+    fixed = {}
+    for net in users:
+        points = []
         if net[0] == "start":
             driver = start.driver.get(start.index[net[1]])
-            if driver is not None:
-                return [places[driver[0]]] if driver[0] in places else []
-            return [places[("port", net[1])]] if ("port", net[1]) in places else []
-        points = []
-        if net[0] == "register" and net[1] in chosen_flops:
-            points.append(places[chosen_flops[net[1]]])
-        for number, gate in enumerate(gates):
-            if number in chosen_gates and net in gate["nets"].values():
-                points.append(places[chosen_gates[number]])
+            if driver is not None and driver[0] in places:
+                points.append(places[driver[0]])
+            elif ("port", net[1]) in places:
+                points.append(places[("port", net[1])])
         for position, root in enumerate(root_of):
             if root == net:
                 points.extend(places[instance] for instance, pin in work.targets[position]["loads"] if instance in places)
+        fixed[net] = points
+
+    chosen = {}
+    free = dict(spares)
+
+    def known(position):
+        points = []
+        for net in items[position][3]:
+            points.extend(fixed.get(net, []))
+            points.extend(places[chosen[other]] for other in users.get(net, []) if other != position and other in chosen)
         return points
 
-    free = dict(spares)
-    chosen_gates = {}
-    chosen_flops = {}
-    everything = [place for name, place in places.items() if not isinstance(name, tuple)]
-    centre = (sum(place[0] for place in everything) / len(everything), sum(place[1] for place in everything) / len(everything))
     for sweep in range(3):
-        for number, gate in enumerate(gates):
-            if number in chosen_gates:
-                free[chosen_gates.pop(number)] = gate["master"]
-            points = [point for net in gate["nets"].values() for point in anchor_of(net, chosen_gates, chosen_flops)]
-            chosen_gates[number] = take_nearest(free, gate["master"], points or [centre], places)
-        for key, name in new_registers.items():
-            if key in chosen_flops:
-                free[chosen_flops.pop(key)] = flop_master[key]
-            points = [point for pin in work.registers[key] for point in anchor_of(("register", key, pin), chosen_gates, chosen_flops)]
-            for position, target in enumerate(work.targets):
-                if target.get("register") == key:
-                    points.extend(anchor_of(root_of[position], chosen_gates, chosen_flops))
-            chosen_flops[key] = take_nearest(free, flop_master[key], points or [centre], places)
+        order = list(range(len(items)))
+        if sweep == 0:
+            order = []
+            waiting = set(range(len(items)))
+            while waiting:
+                position = max(sorted(waiting), key=lambda number: len(known(number)))
+                order.append(position)
+                waiting.discard(position)
+                points = known(position)
+                chosen[position] = take_nearest(free, items[position][2], points, places)
+            continue
+        for position in order:
+            free[chosen.pop(position)] = items[position][2]
+            chosen[position] = take_nearest(free, items[position][2], known(position), places)
+    chosen_gates = {items[position][1]: spare for position, spare in chosen.items() if items[position][0] == "gate"}
+    chosen_flops = {items[position][1]: spare for position, spare in chosen.items() if items[position][0] == "flop"}
     register_net = {(key, pin): new_name() for key in new_registers for pin in work.registers[key]}
 
     patch = {"cells": [], "new_nets": [], "moves": []}
@@ -1377,7 +1395,11 @@ def assemble(arguments, work, cells, assigns, leaf_of, new_registers, spares, pl
 
 
 def take_nearest(free, master, points, places):
-    centre = (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
+    if not points:
+        points = [place for name, place in places.items() if not isinstance(name, tuple)]
+    xs = sorted(point[0] for point in points)
+    ys = sorted(point[1] for point in points)
+    centre = (xs[len(xs) // 2], ys[len(ys) // 2])
     best = min((distance(places[spare], centre), spare) for spare, kind in free.items() if kind == master) \
         if master in free.values() else None
     if best is None:
