@@ -1359,11 +1359,7 @@ def assemble(arguments, work, cells, assigns, leaf_of, new_registers, spares, pl
 
     # the check: the start netlist with the patch against the patched netlist, on fresh patterns
     checked = apply_patch(read_verilog(arguments.start, start.library), patch)
-    try:
-        model = Model(checked, start.library, **options)
-    except ValueError:
-        Path(arguments.out).with_suffix(".failed.json").write_text(json.dumps(patch, indent=1) + "\n")
-        raise
+    model = Model(checked, start.library, **options)
     print_patch(patch, start, model, places, chosen_flops, new_registers)
     failures = []
     seeds = [arguments.check_seed + 1000 * number for number in range(arguments.check_seeds)]
