@@ -38,8 +38,9 @@ with a metal-only ECO that adds CTRL bit 2, MERGE_DISABLE. What stands so far:
   tie cells on a grid over the whole core, 572 cells in each grade, every register within 25 um of a cluster,
   placed by flow/lib/spares.tcl after global placement and held by the floorplan check in CI. In run 34 (a clean
   clone of commit b311aa8) the block ends at +96.4 ps setup in the flow and the speed grade at +45.3 ps (release
-  1.2: +74.3 and +66.9 ps), and a sign-off of the block without the function checks gave setup +105.7 ps at SS
-  and hold +1.1 ps at FF in scan mode (+12.6 ps in `func`). The spare layouts are not signed off as a whole.
+  1.2: +74.3 and +66.9 ps), and sign-offs without the function checks passed 13 checks on each, with setup
+  +105.7 and +51.0 ps at SS and hold +1.1 ps (block, scan mode; +12.6 ps in `func`) and +11.2 ps at FF. Their
+  DRC, drop, routing and gate-level checks were stopped unfinished, so the spare layouts are not signed off.
 - **MERGE_DISABLE** is specified in the interface and the specification and written as patches of the RTL and
   the testbench in eco/merge_disable, applied by make to a copy. In the sign-off's function checks on the
   patched sources (design_metal_eco.json), the released runs pass with the bit at 0 with the release's figures,
