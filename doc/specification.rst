@@ -554,13 +554,13 @@ the same cluster.
 
 The spare flops are clocked from the leaves of the clock trees. At placement their clock pins are on the clock's
 root net. The trees are built without them, as without the macros, and each spare flop then joins the nearest
-leaf of its clock's tree. As sinks of the tree builder they moved its leaves so that every macro clock buffer of
-the speed grade arrived 9 to 14 ps away from its leaf's registers, where it comes within 5 ps without them (run 33). A fix
-that uses a spare flop needs no new wire to a leaf of the tree, which would load that leaf and shift the skew of
-its registers in a way that metal alone cannot balance again. The cost is two clock pins of 0.46 fF on a leaf of
-up to 24 registers, and 88 pins in all, under 1% of the load of the trees. A clock pin tied low would keep the
-flops off the trees, but the timer counts such a flop as an unclocked register. The flow's check of the
-constraints fails on it, and the sign-off's asks for the same clean check. The second
+leaf of its clock's tree. As sinks of the tree builder they moved its leaves so that all 22 macro clock buffers of
+the speed grade arrived 9 to 14 ps away from the registers of their leaves, where without them 18 to 22 of the 22
+come within 6 ps (run 33). A fix that uses a spare flop needs no new wire to a leaf of the tree, which would load
+that leaf and shift the skew of its registers in a way that metal alone cannot balance again. The cost is two
+clock pins of 0.46 fF on a leaf of up to 24 registers, and 88 pins in all, under 1% of the load of the trees. A
+clock pin tied low would keep the flops off the trees, but the timer counts such a flop as an unclocked register.
+The flow's check of the constraints fails on it, and the sign-off's asks for the same clean check. The second
 flop of each cluster whose grid point lies within half a pitch of the box of the ``cfg_clk`` registers is clocked
 from ``cfg_clk``, so that a fix in the register block finds a flop of its own domain close by. All other spare
 flops are on ``core_clk``.
@@ -582,10 +582,10 @@ cluster stands in the middle of each part. A register inside a span is then at m
 the cluster of its part. The cell rows are cut at the macros' halos, so each channel of the level-2 row, the
 strips at the row's ends and the waiter banks' channel get clusters of their own. The two clusters of the waiter
 banks' channel stand at its south and north ends rather than on grid rows 1 and 2, because in its middle they took
-the room in which the banks' write data gets its hold buffers. There the speed grade's write data lost 21 to 39 ps
-in three builds and none with the clusters at the ends (run 33), and the channel's registers stay within 25 um of
-them. A cluster stands within 2.7 um of its point in x and in y, where tap cells or the end of a span leave room
-for it.
+the room in which the banks' write data gets its hold buffers. With them there the speed grade's write data lost
+21 to 39 ps in three builds, and at most 3 ps in the three builds with them at the ends or left out (run 33). At
+the ends the channel's registers stay within 25 um of them. A cluster stands within 2.7 um of its point in x and
+in y, where tap cells or the end of a span leave room for it.
 
 ========= ============= ====================================================================== ========
 Grid rows y (um)        Spans (x in um)                                                        Clusters
@@ -609,11 +609,37 @@ Count and keeping
 The grid holds 44 clusters in both grades, since the speed grade's cell rows are the block's: 572 spare cells
 (88 flops, 396 gates and 88 tie cells) in 73.8 um2.
 
+=============================================== =================== ===================
+Figure at placement (run 33)                    ``hoopoe_ptw``      ``hoopoe_ptw_fast``
+=============================================== =================== ===================
+spare cells among the standard cells            572 of 49,232       572 of 49,215
+share of the standard cells' area               0.85%               0.85%
+utilization, with the spares                    54.0%               54.1%
+utilization of release 1.2 (run 31)             53.7%               53.8%
+farthest register from a cluster                23.5 um             23.2 um
+farthest ``cfg_clk`` register from a            22.0 um             21.2 um
+``cfg_clk`` spare flop
+clusters with a ``cfg_clk`` flop                r1c3, r1c4, r2c3,   r1c4, r1c5, r2c4,
+                                                r2c4                r2c5
+=============================================== =================== ===================
+
+The speed grade's register block lies further east than the block's, so other clusters hold its ``cfg_clk``
+flops. For MERGE_DISABLE, the flops of CTRL lie within 8 um of the ``cfg_clk`` flop of r2c4 in the block and
+within 19 um of that of r1c4 in the grade, and the core's copies of ENABLE and CACHE_ENABLE within 7 and 15 um of
+a cluster. The gate on the join decision can come from r3c3 or r4c3, which stand among the walk table's
+allocation and free-entry registers (``active``, ``free_entry``), all within 18 um of one of them in both grades.
+
+Placing the spares costs no class of paths more than 1.1 ps at placement in either grade (run 33). At the end of
+the flow the classes of two builds that differ only in the tie nets of a few spare pins differ by up to 45 ps in
+the grade and 83 ps in the block, so a loss there is put down to the spares only where it recurs from build to
+build. The one that
+recurred, at the waiter banks' write data, moved that channel's clusters to its ends.
+
 The spares are placed after global placement and timing repair, before detailed placement, which then legalizes
 the other cells around them. They are fixed in place and marked dont_touch with their tie nets, so that no later
 placement moves them and no repair resizes, removes, buffers or uses them. The clock tree script lifts the
-flops' dont_touch while it moves their clock pins and sets it again. The floorplan check holds the spares' count, cells, ties, clocks and places to this section, and
-every register to its distance from a cluster.
+flops' dont_touch while it moves their clock pins and sets it again. The floorplan check holds the spares' count,
+cells, ties, clocks and places to this section, and every register to its distance from a cluster.
 
 Speed grade
 -----------
