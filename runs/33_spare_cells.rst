@@ -194,4 +194,5 @@ Not run
 
 The whole sign-off was not run on these layouts: DRC, LVS, equivalence and gate-level runs of the final
 netlists, power and drop, and the function checks were left out, and so were the kit-update ECO on the new block
-and the hand-off views. The trials ran outside the repository's build folder from scratch copies of the spare script.
+and the hand-off views. The trials ran in a scratch copy of the tree, with the spare script changed by hand and a build folder of their
+own.
