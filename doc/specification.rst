@@ -599,7 +599,7 @@ The spare flops are clocked from the leaves of the clock trees. At placement the
 root net. The trees are built without them, as without the macros, and each spare flop then joins the nearest
 leaf of its clock's tree. As sinks of the tree builder they moved its leaves so that all 22 macro clock buffers of
 the speed grade arrived 9 to 14 ps away from the registers of their leaves, where without them 18 to 22 of the 22
-come within 6 ps (run 33). A fix that uses a spare flop needs no new wire to a leaf of the tree, which would load
+come within 6 ps (run 35). A fix that uses a spare flop needs no new wire to a leaf of the tree, which would load
 that leaf and shift the skew of its registers in a way that metal alone cannot balance again. The cost is two
 clock pins of 0.46 fF on a leaf of up to 24 registers, and 88 pins in all, under 1% of the load of the trees. A
 clock pin tied low would keep the flops off the trees, but the timer counts such a flop as an unclocked register.
@@ -626,7 +626,7 @@ the cluster of its part. The cell rows are cut at the macros' halos, so each cha
 strips at the row's ends and the waiter banks' channel get clusters of their own. The two clusters of the waiter
 banks' channel stand at its south and north ends rather than on grid rows 1 and 2, because in its middle they took
 the room in which the banks' write data gets its hold buffers. With them there the speed grade's write data lost
-21 to 39 ps in three builds, and at most 3 ps in the three builds with them at the ends or left out (run 33). At
+21 to 39 ps in three builds, and at most 3 ps in the three builds with them at the ends or left out (run 35). At
 the ends the channel's registers stay within 25 um of them. A cluster stands within 2.7 um of its point in x and
 in y, where tap cells or the end of a span leave room for it.
 
@@ -653,7 +653,7 @@ The grid holds 44 clusters in both grades, since the speed grade's cell rows are
 (88 flops, 396 gates and 88 tie cells) in 73.8 um2.
 
 =============================================== =================== ===================
-Figure at placement (run 33)                    ``hoopoe_ptw``      ``hoopoe_ptw_fast``
+Figure at placement (run 35)                    ``hoopoe_ptw``      ``hoopoe_ptw_fast``
 =============================================== =================== ===================
 spare cells among the standard cells            572 of 49,232       572 of 49,215
 share of the standard cells' area               0.85%               0.85%
@@ -672,7 +672,7 @@ within 19 um of that of r1c4 in the grade, and the core's copies of ENABLE and C
 a cluster. The gate on the join decision can come from r3c3 or r4c3, which stand among the walk table's
 allocation and free-entry registers (``active``, ``free_entry``), all within 18 um of one of them in both grades.
 
-Placing the spares costs no class of paths more than 1.1 ps at placement in either grade (run 33). At the end of
+Placing the spares costs no class of paths more than 1.1 ps at placement in either grade (run 35). At the end of
 the flow the classes of two builds that differ only in the tie nets of a few spare pins differ by up to 45 ps in
 the grade and 83 ps in the block, so a loss there is put down to the spares only where it recurs from build to
 build. The one that

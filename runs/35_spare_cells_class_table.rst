@@ -1,4 +1,4 @@
-Run 33: spare cells in the base layers of both grades
+Run 35: spare cells in the base layers of both grades
 ======================================================
 
 Both grades were built with ``make gds`` from commit bd10f5a in a working tree, each on its released settings,

@@ -113,8 +113,11 @@ estimates.
   2; scratch copies of the patched RTL with the gate removed, with the gate on continuations too, without the
   mark and with the page join ungated each fail run merge_disable. The core's copy of the bit returns to 0 at a
   core reset, which no port shows, since the CTRL write that enables intake again also writes the bit.
-- **Spare layouts:** the speed grade ends 21.6 ps below release 1.2 in the flow (+45.3 ps, run 34), and its class
-  table has not been taken on these layouts. The block's scan-mode hold at FF is +1.1 ps in run 34 (+10.4 ps in
+- **Spare layouts:** the speed grade ends 21.6 ps below release 1.2 in the flow (+45.3 ps, run 34). Its class
+  table on the working builds of the same spare plan (run 35) loses 22.9 ps on the free-entry select, 15.8 ps on
+  the R-beat registers and 28.8 ps on reads_outstanding at the end of the flow, with every class within 1.1 ps at
+  placement; no cluster was found behind these losses (the tree arrives 16 ps later on average, and builds that
+  differ in a few tie pins end up to 45 ps apart per class), and the spares were not moved off those regions. The block's scan-mode hold at FF is +1.1 ps in run 34 (+10.4 ps in
   release 1.2). Neither grade with spares has had its function checks, DRC or drop signed off yet.
 - **`make model`** from the top writes into `model/build/hoopoe_ptw` and runs eight threads, because the Makefile
   exports `BUILD` and `THREADS`; `make metal-model` passes its own.
