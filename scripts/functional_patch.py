@@ -1304,8 +1304,24 @@ def assemble(arguments, work, cells, assigns, leaf_of, new_registers, spares, pl
                 points.extend(places[instance] for instance, pin in work.targets[position]["loads"] if instance in places)
         fixed[net] = points
 
+    # A spare flop keeps the clock leaf that it hangs on, so a new register takes only a spare of its own clock.
+    flop_clock = {key: clock_root(patched, patched.pin_net(name, patched.registers[name].cell.clocked_on))
+                  for key, name in new_registers.items()}
+    for position, item in enumerate(items):
+        if item[0] == "flop":
+            items[position] = item[:2] + ((item[2], flop_clock[item[1]]),) + item[3:]
     chosen = {}
-    free = dict(spares)
+    free = {}
+    for spare, master in spares.items():
+        if spare in start.registers:
+            clock = start.pin_net(spare, start.registers[spare].cell.clocked_on)
+            clocked = clock is not None and clock in start.clock_nets
+            for key in new_registers:
+                if not clocked or clock_root(start, clock) == flop_clock[key]:
+                    free.setdefault(spare, (master, flop_clock[key]) if clocked else master)
+            free.setdefault(spare, (master, "another clock"))
+        else:
+            free[spare] = master
 
     def known(position):
         points = []
@@ -1314,6 +1330,7 @@ def assemble(arguments, work, cells, assigns, leaf_of, new_registers, spares, pl
             points.extend(places[chosen[other]] for other in users.get(net, []) if other != position and other in chosen)
         return points
 
+    kinds = dict(free)
     for sweep in range(3):
         order = list(range(len(items)))
         if sweep == 0:
@@ -1327,7 +1344,8 @@ def assemble(arguments, work, cells, assigns, leaf_of, new_registers, spares, pl
                 chosen[position] = take_nearest(free, items[position][2], points, places)
             continue
         for position in order:
-            free[chosen.pop(position)] = items[position][2]
+            spare = chosen.pop(position)
+            free[spare] = kinds[spare]
             chosen[position] = take_nearest(free, items[position][2], known(position), places)
     chosen_gates = {items[position][1]: spare for position, spare in chosen.items() if items[position][0] == "gate"}
     chosen_flops = {items[position][1]: spare for position, spare in chosen.items() if items[position][0] == "flop"}
@@ -1344,7 +1362,12 @@ def assemble(arguments, work, cells, assigns, leaf_of, new_registers, spares, pl
         spare = chosen_flops[key]
         register = start.registers[spare]
         data = next(final(root_of[position]) for position, target in enumerate(work.targets) if target.get("register") == key)
-        pins = {"D": data, register.cell.clocked_on: leaf_clock(start, patched, name, places[spare], places)}
+        clock = start.pin_net(spare, register.cell.clocked_on)
+        if clock is not None and clock in start.clock_nets:
+            leaf = start.netlist.cells[spare][register.cell.clocked_on]
+        else:
+            leaf = leaf_clock(start, patched, name, places[spare], places)
+        pins = {"D": data, register.cell.clocked_on: leaf}
         for pin in work.registers[key]:
             pins[pin] = register_net[(key, pin)]
             new_nets.add(register_net[(key, pin)])
@@ -1396,8 +1419,10 @@ def take_nearest(free, master, points, places):
     xs = sorted(point[0] for point in points)
     ys = sorted(point[1] for point in points)
     centre = (xs[len(xs) // 2], ys[len(ys) // 2])
-    best = min((distance(places[spare], centre), spare) for spare, kind in free.items() if kind == master) \
-        if master in free.values() else None
+    # a spare flop with no clock serves any clock
+    fits = [spare for spare, kind in free.items()
+            if kind == master or isinstance(master, tuple) and kind == master[0]]
+    best = min((distance(places[spare], centre), spare) for spare in fits) if fits else None
     if best is None:
         raise PatchError(f"missing spares: no free {master}")
     del free[best[1]]
@@ -1415,8 +1440,8 @@ def tie_net(model, value):
 
 
 def leaf_clock(start, patched, name, place, places):
-    """The clock net of the start register nearest the place that shares the new register's clock in the patched
-    netlist: a leaf net of the start's tree."""
+    """For a spare flop with no clock: the clock net of the start register nearest the place that shares the new
+    register's clock in the patched netlist, a leaf net of the start's tree."""
     clock = patched.pin_net(name, patched.registers[name].cell.clocked_on)
     best = None
     for other, register in patched.registers.items():
@@ -1432,6 +1457,25 @@ def leaf_clock(start, patched, name, place, places):
     if best is None:
         raise PatchError(f"no start register shares the clock of {name}")
     return best[1]
+
+
+def clock_root(model, net):
+    """The clock port that drives a clock net through the tree's buffers, inverters and clock gates."""
+    seen = set()
+    while net is not None and net not in seen:
+        seen.add(net)
+        driver = model.driver.get(net)
+        if driver is None:
+            return model.names[net]
+        instance = driver[0]
+        cell = model.library[model.netlist.masters[instance]]
+        if cell.kind == "clock_gate":
+            net = model.pin_net(instance, "CLK")
+        elif cell.kind == "logic" and len(cell.inputs) == 1:
+            net = model.pin_net(instance, cell.inputs[0])
+        else:
+            return model.names[net]
+    raise PatchError(f"clock net {model.names[net] if net is not None else '(none)'} has no root")
 
 
 def print_patch(patch, start, model, places, chosen_flops, new_registers):

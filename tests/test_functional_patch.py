@@ -121,6 +121,33 @@ def test_patch_fails_without_a_spare_flop(tmp_path):
     assert not out.exists()
 
 
+def clocked_spares(tmp_path, clock):
+    """The start netlist with its spare flops hung on the given clock port, added where it is new."""
+    text = (CASES / "patch_start.v").read_text()
+    text = text.replace("DFFQNx1 spare_c0_dff_0 (.CLK(spare_c0_tie)", f"DFFQNx1 spare_c0_dff_0 (.CLK({clock})")
+    text = text.replace("DFFQNx1 spare_c1_dff_0 (.CLK(spare_c1_tie)", f"DFFQNx1 spare_c1_dff_0 (.CLK({clock})")
+    if clock != "clk":
+        text = text.replace("module top (clk,", f"module top (clk, {clock},").replace(" input clk;", f" input clk;\n input {clock};")
+    start = tmp_path / "start.v"
+    start.write_text(text)
+    return start
+
+
+def test_spare_flop_keeps_its_clock(tmp_path):
+    out = tmp_path / "patch.json"
+    result = run_patch(out, start=clocked_spares(tmp_path, "clk"))
+    assert result.returncode == 0, result.stdout + result.stderr
+    flops = [cell for cell in json.loads(out.read_text())["cells"] if cell["master"] == "DFFQNx1"]
+    assert len(flops) == 1 and flops[0]["pins"]["CLK"] == "clk"
+
+
+def test_spare_flop_of_another_clock_is_not_taken(tmp_path):
+    out = tmp_path / "patch.json"
+    result = run_patch(out, "--clock", "test_clk", start=clocked_spares(tmp_path, "test_clk"))
+    assert result.returncode == 1
+    assert "FUNCTIONAL PATCH FAILED: missing spares: no free" in result.stdout
+
+
 def test_apply_refuses_a_move_from_the_wrong_net(library, patch):
     wrong = dict(patch, moves=[dict(patch["moves"][0], **{"from": "allocate"})])
     with pytest.raises(PatchError):
