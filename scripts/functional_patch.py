@@ -504,6 +504,17 @@ class Working:
             if not done:
                 return
 
+    def buffered_from(self, net, copies):
+        """Whether the net's driver is a buffer or inverter whose input is one of the copies."""
+        start = self.start
+        driver = start.driver.get(net)
+        if driver is None:
+            return False
+        cell = start.library[start.netlist.masters[driver[0]]]
+        if cell.kind != "logic" or len(cell.inputs) != 1:
+            return False
+        return start.pin_net(driver[0], cell.inputs[0]) in copies
+
     def frontier(self, at_reset, new_nets, least=1):
         """Moves start loads onto copies of the patched netlist's changed nets, nearest the new registers first. A
         changed patched net that, with the new registers at reset, equals start nets (or their complement) gives a
@@ -536,10 +547,13 @@ class Working:
             if not cover:
                 return
             value = self.target[net]
+            # Only the root of a buffer tree that carries the signal moves its loads, since the tree then carries
+            # the new signal and keeps its drive.
+            copies = set(index.get(at_reset[net], [])) | set(index.get(~at_reset[net] & mask, []))
             pins = {}
             for inverted in (False, True):
                 for old in index.get(at_reset[net] ^ (mask if inverted else 0), []):
-                    if cover.get(old):
+                    if cover.get(old) and not self.buffered_from(old, copies):
                         for load in self.loads(old):
                             pins[load] = (old, inverted)
             if not pins:
@@ -1154,6 +1168,12 @@ def realize(arguments, work, new_registers, spares, inventory, places, options):
     # A target's logic reads no net after its own loads, counting the logic of the targets built before it.
     # The two polarities of one patched net are built together: the first reads nothing after the loads of
     # either, so that the second is its inverse.
+    # A target reads no start net after any moved load, nor another target's new net (the other polarity of its
+    # own patched net aside), where that costs at most the given gates, so that patch logic does not run in series
+    # through the start's gates or through another target: such chains put four gates on the block's admission
+    # count path and failed its setup by 125.8 ps.
+    moved = [load for target in work.targets for load in target["loads"]]
+    after_moves = set(work.downstream(moved)[2]) if moved else set()
     roots = []
     readers = {}
     partners = {}
@@ -1179,14 +1199,25 @@ def realize(arguments, work, new_registers, spares, inventory, places, options):
                         later.add(work.targets[other]["net"])
                         loads.extend(work.targets[other]["loads"])
             reached = later | (set(work.downstream(loads)[2]) if loads else set())
-        leaves = work.allowed(forbidden)
+        others = {other["net"] for other in work.targets
+                  if other["net"] is not None and other.get("origin", (None, None))[:2] != target.get("origin", (None, None))[:2]}
         if target["kind"] == "register":
             found = target["plan"]
+            leaves = work.allowed(forbidden)
         else:
+            # the first of these reads that needs at most the given gates, else the cheapest
             old = (target["old"], work.values[target["old"]])
-            found = builder.plan(old, work.values[target["net"]], mask, leaves, forbidden, 8 * arguments.gates)
-            if found is None or found[2] != work.values[target["net"]]:
+            best = None
+            for tier in (forbidden | after_moves | others, forbidden | after_moves, forbidden):
+                tier_leaves = work.allowed(tier)
+                plan = builder.plan(old, work.values[target["net"]], mask, tier_leaves, tier, 8 * arguments.gates)
+                if plan is not None and plan[2] == work.values[target["net"]] and (best is None or plan[0] < best[0][0]):
+                    best = (plan, tier_leaves, tier)
+                if best is not None and best[0][0] <= arguments.gates:
+                    break
+            if best is None:
                 raise PatchError(f"the logic for the loads of {start.names[target['old']]} cannot be built")
+            found, leaves, forbidden = best
         first = len(builder.nodes)
         roots.append(builder.make(found[1], leaves, forbidden, {}))
         gates = sum(1 for content in builder.nodes[first:] if content[0] in ("gate", "not"))
