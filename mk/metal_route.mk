@@ -8,7 +8,7 @@ METAL_ECO_FILES := flow/lib/metal_eco.tcl flow/lib/eco_common.tcl flow/lib/commo
 # the revised kit's views, read from its make include, since the block's make includes the frozen kit's
 revised_view = $(shell sed -n 's/^$(1) := //p' $(KIT_REVISED)/kit.mk)
 
-.PHONY: metal-eco metal-eco-fast
+.PHONY: metal-eco metal-eco-fast metal-picture
 metal-eco:
 	$(MAKE) BLOCK=$(TOP) build/$(TOP)_metal_eco/final.gds
 metal-eco-fast:
@@ -34,3 +34,14 @@ endef
 
 $(eval $(call metal_route,$(TOP)_metal_eco,$(TOP),build/$(TOP)_eco))
 $(eval $(call metal_route,$(FAST)_metal_eco,$(FAST),build/$(FAST)))
+
+# The picture of the block's metal-only ECO: macros, spare clusters, the cells whose pins moved and the wires of
+# every net that the patch touched, with the other cells, wires and the supply grid left out.
+METAL_PICTURE := doc/metal_eco.png
+metal-picture: $(METAL_PICTURE)
+$(METAL_PICTURE): build/$(TOP)_metal_eco/final.def build/$(TOP)_metal_eco/patch.json scripts/patch_picture.py \
+    flow/lib/image.tcl
+	python3 scripts/patch_picture.py --def build/$(TOP)_metal_eco/final.def --patch build/$(TOP)_metal_eco/patch.json \
+	  --out build/$(TOP)_metal_eco/picture.def
+	QT_QPA_PLATFORM=offscreen KIT_TCL=$(KIT_REVISED)/kit.tcl DEF=build/$(TOP)_metal_eco/picture.def IMAGE=$@ \
+	  RESOLUTION=0.15 openroad -no_splash -exit flow/lib/image.tcl > build/$(TOP)_metal_eco/picture.log 2>&1
