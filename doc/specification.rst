@@ -684,6 +684,52 @@ placement moves them and no repair resizes, removes, buffers or uses them. The c
 flops' dont_touch while it moves their clock pins and sets it again. The floorplan check holds the spares' count,
 cells, ties, clocks and places to this section, and every register to its distance from a cluster.
 
+Metal-only ECO
+--------------
+
+A functional fix after tape-out is built as a metal-only ECO on the tape-out database of each grade: for the
+block the kit-update ECO's final database at the revised views, for the speed grade its own final database. No
+tool computes a functional patch, so a script derives it. The patched RTL is synthesized with the grade's own
+settings, and both netlists are simulated on random register and input values (65,536 patterns), with the
+registers paired by name and the new registers at their reset values where the start netlist is compared to
+the patch.
+
+The patch is searched from the new registers outwards. A patched net that, with the new registers at reset,
+equals a start net takes over that net's loads, where that sets compare points right and sets none wrong. Only
+the root of a buffer tree that carries the signal moves its loads, so the tree carries the new signal and keeps
+its drive. A start net whose loads all need one new value, shown by forcing the net to 0 and to 1, is rectified
+on its own. The new logic of each moved net is built from the start net that it replaces and the new registers'
+outputs where one gate serves (an AND, an OR or a select), and from the patched netlist's cone where none does.
+It reads no start net after a moved pin and no other moved net's logic, unless that costs more than eight gates,
+so that the patch does not run in series through the start's gates. The logic is mapped onto the masters of the
+free spares, each spare gate is taken nearest the median of the pins that it joins, and each new register takes
+a spare flop of its own clock, which keeps the leaf that it hangs on. The patched start netlist is checked on
+three fresh sets of patterns, a failing pattern joins the next round, and the equivalence checker proves it
+against the patched netlist. The script's own SAT proof of all reached compare points gave no answer within its
+time on either grade, so that proof is left to the equivalence check and to sign-off.
+
+The routing step connects the spares' pins, moves the loads, reroutes every touched net and the tie nets that
+the spares leave, and checks that no cell was added, removed, resized or moved, fill included. A spare flop's
+clock pin stays on its own leaf.
+
+=================================  =======================  =========================
+Patch of MERGE_DISABLE (run 36)    ``hoopoe_ptw_metal_eco`` ``hoopoe_ptw_fast_metal_eco``
+=================================  =======================  =========================
+spare cells used                   42 (2 flops, 40 gates)   119 (2 flops, 117 gates)
+pins moved onto new nets           15                       54
+cells added, removed, resized,     0                        0
+moved
+setup WNS at SS after routing      +39.9 ps                 -807.3 ps (1,296 endpoints)
+hold WNS at FF after routing       +13.0 ps                 +11.5 ps
+=================================  =======================  =========================
+
+In the block the join decision and the allocation that follows it are single nets of the start netlist, and
+the patch gates them where the change asks. The speed grade's timing repair has spread the same decisions over
+restructured copies, so no start net carries the old join. The patch then copies the patched netlist's cones of
+up to 52 gates from spares spread over the die, and its worst path runs through eleven spare gates. A metal-only
+fix of that kind in the grade would need the decision kept as one net through repair (a dont_touch net, or an
+ECO gate with one input tied, on the join and page-join decisions), which is a base-layer change.
+
 Speed grade
 -----------
 

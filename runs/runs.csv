@@ -34,3 +34,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 33,6c63814,final,88.8,0.0,7.9,0,,13687
 34,b311aa8,signoff,105.7,0.0,1.1,0,,13703
 35,bd10f5a,final,105.8,0.0,1.1,0,0,13703
+36,5ccc4da,metal_eco,39.9,0.0,13.0,,,
