@@ -133,22 +133,22 @@ early: $(BUILD)/placed.odb
 	$(PIN) signoff run signoff/$(BLOCK).toml --early $(BUILD)/placed.def
 
 # The whole sign-off of the five levels from a clean build: the block to GDS, the kit-update ECO on its routed
-# database, the speed grade to GDS, and the metal-only ECO of each grade on its start database; then the
-# sign-offs and the project's own checks as jobs on the machine's cores. The block and the speed grade start side
-# by side with the own checks beside them. The kit-update ECO takes the own checks' cores once they end, and the
-# two metal-only ECOs take the grades' cores once those end, so that no more than three sign-offs run side by
-# side: three on four cores each queued their DRC windows for hours in run 31. build/signoff/jobs.txt gives each
-# job's wall time and peak memory. Every check runs, and any failure fails the target: a metal-only ECO that
-# cannot be built leaves its sign-off without a layout, which then fails. The levels are held to the
-# figures that runs/signoff.csv records for them; a first run of a level records its own (METAL_SIGNOFF_FLAGS=--record),
-# to be committed with the run's record. A release runs every level with --release, which lets no open item stand.
+# database and the speed grade to GDS; then the sign-offs, the metal-only ECO of each grade on its start database
+# and the project's own checks as jobs on the machine's cores. The block and the speed grade start side by side
+# with the metal-only ECOs' build beside them, and the two metal-only ECOs' sign-offs, the own checks and the
+# kit-update ECO take cores as these end, so that no more than three sign-offs run side by side: three on four
+# cores each queued their DRC windows for hours in run 31. build/signoff/jobs.txt gives each job's wall time and
+# peak memory. Every check runs, and any failure fails the target: a metal-only ECO that cannot be built leaves
+# its sign-off without a layout, which then fails. The levels are held to the figures that runs/signoff.csv
+# records for them; a first run of a level records its own (METAL_SIGNOFF_FLAGS=--record), to be committed with
+# the run's record. A release runs every level with --release, which lets no open item stand.
 SIGNOFF_FLAGS ?=
 FAST_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 METAL_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_CPUS ?= 0-14
 LEVEL_CORES ?= 5
 CHECK_CORES ?= 3
-signoff_job = --job "$(1) $(LEVEL_CORES) sh -c 'signoff run signoff/$(1).toml -j {cores} $(2) > build/signoff/$(1).log 2>&1'"
+signoff_job = --job "$(1) $(LEVEL_CORES) $(3) sh -c 'signoff run signoff/$(1).toml -j {cores} $(2) > build/signoff/$(1).log 2>&1'"
 SIGNOFF_LEVELS := $(TOP) $(FAST) $(TOP)_eco $(TOP)_metal_eco $(FAST)_metal_eco
 signoff:
 	$(MAKE) clean
@@ -156,17 +156,18 @@ signoff:
 	$(MAKE) BLOCK=$(FAST) gds
 	mkdir -p build/signoff
 	status=0; \
-	$(MAKE) metal-eco metal-eco-fast > build/signoff/metal_eco_build.log 2>&1 \
-	  || { tail -20 build/signoff/metal_eco_build.log; status=1; }; \
 	python3 scripts/run_jobs.py --cpus $(SIGNOFF_CPUS) --table build/signoff/jobs.txt \
 	  $(call signoff_job,$(TOP),$(SIGNOFF_FLAGS)) \
 	  $(call signoff_job,$(FAST),$(FAST_SIGNOFF_FLAGS)) \
-	  --job "own-checks $(CHECK_CORES) sh -c '$(MAKE) own-checks CPUS={cpus} THREADS={cores} \
+	  --job "metal-eco-build $(LEVEL_CORES) sh -c '$(MAKE) metal-eco metal-eco-fast CPUS={cpus} \
+	    > build/signoff/metal_eco_build.log 2>&1'" \
+	  $(call signoff_job,$(TOP)_metal_eco,$(METAL_SIGNOFF_FLAGS),after=metal-eco-build) \
+	  --job "own-checks $(CHECK_CORES) after=metal-eco-build sh -c '$(MAKE) own-checks CPUS={cpus} THREADS={cores} \
 	    SIM_CHECK_THREADS={cores} > build/signoff/own_checks.log 2>&1'" \
+	  $(call signoff_job,$(FAST)_metal_eco,$(METAL_SIGNOFF_FLAGS),after=metal-eco-build) \
 	  $(call signoff_job,$(TOP)_eco,$(SIGNOFF_FLAGS)) \
-	  $(call signoff_job,$(TOP)_metal_eco,$(METAL_SIGNOFF_FLAGS)) \
-	  $(call signoff_job,$(FAST)_metal_eco,$(METAL_SIGNOFF_FLAGS)) \
 	  || status=1; \
+	tail -20 build/signoff/metal_eco_build.log; \
 	grep -v "^ *note:" $(addprefix build/signoff/,$(addsuffix .log,$(SIGNOFF_LEVELS))); \
 	grep "^OWN " build/signoff/own_checks.log; \
 	exit $$status
