@@ -1,6 +1,36 @@
 --- a/tb/hoopoe_ptw_tb.sv
 +++ b/tb/hoopoe_ptw_tb.sv
-@@ -2335,7 +2335,8 @@
+@@ -187,6 +187,10 @@
+   longint last_measured_response = -1;
+   longint measured_responses = 0;
+ 
++  // the last old translation accepted, and the cycle at which chosen tags were answered (-1 until then)
++  longint last_stale_cycle = -1;
++  longint answered_at[bit [23:0]];
++
+   // waiters of one walk, to check that they leave on both channels in turn
+   int balance_group[bit [23:0]];
+   int balance_count[int][2];
+@@ -213,13 +217,16 @@
+     expected = reference(request, 1'b0);
+     if (got != expected) begin
+       old_expected = reference(request, 1'b1);
+-      if (old_mapping_allowed && got == old_expected)
++      if (old_mapping_allowed && got == old_expected) begin
+         stale_in_window++;
+-      else
++        last_stale_cycle = cycle;
++      end else
+         fail($sformatf("tag %h slot %0d va %h base %h: got %h expected %h (fault %0d level %0d pa %h)",
+                        got.tag, request.slot, {request.va_page, 12'h000}, request.base, flit, expected,
+                        expected.fault, expected.level, {expected.pa_page, 12'h000}));
+     end
++    if (answered_at.exists(got.tag))
++      answered_at[got.tag] = cycle;
+     if (balance_group.exists(got.tag)) begin
+       balance_count[balance_group[got.tag]][channel]++;
+       balance_group.delete(got.tag);
+@@ -2335,7 +2342,8 @@
      expect_register(INV_VA_LOW, 32'hFFFFFFFF, 32'hDEADBEEF, "INV_VA_LOW");
      expect_register(INV_VA_HIGH, 32'hFFFFFFFF, 32'hC, "INV_VA_HIGH");
      reg_write_word(CTRL, 32'hFFFFFFFF);
@@ -10,7 +40,7 @@
      expect_register(STATUS, 32'hFFFFFFF0, 32'h0, "STATUS unlisted bits");
      foreach (unknown_addresses[index]) begin
        reg_write_word(unknown_addresses[index], 32'hFFFFFFFF);
-@@ -2596,6 +2597,347 @@
+@@ -2596,6 +2604,545 @@
      random_traffic(300, 4, 400);
    endtask
  
@@ -343,6 +373,202 @@
 +    out_of_order = 1'b0;
 +  endtask
 +
++  // Polls STATUS until INV_BUSY reads 0 and gives the cycle at which that read was raised. A read raised after
++  // the deadline that still shows 1 fails. A read that shows 0 says that every marked translation had left by
++  // the time it was raised, so an old translation or a watched tag answered after that fails too.
++  task automatic poll_until_complete(longint deadline, string what, output longint fall_read);
++    bit [31:0] value;
++    forever begin
++      reg_read_word(STATUS, value);
++      fall_read = request_cycle;
++      if (!value[INV_BUSY])
++        break;
++      if (fall_read > deadline) begin
++        fail($sformatf("%s: INV_BUSY reads 1 on a STATUS read raised at cycle %0d, %0d cycles past its bound", what,
++                       fall_read, fall_read - deadline));
++        break;
++      end
++    end
++    if (last_stale_cycle > fall_read + 1)
++      fail($sformatf("%s: an old translation left at cycle %0d, after INV_BUSY read 0 on a read raised at %0d", what,
++                     last_stale_cycle, fall_read));
++    foreach (answered_at[tag])
++      if (answered_at[tag] < 0 || answered_at[tag] > fall_read + 1)
++        fail($sformatf("%s: marked translation of tag %h still in the block when INV_BUSY read 0 at cycle %0d", what,
++                       tag, fall_read));
++    answered_at.delete();
++    old_mapping_allowed = 1'b0;
++    old_image.delete();
++  endtask
++
++  // margin for the clear by address, the release of an ended walk and its response channel, with the receivers
++  // taking flits
++  localparam int DRAIN_CYCLES = 32;
++
++  function automatic longint status_late_cycles();
++    return longint'($ceil(3.0 * CFG_PERIOD_NS / period_ns));
++  endfunction
++
++  function automatic longint read_issued_at(bit [39:0] address);
++    foreach (ar_log[index])
++      if (ar_log[index] == address)
++        return ar_cycle_log[index];
++    return -1;
++  endfunction
++
++  // CTRL = 7 and one miss of one page every 50 cycles keep a walk started in place of a join in flight at all
++  // times. The invalidation then follows the sequence for MERGE_DISABLE set: CTRL = 6, the command, STATUS until
++  // INV_BUSY is 0, and CTRL = 7 again. The round trip of 400 cycles outlasts the register writes between the
++  // CTRL write and the command, so that walks are still in flight at its edge.
++  task automatic invalidation_with_merging_off();
++    localparam int ROUND_TRIP = 400;
++    bit [35:0] page;
++    bit [31:0] value;
++    longint command_ack;
++    longint deadline;
++    longint fall_read;
++    int busy_reads;
++    string what;
++    what = "invalidation with merging off";
++    page = merge_page(8, 0, 1);
++    latency_min = ROUND_TRIP;
++    latency_max = ROUND_TRIP;
++    merging(1'b1);
++    cache_probe(MERGE_SLOT, page, 4, "cold walk before the stream");
++    fork
++      for (int index = 0; index < 60; index++) begin
++        void'(send_to(MERGE_SLOT, page));
++        core_cycles(50);
++      end
++      begin
++        core_cycles(800);
++
++        // allowed, not required
++        busy_reads = 0;
++        for (int index = 0; index < 8; index++) begin
++          reg_read_word(STATUS, value);
++          busy_reads += value[INV_BUSY];
++        end
++        $display("merging off: INV_BUSY read 1 on %0d of 8 STATUS reads with no command", busy_reads);
++
++        open_remap(MERGE_SLOT, page, 2);
++        core_cycles(200);
++        reg_write_word(CTRL, 32'h6);
++        invalidate(2, MERGE_SLOT, page);
++        command_ack = ack_cycle;
++
++        // Three register writes lie between the CTRL write and the command, so every miss still unanswered
++        // is past the intake and marked. Each walk of the stream reads only level 3 under the cached level-2
++        // pointer and ends within one round trip of the command edge, which comes before reg_ack. INV_BUSY
++        // must therefore read 0 on any STATUS read raised later than reg_ack + 400 + DRAIN_CYCLES + three
++        // cfg_clk cycles for the synchronizers.
++        if (pending.size() == 0)
++          fail($sformatf("%s: no miss of the stream was in the block at the command", what));
++        $display("merging off: %0d misses of the stream in the block at the command", pending.size());
++        foreach (pending[tag])
++          answered_at[tag] = -1;
++        deadline = command_ack + ROUND_TRIP + DRAIN_CYCLES + status_late_cycles();
++        poll_until_complete(deadline, what, fall_read);
++        $display("merging off: INV_BUSY read 0 on a STATUS read raised %0d cycles after reg_ack of the command",
++                 fall_read - command_ack);
++        reg_write_word(CTRL, 32'h7);
++      end
++    join
++    wait_idle(6000, what);
++  endtask
++
++  // A second command written during the scrub of a first, while the first's marked walk still reads. The core
++  // takes it once the scrub has ended, and INV_BUSY stays 1 until both are complete.
++  task automatic second_command_while_marked_walk_reads();
++    localparam int FIRST_SLOT = 20;
++    localparam int SECOND_SLOT = 21;
++    localparam int FIRST_ROUND_TRIP = 1500;
++    localparam int SECOND_ROUND_TRIP = 900;
++    bit [35:0] first_page;
++    bit [35:0] first_walk_page;
++    bit [35:0] second_page;
++    bit [35:0] second_walk_page;
++    bit [39:0] first_read;
++    bit [39:0] second_read;
++    bit [23:0] first_tag;
++    bit [23:0] second_tag;
++    longint first_request;
++    longint second_request;
++    longint second_ack;
++    longint deadline;
++    longint fall_read;
++    string what;
++    what = "second command while the first's marked walk reads";
++    first_page = va_of(64, 1, 1, 1);
++    first_walk_page = va_of(64, 1, 1, 2);
++    second_page = va_of(65, 1, 1, 1);
++    second_walk_page = va_of(65, 1, 1, 2);
++    latency_min = 30;
++    latency_max = 30;
++    map(FIRST_SLOT, first_walk_page);
++    map(SECOND_SLOT, second_walk_page);
++    cache_probe(FIRST_SLOT, first_page, 4, "cold walk of the first command's context");
++    cache_probe(SECOND_SLOT, second_page, 4, "cold walk of the second command's context");
++
++    // tables changed, and one walk of each context reading the old level-3 table under its cached pointer
++    first_read = address_for(base_for(FIRST_SLOT), first_walk_page, 3);
++    second_read = address_for(base_for(SECOND_SLOT), second_walk_page, 3);
++    latency_at[first_read] = FIRST_ROUND_TRIP;
++    latency_at[second_read] = SECOND_ROUND_TRIP;
++    open_remap(FIRST_SLOT, first_page, 0);
++    open_remap(SECOND_SLOT, second_page, 2);
++    count_reads_start();
++    first_tag = send_to(FIRST_SLOT, first_walk_page);
++    second_tag = send_to(SECOND_SLOT, second_walk_page);
++    answered_at[first_tag] = -1;
++    answered_at[second_tag] = -1;
++    wait_sent();
++    core_cycles(20);
++
++    // by context, then by address during its scrub, with the second's VA written ahead
++    reg_write_word(INV_VA_LOW, second_page[31:0]);
++    reg_write_word(INV_VA_HIGH, {28'd0, second_page[35:32]});
++    invalidate(1, FIRST_SLOT, '0);
++    first_request = request_cycle;
++    reg_write_word(INV_CONTEXT, SECOND_SLOT);
++    reg_write_word(INV_COMMAND, 32'd2);
++    second_request = request_cycle;
++    second_ack = ack_cycle;
++    latency_at.delete(first_read);
++    latency_at.delete(second_read);
++
++    // a scrub by context reads all 256 level-2 sets after the command edge, which follows the request
++    if (second_request - first_request >= 256)
++      fail($sformatf("%s: the second command was written %0d cycles after the first, not during its scrub", what,
++                     second_request - first_request));
++    if (second_ack - first_request < 256)
++      fail($sformatf("%s: the second command was acknowledged %0d cycles after the first's request, %s", what,
++                     second_ack - first_request, "before its scrub could end"));
++    if (answered_at[first_tag] >= 0 && answered_at[first_tag] <= second_ack)
++      fail($sformatf("%s: the second command was acknowledged at cycle %0d, after the first's marked walk ended at %0d",
++                     what, second_ack, answered_at[first_tag]));
++
++    // the first's walk ends last, within its round trip
++    if (read_issued_at(first_read) < 0 || read_issued_at(second_read) < 0)
++      fail($sformatf("%s: a walk made no read of the old level-3 table", what));
++    deadline = read_issued_at(first_read) + FIRST_ROUND_TRIP + DRAIN_CYCLES + status_late_cycles();
++    poll_until_complete(deadline, what, fall_read);
++    $display("second command: acknowledged %0d and INV_BUSY read 0 %0d cycles after the first's request",
++             second_ack - first_request, fall_read - first_request);
++
++    // both contexts walk their new tables from level 0
++    mark_counters();
++    count_reads_start();
++    void'(send_to(FIRST_SLOT, first_page));
++    void'(send_to(SECOND_SLOT, second_page));
++    wait_idle(3000, what);
++    expect_reads(8, {what, ", misses of both contexts after INV_BUSY fell"});
++    expect_counters(2, 0, 8, {what, ", misses of both contexts after INV_BUSY fell"});
++    void'(send_to(FIRST_SLOT, first_walk_page));
++    void'(send_to(SECOND_SLOT, second_walk_page));
++    wait_idle(3000, what);
++  endtask
++
 +  task automatic test_merge_disable();
 +    merging_off_cold();
 +    merging_off_full_table();
@@ -353,12 +579,14 @@
 +    merging_during_invalidation();
 +    merging_over_cfg_reset();
 +    merging_over_core_reset();
++    invalidation_with_merging_off();
++    second_command_while_marked_walk_reads();
 +  endtask
 +
    // random mix of everything
    task automatic test_random();
      int slots;
-@@ -2664,6 +3006,7 @@
+@@ -2664,6 +3211,7 @@
        "backpressure": test_backpressure();
        "resets": test_resets();
        "random": test_random();
