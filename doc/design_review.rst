@@ -490,8 +490,12 @@ shown.
        without a command while walks started in place of joins are in flight. The RTL is kept. Blocking every
        join, continuations' included, would drop the mark but change continuations and allow the bit to be
        cleared only with the block idle, and a flop of its own in each entry is beyond the spare cells.
-     - Not yet covered by a testbench case. The reviewer's case (the stream above, then an invalidation with
-       intake stopped) is to be added to run merge_disable.
+     - Run merge_disable (the stream above at a round trip of 400 cycles, then an invalidation by address of
+       the stream's page with intake stopped, after its table was changed). INV_BUSY must read 0 on every STATUS
+       read raised later than the command's ``reg_ack`` plus one round trip, 32 cycles and three ``cfg_clk``
+       cycles, and no translation of the old table may leave after the read that shows 0. INV_BUSY at 1 with
+       no command is printed, not required. The case fails on copies of the RTL whose INV_BUSY leaves out
+       marked walks, or stays 1 after a command taken with the bit set.
    * - M2
      - The interface said that a second INV_COMMAND write waits until the first command completes. The core
        takes it once the first command's scrub has ended: a second command was acknowledged 128 cycles after the
@@ -500,8 +504,12 @@ shown.
      - medium, interface statement untrue
      - The interface states what the core does: a second command is taken once the scrub of the one in progress
        has ended, and INV_BUSY stays 1 until both are complete.
-     - Not covered by a testbench case. The reviewer's case (a second command while the first's marked walk
-       still reads) is to be added.
+     - Run merge_disable (a command by context, then one by address for another context written during its
+       scrub, while a walk marked by the first reads with a round trip of 1,500 cycles). The second must be
+       acknowledged no earlier than 256 cycles after the first's request and before the first's walk ends,
+       INV_BUSY must stay 1 until the translations of both marked walks have left, and both contexts must then
+       walk their new tables from level 0. The case fails on copies of the RTL that acknowledge the second
+       command without performing it, or that take it only once the first is complete.
    * - M3
      - The specification says that the merge rules are model-checked, but neither Murphi model had the blocked
        miss, which allocates while a walk is usable and is marked at allocation.

@@ -924,7 +924,13 @@ merge_disable 10     Metal-only ECO levels only. With MERGE_DISABLE set, misses 
                      changed between them while walks run, each miss of a burst with the bit set adding one walk.
                      Walks, joins and reads counted exactly in each of these. The bit set and cleared during a scrub.
                      A cfg reset alone with a full table and five misses in the intake, which then merge. A core
-                     reset alone with the bit set, idle and in mid-traffic.
+                     reset alone with the bit set, idle and in mid-traffic. CTRL = 7 and one miss of one page every
+                     50 cycles, so that a walk started in place of a join is always in flight, then an invalidation
+                     by address of that page made with intake stopped. INV_BUSY must read 0 within one memory round
+                     trip of the command, and no old translation may leave after it. A second command written
+                     during the scrub of a first while a walk marked by the first still reads, which must be taken
+                     after the scrub and before that walk ends, with INV_BUSY held until both are complete and both
+                     contexts then walking their new tables.
 ============= ====== ==================================================================================================
 
 A four-state simulation checks that no control output is unknown after reset, and a scan shift simulation runs
