@@ -2,7 +2,7 @@
 # ECO's final database, hoopoe_ptw_fast_metal_eco from the speed grade's. The patched RTL stands in a copy under
 # build/metal_eco/source, made by metal-source from the patches in eco/merge_disable.
 METAL_SOURCE := build/metal_eco/source
-METAL_PATCHES := $(sort $(wildcard eco/merge_disable/*.patch))
+METAL_RTL_PATCH := eco/merge_disable/rtl.patch
 METAL_LEVELS := $(TOP)_metal_eco $(FAST)_metal_eco
 METAL_RTL = $(METAL_SOURCE)/rtl/ptw_pkg.sv $(filter-out %/ptw_pkg.sv,$(sort $(wildcard $(METAL_SOURCE)/rtl/*.sv)))
 
@@ -25,7 +25,7 @@ metal-synth: $(foreach level,$(METAL_LEVELS),build/$(level)/synth/$(TOP).v)
 # level's build folder, where the Makefile's own synthesis rule takes over.
 ifeq ($(filter $(addprefix build/,$(METAL_LEVELS)),$(BUILD)),)
 define metal_synthesis
-build/$(1)/synth/$(TOP).v: $(METAL_PATCHES) $(RTL_FILES) $(SDC) tools/synthesis.tcl $(call metal_kit,$(1))/kit.tcl | metal-source
+build/$(1)/synth/$(TOP).v: $(METAL_RTL_PATCH) $(RTL_FILES) $(SDC) tools/synthesis.tcl $(call metal_kit,$(1))/kit.tcl | metal-source
 	$$(MAKE) BLOCK=$(call metal_grade,$(1)) BUILD=build/$(1) RTL_FILES="$$(METAL_RTL)" \
 	  SYNTH_RTL="$$(addprefix build/$(1)/synth/rtl/,$$(notdir $$(METAL_RTL)))" $$@
 endef
