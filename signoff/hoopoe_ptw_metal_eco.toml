@@ -37,7 +37,9 @@ rcx = "build/kit_revised/rcx_revised.rules"
 [frozen]
 start = "build/hoopoe_ptw_eco/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
+# the layers named here are held unchanged, wires, vias and fill: the supply grid above the signal layers, so
+# that M1 to M7 and V1 to V6 are the masks that may change
+layers = ["V7", "M8", "V8", "M9"]
 reason = "a metal-only ECO: spare cells placed in the base layers are connected by signal wiring on M1 to M7"
 
 [[goal]]
