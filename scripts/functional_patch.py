@@ -411,6 +411,9 @@ class Working:
             if net < start.size and start.netlist.ports.get(start.names[net]) == "output":
                 continue
             leaves.setdefault(value, []).append(net)
+        # an input is read behind its buffer where one carries it, so input ports come last
+        for nets in leaves.values():
+            nets.sort(key=lambda net: net < start.size and start.netlist.ports.get(start.names[net]) == "input")
         return leaves
 
     def move(self, old, loads, value, origin, reach=None):

@@ -148,6 +148,19 @@ def test_spare_flop_of_another_clock_is_not_taken(tmp_path):
     assert "FUNCTIONAL PATCH FAILED: missing spares: no free" in result.stdout
 
 
+def test_input_is_read_behind_its_buffer(tmp_path):
+    text = (CASES / "patch_start.v").read_text()
+    text = text.replace(" wire reset_qn;", " wire reset_qn;\n wire md_in_buffered;")
+    text = text.replace(" TIELOx1 spare_c0_tielo", " BUFx1 input_md (.A(md_in), .Y(md_in_buffered));\n TIELOx1 spare_c0_tielo")
+    start = tmp_path / "start.v"
+    start.write_text(text)
+    out = tmp_path / "patch.json"
+    result = run_patch(out, start=start)
+    assert result.returncode == 0, result.stdout + result.stderr
+    pins = [net for cell in json.loads(out.read_text())["cells"] for net in cell["pins"].values()]
+    assert "md_in_buffered" in pins and "md_in" not in pins
+
+
 def test_apply_refuses_a_move_from_the_wrong_net(library, patch):
     wrong = dict(patch, moves=[dict(patch["moves"][0], **{"from": "allocate"})])
     with pytest.raises(PatchError):
