@@ -486,3 +486,41 @@ same pins on the same layers and places, the same obstructions, and VDD and VSS 
 order is the block's file byte for byte, so the edges under Pins and edges and the order along each edge hold for
 both grades. The register sequences, the clock and reset rules and what the chip supplies are the block's, with
 ``core_clk`` at 1.0 GHz in place of 850 MHz.
+
+Release 1.3
+-----------
+
+Release 1.3 puts spare cells into the base layers of both grades and adds two metal-only ECO levels that carry
+CTRL bit 2, MERGE_DISABLE. The RTL of the base levels, their ports, registers, outline, pins, pin order and macros
+are release 1.2's. The abstract and the pin order written from the spare layouts equal release 1.2's byte for
+byte at both grades (run 37), so a chip that placed release 1.2 keeps the block's place, abstract, pin order and
+wires. It takes the new netlist, parasitics, timing models and GDS of the base levels, because the spares change
+the layout inside the outline.
+
+Spare cells
+~~~~~~~~~~~
+
+Each grade holds 44 clusters on a grid over the whole core, both arms of the notch and the channels between the
+macro rows included, each of two scan flops, nine LVT gates and a tie-high and a tie-low cell (572 cells, 1.16% of
+the standard cells). Every register lies within 25 um of a cluster, and every ``cfg_clk`` register within 25 um of
+a ``cfg_clk`` spare flop. The specification's Spare cells section gives the grid and the cells. The spares are tied
+and fixed, their outputs are open, and their flops hang on the nearest leaf of their clock's tree outside the scan
+chains, so they add clock load and leakage but no logic that the chip sees. A chip that adds its own spares can
+leave the block's core out of its own spare plan.
+
+Metal-only ECO of the block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``hoopoe_ptw_metal_eco`` is the kit-update ECO's layout with MERGE_DISABLE built from 42 spare cells (two flops
+and 40 gates) and 15 moved pins, with no cell added, removed, resized or moved, fill included. It changes the
+masks of M1 to M7 and V1 to V6 only. The sign-off's frozen check holds every base layer, the supply grid's V7, M8,
+V8 and M9, the pins, the pin order and the outline to the kit-update ECO's layout. CTRL gains bit 2, MERGE_DISABLE,
+reset 0, read back with the other bits (interface, Enables), and the integration sequence for an invalidation with
+the bit set is given under Register sequences. Everything else at the ports is unchanged.
+
+A chip that takes the metal-only ECO takes its GDS, netlist, parasitics and timing models again. Its abstract and
+pin order are the kit-update ECO's byte for byte (run 37), since no pin, obstruction or supply strap moves, and its
+constraints are the block's. ``make BLOCK=hoopoe_ptw check-metal-views`` writes and checks these views as for the other levels.
+
+The speed grade's metal-only ECO, ``hoopoe_ptw_fast_metal_eco``, is not closed (specification, Metal-only ECO), so
+a chip that takes the speed grade has no metal-only MERGE_DISABLE.

@@ -701,7 +701,8 @@ its drive. A start net whose loads all need one new value, shown by forcing the 
 on its own. The new logic of each moved net is built from the start net that it replaces and the new registers'
 outputs where one gate serves (an AND, an OR or a select), and from the patched netlist's cone where none does.
 It reads no start net after a moved pin and no other moved net's logic, unless that costs more than eight gates,
-so that the patch does not run in series through the start's gates. The logic is mapped onto the masters of the
+so that the patch does not run in series through the start's gates, and it reads an input behind the input's
+buffer. The logic is mapped onto the masters of the
 free spares, each spare gate is taken nearest the median of the pins that it joins, and each new register takes
 a spare flop of its own clock, which keeps the leaf that it hangs on. The patched start netlist is checked on
 three fresh sets of patterns, a failing pattern joins the next round, and the equivalence checker proves it
@@ -713,14 +714,14 @@ the spares leave, and checks that no cell was added, removed, resized or moved, 
 clock pin stays on its own leaf.
 
 =================================  =======================  =========================
-Patch of MERGE_DISABLE (run 36)    ``hoopoe_ptw_metal_eco`` ``hoopoe_ptw_fast_metal_eco``
+Patch of MERGE_DISABLE (run 37)    ``hoopoe_ptw_metal_eco`` ``hoopoe_ptw_fast_metal_eco``
 =================================  =======================  =========================
 spare cells used                   42 (2 flops, 40 gates)   119 (2 flops, 117 gates)
 pins moved onto new nets           15                       54
 cells added, removed, resized,     0                        0
 moved
-setup WNS at SS after routing      +39.9 ps                 -807.3 ps (1,296 endpoints)
-hold WNS at FF after routing       +13.0 ps                 +11.5 ps
+setup WNS at SS after routing      +40.1 ps                 -815.6 ps (1,284 endpoints)
+hold WNS at FF after routing       +13.7 ps                 +11.5 ps
 =================================  =======================  =========================
 
 In the block the join decision and the allocation that follows it are single nets of the start netlist, and
