@@ -5,57 +5,77 @@ hoopoe_ptw,bench_translations_per_cycle,2
 hoopoe_ptw,bench_translations_per_cycle_cold,1.969
 hoopoe_ptw,bench_walk_table_depth,50
 hoopoe_ptw,bench_walks_per_round_trip,47.76
-hoopoe_ptw,cell_area_um2,9265.25
+hoopoe_ptw,cell_area_um2,9278.81
 hoopoe_ptw,core_area_um2,25262.9
 hoopoe_ptw,die_area_um2,26957.8
 hoopoe_ptw,excepted_endpoints,376
 hoopoe_ptw,exceptions,21
-hoopoe_ptw,hold_slack_ns,0.010416
+hoopoe_ptw,hold_slack_ns,0.001088
 hoopoe_ptw,max_delays_ns,11.1765
 hoopoe_ptw,period_ns,1.17647
-hoopoe_ptw,power_mw,117.514
-hoopoe_ptw,setup_slack_ns,0.086153
+hoopoe_ptw,power_mw,117.569
+hoopoe_ptw,setup_slack_ns,0.105745
 hoopoe_ptw,synth_cells,44364
 hoopoe_ptw,timed_endpoints,55864
 hoopoe_ptw,walks_per_depth,0.9552
-hoopoe_ptw,wire_length_um,433898
+hoopoe_ptw,wire_length_um,437852
 hoopoe_ptw_eco,bench_miss_to_read_cycles,6
 hoopoe_ptw_eco,bench_misses_per_cycle,1
 hoopoe_ptw_eco,bench_translations_per_cycle,2
 hoopoe_ptw_eco,bench_translations_per_cycle_cold,1.969
 hoopoe_ptw_eco,bench_walk_table_depth,50
 hoopoe_ptw_eco,bench_walks_per_round_trip,47.76
-hoopoe_ptw_eco,cell_area_um2,9265.25
+hoopoe_ptw_eco,cell_area_um2,9278.81
 hoopoe_ptw_eco,core_area_um2,25262.9
 hoopoe_ptw_eco,die_area_um2,26957.8
 hoopoe_ptw_eco,excepted_endpoints,376
 hoopoe_ptw_eco,exceptions,21
-hoopoe_ptw_eco,hold_slack_ns,0.009654
+hoopoe_ptw_eco,hold_slack_ns,0.004769
 hoopoe_ptw_eco,max_delays_ns,11.1765
 hoopoe_ptw_eco,period_ns,1.17647
-hoopoe_ptw_eco,power_mw,117.636
-hoopoe_ptw_eco,setup_slack_ns,0.078066
+hoopoe_ptw_eco,power_mw,117.692
+hoopoe_ptw_eco,setup_slack_ns,0.096365
 hoopoe_ptw_eco,synth_cells,44364
 hoopoe_ptw_eco,timed_endpoints,55864
 hoopoe_ptw_eco,walks_per_depth,0.9552
-hoopoe_ptw_eco,wire_length_um,433898
+hoopoe_ptw_eco,wire_length_um,437852
 hoopoe_ptw_fast,bench_miss_to_read_cycles,6
 hoopoe_ptw_fast,bench_misses_per_cycle,1
 hoopoe_ptw_fast,bench_translations_per_cycle,2
 hoopoe_ptw_fast,bench_translations_per_cycle_cold,1.969
 hoopoe_ptw_fast,bench_walk_table_depth,50
 hoopoe_ptw_fast,bench_walks_per_round_trip,47.76
-hoopoe_ptw_fast,cell_area_um2,9348.55
+hoopoe_ptw_fast,cell_area_um2,9418.3
 hoopoe_ptw_fast,core_area_um2,25262.9
 hoopoe_ptw_fast,die_area_um2,26957.8
 hoopoe_ptw_fast,excepted_endpoints,376
 hoopoe_ptw_fast,exceptions,21
-hoopoe_ptw_fast,hold_slack_ns,0.011756
+hoopoe_ptw_fast,hold_slack_ns,0.01124
 hoopoe_ptw_fast,max_delays_ns,11
 hoopoe_ptw_fast,period_ns,1
-hoopoe_ptw_fast,power_mw,138.074
-hoopoe_ptw_fast,setup_slack_ns,0.066832
+hoopoe_ptw_fast,power_mw,138.275
+hoopoe_ptw_fast,setup_slack_ns,0.051006
 hoopoe_ptw_fast,synth_cells,44458
 hoopoe_ptw_fast,timed_endpoints,55864
 hoopoe_ptw_fast,walks_per_depth,0.9552
-hoopoe_ptw_fast,wire_length_um,449308
+hoopoe_ptw_fast,wire_length_um,449754
+hoopoe_ptw_metal_eco,bench_miss_to_read_cycles,6
+hoopoe_ptw_metal_eco,bench_misses_per_cycle,1
+hoopoe_ptw_metal_eco,bench_translations_per_cycle,2
+hoopoe_ptw_metal_eco,bench_translations_per_cycle_cold,1.969
+hoopoe_ptw_metal_eco,bench_walk_table_depth,50
+hoopoe_ptw_metal_eco,bench_walks_per_round_trip,47.76
+hoopoe_ptw_metal_eco,cell_area_um2,9278.81
+hoopoe_ptw_metal_eco,core_area_um2,25262.9
+hoopoe_ptw_metal_eco,die_area_um2,26957.8
+hoopoe_ptw_metal_eco,excepted_endpoints,376
+hoopoe_ptw_metal_eco,exceptions,21
+hoopoe_ptw_metal_eco,hold_slack_ns,0.005865
+hoopoe_ptw_metal_eco,max_delays_ns,11.1765
+hoopoe_ptw_metal_eco,period_ns,1.17647
+hoopoe_ptw_metal_eco,power_mw,117.697
+hoopoe_ptw_metal_eco,setup_slack_ns,0.066341
+hoopoe_ptw_metal_eco,synth_cells,44099
+hoopoe_ptw_metal_eco,timed_endpoints,55868
+hoopoe_ptw_metal_eco,walks_per_depth,0.9552
+hoopoe_ptw_metal_eco,wire_length_um,439829
