@@ -31,28 +31,42 @@ design and flow files are release 1.2's):
   runs 20 of 20, mutants) and failed only its two 'tool:' rows, which the release bars do not let stand
   (faults of the command, below).
 
-**Release 1.3 is not named yet.** It is to put spare cells into the base layers of both grades and prove them
-with a metal-only ECO that adds CTRL bit 2, MERGE_DISABLE. What stands so far:
+**Release 1.3 is not named yet.** It puts spare cells into the base layers of both grades and proves them with a
+metal-only ECO that adds CTRL bit 2, MERGE_DISABLE. The block's metal-only ECO is built and signed off; the
+speed grade's is built but misses setup by 815.6 ps at SS, so no run of the five levels at the release bars has
+been made. What stands, from run 37 (sign-offs with `--record` of the layouts that a clean clone of commit b311aa8
+built in run 34, whose design and flow files are unchanged since, and of the block's metal-only ECO built on them
+by the scripts of commit 193bf40):
 
 - **Spare cells** in both grades (specification, Spare cells): 44 clusters of two flops, nine LVT gates and two
   tie cells on a grid over the whole core, 572 cells in each grade, every register within 25 um of a cluster,
-  placed by flow/lib/spares.tcl after global placement and held by the floorplan check in CI. In run 34 (a clean
-  clone of commit b311aa8) the block ends at +96.4 ps setup in the flow and the speed grade at +45.3 ps (release
-  1.2: +74.3 and +66.9 ps), and sign-offs without the function checks passed 13 checks on each, with setup
-  +105.7 and +51.0 ps at SS and hold +1.1 ps (block, scan mode; +12.6 ps in `func`) and +11.2 ps at FF. Their
-  DRC, drop, routing and gate-level checks were stopped unfinished, so the spare layouts are not signed off.
-- **MERGE_DISABLE** is specified in the interface and the specification and written as patches of the RTL and
-  the testbench in eco/merge_disable, applied by make to a copy. In the sign-off's function checks on the
-  patched sources (design_metal_eco.json), the released runs pass with the bit at 0 with the release's figures,
-  the new run merge_disable passes, coverage is 100% of lines and 99.7% of branches, and the mutants are caught
-  30 of 30 and 20 of 20. Both Murphi models take the bit (`make metal-model`) and fail without the mark. A review
-  found four faults (design review M1 to M4), fixed in the documents; two of them still lack a testbench case.
-- **The metal-only ECO levels** `hoopoe_ptw_metal_eco` and `hoopoe_ptw_fast_metal_eco` have their sign-off
-  configurations, their patch step (scripts/functional_patch.py, which finds the patch by simulation and maps it
-  onto spare cells) and their routing step (flow/lib/metal_eco.tcl, which connects spares and reroutes, moving no
-  cell). **No metal-only ECO database has been built:** the patch step stops on both grades, because the change
-  adds the late join match to each of the 50 walk entries' mark flops, and no single net of the start layouts
-  carries that mark (run 33). The two levels are therefore not signed off.
+  placed by flow/lib/spares.tcl after global placement and held by the floorplan check in CI. The abstract and
+  pin order of both grades are release 1.2's byte for byte.
+- **Block `hoopoe_ptw` with spares: SIGNOFF PASS,** 28 checks: setup +105.7 ps at SS, hold +1.1 ps at FF in scan
+  mode (+12.6 ps in `func`), DRC on the sample of windows, LVS, equivalence, gate-level runs 20 of 20, coverage
+  100% and 99.7%, mutants 100% and 100%, drop 1.03% VDD and 2.29% VSS, 117.6 mW.
+- **Speed grade `hoopoe_ptw_fast` with spares: SIGNOFF PASS,** 28 checks: setup +51.0 ps at SS, hold +11.2 ps at
+  FF, gate-level runs 20 of 20 at 1.0 ns, drop 1.21% VDD and 2.68% VSS, 138.3 mW.
+- **Kit-update ECO with spares: not signed off,** as at every release: the ECO again changed no cell (0 of
+  55,826, own count), passed 27 checks (setup +96.4 ps at SS, hold +4.8 ps at FF) and is open only on its two 'tool:' rows, tried
+  again with signoff 1.6d.
+- **MERGE_DISABLE** is specified in the interface and the specification and written as patches of the RTL, the
+  testbench and the models in eco/merge_disable, applied by make to a copy. Run merge_disable sets and clears the
+  bit in mid-traffic and has the review's cases for faults M1 (an invalidation with intake stopped while the bit
+  is set) and M2 (a second command during the first's scrub); each case fails on scratch copies of the patched RTL
+  with the faults it covers. Both Murphi models take the bit (`make metal-model`).
+- **Metal-only ECO of the block, `hoopoe_ptw_metal_eco`:** 42 spare cells (2 flops, 40 gates) and 15 moved pins
+  on the kit-update ECO's layout, no cell added, removed, resized or moved, masks M1 to M7 and V1 to V6 changed
+  and M8, M9, V7, V8 and every base layer held (the sign-off's frozen check). **SIGNOFF PASS** with 29 checks
+  at the kit-update ECO's limits: setup +66.3 ps at SS, hold +5.9 ps at FF, DRC, LVS, equivalence with the patched RTL's netlist, the patched testbench's eleven runs, gate-level
+  runs 20 of 20, coverage 100% and 99.7%, mutants 100% and 100%, and the frozen check's goals of 0 cells added,
+  removed, resized and moved.
+  [doc/metal_eco.png](doc/metal_eco.png) shows its spares and wires.
+- **Metal-only ECO of the speed grade, `hoopoe_ptw_fast_metal_eco`: not closed.** Its patch is proven equivalent
+  (run 36) but needs 119 spare cells and misses setup by 815.6 ps at SS (1,284 endpoints), because the grade's timing
+  repair spread the join decision over restructured copies and the patch rebuilds later decisions from spares
+  across the die (specification, Metal-only ECO; runs 36 and 37). Three forms of the patch have not closed it. What
+  would serve is a base-layer measure: the join and page-join decisions kept as single nets through repair.
 
 **Earlier releases:** release 1.1 is commit 03758cd (run 24) and release 1.0 is commit 73236ac (run 20). A clone
 holds branch main only, so releases are named by their commits, and each stays buildable at its commit.
@@ -101,33 +115,35 @@ estimates.
 
 ## Open items
 
-- **Release 1.3:** no metal-only ECO database exists, so neither metal-only ECO level is built or signed off, and
-  no run of the five levels at the release bars has been made. The patch step stops on the per-entry mark of
-  MERGE_DISABLE (run 33). Two ways forward are open: an RTL patch that carries the mark on one net into all
-  entries, or the form that the review weighed for fault M1, in which no key joins while the bit is set, no walk
-  is marked, and the bit may be cleared only with the block idle. The second also removes fault M1 and shortens
-  the patch to a few gates. The spare layouts of run 34 have a sign-off without the function checks only.
-- **MERGE_DISABLE tests:** the review's cases for faults M1 (an invalidation with intake stopped while the bit is
-  set) and M2 (a second command while the first's marked walk still reads) are not in the patched testbench yet.
-  None of the mutants that the sign-off draws lands on the new logic, with the default draw or with seeds 1 and
-  2; scratch copies of the patched RTL with the gate removed, with the gate on continuations too, without the
-  mark and with the page join ungated each fail run merge_disable. The core's copy of the bit returns to 0 at a
-  core reset, which no port shows, since the CTRL write that enables intake again also writes the bit.
-- **Spare layouts:** the speed grade ends 21.6 ps below release 1.2 in the flow (+45.3 ps, run 34). Its class
-  table on the working builds of the same spare plan (run 35) loses 22.9 ps on the free-entry select, 15.8 ps on
-  the R-beat registers and 28.8 ps on reads_outstanding at the end of the flow, with every class within 1.1 ps at
-  placement; no cluster was found behind these losses (the tree arrives 16 ps later on average, and builds that
-  differ in a few tie pins end up to 45 ps apart per class), and the spares were not moved off those regions. The block's scan-mode hold at FF is +1.1 ps in run 34 (+10.4 ps in
-  release 1.2). Neither grade with spares has had its function checks, DRC or drop signed off yet.
+- **Release 1.3:** the speed grade's metal-only ECO misses setup by 815.6 ps at SS (see above), so release 1.3
+  cannot be named and no run of the five levels at the release bars has been made. A later base-layer release of
+  the grade with the join decisions kept as single nets, or a metal-only ECO of the block alone, are the ways on.
+  The five-level `make signoff` now builds the metal-only ECOs beside the first sign-offs; it has not run as a
+  whole.
+- **Mutants under other draws:** the sign-off's default draw catches 30 of 30 and 20 of 20 mutants on every
+  level, but draws with `--seed 3` and `--seed 5` on the patched sources left 7 and 6 of 30 "all" mutants alive
+  (76.7% and 80.0% against 85%), in released logic: the continuation queue's and the drain queue's marks and head
+  select, a level-0 walk-cache pointer bit, the walk table's last-entry and page-join flags, the core's busy term,
+  the command context compare of the level-0 cache, the allocation toggle and a fill way. @MUT_LINE@ No design
+  setting moves the draw onto MERGE_DISABLE's logic: the default draw has no mutant there; seed 3 draws two, of
+  which the stuck bit 2 of `cmp_op` in the blocked-miss compare cannot change behaviour (the operation code never
+  exceeds 4) and survives, and the stuck MERGE_DISABLE data bit is caught by run merge_disable.
+- **Spare layouts:** the speed grade ends 21.6 ps below release 1.2 in the flow (+45.3 ps, run 34; +51.0 ps at
+  sign-off, run 37, against +66.8 ps at release 1.2). Its class table (run 35) loses 22.9 ps on the free-entry
+  select, 15.8 ps on the R-beat registers and 28.8 ps on reads_outstanding at the end of the flow, with every class
+  within 1.1 ps at placement; no cluster was found behind these losses, and the spares were not moved off those
+  regions. The block's scan-mode hold at FF is +1.1 ps at sign-off (run 37; +10.4 ps at release 1.2), less than the
+  4 to 6 ps that flat timing at a chip can take from a block's hold.
+- **MERGE_DISABLE:** the core's copy of the bit returns to 0 at a core reset, which no port shows, since the CTRL
+  write that enables intake again also writes the bit. Bounds in run merge_disable's M1 case (32 cycles for the
+  release and the response channel) are the testbench's, not the specification's.
 - **`make model`** from the top writes into `model/build/hoopoe_ptw` and runs eight threads, because the Makefile
   exports `BUILD` and `THREADS`; `make metal-model` passes its own.
-- **make signoff** now runs five levels as jobs (at most three sign-offs side by side). With three levels it
-  finished in 173 minutes (run 32); the five-level schedule has not run as a whole.
 - **ECO sign-off:** the frozen comparison and the changed-share goal cannot run on an ECO whose layout equals
-  its start (two `tool:` rows in signoff/pending, tried again with the installed sign-off in run 32). The
+  its start (two `tool:` rows in signoff/pending, tried again with the installed sign-off in runs 32 and 37). The
   project's change count stands in. The ECO's repair path ran only on planted banned cells and on a tripled
   capacitance, since the real revision asked for no repair on any release's block, nor on the spare layouts
-  (0 of 55,783 cells changed, run 33).
+  (0 of 55,826 cells changed, run 37).
 - **Throughput with cold caches, remaining case:** a walk keeps its survivors in their banks, so when the misses
   of a walk's own page interleave with misses of pages that share only its upper levels, in step with the walk's
   bank toggle, that walk's release drains at one translation per cycle. One toggle per join depth would fix it
@@ -196,11 +212,12 @@ speed grade's synthesis and placement, its floorplan check and its early sign-of
 | `make` | every stage through placement from the committed files, each saving its database under `build/hoopoe_ptw/` |
 | `make final gds` | clock trees, routing, the final database, netlist and SPEF, and the GDS |
 | `make BLOCK=hoopoe_ptw_fast gds` | the speed grade through the same stages into `build/hoopoe_ptw_fast/`, with the settings of `flow/hoopoe_ptw_fast/setup.tcl` and the revised kit; any target above takes `BLOCK=hoopoe_ptw_fast` |
-| `make signoff` | rebuilds the five levels from a clean checkout (the block to GDS, the kit-update ECO on its routed database, the speed grade to GDS, the metal-only ECO of each grade on its start database) and runs their sign-offs and `make own-checks` as jobs on the cores (`scripts/run_jobs.py`): the block and the speed grade on five cores each beside the own checks on three, then the ECOs on the cores that those free; build/signoff/jobs.txt gives each job's wall time and peak memory. The levels are held to their figures in runs/signoff.csv; `METAL_SIGNOFF_FLAGS=--record` records the metal-only ECOs', and `SIGNOFF_FLAGS=--release` applies the release bars to all |
+| `make signoff` | rebuilds the block to GDS, the kit-update ECO on its routed database and the speed grade to GDS from a clean checkout, then runs as jobs on the cores (`scripts/run_jobs.py`): the block's and the speed grade's sign-offs on five cores each beside the build of both metal-only ECOs on five; once that build ends, the metal-only ECOs' sign-offs and `make own-checks`, and the kit-update ECO's sign-off last, at most three sign-offs side by side; build/signoff/jobs.txt gives each job's wall time and peak memory. The levels are held to their figures in runs/signoff.csv; `METAL_SIGNOFF_FLAGS=--record` records the metal-only ECOs', and `SIGNOFF_FLAGS=--release` applies the release bars to all |
 | `make eco` | the kit-update ECO on the block's routed database, with the revised kit's views (`make kit-revised`, checked by `make check-kit-revision`), into `build/hoopoe_ptw_eco/`; `make eco-count` counts its changes |
 | `make metal-source`, `make metal-bench` | the patched RTL, testbench and models of eco/merge_disable in a copy under `build/metal_eco/source`, and the patched testbench's merge_disable run on it |
 | `make metal-synth`, `make metal-patch`, `make metal-equiv` | the patched RTL synthesized with each grade's settings, the functional patch of each metal-only ECO level on its start database (`build/LEVEL/patch.json`), and its equivalence with the patched netlist |
 | `make metal-eco`, `make metal-eco-fast` | the metal-only ECO of the block (on the kit-update ECO's database) and of the speed grade: spares connected and rerouted, no cell moved, into `build/hoopoe_ptw_metal_eco/` and `build/hoopoe_ptw_fast_metal_eco/`; `make BLOCK=... check-metal-views` writes and checks their views |
+| `make metal-picture` | doc/metal_eco.png, the block's metal-only ECO with its macros, spare clusters, moved cells and the wires of every net that the patch touched |
 | `make views`, `make eco-views` | the hand-off views of each database into `build/views/`: GDS, abstract, netlist, SPEF and timing models at SS, TT and FF, the constraints of both modes and the pin order; `make check-views` and `make check-eco-views` check them against their database, and `make BLOCK=hoopoe_ptw_fast views check-views` does both for the speed grade |
 | `make power-compare` | leakage at SS and TT and power at TT of the block and the speed grade, each on the testbench's workload at its own clock |
 | `make picture` | the README's picture, from the final database |
