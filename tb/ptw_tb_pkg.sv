@@ -101,10 +101,11 @@ package ptw_tb_pkg;
     return response;
   endfunction
 
-  // builder
+  // builder. Table pages are spread over the whole PA range by an odd multiplier, so that every bit of a
+  // stored table pointer is 0 in some tables and 1 in others.
   function automatic bit [27:0] new_table();
     next_table = next_table + 1;
-    return next_table;
+    return next_table * 28'h9E3779B;
   endfunction
 
   function automatic bit [63:0] table_descriptor(bit [27:0] table_page);
