@@ -1650,6 +1650,63 @@ module hoopoe_ptw_tb;
           fail($sformatf("%s: no walk read its level-%0d table descriptor on entry %0d", what, level, index));
   endtask
 
+  // The last entry can take joins before its first table descriptor only once another entry has freed, because
+  // admission holds an entry for every miss. Walks that read slowly hold entries 0 to 48, the walk of the last
+  // entry follows, and the first of them is then let go, so that own-page waiters join the last walk while it
+  // reads level 1. Its table descriptors must keep the lists.
+  task automatic kept_lists_last_entry();
+    string what;
+    int slot;
+    int entry;
+    bit [27:0] base;
+    bit [35:0] last;
+    bit [39:0] first_held;
+    what = "own-page waiters in the last entry";
+    slot = 14;
+    base = base_for(slot);
+    last = va_of(81, 200, 3, 1);
+    latency_min = 20;
+    latency_max = 20;
+    arready_percent = 100;
+    cache_probe(slot, va_of(81, 500, 1, 1), 4, "cold walk");
+    for (int walk = 0; walk < walk_entries - 1; walk++)
+      map(slot, va_of(81, 10 + walk, 3, 1));
+    map(slot, last);
+    first_held = address_for(base, va_of(81, 10, 3, 1), 1);
+    latency_at[first_held] = WATCHDOG_CYCLES;
+    latency_at[address_for(base, va_of(81, 10, 3, 1), 2)] = 20;
+    latency_at[address_for(base, va_of(81, 10, 3, 1), 3)] = 20;
+    latency_min = 1500;
+    latency_max = 1500;
+    mark_counters();
+    count_reads_start();
+    for (int walk = 0; walk < walk_entries - 1; walk++) begin
+      void'(send_to(slot, va_of(81, 10 + walk, 3, 1)));
+      wait_sent();
+      core_cycles(20);
+    end
+    void'(send_to(slot, last));
+    while (ar_log.size() < walk_entries)
+      @(posedge core_clk);
+    latency_at.delete(first_held);
+    foreach (reads[index])
+      if (reads[index].address == first_held)
+        reads[index].due = cycle + 1;
+    while (r_log.size() < 3)
+      @(posedge core_clk);
+    for (int waiter = 0; waiter < 3; waiter++)
+      void'(send_to(slot, last));
+    wait_idle(10000, what);
+    latency_at.delete();
+    expect_reads(3 * walk_entries, what);
+    expect_counters(walk_entries, 3, 3 * walk_entries, what);
+    for (int level = 1; level < 3; level++) begin
+      expect_kept_lists(address_for(base, last, level), address_for(base, last, level + 1), level, what, entry);
+      if (entry >= 0 && entry != walk_entries - 1)
+        fail($sformatf("%s: the last walk read on entry %0d, not %0d", what, entry, walk_entries - 1));
+    end
+  endtask
+
   // A walk with a waiter at depth k, released as a continuation by its level-k table descriptor, and 49
   // waiters of its own page, 8 of them joined after that descriptor. Its later table descriptors must keep
   // the lists, where a drain of the 49 would hold its next read some 25 cycles longer. The continuation's walk
@@ -1783,10 +1840,111 @@ module hoopoe_ptw_tb;
         fail($sformatf("%s: no walk kept its lists after a detach on entry %0d", what, index));
   endtask
 
+  // Four walks under cached level-1 pointers, with their level-2 tags in one set, whose table descriptors
+  // return on consecutive cycles. Each fill must see the way that the fill before it wrote.
+  task automatic fills_back_to_back();
+    string what;
+    int slot;
+    bit [27:0] base;
+    bit [35:0] va_page;
+    bit [39:0] held[4];
+    what = "level-2 fills of one set from consecutive descriptors";
+    slot = 17;
+    base = base_for(slot);
+    latency_min = 20;
+    latency_max = 20;
+    for (int way = 0; way < 4; way++)
+      cache_probe(slot, va_of(130, 1 + way, 9'h0D4, 1), (way == 0) ? 4 : 3, "cold walk");
+    for (int way = 0; way < 4; way++) begin
+      va_page = va_of(130, 1 + way, 9'h0D3, 1);
+      map(slot, va_page);
+      held[way] = address_for(base, va_page, 2);
+      latency_at[held[way]] = WATCHDOG_CYCLES;
+      void'(send_to(slot, va_page));
+    end
+    foreach (held[way])
+      while (!read_waiting(held[way]))
+        @(posedge core_clk);
+    foreach (held[way]) begin
+      latency_at.delete(held[way]);
+      foreach (reads[index])
+        if (reads[index].address == held[way])
+          reads[index].due = cycle + 4;
+    end
+    wait_idle(2000, what);
+    for (int way = 0; way < 4; way++)
+      cache_probe(slot, va_of(130, 1 + way, 9'h0D3, 2), 1, "walk under a level-2 tag filled beside three others");
+  endtask
+
+  // Walks on every entry, each joined by its own page in every cycle around the return of its level-2 table
+  // descriptor, so that one join reaches MRG at the edge that takes the descriptor. All 50 walks are
+  // allocated with that read held, and the first four are let go at once, because admission needs a free
+  // entry for every miss and would pass joins only one at a time with the table full. Four more walks then
+  // take entries 0 to 3 again.
+  function automatic bit [35:0] edge_page(int walk);
+    return va_of(120, 1, 10 + walk, 1);
+  endfunction
+
+  task automatic hold_walks(int slot, int first, int last);
+    bit [39:0] held;
+    for (int walk = first; walk <= last; walk++) begin
+      map(slot, edge_page(walk));
+      latency_at[address_for(base_for(slot), edge_page(walk), 2)] = WATCHDOG_CYCLES;
+      void'(send_to(slot, edge_page(walk)));
+    end
+    for (int walk = first; walk <= last; walk++) begin
+      held = address_for(base_for(slot), edge_page(walk), 2);
+      while (!read_waiting(held))
+        @(posedge core_clk);
+    end
+  endtask
+
+  task automatic release_walk(int slot, int walk, int delay);
+    bit [39:0] held;
+    held = address_for(base_for(slot), edge_page(walk), 2);
+    latency_at.delete(held);
+    foreach (reads[index])
+      if (reads[index].address == held)
+        reads[index].due = cycle + delay;
+  endtask
+
+  task automatic joins_at_table_descriptors();
+    string what;
+    int slot;
+    int joins;
+    what = "joins at the edge of each walk's table descriptor";
+    slot = 16;
+    latency_min = 20;
+    latency_max = 20;
+    out_of_order = 1'b0;
+    cache_probe(slot, va_of(120, 1, 400, 1), 4, "cold walk");
+    mark_counters();
+    joins = 0;
+    latency_min = 60;
+    latency_max = 60;
+    hold_walks(slot, 0, WALK_DEPTH - 1);
+    for (int walk = 0; walk < 4; walk++)
+      release_walk(slot, walk, 1);
+    core_cycles(100);
+    for (int walk = 4; walk < WALK_DEPTH + 4; walk++) begin
+      if (walk == WALK_DEPTH)
+        hold_walks(slot, WALK_DEPTH, WALK_DEPTH + 3);
+      release_walk(slot, walk, 9);
+      for (int index = 0; index < 12; index++)
+        void'(send_to(slot, edge_page(walk)));
+      joins += 12;
+      wait_sent();
+    end
+    wait_idle(5000, what);
+    expect_counters(WALK_DEPTH + 4, joins, 2 * (WALK_DEPTH + 4), what);
+  endtask
+
   task automatic test_merge();
     level2_replacement();
     level0_entries();
     cache_ways();
+    fills_back_to_back();
+    joins_at_table_descriptors();
     full_table_of_joins();
     joins_in_every_entry();
     latency_min = 60;
@@ -1854,6 +2012,7 @@ module hoopoe_ptw_tb;
 
     // table descriptors that keep the lists of own-page waiters
     kept_lists_every_entry();
+    kept_lists_last_entry();
     kept_lists_after_continuation(0);
     kept_lists_after_continuation(1);
     kept_lists_after_detach_every_entry();
@@ -1969,6 +2128,15 @@ module hoopoe_ptw_tb;
       reg_read_word(STATUS, value);
       if (!value[INV_BUSY])
         fail($sformatf("%s: INV_BUSY is 0 while marked translations are held by withheld credit", what));
+    end
+  endtask
+
+  task automatic expect_not_busy(string what);
+    bit [31:0] value;
+    for (int index = 0; index < 2; index++) begin
+      reg_read_word(STATUS, value);
+      if (value[INV_BUSY])
+        fail($sformatf("%s: INV_BUSY is 1 with no invalidation written", what));
     end
   endtask
 
@@ -2136,8 +2304,114 @@ module hoopoe_ptw_tb;
              name, points, first_beat, last_beat + first_ack, first_ack - first_beat, -last_beat);
   endtask
 
+  task automatic read_probe(int slot, bit [35:0] va_page, int expected_reads, string what);
+    map(slot, va_page);
+    count_reads_start();
+    void'(send_to(slot, va_page));
+    wait_idle(2000, what);
+    expect_reads(expected_reads, what);
+  endtask
+
+  // The level-0 indices of the two passes have opposite bits, as have the two contexts.
+  function automatic bit [8:0] level0_index(int pass, int entry);
+    return (pass == 0) ? (9'h150 | 9'(entry)) : (9'h0A0 | 9'(15 - entry));
+  endfunction
+
+  // Right after the core reset, 16 cold walks of one context fill the level-0 entries in order, and each entry is
+  // then cleared alone by an invalidation by address, which the next walk of its index must see. The second
+  // context's walks replace the first's entries in victim order, and the same is done for them.
+  task automatic level0_clears_by_address();
+    int slots[2] = '{8'h55, 8'hAA};
+    bit [8:0] index0;
+    latency_min = 4;
+    latency_max = 4;
+    out_of_order = 1'b0;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int entry = 0; entry < 16; entry++)
+        read_probe(slots[pass], va_of(level0_index(pass, entry), 1, 1, 1), 4, "cold walk filling a level-0 entry");
+      for (int entry = 0; entry < 16; entry++) begin
+        index0 = level0_index(pass, entry);
+        invalidate(2, slots[pass], va_of(index0, 1, 1, 1));
+        wait_invalidation_done(2000, "level-0 entry cleared by address");
+        read_probe(slots[pass], va_of(index0, 2, 1, 1), 4,
+                   $sformatf("walk after level-0 entry %0d was cleared by address", entry));
+      end
+      for (int entry = 0; entry < 16; entry++)
+        read_probe(slots[pass], va_of(level0_index(pass, entry), 3, 1, 1), 3,
+                   $sformatf("walk under level-0 entry %0d, kept by the clears of the others", entry));
+    end
+  endtask
+
+  // STATUS read by driving the port directly, so that reads follow each other at a fixed number of cfg_clk
+  // edges
+  task automatic poll_busy(output bit busy);
+    reg_req <= 1'b1;
+    reg_write <= 1'b0;
+    reg_addr <= STATUS;
+    do
+      @(posedge cfg_clk);
+    while (reg_ack !== 1'b1);
+    busy = reg_rdata[INV_BUSY];
+    reg_req <= 1'b0;
+    do
+      @(posedge cfg_clk);
+    while (reg_ack !== 1'b0);
+  endtask
+
+  // One-read walks of one context, each marked by an invalidation by address of another VA while its read is
+  // held, with both channels withheld. Each walk's drain passes through the next place of the drain queue, so
+  // that a translation from every place must keep INV_BUSY up while it is held. STATUS is read back to back
+  // while the beat returns one core cycle later at each place, so that the reads sample every phase of the
+  // edges that free the walk and queue its drain.
+  task automatic marked_drains_every_place();
+    int slot;
+    bit [35:0] va_page;
+    bit [39:0] held;
+    bit busy;
+    longint start;
+    slot = 19;
+    va_page = va_of(150, 1, 1, 1);
+    latency_min = 4;
+    latency_max = 4;
+    out_of_order = 1'b0;
+    read_probe(slot, va_page, 4, "cold walk");
+    reg_write_word(INV_CONTEXT, 32'(slot));
+    reg_write_word(INV_VA_LOW, 32'(va_of(151, 1, 1, 1)));
+    reg_write_word(INV_VA_HIGH, 32'd0);
+    held = address_for(base_for(slot), va_page, 3);
+    for (int place = 0; place < WALK_DEPTH + 8; place++) begin
+      latency_at[held] = WATCHDOG_CYCLES;
+      void'(send_to(slot, va_page));
+      while (!read_waiting(held))
+        @(posedge core_clk);
+      withhold = '{1'b1, 1'b1};
+      reg_write_word(INV_COMMAND, 32'd2);
+      while (reg_lock)
+        @(posedge cfg_clk);
+      reg_lock = 1'b1;
+      @(posedge cfg_clk);
+      start = cycle;
+      latency_at.delete(held);
+      foreach (reads[index])
+        if (reads[index].address == held)
+          reads[index].due = start + 20 + place;
+      while (cycle < start + 120) begin
+        poll_busy(busy);
+        if (!busy)
+          fail($sformatf("INV_BUSY is 0 while a marked translation is held or its walk reads, beat %0d cycles on",
+                         place));
+      end
+      reg_lock = 1'b0;
+      withhold = '{1'b0, 1'b0};
+      wait_invalidation_done(2000, "invalidation that marked a walk");
+      wait_idle(2000, "marked walk");
+    end
+  endtask
+
   task automatic test_invalidate();
     longint start;
+    level0_clears_by_address();
+    marked_drains_every_place();
     latency_min = 20;
     latency_max = 60;
     out_of_order = 1'b1;
@@ -2251,11 +2525,41 @@ module hoopoe_ptw_tb;
                      places_seen[1]));
   endtask
 
+  // With channel 1 withheld, the drain of a walk of 60 waiters stops in bank 1 and leaves 25 of them there.
+  // Walks of four waiters each then fill bank 1 while bank 0 still has room, and the walks allocated after
+  // that must take bank 0.
+  task automatic one_bank_full();
+    string what;
+    int slot;
+    what = "walks allocated while one waiter bank is full";
+    slot = 18;
+    latency_min = 20;
+    latency_max = 20;
+    out_of_order = 1'b0;
+    cache_probe(slot, va_of(140, 1, 1, 500), 4, "cold walk");
+    latency_min = 300;
+    latency_max = 300;
+    withhold = '{1'b0, 1'b1};
+    map(slot, va_of(140, 1, 1, 0));
+    for (int index = 0; index < 60; index++)
+      void'(send_to(slot, va_of(140, 1, 1, 0)));
+    for (int page = 1; page <= 54; page++) begin
+      map(slot, va_of(140, 1, 1, page));
+      for (int index = 0; index < 4; index++)
+        void'(send_to(slot, va_of(140, 1, 1, page)));
+    end
+    wait_sent();
+    core_cycles(400);
+    withhold = '{1'b0, 1'b0};
+    wait_idle(10000, what);
+  endtask
+
   // back-pressure on every port
   task automatic test_backpressure();
     longint accepted_before;
     longint start;
     full_response_queues();
+    one_bank_full();
     build_worlds(3);
     arready_late = 1'b1;
     latency_min = 10;
@@ -2274,6 +2578,7 @@ module hoopoe_ptw_tb;
     withhold = '{1'b1, 1'b1};
     random_traffic(300, 3, 400);
     core_cycles(2000);
+    expect_not_busy("ended walks behind withheld credit");
     withhold = '{1'b0, 1'b0};
     wait_idle(10000, "ended walks behind withheld credit");
 
@@ -2281,6 +2586,7 @@ module hoopoe_ptw_tb;
     withhold = '{1'b0, 1'b1};
     random_traffic(300, 3, 400);
     core_cycles(1500);
+    expect_not_busy("one channel withheld");
     withhold = '{1'b0, 1'b0};
     wait_idle(10000, "one channel withheld");
 
@@ -2318,6 +2624,33 @@ module hoopoe_ptw_tb;
     expect_register(STATUS, 32'h8, 32'h0, "CORE_ENABLED with ENABLE at 0");
     enable(1'b1);
     wait_idle(10000, "intake enabled again");
+  endtask
+
+  // A cfg reset shorter than a cfg_clk period, between two edges, after each edge of a SNAPSHOT write's
+  // crossing. The write is cut and never acknowledged, and the register side sends CTRL = 0 to the core.
+  task automatic short_cfg_resets();
+    for (int edges = 1; edges <= 8; edges++) begin
+      while (reg_lock)
+        @(posedge cfg_clk);
+      reg_lock = 1'b1;
+      @(posedge cfg_clk);
+      reg_req <= 1'b1;
+      reg_write <= 1'b1;
+      reg_addr <= SNAPSHOT;
+      reg_wdata <= 32'h1;
+      repeat (edges) @(posedge cfg_clk);
+      #3;
+      cfg_rst_n = 1'b0;
+      #2;
+      cfg_rst_n = 1'b1;
+      reg_req <= 1'b0;
+      repeat (16) @(posedge cfg_clk);
+      reg_lock = 1'b0;
+      expect_register(CTRL, 32'hFFFFFFFF, 32'h0, $sformatf("CTRL after a short cfg reset at crossing edge %0d", edges));
+      wait_status(CORE_ENABLED, 1'b0, 1000, $sformatf("intake disabled by a short cfg reset at crossing edge %0d",
+                                                      edges));
+      enable(1'b1);
+    end
   endtask
 
   // each reset alone, in mid-traffic
@@ -2493,6 +2826,7 @@ module hoopoe_ptw_tb;
     expect_register(STATUS, 32'hFFFFFFFF, 32'h5, "STATUS after a cfg reset alone on an idle block");
     expect_register(MISSES, 32'hFFFFFFFF, snapshot, "MISSES snapshot kept over a cfg reset");
     enable(1'b1);
+    short_cfg_resets();
 
     // cfg reset during an invalidation, then a second command
     for (int page = 0; page < pages_per_table; page++) begin
