@@ -905,6 +905,8 @@ miss, so the model serves the metal-only ECO levels unchanged, and their testben
 the counters.
 
 In every run the scoreboard checks every field of every response and that each miss is answered exactly once.
+Table pages are spread over the whole PA range, so that every bit of a stored table pointer is 0 in some tables
+and 1 in others.
 The TLB sender launches only on the credit registered at the edge before. The TLB receivers raise credit by the
 rule and fail on overflow, and they hold exactly three places, except in the workload run, where they hold four
 so that they can take a flit every cycle. The memory checks that an AR request is held until it is accepted, is
@@ -935,7 +937,11 @@ merge         1      Six level-2 tags filled into one set after the start-up cor
                      waiters of its own page on every walk entry at once, and walks whose waiter at a smaller depth
                      has left as a continuation, first on one entry and then on every walk entry, each of which
                      must read its next level exactly 8 cycles after the R handshake of each later table
-                     descriptor.
+                     descriptor. The walk on the last entry, which can take joins only once another entry has
+                     freed, joined by its own page before its first table descriptor, whose descriptors must keep
+                     the lists. Joins of each walk's own page in every cycle around the edge that takes its level-2
+                     table descriptor, on every walk entry. Four level-2 fills of one set from descriptors on
+                     consecutive cycles, each of which must find the way that the one before it wrote.
 faults        2      Every fault kind at every level, 1 GB and 2 MB blocks with their offsets and not cached, and
                      faults and blocks that end walks holding waiters at several depths. Then mixed traffic with
                      faults and out-of-order memory.
@@ -946,11 +952,19 @@ invalidate    3      By address, with old translations held in the response queu
                      and level-2 descriptors returned one cycle apart across a command's edge, each followed by a
                      remap and a miss that must read from level 0 and get the new frame. The level-0 sweep starts
                      with all 16 level-0 entries valid, so that its fill at the command edge replaces a valid entry.
+                     Each of the 16 level-0 entries, for two contexts and two sets of indices with opposite bits,
+                     cleared alone by an invalidation by address, the next walk of its index reading from level 0
+                     and the other entries kept. A marked one-read walk whose drain takes each place of the drain
+                     queue in turn, with both channels withheld and STATUS read back to back while its beat comes
+                     one cycle later at each place, so that INV_BUSY is read at every phase of the edges that end
+                     the walk and queue its drain.
 backpressure  4      Random stalls of the AR channel, both response channels and the sender. Ended walks piling up
                      while both response credits are withheld. One channel withheld for long. ``axi_arready`` held low.
                      ENABLE cleared in mid-traffic, with the credit held low and the misses inside answered. Both
                      response queues filled behind withheld credit at every offset of their slots. ``axi_arready``
-                     changes after the falling edge of ``core_clk``, as the input budget allows.
+                     changes after the falling edge of ``core_clk``, as the input budget allows. INV_BUSY at 0 while
+                     drains pile up with no command written. With channel 1 withheld, walks allocated once bank 1
+                     is full and bank 0 is not.
 resets        5      The register map and unknown addresses. A core reset alone in mid-traffic with reads held by
                      ``axi_arready``, a flit during it ignored and a CTRL write held until it ends. Snapshots held
                      between SNAPSHOT writes. A cfg reset alone in mid-traffic, with an access raised during it. A
@@ -958,7 +972,9 @@ resets        5      The register map and unknown addresses. A core reset alone 
                      by a cfg reset and written again. A core reset after a disable. A CTRL write in core reset cut by
                      a cfg reset. Cold walks through every place of the AR queue after a core reset. Every
                      register's value after each reset alone, and a cfg reset over an acknowledged access. A CTRL
-                     read held over a cfg reset, acknowledged at the eighth ``cfg_clk`` edge after the release.
+                     read held over a cfg reset, acknowledged at the eighth ``cfg_clk`` edge after the release. A
+                     cfg reset shorter than a ``cfg_clk`` period after each edge of a crossing write, which is then
+                     never acknowledged.
 random        6 to 9 Traffic over eight contexts with random latency, order and stalls, with invalidations after
                      remaps, withheld credit and ENABLE cleared at random times.
 merge_disable 10     Metal-only ECO levels only. With MERGE_DISABLE set, misses of one page and of pages sharing its
@@ -983,3 +999,67 @@ A four-state simulation checks that no control output is unknown after reset, an
 through every chain. The sign-off command checks the testbench on RTL and netlists with coverage and mutants,
 equivalence, clock-domain crossings, timing in every mode and corner, electrical rules, the layout, the power grid
 and IR drop, and DRC and LVS.
+
+Mutants of other draws
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's mutation check draws its mutants from the text of the RTL, and ``--seed`` draws others for a review.
+The draws of seeds 3 and 5 were run on the released RTL, and the table gives each mutant that the testbench let
+survive there, with its class and the case that catches it now. A functional mutant changes a translation, an
+answer or a register value that the interface defines, and a timing mutant changes only when something happens.
+An equivalent mutant changes nothing that the interface defines, for the reason given.
+
+==== ====== ========== ================================================ ============================================
+Seed Mutant Class      Change                                           Caught by
+==== ====== ========== ================================================ ============================================
+3    0      functional The mark of place 1 of bank 0's continuation     not caught (see below)
+                       queue is left out of INV_BUSY.
+3    16     functional The drain queue's head mark is taken from        invalidate, marked drains at every place
+                       another place, or lost, at one read pointer.
+3    17     functional Level-0 entry 13's pointer bit 21 stuck at 0.    faults and later runs, spread table pages
+3    21     equivalent The pre-compare correction's valid flag is stuck not applicable
+                       at 1. The flag is read only for the entry
+                       allocated at the edge before, and it is 1 after
+                       every such edge.
+3    23     timing     A join at the page depth sets the shallow flag   merge, own-page joins on the last entry
+                       of entry 49, so that its table descriptors
+                       detach and drain the lists.
+3    26     functional The release register's mark is left out of       invalidate, marked drains at every place
+                       INV_BUSY, which falls for one cycle when the
+                       last marked walk ends.
+3    94     functional The end of a register crossing is taken in any   resets, short cfg resets
+                       state, so that a cfg reset just after the core
+                       acknowledged ends the CTRL transfer early and
+                       acknowledges it without a request.
+3    108    functional A level-2 fill at SEL reads no tags, and writes  merge, fills from consecutive descriptors
+                       over the way of the fill before it.
+5    4      functional A drain's mark is inverted where it enters the   backpressure, INV_BUSY with no command
+                       drain queue.
+5    5      functional An invalidation by address compares bit 5 of     invalidate, level-0 clears by address
+                       the context as 1 for level-0 entry 15.
+5    18     functional A new walk takes the full bank when only one     backpressure, walks with one bank full
+                       bank has room.
+5    22     functional Bit 23 of level-0 entry 14's pointer is lost on  merge and later runs, spread table pages
+                       a hit.
+5    23     functional Place 38 of the drain queue reads its mark       backpressure, INV_BUSY with no command
+                       inverted.
+5    25     functional A level-0 fill cancelled at the command edge     not caught (see below)
+                       still writes entry 7's pointer, context and VA.
+5    27     equivalent A fill of a tag held in level-2 way 1 writes     not applicable
+                       nothing. The way already holds the tag and the
+                       same pointer, unless the tables changed without
+                       an invalidation, where the interface lets either
+                       fill of one tag be written last.
+5    96     functional A join at the edge of entry 48's table           merge, joins at table descriptor edges
+                       descriptor leaves its lists live as well as
+                       detached.
+5    100    functional A fill is selected while the fill before it is   merge, fills from consecutive descriptors
+                       at RD, and its read falls on that fill's write.
+==== ====== ========== ================================================ ============================================
+
+Two functional mutants are not caught. Mutant 0 of seed 3 changes INV_BUSY only while a marked continuation waits in
+that place after its own walk's translation has left, which needs SEL to be held from continuations for longer
+than the walk's last read, as by a long survivor drain of another walk, and no case builds that. Mutant 25 of
+seed 5 shows only when the fill cancelled at the command edge has entry 7 as its victim. The level-0 sweep of the
+invalidate run cancels one fill at one victim, and a sweep that moves that victim through all 16 entries would take
+16 sweeps, several seconds more in a run that CI repeats.
