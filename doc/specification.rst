@@ -713,16 +713,16 @@ The routing step connects the spares' pins, moves the loads, reroutes every touc
 the spares leave, and checks that no cell was added, removed, resized or moved, fill included. A spare flop's
 clock pin stays on its own leaf.
 
-=================================  =======================  =========================
-Patch of MERGE_DISABLE (run 37)    ``hoopoe_ptw_metal_eco`` ``hoopoe_ptw_fast_metal_eco``
-=================================  =======================  =========================
-spare cells used                   42 (2 flops, 40 gates)   119 (2 flops, 117 gates)
-pins moved onto new nets           15                       54
-cells added, removed, resized,     0                        0
-moved
-setup WNS at SS after routing      +40.1 ps                 -815.6 ps (1,284 endpoints)
-hold WNS at FF after routing       +13.7 ps                 +11.5 ps
-=================================  =======================  =========================
+======================================  ========================  =============================
+Patch of MERGE_DISABLE (run 37)         ``hoopoe_ptw_metal_eco``  ``hoopoe_ptw_fast_metal_eco``
+======================================  ========================  =============================
+spare cells used                        42 (2 flops, 40 gates)    119 (2 flops, 117 gates)
+pins moved onto new nets                15                        54
+cells added, removed, resized or moved  0                         0
+setup WNS at SS after routing           +40.1 ps                  -815.6 ps (1,284 endpoints)
+hold WNS at FF after routing            +13.7 ps                  +11.5 ps
+setup and hold WNS at sign-off          +66.3 ps, +5.9 ps         not signed off
+======================================  ========================  =============================
 
 In the block the join decision and the allocation that follows it are single nets of the start netlist, and
 the patch gates them where the change asks. The speed grade's timing repair has spread the same decisions over

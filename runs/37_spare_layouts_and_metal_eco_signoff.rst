@@ -63,11 +63,13 @@ off.
 Own checks
 ----------
 
-Nineteen of the own checks passed: the floorplan, spare and scan checks and clock reports of both grades, the
+All twenty own checks passed: the floorplan, spare and scan checks and clock reports of both grades, the
 capacitance margin, the kit revision, the ECO's change count (0 of 55,826), the four-state reset check and the
 scan shift on the final netlists of the block, the speed grade, the kit-update ECO and the block's metal-only ECO
 (13,409 flops on the chains in each block level, the metal-only ECO's two new flops outside them), and the views
-of those four levels. @POWER@
+of those four levels, and the power comparison. The standard cells with spares leak 0.196 mW (block) and
+0.540 mW (speed grade) at SS, against 0.17 and 0.51 mW at release 1.2 (run 31), and the workload at TT takes 62.7
+and 73.8 mW (62.6 and 73.6 mW).
 
 The views of every level (``check-views``, ``check-eco-views``, ``check-metal-views``) passed, and the abstract and
 pin order of the block, the speed grade, the kit-update ECO and the block's metal-only ECO are one file each, byte

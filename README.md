@@ -121,13 +121,17 @@ estimates.
   The five-level `make signoff` now builds the metal-only ECOs beside the first sign-offs; it has not run as a
   whole.
 - **Mutants under other draws:** the sign-off's default draw catches 30 of 30 and 20 of 20 mutants on every
-  level, but draws with `--seed 3` and `--seed 5` on the patched sources left 7 and 6 of 30 "all" mutants alive
-  (76.7% and 80.0% against 85%), in released logic: the continuation queue's and the drain queue's marks and head
-  select, a level-0 walk-cache pointer bit, the walk table's last-entry and page-join flags, the core's busy term,
-  the command context compare of the level-0 cache, the allocation toggle and a fill way. @MUT_LINE@ No design
-  setting moves the draw onto MERGE_DISABLE's logic: the default draw has no mutant there; seed 3 draws two, of
-  which the stuck bit 2 of `cmp_op` in the blocked-miss compare cannot change behaviour (the operation code never
-  exceeds 4) and survives, and the stuck MERGE_DISABLE data bit is caught by run merge_disable.
+  level. Draws with `--seed 3` and `--seed 5` on the released RTL had left 6 and 7 of 30 "all" mutants and 2 of
+  20 "control" mutants alive (80.0% and 76.7% against 85%). New testbench cases (commits df1f9d9 and c0e0cc9)
+  catch all of them but two, and both draws now reach 28 of 30 and 20 of 20 with the default draw still at 30 of
+  30 and 20 of 20. The two left, listed in the specification's Verification section with the rest: a marked
+  continuation left out of INV_BUSY (seed 3, number 0), which shows only when a marked continuation still waits
+  after its walk's translation has left, and a cancelled level-0 fill into entry 7 (seed 5, number 25), which
+  the invalidation sweep reaches on one victim per run. No design setting moves the draw onto MERGE_DISABLE's
+  logic: the default draw has no mutant there; seed 3 draws two, of which the stuck bit 2 of `cmp_op` in the
+  blocked-miss compare cannot change behaviour (the operation code never exceeds 4) and survives, and the stuck
+  MERGE_DISABLE data bit is caught by run merge_disable. The testbench runs took about 3 to 6 s longer (rough,
+  on a loaded machine).
 - **Spare layouts:** the speed grade ends 21.6 ps below release 1.2 in the flow (+45.3 ps, run 34; +51.0 ps at
   sign-off, run 37, against +66.8 ps at release 1.2). Its class table (run 35) loses 22.9 ps on the free-entry
   select, 15.8 ps on the R-beat registers and 28.8 ps on reads_outstanding at the end of the flow, with every class
