@@ -119,7 +119,10 @@ estimates.
   cannot be named and no run of the five levels at the release bars has been made. A later base-layer release of
   the grade with the join decisions kept as single nets, or a metal-only ECO of the block alone, are the ways on.
   The five-level `make signoff` now builds the metal-only ECOs beside the first sign-offs; it has not run as a
-  whole.
+  whole. The sign-offs of run 37 ran the testbench as it stood before the cases of commits df1f9d9 and c0e0cc9;
+  with those cases the bench passed at both periods and the default draw's mutants stayed at 100% in their own
+  runs, outside a sign-off. The sign-off's frozen table names the layers that it holds unchanged (V7, M8, V8 and
+  M9), so the metal-only levels' masks that may change, M1 to M7 and V1 to V6, stand in its comment.
 - **Mutants under other draws:** the sign-off's default draw catches 30 of 30 and 20 of 20 mutants on every
   level. Draws with `--seed 3` and `--seed 5` on the released RTL had left 6 and 7 of 30 "all" mutants and 2 of
   20 "control" mutants alive (80.0% and 76.7% against 85%). New testbench cases (commits df1f9d9 and c0e0cc9)
