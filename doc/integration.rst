@@ -497,6 +497,10 @@ byte at both grades (run 37), so a chip that placed release 1.2 keeps the block'
 wires. It takes the new netlist, parasitics, timing models and GDS of the base levels, because the spares change
 the layout inside the outline.
 
+The block, the speed grade and the block's metal-only ECO passed sign-off at the release bars in one
+``make signoff`` of the five levels (run 38, commit 97aedeb), and the kit-update ECO failed there only on its two
+rows that the sign-off command cannot judge for an ECO that changes nothing. Run 38's figures are the README's.
+
 Spare cells
 ~~~~~~~~~~~
 
@@ -522,5 +526,6 @@ A chip that takes the metal-only ECO takes its GDS, netlist, parasitics and timi
 pin order are the kit-update ECO's byte for byte (run 37), since no pin, obstruction or supply strap moves, and its
 constraints are the block's. ``make BLOCK=hoopoe_ptw check-metal-views`` writes and checks these views as for the other levels.
 
-The speed grade's metal-only ECO, ``hoopoe_ptw_fast_metal_eco``, is not closed (specification, Metal-only ECO), so
-a chip that takes the speed grade has no metal-only MERGE_DISABLE.
+The speed grade's metal-only ECO, ``hoopoe_ptw_fast_metal_eco``, is not closed: it misses setup by 783.1 ps at SS
+at sign-off (run 38; specification, Metal-only ECO), so a chip that takes the speed grade has no metal-only
+MERGE_DISABLE.

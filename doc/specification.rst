@@ -714,22 +714,24 @@ the spares leave, and checks that no cell was added, removed, resized or moved, 
 clock pin stays on its own leaf.
 
 ======================================  ========================  =============================
-Patch of MERGE_DISABLE (run 37)         ``hoopoe_ptw_metal_eco``  ``hoopoe_ptw_fast_metal_eco``
+Patch of MERGE_DISABLE (runs 37, 38)    ``hoopoe_ptw_metal_eco``  ``hoopoe_ptw_fast_metal_eco``
 ======================================  ========================  =============================
 spare cells used                        42 (2 flops, 40 gates)    119 (2 flops, 117 gates)
 pins moved onto new nets                15                        54
 cells added, removed, resized or moved  0                         0
 setup WNS at SS after routing           +40.1 ps                  -815.6 ps (1,284 endpoints)
 hold WNS at FF after routing            +13.7 ps                  +11.5 ps
-setup and hold WNS at sign-off          +66.3 ps, +5.9 ps         not signed off
+setup and hold WNS at sign-off          +66.3 ps, +5.9 ps         -783.1 ps, +11.2 ps; fails
 ======================================  ========================  =============================
 
 In the block the join decision and the allocation that follows it are single nets of the start netlist, and
-the patch gates them where the change asks. The speed grade's timing repair has spread the same decisions over
-restructured copies, so no start net carries the old join. The patch then copies the patched netlist's cones of
-up to 52 gates from spares spread over the die, and its worst path runs through eleven spare gates. A metal-only
-fix of that kind in the grade would need the decision kept as one net through repair (a dont_touch net, or an
-ECO gate with one input tied, on the join and page-join decisions), which is a base-layer change.
+the patch gates them where the change asks. In the speed grade the same decisions are spread over restructured
+copies by the end of placement (a patch of the placed netlist also needs 115 spares, run 38), so no start net
+carries the old join. The patch then copies the patched netlist's cones of up to 52 gates from spares spread
+over the die, and its worst path runs through eleven spare gates (924 ps at SS) where the start leaves 108 ps.
+A metal-only fix of that kind in the grade would need the decision kept as one net through synthesis and repair
+(a kept net, or an ECO gate with one input tied, on the join and page-join decisions), which is a base-layer
+change.
 
 Speed grade
 -----------

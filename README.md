@@ -11,62 +11,50 @@ so that it drops into the same slot on the I/O die.
 ![Floorplan of the final layout: level-2 cache along the north edge, level-1 cache on the east edge below the notch, waiter banks on the south edge, the table word below the notch, with the M8 straps of the supply grid over everything](doc/layout.png)
 
 The speed grade's layout, in the same outline with the macros in the same places, is in
-[doc/layout_fast.png](doc/layout_fast.png). Both pictures are of the release 1.2 layouts of run 31.
+[doc/layout_fast.png](doc/layout_fast.png). Both pictures are of the release 1.3 layouts of run 38, with their spare cells, drawn by `make picture`.
 
-**Release 1.2 is commit f3f226b.** The revised RTL of both grades brings a release of waiters that interleave
-pages back at two translations per cycle with cold walk caches, and fixes two ways in which a walk-cache fill could
-escape an invalidation. Ports, registers, outline, pins, pin order and macros are those of release 1.1: the
-floorplan reads them from a slot generated from release 1.1's floorplan (run 29). Run 31 is a whole
-`make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit 6860d04, and run 32 the same layouts, byte for
-byte, at the release bars from one `make signoff SIGNOFF_FLAGS=--release` that finished (commit 1d342a9, whose
-design and flow files are release 1.2's):
+**Release 1.3 is commit 97aedeb,** for the base layers of both grades and the block's metal-only ECO. It puts
+spare cells into the base layers of both grades, with the RTL, ports, registers, outline, pins, pin order and
+macros of release 1.2, and proves them with a metal-only ECO that adds CTRL bit 2, MERGE_DISABLE. Run 38 is one
+`make signoff SIGNOFF_FLAGS=--release` of the five levels from a clean clone of that commit, which finished in
+131 minutes on this machine with at most three sign-offs side by side (peak 41.9 GB):
 
-- **Block `hoopoe_ptw`, 850 MHz: SIGNOFF PASS** at the release bars with 29 checks in run 32, its record
-  included: setup +86.2 ps at SS, hold +10.4 ps at FF, DRC on the sample of windows, LVS, equivalence, gate-level
-  runs 20 of 20, coverage and mutants, drop 1.03% VDD and 2.29% VSS.
-- **Speed grade `hoopoe_ptw_fast`, 1.0 GHz: SIGNOFF PASS** at the release bars with 29 checks in run 32:
-  setup +66.8 ps at SS, hold +11.8 ps at FF, gate-level runs 20 of 20 at 1.0 ns, drop 1.21% VDD and 2.68% VSS.
-- **Kit-update ECO: not signed off,** as at releases 1.0 and 1.1. The ECO again changed no cell of the block
-  (0 of 55,910, own count). In run 32 it passed 28 checks (setup +78.1 ps, hold +9.7 ps at FF, DRC, gate-level
-  runs 20 of 20, mutants) and failed only its two 'tool:' rows, which the release bars do not let stand
-  (faults of the command, below).
-
-**Release 1.3 is not named yet.** It puts spare cells into the base layers of both grades and proves them with a
-metal-only ECO that adds CTRL bit 2, MERGE_DISABLE. The block's metal-only ECO is built and signed off; the
-speed grade's is built but misses setup by 815.6 ps at SS, so no run of the five levels at the release bars has
-been made. What stands, from run 37 (sign-offs with `--record` of the layouts that a clean clone of commit b311aa8
-built in run 34, whose design and flow files are unchanged since, and of the block's metal-only ECO built on them
-by the scripts of commit 193bf40):
-
+- **Block `hoopoe_ptw`, 850 MHz: SIGNOFF PASS** at the release bars with 29 checks, its record included: setup
+  +105.7 ps at SS, hold +1.1 ps at FF in scan mode (+12.6 ps in `func`), DRC on the sample of windows, LVS,
+  equivalence, gate-level runs 20 of 20, coverage 100% and 99.7%, mutants 100% and 100%, drop 1.03% VDD and 2.29%
+  VSS, 117.7 mW.
+- **Speed grade `hoopoe_ptw_fast`, 1.0 GHz: SIGNOFF PASS** at the release bars with 29 checks: setup +51.0 ps at
+  SS, hold +11.2 ps at FF, gate-level runs 20 of 20 at 1.0 ns, drop 1.21% VDD and 2.68% VSS, 138.5 mW.
+- **Kit-update ECO: not signed off,** as at every release. The ECO again changed no cell (0 of 55,826, own count).
+  It passed 28 checks (setup +96.4 ps at SS, hold +4.8 ps at FF) and failed only its two 'tool:' rows, tried again
+  with signoff 1.6d, which the release bars do not let stand (faults of the command, below).
+- **Metal-only ECO of the block, `hoopoe_ptw_metal_eco`: SIGNOFF PASS** at the release bars with 30 checks, its
+  record included: 42 spare cells (2 flops, 40 gates) and 15 moved pins on the kit-update ECO's layout; the frozen
+  check counts 0 cells added, 0 removed, 0 resized and 0 moved, and holds every base layer, V7, M8, V8, M9, the
+  pins, the pin order and the outline, so only M1 to M7 and V1 to V6 change. Setup +66.3 ps at SS, hold +5.9 ps
+  at FF, equivalence with the patched RTL's netlist, the patched testbench's eleven runs, gate-level runs 22 of
+  22, coverage 100% and 99.7%, mutants 100% and 100%. [doc/metal_eco.png](doc/metal_eco.png) shows its spares
+  and wires.
+- **Metal-only ECO of the speed grade, `hoopoe_ptw_fast_metal_eco`: not signed off.** It passed 28 checks, the
+  frozen check with 0 cells added, removed, resized or moved and equivalence with the patched RTL's netlist among
+  them, and failed setup (-783.1 ps at SS, 1,274 endpoints; -18.8 ps at FF) and its record (none can be taken
+  while it fails). The patch needs 119 spare cells, because no single net of the grade's layout carries the join
+  decision, and its worst path runs through eleven spare gates where about one fits (runs 36 to 38). Three forms
+  of the patch have not closed it; a base-layer measure would (open items).
 - **Spare cells** in both grades (specification, Spare cells): 44 clusters of two flops, nine LVT gates and two
   tie cells on a grid over the whole core, 572 cells in each grade, every register within 25 um of a cluster,
   placed by flow/lib/spares.tcl after global placement and held by the floorplan check in CI. The abstract and
-  pin order of both grades are release 1.2's byte for byte.
-- **Block `hoopoe_ptw` with spares: SIGNOFF PASS,** 28 checks: setup +105.7 ps at SS, hold +1.1 ps at FF in scan
-  mode (+12.6 ps in `func`), DRC on the sample of windows, LVS, equivalence, gate-level runs 20 of 20, coverage
-  100% and 99.7%, mutants 100% and 100%, drop 1.03% VDD and 2.29% VSS, 117.6 mW.
-- **Speed grade `hoopoe_ptw_fast` with spares: SIGNOFF PASS,** 28 checks: setup +51.0 ps at SS, hold +11.2 ps at
-  FF, gate-level runs 20 of 20 at 1.0 ns, drop 1.21% VDD and 2.68% VSS, 138.3 mW.
-- **Kit-update ECO with spares: not signed off,** as at every release: the ECO again changed no cell (0 of
-  55,826, own count), passed 27 checks (setup +96.4 ps at SS, hold +4.8 ps at FF) and is open only on its two 'tool:' rows, tried
-  again with signoff 1.6d.
+  pin order of both grades are release 1.2's byte for byte (run 37).
 - **MERGE_DISABLE** is specified in the interface and the specification and written as patches of the RTL, the
   testbench and the models in eco/merge_disable, applied by make to a copy. Run merge_disable sets and clears the
   bit in mid-traffic and has the review's cases for faults M1 (an invalidation with intake stopped while the bit
-  is set) and M2 (a second command during the first's scrub); each case fails on scratch copies of the patched RTL
-  with the faults it covers. Both Murphi models take the bit (`make metal-model`).
-- **Metal-only ECO of the block, `hoopoe_ptw_metal_eco`:** 42 spare cells (2 flops, 40 gates) and 15 moved pins
-  on the kit-update ECO's layout, no cell added, removed, resized or moved, masks M1 to M7 and V1 to V6 changed
-  and M8, M9, V7, V8 and every base layer held (the sign-off's frozen check). **SIGNOFF PASS** with 29 checks
-  at the kit-update ECO's limits: setup +66.3 ps at SS, hold +5.9 ps at FF, DRC, LVS, equivalence with the patched RTL's netlist, the patched testbench's eleven runs, gate-level
-  runs 20 of 20, coverage 100% and 99.7%, mutants 100% and 100%, and the frozen check's goals of 0 cells added,
-  removed, resized and moved.
-  [doc/metal_eco.png](doc/metal_eco.png) shows its spares and wires.
-- **Metal-only ECO of the speed grade, `hoopoe_ptw_fast_metal_eco`: not closed.** Its patch is proven equivalent
-  (run 36) but needs 119 spare cells and misses setup by 815.6 ps at SS (1,284 endpoints), because the grade's timing
-  repair spread the join decision over restructured copies and the patch rebuilds later decisions from spares
-  across the die (specification, Metal-only ECO; runs 36 and 37). Three forms of the patch have not closed it. What
-  would serve is a base-layer measure: the join and page-join decisions kept as single nets through repair.
+  is set) and M2 (a second command during the first's scrub). Both Murphi models take the bit
+  (`make metal-model`).
+- **Own checks:** 23 of 23 passed in run 38, among them the floorplan, spare and scan checks, four-state reset and
+  scan shift on all five final netlists, and the views of all five levels.
+
+**Release 1.2 is commit f3f226b** (runs 31 and 32): both grades passed at the release bars in run 32, with
+setup +86.2 and +66.8 ps at SS and hold +10.4 and +11.8 ps at FF.
 
 **Earlier releases:** release 1.1 is commit 03758cd (run 24) and release 1.0 is commit 73236ac (run 20). A clone
 holds branch main only, so releases are named by their commits, and each stays buildable at its commit.
@@ -80,17 +68,17 @@ in which a walk-cache fill escaped an invalidation.
 
 ## Targets and results
 
-All columns are from run 31, a whole `make signoff` with `--record` from a clean clone of commit 6860d04
-(`WALK_DEPTH` = 50), the ECO's from its sign-off run again alone on the same layouts. Run 32 gave every figure
-again at the release bars, on layouts byte-identical to run 31's. The ECO and the speed grade are at the revised views: Liberty without the banned cells, and 12%
-more capacitance on M1 to M7. `signoff` measured every row but those marked *own*, which come from the project's
+All columns are from run 38, the whole `make signoff SIGNOFF_FLAGS=--release` of release 1.3 from a clean clone
+of commit 97aedeb (`WALK_DEPTH` = 50), with the spare cells in both grades; the metal-only ECOs' figures are in
+the section above and in runs/38. The ECO and the speed grade are at the revised views: Liberty without the
+banned cells, and 12% more capacitance on M1 to M7. `signoff` measured every row but those marked *own*, which come from the project's
 scripts. Paths through the SRAMs, the power and the IR drop rest on the macros' typical-only views and are
 estimates.
 
 | target | limit | block, 850 MHz | ECO | speed grade, 1.0 GHz | status |
 | --- | --- | --- | --- | --- | --- |
-| core clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | setup slack >= 0 | +86.2 ps | +78.1 ps | +66.8 ps | met |
-| hold at SS and FF, 8 ps uncertainty | hold slack >= 0 | +10.4 ps (FF, scan) | +9.7 ps (FF, scan) | +11.8 ps (FF) | met |
+| core clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | setup slack >= 0 | +105.7 ps | +96.4 ps | +51.0 ps | met |
+| hold at SS and FF, 8 ps uncertainty | hold slack >= 0 | +1.1 ps (FF, scan) | +4.8 ps (FF, scan) | +11.2 ps (FF) | met |
 | control clock 100 MHz, scan shift 100 MHz | slack >= 0 | met in `func` and `scan` | met | met | met |
 | slew, capacitance, fanout, port buffers | Liberty and SDC limits | 13 of 13 | 13 of 13 | 13 of 13 | met |
 | walks per memory round trip | >= 0.95 x depth | 47.76 of 50 (0.955) | same | same, at 1.0 ns | met |
@@ -98,12 +86,12 @@ estimates.
 | misses accepted per cycle | >= 0.99 | 1.00 | same | 1.00 | met |
 | translations per cycle, warm caches | >= 1.95 | 2.00 | same | 2.00 | met |
 | translations per cycle, cold caches (`translations_per_cycle_cold`) | >= 1.95 | 1.969 (0.948 at release 1.1, run 26) | same | 1.969 at 1.0 ns | met |
-| size | about 50,000 instances, 19 macros | 44,383 synthesized, 48,660 placed, 55,910 final standard cells; 19 macros | 55,910 | 57,058 final; 19 macros | planned size |
+| size | about 50,000 instances, 19 macros | 44,364 synthesized, 49,232 placed, 55,826 final standard cells (572 of them spares); 19 macros | 55,826 | 49,215 placed, 57,677 final (572 spares); 19 macros | planned size |
 | outline | die <= 27,000 um2 | 208.0 x 129.6 um, 26,958 um2 | the block's | the block's | met |
 | pin plan | the released slot | outline, 449 signal pins in place and order, 19 macros as release 1.1 (*own* floorplan check) | the block's | the block's | met |
-| SLVT share | <= 35% of instances | 0% | 0% | 7.34% final (combinational cells only) | met |
+| SLVT share | <= 35% of instances | 0% | 0% | 7.92% final (combinational cells only; flow report) | met |
 | banned cells of the kit revision | block < 2%, ECO and grade none | 0% | 0 instances | 0 instances | met |
-| ECO changes | <= 5% of standard cells | | 0 (*own* count; the sign-off's comparison cannot run) | | met by own count |
+| ECO changes | <= 5% of standard cells | | 0 of 55,826 (*own* count; the sign-off's comparison cannot run) | | met by own count |
 | static IR drop, fed from the block's M9 pins | <= 3% per rail | 1.03% VDD, 2.29% VSS | 1.03% VDD, 2.29% VSS | 1.21% VDD, 2.68% VSS | met |
 | DRC, LVS, routing, placement, grid | no violation | pass; DRC on the sample of 55 of 273 windows | pass, the same sample | pass; DRC on the sample of 55 of 273 windows | met |
 | equivalence and RTL comparison of the final netlist | proved | pass | pass | pass | met |
@@ -111,17 +99,22 @@ estimates.
 | testbench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 10 of 10; 100% lines, 99.7% branches; 100% and 100% | the same | 10 of 10 at 1.0 ns; 100% lines, 99.7% branches; 100% and 100% | met |
 | gate-level runs, three random starts and all ones | all pass | 20 of 20 | 20 of 20 | 20 of 20 at 1.0 ns | met |
 | own checks: floorplan and scan, reset, scan shift, clock report, views, power comparison | *own* checks | pass | pass | pass | met |
-| power, workload at TT | recorded | 117.5 mW | 117.6 mW | 138.1 mW | recorded |
+| power, workload at TT | recorded | 117.7 mW | 117.9 mW | 138.5 mW | recorded |
 
 ## Open items
 
-- **Release 1.3:** the speed grade's metal-only ECO misses setup by 815.6 ps at SS (see above), so release 1.3
-  cannot be named and no run of the five levels at the release bars has been made. A later base-layer release of
-  the grade with the join decisions kept as single nets, or a metal-only ECO of the block alone, are the ways on.
-  The five-level `make signoff` now builds the metal-only ECOs beside the first sign-offs; it has not run as a
-  whole. The sign-offs of run 37 ran the testbench as it stood before the cases of commits df1f9d9 and c0e0cc9;
-  with those cases the bench passed at both periods and the default draw's mutants stayed at 100% in their own
-  runs, outside a sign-off. The sign-off's frozen table names the layers that it holds unchanged (V7, M8, V8 and
+- **Speed grade's metal-only ECO (release 1.3):** `hoopoe_ptw_fast_metal_eco` fails setup at sign-off, -783.1 ps
+  at SS with 1,274 endpoints, -295.2 ps at TT and -18.8 ps at FF (run 38); everything else of the level passes
+  but its record, which cannot be taken while it fails. So the five levels did not all pass in run 38, and a chip
+  that takes the speed grade has no metal-only MERGE_DISABLE. Cause: in the grade's layout no single net carries
+  the join and page-join decisions, so the patch rebuilds them from the patched netlist's cones (119 spares, 54
+  moved pins). Its worst path leaves 108 ps for the spares between the start's join logic and a waiter bank's
+  write data, and takes 924 ps through eleven spare gates. A scratch patch on the grade's placed netlist needed 115
+  spares and 106 moved loads, so the decisions are spread by the end of placement already (run 38). Three forms of
+  the patch missed (runs 36 and 37). What would serve is a base-layer measure in a later release of the grade:
+  the two decisions kept as single nets through synthesis and repair (kept nets, or an ECO gate with one input
+  tied on each), so that the patch gates them as in the block, where the change costs 30 ps.
+- **Frozen table's form:** the sign-off's frozen table names the layers that it holds unchanged (V7, M8, V8 and
   M9), so the metal-only levels' masks that may change, M1 to M7 and V1 to V6, stand in its comment.
 - **Mutants under other draws:** the sign-off's default draw catches 30 of 30 and 20 of 20 mutants on every
   level. Draws with `--seed 3` and `--seed 5` on the released RTL had left 6 and 7 of 30 "all" mutants and 2 of
@@ -139,7 +132,7 @@ estimates.
   sign-off, run 37, against +66.8 ps at release 1.2). Its class table (run 35) loses 22.9 ps on the free-entry
   select, 15.8 ps on the R-beat registers and 28.8 ps on reads_outstanding at the end of the flow, with every class
   within 1.1 ps at placement; no cluster was found behind these losses, and the spares were not moved off those
-  regions. The block's scan-mode hold at FF is +1.1 ps at sign-off (run 37; +10.4 ps at release 1.2), less than the
+  regions. The block's scan-mode hold at FF is +1.1 ps at sign-off (runs 37 and 38; +10.4 ps at release 1.2), less than the
   4 to 6 ps that flat timing at a chip can take from a block's hold.
 - **MERGE_DISABLE:** the core's copy of the bit returns to 0 at a core reset, which no port shows, since the CTRL
   write that enables intake again also writes the bit. Bounds in run merge_disable's M1 case (32 cycles for the
@@ -147,7 +140,7 @@ estimates.
 - **`make model`** from the top writes into `model/build/hoopoe_ptw` and runs eight threads, because the Makefile
   exports `BUILD` and `THREADS`; `make metal-model` passes its own.
 - **ECO sign-off:** the frozen comparison and the changed-share goal cannot run on an ECO whose layout equals
-  its start (two `tool:` rows in signoff/pending, tried again with the installed sign-off in runs 32 and 37). The
+  its start (two `tool:` rows in signoff/pending, tried again with the installed sign-off in runs 32, 37 and 38). The
   project's change count stands in. The ECO's repair path ran only on planted banned cells and on a tripled
   capacitance, since the real revision asked for no repair on any release's block, nor on the spare layouts
   (0 of 55,826 cells changed, run 37).
@@ -219,7 +212,7 @@ speed grade's synthesis and placement, its floorplan check and its early sign-of
 | `make` | every stage through placement from the committed files, each saving its database under `build/hoopoe_ptw/` |
 | `make final gds` | clock trees, routing, the final database, netlist and SPEF, and the GDS |
 | `make BLOCK=hoopoe_ptw_fast gds` | the speed grade through the same stages into `build/hoopoe_ptw_fast/`, with the settings of `flow/hoopoe_ptw_fast/setup.tcl` and the revised kit; any target above takes `BLOCK=hoopoe_ptw_fast` |
-| `make signoff` | rebuilds the block to GDS, the kit-update ECO on its routed database and the speed grade to GDS from a clean checkout, then runs as jobs on the cores (`scripts/run_jobs.py`): the block's and the speed grade's sign-offs on five cores each beside the build of both metal-only ECOs on five; once that build ends, the metal-only ECOs' sign-offs and `make own-checks`, and the kit-update ECO's sign-off last, at most three sign-offs side by side; build/signoff/jobs.txt gives each job's wall time and peak memory. The levels are held to their figures in runs/signoff.csv; `METAL_SIGNOFF_FLAGS=--record` records the metal-only ECOs', and `SIGNOFF_FLAGS=--release` applies the release bars to all |
+| `make signoff` | rebuilds the block to GDS, the kit-update ECO on its routed database and the speed grade to GDS from a clean checkout, then runs as jobs on the cores (`scripts/run_jobs.py`): the block's and the speed grade's sign-offs on five cores each beside the build of both metal-only ECOs on five; once that build ends, the metal-only ECOs' sign-offs and `make own-checks`, and the kit-update ECO's sign-off last, at most three sign-offs side by side; build/signoff/jobs.txt gives each job's wall time and peak memory. The levels are held to their figures in runs/signoff.csv; `METAL_SIGNOFF_FLAGS=--record` records the metal-only ECOs', and `SIGNOFF_FLAGS=--release` applies the release bars to all. Run 38 took 131 minutes with the build, the machine at most 41.9 GB of its 48 |
 | `make eco` | the kit-update ECO on the block's routed database, with the revised kit's views (`make kit-revised`, checked by `make check-kit-revision`), into `build/hoopoe_ptw_eco/`; `make eco-count` counts its changes |
 | `make metal-source`, `make metal-bench` | the patched RTL, testbench and models of eco/merge_disable in a copy under `build/metal_eco/source`, and the patched testbench's merge_disable run on it |
 | `make metal-synth`, `make metal-patch`, `make metal-equiv` | the patched RTL synthesized with each grade's settings, the functional patch of each metal-only ECO level on its start database (`build/LEVEL/patch.json`), and its equivalence with the patched netlist |
