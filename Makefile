@@ -31,7 +31,9 @@ build/kit/kit.tcl build/kit/kit.mk &: scripts/prepare_kit.py
 	python3 scripts/prepare_kit.py --out build/kit
 
 synth: $(BUILD)/synth/$(TOP).v
-$(BUILD)/synth/$(TOP).v: $(RTL_FILES) $(SDC) tools/synthesis.tcl $(KIT)/kit.tcl
+# synthesis reads the level's settings (flavours, clock period), so it follows them
+SYNTH_SETTINGS := $(sort flow/$(TOP)/setup.tcl flow/$(BLOCK)/setup.tcl)
+$(BUILD)/synth/$(TOP).v: $(RTL_FILES) $(SDC) tools/synthesis.tcl $(SYNTH_SETTINGS) $(KIT)/kit.tcl
 	rm -rf $(BUILD)/synth
 	mkdir -p $(BUILD)/synth/rtl
 	cp $(RTL_FILES) $(BUILD)/synth/rtl/

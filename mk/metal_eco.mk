@@ -25,7 +25,8 @@ metal-synth: $(foreach level,$(METAL_LEVELS),build/$(level)/synth/$(TOP).v)
 # level's build folder, where the Makefile's own synthesis rule takes over.
 ifeq ($(filter $(addprefix build/,$(METAL_LEVELS)),$(BUILD)),)
 define metal_synthesis
-build/$(1)/synth/$(TOP).v: $(METAL_RTL_PATCH) $(RTL_FILES) $(SDC) tools/synthesis.tcl $(call metal_kit,$(1))/kit.tcl | metal-source
+build/$(1)/synth/$(TOP).v: $(METAL_RTL_PATCH) $(RTL_FILES) $(SDC) tools/synthesis.tcl \
+    $(sort flow/$(TOP)/setup.tcl flow/$(call metal_grade,$(1))/setup.tcl) $(call metal_kit,$(1))/kit.tcl | metal-source
 	$$(MAKE) BLOCK=$(call metal_grade,$(1)) BUILD=build/$(1) RTL_FILES="$$(METAL_RTL)" \
 	  SYNTH_RTL="$$(addprefix build/$(1)/synth/rtl/,$$(notdir $$(METAL_RTL)))" $$@
 endef
