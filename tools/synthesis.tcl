@@ -25,6 +25,11 @@ set_design_rules -same_polarity
 read_rtl -top $block(top) -parameter WALK_DEPTH=$::env(WALK_DEPTH) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
+# nets that a level keeps as single nets, so that a metal-only change can gate them at one place
+if {[info exists block(kept_nets)]} {
+  set_dont_touch $block(kept_nets)
+}
+
 synthesize -stages $out/stages
 report_results
 report_cell_usage > $out/cells.rpt
