@@ -19,3 +19,7 @@ set block(repair_held_nets) 1
 # the output buffers inward along their input wires, so the buffers are fixed beside their pins once placed.
 set block(fixed_output_buffers) 1
 
+# The join and page-join decisions and the allocation's mark stay single nets through synthesis and repair, so
+# that a metal-only change can gate each where it is made. Spread over restructured copies, as synthesis and
+# placement otherwise leave them, they took MERGE_DISABLE's patch to 119 spares and a path 783 ps too slow.
+set block(kept_nets) {u_core.u_walk_table.mrg_join u_core.u_walk_table.mrg_join_page u_core.mrg_marked}

@@ -48,6 +48,21 @@ foreach port [all_inputs -no_clocks] {
 }
 puts "Placed: $kept input buffers kept through repair"
 
+# nets that a level keeps for a metal-only change: their drivers stay as synthesis built them, so that repair
+# may buffer the nets but neither copies nor restructures the decisions that they carry
+if {[info exists block(kept_nets)]} {
+  foreach name $block(kept_nets) {
+    set net [get_nets $name]
+    if {![llength $net]} {
+      error "no kept net $name"
+    }
+    foreach pin [get_pins -of_objects $net -filter "direction == output"] {
+      set_dont_touch [get_property $pin instance]
+    }
+  }
+  puts "Placed: [llength $block(kept_nets)] kept nets, their drivers held"
+}
+
 estimate_parasitics -placement
 repair_design
 repair_held_nets
