@@ -499,7 +499,10 @@ the layout inside the outline.
 
 The block, the speed grade and the block's metal-only ECO passed sign-off at the release bars in one
 ``make signoff`` of the five levels (run 38, commit 97aedeb), and the kit-update ECO failed there only on its two
-rows that the sign-off command cannot judge for an ECO that changes nothing. Run 38's figures are the README's.
+rows that the sign-off command cannot judge for an ECO that changes nothing. The speed grade's metal-only ECO
+failed setup there, and the grade now keeps its join decisions as single nets (commit a1ea7e7); the grade and
+its metal-only ECO built so passed sign-off in run 39. Release 1.3 is named once the five levels pass together
+at the release bars; until then these are release candidates, and the README gives their figures.
 
 Spare cells
 ~~~~~~~~~~~
@@ -526,6 +529,13 @@ A chip that takes the metal-only ECO takes its GDS, netlist, parasitics and timi
 pin order are the kit-update ECO's byte for byte (run 37), since no pin, obstruction or supply strap moves, and its
 constraints are the block's. ``make BLOCK=hoopoe_ptw check-metal-views`` writes and checks these views as for the other levels.
 
-The speed grade's metal-only ECO, ``hoopoe_ptw_fast_metal_eco``, is not closed: it misses setup by 783.1 ps at SS
-at sign-off (run 38; specification, Metal-only ECO), so a chip that takes the speed grade has no metal-only
-MERGE_DISABLE.
+Metal-only ECO of the speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``hoopoe_ptw_fast_metal_eco`` is the speed grade's layout with MERGE_DISABLE built from 30 spare cells (two flops
+and 28 gates) and 5 moved pins, with no cell added, removed, resized or moved, and the same masks held as in the
+block (run 39). It takes the grade's base layers as commit a1ea7e7 builds them, in which the join and page-join
+decisions and the allocation's mark are single nets; the grade built without them (run 38) could not take the
+change in metal. A chip that takes it takes its GDS, netlist, parasitics and timing models again; its abstract,
+pin order and constraints are the grade's.
+

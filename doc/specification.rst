@@ -713,25 +713,26 @@ The routing step connects the spares' pins, moves the loads, reroutes every touc
 the spares leave, and checks that no cell was added, removed, resized or moved, fill included. A spare flop's
 clock pin stays on its own leaf.
 
-======================================  ========================  =============================
-Patch of MERGE_DISABLE (runs 37, 38)    ``hoopoe_ptw_metal_eco``  ``hoopoe_ptw_fast_metal_eco``
-======================================  ========================  =============================
-spare cells used                        42 (2 flops, 40 gates)    119 (2 flops, 117 gates)
-pins moved onto new nets                15                        54
-cells added, removed, resized or moved  0                         0
-setup WNS at SS after routing           +40.1 ps                  -815.6 ps (1,284 endpoints)
-hold WNS at FF after routing            +13.7 ps                  +11.5 ps
-setup and hold WNS at sign-off          +66.3 ps, +5.9 ps         -783.1 ps, +11.2 ps; fails
-======================================  ========================  =============================
+======================================  ========================  =============================  =============================
+Patch of MERGE_DISABLE                  ``hoopoe_ptw_metal_eco``  ``hoopoe_ptw_fast_metal_eco``  ``hoopoe_ptw_fast_metal_eco``
+                                        (runs 37, 38)             (runs 37, 38)                  decisions kept (run 39)
+======================================  ========================  =============================  =============================
+spare cells used                        42 (2 flops, 40 gates)    119 (2 flops, 117 gates)       30 (2 flops, 28 gates)
+pins moved onto new nets                15                        54                             5
+cells added, removed, resized or moved  0                         0                              0
+setup WNS at SS after routing           +40.1 ps                  -815.6 ps (1,284 endpoints)    +23.9 ps
+hold WNS at FF after routing            +13.7 ps                  +11.5 ps                       +11.6 ps
+setup and hold WNS at sign-off          +66.3 ps, +5.9 ps         -783.1 ps, +11.2 ps; fails     +39.5 ps, +11.0 ps
+======================================  ========================  =============================  =============================
 
 In the block the join decision and the allocation that follows it are single nets of the start netlist, and
-the patch gates them where the change asks. In the speed grade the same decisions are spread over restructured
-copies by the end of placement (a patch of the placed netlist also needs 115 spares, run 38), so no start net
-carries the old join. The patch then copies the patched netlist's cones of up to 52 gates from spares spread
-over the die, and its worst path runs through eleven spare gates (924 ps at SS) where the start leaves 108 ps.
-A metal-only fix of that kind in the grade would need the decision kept as one net through synthesis and repair
-(a kept net, or an ECO gate with one input tied, on the join and page-join decisions), which is a base-layer
-change.
+the patch gates them where the change asks. In the speed grade as first built with spares, the same decisions are spread over
+restructured copies by the end of placement (a patch of the placed netlist also needs 115 spares, run 38), so no
+start net carries the old join. The patch then copies the patched netlist's cones of up to 52 gates from spares
+spread over the die, and its worst path runs through eleven spare gates (924 ps at SS) where the start leaves
+108 ps. The grade therefore keeps the join and page-join decisions and the allocation's mark as single nets
+through synthesis and repair (Speed grade, below), and its patch then gates them at one place, as in the block
+(run 39).
 
 Speed grade
 -----------
@@ -749,6 +750,12 @@ Ports at 1.0 GHz             Input delay  Output delay  Left inside the block
 ``tlb_``                     590 ps       530 ps        375 ps in, 435 ps out
 ``axi_``                     470 ps       470 ps        495 ps each way
 ============================ ============ ============= ==================================================
+
+The grade keeps three nets as single nets for metal-only changes: the join decision, the page-join decision and
+the mark that an allocation carries into its walk entry (``u_core.u_walk_table.mrg_join``,
+``u_core.u_walk_table.mrg_join_page``, ``u_core.mrg_marked``). Synthesis gives them no buffers and merges no logic
+across them, and the layout holds their drivers through every repair, which may still buffer the nets. The block
+needs no such setting, since its decisions stay single nets unaided.
 
 The grade maps to LVT and RVT, and to SLVT for combinational cells only, since the revised kit has no SLVT
 flip-flop, scan flop, latch or clock gate. SLVT cells stay at most 35% of instances and no banned cell is used. The

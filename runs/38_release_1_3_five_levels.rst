@@ -115,7 +115,8 @@ Own checks
 All 23 own checks passed: floorplan, spares and scan targets and clock reports of both grades, the capacitance
 margin, the kit revision, the kit-update ECO's change count (0 of 55,826), four-state reset and scan shift on the
 final netlists of the block, the speed grade, the kit-update ECO and both metal-only ECOs, the views of all five
-levels against their databases, and the power comparison.
+levels against their databases, and the power comparison. The abstract and the pin order written from the five
+levels are one file each, byte for byte (sha256 355395b5... and 141ae43a...).
 
 Not run
 -------

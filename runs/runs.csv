@@ -36,4 +36,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 35,bd10f5a,final,105.8,0.0,1.1,0,0,13703
 36,5ccc4da,metal_eco,39.9,0.0,13.0,,,
 37,193bf40,signoff,105.7,0.0,1.1,,0,13703
-38,97aedeb,signoff,105.7,0.0,1.1,,0,13703
+38,97aedeb,release,105.7,0.0,1.1,,0,13703
+39,a1ea7e7,signoff,66.5,0.0,10.5,,0,13930

@@ -45,20 +45,40 @@ hoopoe_ptw_fast,bench_translations_per_cycle,2
 hoopoe_ptw_fast,bench_translations_per_cycle_cold,1.969
 hoopoe_ptw_fast,bench_walk_table_depth,50
 hoopoe_ptw_fast,bench_walks_per_round_trip,47.76
-hoopoe_ptw_fast,cell_area_um2,9418.3
+hoopoe_ptw_fast,cell_area_um2,9505.71
 hoopoe_ptw_fast,core_area_um2,25262.9
 hoopoe_ptw_fast,die_area_um2,26957.8
 hoopoe_ptw_fast,excepted_endpoints,376
 hoopoe_ptw_fast,exceptions,21
-hoopoe_ptw_fast,hold_slack_ns,0.01124
+hoopoe_ptw_fast,hold_slack_ns,0.010461
 hoopoe_ptw_fast,max_delays_ns,11
 hoopoe_ptw_fast,period_ns,1
-hoopoe_ptw_fast,power_mw,138.275
-hoopoe_ptw_fast,setup_slack_ns,0.051006
-hoopoe_ptw_fast,synth_cells,44458
+hoopoe_ptw_fast,power_mw,138.349
+hoopoe_ptw_fast,setup_slack_ns,0.066458
+hoopoe_ptw_fast,synth_cells,44495
 hoopoe_ptw_fast,timed_endpoints,55864
 hoopoe_ptw_fast,walks_per_depth,0.9552
-hoopoe_ptw_fast,wire_length_um,449754
+hoopoe_ptw_fast,wire_length_um,453792
+hoopoe_ptw_fast_metal_eco,bench_miss_to_read_cycles,6
+hoopoe_ptw_fast_metal_eco,bench_misses_per_cycle,1
+hoopoe_ptw_fast_metal_eco,bench_translations_per_cycle,2
+hoopoe_ptw_fast_metal_eco,bench_translations_per_cycle_cold,1.969
+hoopoe_ptw_fast_metal_eco,bench_walk_table_depth,50
+hoopoe_ptw_fast_metal_eco,bench_walks_per_round_trip,47.76
+hoopoe_ptw_fast_metal_eco,cell_area_um2,9505.71
+hoopoe_ptw_fast_metal_eco,core_area_um2,25262.9
+hoopoe_ptw_fast_metal_eco,die_area_um2,26957.8
+hoopoe_ptw_fast_metal_eco,excepted_endpoints,376
+hoopoe_ptw_fast_metal_eco,exceptions,21
+hoopoe_ptw_fast_metal_eco,hold_slack_ns,0.010989
+hoopoe_ptw_fast_metal_eco,max_delays_ns,11
+hoopoe_ptw_fast_metal_eco,period_ns,1
+hoopoe_ptw_fast_metal_eco,power_mw,138.354
+hoopoe_ptw_fast_metal_eco,setup_slack_ns,0.03953
+hoopoe_ptw_fast_metal_eco,synth_cells,44888
+hoopoe_ptw_fast_metal_eco,timed_endpoints,55868
+hoopoe_ptw_fast_metal_eco,walks_per_depth,0.9552
+hoopoe_ptw_fast_metal_eco,wire_length_um,455301
 hoopoe_ptw_metal_eco,bench_miss_to_read_cycles,6
 hoopoe_ptw_metal_eco,bench_misses_per_cycle,1
 hoopoe_ptw_metal_eco,bench_translations_per_cycle,2

@@ -11,20 +11,27 @@ so that it drops into the same slot on the I/O die.
 ![Floorplan of the final layout: level-2 cache along the north edge, level-1 cache on the east edge below the notch, waiter banks on the south edge, the table word below the notch, with the M8 straps of the supply grid over everything](doc/layout.png)
 
 The speed grade's layout, in the same outline with the macros in the same places, is in
-[doc/layout_fast.png](doc/layout_fast.png). Both pictures are of the release 1.3 layouts of run 38, with their spare cells, drawn by `make picture`.
+[doc/layout_fast.png](doc/layout_fast.png). The block's picture is of run 38's layout and the grade's of run 39's, both with their spare cells, drawn by `make picture`.
 
-**Release 1.3 is commit 97aedeb,** for the base layers of both grades and the block's metal-only ECO. It puts
-spare cells into the base layers of both grades, with the RTL, ports, registers, outline, pins, pin order and
-macros of release 1.2, and proves them with a metal-only ECO that adds CTRL bit 2, MERGE_DISABLE. Run 38 is one
-`make signoff SIGNOFF_FLAGS=--release` of the five levels from a clean clone of that commit, which finished in
-131 minutes on this machine with at most three sign-offs side by side (peak 41.9 GB):
+**Release 1.3 is not named yet.** It puts spare cells into the base layers of both grades, with the RTL, ports,
+registers, outline, pins, pin order and macros of release 1.2, and proves them with a metal-only ECO that adds
+CTRL bit 2, MERGE_DISABLE. Run 38 is one `make signoff SIGNOFF_FLAGS=--release` of the five levels from a clean
+clone of commit 97aedeb, which finished in 131 minutes on this machine with at most three sign-offs side by side
+(peak 41.9 GB). Four levels stood there as below; the speed grade's metal-only ECO failed setup by 783.1 ps. Commit
+a1ea7e7 therefore keeps the grade's join decisions as single nets, a change of the grade's base layers only, and
+run 39 signed off the rebuilt grade and its metal-only ECO with `--record`. The five-level run at the release
+bars of that commit's design and flow files, which names release 1.3, has not been made.
 
 - **Block `hoopoe_ptw`, 850 MHz: SIGNOFF PASS** at the release bars with 29 checks, its record included: setup
   +105.7 ps at SS, hold +1.1 ps at FF in scan mode (+12.6 ps in `func`), DRC on the sample of windows, LVS,
   equivalence, gate-level runs 20 of 20, coverage 100% and 99.7%, mutants 100% and 100%, drop 1.03% VDD and 2.29%
   VSS, 117.7 mW.
-- **Speed grade `hoopoe_ptw_fast`, 1.0 GHz: SIGNOFF PASS** at the release bars with 29 checks: setup +51.0 ps at
-  SS, hold +11.2 ps at FF, gate-level runs 20 of 20 at 1.0 ns, drop 1.21% VDD and 2.68% VSS, 138.5 mW.
+- **Speed grade `hoopoe_ptw_fast`, 1.0 GHz, as built by commit a1ea7e7: SIGNOFF PASS** with 28 checks and
+  `--record` in run 39: setup +66.5 ps at SS, hold +10.5 ps at FF in scan mode (+11.6 ps in `func`), DRC on the
+  sample of windows, LVS, equivalence, gate-level runs 20 of 20 at 1.0 ns, coverage 100% and 99.7%, mutants 100%
+  and 100%, drop 1.21% VDD and 2.68% VSS, 138.3 mW, 58,143 standard cells, SLVT 11.34%. As built by commit
+  97aedeb, without the kept decisions, it passed at the release bars with 29 checks in run 38 (setup +51.0 ps,
+  hold +11.2 ps).
 - **Kit-update ECO: not signed off,** as at every release. The ECO again changed no cell (0 of 55,826, own count).
   It passed 28 checks (setup +96.4 ps at SS, hold +4.8 ps at FF) and failed only its two 'tool:' rows, tried again
   with signoff 1.6d, which the release bars do not let stand (faults of the command, below).
@@ -35,12 +42,17 @@ macros of release 1.2, and proves them with a metal-only ECO that adds CTRL bit 
   at FF, equivalence with the patched RTL's netlist, the patched testbench's eleven runs, gate-level runs 22 of
   22, coverage 100% and 99.7%, mutants 100% and 100%. [doc/metal_eco.png](doc/metal_eco.png) shows its spares
   and wires.
-- **Metal-only ECO of the speed grade, `hoopoe_ptw_fast_metal_eco`: not signed off.** It passed 28 checks, the
-  frozen check with 0 cells added, removed, resized or moved and equivalence with the patched RTL's netlist among
-  them, and failed setup (-783.1 ps at SS, 1,274 endpoints; -18.8 ps at FF) and its record (none can be taken
-  while it fails). The patch needs 119 spare cells, because no single net of the grade's layout carries the join
-  decision, and its worst path runs through eleven spare gates where about one fits (runs 36 to 38). Three forms
-  of the patch have not closed it; a base-layer measure would (open items).
+- **Metal-only ECO of the speed grade, `hoopoe_ptw_fast_metal_eco`, on the grade of commit a1ea7e7: SIGNOFF
+  PASS** with 29 checks and `--record` in run 39: 30 spare cells (2 flops, 28 gates) and 5 moved pins; the frozen
+  check counts 0 cells added, removed, resized and moved and holds the same layers as the block's; setup +39.5 ps
+  at SS, hold +11.0 ps at FF, equivalence with the patched RTL's netlist, the patched testbench's runs,
+  gate-level runs 22 of 22, coverage 100% and 99.7%, mutants 100% and 100%, drop 1.21% and 2.68%. On the grade of
+  commit 97aedeb it failed at the release bars in run 38 (setup -783.1 ps at SS, 1,274 endpoints): no single net
+  of that layout carried the join decision, so the patch rebuilt it from 119 spares, and its worst path ran
+  through eleven spare gates where about one fits (runs 36 to 38). Three forms of that patch missed; the fourth
+  attempt, a base-layer measure, keeps the join and page-join decisions and the allocation's mark as single nets
+  in the grade (specification, Speed grade), which costs the grade no slack at the end of its flow (+53.6 ps
+  against +45.3 ps) but 4 points more SLVT cells (run 39).
 - **Spare cells** in both grades (specification, Spare cells): 44 clusters of two flops, nine LVT gates and two
   tie cells on a grid over the whole core, 572 cells in each grade, every register within 25 um of a cluster,
   placed by flow/lib/spares.tcl after global placement and held by the floorplan check in CI. The abstract and
@@ -68,17 +80,18 @@ in which a walk-cache fill escaped an invalidation.
 
 ## Targets and results
 
-All columns are from run 38, the whole `make signoff SIGNOFF_FLAGS=--release` of release 1.3 from a clean clone
-of commit 97aedeb (`WALK_DEPTH` = 50), with the spare cells in both grades; the metal-only ECOs' figures are in
-the section above and in runs/38. The ECO and the speed grade are at the revised views: Liberty without the
+The block's and the ECO's columns are from run 38, the whole `make signoff SIGNOFF_FLAGS=--release` from a clean
+clone of commit 97aedeb (`WALK_DEPTH` = 50), with the spare cells; the speed grade's column is from run 39, its
+sign-off with `--record` as commit a1ea7e7 builds it, with its join decisions kept as single nets (run 38's grade
+figures are in runs/38). The metal-only ECOs' figures are in the section above. The ECO and the speed grade are at the revised views: Liberty without the
 banned cells, and 12% more capacitance on M1 to M7. `signoff` measured every row but those marked *own*, which come from the project's
 scripts. Paths through the SRAMs, the power and the IR drop rest on the macros' typical-only views and are
 estimates.
 
 | target | limit | block, 850 MHz | ECO | speed grade, 1.0 GHz | status |
 | --- | --- | --- | --- | --- | --- |
-| core clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | setup slack >= 0 | +105.7 ps | +96.4 ps | +51.0 ps | met |
-| hold at SS and FF, 8 ps uncertainty | hold slack >= 0 | +1.1 ps (FF, scan) | +4.8 ps (FF, scan) | +11.2 ps (FF) | met |
+| core clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | setup slack >= 0 | +105.7 ps | +96.4 ps | +66.5 ps | met |
+| hold at SS and FF, 8 ps uncertainty | hold slack >= 0 | +1.1 ps (FF, scan) | +4.8 ps (FF, scan) | +10.5 ps (FF, scan) | met |
 | control clock 100 MHz, scan shift 100 MHz | slack >= 0 | met in `func` and `scan` | met | met | met |
 | slew, capacitance, fanout, port buffers | Liberty and SDC limits | 13 of 13 | 13 of 13 | 13 of 13 | met |
 | walks per memory round trip | >= 0.95 x depth | 47.76 of 50 (0.955) | same | same, at 1.0 ns | met |
@@ -86,10 +99,10 @@ estimates.
 | misses accepted per cycle | >= 0.99 | 1.00 | same | 1.00 | met |
 | translations per cycle, warm caches | >= 1.95 | 2.00 | same | 2.00 | met |
 | translations per cycle, cold caches (`translations_per_cycle_cold`) | >= 1.95 | 1.969 (0.948 at release 1.1, run 26) | same | 1.969 at 1.0 ns | met |
-| size | about 50,000 instances, 19 macros | 44,364 synthesized, 49,232 placed, 55,826 final standard cells (572 of them spares); 19 macros | 55,826 | 49,215 placed, 57,677 final (572 spares); 19 macros | planned size |
+| size | about 50,000 instances, 19 macros | 44,364 synthesized, 49,232 placed, 55,826 final standard cells (572 of them spares); 19 macros | 55,826 | 49,233 placed, 58,143 final (572 spares); 19 macros | planned size |
 | outline | die <= 27,000 um2 | 208.0 x 129.6 um, 26,958 um2 | the block's | the block's | met |
 | pin plan | the released slot | outline, 449 signal pins in place and order, 19 macros as release 1.1 (*own* floorplan check) | the block's | the block's | met |
-| SLVT share | <= 35% of instances | 0% | 0% | 7.92% final (combinational cells only; flow report) | met |
+| SLVT share | <= 35% of instances | 0% | 0% | 11.34% final (combinational cells only; flow report) | met |
 | banned cells of the kit revision | block < 2%, ECO and grade none | 0% | 0 instances | 0 instances | met |
 | ECO changes | <= 5% of standard cells | | 0 of 55,826 (*own* count; the sign-off's comparison cannot run) | | met by own count |
 | static IR drop, fed from the block's M9 pins | <= 3% per rail | 1.03% VDD, 2.29% VSS | 1.03% VDD, 2.29% VSS | 1.21% VDD, 2.68% VSS | met |
@@ -99,21 +112,20 @@ estimates.
 | testbench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 10 of 10; 100% lines, 99.7% branches; 100% and 100% | the same | 10 of 10 at 1.0 ns; 100% lines, 99.7% branches; 100% and 100% | met |
 | gate-level runs, three random starts and all ones | all pass | 20 of 20 | 20 of 20 | 20 of 20 at 1.0 ns | met |
 | own checks: floorplan and scan, reset, scan shift, clock report, views, power comparison | *own* checks | pass | pass | pass | met |
-| power, workload at TT | recorded | 117.7 mW | 117.9 mW | 138.5 mW | recorded |
+| power, workload at TT | recorded | 117.7 mW | 117.9 mW | 138.3 mW | recorded |
 
 ## Open items
 
-- **Speed grade's metal-only ECO (release 1.3):** `hoopoe_ptw_fast_metal_eco` fails setup at sign-off, -783.1 ps
-  at SS with 1,274 endpoints, -295.2 ps at TT and -18.8 ps at FF (run 38); everything else of the level passes
-  but its record, which cannot be taken while it fails. So the five levels did not all pass in run 38, and a chip
-  that takes the speed grade has no metal-only MERGE_DISABLE. Cause: in the grade's layout no single net carries
-  the join and page-join decisions, so the patch rebuilds them from the patched netlist's cones (119 spares, 54
-  moved pins). Its worst path leaves 108 ps for the spares between the start's join logic and a waiter bank's
-  write data, and takes 924 ps through eleven spare gates. A scratch patch on the grade's placed netlist needed 115
-  spares and 106 moved loads, so the decisions are spread by the end of placement already (run 38). Three forms of
-  the patch missed (runs 36 and 37). What would serve is a base-layer measure in a later release of the grade:
-  the two decisions kept as single nets through synthesis and repair (kept nets, or an ECO gate with one input
-  tied on each), so that the patch gates them as in the block, where the change costs 30 ps.
+- **Release 1.3 not named:** no run of the five levels at the release bars has been made on commit a1ea7e7,
+  whose grade keeps its join decisions as single nets. Run 38 (commit 97aedeb) passed four levels there and
+  failed the grade's metal-only ECO (-783.1 ps at SS); run 39 signed off the rebuilt grade and its metal-only ECO
+  with `--record`, outside a release run and without the block's three levels, whose files are unchanged. The
+  next step is one `make signoff SIGNOFF_FLAGS=--release` from a clean clone (about 131 minutes here).
+- **Speed grade with kept decisions:** at placement the kept decisions cost the free-entry select 49.7 ps and
+  the waiter banks' write data 48.8 ps (run 39's class table against run 35's); repair after the trees won back
+  the worst path (+53.6 ps in the flow against +45.3 ps) with 11.34% SLVT cells against 7.92%, but the free-entry
+  select, the list heads, the drain registers and `reads_outstanding` end 20 to 65 ps lower than in run 35, all
+  above the worst class.
 - **Frozen table's form:** the sign-off's frozen table names the layers that it holds unchanged (V7, M8, V8 and
   M9), so the metal-only levels' masks that may change, M1 to M7 and V1 to V6, stand in its comment.
 - **Mutants under other draws:** the sign-off's default draw catches 30 of 30 and 20 of 20 mutants on every
@@ -128,12 +140,13 @@ estimates.
   blocked-miss compare cannot change behaviour (the operation code never exceeds 4) and survives, and the stuck
   MERGE_DISABLE data bit is caught by run merge_disable. The testbench runs took about 3 to 6 s longer (rough,
   on a loaded machine).
-- **Spare layouts:** the speed grade ends 21.6 ps below release 1.2 in the flow (+45.3 ps, run 34; +51.0 ps at
-  sign-off, run 37, against +66.8 ps at release 1.2). Its class table (run 35) loses 22.9 ps on the free-entry
-  select, 15.8 ps on the R-beat registers and 28.8 ps on reads_outstanding at the end of the flow, with every class
-  within 1.1 ps at placement; no cluster was found behind these losses, and the spares were not moved off those
-  regions. The block's scan-mode hold at FF is +1.1 ps at sign-off (runs 37 and 38; +10.4 ps at release 1.2), less than the
-  4 to 6 ps that flat timing at a chip can take from a block's hold.
+- **Spare layouts:** with spares alone the speed grade ended 21.6 ps below release 1.2 in the flow (+45.3 ps,
+  run 34; +51.0 ps at sign-off, runs 37 and 38, against +66.8 ps at release 1.2), and its class table (run 35)
+  lost 22.9 ps on the free-entry select, 15.8 ps on the R-beat registers and 28.8 ps on reads_outstanding at the
+  end of the flow, with every class within 1.1 ps at placement; no cluster was found behind these losses, and the
+  spares were not moved off those regions. With its kept decisions (run 39) the grade signs off at +66.5 ps, and
+  its classes moved as "Speed grade with kept decisions" says. The block's scan-mode hold at FF is +1.1 ps at sign-off (runs 37 and
+  38; +10.4 ps at release 1.2), less than the 4 to 6 ps that flat timing at a chip can take from a block's hold.
 - **MERGE_DISABLE:** the core's copy of the bit returns to 0 at a core reset, which no port shows, since the CTRL
   write that enables intake again also writes the bit. Bounds in run merge_disable's M1 case (32 cycles for the
   release and the response channel) are the testbench's, not the specification's.
