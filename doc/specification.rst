@@ -725,14 +725,14 @@ hold WNS at FF after routing            +13.7 ps                  +11.5 ps      
 setup and hold WNS at sign-off          +66.3 ps, +5.9 ps         -783.1 ps, +11.2 ps; fails     +39.5 ps, +11.0 ps
 ======================================  ========================  =============================  =============================
 
-In the block the join decision and the allocation that follows it are single nets of the start netlist, and
-the patch gates them where the change asks. In the speed grade as first built with spares, the same decisions are spread over
-restructured copies by the end of placement (a patch of the placed netlist also needs 115 spares, run 38), so no
-start net carries the old join. The patch then copies the patched netlist's cones of up to 52 gates from spares
-spread over the die, and its worst path runs through eleven spare gates (924 ps at SS) where the start leaves
-108 ps. The grade therefore keeps the join and page-join decisions and the allocation's mark as single nets
-through synthesis and repair (Speed grade, below), and its patch then gates them at one place, as in the block
-(run 39).
+In the block the join decision and the allocation that follows it are single nets of the start netlist, and the
+patch gates them where the change asks. In the speed grade as first built with spares, the same decisions are
+spread over restructured copies by the end of placement (a patch of the placed netlist also needs 115 spares,
+run 38), so no start net carries the old join. The patch then copies the patched netlist's cones of up to 52
+gates from spares spread over the die, and its worst path runs through eleven spare gates (924 ps at SS) where
+the start leaves 108 ps. The grade therefore keeps the join and page-join decisions and the allocation's mark as
+single nets through synthesis and repair (Speed grade, below), and its patch then gates them at one place, as in
+the block (run 39).
 
 Speed grade
 -----------
