@@ -35,13 +35,17 @@ endef
 $(eval $(call metal_route,$(TOP)_metal_eco,$(TOP),build/$(TOP)_eco))
 $(eval $(call metal_route,$(FAST)_metal_eco,$(FAST),build/$(FAST)))
 
-# The picture of the block's metal-only ECO: macros, spare clusters, the cells whose pins moved and the wires of
-# every net that the patch touched, with the other cells, wires and the supply grid left out.
-METAL_PICTURE := doc/metal_eco.png
-metal-picture: $(METAL_PICTURE)
-$(METAL_PICTURE): build/$(TOP)_metal_eco/final.def build/$(TOP)_metal_eco/patch.json scripts/patch_picture.py \
-    flow/lib/image.tcl
-	python3 scripts/patch_picture.py --def build/$(TOP)_metal_eco/final.def --patch build/$(TOP)_metal_eco/patch.json \
-	  --out build/$(TOP)_metal_eco/picture.def
-	QT_QPA_PLATFORM=offscreen KIT_TCL=$(KIT_REVISED)/kit.tcl DEF=build/$(TOP)_metal_eco/picture.def IMAGE=$@ \
-	  RESOLUTION=0.15 openroad -no_splash -exit flow/lib/image.tcl > build/$(TOP)_metal_eco/picture.log 2>&1
+# The pictures of the metal-only ECOs: macros, spare clusters, the cells whose pins moved and the wires of every
+# net that the patch touched, with the other cells, wires and the supply grid left out.
+define metal_picture
+$(2): build/$(1)/final.def build/$(1)/patch.json scripts/patch_picture.py flow/lib/image.tcl
+	python3 scripts/patch_picture.py --def build/$(1)/final.def --patch build/$(1)/patch.json \
+	  --out build/$(1)/picture.def
+	QT_QPA_PLATFORM=offscreen KIT_TCL=$(KIT_REVISED)/kit.tcl DEF=build/$(1)/picture.def IMAGE=$$@ \
+	  RESOLUTION=0.15 openroad -no_splash -exit flow/lib/image.tcl > build/$(1)/picture.log 2>&1
+endef
+
+METAL_PICTURES := doc/metal_eco.png doc/metal_eco_fast.png
+metal-picture: $(METAL_PICTURES)
+$(eval $(call metal_picture,$(TOP)_metal_eco,doc/metal_eco.png))
+$(eval $(call metal_picture,$(FAST)_metal_eco,doc/metal_eco_fast.png))

@@ -46,7 +46,8 @@ bars of that commit's design and flow files, which names release 1.3, has not be
   PASS** with 29 checks and `--record` in run 39: 30 spare cells (2 flops, 28 gates) and 5 moved pins; the frozen
   check counts 0 cells added, removed, resized and moved and holds the same layers as the block's; setup +39.5 ps
   at SS, hold +11.0 ps at FF, equivalence with the patched RTL's netlist, the patched testbench's runs,
-  gate-level runs 22 of 22, coverage 100% and 99.7%, mutants 100% and 100%, drop 1.21% and 2.68%. On the grade of
+  gate-level runs 22 of 22, coverage 100% and 99.7%, mutants 100% and 100%, drop 1.21% and 2.68%
+  ([doc/metal_eco_fast.png](doc/metal_eco_fast.png) shows its spares and wires). On the grade of
   commit 97aedeb it failed at the release bars in run 38 (setup -783.1 ps at SS, 1,274 endpoints): no single net
   of that layout carried the join decision, so the patch rebuilt it from 119 spares, and its worst path ran
   through eleven spare gates where about one fits (runs 36 to 38). Three forms of that patch missed; the fourth
@@ -230,7 +231,7 @@ speed grade's synthesis and placement, its floorplan check and its early sign-of
 | `make metal-source`, `make metal-bench` | the patched RTL, testbench and models of eco/merge_disable in a copy under `build/metal_eco/source`, and the patched testbench's merge_disable run on it |
 | `make metal-synth`, `make metal-patch`, `make metal-equiv` | the patched RTL synthesized with each grade's settings, the functional patch of each metal-only ECO level on its start database (`build/LEVEL/patch.json`), and its equivalence with the patched netlist |
 | `make metal-eco`, `make metal-eco-fast` | the metal-only ECO of the block (on the kit-update ECO's database) and of the speed grade: spares connected and rerouted, no cell moved, into `build/hoopoe_ptw_metal_eco/` and `build/hoopoe_ptw_fast_metal_eco/`; `make BLOCK=... check-metal-views` writes and checks their views |
-| `make metal-picture` | doc/metal_eco.png, the block's metal-only ECO with its macros, spare clusters, moved cells and the wires of every net that the patch touched |
+| `make metal-picture` | doc/metal_eco.png and doc/metal_eco_fast.png, the metal-only ECOs with its macros, spare clusters, moved cells and the wires of every net that the patch touched |
 | `make views`, `make eco-views` | the hand-off views of each database into `build/views/`: GDS, abstract, netlist, SPEF and timing models at SS, TT and FF, the constraints of both modes and the pin order; `make check-views` and `make check-eco-views` check them against their database, and `make BLOCK=hoopoe_ptw_fast views check-views` does both for the speed grade |
 | `make power-compare` | leakage at SS and TT and power at TT of the block and the speed grade, each on the testbench's workload at its own clock |
 | `make picture` | the README's picture, from the final database |
