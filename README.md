@@ -231,7 +231,7 @@ speed grade's synthesis and placement, its floorplan check and its early sign-of
 | `make metal-source`, `make metal-bench` | the patched RTL, testbench and models of eco/merge_disable in a copy under `build/metal_eco/source`, and the patched testbench's merge_disable run on it |
 | `make metal-synth`, `make metal-patch`, `make metal-equiv` | the patched RTL synthesized with each grade's settings, the functional patch of each metal-only ECO level on its start database (`build/LEVEL/patch.json`), and its equivalence with the patched netlist |
 | `make metal-eco`, `make metal-eco-fast` | the metal-only ECO of the block (on the kit-update ECO's database) and of the speed grade: spares connected and rerouted, no cell moved, into `build/hoopoe_ptw_metal_eco/` and `build/hoopoe_ptw_fast_metal_eco/`; `make BLOCK=... check-metal-views` writes and checks their views |
-| `make metal-picture` | doc/metal_eco.png and doc/metal_eco_fast.png, the metal-only ECOs with its macros, spare clusters, moved cells and the wires of every net that the patch touched |
+| `make metal-picture` | doc/metal_eco.png and doc/metal_eco_fast.png, the metal-only ECOs with their macros, spare clusters, moved cells and the wires of every net that the patch touched |
 | `make views`, `make eco-views` | the hand-off views of each database into `build/views/`: GDS, abstract, netlist, SPEF and timing models at SS, TT and FF, the constraints of both modes and the pin order; `make check-views` and `make check-eco-views` check them against their database, and `make BLOCK=hoopoe_ptw_fast views check-views` does both for the speed grade |
 | `make power-compare` | leakage at SS and TT and power at TT of the block and the speed grade, each on the testbench's workload at its own clock |
 | `make picture` | the README's picture, from the final database |
