@@ -17,10 +17,11 @@ The speed grade's layout, in the same outline with the macros in the same places
 registers, outline, pins, pin order and macros of release 1.2, and proves them with a metal-only ECO that adds
 CTRL bit 2, MERGE_DISABLE. Run 38 is one `make signoff SIGNOFF_FLAGS=--release` of the five levels from a clean
 clone of commit 97aedeb, which finished in 131 minutes on this machine with at most three sign-offs side by side
-(peak 41.9 GB). Four levels stood there as below; the speed grade's metal-only ECO failed setup by 783.1 ps. Commit
+(peak 41.9 GB). The speed grade's metal-only ECO failed setup there by 783.1 ps. Commit
 a1ea7e7 therefore keeps the grade's join decisions as single nets, a change of the grade's base layers only, and
 run 39 signed off the rebuilt grade and its metal-only ECO with `--record`. The five-level run at the release
-bars of that commit's design and flow files, which names release 1.3, has not been made.
+bars of that commit's design and flow files, which names release 1.3, has not been made. The block, the
+kit-update ECO and the block's metal-only ECO stand as run 38 left them, since their files are unchanged:
 
 - **Block `hoopoe_ptw`, 850 MHz: SIGNOFF PASS** at the release bars with 29 checks, its record included: setup
   +105.7 ps at SS, hold +1.1 ps at FF in scan mode (+12.6 ps in `func`), DRC on the sample of windows, LVS,
@@ -64,7 +65,8 @@ bars of that commit's design and flow files, which names release 1.3, has not be
   is set) and M2 (a second command during the first's scrub). Both Murphi models take the bit
   (`make metal-model`).
 - **Own checks:** 23 of 23 passed in run 38, among them the floorplan, spare and scan checks, four-state reset and
-  scan shift on all five final netlists, and the views of all five levels.
+  scan shift on all five final netlists, and the views of all five levels; the eight of the grade's two levels
+  passed again in run 39.
 
 **Release 1.2 is commit f3f226b** (runs 31 and 32): both grades passed at the release bars in run 32, with
 setup +86.2 and +66.8 ps at SS and hold +10.4 and +11.8 ps at FF.
