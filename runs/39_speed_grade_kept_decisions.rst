@@ -113,7 +113,8 @@ Not run
 -------
 
 No run of the five levels at the release bars was made on commit a1ea7e7, so release 1.3 is not named. The
-block, its kit-update ECO and its metal-only ECO are built by the same files as in run 38 (the new settings are
-the grade's, and the layout step's new code runs only where a level names kept nets), but they were not built
-or signed off again here. The grade's records now hold run 39's figures, so a later release run holds the grade
+block, its kit-update ECO and its metal-only ECO take no kept nets (the new settings are the grade's, and the
+new code in synthesis and placement runs only where a level names kept nets). Built again at commit a1ea7e7 in
+the clean clone that CI had used, the block's synthesized netlist, placed DEF and final DEF, the kit-update ECO's
+final DEF and the block's metal-only ECO's final DEF equal run 38's byte for byte; they were not signed off again. The grade's records now hold run 39's figures, so a later release run holds the grade
 to them.

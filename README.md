@@ -21,7 +21,9 @@ clone of commit 97aedeb, which finished in 131 minutes on this machine with at m
 a1ea7e7 therefore keeps the grade's join decisions as single nets, a change of the grade's base layers only, and
 run 39 signed off the rebuilt grade and its metal-only ECO with `--record`. The five-level run at the release
 bars of that commit's design and flow files, which names release 1.3, has not been made. The block, the
-kit-update ECO and the block's metal-only ECO stand as run 38 left them, since their files are unchanged:
+kit-update ECO and the block's metal-only ECO stand as run 38 left them: built at commit a1ea7e7, their
+synthesized netlist and final DEFs equal run 38's byte for byte.
+
 
 - **Block `hoopoe_ptw`, 850 MHz: SIGNOFF PASS** at the release bars with 29 checks, its record included: setup
   +105.7 ps at SS, hold +1.1 ps at FF in scan mode (+12.6 ps in `func`), DRC on the sample of windows, LVS,
