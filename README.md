@@ -24,7 +24,6 @@ bars of that commit's design and flow files, which names release 1.3, has not be
 kit-update ECO and the block's metal-only ECO stand as run 38 left them: built at commit a1ea7e7, their
 synthesized netlist and final DEFs equal run 38's byte for byte.
 
-
 - **Block `hoopoe_ptw`, 850 MHz: SIGNOFF PASS** at the release bars with 29 checks, its record included: setup
   +105.7 ps at SS, hold +1.1 ps at FF in scan mode (+12.6 ps in `func`), DRC on the sample of windows, LVS,
   equivalence, gate-level runs 20 of 20, coverage 100% and 99.7%, mutants 100% and 100%, drop 1.03% VDD and 2.29%
