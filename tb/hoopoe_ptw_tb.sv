@@ -2230,14 +2230,35 @@ module hoopoe_ptw_tb;
         beat_after_request = r_cycle_log[index] - command_request;
   endtask
 
-  // Sixteen cold walks of other level-0 indices, each then used by a walk of three reads, leave all 16 level-0
-  // entries valid before the sweep. Each point's miss after the command fills its entry again, so the fill at
-  // the command edge replaces a valid victim at every period.
+  // Sixteen cold walks of other level-0 indices after a core reset, each then used by a walk of three reads,
+  // leave all 16 level-0 entries valid and the victim counter at 0 before the sweep. Each point's miss after the
+  // command fills its entry again, so the fill at the command edge replaces a valid victim at every period.
   task automatic fill_level0_entries(int slot, string what);
+    core_reset_when_idle({what, ", core reset before the sweep"});
     for (int index = 0; index < 16; index++)
       cache_probe(slot, va_of(200 + index, 1, 1, 1), 4, {what, ", cold walk before the sweep"});
     for (int index = 0; index < 16; index++)
       cache_probe(slot, va_of(200 + index, 2, 1, 1), 3, {what, ", walk from one of 16 level-0 entries"});
+  endtask
+
+  // Walks of their own context, each ending at a level-1 fault, fill one level-0 entry each in place of the
+  // victim. They are sent four cycles apart so that no fill is dropped.
+  localparam int VICTIM_SLOT = 30;
+  localparam int VICTIM_ENTRY = 7;
+  int victim_walks = 0;
+
+  task automatic move_level0_victim(int count, string what);
+    bit [35:0] va_page;
+    count_reads_start();
+    for (int step = 0; step < count; step++) begin
+      va_page = va_of(victim_walks % 512, 1, 1, 1);
+      victim_walks++;
+      void'(table_for(base_for(VICTIM_SLOT), va_page, 1));
+      void'(send_to(VICTIM_SLOT, va_page));
+      core_cycles(4);
+    end
+    wait_idle(2000, what);
+    expect_reads(2 * count, what);
   endtask
 
   // The block samples the request at the next cfg_clk edge at the earliest, and the command crosses on through
@@ -2256,6 +2277,7 @@ module hoopoe_ptw_tb;
     longint first_beat;
     longint last_beat;
     int points;
+    int victim;
     name = $sformatf("level-%0d fill at an invalidation by %s", level, (command == 1) ? "context" : "address");
     latency_min = 4;
     latency_max = 4;
@@ -2279,8 +2301,16 @@ module hoopoe_ptw_tb;
     first_beat = 0;
     last_beat = 0;
     points = 0;
+    victim = 0;
     while (points < SWEEP_POINTS) begin
       what = $sformatf("%s, R beat %0d cycles after the request", name, points + 1);
+
+      // the victim counter back at entry 7, since a fill that lands before the command edge moves it by one
+      if (level == 0) begin
+        move_level0_victim((VICTIM_ENTRY - victim + 16) % 16, {what, ", walks that move the level-0 victim"});
+        victim = VICTIM_ENTRY + 1;
+      end
+
       fill_at_command(level, command, slot, points, what, va_high, beat, ack);
       if (beat != points + 1)
         fail($sformatf("%s: the R beat came %0d cycles after the request", what, beat));
