@@ -961,7 +961,9 @@ invalidate    3      By address, with old translations held in the response queu
                      The length of a scrub and of a clear by address on an idle block. A walk's level-0, level-1
                      and level-2 descriptors returned one cycle apart across a command's edge, each followed by a
                      remap and a miss that must read from level 0 and get the new frame. The level-0 sweep starts
-                     with all 16 level-0 entries valid, so that its fill at the command edge replaces a valid entry.
+                     after a core reset with all 16 level-0 entries valid, and before each point walks of another
+                     context that end at a level-1 fault move the victim counter back to entry 7. The fill at the
+                     command edge is then cancelled with a valid entry 7 as its victim, at either clock period.
                      Each of the 16 level-0 entries, for two contexts and two sets of indices with opposite bits,
                      cleared alone by an invalidation by address, the next walk of its index reading from level 0
                      and the other entries kept. A marked one-read walk whose drain takes each place of the drain
@@ -1053,8 +1055,8 @@ Seed Mutant Class      Change                                           Caught b
                        a hit.
 5    23     functional Place 38 of the drain queue reads its mark       backpressure, INV_BUSY with no command
                        inverted.
-5    25     functional A level-0 fill cancelled at the command edge     not caught (see below)
-                       still writes entry 7's pointer, context and VA.
+5    25     functional A level-0 fill cancelled at the command edge     invalidate, level-0 sweep with entry 7 as
+                       still writes entry 7's pointer, context and VA.  the victim
 5    27     equivalent A fill of a tag held in level-2 way 1 writes     not applicable
                        nothing. The way already holds the tag and the
                        same pointer, unless the tables changed without
@@ -1067,9 +1069,9 @@ Seed Mutant Class      Change                                           Caught b
                        at RD, and its read falls on that fill's write.
 ==== ====== ========== ================================================ ============================================
 
-Two functional mutants are not caught. Mutant 0 of seed 3 changes INV_BUSY only while a marked continuation waits in
-that place after its own walk's translation has left, which needs SEL to be held from continuations for longer
-than the walk's last read, as by a long survivor drain of another walk, and no case builds that. Mutant 25 of
-seed 5 shows only when the fill cancelled at the command edge has entry 7 as its victim. The level-0 sweep of the
-invalidate run cancels one fill at one victim, and a sweep that moves that victim through all 16 entries would take
-16 sweeps, several seconds more in a run that CI repeats.
+One functional mutant is not caught. Mutant 0 of seed 3 changes INV_BUSY only while a marked continuation waits in
+that place after all other marked work has ended, including its own walk's translation. No case builds that. A
+continuation leaves its queue at the first SEL cycle that no scrub step, fill or full survivor buffer takes. A
+scrub keeps INV_BUSY at 1 by itself, a fill leaves the next SEL cycle free, and a full survivor buffer empties
+once the keys between SEL and MRG have passed, so none of them holds a continuation for as long as its walk's
+last read, drain and translation take.
