@@ -135,11 +135,13 @@ estimates.
 - **Mutants under other draws:** the sign-off's default draw catches 30 of 30 and 20 of 20 mutants on every
   level. Draws with `--seed 3` and `--seed 5` on the released RTL had left 6 and 7 of 30 "all" mutants and 2 of
   20 "control" mutants alive (80.0% and 76.7% against 85%). New testbench cases (commits df1f9d9 and c0e0cc9)
-  catch all of them but two, and both draws now reach 28 of 30 and 20 of 20 with the default draw still at 30 of
-  30 and 20 of 20. The two left, listed in the specification's Verification section with the rest: a marked
-  continuation left out of INV_BUSY (seed 3, number 0), which shows only when a marked continuation still waits
-  after its walk's translation has left, and a cancelled level-0 fill into entry 7 (seed 5, number 25), which
-  the invalidation sweep reaches on one victim per run. No design setting moves the draw onto MERGE_DISABLE's
+  catch all of them but two, and both draws reached 28 of 30 and 20 of 20 with the default draw still at 30 of
+  30 and 20 of 20. The invalidate run's level-0 sweep now keeps entry 7 as the victim of the fill cancelled at
+  the command edge, which catches the cancelled level-0 fill into entry 7 (seed 5, number 25), so the seed 5 draw
+  reaches 29 of 30 and 20 of 20 (its one survivor is the equivalent number 27), with the default draw at 30 of
+  30 and 20 of 20. The seed 3 draw was not run again. One is left, listed in the specification's Verification
+  section with the rest: a marked continuation left out of INV_BUSY (seed 3, number 0), which shows only when a
+  marked continuation still waits after all other marked work has ended. No design setting moves the draw onto MERGE_DISABLE's
   logic: the default draw has no mutant there; seed 3 draws two, of which the stuck bit 2 of `cmp_op` in the
   blocked-miss compare cannot change behaviour (the operation code never exceeds 4) and survives, and the stuck
   MERGE_DISABLE data bit is caught by run merge_disable. The testbench runs took about 3 to 6 s longer (rough,
