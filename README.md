@@ -232,7 +232,7 @@ speed grade's synthesis and placement, its floorplan check and its early sign-of
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command above, with the patched testbench's merge_disable run beside the quick RTL checks: 8 minutes 1 second on 15 cores on a clean clone of commit a1ea7e7, 13 steps passed, of which the function checks took 472 s on nine cores (mutants last) and the early sign-offs 289 and 288 s; 7 minutes 50 seconds on commit 6de738f with nothing else on the machine |
+| `make ci` | the test command above, with the patched testbench's merge_disable run beside the quick RTL checks: 8 minutes 8 seconds on 15 cores on a clean clone of commit 44549d1, 13 steps passed, of which the function checks took 481 s on nine cores (mutants last) and the early sign-offs 278 and 285 s; 7 minutes 50 seconds on commit 6de738f with nothing else on the machine |
 | `make` | every stage through placement from the committed files, each saving its database under `build/hoopoe_ptw/` |
 | `make final gds` | clock trees, routing, the final database, netlist and SPEF, and the GDS |
 | `make BLOCK=hoopoe_ptw_fast gds` | the speed grade through the same stages into `build/hoopoe_ptw_fast/`, with the settings of `flow/hoopoe_ptw_fast/setup.tcl` and the revised kit; any target above takes `BLOCK=hoopoe_ptw_fast` |
