@@ -203,7 +203,8 @@ valid for a read, and holds it while ``reg_req`` stays 1. The host then drops ``
 seen then. The latency of an access is not fixed.
 
 ``reg_addr`` is the byte address of a 32-bit register, with bits 1:0 zero. A read of an unknown address returns
-0, a write to one is ignored, and both are acknowledged. Unlisted bits read 0 and ignore writes. All registers
+0, a write to one is ignored, and both are acknowledged. A read of INV_COMMAND or SNAPSHOT returns 0. Unlisted
+bits read 0 and ignore writes. All registers
 reset to 0 on cfg reset, except STATUS and the counters, which follow the core.
 
 ======= ================== ====== =========================================================================
@@ -264,8 +265,8 @@ When ENABLE falls, ``tlb_req_credit`` loads 0 at the latest at the next edge. Th
 credit (up to three) are accepted, and the misses inside the block are answered. Walks, fills and invalidations go
 on. When ENABLE rises, ``tlb_req_credit`` follows the credit rule again, provided INIT_DONE is set.
 
-When CACHE_ENABLE is 0, lookups miss the walk caches, so walks start at level 0, and nothing is written
-into the caches. Entries are kept. A key already between SEL and MRG when the enable changes may use either
+When CACHE_ENABLE is 0, lookups miss the walk caches, so walks start at level 0, nothing is written
+into the caches and no fill is queued, so FILLS_DROPPED does not count. Entries are kept. A key already between SEL and MRG when the enable changes may use either
 setting, and fills queued at the change may be written or dropped. Both outcomes are correct, because software
 invalidates before it sets CACHE_ENABLE again if the tables have changed. Merges and invalidations are not
 affected by CACHE_ENABLE.
@@ -323,9 +324,10 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain, so its
 clock must run while it is released, and the logic behind it leaves reset at the second rising edge of its clock
-after the reset input rises. No port accepts a transfer while the logic behind it is in reset. In core reset
-``tlb_req_credit``, ``tlb_rsp0_valid``, ``tlb_rsp1_valid``, ``axi_arvalid`` and ``axi_rready`` are 0, and a flit
-on ``tlb_req_valid`` is ignored. In cfg reset ``reg_ack`` is 0.
+after the reset input rises. No port accepts a transfer while the logic behind it is in reset. From the first
+``core_clk`` edge after ``core_rst_n`` falls, ``tlb_req_credit``, ``tlb_rsp0_valid``, ``tlb_rsp1_valid`` and
+``axi_arvalid`` are 0 and the STATUS bits take their reset values. ``axi_rready`` is 0 from the assertion. A flit
+on ``tlb_req_valid`` is ignored in core reset. In cfg reset ``reg_ack`` is 0.
 
 A core reset alone drops all walks, waiters and queued responses without an answer and resets the counters and the
 core's copies of ENABLE, CACHE_ENABLE and MERGE_DISABLE to 0. CTRL still reads the value last written. Intake
@@ -407,5 +409,9 @@ a new miss and a full walk table or waiter bank The miss waits at the intake FIF
                                                 the FIFO fills, and nothing is lost.
 R beats while the block is stalled              Each beat is accepted on arrival, whatever the state of the
                                                 response channels.
+a TLB receiver that withholds its credit        Drains are taken one at a time, and a drain ends when the lists
+                                                of both banks have left. The other channel sends its part of the
+                                                drain in progress and then waits too. Intake stops once
+                                                admission runs out. Nothing is lost.
 register access and a reset                     As stated under Resets.
 =============================================== ================================================================

@@ -87,9 +87,8 @@ A lookup gives the deepest cached level c, which is the level whose table descri
 A table descriptor read at level k < 3 fills the level-k cache. A fill reads its set through the pipeline and
 writes the way that already holds the tag, else the lowest-numbered invalid way, else the way that the cache's
 victim counter names. Each cache has one victim counter for all its sets, a way number at levels 1 and 2 and an
-entry number at level 0. It is 0 after a core reset and advances by one, wrapping to 0, at each fill that replaces
-a valid way. Fills
-wait in the 4-entry fill queue, and a fill is dropped when the queue is full. Table descriptors' attribute bits
+entry number at level 0. It is 0 after a core reset and advances by one, wrapping to 0, at each fill that finds
+every way valid and none holding its tag, a level-0 fill cancelled at the command edge included. Fills wait in the 4-entry fill queue, and a fill is dropped when the queue is full. Table descriptors' attribute bits
 are not accumulated, and block descriptors are not cached.
 
 The pointer macros have a single port. A fill or a scrub step selected at edge e reads its set at e+1 (RD) and

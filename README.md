@@ -148,9 +148,7 @@ estimates.
   on a loaded machine).
 - **Testbench after runs 38 and 39:** their sign-offs ran the testbench before commit f3ccd10, which changed the
   invalidate run's level-0 sweep; the default draw (30 of 30, 20 of 20) and the bench at both periods passed with
-  it in runs of those checks alone. The specification says that the level-0 victim counter moves at each fill
-  that replaces a valid way, while the RTL also moves it for a level-0 fill cancelled at the command edge, which
-  writes nothing. The new sweep does not depend on it, and which behaviour is meant is not yet written down.
+  it in runs of those checks alone.
 - **Spare layouts:** with spares alone the speed grade ended 21.6 ps below release 1.2 in the flow (+45.3 ps,
   run 34; +51.0 ps at sign-off, runs 37 and 38, against +66.8 ps at release 1.2), and its class table (run 35)
   lost 22.9 ps on the free-entry select, 15.8 ps on the R-beat registers and 28.8 ps on reads_outstanding at the
