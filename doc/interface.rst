@@ -242,7 +242,8 @@ without the core.
 
 STATUS bits cross from ``core_clk`` through two-flop synchronizers and are up to three ``cfg_clk`` cycles late.
 The registers from 0x20 to 0x40 read the snapshot copied by the last SNAPSHOT write, which copies all counters
-at one core edge. Counters are 32 bits and wrap. Counters and snapshots reset to 0 on core reset.
+at one core edge. Counters are 32 bits and wrap. Counters reset to 0 on core reset, and snapshots are cleared as
+stated under Resets.
 OUTSTANDING_READS is a count of reads, not of events.
 
 The counters take their events from registers, so a snapshot contains every event seen at the ports at least
@@ -336,8 +337,12 @@ reset follows the MERGE_DISABLE of that write. After the release the block write
 in 256 core cycles, then sets INIT_DONE. ``tlb_req_credit`` stays 0 until INIT_DONE is set and ENABLE has been
 written to 1 again. An invalidation in progress ends with the reset, since the reset empties the caches, and
 INV_BUSY falls. Accesses that stay on the register side are answered during a core reset. An access that crosses to
-the core (a write to CTRL, INV_COMMAND or SNAPSHOT, or a counter read) waits without ``reg_ack`` until the core is
-out of reset and is then performed. If the core took it just before the reset, it takes effect a second time.
+the core (a write to CTRL, INV_COMMAND or SNAPSHOT, or a counter read) is acknowledged only if ``core_rst_n`` stays
+high from the ``cfg_clk`` edge at which the register side raises its request to the core until the edge at which
+``reg_ack`` rises. An access cut by a core reset waits without ``reg_ack`` until the core is out of reset and is
+then performed. If the core took it before the reset, it takes effect a second time. The counter snapshot is
+cleared at the first ``core_clk`` edge after the core leaves reset, so a counter read answered after a core reset
+returns 0 until the next SNAPSHOT write.
 Software disables the block and waits for it to be idle before it asserts a core reset alone, as the integration
 notes describe, so that no R beat of a read issued before the reset reaches the block after it.
 

@@ -385,7 +385,14 @@ a request and acknowledge handshake through ``sync_2ff`` with the data held stab
 the same way from a snapshot. STATUS bits cross through ``sync_2ff``. No other signal crosses.
 
 ``core_rst_n`` and ``cfg_rst_n`` are active low, one for each domain. Each is asserted asynchronously and released
-through ``reset_sync`` in its own domain. All other registers use the synchronized reset synchronously, so they
+through ``reset_sync`` in its own domain. The register side also takes ``core_rst_n`` through a ``reset_sync`` on
+``cfg_clk``, whose output falls at the assertion. A crossing access is acknowledged only if that output and its
+registered copy have stayed high since the request rose. Otherwise the register side withdraws the request, waits
+for the core's acknowledgement to fall and the core to leave reset, and raises it again. Only ``reg_ack`` samples
+the output directly, and the rest of the handshake follows ``reg_ack`` one edge later, so an assertion close to a
+``cfg_clk`` edge leaves at most that one register to resolve, within the register port's output budget. The core
+holds the counter snapshot through its reset and clears it at the first edge after, so that the word that
+``reg_rdata`` loads cannot change at its loading edge. All other registers use the synchronized reset synchronously, so they
 map to scan flops, since ASAP7 scan flops have no asynchronous reset. Datapath registers that need no reset
 have none.
 

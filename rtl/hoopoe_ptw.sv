@@ -200,6 +200,7 @@ module hoopoe_ptw #(
   ptw_registers u_registers (
     .clk               (cfg_clk),
     .rst_n             (cfg_rst_n_synced),
+    .core_rst_n        (core_rst_n),
     .reg_req           (reg_req),
     .reg_write         (reg_write),
     .reg_addr          (reg_addr),

@@ -211,21 +211,27 @@ module ptw_command_sync (
     assign count[i] = value;
   end
 
-  // snapshot, held stable between snapshot commands
+  // snapshot, held through a core reset and cleared at the first edge after it, so that it never
+  // changes while the register side may still be loading a word from before the reset
   logic snapshot_clk;
+  logic snapshot_clear;
   logic take_snapshot;
+
+  always_ff @(posedge clk) begin
+    snapshot_clear <= !rst_n;
+  end
 
   assign take_snapshot = (state == Captured) && (op == OpSnapshot);
 
   clock_gate u_snapshot_gate (
     .clk         (clk),
-    .enable      (!rst_n || take_snapshot),
+    .enable      (rst_n && (snapshot_clear || take_snapshot)),
     .test_enable (scan_en),
     .gated_clk   (snapshot_clk)
   );
 
   always_ff @(posedge snapshot_clk) begin
-    if (!rst_n) begin
+    if (snapshot_clear) begin
       snapshot <= '0;
     end else begin
       snapshot[0] <= {25'd0, reads_outstanding};

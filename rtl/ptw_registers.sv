@@ -3,6 +3,7 @@ module ptw_registers
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             core_rst_n,
 
   input  logic             reg_req,
   input  logic             reg_write,
@@ -62,6 +63,20 @@ module ptw_registers
     .d   (status),
     .q   (status_synced)
   );
+
+  // core reset seen on this side, low from the assertion itself
+  logic core_ready;
+  logic core_ready_registered;
+
+  reset_sync u_core_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (core_ready)
+  );
+
+  always_ff @(posedge clk) begin
+    core_ready_registered <= core_ready;
+  end
 
   // access decode
   logic       access;
@@ -124,11 +139,14 @@ module ptw_registers
   end
 
   // handshake to the core side, starting with the transfer of CTRL = 0 after reset
-  logic done;
+  logic acknowledged;
   logic startup;
 
-  assign done = (state == Cross) && acknowledge_synced;
+  assign acknowledged = (state == Cross) && acknowledge_synced && core_ready_registered;
 
+  // core_ready falls asynchronously, so only reg_ack samples it directly and the rest of the
+  // handshake follows reg_ack one edge later; an access is acknowledged only while the core
+  // has not been reset since the request rose
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state         <= Idle;
@@ -145,20 +163,23 @@ module ptw_registers
           end
         end
         Launch: begin
-          if (!acknowledge_synced) begin
+          if (!acknowledge_synced && core_ready_registered) begin
             state         <= Cross;
             cross_request <= 1'b1;
           end
         end
         Cross: begin
-          if (acknowledge_synced) begin
+          if (reg_ack) begin
+            state         <= Answer;
             cross_request <= 1'b0;
-            if (startup) begin
-              state <= Idle;
-            end else begin
-              state   <= Answer;
-              reg_ack <= 1'b1;
-            end
+          end else if (acknowledged && startup) begin
+            state         <= Idle;
+            cross_request <= 1'b0;
+          end else if (!core_ready_registered) begin
+            state         <= Launch;
+            cross_request <= 1'b0;
+          end else if (acknowledged && core_ready) begin
+            reg_ack <= 1'b1;
           end
         end
         Answer: begin
@@ -195,7 +216,7 @@ module ptw_registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       startup <= 1'b1;
-    end else if (done) begin
+    end else if (acknowledged) begin
       startup <= 1'b0;
     end
   end
@@ -205,7 +226,7 @@ module ptw_registers
       inv_pending <= 1'b0;
     end else if (write_command) begin
       inv_pending <= 1'b1;
-    end else if (done) begin
+    end else if (state == Cross && reg_ack) begin
       inv_pending <= 1'b0;
     end
   end
@@ -234,11 +255,11 @@ module ptw_registers
     end
   end
 
-  // snapshot words are taken only at the edge that sees the acknowledgement
+  // snapshot words are taken at the edges that see the acknowledgement, until reg_ack rises
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reg_rdata <= 32'd0;
-    end else if (done && cross_op == OpRead) begin
+    end else if (acknowledged && !reg_ack && cross_op == OpRead) begin
       reg_rdata <= snapshot_word;
     end else if (read_local) begin
       reg_rdata <= local_word;

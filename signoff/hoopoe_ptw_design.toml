@@ -51,8 +51,9 @@ reason = "the command handshake's request and acknowledge and the four status bi
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset_sync.stage1", "u_core_reset_sync.rst_n_out"]
-reason = "core reset, asserted asynchronously and released through its two-flop reset synchronizer"
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.rst_n_out", "u_registers.u_core_reset_sync.stage1",
+  "u_registers.u_core_reset_sync.rst_n_out"]
+reason = "core reset, asserted asynchronously and released through a two-flop reset synchronizer on core_clk for the core and on cfg_clk for the register port, which acknowledges a crossing access only while the core has stayed out of reset"
 
 [[crossing]]
 scheme = "reset"
@@ -70,4 +71,4 @@ reason = "command code and data, held by the register side while the request is 
 scheme = "qualified"
 from = ["u_command_sync.snapshot"]
 to = ["u_registers.reg_rdata"]
-reason = "counter snapshot, held stable by the core between snapshot commands and read by the register port only at the edge that sees the synchronized acknowledgement"
+reason = "counter snapshot, which changes only at a snapshot command and at the first core edge after a core reset; reg_ack rises with a word loaded at an edge that sees the synchronized acknowledgement of the counter read with no core reset since the request rose, so the core raised that acknowledgement after the word last changed"

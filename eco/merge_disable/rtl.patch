@@ -16,7 +16,7 @@
      .init_done           (init_done),
      .command_valid       (command_valid),
      .command_ready       (command_ready),
-@@ -224,6 +226,7 @@
+@@ -225,6 +227,7 @@
      .cross_acknowledge   (cross_acknowledge),
      .enable              (enable),
      .cache_enable        (cache_enable),
@@ -88,7 +88,7 @@
      .mrg_join             (mrg_join),
 --- a/rtl/ptw_registers.sv
 +++ b/rtl/ptw_registers.sv
-@@ -95,7 +95,7 @@
+@@ -110,7 +110,7 @@
    assign crossing = write_control || write_command || write_snapshot || read_counter;
  
    // registers
@@ -97,7 +97,7 @@
    logic [7:0]  inv_context;
    logic [31:0] inv_va_low;
    logic [3:0]  inv_va_high;
-@@ -103,13 +103,13 @@
+@@ -118,13 +118,13 @@
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
@@ -113,7 +113,7 @@
        end
        if (write_context) begin
          inv_context <= reg_wdata[7:0];
-@@ -179,7 +179,7 @@
+@@ -200,7 +200,7 @@
        cross_data <= '0;
      end else if (write_control) begin
        cross_op   <= OpControl;
@@ -122,7 +122,7 @@
      end else if (write_command) begin
        cross_op   <= OpInvalidate;
        cross_data <= {reg_wdata[1:0], inv_context, inv_va_high, inv_va_low};
-@@ -216,7 +216,7 @@
+@@ -237,7 +237,7 @@
  
    always_comb begin
      case (reg_addr)
