@@ -3,6 +3,22 @@ source flow/lib/scan.tcl
 
 load_stage floorplan
 
+# nets that a level keeps for a metal-only change: their drivers stay as synthesis built them, so that repair
+# may buffer the nets but neither copies nor restructures the decisions that they carry. They are held before
+# the timing-driven placement, whose repairs removed the driver of one of them.
+if {[info exists block(kept_nets)]} {
+  foreach name $block(kept_nets) {
+    set net [get_nets $name]
+    if {![llength $net]} {
+      error "no kept net $name"
+    }
+    foreach pin [get_pins -of_objects $net -filter "direction == output"] {
+      set_dont_touch [get_property $pin instance]
+    }
+  }
+  puts "Placed: [llength $block(kept_nets)] kept nets, their drivers held"
+}
+
 # first placement, then the chains by location
 global_placement -density $block(density) -skip_io
 stitch_scan_chains $block(chains)
@@ -48,20 +64,6 @@ foreach port [all_inputs -no_clocks] {
 }
 puts "Placed: $kept input buffers kept through repair"
 
-# nets that a level keeps for a metal-only change: their drivers stay as synthesis built them, so that repair
-# may buffer the nets but neither copies nor restructures the decisions that they carry
-if {[info exists block(kept_nets)]} {
-  foreach name $block(kept_nets) {
-    set net [get_nets $name]
-    if {![llength $net]} {
-      error "no kept net $name"
-    }
-    foreach pin [get_pins -of_objects $net -filter "direction == output"] {
-      set_dont_touch [get_property $pin instance]
-    }
-  }
-  puts "Placed: [llength $block(kept_nets)] kept nets, their drivers held"
-}
 
 estimate_parasitics -placement
 repair_design
