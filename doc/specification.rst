@@ -992,7 +992,10 @@ resets        5      The register map and unknown addresses. A core reset alone 
                      register's value after each reset alone, and a cfg reset over an acknowledged access. A CTRL
                      read held over a cfg reset, acknowledged at the eighth ``cfg_clk`` edge after the release. A
                      cfg reset shorter than a ``cfg_clk`` period after each edge of a crossing write, which is then
-                     never acknowledged.
+                     never acknowledged. A core reset at every ``core_clk`` spacing from the request of a CTRL,
+                     INV_COMMAND or SNAPSHOT write and a MISSES read until after its ``reg_ack``, with ``core_clk``
+                     running and stopped in the reset, and a watch that fails ``reg_ack`` rising for a crossing
+                     access at a ``cfg_clk`` edge in core reset.
 random        6 to 9 Traffic over eight contexts with random latency, order and stalls, with invalidations after
                      remaps, withheld credit and ENABLE cleared at random times.
 merge_disable 10     Metal-only ECO levels only. With MERGE_DISABLE set, misses of one page and of pages sharing its

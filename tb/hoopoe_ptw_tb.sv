@@ -7,7 +7,7 @@ module hoopoe_ptw_tb;
   // the top's default depth; the workload run fails if the design holds another
   localparam int WALK_DEPTH = 50;
   localparam int K = 3;
-  localparam int WATCHDOG_CYCLES = 400000;
+  localparam int WATCHDOG_CYCLES = 800000;
   localparam int STALL_CYCLES = 20000;
   localparam real CFG_PERIOD_NS = 10.0;
 
@@ -39,11 +39,17 @@ module hoopoe_ptw_tb;
   logic cfg_clk = 1'b0;
   logic core_rst_n = 1'b1;
   logic cfg_rst_n = 1'b1;
+  bit core_clk_stopped = 1'b0;
 
+  // a stop holds core_clk low from its next falling edge and keeps the edges on their grid
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.17647;
-    forever #(period_ns / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (core_clk || !core_clk_stopped)
+        core_clk = ~core_clk;
+    end
   end
 
   always #(CFG_PERIOD_NS / 2.0) cfg_clk = ~cfg_clk;
@@ -118,6 +124,7 @@ module hoopoe_ptw_tb;
   int seed;
   longint cycle = 0;
   int errors = 0;
+  int error_limit = 8;
   bit finished = 1'b0;
 
   always @(posedge core_clk)
@@ -126,7 +133,7 @@ module hoopoe_ptw_tb;
   function automatic void fail(string reason);
     errors++;
     $display("BENCH FAIL: cycle %0d: %s", cycle, reason);
-    if (errors >= 8) begin
+    if (errors >= error_limit) begin
       $display("BENCH FAIL: stopped after %0d errors", errors);
       $finish;
     end
@@ -533,6 +540,35 @@ module hoopoe_ptw_tb;
     end
     previous_request <= reg_req;
     previous_ack <= reg_ack;
+  end
+
+  // crossing accesses never acknowledged in core reset
+  string reset_point = "";
+  logic ack_edge_core_rst_n = 1'b1;
+  bit ack_edge_crossing = 1'b0;
+  bit ack_edge_write = 1'b0;
+  bit [7:0] ack_edge_address = '0;
+
+  function automatic bit crossing(logic write, logic [7:0] address);
+    if (write === 1'b1)
+      return address == CTRL || address == INV_COMMAND || address == SNAPSHOT;
+    return write === 1'b0 && address >= OUTSTANDING_READS && address <= REPEATED_WALKS;
+  endfunction
+
+  always @(posedge cfg_clk) begin
+    if (cfg_rst_n && cfg_reset_edges == 0 && core_reset_seen && reg_ack === 1'b1 && previous_ack === 1'b0 &&
+        ack_edge_crossing && ack_edge_core_rst_n !== 1'b1) begin
+      if (ack_edge_write)
+        fail($sformatf("reg_ack rose at a cfg_clk edge in core reset, for a write of %h%s", ack_edge_address,
+                       reset_point));
+      else
+        fail($sformatf("reg_ack rose at a cfg_clk edge in core reset, for a read of %h%s", ack_edge_address,
+                       reset_point));
+    end
+    ack_edge_core_rst_n <= core_rst_n;
+    ack_edge_crossing <= reg_req === 1'b1 && crossing(reg_write, reg_addr);
+    ack_edge_write <= reg_write;
+    ack_edge_address <= reg_addr;
   end
 
   // every access is made by this one process, so that the simulator builds the handshake once
@@ -2683,6 +2719,270 @@ module hoopoe_ptw_tb;
     end
   endtask
 
+  // core resets around crossing accesses
+  localparam int CROSSING_CTRL = 0;
+  localparam int CROSSING_COMMAND = 1;
+  localparam int CROSSING_SNAPSHOT = 2;
+  localparam int CROSSING_READ = 3;
+  localparam int CROSSING_SLOT = 40;
+  localparam int CROSSING_LIMIT_CYCLES = 300;
+  localparam int CROSSING_MEASUREMENTS = 4;
+  localparam int CROSSING_MARGIN = 4;
+
+  string crossing_names[4] = '{"CTRL write", "INV_COMMAND write", "SNAPSHOT write", "MISSES read"};
+  bit [7:0] crossing_addresses[4] = '{CTRL, INV_COMMAND, SNAPSHOT, MISSES};
+
+  function automatic bit [35:0] crossing_page(int page);
+    return va_of(5, 6, 7, page);
+  endfunction
+
+  function automatic bit [31:0] crossing_data(int kind, int spacing);
+    case (kind)
+      CROSSING_CTRL: return 32'h3;
+      CROSSING_COMMAND: return (spacing % 3 == 0) ? 32'h1 : 32'h2;
+      default: return 32'h1;
+    endcase
+  endfunction
+
+  // The access is driven on the pins, so that a lost reg_ack ends in a time-out rather than a hang. The reset
+  // falls 0.3 core periods after core_clk edge spacing + 1 counted from the request, so it precedes reg_ack
+  // exactly when the spacing is below ack_edges. A negative spacing gives no reset.
+  task automatic crossing_with_reset(int kind, bit [31:0] data, int spacing, bit stopped, string what,
+                                     output bit ack_first, output int ack_edges, output bit [31:0] value);
+    longint request_edge;
+    longint edge_cycle;
+    realtime edge_time;
+    realtime ack_time;
+    realtime reset_time;
+    bit acked;
+    bit released;
+    int hold;
+    int running;
+    ack_first = 1'b0;
+    ack_edges = -1;
+    value = '0;
+    acked = 1'b0;
+    released = 1'b0;
+    reset_time = -1.0;
+    ack_time = -1.0;
+    while (reg_lock)
+      @(posedge cfg_clk);
+    reg_lock = 1'b1;
+
+    @(posedge cfg_clk);
+    reg_req <= 1'b1;
+    reg_write <= kind != CROSSING_READ;
+    reg_addr <= crossing_addresses[kind];
+    reg_wdata <= data;
+    request_edge = cycle;
+    fork
+      if (spacing >= 0) begin
+        repeat (spacing) @(posedge core_clk);
+        assert_core_reset();
+        reset_time = $realtime;
+        hold = $urandom_range(60, 30);
+        if (stopped) begin
+          running = $urandom_range(4, 1);
+          core_cycles(running);
+          core_clk_stopped = 1'b1;
+          #((hold - running - 4) * period_ns);
+          core_clk_stopped = 1'b0;
+          core_cycles(3);
+        end else
+          core_cycles(hold - 1);
+        release_core_reset();
+      end
+      begin
+        edge_cycle = cycle;
+        edge_time = $realtime;
+        for (int edges = 0; edges < CROSSING_LIMIT_CYCLES && !acked; edges++) begin
+          @(posedge cfg_clk);
+          if (reg_ack === 1'b1)
+            acked = 1'b1;
+          else begin
+            edge_cycle = cycle;
+            edge_time = $realtime;
+          end
+        end
+        if (acked) begin
+          ack_time = edge_time;
+          ack_edges = int'(edge_cycle - request_edge);
+          value = reg_rdata;
+          reg_req <= 1'b0;
+          for (int edges = 0; edges < CROSSING_LIMIT_CYCLES && !released; edges++) begin
+            @(posedge cfg_clk);
+            released = reg_ack === 1'b0;
+          end
+        end
+      end
+    join
+
+    // a cfg reset frees the port after a lost handshake
+    if (!acked || !released) begin
+      if (acked)
+        fail($sformatf("%s: reg_ack did not fall within %0d cfg_clk cycles", what, CROSSING_LIMIT_CYCLES));
+      else
+        fail($sformatf("%s: reg_ack did not rise within %0d cfg_clk cycles", what, CROSSING_LIMIT_CYCLES));
+      assert_cfg_reset();
+      reg_req <= 1'b0;
+      repeat (4) @(posedge cfg_clk);
+      release_cfg_reset();
+    end
+    reg_lock = 1'b0;
+    ack_first = acked && (reset_time < 0.0 || ack_time < reset_time);
+  endtask
+
+  // misses on an idle, enabled block, then a snapshot that holds their count
+  task automatic crossing_traffic(int count, string what);
+    bit [31:0] value;
+    for (int page = 0; page < count; page++)
+      void'(send_to(CROSSING_SLOT, crossing_page(page)));
+    wait_idle(3000, what);
+    reg_write_word(SNAPSHOT, 32'h1);
+    reg_read_word(MISSES, value);
+    if (value != 32'(accepted_count))
+      fail($sformatf("%s: MISSES reads %0d after %0d misses since the core reset", what, value, accepted_count));
+  endtask
+
+  task automatic measure_crossing(int kind, output int last_edges);
+    bit [31:0] data;
+    bit [31:0] value;
+    bit ack_first;
+    int edges;
+    string what;
+    what = $sformatf("%s without a core reset", crossing_names[kind]);
+    last_edges = 0;
+    for (int measurement = 0; measurement < CROSSING_MEASUREMENTS; measurement++) begin
+      data = (kind == CROSSING_CTRL) ? 32'h2 : crossing_data(kind, measurement);
+      crossing_with_reset(kind, data, -1, 1'b0, what, ack_first, edges, value);
+      if (kind == CROSSING_COMMAND)
+        wait_status(INV_BUSY, 1'b0, 3000, what);
+      if (edges > last_edges)
+        last_edges = edges;
+      core_cycles($urandom_range(40));
+    end
+  endtask
+
+  // CTRL written 2 before a CTRL point, started and idle before the others
+  task automatic core_reset_at_crossing(int kind, int spacing, bit stopped, string what, output bit ack_first);
+    bit [31:0] snapshot;
+    bit [31:0] value;
+    bit [31:0] status;
+    int edges;
+    longint start;
+    snapshot = 32'(accepted_count);
+    crossing_with_reset(kind, crossing_data(kind, spacing), spacing, stopped, what, ack_first, edges, value);
+    if (kind != CROSSING_CTRL)
+      reg_write_word(CTRL, 32'h3);
+    wait_status(INIT_DONE, 1'b1, 3000, what);
+
+    case (kind)
+      CROSSING_CTRL: begin
+        expect_register(CTRL, 32'hFFFFFFFF, 32'h3, what);
+        reg_read_word(STATUS, status);
+        if (ack_first && status[CORE_ENABLED])
+          fail($sformatf("%s: CORE_ENABLED reads 1 after INIT_DONE, with reg_ack before the reset", what));
+        if (!ack_first && !status[CORE_ENABLED])
+          fail($sformatf("%s: CORE_ENABLED reads 0 after INIT_DONE, with reg_ack after the reset", what));
+        start = cycle;
+        while (tlb_req_credit !== 1'b1 && cycle - start < 32)
+          @(posedge core_clk);
+        if (ack_first && tlb_req_credit !== 1'b0)
+          fail($sformatf("%s: tlb_req_credit rose, although reg_ack came before the reset", what));
+        if (!ack_first && tlb_req_credit !== 1'b1)
+          fail($sformatf("%s: tlb_req_credit did not rise after INIT_DONE", what));
+        reg_write_word(CTRL, 32'h2);
+      end
+      CROSSING_COMMAND: begin
+        wait_status(INV_BUSY, 1'b0, 3000, what);
+        crossing_traffic(1 + spacing % 3, what);
+      end
+      CROSSING_SNAPSHOT: begin
+        expect_register(MISSES, 32'hFFFFFFFF, 32'h0, {what, ", MISSES before a new snapshot"});
+        crossing_traffic(1 + spacing % 3, what);
+      end
+      default: begin
+        if (ack_first && value != snapshot)
+          fail($sformatf("%s: MISSES read %0d with reg_ack before the reset, the snapshot was %0d", what, value,
+                         snapshot));
+        if (!ack_first && value != 32'h0)
+          fail($sformatf("%s: MISSES read %0d with reg_ack after the reset, not the cleared snapshot", what, value));
+        expect_register(MISSES, 32'hFFFFFFFF, 32'h0, {what, ", MISSES before a new snapshot"});
+        crossing_traffic(1 + spacing % 3, what);
+      end
+    endcase
+  endtask
+
+  task automatic sweep_core_reset(int kind, bit stopped, int last_spacing);
+    string what;
+    string point;
+    bit ack_first;
+    int first_ack_spacing;
+    int errors_before;
+    int failing;
+    what = $sformatf("%s, core_clk running in the reset", crossing_names[kind]);
+    if (stopped)
+      what = $sformatf("%s, core_clk stopped in the reset", crossing_names[kind]);
+    first_ack_spacing = -1;
+    failing = 0;
+    if (kind == CROSSING_CTRL)
+      reg_write_word(CTRL, 32'h2);
+    else begin
+      reg_write_word(CTRL, 32'h3);
+      crossing_traffic(2, {what, ", first snapshot"});
+    end
+
+    for (int spacing = 0; spacing <= last_spacing; spacing++) begin
+      point = $sformatf("%s, core reset %0d core_clk edges after the request", what, spacing);
+      reset_point = {", ", point};
+      errors_before = errors;
+      core_reset_at_crossing(kind, spacing, stopped, point, ack_first);
+      reset_point = "";
+      if (errors != errors_before)
+        failing++;
+      if (ack_first && first_ack_spacing < 0)
+        first_ack_spacing = spacing;
+      if (!ack_first)
+        first_ack_spacing = -1;
+    end
+    if (first_ack_spacing < 0)
+      fail($sformatf("%s: reg_ack did not come before the reset at spacing %0d, the end of the sweep", what,
+                     last_spacing));
+    $display("%s: core reset at spacing 0 to %0d, reg_ack before it from spacing %0d, %0d points failing", what,
+             last_spacing, first_ack_spacing, failing);
+  endtask
+
+  task automatic core_resets_at_crossings();
+    int last_edges;
+    int saved_latency_min;
+    int saved_latency_max;
+    bit saved_out_of_order;
+    saved_latency_min = latency_min;
+    saved_latency_max = latency_max;
+    saved_out_of_order = out_of_order;
+    latency_min = 2;
+    latency_max = 2;
+    out_of_order = 1'b0;
+    for (int page = 0; page < 3; page++)
+      map(CROSSING_SLOT, crossing_page(page));
+    reg_write_word(INV_CONTEXT, 32'(CROSSING_SLOT));
+    reg_write_word(INV_VA_LOW, crossing_page(0));
+    reg_write_word(INV_VA_HIGH, 32'(crossing_page(0) >> 32));
+    wait_idle(10000, "before the core reset sweep");
+
+    for (int kind = 0; kind < 4; kind++) begin
+      measure_crossing(kind, last_edges);
+      $display("%s: reg_ack at most %0d core_clk edges after the request without a reset", crossing_names[kind],
+               last_edges);
+      sweep_core_reset(kind, 1'b0, last_edges + CROSSING_MARGIN);
+      sweep_core_reset(kind, 1'b1, last_edges + CROSSING_MARGIN);
+    end
+
+    latency_min = saved_latency_min;
+    latency_max = saved_latency_max;
+    out_of_order = saved_out_of_order;
+  endtask
+
   // each reset alone, in mid-traffic
   task automatic test_resets();
     bit [31:0] value;
@@ -2956,6 +3256,7 @@ module hoopoe_ptw_tb;
     expect_register(STATUS, 32'h8, 32'h0, "CORE_ENABLED after a cfg reset cut a CTRL write");
     if (tlb_req_credit !== 1'b0)
       fail("tlb_req_credit is high after a cfg reset cut a CTRL write");
+    core_resets_at_crossings();
     enable(1'b1);
     random_traffic(300, 4, 400);
   endtask
@@ -3017,6 +3318,8 @@ module hoopoe_ptw_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("error_limit=%d", error_limit))
+      error_limit = 8;
     void'($urandom(seed));
     $display("run %s, seed %0d, core clock %0.5f ns", test_name, seed, period_ns);
     start_up();
