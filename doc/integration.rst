@@ -491,8 +491,11 @@ Release 1.3
 -----------
 
 Release 1.3 puts spare cells into the base layers of both grades and adds two metal-only ECO levels that carry
-CTRL bit 2, MERGE_DISABLE. The RTL of the base levels, their ports, registers, outline, pins, pin order and macros
-are release 1.2's. The abstract and the pin order written from the spare layouts equal release 1.2's byte for
+CTRL bit 2, MERGE_DISABLE. It also changes the register port's handshake with the core at a core reset: a
+crossing access is acknowledged only if the core stayed out of reset from its request until ``reg_ack``, and is
+otherwise performed again once the core is out of reset, and the counter snapshot is cleared as the core leaves
+reset (interface, Resets). The ports, registers, outline, pins, pin order and macros of the base levels are
+release 1.2's. The abstract and the pin order written from the spare layouts equal release 1.2's byte for
 byte at both grades (run 37), so a chip that placed release 1.2 keeps the block's place, abstract, pin order and
 wires. It takes the new netlist, parasitics, timing models and GDS of the base levels, because the spares change
 the layout inside the outline.

@@ -1025,7 +1025,7 @@ Mutants of other draws
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off's mutation check draws its mutants from the text of the RTL, and ``--seed`` draws others for a review.
-The draws of seeds 3 and 5 were run on the released RTL, and the table gives each mutant that the testbench let
+The draws of seeds 3 and 5 were run on release 1.2's RTL, and the table gives each mutant that the testbench let
 survive there, with its class and the case that catches it now. A functional mutant changes a translation, an
 answer or a register value that the interface defines, and a timing mutant changes only when something happens.
 An equivalent mutant changes nothing that the interface defines, for the reason given.

@@ -8,17 +8,17 @@ hoopoe_ptw,bench_walks_per_round_trip,47.76
 hoopoe_ptw,cell_area_um2,9278.81
 hoopoe_ptw,core_area_um2,25262.9
 hoopoe_ptw,die_area_um2,26957.8
-hoopoe_ptw,excepted_endpoints,376
+hoopoe_ptw,excepted_endpoints,384
 hoopoe_ptw,exceptions,21
-hoopoe_ptw,hold_slack_ns,0.001088
+hoopoe_ptw,hold_slack_ns,0.013752
 hoopoe_ptw,max_delays_ns,11.1765
 hoopoe_ptw,period_ns,1.17647
-hoopoe_ptw,power_mw,117.569
-hoopoe_ptw,setup_slack_ns,0.105745
-hoopoe_ptw,synth_cells,44364
-hoopoe_ptw,timed_endpoints,55864
+hoopoe_ptw,power_mw,117.822
+hoopoe_ptw,setup_slack_ns,0.102953
+hoopoe_ptw,synth_cells,44592
+hoopoe_ptw,timed_endpoints,55878
 hoopoe_ptw,walks_per_depth,0.9552
-hoopoe_ptw,wire_length_um,437852
+hoopoe_ptw,wire_length_um,455171
 hoopoe_ptw_eco,bench_miss_to_read_cycles,6
 hoopoe_ptw_eco,bench_misses_per_cycle,1
 hoopoe_ptw_eco,bench_translations_per_cycle,2
@@ -28,17 +28,17 @@ hoopoe_ptw_eco,bench_walks_per_round_trip,47.76
 hoopoe_ptw_eco,cell_area_um2,9278.81
 hoopoe_ptw_eco,core_area_um2,25262.9
 hoopoe_ptw_eco,die_area_um2,26957.8
-hoopoe_ptw_eco,excepted_endpoints,376
+hoopoe_ptw_eco,excepted_endpoints,384
 hoopoe_ptw_eco,exceptions,21
-hoopoe_ptw_eco,hold_slack_ns,0.004769
+hoopoe_ptw_eco,hold_slack_ns,0.013375
 hoopoe_ptw_eco,max_delays_ns,11.1765
 hoopoe_ptw_eco,period_ns,1.17647
-hoopoe_ptw_eco,power_mw,117.692
-hoopoe_ptw_eco,setup_slack_ns,0.096365
-hoopoe_ptw_eco,synth_cells,44364
-hoopoe_ptw_eco,timed_endpoints,55864
+hoopoe_ptw_eco,power_mw,117.951
+hoopoe_ptw_eco,setup_slack_ns,0.094986
+hoopoe_ptw_eco,synth_cells,44592
+hoopoe_ptw_eco,timed_endpoints,55878
 hoopoe_ptw_eco,walks_per_depth,0.9552
-hoopoe_ptw_eco,wire_length_um,437852
+hoopoe_ptw_eco,wire_length_um,455171
 hoopoe_ptw_fast,bench_miss_to_read_cycles,6
 hoopoe_ptw_fast,bench_misses_per_cycle,1
 hoopoe_ptw_fast,bench_translations_per_cycle,2
@@ -48,17 +48,17 @@ hoopoe_ptw_fast,bench_walks_per_round_trip,47.76
 hoopoe_ptw_fast,cell_area_um2,9505.71
 hoopoe_ptw_fast,core_area_um2,25262.9
 hoopoe_ptw_fast,die_area_um2,26957.8
-hoopoe_ptw_fast,excepted_endpoints,376
+hoopoe_ptw_fast,excepted_endpoints,384
 hoopoe_ptw_fast,exceptions,21
-hoopoe_ptw_fast,hold_slack_ns,0.010461
+hoopoe_ptw_fast,hold_slack_ns,0.010941
 hoopoe_ptw_fast,max_delays_ns,11
 hoopoe_ptw_fast,period_ns,1
-hoopoe_ptw_fast,power_mw,138.349
-hoopoe_ptw_fast,setup_slack_ns,0.066458
-hoopoe_ptw_fast,synth_cells,44495
-hoopoe_ptw_fast,timed_endpoints,55864
+hoopoe_ptw_fast,power_mw,138.52
+hoopoe_ptw_fast,setup_slack_ns,0.064575
+hoopoe_ptw_fast,synth_cells,44720
+hoopoe_ptw_fast,timed_endpoints,55878
 hoopoe_ptw_fast,walks_per_depth,0.9552
-hoopoe_ptw_fast,wire_length_um,453792
+hoopoe_ptw_fast,wire_length_um,437282
 hoopoe_ptw_fast_metal_eco,bench_miss_to_read_cycles,6
 hoopoe_ptw_fast_metal_eco,bench_misses_per_cycle,1
 hoopoe_ptw_fast_metal_eco,bench_translations_per_cycle,2
@@ -68,17 +68,17 @@ hoopoe_ptw_fast_metal_eco,bench_walks_per_round_trip,47.76
 hoopoe_ptw_fast_metal_eco,cell_area_um2,9505.71
 hoopoe_ptw_fast_metal_eco,core_area_um2,25262.9
 hoopoe_ptw_fast_metal_eco,die_area_um2,26957.8
-hoopoe_ptw_fast_metal_eco,excepted_endpoints,376
+hoopoe_ptw_fast_metal_eco,excepted_endpoints,384
 hoopoe_ptw_fast_metal_eco,exceptions,21
-hoopoe_ptw_fast_metal_eco,hold_slack_ns,0.010989
+hoopoe_ptw_fast_metal_eco,hold_slack_ns,0.010472
 hoopoe_ptw_fast_metal_eco,max_delays_ns,11
 hoopoe_ptw_fast_metal_eco,period_ns,1
-hoopoe_ptw_fast_metal_eco,power_mw,138.354
-hoopoe_ptw_fast_metal_eco,setup_slack_ns,0.03953
-hoopoe_ptw_fast_metal_eco,synth_cells,44888
-hoopoe_ptw_fast_metal_eco,timed_endpoints,55868
+hoopoe_ptw_fast_metal_eco,power_mw,138.528
+hoopoe_ptw_fast_metal_eco,setup_slack_ns,0.037879
+hoopoe_ptw_fast_metal_eco,synth_cells,44682
+hoopoe_ptw_fast_metal_eco,timed_endpoints,55882
 hoopoe_ptw_fast_metal_eco,walks_per_depth,0.9552
-hoopoe_ptw_fast_metal_eco,wire_length_um,455301
+hoopoe_ptw_fast_metal_eco,wire_length_um,439505
 hoopoe_ptw_metal_eco,bench_miss_to_read_cycles,6
 hoopoe_ptw_metal_eco,bench_misses_per_cycle,1
 hoopoe_ptw_metal_eco,bench_translations_per_cycle,2
@@ -88,14 +88,14 @@ hoopoe_ptw_metal_eco,bench_walks_per_round_trip,47.76
 hoopoe_ptw_metal_eco,cell_area_um2,9278.81
 hoopoe_ptw_metal_eco,core_area_um2,25262.9
 hoopoe_ptw_metal_eco,die_area_um2,26957.8
-hoopoe_ptw_metal_eco,excepted_endpoints,376
+hoopoe_ptw_metal_eco,excepted_endpoints,384
 hoopoe_ptw_metal_eco,exceptions,21
-hoopoe_ptw_metal_eco,hold_slack_ns,0.005865
+hoopoe_ptw_metal_eco,hold_slack_ns,0.013374
 hoopoe_ptw_metal_eco,max_delays_ns,11.1765
 hoopoe_ptw_metal_eco,period_ns,1.17647
-hoopoe_ptw_metal_eco,power_mw,117.697
-hoopoe_ptw_metal_eco,setup_slack_ns,0.066341
-hoopoe_ptw_metal_eco,synth_cells,44099
-hoopoe_ptw_metal_eco,timed_endpoints,55868
+hoopoe_ptw_metal_eco,power_mw,117.955
+hoopoe_ptw_metal_eco,setup_slack_ns,0.063357
+hoopoe_ptw_metal_eco,synth_cells,44627
+hoopoe_ptw_metal_eco,timed_endpoints,55882
 hoopoe_ptw_metal_eco,walks_per_depth,0.9552
-hoopoe_ptw_metal_eco,wire_length_um,439829
+hoopoe_ptw_metal_eco,wire_length_um,457343
