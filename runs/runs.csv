@@ -38,3 +38,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 37,193bf40,signoff,105.7,0.0,1.1,,0,13703
 38,97aedeb,release,105.7,0.0,1.1,,0,13703
 39,a1ea7e7,signoff,66.5,0.0,10.5,,0,13930
+40,dc8bc92,record,103.0,0.0,13.8,,,13889

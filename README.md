@@ -13,16 +13,19 @@ so that it drops into the same slot on the I/O die.
 The speed grade's layout, in the same outline with the macros in the same places, is in
 [doc/layout_fast.png](doc/layout_fast.png). The block's picture is of run 38's layout and the grade's of run 39's, both with their spare cells, drawn by `make picture`.
 
-**Release 1.3 is not named yet.** It puts spare cells into the base layers of both grades, with the RTL, ports,
-registers, outline, pins, pin order and macros of release 1.2, and proves them with a metal-only ECO that adds
-CTRL bit 2, MERGE_DISABLE. Run 38 is one `make signoff SIGNOFF_FLAGS=--release` of the five levels from a clean
-clone of commit 97aedeb, which finished in 131 minutes on this machine with at most three sign-offs side by side
-(peak 41.9 GB). The speed grade's metal-only ECO failed setup there by 783.1 ps. Commit
-a1ea7e7 therefore keeps the grade's join decisions as single nets, a change of the grade's base layers only, and
-run 39 signed off the rebuilt grade and its metal-only ECO with `--record`. The five-level run at the release
-bars of that commit's design and flow files, which names release 1.3, has not been made. The block, the
-kit-update ECO and the block's metal-only ECO stand as run 38 left them: built at commit a1ea7e7, their
-synthesized netlist and final DEFs equal run 38's byte for byte.
+**Release 1.3 is not named yet.** It puts spare cells into the base layers of both grades and proves them with a
+metal-only ECO that adds CTRL bit 2, MERGE_DISABLE, with the ports, registers, outline, pins, pin order and
+macros of release 1.2. Its RTL also mends the register port at a core reset (commit c356a47): a crossing access
+(a CTRL, INV_COMMAND or SNAPSHOT write, or a counter read) is acknowledged only if `core_rst_n` stayed high from
+its request until `reg_ack`, and is otherwise performed again once the core is out of reset, and the counter
+snapshot is cleared as the core leaves reset (interface, Resets). The testbench's resets run sweeps a core reset
+over every spacing of each kind of access, with `core_clk` running and stopped (142 of its 384 points fail on
+the RTL before the mend). The five levels rebuilt with it were recorded in run 40 (commit d55f315): setup
++103.0 ps and hold +13.8 ps in the block, +64.6 ps and +10.9 ps in the speed grade, +95.0 ps and +13.4 ps in the
+kit-update ECO, +63.4 ps and +13.4 ps and +37.9 ps and +10.5 ps in the two metal-only ECOs, by the sign-off's
+timing on the same layouts as the release run builds them. Run 41, one `make signoff SIGNOFF_FLAGS=--release`
+of the five levels from a clean clone of commit d55f315, had not finished when this was written; the bullets
+below give runs 38 and 39, the last full sign-offs, on the RTL before the mend.
 
 - **Block `hoopoe_ptw`, 850 MHz: SIGNOFF PASS** at the release bars with 29 checks, its record included: setup
   +105.7 ps at SS, hold +1.1 ps at FF in scan mode (+12.6 ps in `func`), DRC on the sample of windows, LVS,
@@ -120,11 +123,9 @@ estimates.
 
 ## Open items
 
-- **Release 1.3 not named:** no run of the five levels at the release bars has been made on commit a1ea7e7,
-  whose grade keeps its join decisions as single nets. Run 38 (commit 97aedeb) passed four levels there and
-  failed the grade's metal-only ECO (-783.1 ps at SS); run 39 signed off the rebuilt grade and its metal-only ECO
-  with `--record`, outside a release run and without the block's three levels, whose files are unchanged. The
-  next step is one `make signoff SIGNOFF_FLAGS=--release` from a clean clone (about 131 minutes here).
+- **Release 1.3 not named:** run 41, the five levels at the release bars from a clean clone of commit d55f315,
+  whose RTL carries the register-crossing mend and whose records are run 40's, had not finished when this was
+  written. The levels' last full sign-offs are runs 38 and 39, on the RTL before the mend.
 - **Speed grade with kept decisions:** at placement the kept decisions cost the free-entry select 49.7 ps and
   the waiter banks' write data 48.8 ps (run 39's class table against run 35's); repair after the trees won back
   the worst path (+53.6 ps in the flow against +45.3 ps) with 11.34% SLVT cells against 7.92%, but the free-entry
@@ -132,8 +133,9 @@ estimates.
   above the worst class.
 - **Frozen table's form:** the sign-off's frozen table names the layers that it holds unchanged (V7, M8, V8 and
   M9), so the metal-only levels' masks that may change, M1 to M7 and V1 to V6, stand in its comment.
-- **Mutants under other draws:** the sign-off's default draw catches 30 of 30 and 20 of 20 mutants on every
-  level. Draws with `--seed 3` and `--seed 5` on the released RTL had left 6 and 7 of 30 "all" mutants and 2 of
+- **Mutants under other draws:** the sign-off's default draw caught 30 of 30 and 20 of 20 mutants on every
+  level on the RTL before the register-crossing mend (its draw on the mended RTL is above). Draws with
+  `--seed 3` and `--seed 5` on release 1.2's RTL had left 6 and 7 of 30 "all" mutants and 2 of
   20 "control" mutants alive (80.0% and 76.7% against 85%). New testbench cases (commits df1f9d9 and c0e0cc9)
   catch all of them but two, and both draws reached 28 of 30 and 20 of 20 with the default draw still at 30 of
   30 and 20 of 20. The invalidate run's level-0 sweep now keeps entry 7 as the victim of the fill cancelled at
@@ -146,16 +148,24 @@ estimates.
   blocked-miss compare cannot change behaviour (the operation code never exceeds 4) and survives, and the stuck
   MERGE_DISABLE data bit is caught by run merge_disable. The testbench runs took about 3 to 6 s longer (rough,
   on a loaded machine).
-- **Testbench after runs 38 and 39:** their sign-offs ran the testbench before commit f3ccd10, which changed the
-  invalidate run's level-0 sweep; the default draw (30 of 30, 20 of 20) and the bench at both periods passed with
-  it in runs of those checks alone.
+- **Register crossing at a core reset:** the mend's one register that samples the register side's core-reset
+  synchronizer directly is `reg_ack`, whose resolution time within the register port's 4.5 ns output budget is
+  argued in the specification (Clocks and resets), not computed as an MTBF. The default mutant draw now leaves
+  one mutant of the new RTL alive (29 of 30 and 20 of 20, at least 85% and 70%): the inverted clear of the
+  register side's pending-invalidation bit, which STATUS ORs into INV_BUSY. That bit is 1 only from an
+  INV_COMMAND write's first edge until one edge after its `reg_ack`, while no other access can read STATUS, so it
+  serves no function; it did not in the RTL before the mend either, and the mutant is taken as equivalent by
+  that reasoning, which no tool proved. The longer resets run brought the bench to 41 s in all, over the
+  sign-off's 40 s, and make ci to 23 minutes on a clean clone of d55f315 beside the release run's builds
+  (13 steps passed), over the 20-minute aim.
 - **Spare layouts:** with spares alone the speed grade ended 21.6 ps below release 1.2 in the flow (+45.3 ps,
   run 34; +51.0 ps at sign-off, runs 37 and 38, against +66.8 ps at release 1.2), and its class table (run 35)
   lost 22.9 ps on the free-entry select, 15.8 ps on the R-beat registers and 28.8 ps on reads_outstanding at the
   end of the flow, with every class within 1.1 ps at placement; no cluster was found behind these losses, and the
   spares were not moved off those regions. With its kept decisions (run 39) the grade signs off at +66.5 ps, and
-  its classes moved as "Speed grade with kept decisions" says. The block's scan-mode hold at FF is +1.1 ps at sign-off (runs 37 and
-  38; +10.4 ps at release 1.2), less than the 4 to 6 ps that flat timing at a chip can take from a block's hold.
+  its classes moved as "Speed grade with kept decisions" says. The block's scan-mode hold at FF was +1.1 ps at sign-off (runs 37 and
+  38; +10.4 ps at release 1.2), less than the 4 to 6 ps that flat timing at a chip can take from a block's hold;
+  the block rebuilt with the register-crossing mend holds +13.8 ps (run 40).
 - **MERGE_DISABLE:** the core's copy of the bit returns to 0 at a core reset, which no port shows, since the CTRL
   write that enables intake again also writes the bit. Bounds in run merge_disable's M1 case (32 cycles for the
   release and the response channel) are the testbench's, not the specification's.
