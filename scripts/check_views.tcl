@@ -95,28 +95,37 @@ foreach {name clock} $ports {
     puts $table "$name,,none,,"
     continue
   }
-  set period [get_property [get_clocks $clock] period]
-  foreach edge {rise fall} {
-    if {[get_property $port direction] eq "input"} {
-      set late [find_timing_paths -${edge}_from $port -path_delay max]
-      set early [find_timing_paths -${edge}_from $port -path_delay min]
-      if {![llength $late]} {
-        continue
+  # An input that reaches registers of several clocks (core_rst_n also reaches the register side's reset
+  # synchronizer) has arcs to each, so it is timed against each capturing clock in turn.
+  if {[get_property $port direction] eq "input"} {
+    foreach other [all_clocks] {
+      set other_name [get_name $other]
+      set_input_delay 0 -clock $other $port
+      set period [get_property $other period]
+      foreach edge {rise fall} {
+        set late [find_timing_paths -${edge}_from $port -to $other -path_delay max]
+        set early [find_timing_paths -${edge}_from $port -to $other -path_delay min]
+        if {![llength $late]} {
+          continue
+        }
+        set setup [expr {[get_property $late arrival] - [get_property $late required] + $period}]
+        puts $table [format "%s,%s,setup,%s,%.3f" $name $other_name $edge $setup]
+        if {[llength $early]} {
+          puts $table [format "%s,%s,hold,%s,%.3f" $name $other_name $edge [expr {-[get_property $early slack]}]]
+        }
       }
-      set setup [expr {[get_property $late arrival] - [get_property $late required] + $period}]
-      puts $table [format "%s,%s,setup,%s,%.3f" $name $clock $edge $setup]
-      if {[llength $early]} {
-        puts $table [format "%s,%s,hold,%s,%.3f" $name $clock $edge [expr {-[get_property $early slack]}]]
-      }
-    } else {
-      set late [find_timing_paths -${edge}_to $port -path_delay max]
-      set early [find_timing_paths -${edge}_to $port -path_delay min]
-      if {![llength $late] || ![llength $early]} {
-        continue
-      }
-      puts $table [format "%s,%s,late,%s,%.3f" $name $clock $edge [get_property $late arrival]]
-      puts $table [format "%s,%s,early,%s,%.3f" $name $clock $edge [get_property $early arrival]]
     }
+    set_input_delay 0 -clock $clock $port
+    continue
+  }
+  foreach edge {rise fall} {
+    set late [find_timing_paths -${edge}_to $port -path_delay max]
+    set early [find_timing_paths -${edge}_to $port -path_delay min]
+    if {![llength $late] || ![llength $early]} {
+      continue
+    }
+    puts $table [format "%s,%s,late,%s,%.3f" $name $clock $edge [get_property $late arrival]]
+    puts $table [format "%s,%s,early,%s,%.3f" $name $clock $edge [get_property $early arrival]]
   }
 }
 close $table
