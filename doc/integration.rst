@@ -496,16 +496,15 @@ crossing access is acknowledged only if the core stayed out of reset from its re
 otherwise performed again once the core is out of reset, and the counter snapshot is cleared as the core leaves
 reset (interface, Resets). The ports, registers, outline, pins, pin order and macros of the base levels are
 release 1.2's. The abstract and the pin order written from the spare layouts equal release 1.2's byte for
-byte at both grades (run 37), so a chip that placed release 1.2 keeps the block's place, abstract, pin order and
+byte at both grades (runs 37 and 41), so a chip that placed release 1.2 keeps the block's place, abstract, pin order and
 wires. It takes the new netlist, parasitics, timing models and GDS of the base levels, because the spares change
 the layout inside the outline.
 
-The block, the speed grade and the block's metal-only ECO passed sign-off at the release bars in one
-``make signoff`` of the five levels (run 38, commit 97aedeb), and the kit-update ECO failed there only on its two
-rows that the sign-off command cannot judge for an ECO that changes nothing. The speed grade's metal-only ECO
-failed setup there, and the grade now keeps its join decisions as single nets (commit a1ea7e7); the grade and
-its metal-only ECO built so passed sign-off in run 39. Release 1.3 is named once the five levels pass together
-at the release bars; until then these are release candidates, and the README gives their figures.
+With the register-crossing mend, the block and the speed grade passed sign-off at the release bars in one
+``make signoff`` of the five levels (run 41, commit d55f315), and the abstract and pin order of all five levels
+equal release 1.2's byte for byte. The metal-only ECOs and the kit-update ECO had not finished their sign-offs in
+that run. Release 1.3 is named once the five levels pass together at the release bars; until then these are
+release candidates, and the README gives their figures.
 
 Spare cells
 ~~~~~~~~~~~
@@ -521,23 +520,23 @@ leave the block's core out of its own spare plan.
 Metal-only ECO of the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``hoopoe_ptw_metal_eco`` is the kit-update ECO's layout with MERGE_DISABLE built from 42 spare cells (two flops
-and 40 gates) and 15 moved pins, with no cell added, removed, resized or moved, fill included. It changes the
+``hoopoe_ptw_metal_eco`` is the kit-update ECO's layout with MERGE_DISABLE built from 36 spare cells (two flops
+and 34 gates) and 11 moved pins (build of run 41), with no cell added, removed, resized or moved, fill included. It changes the
 masks of M1 to M7 and V1 to V6 only. The sign-off's frozen check holds every base layer, the supply grid's V7, M8,
 V8 and M9, the pins, the pin order and the outline to the kit-update ECO's layout. CTRL gains bit 2, MERGE_DISABLE,
 reset 0, read back with the other bits (interface, Enables), and the integration sequence for an invalidation with
 the bit set is given under Register sequences. Everything else at the ports is unchanged.
 
 A chip that takes the metal-only ECO takes its GDS, netlist, parasitics and timing models again. Its abstract and
-pin order are the kit-update ECO's byte for byte (run 37), since no pin, obstruction or supply strap moves, and its
+pin order are the kit-update ECO's byte for byte (runs 37 and 41), since no pin, obstruction or supply strap moves, and its
 constraints are the block's. ``make BLOCK=hoopoe_ptw check-metal-views`` writes and checks these views as for the other levels.
 
 Metal-only ECO of the speed grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``hoopoe_ptw_fast_metal_eco`` is the speed grade's layout with MERGE_DISABLE built from 30 spare cells (two flops
-and 28 gates) and 5 moved pins, with no cell added, removed, resized or moved, and the same masks held as in the
-block (run 39). It takes the grade's base layers as commit a1ea7e7 builds them, in which the join and page-join
+``hoopoe_ptw_fast_metal_eco`` is the speed grade's layout with MERGE_DISABLE built from 42 spare cells (two flops
+and 40 gates) and 10 moved pins, with no cell added, removed, resized or moved, and the same masks held as in the
+block (build of run 41). It takes the grade's base layers as commit a1ea7e7 builds them, in which the join and page-join
 decisions and the allocation's mark are single nets; the grade built without them (run 38) could not take the
 change in metal. A chip that takes it takes its GDS, netlist, parasitics and timing models again; its abstract,
 pin order and constraints are the grade's.

@@ -20,12 +20,17 @@ macros of release 1.2. Its RTL also mends the register port at a core reset (com
 its request until `reg_ack`, and is otherwise performed again once the core is out of reset, and the counter
 snapshot is cleared as the core leaves reset (interface, Resets). The testbench's resets run sweeps a core reset
 over every spacing of each kind of access, with `core_clk` running and stopped (142 of its 384 points fail on
-the RTL before the mend). The five levels rebuilt with it were recorded in run 40 (commit d55f315): setup
-+103.0 ps and hold +13.8 ps in the block, +64.6 ps and +10.9 ps in the speed grade, +95.0 ps and +13.4 ps in the
-kit-update ECO, +63.4 ps and +13.4 ps and +37.9 ps and +10.5 ps in the two metal-only ECOs, by the sign-off's
-timing on the same layouts as the release run builds them. Run 41, one `make signoff SIGNOFF_FLAGS=--release`
-of the five levels from a clean clone of commit d55f315, had not finished when this was written; the bullets
-below give runs 38 and 39, the last full sign-offs, on the RTL before the mend.
+the RTL before the mend). The five levels rebuilt with it were recorded in run 40 (commit d55f315). In run 41,
+one `make signoff SIGNOFF_FLAGS=--release` of the five levels from a clean clone of commit d55f315, the block
+and the speed grade passed at the release bars: **block SIGNOFF PASS** with 29 checks, its record included
+(setup +103.0 ps at SS, hold +13.8 ps at FF, coverage 100% and 100%, mutants 96.7% and 100%, gate-level runs 20
+of 20, drop 1.03% and 2.29%, 117.8 mW), and **speed grade SIGNOFF PASS** with 29 checks (setup +64.6 ps, hold
++10.9 ps, drop 1.21% and 2.68%, 138.5 mW). The metal-only ECOs and the kit-update ECO had not finished their
+sign-offs in run 41 when this was written, and the project's view check failed there on the block, the speed
+grade and the kit-update ECO, because it timed `core_rst_n` against one clock while the new synchronizer gives
+the timing models an arc to `cfg_clk` too; scripts/check_views.tcl now times an input against each capturing
+clock, and passes on the views of all five levels that run 41 wrote (runs/41). Release 1.3 is therefore not named. The bullets below give runs 38 and 39, the last
+sign-offs of the levels that run 41 has not finished, on the RTL before the mend.
 
 - **Block `hoopoe_ptw`, 850 MHz: SIGNOFF PASS** at the release bars with 29 checks, its record included: setup
   +105.7 ps at SS, hold +1.1 ps at FF in scan mode (+12.6 ps in `func`), DRC on the sample of windows, LVS,
@@ -123,9 +128,11 @@ estimates.
 
 ## Open items
 
-- **Release 1.3 not named:** run 41, the five levels at the release bars from a clean clone of commit d55f315,
-  whose RTL carries the register-crossing mend and whose records are run 40's, had not finished when this was
-  written. The levels' last full sign-offs are runs 38 and 39, on the RTL before the mend.
+- **Release 1.3 not named:** in run 41 (release bars, clean clone of commit d55f315) the block and the speed
+  grade passed; the two metal-only ECOs and the kit-update ECO had not finished when this was written, and the
+  own view check failed on three levels for a fault of the check itself, mended afterwards. The next step is
+  one more `make signoff SIGNOFF_FLAGS=--release` from a clean clone of the current commit, which now takes
+  about three hours because the longer bench slows gatesim and mutants (122 minutes for the block alone).
 - **Speed grade with kept decisions:** at placement the kept decisions cost the free-entry select 49.7 ps and
   the waiter banks' write data 48.8 ps (run 39's class table against run 35's); repair after the trees won back
   the worst path (+53.6 ps in the flow against +45.3 ps) with 11.34% SLVT cells against 7.92%, but the free-entry
