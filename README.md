@@ -92,18 +92,19 @@ in which a walk-cache fill escaped an invalidation.
 
 ## Targets and results
 
-The block's and the ECO's columns are from run 38, the whole `make signoff SIGNOFF_FLAGS=--release` from a clean
-clone of commit 97aedeb (`WALK_DEPTH` = 50), with the spare cells; the speed grade's column is from run 39, its
-sign-off with `--record` as commit a1ea7e7 builds it, with its join decisions kept as single nets (run 38's grade
-figures are in runs/38). The metal-only ECOs' figures are in the section above. The ECO and the speed grade are at the revised views: Liberty without the
+The block's and the speed grade's columns are from run 41, `make signoff SIGNOFF_FLAGS=--release` from a
+clean clone of commit d55f315 (`WALK_DEPTH` = 50), with the register-crossing mend and the spare cells. The ECO's
+column is from run 38 (commit 97aedeb, before the mend), since its sign-off had not run in run 41 when this was
+written; the kit-update ECO's flow on the mended block again changed no cell and ends at +83.9 ps (run 40's
+timing: +95.0 ps setup, +13.4 ps hold). The metal-only ECOs' figures are in the section above. The ECO and the speed grade are at the revised views: Liberty without the
 banned cells, and 12% more capacitance on M1 to M7. `signoff` measured every row but those marked *own*, which come from the project's
 scripts. Paths through the SRAMs, the power and the IR drop rest on the macros' typical-only views and are
 estimates.
 
 | target | limit | block, 850 MHz | ECO | speed grade, 1.0 GHz | status |
 | --- | --- | --- | --- | --- | --- |
-| core clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | setup slack >= 0 | +105.7 ps | +96.4 ps | +66.5 ps | met |
-| hold at SS and FF, 8 ps uncertainty | hold slack >= 0 | +1.1 ps (FF, scan) | +4.8 ps (FF, scan) | +10.5 ps (FF, scan) | met |
+| core clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | setup slack >= 0 | +103.0 ps | +96.4 ps | +64.6 ps | met |
+| hold at SS and FF, 8 ps uncertainty | hold slack >= 0 | +13.8 ps (FF) | +4.8 ps (FF, scan) | +10.9 ps (FF) | met |
 | control clock 100 MHz, scan shift 100 MHz | slack >= 0 | met in `func` and `scan` | met | met | met |
 | slew, capacitance, fanout, port buffers | Liberty and SDC limits | 13 of 13 | 13 of 13 | 13 of 13 | met |
 | walks per memory round trip | >= 0.95 x depth | 47.76 of 50 (0.955) | same | same, at 1.0 ns | met |
@@ -111,20 +112,20 @@ estimates.
 | misses accepted per cycle | >= 0.99 | 1.00 | same | 1.00 | met |
 | translations per cycle, warm caches | >= 1.95 | 2.00 | same | 2.00 | met |
 | translations per cycle, cold caches (`translations_per_cycle_cold`) | >= 1.95 | 1.969 (0.948 at release 1.1, run 26) | same | 1.969 at 1.0 ns | met |
-| size | about 50,000 instances, 19 macros | 44,364 synthesized, 49,232 placed, 55,826 final standard cells (572 of them spares); 19 macros | 55,826 | 49,233 placed, 58,143 final (572 spares); 19 macros | planned size |
+| size | about 50,000 instances, 19 macros | 44,592 synthesized, 49,500 placed, 57,513 final standard cells (572 of them spares); 19 macros | 55,826 | 44,720 synthesized, 49,405 placed, 57,357 final (572 spares); 19 macros | planned size |
 | outline | die <= 27,000 um2 | 208.0 x 129.6 um, 26,958 um2 | the block's | the block's | met |
 | pin plan | the released slot | outline, 449 signal pins in place and order, 19 macros as release 1.1 (*own* floorplan check) | the block's | the block's | met |
-| SLVT share | <= 35% of instances | 0% | 0% | 11.34% final (combinational cells only; flow report) | met |
+| SLVT share | <= 35% of instances | 0% | 0% | 3.84% final (combinational cells only; flow report) | met |
 | banned cells of the kit revision | block < 2%, ECO and grade none | 0% | 0 instances | 0 instances | met |
 | ECO changes | <= 5% of standard cells | | 0 of 55,826 (*own* count; the sign-off's comparison cannot run) | | met by own count |
 | static IR drop, fed from the block's M9 pins | <= 3% per rail | 1.03% VDD, 2.29% VSS | 1.03% VDD, 2.29% VSS | 1.21% VDD, 2.68% VSS | met |
 | DRC, LVS, routing, placement, grid | no violation | pass; DRC on the sample of 55 of 273 windows | pass, the same sample | pass; DRC on the sample of 55 of 273 windows | met |
 | equivalence and RTL comparison of the final netlist | proved | pass | pass | pass | met |
 | clock-domain crossings, structure | listed schemes | pass | pass | pass | met |
-| testbench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 10 of 10; 100% lines, 99.7% branches; 100% and 100% | the same | 10 of 10 at 1.0 ns; 100% lines, 99.7% branches; 100% and 100% | met |
+| testbench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 10 of 10; 100% lines, 100% branches; 96.7% and 100% | 10 of 10; 100% lines, 99.7% branches; 100% and 100% | 10 of 10 at 1.0 ns; 100% lines, 100% branches; 96.7% and 100% | met |
 | gate-level runs, three random starts and all ones | all pass | 20 of 20 | 20 of 20 | 20 of 20 at 1.0 ns | met |
-| own checks: floorplan and scan, reset, scan shift, clock report, views, power comparison | *own* checks | pass | pass | pass | met |
-| power, workload at TT | recorded | 117.7 mW | 117.9 mW | 138.3 mW | recorded |
+| own checks: floorplan and scan, reset, scan shift, clock report, views, power comparison | *own* checks | pass; views with the check mended after run 41 | pass | pass; views as the block | met |
+| power, workload at TT | recorded | 117.8 mW | 117.9 mW | 138.5 mW | recorded |
 
 ## Open items
 
