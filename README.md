@@ -11,7 +11,7 @@ so that it drops into the same slot on the I/O die.
 ![Floorplan of the final layout: level-2 cache along the north edge, level-1 cache on the east edge below the notch, waiter banks on the south edge, the table word below the notch, with the M8 straps of the supply grid over everything](doc/layout.png)
 
 The speed grade's layout, in the same outline with the macros in the same places, is in
-[doc/layout_fast.png](doc/layout_fast.png). The block's picture is of run 38's layout and the grade's of run 39's, both with their spare cells, drawn by `make picture`.
+[doc/layout_fast.png](doc/layout_fast.png). Both pictures are of run 41's layouts, with their spare cells, drawn by `make picture`; `make metal-picture` draws the metal-only ECOs of the same build (doc/metal_eco.png, doc/metal_eco_fast.png: 36 and 42 spares in use, run 40).
 
 **Release 1.3 is not named yet.** It puts spare cells into the base layers of both grades and proves them with a
 metal-only ECO that adds CTRL bit 2, MERGE_DISABLE, with the ports, registers, outline, pins, pin order and
