@@ -500,10 +500,10 @@ byte at both grades (runs 37 and 41), so a chip that placed release 1.2 keeps th
 wires. It takes the new netlist, parasitics, timing models and GDS of the base levels, because the spares change
 the layout inside the outline.
 
-With the register-crossing mend, the block and the speed grade passed sign-off at the release bars in one
-``make signoff`` of the five levels (run 41, commit d55f315), and the abstract and pin order of all five levels
-equal release 1.2's byte for byte. The metal-only ECOs and the kit-update ECO had not finished their sign-offs in
-that run. Release 1.3 is named once the five levels pass together at the release bars; until then these are
+With the register-crossing mend, the block, the speed grade and the block's metal-only ECO passed sign-off at
+the release bars in one ``make signoff`` of the five levels (run 41, commit d55f315), and the abstract and pin
+order of all five levels equal release 1.2's byte for byte. The grade's metal-only ECO and the kit-update ECO had
+not finished their sign-offs in that run. Release 1.3 is named once the five levels pass together at the release bars; until then these are
 release candidates, and the README gives their figures.
 
 Spare cells

@@ -74,6 +74,14 @@ byte for byte (sha256 355395b5... and 141ae43a...), which are release 1.2's.
 Not finished
 ------------
 
-At the time of this record the two metal-only ECOs' sign-offs were still running (the block's had passed 23
-checks with none failed after two hours), and the kit-update ECO's had not started, since the run holds at
-most three sign-offs side by side. The release is therefore not named by run 41.
+The block's metal-only ECO passed after 143 minutes:
+
+::
+
+    SIGNOFF PASS hoopoe_ptw_metal_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Setup +63.4 ps, hold +13.4 ps, frozen check 0 changes on the base layers, pins and pin order, equivalence of
+13,431 registers and 212 outputs with the patched RTL's netlist, coverage 100% and 100%, mutants 96.7% and 100%,
+record within its bars. At the time of this record the speed grade's metal-only ECO was still running and the
+kit-update ECO's sign-off had just started, since the run holds at most three sign-offs side by side. The
+release is therefore not named by run 41.

@@ -25,8 +25,10 @@ one `make signoff SIGNOFF_FLAGS=--release` of the five levels from a clean clone
 and the speed grade passed at the release bars: **block SIGNOFF PASS** with 29 checks, its record included
 (setup +103.0 ps at SS, hold +13.8 ps at FF, coverage 100% and 100%, mutants 96.7% and 100%, gate-level runs 20
 of 20, drop 1.03% and 2.29%, 117.8 mW), and **speed grade SIGNOFF PASS** with 29 checks (setup +64.6 ps, hold
-+10.9 ps, drop 1.21% and 2.68%, 138.5 mW). The metal-only ECOs and the kit-update ECO had not finished their
-sign-offs in run 41 when this was written, and the project's view check failed there on the block, the speed
++10.9 ps, drop 1.21% and 2.68%, 138.5 mW). **The block's metal-only ECO SIGNOFF PASS** there too, with 30 checks, its record
+included (36 spares, frozen check 0 changes, setup +63.4 ps, hold +13.4 ps, equivalence, mutants 96.7% and
+100%). The speed grade's metal-only ECO and the kit-update ECO had not finished their sign-offs in run 41 when
+this was written, and the project's view check failed there on the block, the speed
 grade and the kit-update ECO, because it timed `core_rst_n` against one clock while the new synchronizer gives
 the timing models an arc to `cfg_clk` too; scripts/check_views.tcl now times an input against each capturing
 clock, and passes on the views of all five levels that run 41 wrote (runs/41). Release 1.3 is therefore not named. The bullets below give runs 38 and 39, the last
@@ -129,8 +131,9 @@ estimates.
 
 ## Open items
 
-- **Release 1.3 not named:** in run 41 (release bars, clean clone of commit d55f315) the block and the speed
-  grade passed; the two metal-only ECOs and the kit-update ECO had not finished when this was written, and the
+- **Release 1.3 not named:** in run 41 (release bars, clean clone of commit d55f315) the block, the speed
+  grade and the block's metal-only ECO passed; the grade's metal-only ECO and the kit-update ECO had not
+  finished when this was written, and the
   own view check failed on three levels for a fault of the check itself, mended afterwards. The next step is
   one more `make signoff SIGNOFF_FLAGS=--release` from a clean clone of the current commit, which now takes
   about three hours because the longer bench slows gatesim and mutants (122 minutes for the block alone).
