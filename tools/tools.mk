@@ -18,3 +18,12 @@ SPARE_MAPPER = $(PIN) gatesyn --top patch --threads 1 --lib {liberty} {avoid} -o
 # Detailed routing of a metal-only change: laypnr cures antennas with repeaters or diodes unless told to use metal
 # bridges alone, and a new cell would break the change.
 METAL_ROUTE_OPTIONS := -bridge_antennas
+
+# Equivalence of a mutant of one module with the RTL: the reference of a design, the synthesis of a mutated copy
+# and the check of a job; scripts/prove_mutants.py fills in the braces.
+MUTANT_REFERENCE = $(PIN) gatesyn ref --top {top} --threads 2 -o {out} {files}
+MUTANT_SYNTHESIS = $(PIN) gatesyn --top {top} $(addprefix --lib ,$(KIT_SLOW_LIBS)) --threads 2 --same-polarity \
+  --stages {stages} -o {out} {files}
+MUTANT_EQUIVALENCE = $(PIN) eqcheck --config {job}
+MUTANT_SYNTHESIS_JOB := tools/mutant_synthesis.yaml
+MUTANT_JOB := tools/mutant_equivalence.yaml
