@@ -212,9 +212,16 @@ clean:
 SIGNOFF_JOBS ?= 4
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: test function ci
+.PHONY: test prove-mutants function ci
 test:
 	python3 -m pytest -q tests
+
+# Mutants of the sign-off's draw that no test can catch are proved equivalent to the RTL, beside a control mutant
+# of the same line that must be found to differ (tests/mutants/survivors.csv).
+prove-mutants: build/kit/kit.mk
+	python3 scripts/prove_mutants.py --list tests/mutants/survivors.csv --design design.json --out build/mutants \
+	  --reference '$(MUTANT_REFERENCE)' --synthesis '$(MUTANT_SYNTHESIS)' --equivalence '$(MUTANT_EQUIVALENCE)' \
+	  --synthesis-job $(MUTANT_SYNTHESIS_JOB) --job $(MUTANT_JOB) --libs $(KIT_SLOW_LIBS)
 
 function:
 	$(PIN) signoff run signoff/$(BLOCK).toml --only $(FUNCTION_CHECKS) --out build/signoff/function -j $(SIGNOFF_JOBS)
