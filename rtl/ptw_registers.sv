@@ -79,6 +79,7 @@ module ptw_registers
   end
 
   // access decode
+  logic       startup;
   logic       access;
   logic       counter_address;
   logic       command_kind;
@@ -140,7 +141,6 @@ module ptw_registers
 
   // handshake to the core side, starting with the transfer of CTRL = 0 after reset
   logic acknowledged;
-  logic startup;
 
   assign acknowledged = (state == Cross) && acknowledge_synced && core_ready_registered;
 

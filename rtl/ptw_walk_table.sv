@@ -142,7 +142,6 @@ module ptw_walk_table
   end
 
   chosen_single : assert property (@(posedge clk) disable iff (!rst_n) cmp_key |-> $onehot0(chosen));
-  entry_held : assert property (@(posedge clk) disable iff (!rst_n) mrg_allocate |-> (|free_entry));
   slot_held : assert property (@(posedge clk) disable iff (!rst_n) cmp_key |-> slot_candidate_valid[mrg_bank]);
 
   // free entry, found one edge ahead for both outcomes of this edge
@@ -162,6 +161,8 @@ module ptw_walk_table
       free_entry <= mrg_allocate ? free_taken : free_kept;
     end
   end
+
+  entry_held : assert property (@(posedge clk) disable iff (!rst_n) mrg_allocate |-> (|free_entry));
 
   // each walk alternates its joins between the banks and falls back when one is
   // full, continuations included

@@ -88,7 +88,7 @@
      .mrg_join             (mrg_join),
 --- a/rtl/ptw_registers.sv
 +++ b/rtl/ptw_registers.sv
-@@ -110,7 +110,7 @@
+@@ -111,7 +111,7 @@
    assign crossing = write_control || write_command || write_snapshot || read_counter;
  
    // registers
@@ -97,7 +97,7 @@
    logic [7:0]  inv_context;
    logic [31:0] inv_va_low;
    logic [3:0]  inv_va_high;
-@@ -118,13 +118,13 @@
+@@ -119,13 +119,13 @@
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
@@ -141,7 +141,7 @@
  
    input  logic [1:0]               slot_candidate_valid,
    input  logic [SLOT_WIDTH-1:0]    slot_candidate [2],
-@@ -199,12 +200,15 @@
+@@ -200,12 +201,15 @@
      end
    end
  
@@ -160,7 +160,7 @@
    assign mrg_depth = mrg_join ? deepest : 2'd3;
    assign mrg_bank = mrg_join ? chosen_bank : allocate_bank;
    assign mrg_slot = bank_slot[mrg_bank];
-@@ -315,7 +319,7 @@
+@@ -316,7 +320,7 @@
        if (!rst_n) begin
          marked[e] <= 1'b0;
        end else if (allocated) begin
