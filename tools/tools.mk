@@ -27,3 +27,8 @@ MUTANT_SYNTHESIS = $(PIN) gatesyn --top {top} $(addprefix --lib ,$(KIT_SLOW_LIBS
 MUTANT_EQUIVALENCE = $(PIN) eqcheck --config {job}
 MUTANT_SYNTHESIS_JOB := tools/mutant_synthesis.yaml
 MUTANT_JOB := tools/mutant_equivalence.yaml
+
+# Lint of the RTL by the rules for hand-written SystemVerilog, with the language standard read strictly and no
+# latch allowed. The kit macros' models are trusted and the clock gate's cell stays a black box.
+LINT = $(PIN) gatesyn lint --top $(TOP) --rules chip --strict --no-latches --blackbox ICGx1_ASAP7_75t_R \
+  $(addprefix --ours ,$(LINT_MODELS))
