@@ -212,9 +212,16 @@ clean:
 SIGNOFF_JOBS ?= 4
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: test prove-mutants function ci
+.PHONY: test lint prove-mutants function ci
 test:
 	python3 -m pytest -q tests
+
+# lint of the RTL and of the metal-only ECO's patched copy, with the kit macros' and clock gate's models from the
+# testbench's file list
+LINT_MODELS := $(filter models/%,$(shell cat tb/bench.f))
+lint: metal-source
+	$(LINT) $(RTL_FILES) > build/lint.log 2>&1; status=$$?; cat build/lint.log; exit $$status
+	$(LINT) $(METAL_RTL) > build/metal_lint.log 2>&1; status=$$?; cat build/metal_lint.log; exit $$status
 
 # Mutants of the sign-off's draw that no test can catch are proved equivalent to the RTL, beside a control mutant
 # of the same line that must be found to differ (tests/mutants/survivors.csv).

@@ -24,10 +24,11 @@ step() {
 # kit first, since every make call reads it
 make kit > build/ci/kit.log 2>&1
 
-# function checks and the quick RTL checks, the proofs of equivalent mutants among them
+# function checks and the quick RTL checks: tests, lint, four-state reset, the metal-only ECO's bench and the
+# proofs of equivalent mutants
 step function make function CPUS=6-14 SIGNOFF_JOBS=9 &
 function_job=$!
-(step test make test; step xcheck make xcheck CPUS=14; step metal-bench make metal-bench CPUS=14; \
+(step test make test; step lint make lint CPUS=14; step xcheck make xcheck CPUS=14; step metal-bench make metal-bench CPUS=14; \
   step prove-mutants make prove-mutants CPUS=14) &
 rtl_job=$!
 
@@ -47,7 +48,7 @@ equiv_job=$!
 early_job=$!
 wait $fast_job $equiv_job $early_job $rtl_job $function_job
 
-for name in test xcheck metal-bench prove-mutants fast-synth place equiv scan-sim early check-floorplan fast-place fast-early fast-check-floorplan function; do
+for name in test lint xcheck metal-bench prove-mutants fast-synth place equiv scan-sim early check-floorplan fast-place fast-early fast-check-floorplan function; do
   if ! grep -q " $name " $results; then
     echo "FAIL $name 0" >> $results
   fi
