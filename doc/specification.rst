@@ -1019,7 +1019,15 @@ merge_disable 10     Metal-only ECO levels only. With MERGE_DISABLE set, misses 
 A four-state simulation checks that no control output is unknown after reset, and a scan shift simulation runs
 through every chain. The sign-off command checks the testbench on RTL and netlists with coverage and mutants,
 equivalence, clock-domain crossings, timing in every mode and corner, electrical rules, the layout, the power grid
-and IR drop, and DRC and LVS.
+and IR drop, and DRC and LVS. The RTL also passes the lint rules for hand-written SystemVerilog with the language
+standard read strictly, and so does the metal-only ECO's patched copy.
+
+The sign-off's default draw leaves one mutant of the RTL alive, survivor 4: the clear of the register side's
+pending-invalidation bit inverted. STATUS ORs that bit into INV_BUSY, but the bit is 1 only from the first edge
+of an INV_COMMAND write to one edge after its ``reg_ack``, and no other access can read STATUS in that time, so
+the mutant changes no output. The equivalence checker proves ``ptw_registers`` with the mutant equal to the RTL,
+with every input free and from the register side's reset, and finds a control mutant that never clears the bit
+different at ``reg_rdata[1]`` (``make prove-mutants``, whose rows are in ``tests/mutants/survivors.csv``).
 
 Mutants of other draws
 ~~~~~~~~~~~~~~~~~~~~~~
