@@ -40,3 +40,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 39,a1ea7e7,signoff,66.5,0.0,10.5,,0,13930
 40,dc8bc92,record,103.0,0.0,13.8,,,13889
 41,d55f315,release,103.0,0.0,13.8,,0,13889
+42,29f92a6,release,103.0,0.0,13.8,,0,13889

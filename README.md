@@ -13,26 +13,18 @@ so that it drops into the same slot on the I/O die.
 The speed grade's layout, in the same outline with the macros in the same places, is in
 [doc/layout_fast.png](doc/layout_fast.png). Both pictures are of run 41's layouts, with their spare cells, drawn by `make picture`; `make metal-picture` draws the metal-only ECOs of the same build (doc/metal_eco.png, doc/metal_eco_fast.png: 36 and 42 spares in use, run 40).
 
-**Release 1.3 is not named yet.** It puts spare cells into the base layers of both grades and proves them with a
-metal-only ECO that adds CTRL bit 2, MERGE_DISABLE, with the ports, registers, outline, pins, pin order and
-macros of release 1.2. Its RTL also mends the register port at a core reset (commit c356a47): a crossing access
-(a CTRL, INV_COMMAND or SNAPSHOT write, or a counter read) is acknowledged only if `core_rst_n` stayed high from
-its request until `reg_ack`, and is otherwise performed again once the core is out of reset, and the counter
-snapshot is cleared as the core leaves reset (interface, Resets). The testbench's resets run sweeps a core reset
-over every spacing of each kind of access, with `core_clk` running and stopped (142 of its 384 points fail on
-the RTL before the mend). The five levels rebuilt with it were recorded in run 40 (commit d55f315). In run 41,
-one `make signoff SIGNOFF_FLAGS=--release` of the five levels from a clean clone of commit d55f315, the block
-and the speed grade passed at the release bars: **block SIGNOFF PASS** with 29 checks, its record included
-(setup +103.0 ps at SS, hold +13.8 ps at FF, coverage 100% and 100%, mutants 96.7% and 100%, gate-level runs 20
-of 20, drop 1.03% and 2.29%, 117.8 mW), and **speed grade SIGNOFF PASS** with 29 checks (setup +64.6 ps, hold
-+10.9 ps, drop 1.21% and 2.68%, 138.5 mW). **The block's metal-only ECO SIGNOFF PASS** there too, with 30 checks, its record
-included (36 spares, frozen check 0 changes, setup +63.4 ps, hold +13.4 ps, equivalence, mutants 96.7% and
-100%). The speed grade's metal-only ECO and the kit-update ECO had not finished their sign-offs in run 41 when
-this was written, and the project's view check failed there on the block, the speed
-grade and the kit-update ECO, because it timed `core_rst_n` against one clock while the new synchronizer gives
-the timing models an arc to `cfg_clk` too; scripts/check_views.tcl now times an input against each capturing
-clock, and passes on the views of all five levels that run 41 wrote (runs/41). Release 1.3 is therefore not named. The bullets below give runs 38 and 39, the last
-sign-offs of the levels that run 41 has not finished, on the RTL before the mend.
+**Release 1.3 is commit 29f92a6** (run 42, `make signoff SIGNOFF_FLAGS=--release` from a clean clone). It puts
+spare cells into the base layers of both grades, proves them with a metal-only ECO that adds CTRL bit 2,
+MERGE_DISABLE, with the ports, registers, outline, pins, pin order and macros of release 1.2, and mends the
+register port at a core reset (commit c356a47): a crossing access is acknowledged only if `core_rst_n` stayed
+high from its request until `reg_ack`, and is otherwise performed again once the core is out of reset. In run 42
+the block, the speed grade and both metal-only ECOs **SIGNOFF PASS** at the release bars (block setup +103.0 ps,
+hold +13.8 ps; grade +64.6 ps, +10.9 ps; block metal-only ECO +63.4 ps, +13.4 ps; grade metal-only ECO +37.9 ps,
++10.5 ps; coverage 100% and 100%, mutants 96.7% and 100% on each), the kit-update ECO failed only its two
+'tool:' rows, and all 23 own checks passed (runs/42_release_1_3.rst). After the release, commit db52423 moves two
+declarations so that a standard-conforming front end reads the RTL (synthesized netlists unchanged byte for
+byte), `make lint` and `make prove-mutants` join `make ci`, and the one surviving mutant of the default draw is
+proved equivalent (specification, Verification). The bullets below give earlier runs of each level.
 
 - **Block `hoopoe_ptw`, 850 MHz: SIGNOFF PASS** at the release bars with 29 checks, its record included: setup
   +105.7 ps at SS, hold +1.1 ps at FF in scan mode (+12.6 ps in `func`), DRC on the sample of windows, LVS,
@@ -94,19 +86,16 @@ in which a walk-cache fill escaped an invalidation.
 
 ## Targets and results
 
-The block's and the speed grade's columns are from run 41, `make signoff SIGNOFF_FLAGS=--release` from a
-clean clone of commit d55f315 (`WALK_DEPTH` = 50), with the register-crossing mend and the spare cells. The ECO's
-column is from run 38 (commit 97aedeb, before the mend), since its sign-off had not run in run 41 when this was
-written; the kit-update ECO's flow on the mended block again changed no cell and ends at +83.9 ps (run 40's
-timing: +95.0 ps setup, +13.4 ps hold). The metal-only ECOs' figures are in the section above. The ECO and the speed grade are at the revised views: Liberty without the
+All columns are from run 42, `make signoff SIGNOFF_FLAGS=--release` from a clean clone of commit 29f92a6
+(`WALK_DEPTH` = 50), release 1.3, whose builds equal run 41's byte for byte. The metal-only ECOs' figures are in the section above. The ECO and the speed grade are at the revised views: Liberty without the
 banned cells, and 12% more capacitance on M1 to M7. `signoff` measured every row but those marked *own*, which come from the project's
 scripts. Paths through the SRAMs, the power and the IR drop rest on the macros' typical-only views and are
 estimates.
 
 | target | limit | block, 850 MHz | ECO | speed grade, 1.0 GHz | status |
 | --- | --- | --- | --- | --- | --- |
-| core clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | setup slack >= 0 | +103.0 ps | +96.4 ps | +64.6 ps | met |
-| hold at SS and FF, 8 ps uncertainty | hold slack >= 0 | +13.8 ps (FF) | +4.8 ps (FF, scan) | +10.9 ps (FF) | met |
+| core clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | setup slack >= 0 | +103.0 ps | +95.0 ps | +64.6 ps | met |
+| hold at SS and FF, 8 ps uncertainty | hold slack >= 0 | +13.8 ps (FF) | +13.4 ps (FF) | +10.9 ps (FF) | met |
 | control clock 100 MHz, scan shift 100 MHz | slack >= 0 | met in `func` and `scan` | met | met | met |
 | slew, capacitance, fanout, port buffers | Liberty and SDC limits | 13 of 13 | 13 of 13 | 13 of 13 | met |
 | walks per memory round trip | >= 0.95 x depth | 47.76 of 50 (0.955) | same | same, at 1.0 ns | met |
@@ -124,19 +113,19 @@ estimates.
 | DRC, LVS, routing, placement, grid | no violation | pass; DRC on the sample of 55 of 273 windows | pass, the same sample | pass; DRC on the sample of 55 of 273 windows | met |
 | equivalence and RTL comparison of the final netlist | proved | pass | pass | pass | met |
 | clock-domain crossings, structure | listed schemes | pass | pass | pass | met |
-| testbench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 10 of 10; 100% lines, 100% branches; 96.7% and 100% | 10 of 10; 100% lines, 99.7% branches; 100% and 100% | 10 of 10 at 1.0 ns; 100% lines, 100% branches; 96.7% and 100% | met |
+| testbench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 10 of 10; 100% lines, 100% branches; 96.7% and 100% | 10 of 10; 100% lines, 100% branches; 96.7% and 100% | 10 of 10 at 1.0 ns; 100% lines, 100% branches; 96.7% and 100% | met |
 | gate-level runs, three random starts and all ones | all pass | 20 of 20 | 20 of 20 | 20 of 20 at 1.0 ns | met |
-| own checks: floorplan and scan, reset, scan shift, clock report, views, power comparison | *own* checks | pass; views with the check mended after run 41 | pass | pass; views as the block | met |
+| own checks: floorplan and scan, reset, scan shift, clock report, views, power comparison | *own* checks | pass (23 of 23, run 42) | pass | pass; views as the block | met |
 | power, workload at TT | recorded | 117.8 mW | 117.9 mW | 138.5 mW | recorded |
 
 ## Open items
 
-- **Release 1.3 not named:** in run 41 (release bars, clean clone of commit d55f315) the block, the speed
-  grade and the block's metal-only ECO passed; the grade's metal-only ECO and the kit-update ECO had not
-  finished when this was written, and the
-  own view check failed on three levels for a fault of the check itself, mended afterwards. The next step is
-  one more `make signoff SIGNOFF_FLAGS=--release` from a clean clone of the current commit, which now takes
-  about three hours because the longer bench slows gatesim and mutants (122 minutes for the block alone).
+- **Sign-off time:** a release run now takes about four hours on this machine (the resets run's sweep brought
+  the bench to 41 s, over the sign-off's 40 s guide, and gatesim and mutants repeat it); the grade's metal-only
+  ECO alone took about 190 minutes in run 42.
+- **Metastability:** no MTBF is computed for the synchronizers or for `reg_ack` and `core_ready_registered`,
+  which both sample the register side's core-reset synchronizer output directly; their resolution within a
+  `cfg_clk` cycle is argued only.
 - **Speed grade with kept decisions:** at placement the kept decisions cost the free-entry select 49.7 ps and
   the waiter banks' write data 48.8 ps (run 39's class table against run 35's); repair after the trees won back
   the worst path (+53.6 ps in the flow against +45.3 ps) with 11.34% SLVT cells against 7.92%, but the free-entry
@@ -165,8 +154,8 @@ estimates.
   one mutant of the new RTL alive (29 of 30 and 20 of 20, at least 85% and 70%): the inverted clear of the
   register side's pending-invalidation bit, which STATUS ORs into INV_BUSY. That bit is 1 only from an
   INV_COMMAND write's first edge until one edge after its `reg_ack`, while no other access can read STATUS, so it
-  serves no function; it did not in the RTL before the mend either, and the mutant is taken as equivalent by
-  that reasoning, which no tool proved. The longer resets run brought the bench to 41 s in all, over the
+  serves no function; it did not in the RTL before the mend either. `make prove-mutants` proves the mutant
+  equivalent to the RTL from the register side's reset, and finds a control mutant of the same line different. The longer resets run brought the bench to 41 s in all, over the
   sign-off's 40 s, and make ci to 23 minutes on a clean clone of d55f315 beside the release run's builds
   (13 steps passed), over the 20-minute aim.
 - **Spare layouts:** with spares alone the speed grade ended 21.6 ps below release 1.2 in the flow (+45.3 ps,
