@@ -59,12 +59,27 @@ module ptw_command_sync (
     .q   (request_synced)
   );
 
+  // After a core reset the request may still be up from an access that the core performed and
+  // acknowledged before the reset, until the register side withdraws it at its next edge. A request
+  // is therefore taken only once the core has seen the request low since its reset. The register side
+  // drops the request at most two cfg_clk edges after a core reset is asserted and raises it again no
+  // earlier than three edges after the release, so the core sees it low before any request rises.
+  logic request_seen_low;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_seen_low <= 1'b0;
+    end else if (!request_synced) begin
+      request_seen_low <= 1'b1;
+    end
+  end
+
   // op and data are held by the register side while the request is high
   logic        capture;
   logic [1:0]  op;
   logic [45:0] data;
 
-  assign capture = (state == Idle) && request_synced;
+  assign capture = (state == Idle) && request_synced && request_seen_low;
 
   always_ff @(posedge clk) begin
     if (capture) begin
@@ -83,7 +98,7 @@ module ptw_command_sync (
     state_next = state;
     case (state)
       Idle: begin
-        if (request_synced) begin
+        if (capture) begin
           state_next = Captured;
         end
       end

@@ -144,9 +144,9 @@ module ptw_registers
 
   assign acknowledged = (state == Cross) && acknowledge_synced && core_ready_registered;
 
-  // core_ready falls asynchronously, so only reg_ack samples it directly and the rest of the
-  // handshake follows reg_ack one edge later; an access is acknowledged only while the core
-  // has not been reset since the request rose
+  // core_ready falls asynchronously, so only reg_ack and core_ready_registered sample it directly
+  // and the rest of the handshake follows them one edge later; an access is acknowledged only while
+  // the core has not been reset since the request rose
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state         <= Idle;

@@ -65,7 +65,7 @@ reason = "register port reset, asserted asynchronously and released through its 
 scheme = "qualified"
 from = ["u_registers.cross_op", "u_registers.cross_data"]
 to = ["u_command_sync.op", "u_command_sync.data"]
-reason = "command code and data, held by the register side while the request is high and captured in the core at the edge that sees the synchronized request"
+reason = "command code and data, loaded by the register side at least one edge before it raises the request and held while the request is high, and captured in the core at the first edge that sees the synchronized request high after the core has seen it low since its reset"
 
 [[crossing]]
 scheme = "qualified"

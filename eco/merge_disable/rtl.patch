@@ -34,7 +34,7 @@
  
    output logic             command_valid,
    input  logic             command_ready,
-@@ -126,11 +127,13 @@
+@@ -141,11 +142,13 @@
    // enables
    always_ff @(posedge clk) begin
      if (!rst_n) begin

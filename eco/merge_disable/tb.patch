@@ -1,6 +1,6 @@
 --- a/tb/hoopoe_ptw_tb.sv
 +++ b/tb/hoopoe_ptw_tb.sv
-@@ -187,6 +187,10 @@
+@@ -194,6 +194,10 @@
    longint last_measured_response = -1;
    longint measured_responses = 0;
  
@@ -11,7 +11,7 @@
    // waiters of one walk, to check that they leave on both channels in turn
    int balance_group[bit [23:0]];
    int balance_count[int][2];
-@@ -213,13 +217,16 @@
+@@ -220,13 +224,16 @@
      expected = reference(request, 1'b0);
      if (got != expected) begin
        old_expected = reference(request, 1'b1);
@@ -30,7 +30,7 @@
      if (balance_group.exists(got.tag)) begin
        balance_count[balance_group[got.tag]][channel]++;
        balance_group.delete(got.tag);
-@@ -2335,7 +2342,8 @@
+@@ -3040,7 +3047,8 @@
      expect_register(INV_VA_LOW, 32'hFFFFFFFF, 32'hDEADBEEF, "INV_VA_LOW");
      expect_register(INV_VA_HIGH, 32'hFFFFFFFF, 32'hC, "INV_VA_HIGH");
      reg_write_word(CTRL, 32'hFFFFFFFF);
@@ -40,7 +40,7 @@
      expect_register(STATUS, 32'hFFFFFFF0, 32'h0, "STATUS unlisted bits");
      foreach (unknown_addresses[index]) begin
        reg_write_word(unknown_addresses[index], 32'hFFFFFFFF);
-@@ -2596,6 +2604,545 @@
+@@ -3303,6 +3311,545 @@
      random_traffic(300, 4, 400);
    endtask
  
@@ -586,7 +586,7 @@
    // random mix of everything
    task automatic test_random();
      int slots;
-@@ -2664,6 +3211,7 @@
+@@ -3373,6 +3920,7 @@
        "backpressure": test_backpressure();
        "resets": test_resets();
        "random": test_random();
