@@ -2746,9 +2746,11 @@ module hoopoe_ptw_tb;
 
   // The access is driven on the pins, so that a lost reg_ack ends in a time-out rather than a hang. The reset
   // falls 0.3 core periods after core_clk edge spacing + 1 counted from the request, so it precedes reg_ack
-  // exactly when the spacing is below ack_edges. A negative spacing gives no reset.
-  task automatic crossing_with_reset(int kind, bit [31:0] data, int spacing, bit stopped, string what,
-                                     output bit ack_first, output int ack_edges, output bit [31:0] value);
+  // exactly when the spacing is below ack_edges. A negative spacing gives no reset. A reset_cycles of 0 holds
+  // the reset for 30 to 60 core periods; a short reset of n core cycles is held for n + 0.1 core periods.
+  task automatic crossing_with_reset(int kind, bit [31:0] data, int spacing, bit stopped, int reset_cycles,
+                                     string what, output bit ack_first, output int ack_edges,
+                                     output bit [31:0] value);
     longint request_edge;
     longint edge_cycle;
     realtime edge_time;
@@ -2781,6 +2783,8 @@ module hoopoe_ptw_tb;
         assert_core_reset();
         reset_time = $realtime;
         hold = $urandom_range(60, 30);
+        if (reset_cycles > 0)
+          hold = reset_cycles;
         if (stopped) begin
           running = $urandom_range(4, 1);
           core_cycles(running);
@@ -2854,7 +2858,7 @@ module hoopoe_ptw_tb;
     last_edges = 0;
     for (int measurement = 0; measurement < CROSSING_MEASUREMENTS; measurement++) begin
       data = (kind == CROSSING_CTRL) ? 32'h2 : crossing_data(kind, measurement);
-      crossing_with_reset(kind, data, -1, 1'b0, what, ack_first, edges, value);
+      crossing_with_reset(kind, data, -1, 1'b0, 0, what, ack_first, edges, value);
       if (kind == CROSSING_COMMAND)
         wait_status(INV_BUSY, 1'b0, 3000, what);
       if (edges > last_edges)
@@ -2863,15 +2867,40 @@ module hoopoe_ptw_tb;
     end
   endtask
 
-  // CTRL written 2 before a CTRL point, started and idle before the others
-  task automatic core_reset_at_crossing(int kind, int spacing, bit stopped, string what, output bit ack_first);
+  // CTRL written 2 before a CTRL point, started and idle before the others. After an INV_COMMAND write,
+  // STATUS is read back to back for COMMAND_WATCH_CYCLES from the first read after the reset's release: once
+  // the reset has taken effect, INV_BUSY must read 0 when reg_ack came before the reset, since the command
+  // then ended with the reset and none is written after it, and 1 at the first read when reg_ack came after
+  // the reset and the command is a scrub by context, which keeps INV_BUSY up for about 513 core cycles.
+  localparam int COMMAND_WATCH_CYCLES = 700;
+
+  task automatic core_reset_at_crossing(int kind, int spacing, bit stopped, int reset_cycles, string what,
+                                        output bit ack_first);
     bit [31:0] snapshot;
     bit [31:0] value;
     bit [31:0] status;
+    bit [31:0] data;
     int edges;
+    int reads;
     longint start;
     snapshot = 32'(accepted_count);
-    crossing_with_reset(kind, crossing_data(kind, spacing), spacing, stopped, what, ack_first, edges, value);
+    data = crossing_data(kind, spacing);
+    crossing_with_reset(kind, data, spacing, stopped, reset_cycles, what, ack_first, edges, value);
+    if (kind == CROSSING_COMMAND) begin
+      start = cycle;
+      reads = 0;
+      while (cycle - start < COMMAND_WATCH_CYCLES) begin
+        reg_read_word(STATUS, status);
+        if (ack_first && status[INV_BUSY]) begin
+          fail($sformatf("%s: INV_BUSY reads 1 %0d core cycles after the reset, with reg_ack before it", what,
+                         cycle - start));
+          break;
+        end
+        if (!ack_first && reads == 0 && data == 32'h1 && !status[INV_BUSY])
+          fail($sformatf("%s: INV_BUSY reads 0 just after reg_ack of a scrub by context cut by the reset", what));
+        reads++;
+      end
+    end
     if (kind != CROSSING_CTRL)
       reg_write_word(CTRL, 32'h3);
     wait_status(INIT_DONE, 1'b1, 3000, what);
@@ -2913,16 +2942,21 @@ module hoopoe_ptw_tb;
     endcase
   endtask
 
-  task automatic sweep_core_reset(int kind, bit stopped, int last_spacing);
+  // A short sweep holds each reset for 1 to 6 core cycles, less than one cfg_clk period, in turn along the
+  // spacings, so that the core may leave the reset before the register side withdraws its request.
+  task automatic sweep_core_reset(int kind, bit stopped, bit short_resets, int last_spacing);
     string what;
     string point;
     bit ack_first;
     int first_ack_spacing;
     int errors_before;
     int failing;
+    int reset_cycles;
     what = $sformatf("%s, core_clk running in the reset", crossing_names[kind]);
     if (stopped)
       what = $sformatf("%s, core_clk stopped in the reset", crossing_names[kind]);
+    if (short_resets)
+      what = $sformatf("%s, short core resets", crossing_names[kind]);
     first_ack_spacing = -1;
     failing = 0;
     if (kind == CROSSING_CTRL)
@@ -2933,10 +2967,14 @@ module hoopoe_ptw_tb;
     end
 
     for (int spacing = 0; spacing <= last_spacing; spacing++) begin
+      reset_cycles = short_resets ? 1 + (spacing + kind) % 6 : 0;
       point = $sformatf("%s, core reset %0d core_clk edges after the request", what, spacing);
+      if (short_resets)
+        point = $sformatf("%s, core reset of %0d core cycles %0d core_clk edges after the request", what,
+                          reset_cycles, spacing);
       reset_point = {", ", point};
       errors_before = errors;
-      core_reset_at_crossing(kind, spacing, stopped, point, ack_first);
+      core_reset_at_crossing(kind, spacing, stopped, reset_cycles, point, ack_first);
       reset_point = "";
       if (errors != errors_before)
         failing++;
@@ -2954,6 +2992,7 @@ module hoopoe_ptw_tb;
 
   task automatic core_resets_at_crossings();
     int last_edges;
+    int cfg_cycles;
     int saved_latency_min;
     int saved_latency_max;
     bit saved_out_of_order;
@@ -2974,8 +3013,11 @@ module hoopoe_ptw_tb;
       measure_crossing(kind, last_edges);
       $display("%s: reg_ack at most %0d core_clk edges after the request without a reset", crossing_names[kind],
                last_edges);
-      sweep_core_reset(kind, 1'b0, last_edges + CROSSING_MARGIN);
-      sweep_core_reset(kind, 1'b1, last_edges + CROSSING_MARGIN);
+      sweep_core_reset(kind, 1'b0, 1'b0, last_edges + CROSSING_MARGIN);
+      sweep_core_reset(kind, 1'b1, 1'b0, last_edges + CROSSING_MARGIN);
+      // short resets run on until one cfg_clk period after the latest reg_ack
+      cfg_cycles = int'($ceil(CFG_PERIOD_NS / period_ns));
+      sweep_core_reset(kind, 1'b0, 1'b1, last_edges + cfg_cycles + CROSSING_MARGIN);
     end
 
     latency_min = saved_latency_min;
