@@ -41,8 +41,11 @@ metal_libs = $$(shell sed -n 's/^KIT_SLOW_LIBS := //p' $(call metal_kit,$(1))/ki
 # A blocked join changes an entry's mark only when that entry allocates on a match, which the default patterns show
 # too rarely for the patch's evidence rule, so the patch runs on 65,536. Its own proof of all reached compare
 # points gave no answer in 600 s on the block, and the equivalence of the patched layout is proven at sign-off.
+# A spare input more than 40 um from its start net's driver, under two cluster pitches, reads the net through a
+# spare buffer beside the driver: on the layout of commit 996375e a spare gate 41 um from the join path's driver
+# loaded that driver with 11 fF and left the block's metal-only ECO 5.4 ps short at SS.
 METAL_PATCH_OPTIONS := --clock core_clk --clock cfg_clk --constant scan_en=0 --ignore-output 'scan_out\[[0-9]+\]' \
-  --patterns 65536 --proof-seconds 120
+  --patterns 65536 --proof-seconds 120 --far-input 40
 
 define metal_patch
 build/$(1)/patch.json: build/$(1)/synth/$(TOP).v $(call metal_start,$(1))/final.v $(call metal_start,$(1))/final.def \

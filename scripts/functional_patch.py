@@ -998,6 +998,10 @@ def main():
     parser.add_argument("--check-seeds", type=int, default=3, help="pattern sets of the check in each round")
     parser.add_argument("--proof-seconds", type=int, default=600, help="time of the proof after the check")
     parser.add_argument("--gates", type=int, default=8, help="most gates of logic for one moved net, before mapping")
+    parser.add_argument("--far-input", type=float, default=0.0,
+                        help="a spare input farther than this (um, Manhattan) from its start net's driver reads the net "
+                             "through a spare buffer beside the driver; 0 keeps every input on its net")
+    parser.add_argument("--far-buffer", default="BUFx4_ASAP7_75t_L", help="the spare buffer's master for --far-input")
     parser.add_argument("--mapper", help="mapping command, with {liberty}, {logic}, {out} and {avoid} (cells not to use)")
     arguments = parser.parse_args()
     Path(arguments.out).unlink(missing_ok=True)
@@ -1392,6 +1396,42 @@ def assemble(arguments, work, cells, assigns, leaf_of, new_registers, spares, pl
         pins = {pin: final(net) for pin, net in gate["nets"].items()}
         new_nets.update(pins[pin] for pin in pins if pin in outputs)
         patch["cells"].append({"name": chosen_gates[number], "master": gate["master"], "pins": pins})
+
+    # The layout sized each start net's driver for the loads that it had. A spare input that reads a start net
+    # farther than --far-input from the net's driver reads it instead through a spare buffer at the free
+    # buffer nearest that driver, so that the driver sees a short wire and the buffer drives the long one; the
+    # far inputs of one net share its buffer.
+    if arguments.far_input > 0:
+        buffer_master = arguments.far_buffer
+        buffer_cell = start.library.get(buffer_master)
+        if buffer_cell is None or len(buffer_cell.inputs) != 1 or len(buffer_cell.outputs) != 1:
+            raise PatchError(f"--far-buffer {buffer_master} is not a cell of one input and one output")
+        buffer_in = buffer_cell.inputs[0]
+        buffer_out = next(iter(buffer_cell.outputs))
+        buffered = {}
+        for cell in list(patch["cells"]):
+            outputs = start.library[cell["master"]].outputs
+            for pin, net in cell["pins"].items():
+                if pin in outputs or net in new_nets:
+                    continue
+                index = start.index.get(net)
+                driver = start.driver.get(index) if index is not None else None
+                if not driver or driver[0] not in places:
+                    continue
+                driver_cell = start.library.get(start.netlist.masters.get(driver[0]))
+                if driver_cell is None or not driver_cell.inputs:
+                    continue
+                if distance(places[cell["name"]], places[driver[0]]) <= arguments.far_input:
+                    continue
+                if net not in buffered:
+                    if not any(kind == buffer_master for kind in free.values()):
+                        raise PatchError(f"missing spares: no free {buffer_master} for the far input {net}")
+                    spare = take_nearest(free, buffer_master, [places[driver[0]]], places)
+                    buffered[net] = new_name()
+                    new_nets.add(buffered[net])
+                    patch["cells"].append({"name": spare, "master": buffer_master,
+                                           "pins": {buffer_in: net, buffer_out: buffered[net]}})
+                cell["pins"][pin] = buffered[net]
     for key, name in new_registers.items():
         spare = chosen_flops[key]
         register = start.registers[spare]
