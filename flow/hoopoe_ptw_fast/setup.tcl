@@ -23,3 +23,9 @@ set block(fixed_output_buffers) 1
 # that a metal-only change can gate each where it is made. Spread over restructured copies, as synthesis and
 # placement otherwise leave them, they took MERGE_DISABLE's patch to 119 spares and a path 783 ps too slow.
 set block(kept_nets) {u_core.u_walk_table.mrg_join u_core.u_walk_table.mrg_join_page u_core.mrg_marked}
+
+# Hold repair after detailed routing keeps 20 ps, where the block keeps 5. Scan-mode port budgets count from the
+# register whose clock arrival is nearest the mean, which the sign-off picks on its own extraction: on the layout
+# of commit 996375e its reference arrived 13.7 ps earlier at FF than the flow's, and the path from scan_in[5]
+# that the flow held at +14.1 ps failed sign-off by 0.1 ps.
+set block(routed_hold_margin) 20
