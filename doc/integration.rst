@@ -500,11 +500,21 @@ byte at both grades (runs 37 and 41), so a chip that placed release 1.2 keeps th
 wires. It takes the new netlist, parasitics, timing models and GDS of the base levels, because the spares change
 the layout inside the outline.
 
-With the register-crossing mend, the block, the speed grade and the block's metal-only ECO passed sign-off at
-the release bars in one ``make signoff`` of the five levels (run 41, commit d55f315), and the abstract and pin
-order of all five levels equal release 1.2's byte for byte. The grade's metal-only ECO and the kit-update ECO had
-not finished their sign-offs in that run. Release 1.3 is named once the five levels pass together at the release bars; until then these are
-release candidates, and the README gives their figures.
+Release 1.3 is commit 29f92a6. Its five levels were signed off together at the release bars in one ``make
+signoff`` (run 42): the block, the speed grade and both metal-only ECOs pass, and the kit-update ECO fails only the
+two checks that cannot run on an ECO that changes no cell, for which the project's own count stands in (README,
+Open items). The abstract and pin order of all five levels equal release 1.2's byte for byte.
+
+Release 1.3 can perform a crossing access a second time after a core reset shorter than one ``cfg_clk`` period
+that starts within about one ``cfg_clk`` period after the access's ``reg_ack``: a CTRL write's enables are set
+again in the core, and an INV_COMMAND write's invalidation runs again. The repeat of a SNAPSHOT write or a
+counter read shows at no port. A chip that holds ``core_rst_n`` low for at least two ``cfg_clk`` periods, or whose
+last access before a core reset is a counter read, as in the sequence for a core reset alone under Register
+sequences, does not meet it. The RTL after release 1.3 (commit effb874) mends it: the core takes a
+crossing request only after it has seen the request low since its reset (interface, Resets, states the rule). The
+five levels rebuilt with the mend (runs 43 and 44, commit 883f850) keep the abstract and pin order of release
+1.2 byte for byte at every level. They are candidates for the next release, which is named once they pass
+together at the release bars; the README gives their sign-off state and figures.
 
 Spare cells
 ~~~~~~~~~~~
@@ -520,23 +530,23 @@ leave the block's core out of its own spare plan.
 Metal-only ECO of the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``hoopoe_ptw_metal_eco`` is the kit-update ECO's layout with MERGE_DISABLE built from 36 spare cells (two flops
-and 34 gates) and 11 moved pins (build of run 41), with no cell added, removed, resized or moved, fill included. It changes the
+``hoopoe_ptw_metal_eco`` is the kit-update ECO's layout with MERGE_DISABLE built from 45 spare cells (two flops,
+35 gates and 8 buffers) and 27 moved pins (build of run 44), with no cell added, removed, resized or moved, fill included. It changes the
 masks of M1 to M7 and V1 to V6 only. The sign-off's frozen check holds every base layer, the supply grid's V7, M8,
 V8 and M9, the pins, the pin order and the outline to the kit-update ECO's layout. CTRL gains bit 2, MERGE_DISABLE,
 reset 0, read back with the other bits (interface, Enables), and the integration sequence for an invalidation with
 the bit set is given under Register sequences. Everything else at the ports is unchanged.
 
 A chip that takes the metal-only ECO takes its GDS, netlist, parasitics and timing models again. Its abstract and
-pin order are the kit-update ECO's byte for byte (runs 37 and 41), since no pin, obstruction or supply strap moves, and its
+pin order are the kit-update ECO's byte for byte (runs 37, 41 and 44), since no pin, obstruction or supply strap moves, and its
 constraints are the block's. ``make BLOCK=hoopoe_ptw check-metal-views`` writes and checks these views as for the other levels.
 
 Metal-only ECO of the speed grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``hoopoe_ptw_fast_metal_eco`` is the speed grade's layout with MERGE_DISABLE built from 42 spare cells (two flops
-and 40 gates) and 10 moved pins, with no cell added, removed, resized or moved, and the same masks held as in the
-block (build of run 41). It takes the grade's base layers as commit a1ea7e7 builds them, in which the join and page-join
+``hoopoe_ptw_fast_metal_eco`` is the speed grade's layout with MERGE_DISABLE built from 47 spare cells (two flops,
+38 gates and 7 buffers) and 6 moved pins, with no cell added, removed, resized or moved, and the same masks held as
+in the block (build of run 44). It takes the grade's base layers as commit a1ea7e7 builds them, in which the join and page-join
 decisions and the allocation's mark are single nets; the grade built without them (run 38) could not take the
 change in metal. A chip that takes it takes its GDS, netlist, parasitics and timing models again; its abstract,
 pin order and constraints are the grade's.

@@ -388,9 +388,16 @@ the same way from a snapshot. STATUS bits cross through ``sync_2ff``. No other s
 through ``reset_sync`` in its own domain. The register side also takes ``core_rst_n`` through a ``reset_sync`` on
 ``cfg_clk``, whose output falls at the assertion. A crossing access is acknowledged only if that output and its
 registered copy have stayed high since the request rose. Otherwise the register side withdraws the request, waits
-for the core's acknowledgement to fall and the core to leave reset, and raises it again. Only ``reg_ack`` samples
-the output directly, and the rest of the handshake follows ``reg_ack`` one edge later, so an assertion close to a
-``cfg_clk`` edge leaves at most that one register to resolve, within the register port's output budget. The core
+for the core's acknowledgement to fall and the core to leave reset, and raises it again. The core takes a request
+only at an edge that sees it high after the core has seen it low since its own reset. The register side withdraws
+an acknowledged request only at the edge after ``reg_ack``, so without that condition a core reset shorter than a
+``cfg_clk`` period just after ``reg_ack`` would let the core take the access again. After a core reset the
+register side drops its request within two ``cfg_clk`` edges of seeing the assertion and raises none before the
+third edge after the release, so the core sees it low before any request rises. Two registers sample the synchronizer's output
+directly, ``reg_ack`` and its registered copy ``core_ready_registered``, and the rest of the handshake follows them
+one edge later. An assertion close to a ``cfg_clk`` edge therefore leaves those two registers to resolve:
+``reg_ack`` within the register port's output budget, and the copy within the ``cfg_clk`` period before the
+handshake's state reads it. No MTBF is computed for them or for the synchronizers' first stages. The core
 holds the counter snapshot through its reset and clears it at the first edge after, so that the word that
 ``reg_rdata`` loads cannot change at its loading edge. All other registers use the synchronized reset synchronously, so they
 map to scan flops, since ASAP7 scan flops have no asynchronous reset. Datapath registers that need no reset
@@ -710,7 +717,9 @@ It reads no start net after a moved pin and no other moved net's logic, unless t
 so that the patch does not run in series through the start's gates, and it reads an input behind the input's
 buffer. The logic is mapped onto the masters of the
 free spares, each spare gate is taken nearest the median of the pins that it joins, and each new register takes
-a spare flop of its own clock, which keeps the leaf that it hangs on. The patched start netlist is checked on
+a spare flop of its own clock, which keeps the leaf that it hangs on. The layout sized each start net's driver for
+its own loads, so a spare input more than 40 um from its start net's driver reads the net through the free spare
+buffer nearest that driver, which then drives the long wire; the far inputs of one net share its buffer. The patched start netlist is checked on
 three fresh sets of patterns, a failing pattern joins the next round, and the equivalence checker proves it
 against the patched netlist. The script's own SAT proof of all reached compare points gave no answer within its
 time on either grade, so that proof is left to the equivalence check and to sign-off.
@@ -762,6 +771,10 @@ the mark that an allocation carries into its walk entry (``u_core.u_walk_table.m
 ``u_core.u_walk_table.mrg_join_page``, ``u_core.mrg_marked``). Synthesis gives them no buffers and merges no logic
 across them, and the layout holds their drivers through every repair, which may still buffer the nets. The block
 needs no such setting, since its decisions stay single nets unaided.
+
+The grade's hold repair after detailed routing keeps 20 ps, where the block's keeps 5 ps. The scan constraints
+count the port budgets from the register whose clock arrival is nearest the mean, and the sign-off picks that
+register on its own extraction, which moved a scan input's launch 13.7 ps earlier at FF than the flow's choice.
 
 The grade maps to LVT and RVT, and to SLVT for combinational cells only, since the revised kit has no SLVT
 flip-flop, scan flop, latch or clock gate. SLVT cells stay at most 35% of instances and no banned cell is used. The
@@ -995,7 +1008,11 @@ resets        5      The register map and unknown addresses. A core reset alone 
                      never acknowledged. A core reset at every ``core_clk`` spacing from the request of a CTRL,
                      INV_COMMAND or SNAPSHOT write and a MISSES read until after its ``reg_ack``, with ``core_clk``
                      running and stopped in the reset, and a watch that fails ``reg_ack`` rising for a crossing
-                     access at a ``cfg_clk`` edge in core reset.
+                     access at a ``cfg_clk`` edge in core reset. Core resets of 1 to 6 core cycles at every
+                     spacing from the request until one ``cfg_clk`` period after the latest ``reg_ack``: an access
+                     acknowledged before the reset has no effect after it (CORE_ENABLED 0 and no credit after a
+                     CTRL write, INV_BUSY 0 at every back-to-back STATUS read after an INV_COMMAND write), and one
+                     cut by the reset is performed after it.
 random        6 to 9 Traffic over eight contexts with random latency, order and stalls, with invalidations after
                      remaps, withheld credit and ENABLE cleared at random times.
 merge_disable 10     Metal-only ECO levels only. With MERGE_DISABLE set, misses of one page and of pages sharing its

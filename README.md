@@ -11,7 +11,23 @@ so that it drops into the same slot on the I/O die.
 ![Floorplan of the final layout: level-2 cache along the north edge, level-1 cache on the east edge below the notch, waiter banks on the south edge, the table word below the notch, with the M8 straps of the supply grid over everything](doc/layout.png)
 
 The speed grade's layout, in the same outline with the macros in the same places, is in
-[doc/layout_fast.png](doc/layout_fast.png). Both pictures are of run 41's layouts, with their spare cells, drawn by `make picture`; `make metal-picture` draws the metal-only ECOs of the same build (doc/metal_eco.png, doc/metal_eco_fast.png: 36 and 42 spares in use, run 40).
+[doc/layout_fast.png](doc/layout_fast.png). Both pictures are of the layouts of runs 43 and 44, with their spare
+cells, drawn by `make picture`; `make metal-picture` draws the metal-only ECOs of run 44 (doc/metal_eco.png,
+doc/metal_eco_fast.png: 45 and 47 spares in use).
+
+**Main is not yet a release.** After release 1.3 the core takes a crossing request only after it has seen the
+request low since its reset (commit effb874), so that an access acknowledged just before a core reset shorter
+than a `cfg_clk` period is not performed a second time; release 1.3 has that fault (integration notes, Release
+1.3). The resets run sweeps such resets at every spacing (commit 996375e). All five levels were rebuilt with the
+change and signed off, or are in sign-off, at their limits with `--record` (runs/43_capture_after_core_reset.rst): in run 43, from a
+clean clone of 996375e, the block **SIGNOFF PASS** with 28 checks (setup +82.1 ps at SS, hold +6.6 ps at FF) and
+the kit-update ECO passed 27 checks and is open only on its two 'tool:' rows (+75.5 ps, +9.1 ps, 0 of 56,049 cells
+changed); in run 44, at commit 883f850 on run 43's block, the block's metal-only ECO **SIGNOFF PASS** with 29
+checks (+32.5 ps, +9.1 ps), the speed grade **SIGNOFF PASS** with 28 checks (+78.6 ps, +8.7 ps), and the grade's metal-only ECO had not finished its sign-off when these figures were written. Coverage is 100% of lines and branches and mutants 96.7% and 100% on
+each level that finished, and the own checks passed on every level. Two flow mends came with the rebuild: the
+metal-only ECO's patch reads a start net more than 40 um from its driver through a spare buffer (commit 86e1e62),
+and the speed grade's hold repair after routing keeps 20 ps (commit 883f850). These figures are of commit
+883f850; the release run at the release bars, which names the next release, is still to come.
 
 **Release 1.3 is commit 29f92a6** (run 42, `make signoff SIGNOFF_FLAGS=--release` from a clean clone). It puts
 spare cells into the base layers of both grades, proves them with a metal-only ECO that adds CTRL bit 2,
@@ -86,16 +102,18 @@ in which a walk-cache fill escaped an invalidation.
 
 ## Targets and results
 
-All columns are from run 42, `make signoff SIGNOFF_FLAGS=--release` from a clean clone of commit 29f92a6
-(`WALK_DEPTH` = 50), release 1.3, whose builds equal run 41's byte for byte. The metal-only ECOs' figures are in the section above. The ECO and the speed grade are at the revised views: Liberty without the
-banned cells, and 12% more capacitance on M1 to M7. `signoff` measured every row but those marked *own*, which come from the project's
-scripts. Paths through the SRAMs, the power and the IR drop rest on the macros' typical-only views and are
-estimates.
+All columns are from runs 43 and 44 (`WALK_DEPTH` = 50, runs/43_capture_after_core_reset.rst): the block and the
+kit-update ECO from run 43 at commit 996375e, the speed grade from run 44 at commit 883f850, each signed off with
+`--record`, not at the release bars. The block's flow is the same at both commits. The metal-only ECOs' figures
+are in the section above. The ECO and the speed grade are at the revised views: Liberty without the banned cells,
+and 12% more capacitance on M1 to M7. `signoff` measured every row but those marked *own*, which come from the
+project's scripts. Paths through the SRAMs, the power and the IR drop rest on the macros' typical-only views and
+are estimates.
 
 | target | limit | block, 850 MHz | ECO | speed grade, 1.0 GHz | status |
 | --- | --- | --- | --- | --- | --- |
-| core clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | setup slack >= 0 | +103.0 ps | +95.0 ps | +64.6 ps | met |
-| hold at SS and FF, 8 ps uncertainty | hold slack >= 0 | +13.8 ps (FF) | +13.4 ps (FF) | +10.9 ps (FF) | met |
+| core clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | setup slack >= 0 | +82.1 ps | +75.5 ps | +78.6 ps | met |
+| hold at SS and FF, 8 ps uncertainty | hold slack >= 0 | +6.6 ps (FF) | +9.1 ps (FF) | +8.7 ps (FF) | met |
 | control clock 100 MHz, scan shift 100 MHz | slack >= 0 | met in `func` and `scan` | met | met | met |
 | slew, capacitance, fanout, port buffers | Liberty and SDC limits | 13 of 13 | 13 of 13 | 13 of 13 | met |
 | walks per memory round trip | >= 0.95 x depth | 47.76 of 50 (0.955) | same | same, at 1.0 ns | met |
@@ -103,29 +121,35 @@ estimates.
 | misses accepted per cycle | >= 0.99 | 1.00 | same | 1.00 | met |
 | translations per cycle, warm caches | >= 1.95 | 2.00 | same | 2.00 | met |
 | translations per cycle, cold caches (`translations_per_cycle_cold`) | >= 1.95 | 1.969 (0.948 at release 1.1, run 26) | same | 1.969 at 1.0 ns | met |
-| size | about 50,000 instances, 19 macros | 44,592 synthesized, 49,500 placed, 57,513 final standard cells (572 of them spares); 19 macros | 55,826 | 44,720 synthesized, 49,405 placed, 57,357 final (572 spares); 19 macros | planned size |
+| size | about 50,000 instances, 19 macros | 44,633 synthesized, 49,543 placed, 56,049 final standard cells (572 of them spares); 19 macros | 56,049 | 44,560 synthesized, 49,871 placed, 61,570 final (572 spares, and the hold buffers of a 20 ps margin); 19 macros | planned size |
 | outline | die <= 27,000 um2 | 208.0 x 129.6 um, 26,958 um2 | the block's | the block's | met |
 | pin plan | the released slot | outline, 449 signal pins in place and order, 19 macros as release 1.1 (*own* floorplan check) | the block's | the block's | met |
-| SLVT share | <= 35% of instances | 0% | 0% | 3.84% final (combinational cells only; flow report) | met |
+| SLVT share | <= 35% of instances | 0% | 0% | 4.25% final (combinational cells only; flow report) | met |
 | banned cells of the kit revision | block < 2%, ECO and grade none | 0% | 0 instances | 0 instances | met |
-| ECO changes | <= 5% of standard cells | | 0 of 55,826 (*own* count; the sign-off's comparison cannot run) | | met by own count |
+| ECO changes | <= 5% of standard cells | | 0 of 56,049 (*own* count; the sign-off's comparison cannot run) | | met by own count |
 | static IR drop, fed from the block's M9 pins | <= 3% per rail | 1.03% VDD, 2.29% VSS | 1.03% VDD, 2.29% VSS | 1.21% VDD, 2.68% VSS | met |
-| DRC, LVS, routing, placement, grid | no violation | pass; DRC on the sample of 55 of 273 windows | pass, the same sample | pass; DRC on the sample of 55 of 273 windows | met |
+| DRC, LVS, routing, placement, grid | no violation | pass; DRC on the sample of windows | pass, the same sample | pass; DRC on the sample of windows | met |
 | equivalence and RTL comparison of the final netlist | proved | pass | pass | pass | met |
 | clock-domain crossings, structure | listed schemes | pass | pass | pass | met |
 | testbench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 10 of 10; 100% lines, 100% branches; 96.7% and 100% | 10 of 10; 100% lines, 100% branches; 96.7% and 100% | 10 of 10 at 1.0 ns; 100% lines, 100% branches; 96.7% and 100% | met |
 | gate-level runs, three random starts and all ones | all pass | 20 of 20 | 20 of 20 | 20 of 20 at 1.0 ns | met |
-| own checks: floorplan and scan, reset, scan shift, clock report, views, power comparison | *own* checks | pass (23 of 23, run 42) | pass | pass; views as the block | met |
-| power, workload at TT | recorded | 117.8 mW | 117.9 mW | 138.5 mW | recorded |
+| own checks: floorplan and scan, reset, scan shift, clock report, views, power comparison | *own* checks | pass (23 of 23, run 43; the grade's and metal-only ECOs' again in run 44) | pass | pass; views as the block | met |
+| power, workload at TT | recorded | 117.8 mW | 117.9 mW | 138.6 mW | recorded |
 
 ## Open items
 
-- **Sign-off time:** a release run now takes about four hours on this machine (the resets run's sweep brought
-  the bench to 41 s, over the sign-off's 40 s guide, and gatesim and mutants repeat it); the grade's metal-only
-  ECO alone took about 190 minutes in run 42.
-- **Metastability:** no MTBF is computed for the synchronizers or for `reg_ack` and `core_ready_registered`,
-  which both sample the register side's core-reset synchronizer output directly; their resolution within a
-  `cfg_clk` cycle is argued only.
+- **Sign-off time:** a release run took about four hours on this machine in run 42, where the grade's metal-only
+  ECO alone took about 190 minutes. In run 43 the jobs took 150 minutes with at most three sign-offs side by side
+  (36.8 GB at most), and the block's bench of ten runs took 18.8 s in its sign-off.
+- **Margins after the rebuild:** the metal-only ECOs end at +3.7 ps (block) and +3.9 ps (grade) at SS in the
+  flow after their patches; the block's signs off at +32.5 ps. The speed grade's 20 ps hold margin after routing
+  added 2,687 cells, about 4.6% of the grade's standard cells. The block's hold at FF is +6.6 ps at sign-off,
+  where release 1.3's was +13.8 ps. The sign-off picks the port budgets' reference register on its own
+  extraction, so scan-input hold in the flow can read about 14 ps better than at sign-off (runs 43 and 44).
+- **Metastability:** no MTBF is computed for the synchronizers' first stages or for `reg_ack` and
+  `core_ready_registered`, the two registers that sample the register side's core-reset synchronizer output
+  directly; their resolution within the register port's output budget and within a `cfg_clk` period is argued
+  only (specification, Clocks and resets).
 - **Speed grade with kept decisions:** at placement the kept decisions cost the free-entry select 49.7 ps and
   the waiter banks' write data 48.8 ps (run 39's class table against run 35's); repair after the trees won back
   the worst path (+53.6 ps in the flow against +45.3 ps) with 11.34% SLVT cells against 7.92%, but the free-entry
@@ -148,16 +172,18 @@ estimates.
   blocked-miss compare cannot change behaviour (the operation code never exceeds 4) and survives, and the stuck
   MERGE_DISABLE data bit is caught by run merge_disable. The testbench runs took about 3 to 6 s longer (rough,
   on a loaded machine).
-- **Register crossing at a core reset:** the mend's one register that samples the register side's core-reset
-  synchronizer directly is `reg_ack`, whose resolution time within the register port's 4.5 ns output budget is
-  argued in the specification (Clocks and resets), not computed as an MTBF. The default mutant draw now leaves
+- **Register crossing at a core reset:** `reg_ack` and `core_ready_registered` sample the register side's
+  core-reset synchronizer directly (see Metastability). The core takes a crossing request only after it has seen
+  the request low since its reset, so that an access acknowledged just before a core reset shorter than a
+  `cfg_clk` period is not performed again (commit effb874). That rests on the register side keeping its request
+  low from two `cfg_clk` edges after the assertion until the third edge after the release, which the resets run
+  sweeps for resets of 1 to 6 core cycles and of 30 to 60 at every spacing but no formal proof covers. The default mutant draw now leaves
   one mutant of the new RTL alive (29 of 30 and 20 of 20, at least 85% and 70%): the inverted clear of the
   register side's pending-invalidation bit, which STATUS ORs into INV_BUSY. That bit is 1 only from an
   INV_COMMAND write's first edge until one edge after its `reg_ack`, while no other access can read STATUS, so it
   serves no function; it did not in the RTL before the mend either. `make prove-mutants` proves the mutant
-  equivalent to the RTL from the register side's reset, and finds a control mutant of the same line different. The longer resets run brought the bench to 41 s in all, over the
-  sign-off's 40 s, and make ci to 23 minutes on a clean clone of d55f315 beside the release run's builds
-  (13 steps passed), over the 20-minute aim.
+  equivalent to the RTL from the register side's reset, and finds a control mutant of the same line different. `make ci` took 11 minutes 31 seconds on a
+  clean clone of 996375e beside run 43's builds (15 steps passed).
 - **Spare layouts:** with spares alone the speed grade ended 21.6 ps below release 1.2 in the flow (+45.3 ps,
   run 34; +51.0 ps at sign-off, runs 37 and 38, against +66.8 ps at release 1.2), and its class table (run 35)
   lost 22.9 ps on the free-entry select, 15.8 ps on the R-beat registers and 28.8 ps on reads_outstanding at the
@@ -172,10 +198,10 @@ estimates.
 - **`make model`** from the top writes into `model/build/hoopoe_ptw` and runs eight threads, because the Makefile
   exports `BUILD` and `THREADS`; `make metal-model` passes its own.
 - **ECO sign-off:** the frozen comparison and the changed-share goal cannot run on an ECO whose layout equals
-  its start (two `tool:` rows in signoff/pending, tried again with the installed sign-off in runs 32, 37 and 38). The
+  its start (two `tool:` rows in signoff/pending, tried again with the installed sign-off in runs 32, 37, 38 and 43). The
   project's change count stands in. The ECO's repair path ran only on planted banned cells and on a tripled
   capacitance, since the real revision asked for no repair on any release's block, nor on the spare layouts
-  (0 of 55,826 cells changed, run 37).
+  (0 of 56,049 cells changed, run 43).
 - **Throughput with cold caches, remaining case:** a walk keeps its survivors in their banks, so when the misses
   of a walk's own page interleave with misses of pages that share only its upper levels, in step with the walk's
   bank toggle, that walk's release drains at one translation per cycle. One toggle per join depth would fix it
