@@ -546,7 +546,7 @@ Metal-only ECO of the speed grade
 
 ``hoopoe_ptw_fast_metal_eco`` is the speed grade's layout with MERGE_DISABLE built from 47 spare cells (two flops,
 38 gates and 7 buffers) and 6 moved pins, with no cell added, removed, resized or moved, and the same masks held as
-in the block (build of run 44). It takes the grade's base layers as commit a1ea7e7 builds them, in which the join and page-join
+in the block (build of run 44). It takes the grade's base layers as commit 883f850 builds them, in which the join and page-join
 decisions and the allocation's mark are single nets; the grade built without them (run 38) could not take the
 change in metal. A chip that takes it takes its GDS, netlist, parasitics and timing models again; its abstract,
 pin order and constraints are the grade's.

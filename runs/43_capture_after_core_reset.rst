@@ -1,5 +1,5 @@
-Runs 43 and 44: the crossing capture after a core reset, rebuilt at every level
-================================================================================
+Runs 43 to 45: the crossing capture after a core reset, rebuilt at every level
+===============================================================================
 
 Fault
 -----
@@ -120,5 +120,26 @@ and equal release 1.2's byte for byte (sha256 355395b5... and 141ae43a...).
 ``make ci`` on a clean clone of 883f850 beside two of run 44's sign-offs: 15 of 15 steps passed in 16 minutes 16
 seconds (function checks 966 s).
 
-Not finished at the time of this record: the sign-off of the grade's metal-only ECO. Not run: a release run at
-the release bars, which the next release needs.
+The sign-off of the grade's metal-only ECO in run 44 had passed 17 checks when the machine was shut down, and its
+result was lost with the build.
+
+Run 45
+------
+
+A clone of commit cbea914 in an empty build folder: the speed grade and its metal-only ECO built again, with the
+layouts of run 44 (61,570 standard cells in the grade; the patch takes 47 spares, 2 flops, 38 gates and 7
+buffers, and ends at +3.9 ps at SS in the flow). ``signoff run --record`` of the grade's metal-only ECO with
+``--only bench,size,placement,routing,power,ir,slack,constrained,exceptions,goals`` renewed the figures that the
+record check compares, which had been run 42's, beyond its 2% (wire length 439,505 um against 464,234 um). The
+nine checks passed; goals failed because its formulas need the frozen check's cell counts, which the run left
+out. It is no sign-off of the level: the release run signs off every check.
+
+::
+
+    SIGNOFF FAIL hoopoe_ptw_fast_metal_eco (not signed off): 9 passed; failed: goals; not applicable: record;
+    not run: lock, design, coverage, mutants, gatesim, equiv, rtl, structure, crossings, frozen, macros, grid, ...
+    figures: synth_cells=44443 cell_area_um2=9738 wire_length_um=4.6423e+05 power_mw=138.61 period_ns=1
+    setup_slack_ns=0.024955 hold_slack_ns=0.009118 timed_endpoints=55884
+
+Setup is +25.0 ps at SS and hold +9.1 ps at FF, against +37.9 ps and +10.5 ps at release 1.3, and IR drop passed.
+Not run in this record: a release run at the release bars, which the next release needs.

@@ -65,20 +65,20 @@ hoopoe_ptw_fast_metal_eco,bench_translations_per_cycle,2
 hoopoe_ptw_fast_metal_eco,bench_translations_per_cycle_cold,1.969
 hoopoe_ptw_fast_metal_eco,bench_walk_table_depth,50
 hoopoe_ptw_fast_metal_eco,bench_walks_per_round_trip,47.76
-hoopoe_ptw_fast_metal_eco,cell_area_um2,9505.71
+hoopoe_ptw_fast_metal_eco,cell_area_um2,9737.98
 hoopoe_ptw_fast_metal_eco,core_area_um2,25262.9
 hoopoe_ptw_fast_metal_eco,die_area_um2,26957.8
 hoopoe_ptw_fast_metal_eco,excepted_endpoints,384
 hoopoe_ptw_fast_metal_eco,exceptions,21
-hoopoe_ptw_fast_metal_eco,hold_slack_ns,0.010472
+hoopoe_ptw_fast_metal_eco,hold_slack_ns,0.009118
 hoopoe_ptw_fast_metal_eco,max_delays_ns,11
 hoopoe_ptw_fast_metal_eco,period_ns,1
-hoopoe_ptw_fast_metal_eco,power_mw,138.528
-hoopoe_ptw_fast_metal_eco,setup_slack_ns,0.037879
-hoopoe_ptw_fast_metal_eco,synth_cells,44682
-hoopoe_ptw_fast_metal_eco,timed_endpoints,55882
+hoopoe_ptw_fast_metal_eco,power_mw,138.614
+hoopoe_ptw_fast_metal_eco,setup_slack_ns,0.024955
+hoopoe_ptw_fast_metal_eco,synth_cells,44443
+hoopoe_ptw_fast_metal_eco,timed_endpoints,55884
 hoopoe_ptw_fast_metal_eco,walks_per_depth,0.9552
-hoopoe_ptw_fast_metal_eco,wire_length_um,439505
+hoopoe_ptw_fast_metal_eco,wire_length_um,464234
 hoopoe_ptw_metal_eco,bench_miss_to_read_cycles,6
 hoopoe_ptw_metal_eco,bench_misses_per_cycle,1
 hoopoe_ptw_metal_eco,bench_translations_per_cycle,2

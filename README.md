@@ -23,7 +23,9 @@ change and signed off, or are in sign-off, at their limits with `--record` (runs
 clean clone of 996375e, the block **SIGNOFF PASS** with 28 checks (setup +82.1 ps at SS, hold +6.6 ps at FF) and
 the kit-update ECO passed 27 checks and is open only on its two 'tool:' rows (+75.5 ps, +9.1 ps, 0 of 56,049 cells
 changed); in run 44, at commit 883f850 on run 43's block, the block's metal-only ECO **SIGNOFF PASS** with 29
-checks (+32.5 ps, +9.1 ps), the speed grade **SIGNOFF PASS** with 28 checks (+78.6 ps, +8.7 ps), and the grade's metal-only ECO had not finished its sign-off when these figures were written. Coverage is 100% of lines and branches and mutants 96.7% and 100% on
+checks (+32.5 ps, +9.1 ps), the speed grade **SIGNOFF PASS** with 28 checks (+78.6 ps, +8.7 ps), and the grade's metal-only ECO's sign-off was lost with the machine at 17 checks passed; in run 45, rebuilt from
+commit cbea914 with the same layout, its checks that give the recorded figures passed with `--record` (setup
++25.0 ps at SS, hold +9.1 ps at FF), and its whole sign-off is left to the release run. Coverage is 100% of lines and branches and mutants 96.7% and 100% on
 each level that finished, and the own checks passed on every level. Two flow mends came with the rebuild: the
 metal-only ECO's patch reads a start net more than 40 um from its driver through a spare buffer (commit 86e1e62),
 and the speed grade's hold repair after routing keeps 20 ps (commit 883f850). These figures are of commit
