@@ -513,8 +513,7 @@ last access before a core reset is a counter read, as in the sequence for a core
 sequences, does not meet it. The RTL after release 1.3 (commit effb874) mends it: the core takes a
 crossing request only after it has seen the request low since its reset (interface, Resets, states the rule). The
 five levels rebuilt with the mend (runs 43 and 44, commit 883f850) keep the abstract and pin order of release
-1.2 byte for byte at every level. They are candidates for the next release, which is named once they pass
-together at the release bars; the README gives their sign-off state and figures.
+1.2 byte for byte at every level. They are release 1.4 (below).
 
 Spare cells
 ~~~~~~~~~~~
@@ -551,3 +550,23 @@ decisions and the allocation's mark are single nets; the grade built without the
 change in metal. A chip that takes it takes its GDS, netlist, parasitics and timing models again; its abstract,
 pin order and constraints are the grade's.
 
+Release 1.4
+-----------
+
+Release 1.4 mends the fault of release 1.3 given above. The core takes a crossing request only after it has seen
+the request low since its core reset, so that an access whose ``reg_ack`` rose before a core reset has no effect
+after it, however short the reset, and an access cut by the reset is still performed once the core is out of
+reset (interface, Resets). Two registers sample the register side's core-reset synchronizer output directly,
+``reg_ack`` and ``core_ready_registered`` (specification, Clocks and resets). Nothing else changes at the ports or
+registers, and the register sequences are release 1.3's.
+
+Release 1.4 is commit 87b94d2. Its five levels were signed off together at the release bars in one ``make
+signoff`` (run 46): the block, the speed grade and both metal-only ECOs pass, and the kit-update ECO fails only the
+two checks that cannot run on an ECO that changes no cell, for which the project's own count stands in (README,
+Open items). The abstract and pin order of all five levels equal release 1.2's byte for byte, so a chip that
+placed release 1.3 keeps the block's place, abstract, pin order and wires at every level. It takes the new
+netlists, parasitics, timing models and GDS of all five levels, because the layouts inside the outline have
+changed: the block's setup slack at SS is +82.1 ps and its hold at FF +6.6 ps, against +103.0 ps and +13.8 ps
+at release 1.3, and the speed grade carries 61,570 standard cells, the hold buffers of a 20 ps margin after
+routing among them. The metal-only ECOs take 45 spare cells in the block and 47 in the speed grade, as the
+sections above give.

@@ -100,8 +100,8 @@ Level (run)                setup (SS)  hold (FF)  mutants, all/control  drop (VS
 =========================  ==========  =========  ====================  ==========  ===========  ========
 hoopoe_ptw (43)            +82.1 ps    +6.6 ps    96.7% / 100%          2.29%       431,723 um   117.8 mW
 hoopoe_ptw_eco (43)        +75.5 ps    +9.1 ps    96.7% / 100%          2.29%       431,723 um   117.9 mW
-hoopoe_ptw_fast (44)       +78.6 ps    +8.7 ps    96.7% / 100%          2.68%       462,050 um   138.6 mW
-hoopoe_ptw_metal_eco (44)  +32.5 ps    +9.1 ps    96.7% / 100%          2.29%       433,960 um   117.9 mW
+hoopoe_ptw_fast (44)       +78.6 ps    +8.7 ps    96.7% / 100%          2.68%       462,052 um   138.6 mW
+hoopoe_ptw_metal_eco (44)  +32.5 ps    +9.1 ps    96.7% / 100%          2.29%       433,962 um   117.9 mW
 =========================  ==========  =========  ====================  ==========  ===========  ========
 
 Coverage is 100% of lines and branches on every level, and every level's gate-level runs pass. The kit-update

@@ -44,3 +44,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 43,996375e,record,82.1,0.0,6.6,,0,13715
 44,883f850,record,78.6,0.0,8.7,,0,14162
 45,cbea914,record,25.0,0.0,9.1,,,
+46,87b94d2,release,82.1,0.0,6.6,,0,13715

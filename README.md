@@ -11,25 +11,25 @@ so that it drops into the same slot on the I/O die.
 ![Floorplan of the final layout: level-2 cache along the north edge, level-1 cache on the east edge below the notch, waiter banks on the south edge, the table word below the notch, with the M8 straps of the supply grid over everything](doc/layout.png)
 
 The speed grade's layout, in the same outline with the macros in the same places, is in
-[doc/layout_fast.png](doc/layout_fast.png). Both pictures are of the layouts of runs 43 and 44, with their spare
-cells, drawn by `make picture`; `make metal-picture` draws the metal-only ECOs of run 44 (doc/metal_eco.png,
+[doc/layout_fast.png](doc/layout_fast.png). Both pictures are of the layouts of runs 43 and 44, which release 1.4's
+run 46 builds again byte for byte, with their spare cells, drawn by `make picture`; `make metal-picture` draws the
+metal-only ECOs of run 44 (doc/metal_eco.png,
 doc/metal_eco_fast.png: 45 and 47 spares in use).
 
-**Main is not yet a release.** After release 1.3 the core takes a crossing request only after it has seen the
-request low since its reset (commit effb874), so that an access acknowledged just before a core reset shorter
-than a `cfg_clk` period is not performed a second time; release 1.3 has that fault (integration notes, Release
-1.3). The resets run sweeps such resets at every spacing (commit 996375e). All five levels were rebuilt with the
-change and signed off, or are in sign-off, at their limits with `--record` (runs/43_capture_after_core_reset.rst): in run 43, from a
-clean clone of 996375e, the block **SIGNOFF PASS** with 28 checks (setup +82.1 ps at SS, hold +6.6 ps at FF) and
-the kit-update ECO passed 27 checks and is open only on its two 'tool:' rows (+75.5 ps, +9.1 ps, 0 of 56,049 cells
-changed); in run 44, at commit 883f850 on run 43's block, the block's metal-only ECO **SIGNOFF PASS** with 29
-checks (+32.5 ps, +9.1 ps), the speed grade **SIGNOFF PASS** with 28 checks (+78.6 ps, +8.7 ps), and the grade's metal-only ECO's sign-off was lost with the machine at 17 checks passed; in run 45, rebuilt from
-commit cbea914 with the same layout, its checks that give the recorded figures passed with `--record` (setup
-+25.0 ps at SS, hold +9.1 ps at FF), and its whole sign-off is left to the release run. Coverage is 100% of lines and branches and mutants 96.7% and 100% on
-each level that finished, and the own checks passed on every level. Two flow mends came with the rebuild: the
-metal-only ECO's patch reads a start net more than 40 um from its driver through a spare buffer (commit 86e1e62),
-and the speed grade's hold repair after routing keeps 20 ps (commit 883f850). These figures are of commit
-883f850; the release run at the release bars, which names the next release, is still to come.
+**Release 1.4 is commit 87b94d2** (run 46, `make signoff SIGNOFF_FLAGS=--release` from a clean clone). It mends
+the register port at a short core reset: the core takes a crossing request only after it has seen the request
+low since its reset (commit effb874), so that an access acknowledged just before a core reset shorter than a
+`cfg_clk` period is not performed a second time, while an access cut by the reset is still performed after it;
+release 1.3 has that fault (integration notes, Release 1.3). The resets run sweeps such resets of 1 to 6 core
+cycles at every spacing from each kind of crossing access's request until a `cfg_clk` period after its `reg_ack`
+(commit 996375e). Two flow mends came with the rebuild: the metal-only ECO's patch reads a start net more than
+40 um from its driver through a spare buffer (commit 86e1e62), and the speed grade's hold repair after routing
+keeps 20 ps (commit 883f850). In run 46 the block, the speed grade and both metal-only ECOs **SIGNOFF PASS** at
+the release bars (block setup +82.1 ps at SS, hold +6.6 ps at FF; grade +78.6 ps, +8.7 ps; block metal-only ECO
++32.5 ps, +9.1 ps; grade metal-only ECO +25.0 ps, +9.1 ps; coverage 100% and 100%, mutants 96.7% and 100% on
+each), the kit-update ECO failed only its two 'tool:' rows, and all 23 own checks passed
+(runs/46_release_1_4.rst). The abstract and pin order of all five levels are release 1.2's byte for byte. Runs 43
+to 45 built the same layouts and recorded their figures (runs/43_capture_after_core_reset.rst).
 
 **Release 1.3 is commit 29f92a6** (run 42, `make signoff SIGNOFF_FLAGS=--release` from a clean clone). It puts
 spare cells into the base layers of both grades, proves them with a metal-only ECO that adds CTRL bit 2,
@@ -104,10 +104,9 @@ in which a walk-cache fill escaped an invalidation.
 
 ## Targets and results
 
-All columns are from runs 43 and 44 (`WALK_DEPTH` = 50, runs/43_capture_after_core_reset.rst): the block and the
-kit-update ECO from run 43 at commit 996375e, the speed grade from run 44 at commit 883f850, each signed off with
-`--record`, not at the release bars. The block's flow is the same at both commits. The metal-only ECOs' figures
-are in the section above. The ECO and the speed grade are at the revised views: Liberty without the banned cells,
+All columns are from run 46, the release run of commit 87b94d2 at the release bars (`WALK_DEPTH` = 50,
+runs/46_release_1_4.rst); runs 43 and 44 gave the same figures. The metal-only ECOs' figures are in the section
+above. The ECO and the speed grade are at the revised views: Liberty without the banned cells,
 and 12% more capacitance on M1 to M7. `signoff` measured every row but those marked *own*, which come from the
 project's scripts. Paths through the SRAMs, the power and the IR drop rest on the macros' typical-only views and
 are estimates.
@@ -128,23 +127,25 @@ are estimates.
 | pin plan | the released slot | outline, 449 signal pins in place and order, 19 macros as release 1.1 (*own* floorplan check) | the block's | the block's | met |
 | SLVT share | <= 35% of instances | 0% | 0% | 4.25% final (combinational cells only; flow report) | met |
 | banned cells of the kit revision | block < 2%, ECO and grade none | 0% | 0 instances | 0 instances | met |
-| ECO changes | <= 5% of standard cells | | 0 of 56,049 (*own* count; the sign-off's comparison cannot run) | | met by own count |
+| ECO changes | <= 5% of standard cells | | 0 of 56,049 (*own* count, run 46; the sign-off's comparison cannot run) | | met by own count |
 | static IR drop, fed from the block's M9 pins | <= 3% per rail | 1.03% VDD, 2.29% VSS | 1.03% VDD, 2.29% VSS | 1.21% VDD, 2.68% VSS | met |
 | DRC, LVS, routing, placement, grid | no violation | pass; DRC on the sample of windows | pass, the same sample | pass; DRC on the sample of windows | met |
 | equivalence and RTL comparison of the final netlist | proved | pass | pass | pass | met |
 | clock-domain crossings, structure | listed schemes | pass | pass | pass | met |
 | testbench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 10 of 10; 100% lines, 100% branches; 96.7% and 100% | 10 of 10; 100% lines, 100% branches; 96.7% and 100% | 10 of 10 at 1.0 ns; 100% lines, 100% branches; 96.7% and 100% | met |
 | gate-level runs, three random starts and all ones | all pass | 20 of 20 | 20 of 20 | 20 of 20 at 1.0 ns | met |
-| own checks: floorplan and scan, reset, scan shift, clock report, views, power comparison | *own* checks | pass (23 of 23, run 43; the grade's and metal-only ECOs' again in run 44) | pass | pass; views as the block | met |
+| own checks: floorplan and scan, reset, scan shift, clock report, views, power comparison | *own* checks | pass (23 of 23, run 46) | pass | pass; views as the block | met |
 | power, workload at TT | recorded | 117.8 mW | 117.9 mW | 138.6 mW | recorded |
 
 ## Open items
 
-- **Sign-off time:** a release run took about four hours on this machine in run 42, where the grade's metal-only
-  ECO alone took about 190 minutes. In run 43 the jobs took 150 minutes with at most three sign-offs side by side
-  (36.8 GB at most), and the block's bench of ten runs took 18.8 s in its sign-off.
+- **Sign-off time:** the release run 46 took about 2 hours 50 minutes on this machine: 15 minutes of builds and
+  152.9 minutes of sign-off jobs with at most three side by side (36.0 GB at most), the longest the grade's
+  metal-only ECO (83 minutes). Run 42 had taken about four hours. The block's bench of ten runs took 18.8 s in
+  its sign-off in run 43.
 - **Margins after the rebuild:** the metal-only ECOs end at +3.7 ps (block) and +3.9 ps (grade) at SS in the
-  flow after their patches; the block's signs off at +32.5 ps. The speed grade's 20 ps hold margin after routing
+  flow after their patches; they sign off at +32.5 ps and +25.0 ps (run 46), against +63.4 ps and +37.9 ps at
+  release 1.3. The speed grade's 20 ps hold margin after routing
   added 2,687 cells, about 4.6% of the grade's standard cells. The block's hold at FF is +6.6 ps at sign-off,
   where release 1.3's was +13.8 ps. The sign-off picks the port budgets' reference register on its own
   extraction, so scan-input hold in the flow can read about 14 ps better than at sign-off (runs 43 and 44).
@@ -200,10 +201,10 @@ are estimates.
 - **`make model`** from the top writes into `model/build/hoopoe_ptw` and runs eight threads, because the Makefile
   exports `BUILD` and `THREADS`; `make metal-model` passes its own.
 - **ECO sign-off:** the frozen comparison and the changed-share goal cannot run on an ECO whose layout equals
-  its start (two `tool:` rows in signoff/pending, tried again with the installed sign-off in runs 32, 37, 38 and 43). The
+  its start (two `tool:` rows in signoff/pending, tried again with the installed sign-off, signoff 1.6d, in runs 32, 37, 38, 43 and 46). The
   project's change count stands in. The ECO's repair path ran only on planted banned cells and on a tripled
   capacitance, since the real revision asked for no repair on any release's block, nor on the spare layouts
-  (0 of 56,049 cells changed, run 43).
+  (0 of 56,049 cells changed, runs 43 and 46).
 - **Throughput with cold caches, remaining case:** a walk keeps its survivors in their banks, so when the misses
   of a walk's own page interleave with misses of pages that share only its upper levels, in step with the walk's
   bank toggle, that walk's release drains at one translation per cycle. One toggle per join depth would fix it
